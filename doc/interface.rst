@@ -252,7 +252,8 @@ A page is known by its ``caddr``.  A demand whose ``caddr`` equals that of
 a page held by a lane is resident there, and its ``clen`` and ``frame``
 are ignored.  Otherwise the demand starts a new page in the lowest-numbered
 free, enabled lane.  While no such lane is free, or while all 64 fill slots
-are in use, ``req_ready`` is held low.
+are in use, ``req_ready`` is held low.  It may also be low for a few
+cycles while the matcher's single-port memory is busy with other work.
 
 The compressed page starts at ``caddr`` and is ``clen`` bytes long.  It is
 fetched as ``ceil(clen / 64)`` beats, in order, and decodes to exactly
@@ -273,15 +274,15 @@ The page is a sequence of LZ4 sequences.  Each sequence is:
    match length field is 15, extension bytes as in step 2.
 
 A match copies ``length`` bytes starting ``offset`` bytes back in the
-decoded page; it may overlap the bytes it writes.  The page ends when the
-decoded output reaches 4096 bytes, which must happen exactly at the end of
-a sequence's literals, with no offset following, and exactly at byte
+decoded page; it may overlap the bytes it writes.  The page ends at the end
+of a sequence's literal run (which may be empty) that leaves the decoded
+output at exactly 4096 bytes, with no offset following, and exactly at byte
 ``clen`` of the input.  Anything else is a decode error:
 
 * an offset of 0, or one greater than the bytes already decoded;
 * output that would pass 4096 bytes;
 * input needed past ``clen``, or input left over at the end;
-* a ``clen`` of 0 or above 4352.
+* a ``clen`` of 0 or above 4352, for which no read is requested.
 
 Read requests and read data
 ---------------------------
@@ -312,9 +313,16 @@ Staging writes
 --------------
 
 One staging write carries one decoded line.  The lines of a page are
-written in line order.  ``stg_last`` marks line 63.  A page that ends in
-error writes the lines before the one in which the error was found, and
-sets ``stg_last`` on none.  Lines of different lanes interleave.
+written in line order.  ``stg_last`` marks line 63.  Lines of different
+lanes interleave.
+
+A page that ends in error writes a prefix of its lines and sets
+``stg_last`` on none.  The prefix never reaches the line that holds the
+error point (the number of bytes decoded before the sequence part in which
+a decode error is found, or before the first byte of a bad beat).  How many
+lines short of it the prefix stops depends on when the lane finds the
+error, so a checker must accept any prefix that stops at or before that
+line.
 
 Fills
 -----
@@ -322,8 +330,9 @@ Fills
 Every demand gets exactly one fill, and fills leave in the order in which
 their demands were accepted.  The fill carries the demand's tag, the line
 and status 0, or zero data with a nonzero status when the page ended in
-error before that line was decoded.  A demand for a line of a page that
-ends in error after the line was decoded gets the line with status 0.
+error before that line was decoded.  A line of an error page was decoded
+exactly when it was written to staging, so its demands get it with status
+0, whether they arrived before or after the error.
 
 Where requests meet
 -------------------
@@ -387,7 +396,7 @@ decoded finishes first.  A second ``CLOCK_SELECT`` write during a switch
 waits behind it.
 
 While ``test_mode`` is high the switch selects LCLK, whatever
-``CLOCK_SELECT`` holds, and while ``test_mode`` and ``scan_en`` are both
+``CLOCK_SELECT`` holds, a ``CLOCK_SELECT`` write starts no switch, and while ``test_mode`` and ``scan_en`` are both
 high the core clock is ``tclk``.
 
 Reset

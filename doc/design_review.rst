@@ -1,0 +1,209 @@
+Design review
+=============
+
+The plan of KERAVA-PFE was reviewed before design work began, against the
+requirements alone, by working concrete cases through it.  Each finding
+below gives its failing case, severity, the fix now in the specification,
+and the test or run that covers it.  A high finding means the design
+fails a requirement or cannot work.  A medium finding means it works only
+under conditions that the plan did not secure.  The testbench runs named
+below are those of the top-level testbench.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - Slot 4 waits on a line and slot 9 demands it.  The matcher reads the
+       entry at *t* and writes both slots at *t* + 2, but the line's lookup
+       at *t* + 1 sees slot 4 only, so slot 9 waits for ever and blocks
+       the head.
+     - high
+     - Every lookup is compared with the demand writes in the matcher's
+       pipeline and merges their slots.  Wait or replay is decided in the
+       cycle that sets the entry's not-empty bit.
+     - Murphi pipeline model; testbench run demand_timing
+   * - DR-02
+     - With one credit a lane, a beat drains for 8 cycles and the next
+       lands 12 cycles after the last, so a lane reads 5.3 bytes a cycle
+       and an all-literal page takes about 770 cycles.
+     - high
+     - Two landing registers and two credits a lane.
+     - testbench run incompressible
+   * - DR-03
+     - Three slots wait on a line that reaches the single-port reorder
+       buffer one cycle ahead of the head's line.  Three slot writes hold
+       the port, and the head leaves 9 cycles after its last byte.
+     - high
+     - Head bypass to the fill register.  A line that several slots wait on is written once,
+       with 6-bit pointers in the other slots.  A holding register in front
+       of the reorder buffer.
+     - testbench runs multi_demand and backpressure; workload figure
+       ``fill_latency_cycles``
+   * - DR-04
+     - A host reading a faulted page just behind the decode needs a replay
+       for almost every line, each taking a crossbar cycle and two window
+       read cycles, which halves staging throughput.
+     - medium
+     - Demanded and replayed lines go ahead of staging-only lines, and the
+       specification states the cost.
+     - testbench run readthrough, beside the workload figure
+   * - DR-05
+     - The matcher's 512 entries serve eight lanes, so a ninth or tenth
+       lane would have none.
+     - medium
+     - ``LANES`` is limited to 4 to 8.
+     - elaboration check of ``LANES``
+   * - DR-06
+     - A decode error at line 15 leaves lines 16 to 63 unwritten, so the
+       lane never frees and a later demand for line 50 waits for ever.
+     - high
+     - An error end state.  Waiting and later demands get the error
+       status.  A lane is freed once all its beats are back and credited
+       and no slot waits on it.
+     - testbench run errors; Murphi message model
+   * - DR-07
+     - With the matcher at the west end and the reorder buffer at the
+       east, a head line from lane 7 needs 9 to 15 cycles to the fill port.
+     - high
+     - The head bypass needs no matcher lookup, and the bypass, reorder
+       buffer, matcher and intake sit together at the east end by the
+       ``fill_`` and ``req_`` pins.
+     - workload figure ``fill_latency_cycles`` on RTL and netlist; placed
+       timing
+   * - DR-08
+     - A reset while beats are outstanding leaves the sender's credits
+       wrong, and beats requested before reset are decoded as the new
+       page's data.
+     - high
+     - ``rdat_flush`` stays high until the credit state is initialized; the
+       sender zeroes its credits and discards older reads, and the initial
+       credits are granted by pulses.
+     - testbench run reset; Murphi message model
+   * - DR-09
+     - A switch toward MCLK while the memory PLL relocks stops the core
+       clock, and no packet can switch it back.
+     - medium
+     - A switch toward MCLK starts only while ``mpll_locked`` is high.
+       Reset selects LCLK.  MCLK may stop only while ``clksw_sel`` shows
+       LCLK and ``clksw_busy`` is low.
+     - clock-switch test
+   * - DR-10
+     - Requests and beats committed before the neighbours see the switch
+       are refused.
+     - medium
+     - Every transfer committed before ``clksw_busy`` is seen is taken,
+       and the old clock runs at least three more cycles.
+     - testbench run clock_switch; clock-switch test; Murphi message model
+   * - DR-11
+     - Eight lanes read at most 42.7 of the port's 64 bytes a cycle, and
+       requests issued only into free FIFO space need read data back within
+       64 cycles.
+     - high
+     - Two landing registers a lane, and requests issued up to ten beats
+       ahead, which covers a read latency of 80 cycles.
+     - testbench run incompressible at the stated latency
+   * - DR-12
+     - A beat launched on a credit just before the switch arrives while
+       neither side of the switch is enabled and is lost.
+     - high
+     - As DR-10.
+     - testbench run clock_switch; Murphi message model
+   * - DR-13
+     - Macros with west-edge pins and M4 stripes can only be R0 or MY, so
+       their pins cannot face the lane logic, and the 46.8 um reorder
+       buffer macros do not fit a 45 um south band.
+     - high
+     - Lane macros in two tiers as mirrored pairs with a 4 um channel on
+       each pin edge; a taller south band with the reorder buffer and
+       matcher at the east end.
+     - CI floorplan check; placed layout picture
+   * - DR-14
+     - About 18,700 scan flops take 71% of a cell budget of 0.12 um2 a
+       cell, so the outline would start at 61%.
+     - medium
+     - The outline comes from a flop-based area, fixed at the first
+       synthesis.
+     - synthesis area report (trial-lanes-8 gave 37,442 um2 with macros,
+       far above the estimate; the outline waits for the full RTL)
+   * - DR-15
+     - Stage and port budgets used flop figures faster than the library
+       and left out skew, so a stage had 540 ps on paper and 445 ps in
+       fact.
+     - medium
+     - Budgets restated from the library; LVT flops by default and SLVT
+       on the hardest paths within the 35% cap.
+     - placed timing (place-2: fast WNS -40.1 ps, still open); SLVT share
+
+Second review
+-------------
+
+A second review worked six further cases through the plan and the
+interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 14 26 18
+
+   * - Case
+     - Failing case
+     - Outcome
+     - Fix or reason
+     - Covered by
+   * - 1
+     - A line that several slots wait on is stored at the oldest of them.  Slots
+       free in arrival order, so the oldest slot is reused while a later
+       slot still points to its entry.
+     - fixed
+     - The line is stored at the youngest waiting slot.
+     - testbench run multi_demand; Murphi pipeline model (C5)
+   * - 2
+     - The return order of read data was undefined, so a lane could not
+       tell a late beat from a wrong one.
+     - fixed
+     - The interface requires in-order return within each lane, and a beat
+       out of order ends the page with a read-data error.
+     - testbench run errors
+   * - 3
+     - The memory PLL drops ``mpll_locked`` and stops MCLK at once, while a
+       switch toward MCLK that was already decoded is still running.
+     - fixed
+     - ``mpll_locked`` must fall at least 8 LCLK cycles before MCLK stops
+       (interface specification, Clock switch).
+     - clock-switch test
+   * - 4
+     - A lane is idle for a DRAM read latency between pages, so 900 lines
+       per kcycle are out of reach.
+     - still open
+     - Not fixed in this implementation.  The planned fix is a next-page
+       entry per lane that fetches the next page's first beats while the
+       current page decodes.
+     - workload figure ``lines_per_kcycle``
+   * - 5
+     - The head demand's line has no priority in the crossbar and can wait
+       behind staging-only lines at every merge.
+     - fixed
+     - The head lane and line are sent to every merge, which passes the
+       head's line first.
+     - testbench run same_cycle
+   * - 6
+     - Scan data controls the clock switch, so a shift pattern can switch
+       the core clock during test.
+     - fixed
+     - ``test_mode`` forces LCLK through an unscanned path, and the
+       synchronizer flops are not scanned.
+     - clock-switch test
+
+Model checking of the matcher added one rule to the plan: a demand that
+needs a read of the matcher macro is held at the matcher's input while a
+lookup or a pending write holds the port (specification, Matcher).  It
+changes no unit boundary, and intake counts the held demand against
+``req_ready``.

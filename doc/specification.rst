@@ -1,0 +1,919 @@
+Specification
+=============
+
+KERAVA-PFE is the compressed-page fault fill engine of a CXL memory-expander
+controller.  A demand read that misses to a compressed 4 KB page arrives on
+the request port.  The engine fetches the compressed page from DRAM,
+decodes it in one of its decoder lanes, writes the 64 decoded lines to a
+DRAM staging area, and returns every waiting demand line on the fill port
+in the order in which the demands were accepted.  It is one flat level,
+``kerava_pfe``, on ASAP7, with a core clock of 1.4 GHz in fast mode and
+1.0 GHz in alternate mode.
+
+The external ports, packet layouts and handshakes are given in the
+interface specification, which this document does not repeat.  ``LANES``
+is the number of decoder lanes.  The matcher's memories hold entries for
+eight lanes, so ``LANES`` lies between 4 and 8, and elaboration fails
+outside that range.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Unit
+     - Module
+     - Function
+   * - Request intake
+     - ``pfe_intake``
+     - registers each request, splits demand and configuration packets,
+       gives each demand its fill slot in arrival order, finds the lane that
+       holds its page or starts the page in a free lane, holds the
+       configuration registers
+   * - Page fetch
+     - ``pfe_fetch``
+     - issues one read request per 64-byte beat, round-robin over lanes,
+       registers read data at the pins and again at the die centre, passes
+       each beat to its lane, returns credits
+   * - Decoder lane
+     - ``pfe_lane``
+     - two landing registers, the compressed-input FIFO, token parser,
+       literal and match copy into the 4 KB window, line assembly, replay
+       of a decoded line from the window
+   * - Lane crossbar
+     - ``pfe_xbar``
+     - registered reduction tree (pairs, quads, row) from the lanes'
+       outputs to one flit a cycle
+   * - Staging writer
+     - ``pfe_stage``
+     - forms the staging write from a decoded line and its frame
+   * - Line matcher
+     - ``pfe_matcher``
+     - records which fill slots wait for which (lane, line), decides wait or
+       replay, and names the slots that each finished line completes
+   * - Fill reorder buffer
+     - ``pfe_rob``
+     - head-of-order bypass, line store by fill slot, in-order fill output
+   * - Clock switch
+     - ``pfe_clock_switch``
+     - glitch-free MCLK and LCLK switch, test clock override, select
+       synchronizers, quiesce sequencing
+   * - Top
+     - ``kerava_pfe``
+     - instances, port registers, reset synchronizers
+
+Every port is registered at the block edge with no logic between pin and
+flop.  Read data passes three registers on its way in: the pin flops, a
+centre register in fetch, and the lane's landing register.  A demand's
+line leaves through the crossbar, then either the head bypass straight to
+the fill register or the reorder buffer.
+
+Fetch to lanes
+^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 10 56
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``start_valid``
+     - out
+     - ``LANES``
+     - one-cycle pulse that starts a page in a lane
+   * - ``start_clen``, ``start_frame``
+     - out
+     - 13, 40
+     - page length and staging frame, valid with the pulse
+   * - ``beat_valid``
+     - out
+     - ``LANES``
+     - one-hot pulse, a beat for that lane
+   * - ``beat_data``, ``beat_error``
+     - out
+     - 512, 1
+     - beat and its error, valid with the pulse; the error is
+       ``rdat_error`` or a tag that is not the lane's next beat
+   * - ``lane_credit``
+     - in
+     - ``LANES``
+     - pulse, a landing register has drained (becomes ``rdat_credit``)
+   * - ``lane_space``
+     - in
+     - ``LANES``
+     - pulse, one received beat has fully left the lane
+   * - ``lane_ended``
+     - in
+     - ``LANES``
+     - level, the lane's page has ended; no more beats are requested
+
+Fetch issues a lane's beats in order and keeps at most ten outstanding per
+lane (issued less ``lane_space``).
+
+Demand path to fetch and lanes
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 10 56
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``fetch_valid``, ``fetch_ready``
+     - out, in
+     - 1, 1
+     - start a page in a lane
+   * - ``fetch_lane``, ``fetch_caddr``, ``fetch_clen``, ``fetch_frame``
+     - out
+     - 3, 46, 13, 40
+     - lane and page fields
+   * - ``replay_valid``, ``replay_ready``
+     - out, in
+     - ``LANES``
+     - replay request to a lane
+   * - ``replay_line``
+     - out
+     - 6
+     - line to replay, common to all lanes
+   * - ``lane_idle``
+     - in
+     - ``LANES``
+     - level, the lane has no page or its page has ended and nothing is left
+       inside the lane
+   * - ``fetch_idle``
+     - in
+     - ``LANES``
+     - level, every beat requested for the lane's page has returned and been
+       credited, and no more will be requested
+
+Crossbar output
+^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 10 56
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``x_valid``
+     - out
+     - 1
+     - a flit; the demand path takes every flit
+   * - ``x_kind``
+     - out
+     - 2
+     - 0 decoded line, 1 replayed line, 2 page end good, 3 page end in error
+   * - ``x_lane``, ``x_line``
+     - out
+     - 3, 6
+     - lane and line
+   * - ``x_data``
+     - out
+     - 512
+     - line data
+   * - ``x_status``
+     - out
+     - 4
+     - for kind 3: 1 decode error, 2 read-data error
+   * - ``head_valid``, ``head_lane``, ``head_line``
+     - in
+     - 1, 3, 6
+     - the oldest waiting demand's line, which goes first at every merge
+
+A lane's flits leave the crossbar in the order in which the lane emitted
+them.  Only decoded lines wait on ``stg_ready``.  A lane's end flit follows
+every decoded line of its page and every replay that the lane emitted
+before it.
+
+Clock switch to the core
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 10 56
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``cfg_clock_valid``, ``cfg_clock_mclk``
+     - in
+     - 1, 1
+     - pulse when a ``CLOCK_SELECT`` packet is decoded, and its value bit
+   * - ``quiesce``
+     - out
+     - 1
+     - level; intake holds ``req_ready`` low, the reorder buffer starts no
+       fill, fetch issues no request and grants no credit
+
+Demand path
+-----------
+
+Each demand takes the next of 64 fill slots, in arrival order.  Intake
+compares its ``caddr`` with the page of every lane.  A demand for a page
+that no lane holds starts the page in the lowest-numbered free, enabled
+lane.  A demand for a page that a lane holds in error gets the page's
+error status at once.  Every other demand goes to the matcher.
+
+Matcher
+^^^^^^^
+
+The matcher holds one entry for each (lane, line), 512 entries in the two
+``fakeram_256x64`` macros, each a 64-bit mask of waiting fill slots.  Two
+512-bit flop arrays front them: a not-empty bit per entry, and a decoded
+bit per entry that is set when the line's kind-0 flit passes ``x_*`` and
+cleared when the lane starts a page.  The macros are single-port and have
+no bit mask, so adding a slot to an entry is a read at cycle *t* and a
+write at *t* + 2.  The rules below were settled with the pipeline model
+(see Model checking) and the RTL follows them exactly.
+
+1. The not-empty bit alone says whether an entry is live.  It is set in
+   the cycle in which a demand for an empty entry is admitted, and cleared
+   in the cycle of the entry's lookup.  The word of an entry whose bit is
+   clear is never used, since it can hold an old mask and the macros power
+   up with arbitrary contents.
+2. Wait or replay is decided at admission from the not-empty and decoded
+   bits of that cycle, after the same cycle's flit has been applied.  With
+   not-empty clear and decoded set, the matcher sets not-empty and sends
+   one replay request to the lane.  With both clear it sets not-empty and
+   the demand waits.  With not-empty set the demand merges into the entry
+   and waits for the decode or for the replay already requested.  At most
+   one replay is therefore outstanding per entry.
+3. A demand for an empty entry reads nothing, and its word is written with
+   its own slot at *t* + 2.  A demand for a live entry reads the word at
+   *t* and writes the old mask with its slot at *t* + 2.  If the entry is
+   already in the demand pipeline, the demand takes the youngest mask in
+   flight instead of reading.
+4. Every kind-0 and kind-1 flit looks its entry up if the entry is live or
+   if the same cycle's demand names it.  If the entry is in the demand
+   pipeline, the lookup takes the youngest mask in flight, does not read
+   the macro, and cancels those pipeline writes.  Otherwise it reads the
+   word, and the completed slots are known one cycle later.  A demand for
+   the same entry in the same cycle joins the lookup's result and leaves
+   not-empty clear.
+5. The macro has one port.  A lookup read goes first and never waits.  A
+   pending write goes next, and it stays in the write stage while a lookup
+   holds the port.  The read stage then holds as well and keeps its read
+   data in a register.  A demand that needs a read is held at the matcher's
+   input while the port is taken; intake keeps it and counts it against
+   ``req_ready``.  A demand that needs no read enters without the port.
+
+Reorder buffer
+^^^^^^^^^^^^^^
+
+The head slot's (lane, line) and tag are held in flops beside the
+crossbar's last stage and are sent to the crossbar as ``head_*``.  A line
+that completes the head slot goes straight to the fill output register.
+Other completed lines go through a one-line holding register into the two
+``fakeram7_64x256`` macros, which hold the lower and upper halves of a
+line at the slot's address.  A line that completes several slots is
+written once, at the youngest of those slots other than the head, and each
+of the other slots stores a 6-bit pointer to it.  Slots leave in arrival
+order, so every slot that points to an entry leaves before the entry's
+own slot is freed and reused.  A fill with a nonzero status carries zero
+data.
+
+Errors and freeing a lane
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A kind-3 flit ends the lane's page in error.  Every slot waiting on a line
+whose decoded bit is clear gets the flit's status.  A slot waiting on a
+replay, whose line was decoded before the error, keeps waiting and gets
+the line with status 0.  Later demands for the page get the error status
+from intake until the lane is freed.
+
+The demand path frees a lane when all of the following hold: the lane's
+end flit has passed ``x_*``, ``lane_idle`` and ``fetch_idle`` are high, no
+slot waits on the lane, and no replay for it is outstanding.  Both of the
+last two conditions are needed, because a replay can still be inside the
+crossbar after the slot's request was sent.  A later demand for the page
+fetches and decodes it again.
+
+Page decoding
+-------------
+
+The page format and its decode errors are given in the interface
+specification, Compressed format.  The token parser advances one token a
+cycle: length decode, a 13-bit position add, and next-token select.
+Literal runs and matches are written at 8 bytes a cycle into the window,
+which is four ``pfe_ram_window`` banks interleaved by 8-byte word (word *w*
+in bank *w* mod 4 at address *w* / 4).  A match whose source bytes are
+still in the lane's pipeline is served from the recent-byte register, and
+the window is read only for bytes already written.
+
+Every decode check is made before the literal run or match that it
+concerns is written.  The error point is the number of output bytes
+written before that part, and the lines below the line holding the error
+point are written to staging.  A match that ends exactly at byte 4096 is a
+decode error, since the page must end on a sequence's literals.
+
+.. list-table:: Decode error points
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Error
+     - Found
+   * - ``clen`` of 0 or above 4352
+     - at page start, error point 0
+   * - offset of 0, or above the bytes decoded
+     - after the sequence's literals, before the match
+   * - literal run past 4096 bytes
+     - at the literal length, before the literals
+   * - match past or onto byte 4096
+     - at the match length, before the match
+   * - a byte needed at or beyond ``clen``
+     - at the field that needs it; a literal run is checked whole
+   * - input left when the output reaches 4096
+     - at the last literal length, before the literals
+
+A read-data error ends the page when the lane reaches it, which depends on
+timing.  The lines written are at most those that the beats before the bad
+one can produce.  The reference model in ``model/`` gives that limit
+(``read_error_limit``), counting a literal run that the lane streams out
+before it reaches the bad beat.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 14 12 28
+
+   * - Use
+     - Macro
+     - Size (um)
+     - Count at 8 lanes
+     - Wrapper
+   * - lane window, four banks
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.60
+     - 32
+     - ``pfe_ram_window``
+   * - lane input FIFO, 512 B
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.00
+     - 8
+     - ``pfe_ram_fifo``
+   * - matcher, 512 entries of 64 bits
+     - ``fakeram_256x64``
+     - 16.72 x 42.00
+     - 2
+     - ``pfe_ram_match``
+   * - reorder buffer, 64 lines
+     - ``fakeram7_64x256``
+     - 33.25 x 46.80
+     - 2
+     - ``pfe_ram_rob``
+
+The two-port files return old data when a read and a write meet on one
+address.  The single-port macros do one access a cycle.  Every macro has
+its signal pins on the west edge on M4 and horizontal M4 supply stripes,
+so it is placed R0 or MY only.  Their timing views are typical-only, so
+macro timing carries a 10% derate and every figure that rests on it is an
+estimate.
+
+Clocks and modes
+----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 16 36 14 34
+
+   * - Clock
+     - Source
+     - Period
+     - Use
+   * - ``mclk``
+     - port, memory PLL
+     - 0.714 ns
+     - fast mode
+   * - ``lclk``
+     - port, host-link PLL, asynchronous to ``mclk``
+     - 1.000 ns
+     - alternate mode, and the clock from reset
+   * - ``tclk``
+     - port, test pin
+     - 10 ns
+     - scan shift
+   * - ``core_mclk``, ``core_lclk``, ``core_tclk``
+     - generated at the clock switch output pin, one in each mode
+     - as its master
+     - every core register and macro
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 14 22 40 24
+
+   * - Mode
+     - Constraints
+     - Case analysis
+     - Core clock
+   * - fast
+     - ``constraints/fast.sdc``
+     - ``test_mode`` 0, ``scan_en`` 0, LCLK side of the switch held off
+     - ``core_mclk``
+   * - alternate
+     - ``constraints/alternate.sdc``
+     - ``test_mode`` 0, ``scan_en`` 0, MCLK side of the switch held off
+     - ``core_lclk``
+   * - shift
+     - ``constraints/shift.sdc``
+     - ``test_mode`` 1, ``scan_en`` 1
+     - ``core_tclk``
+
+The mode files share one file per clock and one per interface.  Scan
+capture runs on the functional clock, with the PLLs bypassed upstream, so
+capture paths are those of the fast and alternate modes.  The only paths
+between the MCLK and LCLK domains are the switch's select synchronizers.
+
+Clock switch
+^^^^^^^^^^^^
+
+The switch is the two-sided glitch-free structure.  The select is
+synchronized into each source domain by two flops, and each side's enable
+changes on that clock's falling edge only after the other side's enable is
+off.  A final multiplexer passes ``tclk`` while ``test_mode`` and
+``scan_en`` are both high.  While ``test_mode`` is high the LCLK side is
+forced on ahead of the synchronizers, through a path that no scan flop
+drives.
+
+A switch runs as follows, counted from the cycle *e0* in which the
+``CLOCK_SELECT`` packet is taken at the pins:
+
+1. intake decodes the packet and the switch checks it (a request for the
+   clock in use is ignored, one toward MCLK is ignored while the
+   synchronized ``mpll_locked`` is low, and every request is ignored while
+   ``test_mode`` is high);
+2. ``quiesce`` rises in the cycle of that decision, one cycle before
+   ``clksw_busy``, so that no transfer starts in a cycle in which a
+   neighbour sees busy;
+3. ``clksw_busy`` rises in *e0* + 2 with ``req_ready`` low;
+4. every transfer committed before the neighbours saw busy is taken, the
+   read-data sender launches no beat once it has sampled busy, and credits
+   earned meanwhile are kept;
+5. the old clock runs at least three more cycles, its side is disabled on
+   its falling edge, and the new side is enabled on the new clock's
+   falling edge;
+6. ``clksw_sel`` changes and ``clksw_busy`` falls on the new clock, and the
+   owed credits are granted.
+
+The switch must end within 8 LCLK cycles of *e0*.  With two-flop
+synchronizers it is estimated at about 6.4 ns toward LCLK and 7.3 ns
+toward MCLK, and the clock-switch test measures it.  No high or low phase at the switch output is shorter
+than half an MCLK period.  A second ``CLOCK_SELECT`` waits in intake until
+busy falls.
+
+Resets
+------
+
+``rst_n`` is the only reset input.  It is asserted asynchronously and
+released through a separate synchronizer in each of three domains.
+Every core register uses a synchronous reset, so that each can be a scan
+flop.  Reset selects LCLK, which must run while ``rst_n`` is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Domain
+     - What its synchronizer releases
+   * - LCLK
+     - the LCLK side of the clock switch, which is enabled from reset, so
+       the core clock runs on LCLK during and after reset
+   * - MCLK
+     - the MCLK side of the clock switch, which is disabled from reset and
+       is enabled only by a later switch toward MCLK
+   * - core
+     - every core register, the port flops and the switch's sequencer
+       (``clksw_busy``, ``clksw_sel``); until its release the ports hold the
+       reset values of the interface specification, Reset, and no port
+       accepts a transfer
+
+The three domains enter reset together and leave it a few cycles apart.
+While the MCLK side is still in reset the core runs on LCLK and cannot
+switch, because a switch toward MCLK starts only while ``mpll_locked`` is
+high, and the memory PLL raises it only with MCLK running.  While the core
+is still in reset, both sides of the switch may run, and the core sees the
+LCLK side only.  A reset of the core drops every page, demand, beat and
+credit, keeps ``rdat_flush`` high, and grants the initial credits by
+pulses after its release.  The sender discards read data for requests
+that it accepted before ``rdat_flush`` fell.  ``mpll_locked`` is
+synchronized into the core clock by a synchronizer without reset.
+
+Scan
+----
+
+The core has 16 scan chains (``scan_in[15:0]``, ``scan_out[15:0]``), all on
+the core clock, balanced by flop count and stitched by placement.  The
+select-synchronizer, ``mpll_locked`` synchronizer and reset-synchronizer
+flops are not scanned.  Clock gates are ASAP7 ICG cells behind
+``pfe_clock_gate``, one for each lane, with the test enable on
+``scan_en``.  ``test_mode`` forces the switch to LCLK through an unscanned
+path, so scan data never controls the clock switch.
+
+Floorplan
+---------
+
+The outline is 2:1 with every signal pin on the south long edge in the
+order of the pin order document.  The north band holds lanes 0 to 7 from
+west to east.  Each lane's five macros sit in two tiers against the north
+edge (three window banks, then one bank and the FIFO), 67.2 um tall, as
+mirrored pairs placed R0 and MY back to back, so that each pin edge faces
+a 4 um channel that leads down to the lane logic below.  Soft blockages
+keep logic out of the channel mouths.
+
+The south band holds, from west to east: fetch and the read-data registers
+under ``rdreq_`` and ``rdat_``; the clock switch under the clock pins; the
+crossbar's last stage, the staging writer and the head bypass under
+``stg_`` and ``fill_``; and the reorder buffer and matcher macro pairs with
+intake at the east end by ``fill_`` and ``req_``, set back from the edge.
+The band is made tall enough for the 46.8 um reorder buffer macros.  The
+crossbar's stages follow the lane row (pairs, quads, the row), each within
+about 75 um of wire.
+
+The outline is derived from the cell area at 58% starting utilization.
+The first estimate counted about 19,000 flops at 0.29 to 0.36 um2 and about
+60,000 other cells at 0.07 um2, about 11,100 um2 of cells, which with
+15,378 um2 of macros gives a core of about 45,700 um2, near 302 x 151 um.
+The first synthesis fixes the figure, and the band heights and column
+widths follow from it.  The floorplan script takes the synthesized area,
+divides it by 0.58, and rounds the 2:1 core to rows and sites.
+
+.. list-table:: Trial synthesis (runs trial-lanes-8, -6 and -5, matcher and reorder buffer stand-ins)
+   :header-rows: 1
+   :widths: 20 16 16 24 24
+
+   * - Run
+     - Lanes
+     - Cells
+     - Area with macros (um2)
+     - Core at 58%, 2:1 (um)
+   * - trial-lanes-8
+     - 8
+     - 151,140
+     - 37,442
+     - 359 x 180
+   * - trial-lanes-6
+     - 6
+     - 117,724
+     - 29,762
+     - 320 x 160
+   * - trial-lanes-5
+     - 5
+     - 95,636
+     - 25,784
+     - 298 x 149
+
+A lane came to about 16,500 cells, nearly twice the first estimate, so the
+outline and ``LANES`` wait for the matcher and reorder buffer RTL.  The
+core sizes in the last column are computed from each run's area by the
+rule above.
+
+Budgets
+-------
+
+All budgets are at SS, 0.63 V, 100 C.  From the library, a scan flop
+(SDFHx1) has 98 ps clock-to-output and 38 ps setup in RVT, and 73 ps and
+25 ps in LVT.  Flops are LVT by default.
+
+Stage budget
+^^^^^^^^^^^^
+
+A stage between two flops has the period less setup uncertainty, skew,
+clock-to-output, setup, and the 5% derate on the uncommon clock path,
+with 5% OCV on what is left.  The uncommon clock path between distant
+registers is taken as 290 ps (trunk and local tree), which costs 29 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - Case
+     - Period (ps)
+     - Uncertainty (ps)
+     - Skew (ps)
+     - Logic and wire (ps)
+   * - fast, RVT flops
+     - 714
+     - 21.4
+     - 60
+     - 445
+   * - fast, LVT flops
+     - 714
+     - 21.4
+     - 60
+     - 482
+   * - alternate, LVT flops
+     - 1000
+     - 30
+     - 60
+     - 746
+
+An SRAM read is 218 ps typical and 240 ps with the derate, so its data is
+registered before further logic.  SLVT cells, with logic, stay at or below
+35% of the cells.
+
+Port budgets
+^^^^^^^^^^^^
+
+Each interface's external delay is counted from the mean clock arrival at
+the registers, and a port register can arrive up to 30 ps after the mean.
+An input leaves the period less the external delay, uncertainty, 30 ps and
+setup for the wire from pin to flop.  An output leaves the period less the
+external delay, uncertainty, 30 ps and clock-to-output for the wire from
+flop to pin.  Both are divided by 1.05 for OCV.  Output flops are placed
+within about 20 um of their pins, input flops within about 30 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 18 18 18 20
+
+   * - Interface
+     - Dir
+     - Fast delay (ps)
+     - Fast wire (ps)
+     - Alternate delay (ps)
+     - Alternate wire (ps)
+   * - ``req_``
+     - in
+     - 320
+     - 302
+     - 450
+     - 443
+   * - ``rdreq_``
+     - out
+     - 285
+     - 287
+     - 400
+     - 441
+   * - ``rdat_``
+     - in
+     - 285
+     - 336
+     - 400
+     - 490
+   * - ``stg_``
+     - out
+     - 285
+     - 287
+     - 400
+     - 441
+   * - ``fill_``
+     - out
+     - 355
+     - 220
+     - 500
+     - 346
+
+Clock tree
+^^^^^^^^^^
+
+One tree serves all three modes below the switch: a balanced trunk on M6
+and M7 under a double-width, double-spacing rule to one tap per lane
+column and taps in the south band, then each lane's clock gate and a local
+tree.  Macro clock pins join the register tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part
+     - Budget (ps)
+     - Measured
+   * - clock switch
+     - 50
+     - not yet measured
+   * - trunk
+     - 150
+     - not yet measured
+   * - gate and local tree
+     - 140
+     - not yet measured
+   * - insertion delay, in each mode
+     - 340 (limit 380)
+     - not yet measured
+   * - global skew, in each mode
+     - 60 (limit 60)
+     - not yet measured
+
+Power
+^^^^^
+
+M1 and M2 carry the follow-pin rails, M5 vertical and M6 horizontal
+straps cross the macros' M4 stripes, and M8 and M9 form a dense mesh.  The
+block's supply pins are its M9 straps.  Static IR drop stays within 3% of
+the supply on each rail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Load
+     - Count at 8 lanes
+     - Each (mW)
+     - Total (mW)
+   * - window macros
+     - 32
+     - 1.5
+     - 48.0
+   * - FIFO macros
+     - 8
+     - 2.5
+     - 20.0
+   * - matcher macros
+     - 2
+     - 2.5
+     - 5.0
+   * - reorder buffer macros
+     - 2
+     - 2.5
+     - 5.0
+   * - standard cells
+     - 
+     - 
+     - not yet measured
+
+Fixed latencies and throughput
+------------------------------
+
+A demand line at the head of the arrival order leaves the fill port at
+most 8 cycles after its last byte decodes, while ``fill_ready`` and
+``stg_ready`` are high.  The head line takes the crossbar's head priority
+at every merge and the head bypass, never the reorder buffer.  The
+testbench's workload run measures the figure as ``fill_latency_cycles``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - Cycles
+     - Measured by
+   * - lane, last byte to ``out_valid``
+     - open
+     - not yet measured
+   * - crossbar, lane output to ``x_*``
+     - open
+     - not yet measured
+   * - staging writer
+     - open
+     - not yet measured
+   * - head bypass, compare
+     - open
+     - not yet measured
+   * - fill register to ``fill_valid``
+     - open
+     - not yet measured
+   * - total
+     - at most 8
+     - not yet measured
+
+A lane writes 8 bytes a cycle on literal runs and matches, so a page takes
+at least 512 cycles, and eight lanes produce one line a cycle.  The
+requirement is 900 staging lines per 1,000 core cycles in steady state,
+which the workload run measures as ``lines_per_kcycle``.  A lane keeps up
+to ten beats requested (its two landing registers and eight FIFO words of
+64 bytes), which is 640 bytes of input, or 80 cycles at 8 bytes a cycle.
+A read latency of up to 80 core cycles, 57 ns in fast mode, therefore
+keeps a lane decoding literals at full rate.
+
+A replay takes two cycles of the lane's window read ports and one
+crossbar cycle, and demanded and replayed lines go ahead of staging-only
+lines.  A read-through pattern costs decode throughput in proportion to
+its replays.
+
+Between pages a lane is idle for one DRAM read latency while its next
+page's first beats arrive.  At 80 cycles of latency on a 512-cycle page
+that is about 14% of the lane's time, so the 900 lines per kcycle are out
+of reach with the current lane.  This is an open item, and the workload
+run's figure will show the shortfall.  The planned fix is a next-page
+entry per lane, which fetches the next page's first beats while the
+current page decodes.
+
+Model checking
+--------------
+
+The fill-order protocol and the matcher's read-modify-write pipeline were
+checked in Murphi before the matcher and reorder buffer RTL was written.
+The models are in ``model/murphi/`` and ``make -f model/model.mk model``
+checks them with rumur.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 18
+
+   * - Model
+     - Size
+     - States
+   * - ``fill_order.m``, one reset
+     - 2 lanes, 3 pages, 2 lines a page, 2 slots, one beat a line
+     - 3,015,053
+   * - ``fill_order.m``, one switch
+     - as above
+     - 6,546,854
+   * - ``matcher_pipeline.m``
+     - 2 entries of one lane, 3 slots, one page change
+     - 22,644
+
+The message model checks ownership (a beat, flit or replay that a lane or
+entry does not expect is an error), data (each fill carries its own line,
+or the error of its page when its line was not decoded before the error),
+order (fills against the host's own queue of demands), credit conservation
+and deadlock.  The pipeline model checks that a lookup completes only
+slots that wait for its line, that a waiting slot's entry stays live, that
+each fill carries its own line from the head bypass or the reorder buffer,
+and deadlock.  With reset and switch together the message model passed 20
+million states without finishing in five minutes, so it is run once with
+one reset and once with one switch.
+
+.. list-table:: Counterexamples
+   :header-rows: 1
+   :widths: 6 34 60
+
+   * - Case
+     - Rule broken
+     - Failing sequence
+   * - C1
+     - lookup not compared with the demand pipeline
+     - demand for an empty entry at *c0*, its line decoded at *c1*; the
+       lookup reads the unwritten word and completes slots that do not wait
+   * - C2
+     - lookup merges but keeps the read-stage demand
+     - demands for lines 0 and 1 at *c0* and *c1*, line 1 decoded at *c2*,
+       a demand that replays line 1 at *c3*; the kept demand completes its
+       slot a second time at the replay
+   * - C3
+     - no forwarding to a merging demand
+     - two demands for one line in consecutive cycles; the second reads
+       the word before the first one's write
+   * - C4
+     - decoded bit seen one cycle late
+     - line decoded at *c0*, demand at *c1* waits for a decode that has
+       passed (deadlock)
+   * - C5
+     - common line stored at the oldest waiting slot
+     - slots 0, 1 and 2 wait on one line; after slots 0 and 1 leave, slot 2
+       reads a freed entry
+   * - C6
+     - error status given to every waiting slot
+     - demand for a decoded line waits on its replay when a decode error
+       ends the page; the replay finds no waiting slot
+   * - C7
+     - lane freed on its end flit
+     - decode error with a beat still in a landing register; the credit is
+       lost
+   * - C8
+     - one replay for each demand
+     - two demands for one decoded line; the second replay finds no
+       waiting slot
+   * - C9
+     - sender keeps reads from before reset
+     - a beat requested before reset reaches a lane with no page
+   * - C10
+     - old clock stopped before the read-data sender sees busy
+     - a beat arrives while the core clock is stopped
+   * - C11
+     - old clock stopped before the request sender sees busy
+     - a request arrives while the core clock is stopped
+   * - C12
+     - replay decided after the demand's own slot is added
+     - a demand for a line decoded long before is never replayed
+       (deadlock)
+
+Each counterexample is a required case of the demand path's unit
+testbench or of the top-level testbench.  Two weakened rules were not
+caught, and the reasons are known.  Freeing a
+lane while a slot still waits passed, because the message model has no
+crossbar latency and a waiting slot there always has its replay queued in
+the lane.  Granting credits while busy is high passed, because the model
+has no cycle timing at the switch.  Both rules stay in the design and are
+covered by the testbench.
+
+The message model leaves out the crossbar's latency, staging writes and
+``stg_ready``, ``LANE_ENABLE``, ``mpll_locked``, the 2-cycle ready latency
+(the host stops when it samples busy), beats out of order, a reset during
+a switch, and any liveness property beyond deadlock.  A beat there stands
+for one line of output.  The pipeline model leaves out errors, the
+reorder buffer macro's port and holding register (a line is stored in the
+cycle its lookup completes), the second matcher macro, and the fill
+register timing.
+
+Reference model
+---------------
+
+``model/page_format.py`` encodes pages of chosen kinds and decodes a page
+to its 4096 bytes or its decode error and error point.
+``model/fill_order.py`` gives, for demands in acceptance order and the
+outcome of each page, the expected fills and staging writes.
+``model/make_cases.py`` writes the pages in ``tests/cases/pages/`` with
+their staged lines, one 64-byte word a line with byte 0 in the low bits.
+The model's tests run with ``python3 -m unittest discover -s
+tests/model``.
