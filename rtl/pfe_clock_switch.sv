@@ -1,0 +1,185 @@
+module pfe_clock_switch (
+  input  logic mclk,
+  input  logic lclk,
+  input  logic tclk,
+  input  logic mclk_rst,
+  input  logic lclk_rst,
+  input  logic test_mode,
+  input  logic scan_en,
+  input  logic mpll_locked,
+
+  output logic core_clk,
+
+  input  logic clk,
+  input  logic rst,
+  input  logic cfg_clock_valid,
+  input  logic cfg_clock_mclk,
+  output logic quiesce,
+  output logic clksw_busy,
+  output logic clksw_sel
+);
+
+  logic mpll_locked_sync;
+  logic target_mclk;
+  logic accept;
+  logic start;
+  logic done;
+  logic mclk_on;
+  logic lclk_on;
+
+  // quiesce sequencer
+  pfe_sync u_sync_mpll_locked (
+    .clk(clk),
+    .rst(1'b0),
+    .d(mpll_locked),
+    .q(mpll_locked_sync)
+  );
+
+  assign accept = cfg_clock_valid & ~clksw_busy & ~test_mode;
+  assign start = accept & (cfg_clock_mclk != clksw_sel) & (mpll_locked_sync | ~cfg_clock_mclk);
+
+  // the new side reports itself on only while the core clock is stopped, so this needs no synchronizer
+  assign done = clksw_busy & (target_mclk ? mclk_on : lclk_on);
+
+  // quiesce rises with the decision, one cycle ahead of clksw_busy, so that no transfer starts while busy is seen
+  assign quiesce = start | clksw_busy;
+
+  // intake holds a second CLOCK_SELECT until busy falls
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(cfg_clock_valid && clksw_busy))
+        else $error("CLOCK_SELECT passed on during a switch");
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clksw_busy <= 1'b0;
+      clksw_sel <= 1'b0;
+      target_mclk <= 1'b0;
+    end else begin
+      if (start) begin
+        clksw_busy <= 1'b1;
+        target_mclk <= cfg_clock_mclk;
+      end else if (done) begin
+        clksw_busy <= 1'b0;
+        clksw_sel <= target_mclk;
+      end
+    end
+  end
+
+  // one more cycle on the old clock before the synchronizers see the request
+  logic switch_mclk;
+  logic want_mclk;
+  logic want_lclk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      switch_mclk <= 1'b0;
+    end else begin
+      switch_mclk <= target_mclk;
+    end
+  end
+
+  // test mode is static and forces lclk ahead of the synchronizers
+  assign want_mclk = switch_mclk & ~test_mode;
+  assign want_lclk = ~want_mclk;
+
+  // mclk side
+  logic want_mclk_sync;
+  logic lclk_on_at_mclk;
+  logic enable_mclk;
+  logic gated_mclk;
+
+  pfe_sync u_sync_want_mclk (
+    .clk(mclk),
+    .rst(mclk_rst),
+    .d(want_mclk),
+    .q(want_mclk_sync)
+  );
+
+  pfe_sync #(.RESET_VALUE(1'b1)) u_sync_lclk_on (
+    .clk(mclk),
+    .rst(mclk_rst),
+    .d(lclk_on),
+    .q(lclk_on_at_mclk)
+  );
+
+  assign enable_mclk = want_mclk_sync & ~lclk_on_at_mclk;
+
+  // the side's state is taken on the falling edge, when the gate's latch takes the same enable
+  always_ff @(negedge mclk or posedge mclk_rst) begin
+    if (mclk_rst) begin
+      mclk_on <= 1'b0;
+    end else begin
+      mclk_on <= enable_mclk;
+    end
+  end
+
+  pfe_clock_gate u_gate_mclk (
+    .CLK(mclk),
+    .ENA(enable_mclk),
+    .SE(1'b0),
+    .GCLK(gated_mclk)
+  );
+
+  // lclk side, enabled from reset
+  logic want_lclk_sync;
+  logic mclk_on_at_lclk;
+  logic enable_lclk;
+  logic gated_lclk;
+
+  pfe_sync #(.RESET_VALUE(1'b1)) u_sync_want_lclk (
+    .clk(lclk),
+    .rst(lclk_rst),
+    .d(want_lclk),
+    .q(want_lclk_sync)
+  );
+
+  pfe_sync u_sync_mclk_on (
+    .clk(lclk),
+    .rst(lclk_rst),
+    .d(mclk_on),
+    .q(mclk_on_at_lclk)
+  );
+
+  assign enable_lclk = want_lclk_sync & ~mclk_on_at_lclk;
+
+  always_ff @(negedge lclk or posedge lclk_rst) begin
+    if (lclk_rst) begin
+      lclk_on <= 1'b1;
+    end else begin
+      lclk_on <= enable_lclk;
+    end
+  end
+
+  pfe_clock_gate u_gate_lclk (
+    .CLK(lclk),
+    .ENA(enable_lclk),
+    .SE(1'b0),
+    .GCLK(gated_lclk)
+  );
+
+  // join and test clock
+  logic switched_clk;
+  logic shift;
+  logic shift_n;
+
+  OR2x2_ASAP7_75t_R u_clock_join (
+    .A(gated_mclk),
+    .B(gated_lclk),
+    .Y(switched_clk)
+  );
+
+  assign shift = test_mode & scan_en;
+  assign shift_n = ~shift;
+
+  AO22x2_ASAP7_75t_R u_core_clock_mux (
+    .A1(tclk),
+    .A2(shift),
+    .B1(switched_clk),
+    .B2(shift_n),
+    .Y(core_clk)
+  );
+
+endmodule

@@ -1,0 +1,437 @@
+`timescale 1ns/1ps
+
+module clock_switch_tb;
+
+  localparam int LANES = 8;
+  localparam real MCLK_PERIOD = 0.714;
+  localparam real LCLK_PERIOD = 1.0;
+  localparam real TCLK_PERIOD = 10.0;
+  localparam real SHORTEST_PHASE = 0.357;
+  localparam real SWITCH_LIMIT = 8.0;
+  localparam int PAGE_LEN = 4114;
+
+  logic mclk = 1'b0;
+  logic lclk = 1'b0;
+  logic tclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic mpll_locked = 1'b1;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  logic rdreq_valid;
+  logic rdreq_ready = 1'b0;
+  logic [45:0] rdreq_addr;
+  logic [9:0] rdreq_tag;
+  logic rdat_valid = 1'b0;
+  logic [511:0] rdat_data = '0;
+  logic [9:0] rdat_tag = '0;
+  logic rdat_error = 1'b0;
+  logic [LANES-1:0] rdat_credit;
+  logic rdat_flush;
+  logic clksw_busy;
+  logic clksw_sel;
+  logic stg_valid;
+  logic stg_ready = 1'b0;
+  logic [511:0] stg_data;
+  logic [45:0] stg_addr;
+  logic stg_last;
+  logic fill_valid;
+  logic fill_ready = 1'b0;
+  logic [511:0] fill_data;
+  logic [11:0] fill_tag;
+  logic [3:0] fill_status;
+  logic req_valid = 1'b0;
+  logic req_ready;
+  logic [127:0] req_data = '0;
+
+  kerava_pfe dut (.*);
+
+  int errors = 0;
+  int switches = 0;
+  int refusals = 0;
+  int phases = 0;
+  real shortest_high = 1.0e9;
+  real shortest_low = 1.0e9;
+  real longest_switch = 0.0;
+  bit check_fills;
+
+  task automatic fail(input string text);
+    errors++;
+    $display("ERROR %0t %s", $realtime, text);
+  endtask
+
+  // source clocks with random phase
+  real mclk_phase;
+  real lclk_phase;
+
+  initial begin
+    mclk_phase = real'($urandom_range(0, 713)) / 1000.0;
+    lclk_phase = real'($urandom_range(0, 999)) / 1000.0;
+    #(mclk_phase);
+    forever #(MCLK_PERIOD / 2.0) mclk = ~mclk;
+  end
+
+  initial begin
+    #(lclk_phase);
+    forever #(LCLK_PERIOD / 2.0) lclk = ~lclk;
+  end
+
+  initial begin
+    forever #(TCLK_PERIOD / 2.0) tclk = ~tclk;
+  end
+
+  // phase widths at the switch output
+  real last_edge = 0.0;
+  bit measuring = 1'b0;
+
+  always @(`CORE_CLOCK) begin
+    real width;
+    width = $realtime - last_edge;
+    if (measuring) begin
+      phases++;
+      if (`CORE_CLOCK == 1'b0) begin
+        if (width < shortest_high) shortest_high = width;
+        if (width < SHORTEST_PHASE - 0.0005) fail($sformatf("high phase of %0.3f ns", width));
+      end else begin
+        if (width < shortest_low) shortest_low = width;
+        if (width < SHORTEST_PHASE - 0.0005) fail($sformatf("low phase of %0.3f ns", width));
+      end
+    end
+    last_edge = $realtime;
+  end
+
+`ifdef SWITCH_STATUS
+  // the switch's side status is read by the core without a synchronizer, so it must never move near a core edge
+  real status_change = -100.0;
+  real core_rise = -100.0;
+
+  always @(`SWITCH_STATUS) begin
+    status_change = $realtime;
+    if (measuring && status_change - core_rise < 0.1) fail("switch status moved just after a core clock edge");
+  end
+
+  always @(posedge `CORE_CLOCK) begin
+    core_rise = $realtime;
+    if (measuring && core_rise - status_change < 0.1) fail("switch status moved just before a core clock edge");
+  end
+`endif
+
+  // page contents
+  function automatic logic [7:0] literal_byte(input logic [45:0] caddr, input int index);
+    return 8'((caddr * 37) + (index * 11) + (index >> 8));
+  endfunction
+
+  function automatic logic [7:0] compressed_byte(input logic [45:0] caddr, input int offset);
+    if (offset == 0) return 8'hf0;
+    if (offset <= 16) return 8'hff;
+    if (offset == 17) return 8'h01;
+    if (offset < PAGE_LEN) return literal_byte(caddr, offset - 18);
+    return 8'h00;
+  endfunction
+
+  // request sender, ready latency 2
+  logic req_ready_seen = 1'b0;
+  bit send_pending = 1'b0;
+  logic [127:0] send_packet;
+  real packet_taken = 0.0;
+  bit packet_sent = 1'b0;
+
+  always @(posedge `CORE_CLOCK) begin
+    bit allowed;
+    allowed = req_ready_seen;
+    req_ready_seen <= req_ready;
+    if (req_valid) begin
+      packet_taken = $realtime;
+      packet_sent = 1'b1;
+    end
+    if (send_pending && allowed) begin
+      req_valid <= 1'b1;
+      req_data <= send_packet;
+      send_pending = 1'b0;
+    end else begin
+      req_valid <= 1'b0;
+    end
+  end
+
+  bit sender_taken = 1'b0;
+
+  task automatic send(input logic [127:0] packet);
+    wait (!sender_taken);
+    sender_taken = 1'b1;
+    send_packet = packet;
+    send_pending = 1'b1;
+    packet_sent = 1'b0;
+    wait (packet_sent);
+    sender_taken = 1'b0;
+  endtask
+
+  function automatic logic [127:0] clock_packet(input bit select_mclk);
+    return {1'b1, 87'd0, 8'h00, 31'd0, select_mclk};
+  endfunction
+
+  int pages_sent = 0;
+  logic [45:0] page_caddr [int];
+  int lines_seen [int];
+
+  logic [45:0] demand_caddr [int];
+  int demand_line [int];
+
+  task automatic send_demand(input int page);
+    logic [45:0] caddr;
+    logic [39:0] frame;
+    int line;
+    caddr = 46'h100 + 46'(page) * 46'h80;
+    frame = 40'h5000 + 40'(page);
+    line = $urandom_range(0, 63);
+    page_caddr[int'(frame)] = caddr;
+    lines_seen[int'(frame)] = 0;
+    demand_caddr[page] = caddr;
+    demand_line[page] = line;
+    send({1'b0, 12'(page), 6'(line), caddr, 13'(PAGE_LEN), frame, 10'd0});
+    pages_sent++;
+  endtask
+
+  // read requests and read data
+  typedef struct {
+    logic [45:0] addr;
+    logic [9:0] tag;
+    longint due;
+  } read_t;
+
+  read_t reads [LANES][$];
+  int credits [LANES];
+  longint cycle = 0;
+  logic [1:0] rdreq_ready_seen = 2'b00;
+  int rdreq_count = 0;
+
+  always @(posedge `CORE_CLOCK) begin
+    bit sent;
+    cycle++;
+    if (rdreq_valid && !rdreq_ready_seen[1]) fail("rdreq_valid without ready two cycles before");
+    rdreq_ready_seen <= {rdreq_ready_seen[0], rdreq_ready};
+    rdreq_ready <= $urandom_range(0, 7) != 0;
+    if (rdreq_valid) begin
+      read_t item;
+      item.addr = rdreq_addr;
+      item.tag = rdreq_tag;
+      item.due = cycle + longint'($urandom_range(12, 40));
+      reads[rdreq_tag[9:7]].push_back(item);
+      rdreq_count++;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rdat_flush) credits[lane] = 0;
+      else if (rdat_credit[lane]) credits[lane]++;
+      if (credits[lane] > 2) fail($sformatf("lane %0d holds %0d credits", lane, credits[lane]));
+    end
+    if (rdat_flush) begin
+      for (int lane = 0; lane < LANES; lane++) reads[lane].delete();
+    end
+    sent = 1'b0;
+    if (!clksw_busy) begin
+      for (int step = 0; step < LANES && !sent; step++) begin
+        int lane;
+        lane = (int'(cycle) + step) % LANES;
+        if (reads[lane].size() != 0 && credits[lane] > 0 && reads[lane][0].due <= cycle) begin
+          read_t item;
+          logic [45:0] caddr;
+          int beat;
+          item = reads[lane].pop_front();
+          beat = int'(item.tag[6:0]);
+          caddr = item.addr - 46'(beat);
+          for (int index = 0; index < 64; index++) begin
+            rdat_data[8 * index +: 8] <= compressed_byte(caddr, 64 * beat + index);
+          end
+          rdat_tag <= item.tag;
+          credits[lane]--;
+          sent = 1'b1;
+        end
+      end
+    end
+    rdat_valid <= sent;
+  end
+
+  // staging receiver
+  logic [1:0] stg_ready_seen = 2'b00;
+  int staged = 0;
+
+  always @(posedge `CORE_CLOCK) begin
+    if (stg_valid) begin
+      int frame;
+      int line;
+      frame = int'(stg_addr[45:6]);
+      line = int'(stg_addr[5:0]);
+      if (!stg_ready_seen[1]) fail("stg_valid without ready two cycles before");
+      if (!page_caddr.exists(frame)) begin
+        fail($sformatf("staging write to unknown frame %0h", frame));
+      end else begin
+        for (int index = 0; index < 64; index++) begin
+          if (stg_data[8 * index +: 8] !== literal_byte(page_caddr[frame], 64 * line + index)) begin
+            fail($sformatf("frame %0h line %0d byte %0d wrong", frame, line, index));
+            break;
+          end
+        end
+        if (line != lines_seen[frame]) fail($sformatf("frame %0h line %0d out of order", frame, line));
+        if (stg_last != (line == 63)) fail("stg_last wrong");
+        lines_seen[frame] = line + 1;
+      end
+      staged++;
+    end
+    stg_ready_seen <= {stg_ready_seen[0], stg_ready};
+    stg_ready <= $urandom_range(0, 5) != 0;
+  end
+
+  // fill receiver
+  int fills = 0;
+  logic [1:0] fill_ready_seen = 2'b00;
+
+  always @(posedge `CORE_CLOCK) begin
+    if (fill_valid) begin
+      if (!fill_ready_seen[1]) fail("fill_valid without ready two cycles before");
+      if (fill_tag != 12'(fills)) fail($sformatf("fill tag %0d, expected %0d", fill_tag, fills));
+      if (fill_status != 4'd0) fail($sformatf("fill status %0d", fill_status));
+      if (demand_caddr.exists(fills)) begin
+        for (int index = 0; index < 64; index++) begin
+          if (fill_data[8 * index +: 8] !== literal_byte(demand_caddr[fills], 64 * demand_line[fills] + index)) begin
+            fail($sformatf("fill %0d byte %0d wrong", fills, index));
+            break;
+          end
+        end
+      end
+      fills++;
+    end
+    fill_ready_seen <= {fill_ready_seen[0], fill_ready};
+    fill_ready <= $urandom_range(0, 3) != 0;
+  end
+
+  // nothing starts while busy is high
+  always @(posedge `CORE_CLOCK) begin
+    if (rst_n && clksw_busy) begin
+      if (rdreq_valid) fail("rdreq_valid while clksw_busy");
+      if (stg_valid) fail("stg_valid while clksw_busy");
+      if (fill_valid) fail("fill_valid while clksw_busy");
+      if (rdat_credit != '0) fail("rdat_credit while clksw_busy");
+      if (req_ready) fail("req_ready while clksw_busy");
+    end
+  end
+
+  // switch time and old-clock cycles
+  real busy_rise = 0.0;
+  int edges_while_busy = 0;
+
+  always @(posedge `CORE_CLOCK) begin
+    if (clksw_busy) edges_while_busy++;
+  end
+
+  always @(posedge clksw_busy) begin
+    busy_rise = $realtime;
+    edges_while_busy = 0;
+  end
+
+  task automatic request_switch(input bit select_mclk);
+    bit expected;
+    bit old_select;
+    real taken;
+    real elapsed;
+    old_select = clksw_sel;
+    expected = (select_mclk != old_select) && (mpll_locked || !select_mclk);
+    send(clock_packet(select_mclk));
+    taken = packet_taken;
+    for (int count = 0; count < 6 && !clksw_busy; count++) @(posedge `CORE_CLOCK);
+    if (!expected) begin
+      if (clksw_busy) fail("a switch started that should have been refused");
+      if (clksw_sel != old_select) fail("clksw_sel moved on a refused switch");
+      if (select_mclk && !mpll_locked) refusals++;
+      return;
+    end
+    if (!clksw_busy) begin
+      fail("no switch after CLOCK_SELECT");
+      return;
+    end
+    if (busy_rise - taken > (select_mclk ? LCLK_PERIOD : MCLK_PERIOD) + 0.01) fail("clksw_busy rose late");
+    wait (!clksw_busy);
+    elapsed = ($realtime - taken) / LCLK_PERIOD;
+    if (elapsed > longest_switch) longest_switch = elapsed;
+    if (elapsed > SWITCH_LIMIT) fail($sformatf("switch took %0.2f LCLK cycles", elapsed));
+    if (edges_while_busy < 4) fail($sformatf("only %0d core edges while busy", edges_while_busy));
+    if (clksw_sel != select_mclk) fail("clksw_sel did not follow the switch");
+    switches++;
+  endtask
+
+  // stimulus
+  int switch_target;
+  int page_target;
+
+  initial begin
+    if (!$value$plusargs("switches=%d", switch_target)) switch_target = 200;
+    if (!$value$plusargs("pages=%d", page_target)) page_target = 48;
+    check_fills = !$test$plusargs("nofills");
+
+    #20;
+    rst_n = 1'b1;
+    repeat (20) @(posedge `CORE_CLOCK);
+    measuring = 1'b1;
+
+    fork
+      begin
+        for (int page = 0; page < page_target; page++) begin
+          repeat ($urandom_range(20, 120)) @(posedge `CORE_CLOCK);
+          send_demand(page);
+        end
+      end
+    join_none
+
+    for (int index = 0; index < switch_target; index++) begin
+      repeat ($urandom_range(3, 60)) @(posedge `CORE_CLOCK);
+      #($urandom_range(0, 999) / 1000.0);
+      if (clksw_sel == 1'b0 && $urandom_range(0, 5) == 0) begin
+        mpll_locked = 1'b0;
+        repeat (4) @(posedge `CORE_CLOCK);
+        request_switch(1'b1);
+        mpll_locked = 1'b1;
+        repeat (4) @(posedge `CORE_CLOCK);
+      end
+      if ($urandom_range(0, 7) == 0) begin
+        request_switch(clksw_sel);
+      end
+      request_switch(!clksw_sel);
+    end
+
+    wait (pages_sent == page_target);
+    for (int count = 0; count < 30000 && !(staged == 64 * page_target && (!check_fills || fills == page_target)); count++) begin
+      @(posedge lclk);
+    end
+    repeat (50) @(posedge `CORE_CLOCK);
+    finish_test();
+  end
+
+  initial begin
+    #200000;
+    fail("watchdog");
+    finish_test();
+  end
+
+  task automatic finish_test();
+    if (staged != 64 * page_target) fail($sformatf("%0d staging lines of %0d", staged, 64 * page_target));
+    if (check_fills && fills != page_target) fail($sformatf("%0d fills of %0d", fills, page_target));
+    if (refusals == 0) fail("no switch toward MCLK was tried with mpll_locked low");
+    $display("FIGURE switches %0d", switches);
+    $display("FIGURE refused %0d", refusals);
+    $display("FIGURE phases %0d", phases);
+    $display("FIGURE shortest_high_ns %0.3f", shortest_high);
+    $display("FIGURE shortest_low_ns %0.3f", shortest_low);
+    $display("FIGURE longest_switch_lclk_cycles %0.2f", longest_switch);
+    $display("FIGURE staging_lines %0d", staged);
+    if (check_fills) $display("FIGURE fills %0d", fills);
+    else $display("fills not checked");
+    if (errors == 0) begin
+      $display("CLOCK SWITCH PASS");
+      $finish;
+    end else begin
+      $display("CLOCK SWITCH FAIL %0d errors", errors);
+      $fatal(1, "clock switch test failed");
+    end
+  endtask
+
+endmodule

@@ -1,0 +1,583 @@
+`timescale 1ns/1ps
+
+module pfe_lane_tb;
+
+  localparam int G_LITERAL = 0;
+  localparam int G_LONG = 1;
+  localparam int G_SHORT = 2;
+  localparam int G_MIXED = 3;
+  localparam int G_EXTENSION = 4;
+  localparam int G_MATCH_END = 5;
+
+  localparam int E_NONE = 0;
+  localparam int E_OFFSET_ZERO = 1;
+  localparam int E_OFFSET_FAR = 2;
+  localparam int E_OVERFLOW = 3;
+  localparam int E_LEFTOVER = 4;
+  localparam int E_SHORT_CLEN = 5;
+  localparam int E_CLEN_ZERO = 6;
+  localparam int E_CLEN_BIG = 7;
+  localparam int E_BEAT = 8;
+  localparam int E_NO_LAST_TOKEN = 9;
+
+  localparam int NO_LIMIT = 1 << 30;
+
+  logic         clk = 1'b0;
+  logic         rst;
+  logic         start_valid;
+  logic [12:0]  start_clen;
+  logic [39:0]  start_frame;
+  logic         beat_valid;
+  logic [511:0] beat_data;
+  logic         beat_error;
+  logic         lane_credit;
+  logic         lane_space;
+  logic         lane_ended;
+  logic         lane_idle;
+  logic         replay_valid;
+  logic [5:0]   replay_line;
+  logic         replay_ready;
+  logic         out_valid;
+  logic         out_ready;
+  logic [1:0]   out_kind;
+  logic [5:0]   out_line;
+  logic [511:0] out_data;
+  logic [3:0]   out_status;
+  logic [39:0]  out_frame;
+
+  always #5 clk = ~clk;
+
+  pfe_lane #(.LANE_ID(3)) dut (
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (1'b0),
+    .start_valid  (start_valid),
+    .start_clen   (start_clen),
+    .start_frame  (start_frame),
+    .beat_valid   (beat_valid),
+    .beat_data    (beat_data),
+    .beat_error   (beat_error),
+    .lane_credit  (lane_credit),
+    .lane_space   (lane_space),
+    .lane_ended   (lane_ended),
+    .lane_idle    (lane_idle),
+    .replay_valid (replay_valid),
+    .replay_line  (replay_line),
+    .replay_ready (replay_ready),
+    .out_valid    (out_valid),
+    .out_ready    (out_ready),
+    .out_kind     (out_kind),
+    .out_line     (out_line),
+    .out_data     (out_data),
+    .out_status   (out_status),
+    .out_frame    (out_frame)
+  );
+
+  // page under test
+
+  byte unsigned comp [8192];
+  byte unsigned plain [4096];
+  byte unsigned expect_out [4096];
+  int comp_len;
+  int expect_status;
+  int expect_bytes;
+  int expect_lines;
+  int errors = 0;
+  int pages = 0;
+
+  task automatic check(logic condition, string message);
+    if (condition !== 1'b1) begin
+      errors++;
+      $error("page %0d: %s", pages, message);
+    end
+  endtask
+
+  // page generator
+
+  task automatic emit(int value);
+    comp[comp_len] = value[7:0];
+    comp_len++;
+  endtask
+
+  task automatic emit_extension(int value);
+    while (value >= 255) begin
+      emit(255);
+      value -= 255;
+    end
+    emit(value);
+  endtask
+
+  function automatic int pick(int low, int high);
+    return (high <= low) ? low : int'($urandom_range(high, low));
+  endfunction
+
+  function automatic int pick_literal(int mode, int op, int remaining);
+    int count;
+    int choices [7] = '{15, 16, 269, 270, 525, 600, 14};
+    case (mode)
+      G_LITERAL: count = remaining;
+      G_LONG: count = pick(1, 64);
+      G_SHORT: count = pick(0, 6);
+      G_MIXED: count = (pick(0, 9) == 0) ? pick(100, 600) : pick(0, 20);
+      G_EXTENSION: count = choices[pick(0, 6)];
+      default: count = pick(0, 10);
+    endcase
+    if (op == 0 && count == 0) begin
+      count = 1;
+    end
+    return (count > remaining) ? remaining : count;
+  endfunction
+
+  function automatic int pick_match(int mode, int room);
+    int length;
+    int choices [6] = '{19, 18, 273, 274, 532, 300};
+    case (mode)
+      G_LONG: length = pick(100, 800);
+      G_SHORT: length = pick(4, 24);
+      G_MIXED: length = (pick(0, 4) == 0) ? pick(100, 400) : pick(4, 40);
+      G_EXTENSION: length = choices[pick(0, 5)];
+      default: length = pick(4, 60);
+    endcase
+    return (length > room) ? room : length;
+  endfunction
+
+  function automatic int pick_offset(int mode, int op);
+    int offset;
+    int choices [9] = '{8, 16, 24, 32, 33, 39, 40, 64, 1000};
+    case (mode)
+      G_LONG: offset = (pick(0, 9) == 0) ? op : choices[pick(0, 8)];
+      G_SHORT: offset = (pick(0, 3) == 0) ? pick(13, 48) : pick(1, 12);
+      G_MIXED: offset = (pick(0, 1) == 0) ? pick(1, 40) : pick(1, op);
+      G_EXTENSION: offset = pick(1, 70);
+      default: offset = pick(1, 100);
+    endcase
+    return (offset > op) ? op : offset;
+  endfunction
+
+  task automatic build_page(int mode, int error_kind);
+    int op;
+    int sequence_number;
+    int bad_sequence;
+    int literal;
+    int length;
+    int offset;
+    int remaining;
+    bit last;
+    comp_len = 0;
+    op = 0;
+    sequence_number = 0;
+    bad_sequence = ((error_kind == E_OFFSET_ZERO) || (error_kind == E_OFFSET_FAR)) ? pick(0, 5) : -1;
+    forever begin
+      remaining = 4096 - op;
+      literal = pick_literal(mode, op, remaining);
+      last = (mode == G_LITERAL) || (remaining - literal < 4);
+      length = 0;
+      if (last) begin
+        literal = remaining;
+        if (error_kind == E_OVERFLOW) begin
+          literal = remaining + pick(1, 20);
+        end
+      end else begin
+        length = pick_match(mode, remaining - literal);
+        if ((mode == G_MATCH_END) && (remaining - literal <= 300)) begin
+          length = remaining - literal;
+        end
+      end
+      emit(((literal >= 15) ? 15 : literal) * 16 + (last ? 0 : ((length - 4 >= 15) ? 15 : length - 4)));
+      if (literal >= 15) begin
+        emit_extension(literal - 15);
+      end
+      for (int i = 0; i < literal; i++) begin
+        if (op < 4096) begin
+          plain[op] = 8'($urandom);
+          emit(plain[op]);
+        end else begin
+          emit(8'($urandom));
+        end
+        op++;
+      end
+      if (last) begin
+        break;
+      end
+      offset = pick_offset(mode, op);
+      if (sequence_number == bad_sequence) begin
+        offset = (error_kind == E_OFFSET_ZERO) ? 0 : op + pick(1, 200);
+      end
+      emit(offset % 256);
+      emit(offset / 256);
+      if (length - 4 >= 15) begin
+        emit_extension(length - 19);
+      end
+      for (int i = 0; i < length; i++) begin
+        plain[op] = (offset == 0 || offset > op) ? 8'd0 : plain[op - offset];
+        op++;
+      end
+      sequence_number++;
+      if (op == 4096) begin
+        if (error_kind == E_OVERFLOW) begin
+          emit(8'h30);
+          repeat (3) begin
+            emit(8'($urandom));
+          end
+        end else if (error_kind != E_NO_LAST_TOKEN) begin
+          emit(0);
+        end
+        break;
+      end
+    end
+  endtask
+
+  // reference decode
+
+  // The lane reads input and writes output in chunks of up to 8 bytes, and
+  // a chunk that would pass a limit ends the page before any of it is written,
+  // so the reference checks limits chunk by chunk in the same way.
+  function automatic int short_input(int ip, int count, int clen, int available);
+    if (ip + count > clen) begin
+      return 1;
+    end
+    if (ip + count > available) begin
+      return 2;
+    end
+    return -1;
+  endfunction
+
+  task automatic read_extension(inout int ip, inout int total, input int clen, input int available);
+    int value;
+    do begin
+      expect_status = short_input(ip, 1, clen, available);
+      if (expect_status >= 0) begin
+        return;
+      end
+      value = comp[ip];
+      ip++;
+      total = (total + value > 8191) ? 8191 : total + value;
+    end while (value == 255);
+  endtask
+
+  task automatic reference_decode(int clen, int available);
+    int ip;
+    int op;
+    int token;
+    int literal;
+    int length;
+    int offset;
+    int count;
+    expect_status = (clen == 0 || clen > 4352) ? 1 : -1;
+    ip = 0;
+    op = 0;
+    while (expect_status < 0) begin
+      expect_status = short_input(ip, 1, clen, available);
+      if (expect_status >= 0) break;
+      token = comp[ip];
+      ip++;
+      literal = token / 16;
+      if (literal == 15) begin
+        read_extension(ip, literal, clen, available);
+        if (expect_status >= 0) break;
+      end
+
+      while (literal > 0) begin
+        count = (literal > 8) ? 8 : literal;
+        expect_status = (op + count > 4096) ? 1 : short_input(ip, count, clen, available);
+        if (expect_status >= 0) break;
+        for (int i = 0; i < count; i++) begin
+          expect_out[op] = comp[ip];
+          op++;
+          ip++;
+        end
+        literal -= count;
+      end
+      if (expect_status >= 0) break;
+
+      if (op == 4096) begin
+        expect_status = (ip == clen) ? 0 : 1;
+        break;
+      end
+
+      expect_status = short_input(ip, 2, clen, available);
+      if (expect_status >= 0) break;
+      offset = comp[ip] + 256 * comp[ip + 1];
+      ip += 2;
+      if (offset == 0 || offset > op) begin
+        expect_status = 1;
+        break;
+      end
+      length = token % 16 + 4;
+      if (length == 19) begin
+        read_extension(ip, length, clen, available);
+        if (expect_status >= 0) break;
+      end
+
+      while (length > 0) begin
+        count = (length > 8) ? 8 : length;
+        if (op + count > 4096) begin
+          expect_status = 1;
+          break;
+        end
+        for (int i = 0; i < count; i++) begin
+          expect_out[op] = expect_out[op - offset];
+          op++;
+        end
+        length -= count;
+      end
+    end
+    expect_bytes = op;
+    expect_lines = (expect_status == 0) ? 64 : ((op / 64 > 63) ? 63 : op / 64);
+  endtask
+
+  function automatic logic [511:0] expect_line(int line);
+    logic [511:0] data;
+    for (int i = 0; i < 64; i++) begin
+      data[i*8 +: 8] = expect_out[line * 64 + i];
+    end
+    return data;
+  endfunction
+
+  // one page through the lane
+
+  int cycle = 0;
+  int page_cycles;
+
+  task automatic step();
+    @(posedge clk);
+    #1;
+    cycle++;
+  endtask
+
+  task automatic run_page(int mode, int error_kind, bit stress, int replays, int latency, string name, int reset_at = 0);
+    int clen;
+    int beats;
+    int error_beat;
+    int issued;
+    int delivered;
+    int credits;
+    int spaced;
+    int ready_time [128];
+    int lines_seen;
+    int queue [$];
+    bit end_seen;
+    bit replay_active;
+    int replays_left;
+    int start_cycle;
+    int end_cycle;
+    int timeout;
+    logic [39:0] frame;
+
+    pages++;
+    build_page(mode, error_kind);
+    clen = comp_len;
+    case (error_kind)
+      E_LEFTOVER: begin
+        repeat (pick(1, 10)) begin
+          emit(8'($urandom));
+        end
+        clen = comp_len;
+      end
+      E_SHORT_CLEN: clen = comp_len - pick(1, 40);
+      E_CLEN_ZERO: clen = 0;
+      E_CLEN_BIG: clen = pick(4353, 5000);
+      default: clen = comp_len;
+    endcase
+    for (int i = comp_len; i < 8192; i++) begin
+      comp[i] = 8'($urandom);
+    end
+    beats = (clen + 63) / 64;
+    error_beat = (error_kind == E_BEAT) ? pick(0, beats - 1) : -1;
+    reference_decode(clen, (error_beat >= 0) ? error_beat * 64 : NO_LIMIT);
+    if (error_kind == E_NONE) begin
+      check(expect_status == 0, "generator page does not decode cleanly in the reference");
+      for (int i = 0; i < 4096; i++) begin
+        if (expect_out[i] != plain[i]) begin
+          check(0, $sformatf("reference differs from generator at byte %0d", i));
+          break;
+        end
+      end
+    end
+    frame = {8'($urandom), 32'($urandom)};
+
+    start_valid = 1'b1;
+    start_clen = 13'(clen);
+    start_frame = frame;
+    start_cycle = cycle;
+    step();
+    start_valid = 1'b0;
+
+    issued = 0;
+    delivered = 0;
+    credits = 2;
+    spaced = 0;
+    lines_seen = 0;
+    end_seen = 0;
+    replay_active = 0;
+    replays_left = replays;
+    end_cycle = 0;
+    timeout = 30000;
+    forever begin
+      check(!$isunknown({lane_credit, lane_space, lane_ended, lane_idle, replay_ready, out_valid}), "control output unknown");
+      credits += int'(lane_credit);
+      spaced += int'(lane_space);
+
+      if (issued < beats && !lane_ended && issued - spaced < 10 && (!stress || pick(0, 3) != 0)) begin
+        ready_time[issued] = cycle + latency + (stress ? pick(0, 40) : 0);
+        issued++;
+      end
+
+      beat_valid = 1'b0;
+      beat_error = 1'b0;
+      if (delivered < issued && ready_time[delivered] <= cycle && credits > 0 && (!stress || pick(0, 2) != 0)) begin
+        beat_valid = 1'b1;
+        beat_error = delivered == error_beat;
+        for (int i = 0; i < 64; i++) begin
+          beat_data[i*8 +: 8] = comp[delivered * 64 + i];
+        end
+        credits--;
+        delivered++;
+      end
+
+      out_ready = stress ? (pick(0, 4) != 0) : 1'b1;
+      if (out_valid && out_ready) begin
+        check(out_frame == frame, "frame differs");
+        case (out_kind)
+          2'd0: begin
+            check(!end_seen, "decoded line after the end flit");
+            check(out_line == 6'(lines_seen), $sformatf("line %0d out of order, expected %0d", out_line, lines_seen));
+            check(lines_seen < expect_lines, $sformatf("line %0d beyond the %0d expected", out_line, expect_lines));
+            check(out_data == expect_line(out_line), $sformatf("line %0d data differs", out_line));
+            lines_seen++;
+          end
+          2'd1: begin
+            check(queue.size() > 0, "replayed line without a request");
+            if (queue.size() > 0) begin
+              check(out_line == 6'(queue[0]), $sformatf("replay line %0d, expected %0d", out_line, queue[0]));
+              check(out_data == expect_line(queue[0]), $sformatf("replay line %0d data differs", queue[0]));
+              void'(queue.pop_front());
+            end
+          end
+          default: begin
+            check(!end_seen, "second end flit");
+            check(lines_seen == expect_lines, $sformatf("end after %0d lines, expected %0d", lines_seen, expect_lines));
+            check(out_kind == ((expect_status == 0) ? 2'd2 : 2'd3), $sformatf("end kind %0d, expected status %0d", out_kind, expect_status));
+            check(out_status == 4'(expect_status), $sformatf("end status %0d, expected %0d", out_status, expect_status));
+            end_seen = 1;
+            end_cycle = cycle;
+          end
+        endcase
+      end
+
+      if (!replay_active) begin
+        replay_valid = 1'b0;
+        if (replays_left > 0 && lines_seen > 0 && pick(0, 15) == 0) begin
+          replay_valid = 1'b1;
+          replay_line = 6'(pick(0, lines_seen - 1));
+          replays_left--;
+        end
+      end
+      if (replay_valid && replay_ready) begin
+        queue.push_back(int'(replay_line));
+      end
+      replay_active = replay_valid && !replay_ready;
+      if (end_seen && lines_seen == 0) begin
+        replays_left = 0;
+      end
+
+      if (!end_seen) begin
+        check(!lane_idle, "lane idle before its end flit");
+      end
+      if (reset_at > 0 && cycle - start_cycle == reset_at) begin
+        beat_valid = 1'b0;
+        replay_valid = 1'b0;
+        rst = 1'b1;
+        repeat (3) begin
+          step();
+        end
+        rst = 1'b0;
+        check(lane_idle, "lane not idle after a reset in mid-page");
+        check(!out_valid && !lane_credit && !lane_space, "output after a reset in mid-page");
+        $display("page %0d reset after %0d cycles with %0d lines out: %s", pages, reset_at, lines_seen, name);
+        step();
+        return;
+      end
+      if (end_seen && delivered == issued && !beat_valid && lane_idle && !replay_valid && queue.size() == 0 && replays_left == 0) begin
+        break;
+      end
+      timeout--;
+      if (timeout == 0) begin
+        check(0, $sformatf("timeout: %0d lines, end %0d, beats %0d of %0d delivered", lines_seen, end_seen, delivered, beats));
+        break;
+      end
+      step();
+    end
+    beat_valid = 1'b0;
+    replay_valid = 1'b0;
+    check(lane_ended, "lane_ended low after the end");
+    check(credits == 2, $sformatf("%0d credits held after the page, expected 2", credits));
+    check(spaced == delivered, $sformatf("%0d space pulses for %0d beats", spaced, delivered));
+    page_cycles = end_cycle - start_cycle;
+    $display("page %0d clen %0d status %0d lines %0d cycles %0d: %s", pages, clen, expect_status, expect_lines, page_cycles, name);
+    step();
+  endtask
+
+  // test sequence
+
+  initial begin
+    rst = 1'b1;
+    start_valid = 1'b0;
+    start_clen = '0;
+    start_frame = '0;
+    beat_valid = 1'b0;
+    beat_data = '0;
+    beat_error = 1'b0;
+    replay_valid = 1'b0;
+    replay_line = '0;
+    out_ready = 1'b1;
+    repeat (5) step();
+    rst = 1'b0;
+    repeat (3) step();
+    check(!$isunknown({lane_credit, lane_space, lane_ended, lane_idle, replay_ready, out_valid}), "control output unknown after reset");
+    check(lane_idle, "lane not idle after reset");
+
+    run_page(G_LITERAL, E_NONE, 0, 0, 20, "all literal");
+    $display("FIGURE lane_cycles_all_literal %0d", page_cycles);
+    run_page(G_LONG, E_NONE, 0, 0, 20, "long matches");
+    $display("FIGURE lane_cycles_long_matches %0d", page_cycles);
+    run_page(G_SHORT, E_NONE, 0, 0, 20, "short overlapping");
+    $display("FIGURE lane_cycles_short_matches %0d", page_cycles);
+    run_page(G_MIXED, E_NONE, 0, 0, 20, "mixed");
+    run_page(G_EXTENSION, E_NONE, 0, 0, 20, "extension bytes");
+    run_page(G_MATCH_END, E_NONE, 0, 0, 20, "ends on a match");
+    run_page(G_MATCH_END, E_NO_LAST_TOKEN, 0, 0, 20, "no token after match");
+    run_page(G_MIXED, E_OFFSET_ZERO, 0, 0, 20, "offset zero");
+    run_page(G_SHORT, E_OFFSET_FAR, 0, 0, 20, "offset past output");
+    run_page(G_LONG, E_OVERFLOW, 0, 0, 20, "output past 4096");
+    run_page(G_LITERAL, E_OVERFLOW, 0, 0, 20, "literal past 4096");
+    run_page(G_MIXED, E_LEFTOVER, 0, 0, 20, "input left over");
+    run_page(G_MIXED, E_SHORT_CLEN, 0, 0, 20, "input past clen");
+    run_page(G_LITERAL, E_SHORT_CLEN, 0, 0, 20, "literal past clen");
+    run_page(G_MIXED, E_CLEN_ZERO, 0, 0, 20, "clen zero");
+    run_page(G_MIXED, E_CLEN_BIG, 0, 0, 20, "clen above 4352");
+    run_page(G_LITERAL, E_BEAT, 0, 0, 20, "beat error literal");
+    run_page(G_MIXED, E_BEAT, 1, 4, 20, "beat error mixed");
+    run_page(G_SHORT, E_NONE, 1, 12, 20, "replays short");
+    run_page(G_LONG, E_NONE, 1, 12, 20, "replays long");
+    run_page(G_LITERAL, E_NONE, 1, 12, 60, "replays literal");
+    run_page(G_MIXED, E_NONE, 1, 6, 20, "reset in mid-page", 300);
+    run_page(G_SHORT, E_NONE, 0, 0, 20, "first page after reset");
+    for (int n = 0; n < 40; n++) begin
+      int mode;
+      int error_kind;
+      mode = pick(0, 5);
+      error_kind = (pick(0, 2) == 0) ? pick(1, 9) : E_NONE;
+      if (error_kind == E_NO_LAST_TOKEN) mode = G_MATCH_END;
+      run_page(mode, error_kind, pick(0, 1) == 1, pick(0, 8), pick(5, 80), $sformatf("random %0d/%0d", mode, error_kind));
+    end
+
+    if (errors == 0) begin
+      $display("PASS pfe_lane_tb %0d pages", pages);
+    end else begin
+      $display("FAIL pfe_lane_tb %0d errors in %0d pages", errors, pages);
+    end
+    $finish;
+  end
+
+endmodule
