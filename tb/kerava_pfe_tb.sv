@@ -1,0 +1,920 @@
+`timescale 1ns/1ps
+
+module kerava_pfe_tb;
+  import pfe_tb_pkg::*;
+
+  logic               mclk;
+  logic               lclk;
+  logic               tclk;
+  logic               rst_n;
+  logic               mpll_locked;
+  logic               test_mode;
+  logic               scan_en;
+  logic [15:0]        scan_in;
+  logic [15:0]        scan_out;
+  logic               clksw_busy;
+  logic               clksw_sel;
+  logic               req_valid;
+  logic               req_ready;
+  logic [127:0]       req_data;
+  logic               rdreq_valid;
+  logic               rdreq_ready;
+  logic [45:0]        rdreq_addr;
+  logic [9:0]         rdreq_tag;
+  logic               rdat_valid;
+  logic [511:0]       rdat_data;
+  logic [9:0]         rdat_tag;
+  logic               rdat_error;
+  logic [LANES-1:0]   rdat_credit;
+  logic               rdat_flush;
+  logic               stg_valid;
+  logic               stg_ready;
+  logic [511:0]       stg_data;
+  logic [45:0]        stg_addr;
+  logic               stg_last;
+  logic               fill_valid;
+  logic               fill_ready;
+  logic [511:0]       fill_data;
+  logic [11:0]        fill_tag;
+  logic [3:0]         fill_status;
+
+  // the bench's core clock follows MCLK edges while clksw_sel shows MCLK, else LCLK edges
+  logic mclk_pulse = 1'b0;
+  logic lclk_pulse = 1'b0;
+  wire core_clock = mclk_pulse | lclk_pulse;
+
+  kerava_pfe dut (
+    .rdreq_valid (rdreq_valid),
+    .rdreq_ready (rdreq_ready),
+    .rdreq_addr  (rdreq_addr),
+    .rdreq_tag   (rdreq_tag),
+    .rdat_valid  (rdat_valid),
+    .rdat_data   (rdat_data),
+    .rdat_tag    (rdat_tag),
+    .rdat_error  (rdat_error),
+    .rdat_credit (rdat_credit),
+    .rdat_flush  (rdat_flush),
+    .mclk        (mclk),
+    .lclk        (lclk),
+    .tclk        (tclk),
+    .rst_n       (rst_n),
+    .mpll_locked (mpll_locked),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .clksw_busy  (clksw_busy),
+    .clksw_sel   (clksw_sel),
+    .stg_valid   (stg_valid),
+    .stg_ready   (stg_ready),
+    .stg_data    (stg_data),
+    .stg_addr    (stg_addr),
+    .stg_last    (stg_last),
+    .fill_valid  (fill_valid),
+    .fill_ready  (fill_ready),
+    .fill_data   (fill_data),
+    .fill_tag    (fill_tag),
+    .fill_status (fill_status),
+    .req_valid   (req_valid),
+    .req_ready   (req_ready),
+    .req_data    (req_data)
+  );
+
+  pfe_tb_dram dram (
+    .core_clock  (core_clock),
+    .rdreq_valid (rdreq_valid),
+    .rdreq_ready (rdreq_ready),
+    .rdreq_addr  (rdreq_addr),
+    .rdreq_tag   (rdreq_tag),
+    .rdat_valid  (rdat_valid),
+    .rdat_data   (rdat_data),
+    .rdat_tag    (rdat_tag),
+    .rdat_error  (rdat_error),
+    .rdat_credit (rdat_credit),
+    .rdat_flush  (rdat_flush),
+    .clksw_busy  (clksw_busy)
+  );
+
+  pfe_tb_checker scoreboard (
+    .core_clock  (core_clock),
+    .stg_valid   (stg_valid),
+    .stg_ready   (stg_ready),
+    .stg_data    (stg_data),
+    .stg_addr    (stg_addr),
+    .stg_last    (stg_last),
+    .fill_valid  (fill_valid),
+    .fill_ready  (fill_ready),
+    .fill_data   (fill_data),
+    .fill_tag    (fill_tag),
+    .fill_status (fill_status),
+    .clksw_busy  (clksw_busy)
+  );
+
+  // clocks
+  real mclk_period;
+  bit mclk_run;
+  string test;
+  int seed;
+
+  initial begin
+    mclk_period = 0.714;
+    if (!$value$plusargs("period_ns=%f", mclk_period)) mclk_period = 0.714;
+    mclk_run = 1;
+    mclk = 1'b0;
+    forever begin
+      #(mclk_period / 2.0);
+      if (mclk_run || mclk) mclk = ~mclk;
+    end
+  end
+
+  initial begin
+    lclk = 1'b0;
+    #(0.37);
+    forever begin
+      lclk = 1'b1;
+      #(LCLK_NS / 2.0);
+      lclk = 1'b0;
+      #(LCLK_NS / 2.0);
+    end
+  end
+
+  initial begin
+    tclk = 1'b0;
+    forever #(TCLK_NS / 2.0) tclk = ~tclk;
+  end
+
+  always @(posedge mclk) begin
+    if (clksw_sel === 1'b1) begin
+      mclk_pulse = 1'b1;
+      #(0.1);
+      mclk_pulse = 1'b0;
+    end
+  end
+
+  always @(posedge lclk) begin
+    if (clksw_sel !== 1'b1) begin
+      lclk_pulse = 1'b1;
+      #(0.1);
+      lclk_pulse = 1'b0;
+    end
+  end
+
+  // requester and clock-switch monitor
+  demand_t demand_log [$];
+  bit ready_before;
+  bit feeder_done;
+  longint first_ready_cycle;
+  longint first_send_cycle;
+  bit after_release;
+  int release_credit_pulses;
+  longint release_cycle;
+  longint credits_done_cycle;
+  int request_gap_pct;
+  bit switch_active;
+  bit switch_target;
+  longint switch_e0;
+  realtime switch_e0_time;
+  realtime worst_switch_ns;
+  int switches_done;
+  bit switch_queued;
+  bit queued_target;
+  longint quiet_until;
+  bit quiet_sel;
+  int refused_switches;
+
+  always @(posedge core_clock) begin
+    bit send;
+    packet_t packet;
+
+    send = 0;
+    if (monitor) begin
+      if ($isunknown({req_ready, clksw_busy, clksw_sel}))
+        fail($sformatf("unknown control output: req_ready %b clksw_busy %b clksw_sel %b", req_ready, clksw_busy, clksw_sel));
+
+      if (after_release && req_ready === 1'b1 && first_ready_cycle < 0) first_ready_cycle = cycle;
+
+      if (ready_before && request_queue.size() > 0 && request_queue[0].earliest <= cycle + 1 && !chance(request_gap_pct)) begin
+        packet = request_queue.pop_front();
+        send = 1;
+        last_progress = cycle;
+        if (after_release && first_send_cycle < 0) first_send_cycle = cycle + 1;
+        if (packet.demand) begin
+          demand_t entry;
+          entry.tag = packet.tag;
+          entry.page = packet.page;
+          entry.line = packet.line;
+          entry.accept_cycle = cycle + 1;
+          entry.stg_cycle = 0;
+          entry.timed = 0;
+          accepted.push_back(entry);
+          demand_log.push_back(entry);
+          demands_accepted++;
+          if (pages[packet.page].probe == PROBE_TIMING) probe_log.push_back(entry);
+          if (!page_demanded[packet.page]) begin
+            page_demanded[packet.page] = 1;
+            pages[packet.page].lane_mask = lane_mask;
+          end
+          if (accepted.size() > max_outstanding) max_outstanding = accepted.size();
+          if (accepted.size() > FILL_SLOTS)
+            fail($sformatf("demand accepted with %0d demands outstanding, more than the %0d fill slots", accepted.size(), FILL_SLOTS));
+        end else begin
+          bit [7:0] register;
+          bit [31:0] value;
+          register = packet.data[39:32];
+          value = packet.data[31:0];
+          if (register == 8'h01) lane_mask = value[LANES-1:0];
+          if (register == 8'h00) begin
+            if (switch_active || clksw_busy === 1'b1) begin
+              switch_queued = 1;
+              queued_target = value[0];
+            end else if (value[0] == clksw_sel || (value[0] && mpll_locked !== 1'b1)) begin
+              quiet_until = cycle + 24;
+              quiet_sel = clksw_sel;
+              if (value[0] != clksw_sel) refused_switches++;
+            end else begin
+              switch_active = 1;
+              switch_target = value[0];
+              switch_e0 = cycle + 1;
+              switch_e0_time = $realtime;
+              $display("INFO switch toward %s taken in cycle %0d with %0d beats requested and not yet returned",
+                       value[0] ? "MCLK" : "LCLK", cycle + 1, dram.in_flight());
+            end
+          end
+        end
+      end
+
+      // busy timing of a switch taken at the pins in cycle e0
+      if (switch_active && cycle == switch_e0 + 1 && clksw_busy !== 1'b0)
+        fail("clksw_busy high in cycle e0 + 1 of a clock switch");
+      if (switch_active && cycle == switch_e0 + 2) begin
+        if (clksw_busy !== 1'b1) fail("clksw_busy not high in cycle e0 + 2 of a clock switch");
+        if (req_ready !== 1'b0) fail("req_ready not low with clksw_busy");
+      end
+      if (clksw_busy === 1'b1 && !switch_active && !switch_queued) fail("clksw_busy high with no clock switch requested");
+      if (cycle <= quiet_until && (clksw_busy !== 1'b0 || clksw_sel !== quiet_sel))
+        fail($sformatf("a CLOCK_SELECT write that should be ignored changed the switch: busy %b sel %b", clksw_busy, clksw_sel));
+
+      ready_before = (req_ready === 1'b1);
+    end else begin
+      ready_before = 0;
+    end
+
+    #(DRIVE_DELAY_NS);
+    req_valid = send;
+    req_data = send ? packet.data : {rand32(), rand32(), rand32(), rand32()};
+  end
+
+  // a switch ends when clksw_busy falls, on the new clock
+  always @(negedge clksw_busy) begin
+    if (monitor && rst_n === 1'b1 && (switch_active || switch_queued)) begin
+      realtime taken;
+      #(0.001);
+      if (switch_active) begin
+        taken = $realtime - switch_e0_time;
+        if (taken > 8.0 * LCLK_NS + 0.002) fail($sformatf("clock switch took %0.3f ns from e0, more than 8 LCLK cycles", taken));
+        if (taken > worst_switch_ns) worst_switch_ns = taken;
+        if (clksw_sel !== switch_target) fail($sformatf("clksw_sel %b after a switch toward %b", clksw_sel, switch_target));
+        switches_done++;
+        switch_active = 0;
+        if (switch_queued) begin
+          switch_queued = 0;
+          if (queued_target != clksw_sel) begin
+            switch_active = 1;
+            switch_target = queued_target;
+            switch_e0 = -10;
+            switch_e0_time = $realtime;
+          end
+        end
+      end else begin
+        switch_queued = 0;
+      end
+    end
+  end
+
+  realtime busy_fell_at;
+
+  always @(negedge clksw_busy) busy_fell_at = $realtime;
+
+  always @(posedge clksw_sel or negedge clksw_sel) begin
+    #(0.001);
+    if (monitor && rst_n === 1'b1 && clksw_busy !== 1'b1 && $realtime - busy_fell_at > 0.002 && !$isunknown(clksw_sel))
+      fail("clksw_sel changed while clksw_busy is low");
+  end
+
+  // the reset contract, from two LCLK cycles after rst_n falls
+  int lclk_in_reset;
+
+  always @(posedge lclk) begin
+    if (rst_n === 1'b0) begin
+      lclk_in_reset++;
+      if (lclk_in_reset >= 3) begin
+        if (req_ready !== 1'b0 || rdreq_valid !== 1'b0 || stg_valid !== 1'b0 || fill_valid !== 1'b0 ||
+            rdat_credit !== '0 || clksw_busy !== 1'b0 || rdat_flush !== 1'b1 || clksw_sel !== 1'b0)
+          fail($sformatf({"reset contract: req_ready %b rdreq_valid %b stg_valid %b fill_valid %b rdat_credit %b ",
+                          "clksw_busy %b rdat_flush %b clksw_sel %b"},
+                         req_ready, rdreq_valid, stg_valid, fill_valid, rdat_credit, clksw_busy, rdat_flush, clksw_sel));
+      end
+    end else begin
+      lclk_in_reset = 0;
+    end
+  end
+
+  // cycle count, reset-release checks and watchdog
+  always @(posedge core_clock) begin
+    #(DRIVE_DELAY_NS);
+    cycle++;
+    if (monitor && after_release && credits_done_cycle < 0 && credit_pulses - release_credit_pulses >= 2 * LANES) credits_done_cycle = cycle;
+    if (monitor && after_release && cycle == release_cycle + 24) begin
+      if (first_ready_cycle >= 0 && credits_done_cycle >= 0)
+        $display("INFO after rst_n rose: req_ready high in cycle %0d, initial credits granted by cycle %0d",
+                 first_ready_cycle - release_cycle, credits_done_cycle - release_cycle);
+      if (first_ready_cycle < 0 || first_ready_cycle - release_cycle > 16) fail("req_ready not high within 16 core cycles of rst_n rising");
+      if (credits_done_cycle < 0 || credits_done_cycle - release_cycle > 16) fail("initial credits not granted within 16 core cycles of rst_n rising");
+      if (credit_pulses - release_credit_pulses != 2 * LANES)
+        fail($sformatf("%0d credit pulses after rst_n rose, expected %0d", credit_pulses - release_credit_pulses, 2 * LANES));
+    end
+    if (monitor && (accepted.size() > 0 || request_queue.size() > 0) && cycle - last_progress > 5000) begin
+      fail($sformatf("watchdog: no transfer for 5000 cycles, %0d demands outstanding, %0d packets waiting", accepted.size(), request_queue.size()));
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(2.0e5);
+    fail("watchdog: run longer than 200 us");
+    finish_run();
+  end
+
+  // scenario steps
+
+  task automatic run_cycles(int count);
+    repeat (count) @(posedge core_clock);
+  endtask
+
+  task automatic wait_sent();
+    while (request_queue.size() > 0 && request_queue[0].earliest <= cycle) @(posedge core_clock);
+  endtask
+
+  task automatic wait_idle(int limit = 20000);
+    longint start;
+    start = cycle;
+    while (request_queue.size() > 0 || accepted.size() > 0 || !dram.idle() || scoreboard.pages_busy() || switch_active) begin
+      @(posedge core_clock);
+      if (cycle - start > limit) begin
+        fail($sformatf("not idle after %0d cycles: %0d packets waiting, %0d demands outstanding", limit, request_queue.size(), accepted.size()));
+        finish_run();
+      end
+    end
+    // lanes are freed a few cycles after their last beat and staging write
+    run_cycles(60);
+  endtask
+
+  task automatic reset_assert();
+    $display("INFO reset asserted at %0.3f ns with %0d beats requested and not yet returned, %0d demands outstanding",
+             $realtime, dram.in_flight(), accepted.size());
+    monitor = 0;
+    rst_n = 1'b0;
+    after_release = 0;
+    clear_scoreboard();
+    switch_active = 0;
+    switch_queued = 0;
+    quiet_until = -1;
+    lane_mask = '1;
+  endtask
+
+  task automatic reset_release();
+    rst_n = 1'b1;
+    monitor = 1;
+    after_release = 1;
+    first_ready_cycle = -1;
+    first_send_cycle = -1;
+    credits_done_cycle = -1;
+    release_cycle = cycle;
+    release_credit_pulses = credit_pulses;
+    last_progress = cycle;
+  endtask
+
+  task automatic switch_clock(bit target);
+    queue_config(8'h00, 32'(target), cycle);
+    wait_sent();
+    run_cycles(4);
+    while (switch_active || switch_queued || clksw_busy === 1'b1) @(posedge core_clock);
+    run_cycles(2);
+  endtask
+
+  // one demand for a new page as soon as a lane takes it, and a few more for lines of the same page
+  task automatic feed_pages(int first, int count, int extra_max, longint stop_at = 0);
+    for (int i = first; i < first + count; i++) begin
+      if (stop_at > 0 && cycle >= stop_at) break;
+      queue_demand(i, rand_range(0, 63), cycle);
+      for (int e = rand_range(0, extra_max); e > 0; e--) queue_demand(i, rand_range(0, 63), cycle + rand_range(1, 250));
+      while (request_queue.size() > 0 && request_queue[0].earliest <= cycle && !(stop_at > 0 && cycle >= stop_at)) @(posedge core_clock);
+    end
+  endtask
+
+  function automatic int make_pages(int count, style_t style);
+    int first;
+    first = page_count;
+    for (int i = 0; i < count; i++) void'(new_page(style, PAGE_GOOD));
+    return first;
+  endfunction
+
+  // staging lines per 1000 core cycles between the first and last `margin` lines
+  function automatic int lines_per_kcycle(int margin);
+    int total;
+    longint span;
+    total = stg_cycles.size();
+    if (total <= 2 * margin + 1) begin
+      fail($sformatf("only %0d staging writes, too few to measure past %0d lines of start-up and drain", total, margin));
+      return 0;
+    end
+    span = stg_cycles[total - 1 - margin] - stg_cycles[margin];
+    if (span <= 0) return 0;
+    return int'((longint'(total - 1 - 2 * margin) * 1000) / span);
+  endfunction
+
+  // runs
+
+  task automatic run_workload();
+    int first;
+    first = make_pages(64, STYLE_MIXED);
+    switch_clock(1'b1);
+    stg_cycles.delete();
+    feed_pages(first, 64, 2);
+    wait_idle();
+    $display("FIGURE lines_per_kcycle %0d", lines_per_kcycle(512));
+    if (stg_times.size() > 1024) begin
+      $display("FIGURE steady_start_ns %0d", int'(stg_times[512]));
+      $display("FIGURE steady_end_ns %0d", int'(stg_times[stg_times.size() - 513]));
+    end
+    $display("FIGURE fill_latency_cycles %0d", worst_fill_latency);
+    $display("INFO %0d head fills timed for fill latency", timed_fills);
+    if (timed_fills == 0) fail("no head demand was timed for fill latency");
+  endtask
+
+  task automatic run_incompressible();
+    int first;
+    int rate;
+    real page_rate;
+    int counted;
+    first = make_pages(40, STYLE_RANDOM);
+    switch_clock(1'b1);
+    stg_cycles.delete();
+    feed_pages(first, 40, 0);
+    wait_idle();
+    rate = lines_per_kcycle(256);
+    $display("FIGURE incompressible_bytes_per_cycle_per_lane %0.2f", real'(rate) * 64.0 / 1000.0 / LANES);
+    page_rate = 0.0;
+    counted = 0;
+    for (int p = first; p < first + 40; p++) begin
+      if (page_last_line[p] > page_first_read[p]) begin
+        page_rate += 4096.0 / real'(page_last_line[p] - page_first_read[p]);
+        counted++;
+      end
+    end
+    if (counted > 0) $display("INFO incompressible page from first read request to line 63: %0.2f bytes per cycle, mean of %0d pages", page_rate / counted, counted);
+  endtask
+
+  task automatic run_readthrough();
+    int first;
+    first = make_pages(24, STYLE_MIXED);
+    for (int p = first; p < first + 24; p++) pages[p].probe = PROBE_READ_THROUGH;
+    switch_clock(1'b1);
+    stg_cycles.delete();
+    probes_active = 1;
+
+    // at most six pages at a time, since req_ready stays low while every lane is busy and the host could not follow
+    for (int p = first; p < first + 24; p++) begin
+      int in_flight;
+      do begin
+        @(posedge core_clock);
+        in_flight = 0;
+        for (int q = first; q < p; q++) if (page_last_line[q] == 0) in_flight++;
+      end while (in_flight >= 6);
+      queue_demand(p, 0, cycle);
+      wait_sent();
+    end
+    wait_idle();
+    probes_active = 0;
+    $display("FIGURE readthrough_lines_per_kcycle %0d", lines_per_kcycle(256));
+    $display("INFO %0d fills for %0d staging lines", fills_seen, stg_seen);
+  endtask
+
+  task automatic run_demand_timing();
+    int first;
+    int histogram [int];
+    first = make_pages(8, STYLE_RANDOM);
+    for (int p = first; p < first + 8; p++) pages[p].probe = PROBE_TIMING;
+    switch_clock(1'b1);
+    probes_active = 1;
+    for (int round = 0; round < 2; round++) begin
+      for (int p = first + 4 * round; p < first + 4 * round + 4; p++) queue_demand(p, 0, cycle);
+      wait_sent();
+      wait_idle();
+    end
+    probes_active = 0;
+    foreach (probe_log[i]) begin
+      if (probe_log[i].line > 0) begin
+        int offset;
+        offset = int'(probe_log[i].accept_cycle - line_stg_cycle[probe_log[i].page][probe_log[i].line]);
+        if (histogram.exists(offset)) histogram[offset]++;
+        else histogram[offset] = 1;
+      end
+    end
+    for (int offset = -16; offset <= 4; offset++)
+      $display("INFO demands accepted %0d cycles from their line's staging write: %0d", offset, histogram.exists(offset) ? histogram[offset] : 0);
+    for (int offset = -12; offset <= 0; offset++)
+      if (!histogram.exists(offset)) fail($sformatf("no demand was accepted %0d cycles from its line's staging write", offset));
+  endtask
+
+  task automatic run_multi_demand();
+    int first;
+    int page_a;
+    int page_b;
+    int page_c;
+    int page_s;
+    int slow;
+
+    switch_clock(1'b1);
+    dram_random_pick = 0;
+
+    // a line that three slots wait on finishes a cycle or so ahead of the head's line
+    first = new_page(STYLE_MIXED, PAGE_GOOD);
+    for (int skew = -1; skew <= 3; skew++) begin
+      int leading;
+      int trailing;
+      leading = copy_page(first);
+      trailing = copy_page(first);
+      if (skew < 0) begin
+        queue_demand(trailing, 0, cycle);
+        queue_demand(leading, 0, cycle + 1);
+      end else begin
+        queue_demand(leading, 0, cycle);
+        queue_demand(trailing, 0, cycle + 1 + skew);
+      end
+      wait_sent();
+      queue_demand(trailing, 20, cycle);
+      repeat (3) queue_demand(leading, 20, cycle);
+      wait_idle();
+    end
+    $display("FIGURE multi_demand_fill_latency_cycles %0d", worst_fill_latency);
+
+    // two slots share line 50 of page B, and the slots before them leave and are reused by replays
+    page_b = new_page(STYLE_MIXED, PAGE_GOOD);
+    page_a = new_page(STYLE_MIXED, PAGE_GOOD);
+    page_c = new_page(STYLE_MIXED, PAGE_GOOD);
+    page_s = new_page(STYLE_RANDOM, PAGE_GOOD);
+    pages[page_s].extra_latency = 500;
+    queue_demand(page_b, 0, cycle);
+    wait_sent();
+    run_cycles(150);
+    for (int line = 60; line <= 62; line++) queue_demand(page_a, line, cycle);
+    queue_demand(page_b, 50, cycle);
+    for (int line = 0; line < 35; line++) queue_demand(page_c, line, cycle);
+    queue_demand(page_s, 63, cycle);
+    queue_demand(page_b, 50, cycle);
+    for (int line = 1; line <= 30; line++) queue_demand(page_b, line, cycle);
+    wait_idle();
+    dram_random_pick = 1;
+  endtask
+
+  task automatic run_errors();
+    fault_t kinds [$];
+    int bad;
+    int good;
+    int line;
+
+    kinds = '{PAGE_OFFSET_ZERO, PAGE_OFFSET_FAR, PAGE_OVERRUN, PAGE_TRUNCATED, PAGE_LEFTOVER,
+              PAGE_CLEN_ZERO, PAGE_CLEN_BIG, PAGE_READ_ERROR};
+    switch_clock(1'b1);
+
+    // two lanes are enabled so that one stays free for the demands that follow. The bad page and the good page
+    // after it both take lane 0.
+    queue_config(8'h01, 32'h0000_0003, cycle);
+    foreach (kinds[k]) begin
+      bad = new_page(STYLE_MIXED, kinds[k]);
+      good = new_page(STYLE_MIXED, PAGE_GOOD);
+      pages[bad].lane_mask = 8'h01;
+      pages[good].lane_mask = 8'h01;
+      page_demanded[bad] = 1;
+      page_demanded[good] = 1;
+      line = pages[bad].fault == PAGE_READ_ERROR ? pages[bad].bound_line : pages[bad].error_line;
+      if (line > 63) line = 63;
+      queue_demand(bad, 63, cycle);
+      if (line > 0) queue_demand(bad, line - 1, cycle);
+      queue_demand(bad, line, cycle);
+      queue_demand(bad, 5, cycle);
+      wait_sent();
+      while (accepted.size() > 0) @(posedge core_clock);
+      queue_demand(bad, line, cycle);
+      queue_demand(bad, 0, cycle);
+      queue_demand(bad, 63, cycle);
+      wait_idle();
+      queue_demand(good, 10, cycle);
+      queue_demand(good, 40, cycle);
+      wait_idle();
+    end
+
+    // all lanes, bad pages among good ones
+    queue_config(8'h01, 32'h0000_00ff, cycle);
+    for (int i = 0; i < 24; i++) begin
+      int p;
+      p = (i % 3 == 1) ? new_page(STYLE_MIXED, kinds[rand_range(0, kinds.size() - 1)]) : new_page(STYLE_MIXED, PAGE_GOOD);
+      queue_demand(p, rand_range(0, 63), cycle);
+      queue_demand(p, rand_range(0, 63), cycle + rand_range(0, 400));
+      wait_sent();
+    end
+    wait_idle();
+    foreach (kinds[k]) if (!error_fills_by_fault.exists(kinds[k])) fail($sformatf("no fill with error status for a %s page", kinds[k].name()));
+  endtask
+
+  task automatic run_reset();
+    int first;
+    first = make_pages(60, STYLE_MIXED);
+    switch_clock(1'b1);
+
+    // reset on MCLK in mid-traffic, at a time unrelated to either clock
+    fork
+      feed_pages(first, 20, 2, cycle + 1500);
+    join_none
+    run_cycles(1504);
+    #(0.123);
+    reset_assert();
+    repeat (12) @(posedge lclk);
+    queue_demand(first + 20, 7, 0);
+    queue_demand(first + 21, 9, 0);
+    #(0.29);
+    reset_release();
+    run_cycles(26);
+    if (first_send_cycle != first_ready_cycle + 2)
+      fail($sformatf("first request after reset in cycle %0d, req_ready first high in cycle %0d", first_send_cycle, first_ready_cycle));
+    fork
+      feed_pages(first + 22, 18, 2, cycle + 1200);
+    join_none
+    run_cycles(1204);
+    #(0.41);
+
+    // reset again on LCLK
+    reset_assert();
+    repeat (9) @(posedge lclk);
+    queue_demand(first + 40, 3, 0);
+    #(0.05);
+    reset_release();
+    run_cycles(26);
+    if (first_send_cycle != first_ready_cycle + 2)
+      fail($sformatf("first request after reset in cycle %0d, req_ready first high in cycle %0d", first_send_cycle, first_ready_cycle));
+    switch_clock(1'b1);
+    feed_pages(first + 41, 19, 2);
+    wait_idle();
+  endtask
+
+  task automatic run_clock_switch();
+    int first;
+    first = make_pages(70, STYLE_MIXED);
+
+    feeder_done = 0;
+    fork
+      begin
+        feed_pages(first, 60, 3);
+        feeder_done = 1;
+      end
+    join_none
+    run_cycles(400);
+    switch_clock(1'b1);
+    run_cycles(700);
+    switch_clock(1'b0);
+    run_cycles(500);
+    switch_clock(1'b1);
+    run_cycles(500);
+
+    // a second write waits behind the switch in progress
+    queue_config(8'h00, 32'h0, cycle);
+    queue_config(8'h00, 32'h1, cycle);
+    wait_sent();
+    run_cycles(4);
+    while (switch_active || switch_queued || clksw_busy === 1'b1) @(posedge core_clock);
+    if (clksw_sel !== 1'b1) fail("clksw_sel not 1 after two CLOCK_SELECT writes ending with MCLK");
+    run_cycles(400);
+
+    // a write naming the clock in use is ignored
+    queue_config(8'h00, 32'h1, cycle);
+    wait_sent();
+    run_cycles(30);
+    switch_clock(1'b0);
+
+    // the memory PLL loses lock and MCLK stops, so a switch toward MCLK is refused
+    mpll_locked = 1'b0;
+    repeat (10) @(posedge lclk);
+    mclk_run = 0;
+    queue_config(8'h00, 32'h1, cycle);
+    wait_sent();
+    run_cycles(40);
+    if (clksw_sel !== 1'b0) fail("clksw_sel left LCLK while mpll_locked was low");
+    if (refused_switches == 0) fail("the switch toward MCLK with mpll_locked low was not tried");
+    mclk_run = 1;
+    repeat (20) @(posedge lclk);
+    mpll_locked = 1'b1;
+    repeat (10) @(posedge lclk);
+    switch_clock(1'b1);
+    while (!feeder_done) @(posedge core_clock);
+    feed_pages(first + 60, 10, 2);
+    wait_idle();
+    $display("INFO %0d clock switches, the longest %0.3f ns from e0 to clksw_busy falling", switches_done, worst_switch_ns);
+    if (switches_done < 6) fail($sformatf("only %0d clock switches completed", switches_done));
+  endtask
+
+  task automatic run_backpressure();
+    int first;
+    first = make_pages(48, STYLE_MIXED);
+    switch_clock(1'b1);
+    stg_ready_pct = 70;
+    fill_ready_pct = 60;
+    rdreq_ready_pct = 75;
+    dram_latency_min = 20;
+    dram_latency_max = 150;
+    request_gap_pct = 20;
+
+    feed_pages(first, 10, 3);
+    queue_config(8'h01, 32'(LOW_LANES), cycle);
+    queue_config(8'h07, 32'hffff_ffff, cycle);
+    feed_pages(first + 10, 8, 2);
+    queue_config(8'h01, 32'(ALL_LANES & ~LOW_LANES), cycle);
+    feed_pages(first + 18, 8, 2);
+    queue_config(8'h01, 32'(LAST_LANE | 1), cycle);
+    feed_pages(first + 26, 6, 2);
+    queue_config(8'h01, 32'(ALL_LANES), cycle);
+
+    // hold fills back until every fill slot is in use, on four pages that the held slots keep resident
+    wait_idle(40000);
+    fill_hold = 1;
+    for (int i = 0; i < 4; i++) queue_demand(first + 32 + i, rand_range(0, 63), cycle);
+    wait_sent();
+    for (int i = 0; i < 80; i++) queue_demand(first + 32 + i % 4, rand_range(0, 63), cycle);
+    run_cycles(900);
+    fill_hold = 0;
+    $display("INFO %0d demands outstanding at most", max_outstanding);
+    if (max_outstanding < FILL_SLOTS) fail($sformatf("only %0d demands outstanding at most, the fill slots never filled", max_outstanding));
+    feed_pages(first + 40, 8, 3);
+    wait_idle(40000);
+    stg_ready_pct = 100;
+    fill_ready_pct = 100;
+    rdreq_ready_pct = 100;
+  endtask
+
+  task automatic run_same_cycle();
+    localparam int LINE = 12;
+    int calibration [LANES];
+    int finish [LANES];
+    int order [LANES];
+    int worst;
+    int variant_page [LANES];
+
+    switch_clock(1'b1);
+    dram_random_pick = 0;
+    for (int v = 0; v < LANES; v++) variant_page[v] = new_page(STYLE_TOKENS, PAGE_GOOD, 64 * v);
+
+    // time from the starting demand to line LINE's staging write, each variant alone on its lane
+    for (int v = 0; v < LANES; v++) begin
+      int p;
+      p = copy_page(variant_page[v]);
+      queue_demand(p, 0, cycle);
+      wait_sent();
+      calibration[v] = p;
+      run_cycles(80);
+    end
+    wait_idle();
+    for (int v = 0; v < LANES; v++) begin
+      finish[v] = int'(line_stg_cycle[calibration[v]][LINE]) - int'(accepted_cycle_of(calibration[v]));
+      $display("INFO variant %0d: line %0d staged %0d cycles after its page's first demand", v, LINE, finish[v]);
+    end
+
+    // slowest variant first
+    for (int v = 0; v < LANES; v++) order[v] = v;
+    for (int i = 0; i < LANES; i++)
+      for (int j = i + 1; j < LANES; j++)
+        if (finish[order[j]] > finish[order[i]]) begin
+          int swap;
+          swap = order[i];
+          order[i] = order[j];
+          order[j] = swap;
+        end
+
+    // the slowest page starts first, alone on lane 7, and the head demand waits on it. The other lanes start later,
+    // each with a demand for the same line, timed so that every line finishes in one cycle. The head demand goes in
+    // while lanes are still free, because req_ready stays low once every lane is busy.
+    worst = 0;
+    for (int shift = -2; shift <= 2; shift++) begin
+      int trial [LANES];
+      longint start [LANES];
+      longint first_stg;
+      longint last_stg;
+      int latency;
+      bit [11:0] head_tag;
+
+      for (int i = 0; i < LANES; i++) begin
+        trial[i] = copy_page(variant_page[order[i]]);
+        start[i] = cycle + 20 + finish[order[0]] - finish[order[i]];
+        if (i > 0 && start[i] < start[0] + 2 + i) start[i] = start[0] + 2 + i;
+      end
+      start[0] += shift;
+      queue_config(8'h01, 32'(LAST_LANE), start[0] - 2);
+      queue_demand(trial[0], 0, start[0]);
+      queue_config(8'h01, 32'(ALL_LANES), start[0] + 1);
+      head_tag = next_tag;
+      queue_demand(trial[0], LINE, start[0] + 2);
+      for (int i = 1; i < LANES; i++) queue_demand(trial[i], LINE, start[i]);
+      wait_idle();
+
+      first_stg = line_stg_cycle[trial[0]][LINE];
+      last_stg = first_stg;
+      for (int i = 0; i < LANES; i++) begin
+        if (line_stg_cycle[trial[i]][LINE] < first_stg) first_stg = line_stg_cycle[trial[i]][LINE];
+        if (line_stg_cycle[trial[i]][LINE] > last_stg) last_stg = line_stg_cycle[trial[i]][LINE];
+      end
+      latency = int'(fill_cycle_by_tag[head_tag] - first_stg) + DECODE_TO_STAGING;
+      $display("INFO shift %0d: line %0d of all lanes staged within %0d cycles, head fill %0d cycles after the first",
+               shift, LINE, int'(last_stg - first_stg), int'(fill_cycle_by_tag[head_tag] - first_stg));
+      if (latency > worst) worst = latency;
+    end
+    $display("FIGURE same_cycle_fill_latency_cycles %0d", worst);
+    dram_random_pick = 1;
+  endtask
+
+  function automatic longint accepted_cycle_of(int p);
+    foreach (demand_log[i]) if (demand_log[i].page == p) return demand_log[i].accept_cycle;
+    return 0;
+  endfunction
+
+  task automatic finish_run();
+    if (monitor) begin
+      dram.final_check();
+      scoreboard.final_check();
+    end
+    $display("INFO test %s: %0d demands, %0d fills (%0d with error status), %0d staging writes",
+             test, demands_accepted, fills_seen, error_fills, stg_seen);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    seed_random(seed);
+    init_state();
+    next_tag = 12'(rand32());
+    request_gap_pct = 0;
+    ready_before = 0;
+    feeder_done = 0;
+    after_release = 0;
+    first_ready_cycle = -1;
+    first_send_cycle = -1;
+    credits_done_cycle = -1;
+    release_cycle = 0;
+    release_credit_pulses = 0;
+    switch_active = 0;
+    switch_target = 0;
+    switch_e0 = -10;
+    switch_e0_time = 0;
+    worst_switch_ns = 0;
+    switches_done = 0;
+    switch_queued = 0;
+    queued_target = 0;
+    quiet_until = -1;
+    quiet_sel = 0;
+    refused_switches = 0;
+    busy_fell_at = -1.0;
+    lclk_in_reset = 0;
+    demand_log.delete();
+
+    monitor = 0;
+    rst_n = 1'b0;
+    mpll_locked = 1'b1;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    req_valid = 1'b0;
+    req_data = '0;
+    repeat (20) @(posedge lclk);
+    #(0.2);
+    reset_release();
+    run_cycles(26);
+
+    case (test)
+      "workload": run_workload();
+      "incompressible": run_incompressible();
+      "readthrough": run_readthrough();
+      "demand_timing": run_demand_timing();
+      "multi_demand": run_multi_demand();
+      "errors": run_errors();
+      "reset": run_reset();
+      "clock_switch": run_clock_switch();
+      "backpressure": run_backpressure();
+      "same_cycle": run_same_cycle();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
