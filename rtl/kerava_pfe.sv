@@ -1,5 +1,5 @@
 module kerava_pfe #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   output logic rdreq_valid,
   input  logic rdreq_ready,

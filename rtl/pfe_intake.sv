@@ -345,9 +345,18 @@ module pfe_intake #(
   logic [3:0] committed;
   logic       ready_next;
 
+  logic [6:0] slots_used;
+  logic [7:0] slots_claimed;
+
   assign committed = 4'(queue_count) + 4'(queue_push) + 4'(ready_history[0]) + 4'(ready_history[1])
                      + 4'(ready_history[2]) + 4'd1;
+
+  // every request that may still arrive or wait ahead of slot allocation can be a demand
+  assign slots_used = slot_tail - head_slot;
+  assign slots_claimed = 8'(slots_used) + 8'(committed) + 8'(stage_valid);
+
   assign ready_next = committed <= 4'(DEPTH)
+                      && slots_claimed <= 8'd64
                       && !quiesce
                       && !clock_request
                       && slot_available

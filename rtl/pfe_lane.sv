@@ -53,10 +53,6 @@ module pfe_lane #(
     OP_END
   } op_t;
 
-  localparam logic [1:0] FROM_LITERAL = 2'd0;
-  localparam logic [1:0] FROM_RECENT = 2'd1;
-  localparam logic [1:0] FROM_WINDOW = 2'd2;
-
   localparam logic [1:0] STATUS_OK = 2'd0;
   localparam logic [1:0] STATUS_DECODE = 2'd1;
   localparam logic [1:0] STATUS_READ = 2'd2;
@@ -68,11 +64,14 @@ module pfe_lane #(
   // lane clock gate
 
   logic gclk;
-  logic lane_busy;
+  logic lane_wake;
+  logic lane_active;
+
+  assign lane_wake = rst | start_valid | beat_valid | replay_valid;
 
   pfe_clock_gate u_clock_gate (
     .CLK  (clk),
-    .ENA  (rst | start_valid | beat_valid | replay_valid | lane_busy),
+    .ENA  (lane_wake | lane_active),
     .SE   (scan_en),
     .GCLK (gclk)
   );
@@ -86,6 +85,7 @@ module pfe_lane #(
   logic [1:0]  end_status;
   logic [39:0] frame;
   logic        start_q;
+  logic        page_started;
   logic [12:0] start_clen_q;
   logic        start_bad;
 
@@ -94,8 +94,12 @@ module pfe_lane #(
   always_ff @(posedge gclk) begin
     if (rst) begin
       start_q <= 1'b0;
+      page_started <= 1'b0;
     end else begin
       start_q <= start_valid;
+      if (start_q) begin
+        page_started <= 1'b1;
+      end
     end
   end
 
@@ -108,7 +112,8 @@ module pfe_lane #(
 
   // landing registers
 
-  logic [1:0][511:0] landing;
+  logic [511:0]      landing_0;
+  logic [511:0]      landing_1;
   logic [1:0]        landing_full;
   logic              landing_write_sel;
   logic              landing_read_sel;
@@ -129,12 +134,32 @@ module pfe_lane #(
   assign beat_drop = beat_valid & ~beat_take;
   assign drain_go = landing_full[landing_read_sel] & ~fifo_full & page_live;
   assign drain_last = drain_go & (drain_word == 3'd7);
-  assign drain_data = landing[landing_read_sel][drain_word*64 +: 64];
+  assign drain_data = landing_read_sel ? landing_1[drain_word*64 +: 64] : landing_0[drain_word*64 +: 64];
 
-  always_ff @(posedge gclk) begin
-    if (beat_take) begin
-      landing[landing_write_sel] <= beat_data;
-    end
+  // each landing register has its own clock gate, which saves a hold
+  // multiplexer on every one of its bits
+  logic [1:0] landing_clk;
+
+  pfe_clock_gate u_landing_gate_0 (
+    .CLK  (gclk),
+    .ENA  (beat_take & ~landing_write_sel),
+    .SE   (scan_en),
+    .GCLK (landing_clk[0])
+  );
+
+  pfe_clock_gate u_landing_gate_1 (
+    .CLK  (gclk),
+    .ENA  (beat_take & landing_write_sel),
+    .SE   (scan_en),
+    .GCLK (landing_clk[1])
+  );
+
+  always_ff @(posedge landing_clk[0]) begin
+    landing_0 <= beat_data;
+  end
+
+  always_ff @(posedge landing_clk[1]) begin
+    landing_1 <= beat_data;
   end
 
   always_ff @(posedge gclk) begin
@@ -268,10 +293,15 @@ module pfe_lane #(
   logic        decode_turn;
   logic [3:0]  lit_chunk;
   logic [3:0]  match_chunk;
+  logic [3:0]  match_full;
+  logic        match_full_last;
+  logic        offset_small;
+  logic [3:0]  match_step;
   logic        lit_last;
   logic        match_last;
   logic [3:0]  need;
   logic [3:0]  chunk;
+  logic [3:0]  chunk_full;
   logic        short_out;
   logic        short_room;
   logic        short_data;
@@ -292,29 +322,42 @@ module pfe_lane #(
 
   assign parsing = (state == S_TOKEN) | (state == S_LITERAL_EXT) | (state == S_LITERAL) |
                    (state == S_OFFSET) | (state == S_MATCH_EXT) | (state == S_MATCH);
-  assign replay_ready = ~replay_pending & (state != S_IDLE);
+  assign replay_ready = ~replay_pending & page_started;
   assign replay_go = replay_pending & ~token_busy & ~replay_high;
   assign decode_turn = parsing & ~replay_go & ~replay_high;
 
   assign lit_chunk = (lit_rem[12:3] != 10'd0) ? 4'd8 : {1'b0, lit_rem[2:0]};
-  assign match_chunk = (match_rem[12:3] != 10'd0) ? 4'd8 : {1'b0, match_rem[2:0]};
+  assign match_full = (match_rem[12:3] != 10'd0) ? 4'd8 : {1'b0, match_rem[2:0]};
   assign lit_last = (lit_rem[12:4] == 9'd0) & (~lit_rem[3] | (lit_rem[2:0] == 3'd0));
-  assign match_last = (match_rem[12:4] == 9'd0) & (~match_rem[3] | (match_rem[2:0] == 3'd0));
+  assign match_full_last = (match_rem[12:4] == 9'd0) & (~match_rem[3] | (match_rem[2:0] == 3'd0));
+
+  // an offset below 8 copies at most offset bytes a cycle and doubles after
+  // each chunk, so a chunk never reads bytes that it writes itself
+  assign offset_small = match_offset[11:3] == 9'd0;
+  assign match_chunk = (offset_small && ({1'b0, match_offset[2:0]} < match_full)) ? {1'b0, match_offset[2:0]} : match_full;
+  assign match_step = offset_small ? {1'b0, match_offset[2:0]} : 4'd8;
+  assign match_last = offset_small ? ((match_rem[12:3] == 10'd0) & (match_rem[2:0] <= match_offset[2:0])) : match_full_last;
 
   always_comb begin
     need = 4'd0;
     chunk = 4'd0;
+    chunk_full = 4'd0;
     case (state)
       S_TOKEN, S_LITERAL_EXT, S_MATCH_EXT: need = 4'd1;
       S_OFFSET: begin
         need = 4'd2;
         chunk = match_ext ? 4'd0 : match_chunk;
+        chunk_full = match_ext ? 4'd0 : match_full;
       end
       S_LITERAL: begin
         need = lit_chunk;
         chunk = lit_chunk;
+        chunk_full = lit_chunk;
       end
-      S_MATCH: chunk = match_chunk;
+      S_MATCH: begin
+        chunk = match_chunk;
+        chunk_full = match_full;
+      end
       default: need = 4'd0;
     endcase
   end
@@ -322,12 +365,12 @@ module pfe_lane #(
   // after a read-data error no byte past the bad beat arrives, so a parser
   // that waits for input with nothing left in the lane ends the page
   assign input_dry = beat_fault & (landing_full == 2'b00) & fifo_empty & ~read_pending & ~word_valid;
-  assign short_out = (out_room[12:4] == 9'd0) & (out_room[3:0] < chunk);
+  assign short_out = (out_room[12:4] == 9'd0) & (out_room[3:0] < chunk_full);
   assign short_room = (in_room[12:4] == 9'd0) & (in_room[3:0] < need);
   assign short_data = in_count < {1'b0, need};
   // a chunk in the last word of a line may complete it, and then needs the
   // output register, so it waits while the register is owed to another flit
-  assign line_wait = (chunk != 4'd0) & token_busy & (out_pos[5:3] == 3'd7) & (out_pos[11:6] != 6'd63);
+  assign line_wait = (chunk_full != 4'd0) & token_busy & (out_pos[5:3] == 3'd7) & (out_pos[11:6] != 6'd63);
   assign page_at_end = (state == S_OFFSET) & out_pos[12];
   assign offset = {in_buf[1], in_buf[0]};
   assign offset_bad = (offset == 16'd0) | ({3'd0, offset} > {6'd0, out_pos});
@@ -480,13 +523,22 @@ module pfe_lane #(
           match_ext <= in_buf[0][3:0] == 4'd15;
         end
         S_LITERAL_EXT: lit_rem <= ext_sum_lit[13] ? 13'h1fff : ext_sum_lit[12:0];
-        S_LITERAL: lit_rem <= lit_rem - {9'd0, chunk};
+        // a remainder is left stale after the last chunk, which leaves the
+        // state, so a full chunk is taken off in every other case
+        S_LITERAL: lit_rem <= lit_rem - 13'd8;
         S_OFFSET: begin
-          offset_q <= offset[11:0];
-          match_rem <= match_rem - {9'd0, chunk};
+          offset_q <= (offset_small && !match_ext) ? {offset[10:0], 1'b0} : offset[11:0];
+          if (!match_ext) begin
+            match_rem <= match_rem - {9'd0, match_step};
+          end
         end
         S_MATCH_EXT: match_rem <= ext_sum_match[13] ? 13'h1fff : ext_sum_match[12:0];
-        S_MATCH: match_rem <= match_rem - {9'd0, chunk};
+        S_MATCH: begin
+          match_rem <= match_rem - {9'd0, match_step};
+          if (offset_small) begin
+            offset_q <= {offset_q[10:0], 1'b0};
+          end
+        end
         default: match_rem <= match_rem;
       endcase
     end
@@ -537,7 +589,7 @@ module pfe_lane #(
   logic token_take;
   logic out_accept;
 
-  assign issue_chunk = advance & (chunk != 4'd0);
+  assign issue_chunk = advance & (chunk_full != 4'd0);
   assign issue_last_line = (state == S_END_LINE) & ~token_busy & ~replay_pending;
   assign issue_end = (state == S_END_FLIT) & ~token_busy & ~replay_pending & ~start_q;
   assign token_take = (issue_chunk & line_done) | replay_go | issue_last_line | issue_end;
@@ -548,7 +600,7 @@ module pfe_lane #(
   logic [11:0] d_pos;
   logic [3:0]  d_count;
   logic [11:0] d_src;
-  logic [5:0]  d_offset;
+  logic        d_far;
   logic [7:0][7:0] d_literal;
   logic        d_line_done;
   logic [5:0]  d_line;
@@ -581,8 +633,9 @@ module pfe_lane #(
     end
     d_pos <= out_pos[11:0];
     d_count <= chunk;
+    d_literal <= in_buf[7:0];
     d_src <= out_pos[11:0] - match_offset;
-    d_offset <= (match_offset > 12'd63) ? 6'd63 : match_offset[5:0];
+    d_far <= match_offset[11:5] != 7'd0;
     d_line_done <= line_done;
     d_line <= out_pos[11:6];
     if (replay_go) begin
@@ -593,7 +646,6 @@ module pfe_lane #(
       d_line <= replay_line_q;
     end else if (state == S_LITERAL) begin
       d_op <= OP_LITERAL;
-      d_literal <= in_buf[7:0];
     end else if ((state == S_MATCH) || (state == S_OFFSET)) begin
       d_op <= OP_MATCH;
     end else if (state == S_END_LINE) begin
@@ -603,7 +655,7 @@ module pfe_lane #(
     end
   end
 
-  // window read and lane select
+  // window read
 
   logic [3:0][6:0]  window_read_address;
   logic [3:0][63:0] window_read_data;
@@ -623,38 +675,9 @@ module pfe_lane #(
     end
   end
 
-  logic [7:0][1:0] byte_source;
-  logic [7:0][4:0] byte_select;
-  logic [7:0]      byte_used;
   logic            is_chunk;
 
   assign is_chunk = d_valid & ((d_op == OP_LITERAL) | (d_op == OP_MATCH));
-
-  always_comb begin
-    logic [2:0] reach;
-    logic [3:0] window_rel;
-    for (int i = 0; i < 8; i++) begin
-      reach = 3'(i);
-      if ((d_offset < 6'd8) && (d_offset != 6'd0)) begin
-        reach = 3'(i % d_offset[2:0]);
-      end
-      window_rel = {1'b0, d_src[2:0]} + 4'(i);
-      byte_used[i] = is_chunk & (4'(i) < d_count);
-      if (d_op == OP_LITERAL) begin
-        byte_source[i] = FROM_LITERAL;
-        byte_select[i] = '0;
-      end else if (d_offset > 6'(32 + i)) begin
-        // a chunk is written to the window four cycles after its issue, so
-        // the last 24 bytes may be missing there; bytes up to 32 back are
-        // taken from the recent-byte register instead
-        byte_source[i] = FROM_WINDOW;
-        byte_select[i] = {d_src[4:3] + {1'b0, window_rel[3]}, window_rel[2:0]};
-      end else begin
-        byte_source[i] = FROM_RECENT;
-        byte_select[i] = d_src[4:0] + {2'd0, reach};
-      end
-    end
-  end
 
   logic        a_valid;
   op_t         a_op;
@@ -662,10 +685,9 @@ module pfe_lane #(
   logic [3:0]  a_count;
   logic        a_line_done;
   logic [5:0]  a_line;
-  logic [7:0][1:0] a_byte_source;
-  logic [7:0][4:0] a_byte_select;
+  logic [5:0]  a_src;
+  logic        a_far;
   logic [7:0][7:0] a_literal;
-  logic [7:0]  a_byte_used;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -681,47 +703,59 @@ module pfe_lane #(
     a_count <= is_chunk ? d_count : 4'd0;
     a_line_done <= d_line_done;
     a_line <= d_line;
-    a_byte_source <= byte_source;
-    a_byte_select <= byte_select;
+    a_src <= d_src[5:0];
+    a_far <= d_far;
     a_literal <= d_literal;
-    a_byte_used <= byte_used;
   end
 
-  // rotation into byte lanes
+  // byte lane control
 
-  logic [7:0][1:0] lane_source;
-  logic [7:0][4:0] lane_select;
-  logic [7:0][7:0] lane_literal;
-  logic [7:0]      lane_used;
-  logic [31:0]     recent_enable;
+  logic [31:0][7:0] window_q;
+  logic             s_valid;
+  op_t              s_op;
+  logic [11:0]      s_pos;
+  logic             s_line_done;
+  logic [5:0]       s_line;
+  logic [7:0]       s_rotate;
+  logic [7:0][12:0] s_byte_source;
+  logic [7:0]       s_lane_used;
 
+  logic [2:0]       rotate;
+  logic [7:0][12:0] byte_source;
+  logic [7:0]       lane_used;
+
+  // chunk byte i goes to lane (pos + i) mod 8 and comes from byte
+  // (src + i) mod 8 of the first or the next source word, so the source
+  // bytes are gathered into one word that every lane rotates alike
+  assign rotate = (a_op == OP_LITERAL) ? a_pos[2:0] : a_pos[2:0] - a_src[2:0];
+
+  // a near source byte is read from the line assembly register, or from the
+  // chunk one stage ahead when that chunk has not been written there yet
   always_comb begin
     logic [2:0] index;
+    logic [2:0] word;
+    logic       near;
+    logic       written;
     for (int j = 0; j < 8; j++) begin
       index = 3'(j) - a_pos[2:0];
-      lane_source[j] = a_byte_source[index];
-      lane_select[j] = a_byte_select[index];
-      lane_literal[j] = a_literal[index];
-      lane_used[j] = a_byte_used[index];
+      lane_used[j] = {1'b0, index} < a_count;
     end
-    for (int k = 0; k < 32; k++) begin
-      recent_enable[k] = {1'b0, 5'(5'(k) - a_pos[4:0])} < {2'd0, a_count};
+    near = (a_op != OP_LITERAL) & ~a_far;
+    for (int b = 0; b < 8; b++) begin
+      word = (3'(b) < a_src[2:0]) ? a_src[5:3] + 3'd1 : a_src[5:3];
+      written = s_lane_used[b] & (word == ((3'(b) < s_pos[2:0]) ? s_pos[5:3] + 3'd1 : s_pos[5:3]));
+      for (int w = 0; w < 8; w++) begin
+        byte_source[b][w] = near & ~written & (word == 3'(w));
+      end
+      for (int w = 0; w < 4; w++) begin
+        byte_source[b][w + 8] = ((a_op != OP_LITERAL) & a_far & (word[1:0] == 2'(w))) | ((a_op == OP_LITERAL) & (w == 0));
+      end
+      byte_source[b][12] = near & written;
     end
   end
 
   // window data register
 
-  logic [31:0][7:0] window_q;
-  logic        s_valid;
-  op_t         s_op;
-  logic [11:0] s_pos;
-  logic        s_line_done;
-  logic [5:0]  s_line;
-  logic [7:0][1:0] s_lane_source;
-  logic [7:0][4:0] s_lane_select;
-  logic [7:0][7:0] s_lane_literal;
-  logic [7:0]  s_lane_used;
-  logic [31:0] s_recent_enable;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -732,37 +766,45 @@ module pfe_lane #(
   end
 
   always_ff @(posedge gclk) begin
-    window_q <= window_read_data;
+    // a literal chunk rides in the first window word, which it does not read
+    window_q[31:8] <= window_read_data[3:1];
+    window_q[7:0] <= (a_op == OP_LITERAL) ? a_literal : window_read_data[0];
     s_op <= a_op;
     s_pos <= a_pos;
     s_line_done <= a_line_done;
     s_line <= a_line;
-    s_lane_source <= lane_source;
-    s_lane_select <= lane_select;
-    s_lane_literal <= lane_literal;
+    for (int r = 0; r < 8; r++) begin
+      s_rotate[r] <= rotate == 3'(r);
+    end
+    s_byte_source <= byte_source;
     s_lane_used <= lane_used;
-    s_recent_enable <= recent_enable;
   end
 
-  // chunk formation and recent bytes
+  // chunk formation
 
-  logic [31:0][7:0] recent;
+  logic [7:0][63:0] assembly;
+  logic [63:0]      f_data;
+  logic [7:0][7:0]  gathered;
   logic [7:0][7:0]  lane_byte;
 
+  // matches up to 31 back are not read from the window, which is written
+  // four cycles after issue and misses the last 24 bytes
   always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      case (s_lane_source[j])
-        FROM_LITERAL: lane_byte[j] = s_lane_literal[j];
-        FROM_RECENT: lane_byte[j] = recent[s_lane_select[j]];
-        default: lane_byte[j] = window_q[s_lane_select[j]];
-      endcase
+    logic [2:0] pick;
+    for (int b = 0; b < 8; b++) begin
+      gathered[b] = {8{s_byte_source[b][12]}} & f_data[b * 8 +: 8];
+      for (int w = 0; w < 8; w++) begin
+        gathered[b] = gathered[b] | ({8{s_byte_source[b][w]}} & assembly[w][b * 8 +: 8]);
+      end
+      for (int w = 0; w < 4; w++) begin
+        gathered[b] = gathered[b] | ({8{s_byte_source[b][w + 8]}} & window_q[w * 8 + b]);
+      end
     end
-  end
-
-  always_ff @(posedge gclk) begin
-    for (int k = 0; k < 32; k++) begin
-      if (s_recent_enable[k]) begin
-        recent[k] <= lane_byte[k % 8];
+    for (int j = 0; j < 8; j++) begin
+      lane_byte[j] = '0;
+      for (int r = 0; r < 8; r++) begin
+        pick = 3'(j) - 3'(r);
+        lane_byte[j] = lane_byte[j] | ({8{s_rotate[r]}} & gathered[pick]);
       end
     end
   end
@@ -772,7 +814,6 @@ module pfe_lane #(
   logic [11:0] f_pos;
   logic        f_line_done;
   logic [7:0]  f_lane_used;
-  logic [63:0] f_data;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -800,7 +841,6 @@ module pfe_lane #(
   logic [3:0]       window_write;
   logic [3:0][6:0]  window_write_address;
   logic [3:0][63:0] window_write_mask;
-  logic [7:0][63:0] assembly;
   logic [7:0][63:0] finished_line;
 
   assign write_word = f_pos[11:3];
@@ -841,17 +881,12 @@ module pfe_lane #(
     );
   end
 
+  // a chunk that completes a line starts in the line's last word, so only
+  // that word takes bytes from the chunk
   always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      for (int j = 0; j < 8; j++) begin
-        finished_line[k][j*8 +: 8] = assembly[k][j*8 +: 8];
-        if ((3'(k) == write_word[2:0]) && low_lanes[j]) begin
-          finished_line[k][j*8 +: 8] = f_data[j*8 +: 8];
-        end
-        if ((3'(k) == high_slot) && high_lanes[j] && (write_word[2:0] != 3'd7)) begin
-          finished_line[k][j*8 +: 8] = f_data[j*8 +: 8];
-        end
-      end
+    finished_line[6:0] = assembly[6:0];
+    for (int j = 0; j < 8; j++) begin
+      finished_line[7][j*8 +: 8] = low_lanes[j] ? f_data[j*8 +: 8] : assembly[7][j*8 +: 8];
     end
   end
 
@@ -867,44 +902,62 @@ module pfe_lane #(
 
   // output register
 
+  logic line_load;
+  logic end_load;
+  logic replay_low_load;
+  logic replay_high_load;
+
+  assign line_load = f_valid & ((((f_op == OP_LITERAL) | (f_op == OP_MATCH)) & f_line_done) | (f_op == OP_LAST_LINE));
+  assign end_load = f_valid & (f_op == OP_END);
+  assign replay_low_load = s_valid & (s_op == OP_REPLAY_LOW);
+  assign replay_high_load = s_valid & (s_op == OP_REPLAY_HIGH);
+
   always_ff @(posedge gclk) begin
     if (rst) begin
       out_valid <= 1'b0;
-    end else begin
-      if (out_accept) begin
-        out_valid <= 1'b0;
-      end
-      if (s_valid && (s_op == OP_REPLAY_LOW)) begin
-        out_data[255:0] <= window_q;
-      end
-      if (s_valid && (s_op == OP_REPLAY_HIGH)) begin
-        out_data[511:256] <= window_q;
-        out_valid <= 1'b1;
-        out_kind <= 2'd1;
-        out_line <= s_line;
-        out_status <= 4'd0;
-      end
-      if (f_chunk && f_line_done) begin
-        out_data <= finished_line;
-        out_valid <= 1'b1;
-        out_kind <= 2'd0;
-        out_line <= f_pos[11:6];
-        out_status <= 4'd0;
-      end
-      if (f_valid && (f_op == OP_LAST_LINE)) begin
-        out_data <= assembly;
-        out_valid <= 1'b1;
-        out_kind <= 2'd0;
-        out_line <= 6'd63;
-        out_status <= 4'd0;
-      end
-      if (f_valid && (f_op == OP_END)) begin
-        out_data <= '0;
-        out_valid <= 1'b1;
-        out_kind <= (end_status == STATUS_OK) ? 2'd2 : 2'd3;
-        out_line <= 6'd0;
-        out_status <= {2'd0, end_status};
-      end
+    end else if (line_load || end_load || replay_high_load) begin
+      out_valid <= 1'b1;
+    end else if (out_accept) begin
+      out_valid <= 1'b0;
+    end
+  end
+
+  // each half of the output data has its own clock gate, which saves a
+  // hold multiplexer on every bit; an end flit leaves the data as it was
+  logic [1:0] out_clk;
+
+  pfe_clock_gate u_out_low_gate (
+    .CLK  (gclk),
+    .ENA  (line_load | replay_low_load),
+    .SE   (scan_en),
+    .GCLK (out_clk[0])
+  );
+
+  pfe_clock_gate u_out_high_gate (
+    .CLK  (gclk),
+    .ENA  (line_load | replay_high_load),
+    .SE   (scan_en),
+    .GCLK (out_clk[1])
+  );
+
+  logic [255:0] out_low;
+  logic [255:0] out_high;
+
+  always_ff @(posedge out_clk[0]) begin
+    out_low <= line_load ? finished_line[3:0] : window_q;
+  end
+
+  always_ff @(posedge out_clk[1]) begin
+    out_high <= line_load ? finished_line[7:4] : window_q;
+  end
+
+  assign out_data = {out_high, out_low};
+
+  always_ff @(posedge gclk) begin
+    if (line_load || end_load || replay_high_load) begin
+      out_kind <= end_load ? ((end_status == STATUS_OK) ? 2'd2 : 2'd3) : (replay_high_load ? 2'd1 : 2'd0);
+      out_line <= end_load ? 6'd0 : (replay_high_load ? s_line : ((f_op == OP_LAST_LINE) ? 6'd63 : f_pos[11:6]));
+      out_status <= end_load ? {2'd0, end_status} : 4'd0;
     end
   end
 
@@ -912,11 +965,24 @@ module pfe_lane #(
 
   // lane status
 
-  assign lane_idle = ((state == S_IDLE) | (state == S_DONE)) & ~start_q & ~end_flush &
-                     ~token_busy & ~out_valid & ~replay_high & ~replay_pending &
-                     ~d_valid & ~a_valid & ~s_valid & ~f_valid & (landing_full == 2'b00) &
-                     (credit_owed == 3'd0) & (space_owed == 5'd0) & ~lane_credit & ~lane_space;
-  assign lane_busy = ~lane_idle;
+  logic lane_quiet;
+
+  assign lane_quiet = ((state == S_IDLE) | (state == S_DONE)) & ~start_q & ~end_flush &
+                      ~token_busy & ~out_valid & ~replay_high & ~replay_pending &
+                      ~d_valid & ~a_valid & ~s_valid & ~f_valid & (landing_full == 2'b00) &
+                      (credit_owed == 3'd0) & (space_owed == 5'd0) & ~lane_credit & ~lane_space;
+
+  // lane_idle and the gate enable come from flops, so both lag the decode by
+  // a cycle; a quiet lane stays quiet until an input wakes it, and that input
+  // clears lane_idle, so lane_idle is never high early
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      lane_idle <= 1'b1;
+    end else begin
+      lane_idle <= lane_quiet & ~lane_wake;
+    end
+    lane_active <= lane_wake | ~lane_quiet;
+  end
 
   // protocol checks
 
@@ -924,6 +990,8 @@ module pfe_lane #(
     if (!rst) begin
       assert (!(beat_take && landing_full[landing_write_sel]));
       assert (!(start_valid && !lane_idle));
+      assert (!(start_q && beat_valid));
+      assert (!(lane_idle && !lane_quiet));
     end
   end
 
