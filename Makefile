@@ -1,0 +1,98 @@
+DESIGN := kerava_pfe
+BUILD ?= build/$(DESIGN)
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RTL_TOP ?= rtl/$(DESIGN).sv
+PIN_LIST ?= flow/pin_order.txt
+PIN_DOC ?= doc/pin_order.rst
+PICTURE ?= runs/$(DESIGN)_placed.png
+
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+FLOORPLAN_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl \
+  flow/power.tcl flow/scan_swap.tcl
+PLACE_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
+
+export BUILD PIN_LIST
+
+-include tools/tools.mk
+-include tests/bench.mk
+-include model/model.mk
+
+.PHONY: synth floorplan place timing picture early check-floorplan check-floorplan-fails pins ci FORCE
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/2_2_floorplan_scan.odb
+place: $(BUILD)/3_place.odb
+timing: $(BUILD)/reports/place_fast.rpt $(BUILD)/reports/place_alternate.rpt
+picture: $(PICTURE)
+
+# a stage reruns only when the content of its inputs or its command changes
+define content_stamp
+$(BUILD)/$(1).hash: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) /dev/null; echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call content_stamp,synth,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS) scripts/unscanned.py,$(THREADS) $(SYNTHESIS_VERSION)))
+$(eval $(call content_stamp,floorplan,$(BUILD)/synth.v $(BUILD)/unscanned.txt $(PIN_LIST) $(FLOORPLAN_SCRIPTS) $(CONSTRAINTS),$(LAYOUT_VERSION)))
+$(eval $(call content_stamp,place,$(BUILD)/2_2_floorplan_scan.odb $(PLACE_SCRIPTS) $(CONSTRAINTS),$(LAYOUT_VERSION)))
+$(eval $(call content_stamp,timing,$(BUILD)/3_place.odb flow/report_timing.tcl tools/failing_paths.tcl $(CONSTRAINTS),$(LAYOUT_VERSION)))
+$(eval $(call content_stamp,picture,$(BUILD)/3_place.def flow/picture.tcl,))
+
+$(BUILD)/synth.v: $(BUILD)/synth.hash
+	@mkdir -p $(BUILD)/logs
+	printf '%s\n' $(RTL_FILES) > $(BUILD)/rtl.f
+	$(call synthesize,$(BUILD)/rtl.f,constraints/fast.sdc,$@,$(BUILD)/synth_area.rpt,$(BUILD)/logs/1_synth.log)
+	python3 scripts/unscanned.py --output $(BUILD)/unscanned.txt $(RTL_FILES)
+	grep -E 'FLOW-040|^cells|^registers|^area|worst slack' $(BUILD)/logs/1_synth.log
+
+$(BUILD)/unscanned.txt: $(BUILD)/synth.v
+
+$(BUILD)/2_2_floorplan_scan.odb: $(BUILD)/floorplan.hash
+	NETLIST=$(BUILD)/synth.v UNSCANNED=$(BUILD)/unscanned.txt $(call layout,flow/floorplan.tcl,$(BUILD)/logs/2_floorplan.log)
+	grep -E '^(floorplan|scan):' $(BUILD)/logs/2_floorplan.log
+
+$(BUILD)/3_place.odb: $(BUILD)/place.hash
+	$(call layout,flow/place.tcl,$(BUILD)/logs/3_place.log)
+	grep -E '^scan:' $(BUILD)/logs/3_place.log
+
+$(BUILD)/3_place.def: $(BUILD)/3_place.odb
+
+$(BUILD)/reports/place_%.rpt: $(BUILD)/timing.hash
+	@mkdir -p $(@D)
+	MODE=$* $(call layout,flow/report_timing.tcl,$@)
+	$(call failing_paths,$*,$(BUILD)/reports/place_$*_failing.tsv,$(BUILD)/logs/failing_$*.log)
+
+$(PICTURE): $(BUILD)/picture.hash
+	DEF=$(BUILD)/3_place.def IMAGE=$(BUILD)/placed_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	convert $(BUILD)/placed_full.png -resize 1400x -colors 32 $@
+	test $$(stat -c %s $@) -lt 300000
+
+early: $(BUILD)/3_place.def
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN).early --early $(BUILD)/3_place.def
+
+check-floorplan: $(BUILD)/3_place.def
+	python3 scripts/check_floorplan.py --floorplan $(BUILD)/2_1_floorplan.def --placed $(BUILD)/3_place.def \
+	  --settings flow/settings.tcl --pins $(PIN_LIST)
+
+# the check must fail on a layout with one window macro turned to R180
+check-floorplan-fails: $(BUILD)/3_place.def
+	sed '0,/fakeregfile_128x64 + FIXED ( \([0-9]*\) \([0-9]*\) ) N ;/s//fakeregfile_128x64 + FIXED ( \1 \2 ) S ;/' \
+	  $(BUILD)/3_place.def > $(BUILD)/3_place_turned.def
+	! python3 scripts/check_floorplan.py --floorplan $(BUILD)/2_1_floorplan.def --placed $(BUILD)/3_place_turned.def \
+	  --settings flow/settings.tcl --pins $(PIN_LIST)
+
+pins: $(RTL_TOP) scripts/pin_order.py
+	python3 scripts/pin_order.py --rtl $(RTL_TOP) --pins $(PIN_LIST) --doc $(PIN_DOC)
+
+# what every landing runs: sign-off's source checks, the flow through placement, its early run and the floorplan check
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+FORCE:
+
+.DELETE_ON_ERROR:

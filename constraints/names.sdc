@@ -1,0 +1,3 @@
+set core_clock_pin u_clock_switch.u_core_clock_mux/Y
+set switch_mclk_side u_clock_switch.u_clock_join/A
+set switch_lclk_side u_clock_switch.u_clock_join/B

@@ -1,0 +1,5 @@
+set budget [dict get {fast 355 alternate 500 shift 2000} $mode]
+set_output_delay {*}$outside -max $budget [get_ports {fill_valid fill_data* fill_tag* fill_status*}]
+set_output_delay {*}$outside -min 0 [get_ports {fill_valid fill_data* fill_tag* fill_status*}]
+set_input_delay {*}$outside -max $budget [get_ports fill_ready]
+set_input_delay {*}$outside -min 0 [get_ports fill_ready]

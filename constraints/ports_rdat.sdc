@@ -1,0 +1,5 @@
+set budget [dict get {fast 285 alternate 400 shift 2000} $mode]
+set_input_delay {*}$outside -max $budget [get_ports {rdat_valid rdat_data* rdat_tag* rdat_error}]
+set_input_delay {*}$outside -min 0 [get_ports {rdat_valid rdat_data* rdat_tag* rdat_error}]
+set_output_delay {*}$outside -max $budget [get_ports {rdat_credit* rdat_flush}]
+set_output_delay {*}$outside -min 0 [get_ports {rdat_credit* rdat_flush}]

@@ -1,0 +1,5 @@
+set budget [dict get {fast 285 alternate 400 shift 2000} $mode]
+set_output_delay {*}$outside -max $budget [get_ports {rdreq_valid rdreq_addr* rdreq_tag*}]
+set_output_delay {*}$outside -min 0 [get_ports {rdreq_valid rdreq_addr* rdreq_tag*}]
+set_input_delay {*}$outside -max $budget [get_ports rdreq_ready]
+set_input_delay {*}$outside -min 0 [get_ports rdreq_ready]

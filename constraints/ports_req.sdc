@@ -1,0 +1,5 @@
+set budget [dict get {fast 320 alternate 450 shift 2000} $mode]
+set_input_delay {*}$outside -max $budget [get_ports {req_valid req_data*}]
+set_input_delay {*}$outside -min 0 [get_ports {req_valid req_data*}]
+set_output_delay {*}$outside -max $budget [get_ports req_ready]
+set_output_delay {*}$outside -min 0 [get_ports req_ready]

@@ -1,0 +1,5 @@
+set budget [dict get {fast 285 alternate 400 shift 2000} $mode]
+set_output_delay {*}$outside -max $budget [get_ports {stg_valid stg_data* stg_addr* stg_last}]
+set_output_delay {*}$outside -min 0 [get_ports {stg_valid stg_data* stg_addr* stg_last}]
+set_input_delay {*}$outside -max $budget [get_ports stg_ready]
+set_input_delay {*}$outside -min 0 [get_ports stg_ready]

@@ -1,0 +1,25 @@
+source flow/setup.tcl
+read_db $build/2_2_floorplan_scan.odb
+read_sdc constraints/fast.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_max_fanout $max_fanout [current_design]
+set block [ord::get_db_block]
+
+# the flow leaves the test pins free, so that the scan enable gets its buffer tree and shift paths their repair
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+global_placement -timing_driven -density $place_density -pad_left $place_pad -pad_right $place_pad
+source flow/scan_stitch.tcl
+
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+
+write_db $build/3_place.odb
+write_def $build/3_place.def
+write_verilog $build/3_place.v

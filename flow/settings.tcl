@@ -1,0 +1,60 @@
+set design kerava_pfe
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set threads 8
+
+# setup
+set corner SS
+set vt_flavours {L R SL}
+set macro_masters {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64 fakeram7_64x256}
+set dont_use {DFFHQx4_* DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* ICG*}
+
+# floorplan
+set start_utilization 0.58
+set aspect_ratio 2.0
+set core_margin 2.16
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set macro_grid_y 2.16
+
+# macros
+set lane_pattern {g_lane\[(\d+)\]}
+set channel 4.0
+set wide_channel 10.0
+set south_channel 8.0
+set macro_halo 2.0
+set south_setback 20.16
+set east_setback 15.0
+set mouth_depth 8.0
+
+# pins
+set pin_list $::env(PIN_LIST)
+set pin_layers {M5 M7}
+set pin_edge_margin 10.0
+
+# power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 0.224 pitch 10.8 offset 2.0}
+set m8_strap {width 1.6 spacing 0.8 pitch 16.2 offset 3.0}
+set m9_strap {width 1.6 spacing 0.8 pitch 16.2 offset 3.0}
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set row_min_width 14
+
+# routing layers
+set signal_layers M1-M7
+set clock_layers M4-M7
+
+# scan
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+set scan_chains 16
+
+# placement
+set place_density 0.72
+set place_pad 1
+set max_fanout 24

@@ -1,0 +1,125 @@
+include = "signoff/kerava_pfe.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/kerava_pfe/synth.v"
+def = "build/kerava_pfe/3_place.def"
+gds = "build/kerava_pfe/6_final.gds"
+
+[[mode]]
+name = "fast"
+sdc = ["constraints/fast.sdc"]
+
+[[mode]]
+name = "alternate"
+sdc = ["constraints/alternate.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[timing]
+max_delay_ns = 0.714
+
+# every port, clocks included, is driven by a BUFx4 and loaded with 10 fF
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# status outputs to the memory PLL's controller: half of the core period
+[[timing.port]]
+name = "clksw_*"
+modes = ["fast"]
+output_ns = [0.0, 0.357]
+
+[[timing.port]]
+name = "clksw_*"
+modes = ["alternate"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "clksw_*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+# scan ports, driven and sampled by the tester: half of the core period
+[[timing.port]]
+name = "scan_in*"
+modes = ["fast"]
+input_ns = [0.0, 0.357]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["alternate"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["fast"]
+output_ns = [0.0, 0.357]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["alternate"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+# the interfaces in shift mode, where only the chains move
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and are stitched into 16 chains by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "rst_n is asserted asynchronously and released through a synchronizer in each of the MCLK, LCLK and core domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mpll_locked"]
+reason = "the memory PLL's lock pin is asynchronous and is synchronized into the core clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clock_switch.mclk_on", "u_clock_switch.lclk_on"]
+to = ["u_clock_switch.clksw_busy", "u_clock_switch.clksw_sel"]
+reason = "the side being switched in reports itself on only while the core clock is stopped, so the core flops sample a settled level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_switch.switch_mclk", "u_clock_switch.mclk_on", "u_clock_switch.lclk_on"]
+reason = "the switch's request and its enable handshake cross between the core, MCLK and LCLK domains through two-flop synchronizers"
