@@ -1,0 +1,28 @@
+run,stage,mode,WNS_ps,TNS_ps,hold_ps,overflow,DRC_count,cell_area_um2,netlist
+trial-lanes-8,synthesis,fast,-13,,,,,22064.3,LANES 8; matcher and reorder buffer stand-ins
+trial-lanes-6,synthesis,fast,-10,,,,,17099.5,LANES 6; matcher and reorder buffer stand-ins
+trial-lanes-5,synthesis,fast,-2,,,,,14479.5,LANES 5; matcher and reorder buffer stand-ins
+place-1,placement,fast,-148.0,-3657.4,4.1,0.0995,,26480.9,LANES 8; RVT flops; matcher and reorder buffer stand-ins
+place-1,placement,alternate,129.5,0.0,4.1,0.0995,,26480.9,LANES 8; RVT flops; matcher and reorder buffer stand-ins
+place-2,placement,fast,-40.1,-425.2,5.4,0.0987,,26449.1,LANES 8; LVT flops; matcher and reorder buffer stand-ins
+place-2,placement,alternate,120.7,0.0,5.4,0.0987,,26449.1,LANES 8; LVT flops; matcher and reorder buffer stand-ins
+trial-whole-8,synthesis,fast,-284,,,,,24898.9,LANES 8; whole RTL
+trial-whole-6,synthesis,fast,-116,,,,,19839.5,LANES 6; whole RTL
+trial-whole-5,synthesis,fast,-134,,,,,17366.8,LANES 5; whole RTL
+trial-whole-4,synthesis,fast,-127,,,,,14864.2,LANES 4; whole RTL
+place-3,placement,fast,-162.3,-29897.2,7.7,0.0985,,30058.8,LANES 8; whole RTL
+place-3,placement,alternate,115.2,0.0,7.7,0.0985,,30058.8,LANES 8; whole RTL
+place-4,placement,fast,-110.4,-6330.8,5.5,0.0989,,23464.3,LANES 8; whole RTL with the smaller lane
+place-4,placement,alternate,167.1,0.0,5.5,0.0989,,23464.3,LANES 8; whole RTL with the smaller lane
+trial-current-8,synthesis,fast,-106,,,,,19106.1,LANES 8; RTL of place-5
+trial-current-6,synthesis,fast,-106,,,,,15514.8,LANES 6; RTL of place-5
+trial-current-5,synthesis,fast,-132,,,,,13852.4,LANES 5; RTL of place-5
+trial-current-4,synthesis,fast,-177,,,,,12067.0,LANES 4; RTL of place-5
+place-5,placement,fast,-154.0,-39942.6,5.4,0.0986,,23376.3,LANES 8; RTL snapshot after the lane rework
+place-5,placement,alternate,123.5,0.0,5.4,0.0986,,23376.3,LANES 8; RTL snapshot after the lane rework
+trial-full-4,synthesis,fast,-177,,,,,22014.3,LANES 4; whole RTL with the reworked lane
+trial-full-5,synthesis,fast,-132,,,,,25157.4,LANES 5; whole RTL with the reworked lane
+trial-full-6,synthesis,fast,-106,,,,,28177.5,LANES 6; whole RTL with the reworked lane
+trial-full-8,synthesis,fast,-106,,,,,34484.1,LANES 8; whole RTL with the reworked lane
+place-6,placement,fast,-97.4,-6557.1,5.7,0.0993,,,LANES 4; commit 4a8ae5b
+place-6,placement,alternate,178.6,0.0,5.7,0.0993,,,LANES 4; commit 4a8ae5b
