@@ -17,7 +17,7 @@ export BUILD PIN_LIST
 -include tests/bench.mk
 -include model/model.mk
 
-.PHONY: synth floorplan place timing picture early check-floorplan check-floorplan-fails pins ci FORCE
+.PHONY: synth floorplan place timing picture early check-slack check-floorplan check-floorplan-fails pins ci FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_2_floorplan_scan.odb
@@ -72,6 +72,11 @@ $(PICTURE): $(BUILD)/picture.hash
 early: $(BUILD)/3_place.def
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN).early --early $(BUILD)/3_place.def
 
+# negative placed slack fails unless signoff/pending lists it
+check-slack: $(BUILD)/reports/place_fast.rpt $(BUILD)/reports/place_alternate.rpt
+	python3 scripts/check_slack.py --report $(BUILD)/reports/place_fast.rpt --mode fast --pending signoff/pending
+	python3 scripts/check_slack.py --report $(BUILD)/reports/place_alternate.rpt --mode alternate --pending signoff/pending
+
 check-floorplan: $(BUILD)/3_place.def
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/2_1_floorplan.def --placed $(BUILD)/3_place.def \
 	  --settings flow/settings.tcl --pins $(PIN_LIST)
@@ -86,12 +91,17 @@ check-floorplan-fails: $(BUILD)/3_place.def
 pins: $(RTL_TOP) scripts/pin_order.py
 	python3 scripts/pin_order.py --rtl $(RTL_TOP) --pins $(PIN_LIST) --doc $(PIN_DOC)
 
-# what every landing runs: sign-off's source checks, the flow through placement, its early run and the floorplan check
+# what every landing runs
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
-	$(MAKE) place
-	$(MAKE) early
+	python3 -m unittest discover -s tests/model
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	tests/clock_switch/run.sh tests/clock_switch/rtl.f
+	$(MAKE) place timing
+	$(MAKE) check-slack
 	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-fails
+	$(MAKE) early
+	$(MAKE) equiv
 
 FORCE:
 

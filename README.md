@@ -1,0 +1,69 @@
+# KERAVA-PFE
+
+KERAVA-PFE is the compressed-page fault fill engine of a CXL memory-expander
+controller.  A demand read that misses to a compressed 4 KB page arrives on the
+request port.  The engine fetches the page from DRAM, decodes its LZ4 sequences
+in one of its decoder lanes into a DRAM staging area, and returns the waiting
+demand lines on the fill port in arrival order.  It is one flat level,
+`kerava_pfe`, on ASAP7, clocked at 1.4 GHz from MCLK (fast mode) or 1.0 GHz from
+LCLK (alternate mode) through an in-block glitch-free switch, with scan shift on
+TCLK.
+
+![Placed layout, run place-6](runs/kerava_pfe_placed.png)
+
+The design is **not signed off**.  The full RTL, its testbench and the protocol
+models pass; the layout has been taken through placement only, where fast mode
+still misses timing.  The specification is in `doc/` (specification,
+interface, pin order, design review, integration notes); the run records are in
+`runs/`.
+
+## Targets and results
+
+| Target | Specification | Result | Commit, run |
+|---|---|---|---|
+| Function | bench passes on RTL | 10 of 10 runs pass | ad8aeb9, `make bench` |
+| Sign-off source checks | lock, design, bench | pass | d79db49, `signoff run --only lock,design,bench` |
+| Coverage | 90% of lines and branches | pass | d79db49, signoff coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), control passed | d79db49, signoff mutants |
+| Protocol models | no error, no deadlock | pass (3.0 M, 6.5 M and 22,644 states) | 67772ca, `make model` |
+| Sustained rate | 900 lines per 1,000 cycles | 289 (open, 4 lanes) | ad8aeb9, bench workload |
+| Head fill latency | at most 8 cycles | 4 (workload), 6 (same_cycle) | ad8aeb9, bench |
+| Clock switch | no phase under 357 ps, at most 8 LCLK cycles | 357 ps, 6.63 cycles (RTL only) | ad8aeb9, `tests/clock_switch` |
+| Size | about 80,000 cells | 78,494 cells at `LANES` = 4 | ad8aeb9, trial-full-4 |
+| Memories | 44 at 8 lanes | 24 at 4 lanes | ad8aeb9, place-6 |
+| Fast mode, 714 ps | no negative slack | -97.4 ps after placement (open) | 4a8ae5b, place-6 |
+| Alternate mode, 1,000 ps | no negative slack | +178.6 ps after placement | 4a8ae5b, place-6 |
+| Shift mode, 10 ns | no negative slack | not yet timed | |
+| Skew, insertion delay | 60 ps, 380 ps | no clock tree yet | |
+| SLVT share | at most 35% of cells | 10.7% of placed cells | 4a8ae5b, place-6 |
+| Outline | 2:1 at 58% | 277.0 x 138.5 um, 57.9% | 4a8ae5b, place-6 |
+| Routing layers | signal M1 to M7, M8 and M9 for power | set in the flow, not yet routed | 4a8ae5b |
+| Static IR drop | 3% per rail | not yet run | |
+
+The sustained-rate goal needs eight lanes, and eight lanes (124,176 cells)
+exceed both the size that the plan's rule selects and what a whole sign-off run
+fits on this machine.  The trial synthesis record in `runs/` gives the figures.
+
+## Building and testing
+
+The project needs the sign-off command `signoff`, the tools listed in
+`tools/README.rst` (synthesis, layout, simulation and equivalence), OpenROAD,
+Yosys, Verilator, Python 3 and the ASAP7 platform under `$FLOW_HOME`.  Make
+`build/` a link to a folder outside the checkout before the first run.
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs the reference model's tests, sign-off's source, bench, coverage and
+mutant checks, the clock-switch test, the flow through placement, the floorplan
+check and its failing case, sign-off's early run on the placed layout, and the
+equivalence proof of the placed netlist against the RTL.  Other targets:
+
+| Target | What it does |
+|---|---|
+| `make bench` | the top-level testbench, all runs |
+| `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
+| `make synth`, `make floorplan`, `make place`, `make timing` | the flow, stage by stage |
+| `make picture` | the layout picture in `runs/` |
+| `make pins` | the pin order, from the top's port list |
