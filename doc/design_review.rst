@@ -4,7 +4,8 @@ Design review
 The plan of KERAVA-PFE was reviewed before design work began, against the
 requirements alone, by working concrete cases through it.  Each finding
 below gives its failing case, severity, the fix now in the specification,
-and the test or run that covers it.  A high finding means the design
+and the test or run that covers it.  Later faults found by the testbench
+and by synthesis are listed with them.  A high finding means the design
 fails a requirement or cannot work.  A medium finding means it works only
 under conditions that the plan did not secure.  The testbench runs named
 below are those of the top-level testbench.
@@ -30,14 +31,15 @@ First review
      - Every lookup is compared with the demand writes in the matcher's
        pipeline and merges their slots.  Wait or replay is decided in the
        cycle that sets the entry's not-empty bit.
-     - Murphi pipeline model; testbench run demand_timing
+     - Murphi pipeline model (C1 to C4); testbench run demand_timing
    * - DR-02
      - With one credit a lane, a beat drains for 8 cycles and the next
        lands 12 cycles after the last, so a lane reads 5.3 bytes a cycle
        and an all-literal page takes about 770 cycles.
      - high
      - Two landing registers and two credits a lane.
-     - testbench run incompressible
+     - testbench run incompressible; lane unit testbench (all-literal
+       page in 569 cycles, commit ad8aeb9)
    * - DR-03
      - Three slots wait on a line that reaches the single-port reorder
        buffer one cycle ahead of the head's line.  Three slot writes hold
@@ -47,7 +49,7 @@ First review
        with 6-bit pointers in the other slots.  A holding register in front
        of the reorder buffer.
      - testbench runs multi_demand and backpressure; workload figure
-       ``fill_latency_cycles``
+       ``fill_latency_cycles`` of 4 (commit ad8aeb9)
    * - DR-04
      - A host reading a faulted page just behind the decode needs a replay
        for almost every line, each taking a crossbar cycle and two window
@@ -61,7 +63,7 @@ First review
        lane would have none.
      - medium
      - ``LANES`` is limited to 4 to 8.
-     - elaboration check of ``LANES``
+     - elaboration check of ``LANES`` in the top and the matcher
    * - DR-06
      - A decode error at line 15 leaves lines 16 to 63 unwritten, so the
        lane never frees and a later demand for line 50 waits for ever.
@@ -69,7 +71,7 @@ First review
      - An error end state.  Waiting and later demands get the error
        status.  A lane is freed once all its beats are back and credited
        and no slot waits on it.
-     - testbench run errors; Murphi message model
+     - testbench run errors; Murphi message model (C6, C7)
    * - DR-07
      - With the matcher at the west end and the reorder buffer at the
        east, a head line from lane 7 needs 9 to 15 cycles to the fill port.
@@ -77,8 +79,8 @@ First review
      - The head bypass needs no matcher lookup, and the bypass, reorder
        buffer, matcher and intake sit together at the east end by the
        ``fill_`` and ``req_`` pins.
-     - workload figure ``fill_latency_cycles`` on RTL and netlist; placed
-       timing
+     - workload figure ``fill_latency_cycles`` of 4 on RTL (commit
+       ad8aeb9), not yet on a netlist; floorplan check on run place-6
    * - DR-08
      - A reset while beats are outstanding leaves the sender's credits
        wrong, and beats requested before reset are decoded as the new
@@ -87,7 +89,7 @@ First review
      - ``rdat_flush`` stays high until the credit state is initialized; the
        sender zeroes its credits and discards older reads, and the initial
        credits are granted by pulses.
-     - testbench run reset; Murphi message model
+     - testbench run reset; Murphi message model (C9)
    * - DR-09
      - A switch toward MCLK while the memory PLL relocks stops the core
        clock, and no packet can switch it back.
@@ -95,14 +97,16 @@ First review
      - A switch toward MCLK starts only while ``mpll_locked`` is high.
        Reset selects LCLK.  MCLK may stop only while ``clksw_sel`` shows
        LCLK and ``clksw_busy`` is low.
-     - clock-switch test
+     - clock-switch test (switches toward MCLK with ``mpll_locked`` low
+       are refused)
    * - DR-10
      - Requests and beats committed before the neighbours see the switch
        are refused.
      - medium
      - Every transfer committed before ``clksw_busy`` is seen is taken,
        and the old clock runs at least three more cycles.
-     - testbench run clock_switch; clock-switch test; Murphi message model
+     - testbench run clock_switch; clock-switch test (longest switch 6.63
+       LCLK cycles, commit ad8aeb9); Murphi message model (C10, C11)
    * - DR-11
      - Eight lanes read at most 42.7 of the port's 64 bytes a cycle, and
        requests issued only into free FIFO space need read data back within
@@ -116,7 +120,7 @@ First review
        neither side of the switch is enabled and is lost.
      - high
      - As DR-10.
-     - testbench run clock_switch; Murphi message model
+     - testbench run clock_switch; Murphi message model (C10)
    * - DR-13
      - Macros with west-edge pins and M4 stripes can only be R0 or MY, so
        their pins cannot face the lane logic, and the 46.8 um reorder
@@ -125,15 +129,16 @@ First review
      - Lane macros in two tiers as mirrored pairs with a 4 um channel on
        each pin edge; a taller south band with the reorder buffer and
        matcher at the east end.
-     - CI floorplan check; placed layout picture
+     - floorplan check, 17 items passed on run place-6; layout picture of
+       place-6
    * - DR-14
      - About 18,700 scan flops take 71% of a cell budget of 0.12 um2 a
        cell, so the outline would start at 61%.
      - medium
-     - The outline comes from a flop-based area, fixed at the first
-       synthesis.
-     - synthesis area report (trial-lanes-8 gave 37,442 um2 with macros,
-       far above the estimate; the outline waits for the full RTL)
+     - The outline is derived from the synthesized cell area at 58%
+       starting utilization.
+     - run place-6 floorplan (12,283 um2 of cells and 9,947 um2 of macros,
+       core 277.0 x 138.5 um at 57.9%)
    * - DR-15
      - Stage and port budgets used flop figures faster than the library
        and left out skew, so a stage had 540 ps on paper and 445 ps in
@@ -141,7 +146,35 @@ First review
      - medium
      - Budgets restated from the library; LVT flops by default and SLVT
        on the hardest paths within the 35% cap.
-     - placed timing (place-2: fast WNS -40.1 ps, still open); SLVT share
+     - placed timing, open (run place-6: fast WNS -97.4 ps); SLVT share
+       10.7% on place-6
+   * - DR-16
+     - Requests queued in intake ahead of slot allocation, and those that
+       the two-cycle ready latency still lets in, were not counted against
+       the 64 fill slots.  Testbench runs multi_demand and backpressure
+       saw 70 outstanding demands.
+     - high
+     - Intake counts every queued or still possible request as a demand
+       against the 64 slots before it raises ``req_ready`` (commit
+       ad8aeb9).
+     - testbench runs multi_demand and backpressure
+   * - DR-17
+     - The lane synthesized to 16,012 cells against the plan's 8,000, so
+       the engine could not come near 80,000 cells at any lane count.
+     - medium
+     - One byte rotator for literal and match data, reads of the line
+       assembly register in place of the recent-byte register, and clock
+       gates on the landing and output registers cut the lane to 10,031
+       cells (commit ad8aeb9).
+     - runs trial-full-4 to trial-full-8; lane unit testbench
+   * - DR-18
+     - By the plan's rule ``LANES`` is 4 (78,494 cells, run trial-full-4),
+       and four lanes produce at most 500 staging lines per 1,000 cycles
+       against the required 900.
+     - high
+     - None in this implementation, open.  The next-page entry of
+       second-review case 4 is the planned fix for the gap between pages.
+     - workload figure ``lines_per_kcycle`` of 289 (commit ad8aeb9)
 
 Second review
 -------------
@@ -178,7 +211,7 @@ interface specification.
      - fixed
      - ``mpll_locked`` must fall at least 8 LCLK cycles before MCLK stops
        (interface specification, Clock switch).
-     - clock-switch test
+     - not tested, because the clock-switch test never stops MCLK
    * - 4
      - A lane is idle for a DRAM read latency between pages, so 900 lines
        per kcycle are out of reach.
@@ -186,24 +219,29 @@ interface specification.
      - Not fixed in this implementation.  The planned fix is a next-page
        entry per lane that fetches the next page's first beats while the
        current page decodes.
-     - workload figure ``lines_per_kcycle``
+     - workload figure ``lines_per_kcycle`` of 289 at four lanes (commit
+       ad8aeb9), see DR-18
    * - 5
      - The head demand's line has no priority in the crossbar and can wait
        behind staging-only lines at every merge.
      - fixed
      - The head lane and line are sent to every merge, which passes the
        head's line first.
-     - testbench run same_cycle
+     - testbench run same_cycle (``fill_latency_cycles`` of 6, commit
+       ad8aeb9)
    * - 6
      - Scan data controls the clock switch, so a shift pattern can switch
        the core clock during test.
      - fixed
      - ``test_mode`` forces LCLK through an unscanned path, and the
        synchronizer flops are not scanned.
-     - clock-switch test
+     - not tested, because no testbench drives ``test_mode`` high.  The
+       unscanned flops are listed by the scan step of the flow.
 
 Model checking of the matcher added one rule to the plan: a demand that
 needs a read of the matcher macro is held at the matcher's input while a
 lookup or a pending write holds the port (specification, Matcher).  It
 changes no unit boundary, and intake counts the held demand against
-``req_ready``.
+``req_ready``.  The change of ``LANES`` from the planned 8 to 4 and the
+smaller lane changed no unit boundary either, and DR-17 and DR-18 record
+them.

@@ -35,10 +35,13 @@ Clocks
      - scan shift only
 
 All three clocks enter at the middle of the south edge, where the clock
-switch sits.  The core clock is taken from the switch output and reaches
+switch sits.  The core clock is taken from the switch output
+(``u_clock_switch.u_core_clock_mux/Y``, where the block's constraints
+define one generated clock for each mode) and must reach
 every register within 380 ps of the clock pin, including the switch, with
 at most 60 ps of skew, in both functional modes.  The neighbours' port
-budgets assume that insertion delay.  During scan test the tester drives
+budgets assume that insertion delay.  No clock tree has been built yet, so
+neither figure has been measured.  During scan test the tester drives
 the functional clocks with the PLLs bypassed for capture, and ``tclk``
 with ``test_mode`` and ``scan_en`` high for shift.
 
@@ -68,7 +71,10 @@ While ``clksw_busy`` is high, the request sender sends nothing after it
 has sampled busy, the read-data sender launches no beat after it has
 sampled busy, and the engine starts no transfer and grants no credit.
 Every transfer committed before a neighbour saw busy is taken.  A switch
-ends within 8 LCLK cycles of the packet's acceptance.
+ends within 8 LCLK cycles of the packet's acceptance, and the clock-switch
+test on RTL measured at most 6.63 LCLK cycles (commit ad8aeb9).  While
+``test_mode`` is high the core clock is LCLK and a ``CLOCK_SELECT`` write
+starts no switch.
 
 Reset
 -----
@@ -96,15 +102,17 @@ lane's beats in the order of that lane's requests, and counts one credit
 for each cycle in which ``rdat_credit[n]`` is high.  While ``rdat_flush`` is
 high it holds its credit counts at zero and discards every beat for a
 request that it accepted before ``rdat_flush`` fell.  The engine then
-grants two credits for each lane by pulses.  A lane keeps up to ten reads
+grants two credits for each lane by pulses.  ``rdat_credit`` has one bit
+for each of the four lanes.  A lane keeps up to ten reads
 outstanding, so a read latency of up to 80 core cycles keeps it decoding
 at full rate.
 
 Pins and port budgets
 ---------------------
 
-About 1,850 signal pins lie on the south edge, west to east in the order
-of the pin order document, on M5 and M7.  The read request and read data
+The 1,849 signal pins lie on the south edge of the 277.0 x 138.5 um core,
+west to east in the order of the pin order document, on M5 and M7 (run
+place-6).  The read request and read data
 ports are at the west end, the clock and test pins near the middle, and
 the staging, fill and request ports toward the east end, with ``fill_``
 and ``req_`` side by side at the east end.
@@ -167,17 +175,17 @@ top of that, since the drops add.
    :widths: 40 15 15 30
 
    * - Macro
-     - Count at 8 lanes
+     - Count
      - Each (mW)
      - Total (mW)
    * - ``fakeregfile_128x64`` (window)
-     - 32
+     - 16
      - 1.5
-     - 48.0
+     - 24.0
    * - ``fakeregfile_64x64`` (FIFO)
-     - 8
+     - 4
      - 2.5
-     - 20.0
+     - 10.0
    * - ``fakeram_256x64`` (matcher)
      - 2
      - 2.5
@@ -187,41 +195,43 @@ top of that, since the drops add.
      - 2.5
      - 5.0
 
-The block's total power is not yet measured.  It will be taken from the
-workload run's activity.
+The 24 macros come to 44.0 mW.  The block's total power is not yet
+measured, and static IR drop has not been run.  Both will be taken from
+the workload run's activity.
 
 Hand-off views
 --------------
 
-``make`` builds the views below from a clean checkout.  Until the block
-is signed off they come from the best routed database, and the README
-says so.
+The block will be handed over as the views below.  The layout has been
+taken through placement only (run place-6), and the Makefile does not yet
+build any view but the pin order.  Until the block is signed off the views
+will come from the best routed database, and the README will say so.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 36 36
 
    * - View
-     - File
      - Contents
+     - State
    * - layout
-     - ``build/release/...``
      - GDS of the routed block
+     - not yet built
    * - abstract
-     - ``build/release/...``
      - LEF with pins on the south edge and the M9 supply straps
+     - not yet built
    * - timing model
-     - ``build/release/...``
      - Liberty, one file per corner and mode
+     - not yet built
    * - netlist
-     - ``build/release/...``
      - routed Verilog netlist with the macros as instances
+     - not yet built (placed netlist only)
    * - parasitics
-     - ``build/release/...``
      - SPEF of the routed block
+     - not yet built
    * - constraints
-     - ``build/release/...``
      - SDC for the fast, alternate and shift modes
+     - in ``constraints/``
    * - pin order
-     - ``doc/pin_order.rst``
      - the south edge, west to east
+     - the pin order document, from ``make pins``

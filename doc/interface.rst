@@ -6,7 +6,7 @@ except the clock, reset and test inputs is timed against it.  Every port is
 registered inside the block, with no logic between pin and flop.  The pins
 lie on the south edge in the order given in the pin order document.
 
-``LANES`` is the number of decoder lanes (8 in this implementation).  All
+``LANES`` is the number of decoder lanes (4 in this implementation).  All
 addresses are physical byte addresses of 52 bits.  A field named in 64-byte
 units carries address bits 51:6, and a staging frame carries bits 51:12.
 

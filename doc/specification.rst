@@ -11,10 +11,15 @@ in the order in which the demands were accepted.  It is one flat level,
 1.0 GHz in alternate mode.
 
 The external ports, packet layouts and handshakes are given in the
-interface specification, which this document does not repeat.  ``LANES``
-is the number of decoder lanes.  The matcher's memories hold entries for
-eight lanes, so ``LANES`` lies between 4 and 8, and elaboration fails
-outside that range.
+interface specification, which this document does not repeat.  Every
+valid/ready port there has a ready latency of two cycles.  ``LANES`` is
+the number of decoder lanes, and it is 4.  The plan takes the count from
+4 to 8 whose synthesis comes nearest 80,000 cells, and four lanes gave
+78,494 cells (run trial-full-4, see Floorplan).  The matcher's memories
+hold entries for eight lanes whatever ``LANES`` is, so ``LANES`` lies
+between 4 and 8, and elaboration fails outside that range.  Four lanes
+cannot reach the sustained rate of the specification (see Fixed latencies
+and throughput).
 
 Units and pipeline
 ------------------
@@ -28,10 +33,10 @@ Units and pipeline
      - Function
    * - Request intake
      - ``pfe_intake``
-     - registers each request, splits demand and configuration packets,
-       gives each demand its fill slot in arrival order, finds the lane that
-       holds its page or starts the page in a free lane, holds the
-       configuration registers
+     - registers each request, queues up to six, splits demand and
+       configuration packets, gives each demand its fill slot in arrival
+       order, finds the lane that holds its page or starts the page in a
+       free lane, holds the configuration registers
    * - Page fetch
      - ``pfe_fetch``
      - issues one read request per 64-byte beat, round-robin over lanes,
@@ -44,8 +49,9 @@ Units and pipeline
        of a decoded line from the window
    * - Lane crossbar
      - ``pfe_xbar``
-     - registered reduction tree (pairs, quads, row) from the lanes'
-       outputs to one flit a cycle
+     - two registered stages from the lanes' outputs to one flit a cycle,
+       a quad stage that takes one of four lanes and a row stage that takes
+       one of the two quads
    * - Staging writer
      - ``pfe_stage``
      - forms the staging write from a decoded line and its frame
@@ -62,13 +68,15 @@ Units and pipeline
        synchronizers, quiesce sequencing
    * - Top
      - ``kerava_pfe``
-     - instances, port registers, reset synchronizers
+     - instances, reset synchronizers
 
-Every port is registered at the block edge with no logic between pin and
-flop.  Read data passes three registers on its way in: the pin flops, a
-centre register in fetch, and the lane's landing register.  A demand's
-line leaves through the crossbar, then either the head bypass straight to
-the fill register or the reorder buffer.
+Every port is registered at the block edge, in the unit that uses it, with
+no logic between pin and flop.  Read data passes three registers on its
+way in: the pin flops, a centre register in fetch, and the lane's landing
+register.  A demand's line leaves through the crossbar, then either the
+head bypass straight to the fill register or the reorder buffer.  The
+crossbar pads the lanes to two quads, so with four lanes the second quad
+has no lane.
 
 Fetch to lanes
 ^^^^^^^^^^^^^^
@@ -96,8 +104,8 @@ Fetch to lanes
    * - ``beat_data``, ``beat_error``
      - out
      - 512, 1
-     - beat and its error, valid with the pulse; the error is
-       ``rdat_error`` or a tag that is not the lane's next beat
+     - beat and its error, valid with the pulse (the error is
+       ``rdat_error`` or a tag that is not the lane's next beat)
    * - ``lane_credit``
      - in
      - ``LANES``
@@ -109,7 +117,7 @@ Fetch to lanes
    * - ``lane_ended``
      - in
      - ``LANES``
-     - level, the lane's page has ended; no more beats are requested
+     - level, the lane's page has ended and no more beats are requested
 
 Fetch issues a lane's beats in order and keeps at most ten outstanding per
 lane (issued less ``lane_space``).
@@ -166,7 +174,7 @@ Crossbar output
    * - ``x_valid``
      - out
      - 1
-     - a flit; the demand path takes every flit
+     - a flit, which the demand path always takes
    * - ``x_kind``
      - out
      - 2
@@ -211,8 +219,9 @@ Clock switch to the core
    * - ``quiesce``
      - out
      - 1
-     - level; intake holds ``req_ready`` low, the reorder buffer starts no
-       fill, fetch issues no request and grants no credit
+     - level, during which intake holds ``req_ready`` low, the reorder
+       buffer starts no fill, and fetch issues no request and grants no
+       credit
 
 Demand path
 -----------
@@ -223,11 +232,23 @@ that no lane holds starts the page in the lowest-numbered free, enabled
 lane.  A demand for a page that a lane holds in error gets the page's
 error status at once.  Every other demand goes to the matcher.
 
+Intake raises ``req_ready`` only when every request that may still reach
+a fill slot has one.  Because the sender samples ready two cycles late,
+intake counts the requests in its queue, the one being pushed, one for
+each of the last three cycles in which ready was high, and one more.  That
+count must fit the six-entry queue, and together with the slots in use and
+the demand in the decision stage it must not exceed 64.  Every counted
+request is taken to be a demand.  ``req_ready`` is also low while a
+switch runs or a ``CLOCK_SELECT`` packet is being decoded, and while a new
+page needs a lane and none is free.
+
 Matcher
 ^^^^^^^
 
 The matcher holds one entry for each (lane, line), 512 entries in the two
-``fakeram_256x64`` macros, each a 64-bit mask of waiting fill slots.  Two
+``fakeram_256x64`` macros, each a 64-bit mask of waiting fill slots.  Bit 2
+of the lane number selects the macro, so with four lanes every entry in
+use lies in the first macro, and the second is placed but never accessed.  Two
 512-bit flop arrays front them: a not-empty bit per entry, and a decoded
 bit per entry that is set when the line's kind-0 flit passes ``x_*`` and
 cleared when the lane starts a page.  The macros are single-port and have
@@ -259,12 +280,14 @@ write at *t* + 2.  The rules below were settled with the pipeline model
    word, and the completed slots are known one cycle later.  A demand for
    the same entry in the same cycle joins the lookup's result and leaves
    not-empty clear.
-5. The macro has one port.  A lookup read goes first and never waits.  A
+5. The macro has one port.  Every kind-0 and kind-1 flit takes its
+   macro's port in its own cycle, whether or not it reads, and never
+   waits.  A
    pending write goes next, and it stays in the write stage while a lookup
    holds the port.  The read stage then holds as well and keeps its read
    data in a register.  A demand that needs a read is held at the matcher's
-   input while the port is taken; intake keeps it and counts it against
-   ``req_ready``.  A demand that needs no read enters without the port.
+   input while the port is taken, and intake keeps it and counts it
+   against ``req_ready``.  A demand that needs no read enters without the port.
 
 Reorder buffer
 ^^^^^^^^^^^^^^
@@ -302,18 +325,26 @@ Page decoding
 
 The page format and its decode errors are given in the interface
 specification, Compressed format.  The token parser advances one token a
-cycle: length decode, a 13-bit position add, and next-token select.
-Literal runs and matches are written at 8 bytes a cycle into the window,
-which is four ``pfe_ram_window`` banks interleaved by 8-byte word (word *w*
-in bank *w* mod 4 at address *w* / 4).  A match whose source bytes are
-still in the lane's pipeline is served from the recent-byte register, and
-the window is read only for bytes already written.
+cycle: length decode, a 13-bit position add, and next-token select.  It
+issues chunks of up to 8 bytes, which pass a window read stage, a select
+stage and a formation stage before they are written into the window and
+the line assembly register.  The window is four ``pfe_ram_window`` banks
+interleaved by 8-byte word (word *w* in bank *w* mod 4 at address
+*w* / 4).  Literal and match bytes share one byte rotator.  The window is
+written four cycles after a chunk is issued, so a match with an offset of
+up to 31 takes its source bytes from the line assembly register, or from
+the chunk one stage ahead, and never reads the window.  A match with an
+offset below 8 copies at most ``offset`` bytes in its first chunk, and the
+count doubles with each chunk, so a chunk never reads bytes that it writes
+itself.
 
 Every decode check is made before the literal run or match that it
 concerns is written.  The error point is the number of output bytes
-written before that part, and the lines below the line holding the error
-point are written to staging.  A match that ends exactly at byte 4096 is a
-decode error, since the page must end on a sequence's literals.
+written before that part.  A page that ends in error writes a prefix of
+its lines to staging, which stops at or before the line holding the error
+point, and line 63 is held in the assembly register until the end check
+has passed.  A match may end exactly at byte 4096, and the page then ends
+with a sequence whose literal run is empty.
 
 .. list-table:: Decode error points
    :header-rows: 1
@@ -327,10 +358,10 @@ decode error, since the page must end on a sequence's literals.
      - after the sequence's literals, before the match
    * - literal run past 4096 bytes
      - at the literal length, before the literals
-   * - match past or onto byte 4096
+   * - match past byte 4096
      - at the match length, before the match
    * - a byte needed at or beyond ``clen``
-     - at the field that needs it; a literal run is checked whole
+     - at the field that needs it (a literal run is checked whole)
    * - input left when the output reaches 4096
      - at the last literal length, before the literals
 
@@ -339,6 +370,24 @@ timing.  The lines written are at most those that the beats before the bad
 one can produce.  The reference model in ``model/`` gives that limit
 (``read_error_limit``), counting a literal run that the lane streams out
 before it reaches the bad beat.
+
+The lane has 10,031 cells (commit ad8aeb9).  It has five clock gates: its
+own, one for each landing register and one for each half of the output
+data register.  The lane's unit testbench measures the decode time of a
+page as follows.
+
+.. list-table:: Page decode time (lane unit testbench, commit ad8aeb9)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Page
+     - Cycles
+   * - all literals
+     - 569
+   * - long matches
+     - 598
+   * - short overlapping matches
+     - 1,241
 
 Memories
 --------
@@ -350,17 +399,17 @@ Memories
    * - Use
      - Macro
      - Size (um)
-     - Count at 8 lanes
+     - Count
      - Wrapper
    * - lane window, four banks
      - ``fakeregfile_128x64``
      - 8.36 x 33.60
-     - 32
+     - 16
      - ``pfe_ram_window``
    * - lane input FIFO, 512 B
      - ``fakeregfile_64x64``
      - 8.36 x 28.00
-     - 8
+     - 4
      - ``pfe_ram_fifo``
    * - matcher, 512 entries of 64 bits
      - ``fakeram_256x64``
@@ -373,12 +422,13 @@ Memories
      - 2
      - ``pfe_ram_rob``
 
-The two-port files return old data when a read and a write meet on one
-address.  The single-port macros do one access a cycle.  Every macro has
-its signal pins on the west edge on M4 and horizontal M4 supply stripes,
-so it is placed R0 or MY only.  Their timing views are typical-only, so
-macro timing carries a 10% derate and every figure that rests on it is an
-estimate.
+With four lanes the block has 24 macros, against the 44 of the plan's
+eight lanes, with 9,947 um2 of macro area.  The two-port files return old
+data when a read and a write meet on one address.  The single-port macros
+do one access a cycle.  Every macro has its signal pins on the west edge
+on M4 and horizontal M4 supply stripes, so it is placed R0 or MY only.
+Their timing views are typical-only, so macro timing carries a 10% derate
+and every figure that rests on it is an estimate.
 
 Clocks and modes
 ----------------
@@ -404,7 +454,7 @@ Clocks and modes
      - 10 ns
      - scan shift
    * - ``core_mclk``, ``core_lclk``, ``core_tclk``
-     - generated at the clock switch output pin, one in each mode
+     - generated at ``u_clock_switch.u_core_clock_mux/Y``, one in each mode
      - as its master
      - every core register and macro
 
@@ -418,11 +468,13 @@ Clocks and modes
      - Core clock
    * - fast
      - ``constraints/fast.sdc``
-     - ``test_mode`` 0, ``scan_en`` 0, LCLK side of the switch held off
+     - ``test_mode`` 0, ``scan_en`` 0, ``u_clock_switch.u_clock_join/B``
+       (LCLK side) at 0
      - ``core_mclk``
    * - alternate
      - ``constraints/alternate.sdc``
-     - ``test_mode`` 0, ``scan_en`` 0, MCLK side of the switch held off
+     - ``test_mode`` 0, ``scan_en`` 0, ``u_clock_switch.u_clock_join/A``
+       (MCLK side) at 0
      - ``core_lclk``
    * - shift
      - ``constraints/shift.sdc``
@@ -437,13 +489,44 @@ between the MCLK and LCLK domains are the switch's select synchronizers.
 Clock switch
 ^^^^^^^^^^^^
 
-The switch is the two-sided glitch-free structure.  The select is
-synchronized into each source domain by two flops, and each side's enable
-changes on that clock's falling edge only after the other side's enable is
-off.  A final multiplexer passes ``tclk`` while ``test_mode`` and
-``scan_en`` are both high.  While ``test_mode`` is high the LCLK side is
-forced on ahead of the synchronizers, through a path that no scan flop
-drives.
+The switch is the two-sided glitch-free structure.  Each side has an ICG
+cell on its source clock, whose enable is the select synchronized into
+that domain and the other side's state synchronized into it, so a side
+is enabled only after the other side is off.  Each side keeps its state
+in a flop on the falling edge of its clock, where the ICG latch takes the
+same enable.  The two gated clocks are joined by an OR gate, and an AO22
+gate passes ``tclk`` instead while ``test_mode`` and ``scan_en`` are both
+high.  While ``test_mode`` is high the select is forced to LCLK ahead of
+the synchronizers.
+
+.. list-table:: Clock switch cells
+   :header-rows: 1
+   :widths: 32 26 42
+
+   * - Instance in ``u_clock_switch``
+     - Cell
+     - Function
+   * - ``u_gate_mclk.u_cell``
+     - ``ICGx1_ASAP7_75t_R``
+     - MCLK side gate, disabled from reset
+   * - ``u_gate_lclk.u_cell``
+     - ``ICGx1_ASAP7_75t_R``
+     - LCLK side gate, enabled from reset
+   * - ``u_clock_join``
+     - ``OR2x2_ASAP7_75t_R``
+     - joins the sides (MCLK on ``A``, LCLK on ``B``)
+   * - ``u_core_clock_mux``
+     - ``AO22x2_ASAP7_75t_R``
+     - test clock multiplexer, output ``Y`` is the core clock
+   * - ``u_sync_want_mclk``, ``u_sync_lclk_on``
+     - two flops each, on MCLK
+     - select and LCLK side state into the MCLK domain
+   * - ``u_sync_want_lclk``, ``u_sync_mclk_on``
+     - two flops each, on LCLK
+     - select and MCLK side state into the LCLK domain
+   * - ``u_sync_mpll_locked``
+     - two flops, on the core clock
+     - ``mpll_locked``, without reset
 
 A switch runs as follows, counted from the cycle *e0* in which the
 ``CLOCK_SELECT`` packet is taken at the pins:
@@ -465,11 +548,11 @@ A switch runs as follows, counted from the cycle *e0* in which the
 6. ``clksw_sel`` changes and ``clksw_busy`` falls on the new clock, and the
    owed credits are granted.
 
-The switch must end within 8 LCLK cycles of *e0*.  With two-flop
-synchronizers it is estimated at about 6.4 ns toward LCLK and 7.3 ns
-toward MCLK, and the clock-switch test measures it.  No high or low phase at the switch output is shorter
-than half an MCLK period.  A second ``CLOCK_SELECT`` waits in intake until
-busy falls.
+The switch must end within 8 LCLK cycles of *e0*, and no high or low phase
+at the switch output may be shorter than half an MCLK period (0.357 ns).
+The clock-switch test on RTL at commit ad8aeb9 measured a longest switch
+of 6.63 LCLK cycles and a shortest phase of 0.357 ns.  It has not been run
+on a netlist.  A second ``CLOCK_SELECT`` waits in intake until busy falls.
 
 Resets
 ------
@@ -493,7 +576,7 @@ flop.  Reset selects LCLK, which must run while ``rst_n`` is low.
        is enabled only by a later switch toward MCLK
    * - core
      - every core register, the port flops and the switch's sequencer
-       (``clksw_busy``, ``clksw_sel``); until its release the ports hold the
+       (``clksw_busy``, ``clksw_sel``). Until its release the ports hold the
        reset values of the interface specification, Reset, and no port
        accepts a transfer
 
@@ -512,70 +595,78 @@ Scan
 ----
 
 The core has 16 scan chains (``scan_in[15:0]``, ``scan_out[15:0]``), all on
-the core clock, balanced by flop count and stitched by placement.  The
-select-synchronizer, ``mpll_locked`` synchronizer and reset-synchronizer
-flops are not scanned.  Clock gates are ASAP7 ICG cells behind
-``pfe_clock_gate``, one for each lane, with the test enable on
-``scan_en``.  ``test_mode`` forces the switch to LCLK through an unscanned
+the core clock, balanced by flop count and stitched by placement.  In run
+place-6 each chain has 1,496 or 1,497 flops.  Every flop of the clock
+switch and of the three reset synchronizers is left unscanned.  Clock
+gates are ASAP7 ICG cells behind ``pfe_clock_gate``, with the test enable
+on ``scan_en``: five in each lane, one for each of the crossbar's quad
+registers and one for its row register, and one for the staging writer's
+line register.  The two gates in the clock switch have their test enable
+tied low.  ``test_mode`` forces the switch to LCLK through an unscanned
 path, so scan data never controls the clock switch.
 
 Floorplan
 ---------
 
-The outline is 2:1 with every signal pin on the south long edge in the
-order of the pin order document.  The north band holds lanes 0 to 7 from
-west to east.  Each lane's five macros sit in two tiers against the north
-edge (three window banks, then one bank and the FIFO), 67.2 um tall, as
-mirrored pairs placed R0 and MY back to back, so that each pin edge faces
-a 4 um channel that leads down to the lane logic below.  Soft blockages
-keep logic out of the channel mouths.
+The core is 277.0 x 138.5 um (2:1) at 57.9% starting utilization, with
+every signal pin on the south long edge.  The outline is derived from the
+synthesized area: 12,283.3 um2 of standard cells and 9,947.3 um2 of
+macros (run place-6, floorplan) make 22,230.6 um2, which at 58% needs
+38,329 um2, a 2:1 core of 276.9 x 138.4 um.  Rounded to rows of 0.27 um and sites of
+0.054 um this is 277.02 x 138.51 um, which the cells and macros fill to
+57.9%.
+
+The north band holds lanes 0 to 3 from west to east, one column each.  A
+lane's five macros sit in two tiers against the north edge, 67.2 um tall,
+as mirrored pairs placed R0 and MY back to back.  The upper tier holds
+window banks 0 and 1 as a pair and bank 2 beyond a channel, and the lower
+tier holds bank 3 and the FIFO as a pair.  Every pin edge faces a channel
+of at least 4 um that leads down to the lane logic below, and soft
+blockages keep logic out of the channel mouths.
 
 The south band holds, from west to east: fetch and the read-data registers
-under ``rdreq_`` and ``rdat_``; the clock switch under the clock pins; the
-crossbar's last stage, the staging writer and the head bypass under
-``stg_`` and ``fill_``; and the reorder buffer and matcher macro pairs with
-intake at the east end by ``fill_`` and ``req_``, set back from the edge.
-The band is made tall enough for the 46.8 um reorder buffer macros.  The
-crossbar's stages follow the lane row (pairs, quads, the row), each within
-about 75 um of wire.
+under ``rdreq_`` and ``rdat_``, the clock switch under the clock pins, the
+crossbar's row stage, the staging writer and the head bypass under
+``stg_`` and ``fill_``, and the matcher and reorder buffer macro pairs with
+intake at the east end by ``fill_`` and ``req_``.  The macro pairs are set
+back 21.6 um from the south edge, and the band is tall enough for the
+46.8 um reorder buffer macros.  The 1,849 signal pins lie on the south
+edge in the order of the pin order document, on M5 and M7.
 
-The outline is derived from the cell area at 58% starting utilization.
-The first estimate counted about 19,000 flops at 0.29 to 0.36 um2 and about
-60,000 other cells at 0.07 um2, about 11,100 um2 of cells, which with
-15,378 um2 of macros gives a core of about 45,700 um2, near 302 x 151 um.
-The first synthesis fixes the figure, and the band heights and column
-widths follow from it.  The floorplan script takes the synthesized area,
-divides it by 0.58, and rounds the 2:1 core to rows and sites.
-
-.. list-table:: Trial synthesis (runs trial-lanes-8, -6 and -5, matcher and reorder buffer stand-ins)
+.. list-table:: Trial synthesis of the whole RTL (runs trial-full-4 to trial-full-8)
    :header-rows: 1
-   :widths: 20 16 16 24 24
+   :widths: 25 15 20 20 20
 
    * - Run
      - Lanes
      - Cells
+     - Registers
      - Area with macros (um2)
-     - Core at 58%, 2:1 (um)
-   * - trial-lanes-8
-     - 8
-     - 151,140
-     - 37,442
-     - 359 x 180
-   * - trial-lanes-6
-     - 6
-     - 117,724
-     - 29,762
-     - 320 x 160
-   * - trial-lanes-5
+   * - trial-full-4
+     - 4
+     - 78,494
+     - 23,965
+     - 22,014
+   * - trial-full-5
      - 5
-     - 95,636
-     - 25,784
-     - 298 x 149
+     - 90,711
+     - 27,325
+     - 25,157
+   * - trial-full-6
+     - 6
+     - 100,336
+     - 30,687
+     - 28,178
+   * - trial-full-8
+     - 8
+     - 124,176
+     - 37,407
+     - 34,484
 
-A lane came to about 16,500 cells, nearly twice the first estimate, so the
-outline and ``LANES`` wait for the matcher and reorder buffer RTL.  The
-core sizes in the last column are computed from each run's area by the
-rule above.
+A lane costs about 11,400 cells and the rest of the engine about 33,000.
+Four lanes come nearest 80,000 cells, so ``LANES`` is 4.  Eight lanes
+would also exceed the 110,000 cells up to which a whole sign-off run of
+one level fits the machine that runs it.
 
 Budgets
 -------
@@ -679,7 +770,7 @@ Clock tree
 One tree serves all three modes below the switch: a balanced trunk on M6
 and M7 under a double-width, double-spacing rule to one tap per lane
 column and taps in the south band, then each lane's clock gate and a local
-tree.  Macro clock pins join the register tree.
+tree.  No clock tree has been built in the flow yet.  Macro clock pins join the register tree.
 
 .. list-table::
    :header-rows: 1
@@ -717,17 +808,17 @@ the supply on each rail.
    :widths: 40 15 15 30
 
    * - Load
-     - Count at 8 lanes
+     - Count
      - Each (mW)
      - Total (mW)
    * - window macros
-     - 32
+     - 16
      - 1.5
-     - 48.0
+     - 24.0
    * - FIFO macros
-     - 8
+     - 4
      - 2.5
-     - 20.0
+     - 10.0
    * - matcher macros
      - 2
      - 2.5
@@ -737,8 +828,8 @@ the supply on each rail.
      - 2.5
      - 5.0
    * - standard cells
-     - 
-     - 
+     -
+     -
      - not yet measured
 
 Fixed latencies and throughput
@@ -748,7 +839,9 @@ A demand line at the head of the arrival order leaves the fill port at
 most 8 cycles after its last byte decodes, while ``fill_ready`` and
 ``stg_ready`` are high.  The head line takes the crossbar's head priority
 at every merge and the head bypass, never the reorder buffer.  The
-testbench's workload run measures the figure as ``fill_latency_cycles``.
+testbench measures the figure as ``fill_latency_cycles``, counting a fixed
+4 cycles from the last byte to the staging write and the rest from the
+staging write to the fill.
 
 .. list-table::
    :header-rows: 1
@@ -774,29 +867,30 @@ testbench's workload run measures the figure as ``fill_latency_cycles``.
      - not yet measured
    * - total
      - at most 8
-     - not yet measured
+     - 4 in the workload run and 6 in the same_cycle run (commit ad8aeb9)
 
 A lane writes 8 bytes a cycle on literal runs and matches, so a page takes
-at least 512 cycles, and eight lanes produce one line a cycle.  The
-requirement is 900 staging lines per 1,000 core cycles in steady state,
-which the workload run measures as ``lines_per_kcycle``.  A lane keeps up
-to ten beats requested (its two landing registers and eight FIFO words of
-64 bytes), which is 640 bytes of input, or 80 cycles at 8 bytes a cycle.
-A read latency of up to 80 core cycles, 57 ns in fast mode, therefore
-keeps a lane decoding literals at full rate.
+at least 512 cycles, and four lanes produce at most 500 staging lines per
+1,000 core cycles.  The requirement is 900 in steady state, which the
+workload run measures as ``lines_per_kcycle``.  It measured 289 at commit
+ad8aeb9.  The goal is open and cannot be met with four lanes.  Two causes
+lower the figure further.  A lane takes more than 512 cycles for a page
+(see Page decoding), and between pages a lane is idle for one DRAM read
+latency while its next page's first beats arrive.  At 80 cycles of latency
+on a 512-cycle page the gap is about 14% of the lane's time.  The planned
+fix for the gap is a next-page entry per lane, which fetches the next
+page's first beats while the current page decodes.  It is not in this
+implementation.
+
+A lane keeps up to ten beats requested (its two landing registers and
+eight FIFO words of 64 bytes), which is 640 bytes of input, or 80 cycles at
+8 bytes a cycle.  A read latency of up to 80 core cycles, 57 ns in fast
+mode, therefore keeps a lane decoding literals at full rate.
 
 A replay takes two cycles of the lane's window read ports and one
 crossbar cycle, and demanded and replayed lines go ahead of staging-only
 lines.  A read-through pattern costs decode throughput in proportion to
 its replays.
-
-Between pages a lane is idle for one DRAM read latency while its next
-page's first beats arrive.  At 80 cycles of latency on a 512-cycle page
-that is about 14% of the lane's time, so the 900 lines per kcycle are out
-of reach with the current lane.  This is an open item, and the workload
-run's figure will show the shortfall.  The planned fix is a next-page
-entry per lane, which fetches the next page's first beats while the
-current page decodes.
 
 Model checking
 --------------
@@ -843,16 +937,16 @@ one reset and once with one switch.
      - Failing sequence
    * - C1
      - lookup not compared with the demand pipeline
-     - demand for an empty entry at *c0*, its line decoded at *c1*; the
+     - demand for an empty entry at *c0*, its line decoded at *c1*, and the
        lookup reads the unwritten word and completes slots that do not wait
    * - C2
      - lookup merges but keeps the read-stage demand
      - demands for lines 0 and 1 at *c0* and *c1*, line 1 decoded at *c2*,
-       a demand that replays line 1 at *c3*; the kept demand completes its
+       a demand that replays line 1 at *c3*, and the kept demand completes its
        slot a second time at the replay
    * - C3
      - no forwarding to a merging demand
-     - two demands for one line in consecutive cycles; the second reads
+     - two demands for one line in consecutive cycles, and the second reads
        the word before the first one's write
    * - C4
      - decoded bit seen one cycle late
@@ -860,19 +954,19 @@ one reset and once with one switch.
        passed (deadlock)
    * - C5
      - common line stored at the oldest waiting slot
-     - slots 0, 1 and 2 wait on one line; after slots 0 and 1 leave, slot 2
+     - slots 0, 1 and 2 wait on one line, and after slots 0 and 1 leave, slot 2
        reads a freed entry
    * - C6
      - error status given to every waiting slot
      - demand for a decoded line waits on its replay when a decode error
-       ends the page; the replay finds no waiting slot
+       ends the page, and the replay finds no waiting slot
    * - C7
      - lane freed on its end flit
-     - decode error with a beat still in a landing register; the credit is
+     - decode error with a beat still in a landing register, and the credit is
        lost
    * - C8
      - one replay for each demand
-     - two demands for one decoded line; the second replay finds no
+     - two demands for one decoded line, and the second replay finds no
        waiting slot
    * - C9
      - sender keeps reads from before reset

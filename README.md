@@ -30,7 +30,7 @@ interface, pin order, design review, integration notes); the run records are in
 | Head fill latency | at most 8 cycles | 4 (workload), 6 (same_cycle) | ad8aeb9, bench |
 | Clock switch | no phase under 357 ps, at most 8 LCLK cycles | 357 ps, 6.63 cycles (RTL only) | ad8aeb9, `tests/clock_switch` |
 | Size | about 80,000 cells | 78,494 cells at `LANES` = 4 | ad8aeb9, trial-full-4 |
-| Memories | 44 at 8 lanes | 24 at 4 lanes | ad8aeb9, place-6 |
+| Memories | 44 (requirements, at the planned 8 lanes) | 24 at 4 lanes | ad8aeb9, place-6 |
 | Fast mode, 714 ps | no negative slack | -97.4 ps after placement (open) | 4a8ae5b, place-6 |
 | Alternate mode, 1,000 ps | no negative slack | +178.6 ps after placement | 4a8ae5b, place-6 |
 | Shift mode, 10 ns | no negative slack | not yet timed | |
