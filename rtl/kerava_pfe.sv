@@ -115,6 +115,8 @@ module kerava_pfe #(
   logic [1:0] x_kind;
   logic [2:0] x_lane;
   logic [5:0] x_line;
+  logic [7:0] x_lane_select;
+  logic [63:0] x_line_select;
   logic [511:0] x_data;
   logic [3:0] x_status;
   logic demand_valid;
@@ -191,6 +193,8 @@ module kerava_pfe #(
     .x_kind(x_kind),
     .x_lane(x_lane),
     .x_line(x_line),
+    .x_lane_select(x_lane_select),
+    .x_line_select(x_line_select),
     .x_status(x_status),
     .replay_valid(replay_valid),
     .replay_line(replay_line),
@@ -351,6 +355,8 @@ module kerava_pfe #(
     .x_kind(x_kind),
     .x_lane(x_lane),
     .x_line(x_line),
+    .x_lane_select(x_lane_select),
+    .x_line_select(x_line_select),
     .x_data(x_data),
     .x_status(x_status)
   );

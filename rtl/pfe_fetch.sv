@@ -73,33 +73,84 @@ module pfe_fetch #(
     end
   end
 
+  // lane status, registered on arrival
+  logic [LANES-1:0] lane_credit_q;
+  logic [LANES-1:0] lane_space_q;
+  logic [LANES-1:0] lane_ended_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_credit_q <= '0;
+      lane_space_q <= '0;
+      lane_ended_q <= '1;
+    end else begin
+      lane_credit_q <= lane_credit;
+      lane_space_q <= lane_space;
+      lane_ended_q <= lane_ended;
+    end
+  end
+
+  // page command buffer
+  logic command_valid;
+  logic [2:0] command_lane;
+  logic [45:0] command_caddr;
+  logic [12:0] command_clen;
+  logic [39:0] command_frame;
+  logic command_drain;
+
+  assign fetch_ready = !command_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      command_valid <= 1'b0;
+    end else begin
+      command_valid <= (fetch_valid && !command_valid) || (command_valid && !command_drain);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!command_valid) begin
+      command_lane <= fetch_lane;
+      command_caddr <= fetch_caddr;
+      command_clen <= fetch_clen;
+      command_frame <= fetch_frame;
+    end
+  end
+
   // page start
   logic [LANES-1:0] accept;
   logic [7:0] page_beats;
   logic [LANES-1:0][7:0] beats_left;
   logic [LANES-1:0] ended_armed;
+  logic [LANES-1:0] start_valid_q;
 
-  assign page_beats = {1'b0, fetch_clen[12:6]} + {7'd0, |fetch_clen[5:0]};
-  assign fetch_ready = (32'(fetch_lane) < LANES) && (beats_left[fetch_lane] == 8'd0);
+  assign page_beats = {1'b0, command_clen[12:6]} + {7'd0, |command_clen[5:0]};
 
+  // a command for a lane that does not exist is dropped
   always_comb begin
+    command_drain = command_valid;
     for (int lane = 0; lane < LANES; lane++) begin
-      accept[lane] = fetch_valid & fetch_ready & (fetch_lane == 3'(lane));
+      accept[lane] = command_valid && command_lane == 3'(lane) && beats_left[lane] == 8'd0;
+      if (command_lane == 3'(lane) && beats_left[lane] != 8'd0) begin
+        command_drain = 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       start_valid <= '0;
+      start_valid_q <= '0;
     end else begin
       start_valid <= accept;
+      start_valid_q <= start_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (|accept) begin
-      start_clen <= fetch_clen;
-      start_frame <= fetch_frame;
+      start_clen <= command_clen;
+      start_frame <= command_frame;
     end
   end
 
@@ -108,12 +159,14 @@ module pfe_fetch #(
     if (rst) begin
       ended_armed <= '0;
     end else begin
-      ended_armed <= (ended_armed | (~lane_ended & ~start_valid)) & ~accept;
+      ended_armed <= (ended_armed | (~lane_ended_q & ~start_valid & ~start_valid_q)) & ~accept;
     end
   end
 
   // request issue
-  logic [LANES-1:0][45:0] beat_address;
+  logic [LANES-1:0][38:0] page_upper;
+  logic [LANES-1:0][38:0] page_upper_next;
+  logic [LANES-1:0][7:0] beat_low;
   logic [LANES-1:0][6:0] next_beat;
   logic [LANES-1:0][3:0] window;
   logic [LANES-1:0][3:0] unreturned;
@@ -127,7 +180,7 @@ module pfe_fetch #(
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      eligible[lane] = (beats_left[lane] != 8'd0) & ~(lane_ended[lane] & ended_armed[lane]) & (window[lane] < 4'(MAX_OUTSTANDING));
+      eligible[lane] = (beats_left[lane] != 8'd0) & ~(lane_ended_q[lane] & ended_armed[lane]) & (window[lane] < 4'(MAX_OUTSTANDING));
     end
   end
 
@@ -168,7 +221,7 @@ module pfe_fetch #(
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (grant[lane]) begin
-        rdreq_addr <= beat_address[lane];
+        rdreq_addr <= {beat_low[lane][7] ? page_upper_next[lane] : page_upper[lane], beat_low[lane][6:0]};
         rdreq_tag <= {3'(lane), next_beat[lane]};
       end
     end
@@ -189,31 +242,51 @@ module pfe_fetch #(
         end else if (grant[lane]) begin
           beats_left[lane] <= beats_left[lane] - 8'd1;
           next_beat[lane] <= next_beat[lane] + 7'd1;
-        end else if (lane_ended[lane] & ended_armed[lane]) begin
+        end else if (lane_ended_q[lane] & ended_armed[lane]) begin
           beats_left[lane] <= 8'd0;
         end
 
-        if (grant[lane] & ~lane_space[lane]) begin
+        if (grant[lane] & ~lane_space_q[lane]) begin
           window[lane] <= window[lane] + 4'd1;
-        end else if (~grant[lane] & lane_space[lane]) begin
+        end else if (~grant[lane] & lane_space_q[lane]) begin
           window[lane] <= window[lane] - 4'd1;
         end
 
-        if (grant[lane] & ~lane_credit[lane]) begin
+        if (grant[lane] & ~lane_credit_q[lane]) begin
           unreturned[lane] <= unreturned[lane] + 4'd1;
-        end else if (~grant[lane] & lane_credit[lane]) begin
+        end else if (~grant[lane] & lane_credit_q[lane]) begin
           unreturned[lane] <= unreturned[lane] - 4'd1;
         end
       end
     end
   end
 
+  // beat address as page base plus beat; a page carries into the upper bits at most once
+  // The incremented base settles one cycle after the page is taken. The carry is needed
+  // no earlier than the second beat, which is granted two cycles after the page at the earliest.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
+      page_upper_next[lane] <= page_upper[lane] + 39'd1;
       if (accept[lane]) begin
-        beat_address[lane] <= fetch_caddr;
+        page_upper[lane] <= command_caddr[45:7];
+        beat_low[lane] <= {1'b0, command_caddr[6:0]};
       end else if (grant[lane]) begin
-        beat_address[lane] <= beat_address[lane] + 46'd1;
+        beat_low[lane] <= beat_low[lane] + 8'd1;
+      end
+    end
+  end
+
+  logic [LANES-1:0] accept_last;
+
+  always_ff @(posedge clk) begin
+    accept_last <= accept;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        assert (!(grant[lane] && beat_low[lane][7] && (accept[lane] || accept_last[lane])))
+          else $error("carry beat granted before the incremented base settled");
       end
     end
   end
@@ -240,7 +313,7 @@ module pfe_fetch #(
       rdat_flush <= 1'b0;
       rdat_credit <= credit_grant;
       for (int lane = 0; lane < LANES; lane++) begin
-        owed[lane] <= owed[lane] + 2'(lane_credit[lane]) - 2'(credit_grant[lane]);
+        owed[lane] <= owed[lane] + 2'(lane_credit_q[lane]) - 2'(credit_grant[lane]);
       end
     end
   end
@@ -282,7 +355,7 @@ module pfe_fetch #(
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       fetch_idle[lane] = (beats_left[lane] == 8'd0) && unreturned[lane] == 4'd0 && owed[lane] == 2'd0 && !rdat_credit[lane]
-                         && !(held && rdreq_tag[9:7] == 3'(lane)) && !accept[lane];
+                         && !(held && rdreq_tag[9:7] == 3'(lane)) && !(command_valid && command_lane == 3'(lane));
     end
   end
 

@@ -158,12 +158,10 @@ module pfe_intake #(
   logic             stage_demand;
   logic             stage_config;
   logic [45:0]      stage_caddr;
-  logic [45:0]      head_caddr;
 
   assign stage_demand = stage_valid && !stage_entry[117];
   assign stage_config = stage_valid && stage_entry[117];
   assign stage_caddr = stage_entry[98:53];
-  assign head_caddr = head_entry[98:53];
 
   logic [LANES-1:0] resident_hit;
   logic             resident;
@@ -226,16 +224,52 @@ module pfe_intake #(
   assign fetch_clen = stage_entry[52:40];
   assign fetch_frame = stage_entry[39:0];
 
-  // A demand for the page that the stage is starting sees no table entry yet,
-  // so its match is taken from the stage.
+  // residency compare per queue entry
+  // Each entry's caddr is compared with the table as it is queued and again
+  // whenever a page starts, so that loading the stage takes only a registered
+  // match vector. The lane state is applied later, at the stage.
+  logic [LANES-1:0] queue_match [DEPTH];
+  logic [DEPTH-1:0] queue_same_page;
+  logic [LANES-1:0] push_match;
   logic [LANES-1:0] head_match;
   logic             same_page_forward;
 
-  assign same_page_forward = new_page_go && stage_caddr == head_caddr;
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      queue_same_page[entry] = queue_data[entry][98:53] == stage_caddr;
+    end
+  end
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      head_match[lane] = (lane_state[lane] != LANE_FREE && lane_caddr[lane] == head_caddr)
+      if (new_page_go && new_lane == 3'(lane)) begin
+        push_match[lane] = queue_entry[98:53] == stage_caddr;
+      end else begin
+        push_match[lane] = queue_entry[98:53] == lane_caddr[lane];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (queue_push && queue_write == 3'(entry)) begin
+        queue_match[entry] <= push_match;
+      end else if (new_page_go) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (new_lane == 3'(lane)) begin
+            queue_match[entry][lane] <= queue_same_page[entry];
+          end
+        end
+      end
+    end
+  end
+
+  // a demand for the page that the stage is starting sees no table entry yet
+  assign same_page_forward = new_page_go && queue_same_page[queue_read];
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      head_match[lane] = (lane_state[lane] != LANE_FREE && queue_match[queue_read][lane])
                          || (same_page_forward && new_lane == 3'(lane));
     end
   end

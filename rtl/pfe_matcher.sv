@@ -17,6 +17,8 @@ module pfe_matcher #(
   input  logic [1:0]       x_kind,
   input  logic [2:0]       x_lane,
   input  logic [5:0]       x_line,
+  input  logic [7:0]       x_lane_select,
+  input  logic [63:0]      x_line_select,
   input  logic [3:0]       x_status,
 
   output logic [LANES-1:0] replay_valid,
@@ -48,6 +50,8 @@ module pfe_matcher #(
   // demand queue
   logic [1:0]  queue_count;
   logic [26:0] queue_data [2];
+  logic [7:0]  queue_lane_select [2];
+  logic [63:0] queue_line_select [2];
   logic        queue_write;
   logic        queue_read;
   logic        queue_pop;
@@ -72,6 +76,8 @@ module pfe_matcher #(
   always_ff @(posedge clk) begin
     if (demand_valid) begin
       queue_data[queue_write] <= {demand_slot, demand_lane, demand_line, demand_tag};
+      queue_lane_select[queue_write] <= 8'd1 << demand_lane;
+      queue_line_select[queue_write] <= 64'd1 << demand_line;
     end
   end
 
@@ -155,7 +161,7 @@ module pfe_matcher #(
   assign abort = x_valid && x_kind == 2'd3;
   assign x_entry = {x_lane, x_line};
   assign x_macro = x_lane[2];
-  assign lookup_not_empty = not_empty[x_entry];
+  assign lookup_not_empty = flag_of(not_empty, x_lane_select, x_line_select);
   assign lookup_join = lookup && stage_valid && stage_entry == x_entry;
 
   logic [1:0] buffer_hit_x;
@@ -303,8 +309,8 @@ module pfe_matcher #(
   end
 
   always_comb begin
-    next_not_empty = not_empty[queue_entry];
-    next_decoded = decoded[queue_entry];
+    next_not_empty = flag_of(not_empty, queue_lane_select[queue_read], queue_line_select[queue_read]);
+    next_decoded = flag_of(decoded, queue_lane_select[queue_read], queue_line_select[queue_read]);
     next_error = lane_error[queue_lane];
     next_error_status = lane_error_status[queue_lane];
     if (lookup && x_entry == queue_entry) begin
@@ -434,10 +440,14 @@ module pfe_matcher #(
           lane_error[lane] <= 1'b1;
         end
       end
-      if (lookup) begin
-        not_empty[x_entry] <= 1'b0;
-        if (x_kind == 2'd0) begin
-          decoded[x_entry] <= 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int line = 0; line < 64; line++) begin
+          if (lookup && x_lane_select[lane] && x_line_select[line]) begin
+            not_empty[lane * 64 + line] <= 1'b0;
+            if (x_kind == 2'd0) begin
+              decoded[lane * 64 + line] <= 1'b1;
+            end
+          end
         end
       end
       if (take_new || take_replay) begin
@@ -560,5 +570,16 @@ module pfe_matcher #(
         else $error("matcher demand queue overflow");
     end
   end
+
+  // entry flags by one-hot lane and line, an and-or in place of a 512-way multiplexer
+  function automatic logic flag_of(input logic [511:0] flags, input logic [7:0] lane_select,
+                                   input logic [63:0] line_select);
+    logic found;
+    found = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      found = found | (lane_select[lane] & |(line_select & flags[lane * 64 +: 64]));
+    end
+    return found;
+  endfunction
 
 endmodule

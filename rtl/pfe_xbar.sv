@@ -25,6 +25,8 @@ module pfe_xbar #(
   output logic [1:0] x_kind,
   output logic [2:0] x_lane,
   output logic [5:0] x_line,
+  output logic [7:0] x_lane_select,
+  output logic [63:0] x_line_select,
   output logic [511:0] x_data,
   output logic [3:0] x_status
 );
@@ -165,6 +167,8 @@ module pfe_xbar #(
   logic [1:0] row_kind;
   logic [2:0] row_lane;
   logic [5:0] row_line;
+  logic [7:0] row_lane_select;
+  logic [63:0] row_line_select;
   logic [511:0] row_data;
   logic [3:0] row_status;
   logic [39:0] row_frame;
@@ -226,6 +230,8 @@ module pfe_xbar #(
       row_kind <= quad_kind[1];
       row_lane <= quad_lane[1];
       row_line <= quad_line[1];
+      row_lane_select <= 8'd1 << quad_lane[1];
+      row_line_select <= 64'd1 << quad_line[1];
       row_data <= quad_data[1];
       row_status <= quad_status[1];
       row_frame <= quad_frame[1];
@@ -233,6 +239,8 @@ module pfe_xbar #(
       row_kind <= quad_kind[0];
       row_lane <= quad_lane[0];
       row_line <= quad_line[0];
+      row_lane_select <= 8'd1 << quad_lane[0];
+      row_line_select <= 64'd1 << quad_line[0];
       row_data <= quad_data[0];
       row_status <= quad_status[0];
       row_frame <= quad_frame[0];
@@ -246,6 +254,8 @@ module pfe_xbar #(
   assign x_kind = row_kind;
   assign x_lane = row_lane;
   assign x_line = row_line;
+  assign x_lane_select = row_lane_select;
+  assign x_line_select = row_line_select;
   assign x_data = row_data;
   assign x_status = row_status;
 

@@ -34,6 +34,8 @@ module pfe_demand_tb;
   logic [1:0]             x_kind;
   logic [2:0]             x_lane;
   logic [5:0]             x_line;
+  logic [7:0]             x_lane_select;
+  logic [63:0]            x_line_select;
   logic [511:0]           x_data;
   logic [3:0]             x_status;
   logic [LANES-1:0]       replay_valid;
@@ -121,6 +123,8 @@ module pfe_demand_tb;
     .x_kind           (x_kind),
     .x_lane           (x_lane),
     .x_line           (x_line),
+    .x_lane_select    (x_lane_select),
+    .x_line_select    (x_line_select),
     .x_status         (x_status),
     .replay_valid     (replay_valid),
     .replay_line      (replay_line),
@@ -174,6 +178,9 @@ module pfe_demand_tb;
     .fill_head        (fill_head),
     .lane_waiting     (rob_lane_waiting)
   );
+
+  assign x_lane_select = 8'd1 << x_lane;
+  assign x_line_select = 64'd1 << x_line;
 
   // page contents and page outcomes
   function automatic logic [511:0] line_data(input logic [45:0] caddr, input int line);
