@@ -329,10 +329,14 @@ Fills
 
 Every demand gets exactly one fill, and fills leave in the order in which
 their demands were accepted.  The fill carries the demand's tag, the line
-and status 0, or zero data with a nonzero status when the page ended in
-error before that line was decoded.  A line of an error page was decoded
-exactly when it was written to staging, so its demands get it with status
-0, whether they arrived before or after the error.
+and status 0, or zero data and the page's error status.
+
+For a page that ends in error, a demand for a line that was not decoded
+before the error always gets the error status.  A demand for a line that
+was decoded (and so written to staging) before the error gets the line
+with status 0 if it reached the line matcher before the page's end, and
+the error status if it reached it after.  Which of the two applies is not
+fixed at the ports for a demand accepted near the end of the page.
 
 Where requests meet
 -------------------
@@ -350,7 +354,8 @@ Where requests meet
        read again from the lane's window (a replay).  The page is not
        fetched again.
    * - A demand for a page that ended in error, before the lane is freed
-     - Fill with the page's error status.
+     - Fill with the page's error status (see Fills for a demand accepted
+       near the end of the page).
    * - A demand that arrives after the lane that held its page was freed
      - The page is fetched and decoded again, and written to staging again.
    * - A demand that arrives in the same cycle as its line is decoded

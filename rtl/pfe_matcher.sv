@@ -108,7 +108,7 @@ module pfe_matcher #(
   assign stage_load = queue_count != 2'd0 && (!stage_valid || stage_take);
   assign queue_pop = stage_load;
   assign stage_entry = {stage_lane, stage_line};
-  assign stage_macro = stage_lane[2];
+  assign stage_macro = stage_line[0];
   assign stage_bit = 64'd1 << stage_slot;
 
   // entry flags
@@ -117,7 +117,7 @@ module pfe_matcher #(
   logic [LANES-1:0]       lane_error;
   logic [LANES-1:0][3:0]  lane_error_status;
 
-  // memories, one per half of the lanes
+  // memories, one per line parity, so that both serve any lane count
   logic [1:0]        ram_enable;
   logic [1:0]        ram_write;
   logic [1:0][7:0]   ram_address;
@@ -160,7 +160,7 @@ module pfe_matcher #(
   assign lookup = x_valid && !x_kind[1];
   assign abort = x_valid && x_kind == 2'd3;
   assign x_entry = {x_lane, x_line};
-  assign x_macro = x_lane[2];
+  assign x_macro = x_line[0];
   assign lookup_not_empty = flag_of(not_empty, x_lane_select, x_line_select);
   assign lookup_join = lookup && stage_valid && stage_entry == x_entry;
 
@@ -371,11 +371,11 @@ module pfe_matcher #(
       ram_enable[macro] = port_reserved[macro] || buffer_write[macro] || (take_read && stage_macro == 1'(macro));
       ram_write[macro] = buffer_write[macro];
       if (port_reserved[macro]) begin
-        ram_address[macro] = {x_lane[1:0], x_line};
+        ram_address[macro] = {x_lane, x_line[5:1]};
       end else if (buffer_write[macro]) begin
-        ram_address[macro] = buffer_entry[macro][7:0];
+        ram_address[macro] = {buffer_entry[macro][8:6], buffer_entry[macro][5:1]};
       end else begin
-        ram_address[macro] = {stage_lane[1:0], stage_line};
+        ram_address[macro] = {stage_lane, stage_line[5:1]};
       end
       ram_write_data[macro] = buffer_old[macro] | buffer_bits[macro];
     end

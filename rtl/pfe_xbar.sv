@@ -72,94 +72,108 @@ module pfe_xbar #(
   logic [1:0][1:0] quad_last;
 
   for (genvar quad = 0; quad < 2; quad++) begin : g_quad
-    logic [3:0] request;
-    logic [3:0] head_hit;
-    logic [3:0] replay;
-    logic [3:0] pick;
+    if (4 * quad < LANES) begin : g_used
+      logic [3:0] request;
+      logic [3:0] head_hit;
+      logic [3:0] replay;
+      logic [3:0] pick;
 
-    always_comb begin
-      for (int index = 0; index < 4; index++) begin
-        request[index] = lane_valid[4 * quad + index];
-        head_hit[index] = request[index] && head_valid && head_lane == 3'(4 * quad + index)
-                          && lane_line[4 * quad + index] == head_line && !lane_kind[4 * quad + index][1];
-        replay[index] = request[index] && lane_kind[4 * quad + index] == 2'd1;
-      end
-    end
-
-    always_comb begin
-      if (|head_hit) begin
-        pick = head_hit;
-      end else if (|replay) begin
-        pick = round_robin(replay, quad_last[quad]);
-      end else begin
-        pick = round_robin(request, quad_last[quad]);
-      end
-    end
-
-    assign quad_load[quad] = !quad_valid[quad] || quad_leave[quad];
-    assign quad_grant[quad] = quad_load[quad] ? pick : 4'd0;
-    assign lane_ready[4 * quad +: 4] = quad_grant[quad];
-
-    logic valid;
-    logic [1:0] last;
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        valid <= 1'b0;
-        last <= 2'd3;
-      end else if (quad_load[quad]) begin
-        valid <= |request;
+      always_comb begin
         for (int index = 0; index < 4; index++) begin
-          if (pick[index]) begin
-            last <= 2'(index);
+          request[index] = lane_valid[4 * quad + index];
+          head_hit[index] = request[index] && head_valid && head_lane == 3'(4 * quad + index)
+                            && lane_line[4 * quad + index] == head_line && !lane_kind[4 * quad + index][1];
+          replay[index] = request[index] && lane_kind[4 * quad + index] == 2'd1;
+        end
+      end
+
+      always_comb begin
+        if (|head_hit) begin
+          pick = head_hit;
+        end else if (|replay) begin
+          pick = round_robin(replay, quad_last[quad]);
+        end else begin
+          pick = round_robin(request, quad_last[quad]);
+        end
+      end
+
+      assign quad_load[quad] = !quad_valid[quad] || quad_leave[quad];
+      assign quad_grant[quad] = quad_load[quad] ? pick : 4'd0;
+      assign lane_ready[4 * quad +: 4] = quad_grant[quad];
+
+      logic valid;
+      logic [1:0] last;
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          valid <= 1'b0;
+          last <= 2'd3;
+        end else if (quad_load[quad]) begin
+          valid <= |request;
+          for (int index = 0; index < 4; index++) begin
+            if (pick[index]) begin
+              last <= 2'(index);
+            end
           end
         end
       end
-    end
 
-    assign quad_valid[quad] = valid;
-    assign quad_last[quad] = last;
+      assign quad_valid[quad] = valid;
+      assign quad_last[quad] = last;
 
-    logic quad_clk;
-    logic [1:0] kind;
-    logic [2:0] lane;
-    logic [5:0] line;
-    logic [511:0] data;
-    logic [3:0] status;
-    logic [39:0] frame;
+      logic quad_clk;
+      logic [1:0] kind;
+      logic [2:0] lane;
+      logic [5:0] line;
+      logic [511:0] data;
+      logic [3:0] status;
+      logic [39:0] frame;
 
-    pfe_clock_gate u_gate_quad (
-      .CLK(clk),
-      .ENA(|quad_grant[quad]),
-      .SE(scan_en),
-      .GCLK(quad_clk)
-    );
+      pfe_clock_gate u_gate_quad (
+        .CLK(clk),
+        .ENA(|quad_grant[quad]),
+        .SE(scan_en),
+        .GCLK(quad_clk)
+      );
 
-    always_ff @(posedge quad_clk) begin
-      kind <= '0;
-      lane <= '0;
-      line <= '0;
-      data <= '0;
-      status <= '0;
-      frame <= '0;
-      for (int index = 0; index < 4; index++) begin
-        if (pick[index]) begin
-          kind <= lane_kind[4 * quad + index];
-          lane <= 3'(4 * quad + index);
-          line <= lane_line[4 * quad + index];
-          data <= lane_data[4 * quad + index];
-          status <= lane_status[4 * quad + index];
-          frame <= lane_frame[4 * quad + index];
+      always_ff @(posedge quad_clk) begin
+        kind <= '0;
+        lane <= '0;
+        line <= '0;
+        data <= '0;
+        status <= '0;
+        frame <= '0;
+        for (int index = 0; index < 4; index++) begin
+          if (pick[index]) begin
+            kind <= lane_kind[4 * quad + index];
+            lane <= 3'(4 * quad + index);
+            line <= lane_line[4 * quad + index];
+            data <= lane_data[4 * quad + index];
+            status <= lane_status[4 * quad + index];
+            frame <= lane_frame[4 * quad + index];
+          end
         end
       end
-    end
 
-    assign quad_kind[quad] = kind;
-    assign quad_lane[quad] = lane;
-    assign quad_line[quad] = line;
-    assign quad_data[quad] = data;
-    assign quad_status[quad] = status;
-    assign quad_frame[quad] = frame;
+      assign quad_kind[quad] = kind;
+      assign quad_lane[quad] = lane;
+      assign quad_line[quad] = line;
+      assign quad_data[quad] = data;
+      assign quad_status[quad] = status;
+      assign quad_frame[quad] = frame;
+    end else begin : g_empty
+      assign quad_load[quad] = 1'b0;
+      assign quad_grant[quad] = 4'd0;
+      assign lane_ready[4 * quad +: 4] = 4'd0;
+      assign quad_valid[quad] = 1'b0;
+      assign quad_last[quad] = 2'd0;
+      assign quad_kind[quad] = 2'd0;
+      assign quad_lane[quad] = 3'd0;
+      assign quad_line[quad] = 6'd0;
+      assign quad_data[quad] = '0;
+      assign quad_status[quad] = 4'd0;
+      assign quad_frame[quad] = '0;
+    end
   end
 
   // row stage
