@@ -31,17 +31,18 @@ module pfe_lane #(
   output logic [39:0]  out_frame
 );
 
-  typedef enum logic [3:0] {
-    S_IDLE,
-    S_TOKEN,
-    S_LITERAL_EXT,
-    S_LITERAL,
-    S_OFFSET,
-    S_MATCH_EXT,
-    S_MATCH,
-    S_END_LINE,
-    S_END_FLIT,
-    S_DONE
+  // one-hot, so that each state is a flop output
+  typedef enum logic [9:0] {
+    S_IDLE = 10'b0000000001,
+    S_TOKEN = 10'b0000000010,
+    S_LITERAL_EXT = 10'b0000000100,
+    S_LITERAL = 10'b0000001000,
+    S_OFFSET = 10'b0000010000,
+    S_MATCH_EXT = 10'b0000100000,
+    S_MATCH = 10'b0001000000,
+    S_END_LINE = 10'b0010000000,
+    S_END_FLIT = 10'b0100000000,
+    S_DONE = 10'b1000000000
   } state_t;
 
   typedef enum logic [2:0] {
@@ -79,6 +80,16 @@ module pfe_lane #(
   // page state
 
   state_t      state;
+  logic        at_idle;
+  logic        at_token;
+  logic        at_literal_ext;
+  logic        at_literal;
+  logic        at_offset;
+  logic        at_match_ext;
+  logic        at_match;
+  logic        at_end_line;
+  logic        at_end_flit;
+  logic        at_done;
   logic        page_live;
   logic        beat_fault;
   logic        end_flush;
@@ -88,6 +99,17 @@ module pfe_lane #(
   logic        page_started;
   logic [12:0] start_clen_q;
   logic        start_bad;
+
+  assign at_idle = state[0];
+  assign at_token = state[1];
+  assign at_literal_ext = state[2];
+  assign at_literal = state[3];
+  assign at_offset = state[4];
+  assign at_match_ext = state[5];
+  assign at_match = state[6];
+  assign at_end_line = state[7];
+  assign at_end_flit = state[8];
+  assign at_done = state[9];
 
   assign start_bad = (start_clen_q == 13'd0) | (start_clen_q > 13'd4352);
 
@@ -117,9 +139,14 @@ module pfe_lane #(
   logic [1:0]        landing_full;
   logic              landing_write_sel;
   logic              landing_read_sel;
+  logic [7:0]        drain_sel;
   logic [2:0]        drain_word;
   logic              beat_take;
   logic              beat_drop;
+  logic              beat_take_q;
+  logic              beat_drop_q;
+  logic              beat_slot_q;
+  logic [7:0][63:0]  drain_words;
   logic              drain_go;
   logic              drain_last;
   logic [63:0]       drain_data;
@@ -134,7 +161,16 @@ module pfe_lane #(
   assign beat_drop = beat_valid & ~beat_take;
   assign drain_go = landing_full[landing_read_sel] & ~fifo_full & page_live;
   assign drain_last = drain_go & (drain_word == 3'd7);
-  assign drain_data = landing_read_sel ? landing_1[drain_word*64 +: 64] : landing_0[drain_word*64 +: 64];
+
+  // the read select has one copy per word, as one flop cannot drive the
+  // whole 512-bit multiplexer in time
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      drain_words[w] = drain_sel[w] ? landing_1[w*64 +: 64] : landing_0[w*64 +: 64];
+    end
+  end
+
+  assign drain_data = drain_words[drain_word];
 
   // each landing register has its own clock gate, which saves a hold
   // multiplexer on every one of its bits
@@ -162,16 +198,36 @@ module pfe_lane #(
     landing_1 <= beat_data;
   end
 
+  // beat_valid and beat_error come from across the die, so only the capture
+  // uses them directly and everything else counts from registered copies
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      beat_take_q <= 1'b0;
+      beat_drop_q <= 1'b0;
+    end else begin
+      beat_take_q <= beat_take;
+      beat_drop_q <= beat_drop;
+    end
+    beat_slot_q <= landing_write_sel;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst || start_q || end_flush) begin
+      landing_write_sel <= 1'b0;
+    end else if (beat_take) begin
+      landing_write_sel <= ~landing_write_sel;
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (rst || start_q || end_flush) begin
       landing_full <= '0;
-      landing_write_sel <= 1'b0;
       landing_read_sel <= 1'b0;
+      drain_sel <= '0;
       drain_word <= '0;
     end else begin
-      if (beat_take) begin
-        landing_full[landing_write_sel] <= 1'b1;
-        landing_write_sel <= ~landing_write_sel;
+      if (beat_take_q) begin
+        landing_full[beat_slot_q] <= 1'b1;
       end
       if (drain_go) begin
         drain_word <= drain_word + 3'd1;
@@ -179,6 +235,7 @@ module pfe_lane #(
       if (drain_last) begin
         landing_full[landing_read_sel] <= 1'b0;
         landing_read_sel <= ~landing_read_sel;
+        drain_sel <= ~drain_sel;
       end
     end
   end
@@ -201,6 +258,7 @@ module pfe_lane #(
   logic        word_append;
   logic        read_move;
   logic [4:0]  in_count;
+  logic [4:0]  in_count_copy;
   logic        buffer_room;
 
   // the buffer holds 24 bytes so that a whole word can still be appended
@@ -257,6 +315,7 @@ module pfe_lane #(
   logic [23:0][7:0] in_buf;
   logic [31:0][7:0] merged;
   logic [4:0]       merged_count;
+  logic [4:0]       moved_count;
   logic [3:0]       take;
 
   always_comb begin
@@ -272,12 +331,50 @@ module pfe_lane #(
 
   // token parser
 
+  // the counters add only up to 15 a cycle, so the low four bits are added
+  // and the upper bits picked by the carry, which keeps the loop short
+  function automatic logic [12:0] step_up(logic [12:0] value, logic [3:0] amount);
+    logic [4:0] low;
+    low = {1'b0, value[3:0]} + {1'b0, amount};
+    return {low[4] ? value[12:4] + 9'd1 : value[12:4], low[3:0]};
+  endfunction
+
+  function automatic logic [12:0] step_down(logic [12:0] value, logic [3:0] amount);
+    logic [4:0] low;
+    low = {1'b0, value[3:0]} - {1'b0, amount};
+    return {low[4] ? value[12:4] - 9'd1 : value[12:4], low[3:0]};
+  endfunction
+
+  function automatic logic [3:0] copy_size(logic [11:0] distance, logic [3:0] full);
+    if ((distance[11:3] == 9'd0) && ({1'b0, distance[2:0]} < full)) begin
+      return {1'b0, distance[2:0]};
+    end else begin
+      return full;
+    end
+  endfunction
+
+  // whether at least 8 bytes remain after a step of 8, or of a small offset
+  function automatic logic rem_big_after(logic [12:0] value, logic step_small, logic [2:0] step);
+    return (value[12:4] != 9'd0) | (step_small & value[3] & (value[2:0] >= step));
+  endfunction
+
+  function automatic logic [12:0] extend(logic [12:0] value, logic [7:0] amount);
+    logic [8:0] low;
+    low = {1'b0, value[7:0]} + {1'b0, amount};
+    if (!low[8]) begin
+      return {value[12:8], low[7:0]};
+    end else if (value[12:8] == 5'h1f) begin
+      return 13'h1fff;
+    end else begin
+      return {value[12:8] + 5'd1, low[7:0]};
+    end
+  endfunction
+
   logic [12:0] lit_rem;
   logic [12:0] match_rem;
   logic        match_ext;
   logic [11:0] offset_q;
   logic [12:0] out_pos;
-  logic [12:0] out_room;
   logic [12:0] in_room;
   logic [5:0]  in_pos;
   logic        token_busy;
@@ -293,6 +390,7 @@ module pfe_lane #(
   logic        decode_turn;
   logic [3:0]  lit_chunk;
   logic [3:0]  match_chunk;
+  logic [3:0]  offset_chunk;
   logic [3:0]  match_full;
   logic        match_full_last;
   logic        offset_small;
@@ -312,72 +410,58 @@ module pfe_lane #(
   logic [11:0] match_offset;
   logic        page_at_end;
   logic        advance;
+  logic        move;
   logic        finish_ok;
   logic        decode_error;
   logic        input_error;
   logic        line_done;
   logic        consumed;
-  logic [13:0] ext_sum_lit;
-  logic [13:0] ext_sum_match;
+  logic        lit_big;
+  logic        match_big;
+  logic [12:0] out_pos_next;
+  logic [12:0] in_room_next;
+  logic [12:0] ext_sum_lit;
+  logic [12:0] ext_sum_match;
 
-  assign parsing = (state == S_TOKEN) | (state == S_LITERAL_EXT) | (state == S_LITERAL) |
-                   (state == S_OFFSET) | (state == S_MATCH_EXT) | (state == S_MATCH);
+  assign parsing = at_token | at_literal_ext | at_literal | at_offset | at_match_ext | at_match;
   assign replay_ready = ~replay_pending & page_started;
   assign replay_go = replay_pending & ~token_busy & ~replay_high;
   assign decode_turn = parsing & ~replay_go & ~replay_high;
 
-  assign lit_chunk = (lit_rem[12:3] != 10'd0) ? 4'd8 : {1'b0, lit_rem[2:0]};
-  assign match_full = (match_rem[12:3] != 10'd0) ? 4'd8 : {1'b0, match_rem[2:0]};
+  assign lit_chunk = lit_big ? 4'd8 : {1'b0, lit_rem[2:0]};
+  assign match_full = match_big ? 4'd8 : {1'b0, match_rem[2:0]};
   assign lit_last = (lit_rem[12:4] == 9'd0) & (~lit_rem[3] | (lit_rem[2:0] == 3'd0));
   assign match_full_last = (match_rem[12:4] == 9'd0) & (~match_rem[3] | (match_rem[2:0] == 3'd0));
 
   // an offset below 8 copies at most offset bytes a cycle and doubles after
   // each chunk, so a chunk never reads bytes that it writes itself
   assign offset_small = match_offset[11:3] == 9'd0;
-  assign match_chunk = (offset_small && ({1'b0, match_offset[2:0]} < match_full)) ? {1'b0, match_offset[2:0]} : match_full;
+  assign offset_chunk = copy_size(offset[11:0], match_full);
+  assign match_chunk = copy_size(offset_q, match_full);
   assign match_step = offset_small ? {1'b0, match_offset[2:0]} : 4'd8;
   assign match_last = offset_small ? ((match_rem[12:3] == 10'd0) & (match_rem[2:0] <= match_offset[2:0])) : match_full_last;
 
-  always_comb begin
-    need = 4'd0;
-    chunk = 4'd0;
-    chunk_full = 4'd0;
-    case (state)
-      S_TOKEN, S_LITERAL_EXT, S_MATCH_EXT: need = 4'd1;
-      S_OFFSET: begin
-        need = 4'd2;
-        chunk = match_ext ? 4'd0 : match_chunk;
-        chunk_full = match_ext ? 4'd0 : match_full;
-      end
-      S_LITERAL: begin
-        need = lit_chunk;
-        chunk = lit_chunk;
-        chunk_full = lit_chunk;
-      end
-      S_MATCH: begin
-        chunk = match_chunk;
-        chunk_full = match_full;
-      end
-      default: need = 4'd0;
-    endcase
-  end
+  assign need = ({4{at_token | at_literal_ext | at_match_ext}} & 4'd1) | ({4{at_offset}} & 4'd2) | ({4{at_literal}} & lit_chunk);
+  assign chunk = ({4{at_literal}} & lit_chunk) | ({4{at_offset & ~match_ext}} & offset_chunk) | ({4{at_match}} & match_chunk);
+  assign chunk_full = ({4{at_literal}} & lit_chunk) | ({4{(at_offset & ~match_ext) | at_match}} & match_full);
 
   // after a read-data error no byte past the bad beat arrives, so a parser
   // that waits for input with nothing left in the lane ends the page
-  assign input_dry = beat_fault & (landing_full == 2'b00) & fifo_empty & ~read_pending & ~word_valid;
-  assign short_out = (out_room[12:4] == 9'd0) & (out_room[3:0] < chunk_full);
+  assign input_dry = beat_fault & ~beat_take_q & (landing_full == 2'b00) & fifo_empty & ~read_pending & ~word_valid;
+  // the output never passes 4096 bytes, so only the last 16 can be short
+  assign short_out = out_pos[12] ? (chunk_full != 4'd0) : ((out_pos[11:4] == 8'hff) & ({1'b0, chunk_full} > 5'd16 - {1'b0, out_pos[3:0]}));
   assign short_room = (in_room[12:4] == 9'd0) & (in_room[3:0] < need);
-  assign short_data = in_count < {1'b0, need};
+  // in_count drives the whole byte merge, so the parser reads a copy
+  assign short_data = in_count_copy < {1'b0, need};
   // a chunk in the last word of a line may complete it, and then needs the
   // output register, so it waits while the register is owed to another flit
   assign line_wait = (chunk_full != 4'd0) & token_busy & (out_pos[5:3] == 3'd7) & (out_pos[11:6] != 6'd63);
-  assign page_at_end = (state == S_OFFSET) & out_pos[12];
+  assign page_at_end = at_offset & out_pos[12];
   assign offset = {in_buf[1], in_buf[0]};
   assign offset_bad = (offset == 16'd0) | ({3'd0, offset} > {6'd0, out_pos});
-  assign match_offset = (state == S_OFFSET) ? offset[11:0] : offset_q;
+  assign match_offset = at_offset ? offset[11:0] : offset_q;
 
   always_comb begin
-    advance = 1'b0;
     finish_ok = 1'b0;
     decode_error = 1'b0;
     input_error = 1'b0;
@@ -385,31 +469,35 @@ module pfe_lane #(
       if (page_at_end) begin
         finish_ok = in_room == 13'd0;
         decode_error = in_room != 13'd0;
-      end else if ((state == S_LITERAL) && short_out) begin
+      end else if (at_literal && short_out) begin
         decode_error = 1'b1;
       end else if (short_room) begin
         decode_error = 1'b1;
       end else if (short_data) begin
         input_error = input_dry;
-      end else if ((state == S_OFFSET) && offset_bad) begin
+      end else if (at_offset && offset_bad) begin
         decode_error = 1'b1;
       end else if (short_out) begin
         decode_error = 1'b1;
-      end else if (line_wait) begin
-        advance = 1'b0;
-      end else begin
-        advance = 1'b1;
       end
     end
   end
 
-  // take leaves out the error terms to shorten the path into in_buf; a cycle
-  // that ends the page flushes the buffer, so what it takes does not matter
-  assign take = (decode_turn & ~short_data & ~line_wait) ? need : 4'd0;
-  assign line_done = ({1'b0, out_pos[5:0]} + {3'd0, chunk} >= 7'd64) & (out_pos[11:6] != 6'd63);
-  assign consumed = {1'b0, in_pos} + {3'd0, take} >= 7'd64;
-  assign ext_sum_lit = {1'b0, lit_rem} + {6'd0, in_buf[0]};
-  assign ext_sum_match = {1'b0, match_rem} + {6'd0, in_buf[0]};
+  // move leaves out the error terms and steps the buffer, the counters and
+  // the state; a cycle that ends the page flushes the buffer and sets the
+  // state, so what it moved does not matter, and only advance issues a chunk
+  assign move = decode_turn & ~short_data & ~line_wait;
+  assign advance = move & ~finish_ok & ~decode_error;
+  assign take = move ? need : 4'd0;
+  // a chunk is at most 8 bytes, so only one that starts in the last word of
+  // a line can complete it
+  assign line_done = (out_pos[5:3] == 3'd7) & ({1'b0, out_pos[2:0]} + chunk >= 4'd8) & (out_pos[11:6] != 6'd63);
+  assign consumed = move & ({1'b0, in_pos} + {3'd0, need} >= 7'd64);
+  assign moved_count = merged_count - {1'b0, need};
+  assign ext_sum_lit = extend(lit_rem, in_buf[0]);
+  assign ext_sum_match = extend(match_rem, in_buf[0]);
+  assign out_pos_next = step_up(out_pos, chunk);
+  assign in_room_next = step_down(in_room, need);
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -419,6 +507,7 @@ module pfe_lane #(
       end_flush <= 1'b0;
       end_status <= STATUS_OK;
       in_count <= '0;
+      in_count_copy <= '0;
       buffer_room <= 1'b1;
     end else begin
       end_flush <= 1'b0;
@@ -428,8 +517,53 @@ module pfe_lane #(
         lane_ended <= start_bad;
         end_status <= start_bad ? STATUS_DECODE : STATUS_OK;
         in_count <= '0;
+        in_count_copy <= '0;
         buffer_room <= 1'b1;
       end else begin
+        if (end_flush) begin
+          in_count <= '0;
+          in_count_copy <= '0;
+          buffer_room <= 1'b1;
+        end else begin
+          in_count <= move ? moved_count : merged_count;
+          in_count_copy <= move ? moved_count : merged_count;
+          buffer_room <= move ? (moved_count <= 5'd16) : (merged_count <= 5'd16);
+        end
+        if (move) begin
+          if (at_token) begin
+            if (in_buf[0][7:4] == 4'd15) begin
+              state <= S_LITERAL_EXT;
+            end else if (in_buf[0][7:4] != 4'd0) begin
+              state <= S_LITERAL;
+            end else begin
+              state <= S_OFFSET;
+            end
+          end else if (at_literal_ext) begin
+            if (in_buf[0] != 8'd255) begin
+              state <= S_LITERAL;
+            end
+          end else if (at_literal) begin
+            if (lit_last) begin
+              state <= S_OFFSET;
+            end
+          end else if (at_offset) begin
+            if (match_ext) begin
+              state <= S_MATCH_EXT;
+            end else if (match_last) begin
+              state <= S_TOKEN;
+            end else begin
+              state <= S_MATCH;
+            end
+          end else if (at_match_ext) begin
+            if (in_buf[0] != 8'd255) begin
+              state <= S_MATCH;
+            end
+          end else if (at_match) begin
+            if (match_last) begin
+              state <= S_TOKEN;
+            end
+          end
+        end
         // line 63 stays in the assembly register until the end check has
         // passed, so a page that ends in error never emits it
         if (finish_ok || decode_error || input_error) begin
@@ -438,56 +572,6 @@ module pfe_lane #(
           end_flush <= 1'b1;
           end_status <= finish_ok ? STATUS_OK : (decode_error ? STATUS_DECODE : STATUS_READ);
           state <= finish_ok ? S_END_LINE : S_END_FLIT;
-        end
-        if (end_flush) begin
-          in_count <= '0;
-          buffer_room <= 1'b1;
-        end else begin
-          in_count <= merged_count - {1'b0, take};
-          buffer_room <= merged_count - {1'b0, take} <= 5'd16;
-        end
-        if (advance) begin
-          case (state)
-            S_TOKEN: begin
-              if (in_buf[0][7:4] == 4'd15) begin
-                state <= S_LITERAL_EXT;
-              end else if (in_buf[0][7:4] != 4'd0) begin
-                state <= S_LITERAL;
-              end else begin
-                state <= S_OFFSET;
-              end
-            end
-            S_LITERAL_EXT: begin
-              if (in_buf[0] != 8'd255) begin
-                state <= S_LITERAL;
-              end
-            end
-            S_LITERAL: begin
-              if (lit_last) begin
-                state <= S_OFFSET;
-              end
-            end
-            S_OFFSET: begin
-              if (match_ext) begin
-                state <= S_MATCH_EXT;
-              end else if (match_last) begin
-                state <= S_TOKEN;
-              end else begin
-                state <= S_MATCH;
-              end
-            end
-            S_MATCH_EXT: begin
-              if (in_buf[0] != 8'd255) begin
-                state <= S_MATCH;
-              end
-            end
-            S_MATCH: begin
-              if (match_last) begin
-                state <= S_TOKEN;
-              end
-            end
-            default: state <= state;
-          endcase
         end
         if (issue_last_line) begin
           state <= S_END_FLIT;
@@ -508,39 +592,54 @@ module pfe_lane #(
   always_ff @(posedge gclk) begin
     if (rst || start_q) begin
       out_pos <= '0;
-      out_room <= 13'd4096;
       in_room <= rst ? 13'd0 : start_clen_q;
       in_pos <= '0;
-    end else if (advance) begin
-      in_room <= in_room - {9'd0, take};
-      in_pos <= in_pos + {2'd0, take};
-      out_pos <= out_pos + {9'd0, chunk};
-      out_room <= out_room - {9'd0, chunk};
-      case (state)
-        S_TOKEN: begin
-          lit_rem <= {9'd0, in_buf[0][7:4]};
-          match_rem <= {9'd0, in_buf[0][3:0]} + 13'd4;
-          match_ext <= in_buf[0][3:0] == 4'd15;
+    end else if (move) begin
+      in_room <= in_room_next;
+      in_pos <= in_pos + {2'd0, need};
+      out_pos <= out_pos_next;
+    end
+  end
+
+  // stale values in a state that does not use them are harmless, so
+  // these take no reset
+  always_ff @(posedge gclk) begin
+    if (move) begin
+      if (at_token) begin
+        lit_rem <= {9'd0, in_buf[0][7:4]};
+        lit_big <= in_buf[0][7];
+        match_rem <= {9'd0, in_buf[0][3:0]} + 13'd4;
+        match_big <= in_buf[0][3] | in_buf[0][2];
+        match_ext <= in_buf[0][3:0] == 4'd15;
+      end
+      if (at_literal_ext) begin
+        lit_rem <= ext_sum_lit;
+        lit_big <= 1'b1;
+      end
+      // a remainder is left stale after the last chunk, which leaves the
+      // state, so a full chunk is taken off in every other case
+      if (at_literal) begin
+        lit_rem <= {lit_rem[12:3] - 10'd1, lit_rem[2:0]};
+        lit_big <= lit_rem[12:4] != 9'd0;
+      end
+      if (at_offset) begin
+        offset_q <= (offset_small && !match_ext) ? {offset[10:0], 1'b0} : offset[11:0];
+        if (!match_ext) begin
+          match_rem <= step_down(match_rem, match_step);
+          match_big <= rem_big_after(match_rem, offset_small, match_offset[2:0]);
         end
-        S_LITERAL_EXT: lit_rem <= ext_sum_lit[13] ? 13'h1fff : ext_sum_lit[12:0];
-        // a remainder is left stale after the last chunk, which leaves the
-        // state, so a full chunk is taken off in every other case
-        S_LITERAL: lit_rem <= lit_rem - 13'd8;
-        S_OFFSET: begin
-          offset_q <= (offset_small && !match_ext) ? {offset[10:0], 1'b0} : offset[11:0];
-          if (!match_ext) begin
-            match_rem <= match_rem - {9'd0, match_step};
-          end
+      end
+      if (at_match_ext) begin
+        match_rem <= ext_sum_match;
+        match_big <= 1'b1;
+      end
+      if (at_match) begin
+        match_rem <= step_down(match_rem, match_step);
+        match_big <= rem_big_after(match_rem, offset_small, match_offset[2:0]);
+        if (offset_small) begin
+          offset_q <= {offset_q[10:0], 1'b0};
         end
-        S_MATCH_EXT: match_rem <= ext_sum_match[13] ? 13'h1fff : ext_sum_match[12:0];
-        S_MATCH: begin
-          match_rem <= match_rem - {9'd0, match_step};
-          if (offset_small) begin
-            offset_q <= {offset_q[10:0], 1'b0};
-          end
-        end
-        default: match_rem <= match_rem;
-      endcase
+      end
     end
   end
 
@@ -551,16 +650,19 @@ module pfe_lane #(
   logic [3:0] beats_held;
   logic [4:0] space_owed;
   logic [4:0] space_add;
+  logic       consumed_q;
 
+  // a beat taken in the cycle before the flush is not yet in landing_full
+  // or beats_held, so the flush returns it here
   always_comb begin
-    credit_add = {2'd0, beat_drop};
-    space_add = {4'd0, beat_drop};
+    credit_add = {2'd0, beat_drop_q};
+    space_add = {4'd0, beat_drop_q};
     if (end_flush) begin
-      credit_add = credit_add + {2'd0, landing_full[0]} + {2'd0, landing_full[1]};
-      space_add = space_add + {1'b0, beats_held};
+      credit_add = credit_add + {2'd0, landing_full[0]} + {2'd0, landing_full[1]} + {2'd0, beat_take_q};
+      space_add = space_add + {1'b0, beats_held} + {4'd0, beat_take_q};
     end else begin
       credit_add = credit_add + {2'd0, drain_last};
-      space_add = space_add + {4'd0, consumed};
+      space_add = space_add + {4'd0, consumed_q};
     end
   end
 
@@ -569,9 +671,11 @@ module pfe_lane #(
       credit_owed <= '0;
       space_owed <= '0;
       beats_held <= '0;
+      consumed_q <= 1'b0;
       lane_credit <= 1'b0;
       lane_space <= 1'b0;
     end else begin
+      consumed_q <= consumed;
       credit_owed <= credit_owed + credit_add - {2'd0, credit_owed != 3'd0};
       space_owed <= space_owed + space_add - {4'd0, space_owed != 5'd0};
       lane_credit <= credit_owed != 3'd0;
@@ -579,7 +683,7 @@ module pfe_lane #(
       if (start_q || end_flush) begin
         beats_held <= '0;
       end else begin
-        beats_held <= beats_held + {3'd0, beat_take} - {3'd0, consumed};
+        beats_held <= beats_held + {3'd0, beat_take_q} - {3'd0, consumed_q};
       end
     end
   end
@@ -590,8 +694,8 @@ module pfe_lane #(
   logic out_accept;
 
   assign issue_chunk = advance & (chunk_full != 4'd0);
-  assign issue_last_line = (state == S_END_LINE) & ~token_busy & ~replay_pending;
-  assign issue_end = (state == S_END_FLIT) & ~token_busy & ~replay_pending & ~start_q;
+  assign issue_last_line = at_end_line & ~token_busy & ~replay_pending;
+  assign issue_end = at_end_flit & ~token_busy & ~replay_pending & ~start_q;
   assign token_take = (issue_chunk & line_done) | replay_go | issue_last_line | issue_end;
   assign out_accept = out_valid & out_ready;
 
@@ -628,7 +732,9 @@ module pfe_lane #(
   end
 
   always_ff @(posedge gclk) begin
-    if (replay_valid && replay_ready) begin
+    // replay_ready also runs to the demand path, so the capture enable is
+    // taken from the local flop alone; a line taken while idle is unused
+    if (!replay_pending) begin
       replay_line_q <= replay_line;
     end
     d_pos <= out_pos[11:0];
@@ -644,11 +750,11 @@ module pfe_lane #(
     end else if (replay_high) begin
       d_op <= OP_REPLAY_HIGH;
       d_line <= replay_line_q;
-    end else if (state == S_LITERAL) begin
+    end else if (at_literal) begin
       d_op <= OP_LITERAL;
-    end else if ((state == S_MATCH) || (state == S_OFFSET)) begin
+    end else if (at_match || at_offset) begin
       d_op <= OP_MATCH;
-    end else if (state == S_END_LINE) begin
+    end else if (at_end_line) begin
       d_op <= OP_LAST_LINE;
     end else begin
       d_op <= OP_END;
@@ -688,6 +794,7 @@ module pfe_lane #(
   logic [5:0]  a_src;
   logic        a_far;
   logic [7:0][7:0] a_literal;
+  logic [7:0]      a_literal_sel;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -706,6 +813,7 @@ module pfe_lane #(
     a_src <= d_src[5:0];
     a_far <= d_far;
     a_literal <= d_literal;
+    a_literal_sel <= {8{d_op == OP_LITERAL}};
   end
 
   // byte lane control
@@ -766,9 +874,12 @@ module pfe_lane #(
   end
 
   always_ff @(posedge gclk) begin
-    // a literal chunk rides in the first window word, which it does not read
+    // a literal chunk rides in the first window word, which it does not
+    // read; its select has one copy per byte to keep the fan-out local
     window_q[31:8] <= window_read_data[3:1];
-    window_q[7:0] <= (a_op == OP_LITERAL) ? a_literal : window_read_data[0];
+    for (int b = 0; b < 8; b++) begin
+      window_q[b] <= a_literal_sel[b] ? a_literal[b] : window_read_data[0][b*8 +: 8];
+    end
     s_op <= a_op;
     s_pos <= a_pos;
     s_line_done <= a_line_done;
@@ -814,12 +925,32 @@ module pfe_lane #(
   logic [11:0] f_pos;
   logic        f_line_done;
   logic [7:0]  f_lane_used;
+  logic [3:0]  f_window_write;
+  logic        s_chunk;
+  logic        s_low_any;
+  logic        s_high_any;
+
+  // the bank write enables are decoded a stage early, as the write enable
+  // pins of the window need their value early in the cycle
+  always_comb begin
+    s_chunk = s_valid & ((s_op == OP_LITERAL) | (s_op == OP_MATCH));
+    s_low_any = 1'b0;
+    s_high_any = 1'b0;
+    for (int j = 0; j < 8; j++) begin
+      s_low_any = s_low_any | (s_lane_used[j] & (3'(j) >= s_pos[2:0]));
+      s_high_any = s_high_any | (s_lane_used[j] & (3'(j) < s_pos[2:0]));
+    end
+  end
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       f_valid <= 1'b0;
+      f_window_write <= '0;
     end else begin
       f_valid <= s_valid;
+      for (int b = 0; b < 4; b++) begin
+        f_window_write[b] <= s_chunk & (((2'(b) == s_pos[4:3]) & s_low_any) | ((2'(b) == s_pos[4:3] + 2'd1) & s_high_any));
+      end
     end
   end
 
@@ -838,7 +969,6 @@ module pfe_lane #(
   logic [7:0]       high_lanes;
   logic [2:0]       high_slot;
   logic             f_chunk;
-  logic [3:0]       window_write;
   logic [3:0][6:0]  window_write_address;
   logic [3:0][63:0] window_write_mask;
   logic [7:0][63:0] finished_line;
@@ -853,7 +983,6 @@ module pfe_lane #(
       high_lanes[j] = f_chunk & f_lane_used[j] & (3'(j) < f_pos[2:0]);
     end
     for (int b = 0; b < 4; b++) begin
-      window_write[b] = 1'b0;
       window_write_mask[b] = '0;
       window_write_address[b] = (2'(b) >= write_word[1:0]) ? write_word[8:2] : write_word[8:2] + 7'd1;
       for (int j = 0; j < 8; j++) begin
@@ -864,14 +993,13 @@ module pfe_lane #(
           window_write_mask[b][j*8 +: 8] = {8{high_lanes[j]}};
         end
       end
-      window_write[b] = window_write_mask[b] != 64'd0;
     end
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_window
     pfe_ram_window u_window (
       .clk           (gclk),
-      .write_enable  (window_write[b]),
+      .write_enable  (f_window_write[b]),
       .write_address (window_write_address[b]),
       .write_data    (f_data),
       .write_mask    (window_write_mask[b]),
@@ -967,9 +1095,10 @@ module pfe_lane #(
 
   logic lane_quiet;
 
-  assign lane_quiet = ((state == S_IDLE) | (state == S_DONE)) & ~start_q & ~end_flush &
+  assign lane_quiet = (at_idle | at_done) & ~start_q & ~end_flush &
                       ~token_busy & ~out_valid & ~replay_high & ~replay_pending &
                       ~d_valid & ~a_valid & ~s_valid & ~f_valid & (landing_full == 2'b00) &
+                      ~beat_take_q & ~beat_drop_q & ~consumed_q &
                       (credit_owed == 3'd0) & (space_owed == 5'd0) & ~lane_credit & ~lane_space;
 
   // lane_idle and the gate enable come from flops, so both lag the decode by
@@ -989,6 +1118,15 @@ module pfe_lane #(
   always_ff @(posedge gclk) begin
     if (!rst) begin
       assert (!(beat_take && landing_full[landing_write_sel]));
+      assert (drain_sel == {8{landing_read_sel}});
+      assert ((state != '0) && ((state & (state - 10'd1)) == '0));
+      assert (in_count_copy == in_count);
+      assert (a_literal_sel == {8{a_op == OP_LITERAL}});
+      for (int b = 0; b < 4; b++) begin
+        assert (f_window_write[b] == (window_write_mask[b] != 64'd0));
+      end
+      assert (!at_literal || (lit_big == (lit_rem[12:3] != 10'd0)));
+      assert (!(at_match || (at_offset && !match_ext)) || (match_big == (match_rem[12:3] != 10'd0)));
       assert (!(start_valid && !lane_idle));
       assert (!(start_q && beat_valid));
       assert (!(lane_idle && !lane_quiet));

@@ -423,7 +423,7 @@ module pfe_rob #(
         else $error("read buffer holds another slot");
       assert (!(bypass && take_store))
         else $error("head line delivered twice");
-      assert ($onehot(head_select) && head_select[head_index] && next_index == head_index + 6'd1)
+      assert ((head_select != 64'd0 && (head_select & (head_select - 64'd1)) == 64'd0) && head_select[head_index] && next_index == head_index + 6'd1)
         else $error("head pointers disagree");
     end
   end
