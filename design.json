@@ -51,7 +51,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 5,
+    "seconds": 11,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
@@ -63,7 +63,9 @@
       "+test=reset +seed=1",
       "+test=clock_switch +seed=1",
       "+test=backpressure +seed=1",
-      "+test=same_cycle +seed=1"
+      "+test=same_cycle +seed=1",
+      "+test=lane_errors +seed=1",
+      "+test=fill_ring +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -448,6 +448,7 @@ module kerava_pfe_tb;
       $display("FIGURE steady_end_ns %0d", int'(stg_times[stg_times.size() - 513]));
     end
     $display("FIGURE fill_latency_cycles %0d", worst_fill_latency);
+    check_head_latency(worst_fill_latency);
     $display("INFO %0d head fills timed for fill latency", timed_fills);
     if (timed_fills == 0) fail("no head demand was timed for fill latency");
   endtask
@@ -558,6 +559,7 @@ module kerava_pfe_tb;
       wait_idle();
     end
     $display("FIGURE multi_demand_fill_latency_cycles %0d", worst_fill_latency);
+    check_head_latency(worst_fill_latency);
 
     // two slots share line 50 of page B, and the slots before them leave and are reused by replays
     page_b = new_page(STYLE_MIXED, PAGE_GOOD);
@@ -837,8 +839,133 @@ module kerava_pfe_tb;
       if (latency > worst) worst = latency;
     end
     $display("FIGURE same_cycle_fill_latency_cycles %0d", worst);
+    check_head_latency(worst);
     dram_random_pick = 1;
   endtask
+
+  // lines next to a page's error point: the error line of a decode fault, the first line that needs the bad beat
+  function automatic int edge_line(int p);
+    int line;
+    case (pages[p].fault)
+      PAGE_GOOD: line = 32;
+      PAGE_READ_ERROR: line = pages[p].bound_line;
+      default: line = pages[p].error_line;
+    endcase
+    return (line > 63) ? 63 : line;
+  endfunction
+
+  task automatic wait_error_found(int p);
+    longint start;
+    start = cycle;
+    while (cycle - start < 4000) begin
+      if (pages[p].fault == PAGE_READ_ERROR && error_launched[p]) break;
+      if (pages[p].fault != PAGE_READ_ERROR && (pages[p].error_line == 0 || line_stg_cycle[p][pages[p].error_line - 1] != 0)) break;
+      @(posedge core_clock);
+    end
+    if (cycle - start >= 4000) fail($sformatf("page %0d never reached its error point", p));
+  endtask
+
+  task automatic run_lane_errors();
+    fault_t kinds [4];
+    int page [LANES];
+
+    kinds = '{PAGE_OFFSET_ZERO, PAGE_READ_ERROR, PAGE_OFFSET_FAR, PAGE_GOOD};
+    switch_clock(1'b1);
+    fill_ready_pct = 35;
+
+    // each round starts four pages together on idle lanes, so they take lanes 0 to 3 in order and every lane
+    // meets every kind. The beats past each error point are held back, so demands that arrive after the error
+    // find the page still on its lane.
+    for (int round = 0; round < 4; round++) begin
+      for (int l = 0; l < LANES; l++) begin
+        page[l] = new_page(STYLE_MIXED, kinds[(l + round) % 4]);
+        if (pages[page[l]].fault != PAGE_GOOD) pages[page[l]].hold_cycles = 700;
+      end
+      for (int l = 0; l < LANES; l++) queue_demand(page[l], 63, cycle);
+      for (int l = 0; l < LANES; l++) begin
+        int line;
+        line = edge_line(page[l]);
+        queue_demand(page[l], line, cycle);
+        if (line > 0) queue_demand(page[l], line - 1, cycle);
+        queue_demand(page[l], 0, cycle);
+        if (line < 63) queue_demand(page[l], line + 1, cycle);
+        queue_demand(page[l], rand_range(line, 63), cycle + rand_range(0, 40));
+      end
+      wait_sent();
+
+      // demands after the error, while the page is held on its lane
+      for (int l = 0; l < LANES; l++) begin
+        int line;
+        if (pages[page[l]].fault == PAGE_GOOD) continue;
+        wait_error_found(page[l]);
+        line = edge_line(page[l]);
+        queue_demand(page[l], line, cycle + 30);
+        queue_demand(page[l], 63, cycle + 60);
+        queue_demand(page[l], rand_range(line, 63), cycle + 200);
+        for (int g = 0; g < LANES; g++) if (pages[page[g]].fault == PAGE_GOOD) queue_demand(page[g], rand_range(0, 63), cycle + 40);
+      end
+      wait_idle();
+      for (int l = 0; l < LANES; l++)
+        $display("INFO round %0d: page %0d (%s) on lane %0d", round, page[l], pages[page[l]].fault.name(), pages[page[l]].lane);
+    end
+    fill_ready_pct = 100;
+
+    for (int l = 0; l < LANES; l++) begin
+      if (!error_fills_by_lane[l][1]) fail($sformatf("no fill with decode error status for a page on lane %0d", l));
+      if (!error_fills_by_lane[l][2]) fail($sformatf("no fill with read-data error status for a page on lane %0d", l));
+    end
+  endtask
+
+  // every fill slot stays in use while fills leave slowly, and demands crowd onto a few lines at a time, so that
+  // one line completes slots on both sides of the head as the slot ring wraps.
+  task automatic run_fill_ring();
+    localparam int LATE_LINE = 56;
+    int first;
+    int source;
+    int late_fills;
+
+    first = make_pages(LANES, STYLE_MIXED);
+    switch_clock(1'b1);
+    fill_ready_pct = 45;
+    for (int i = 0; i < LANES; i++) queue_demand(first + i, 63, cycle);
+    for (int n = 0; n < 800; n++) queue_demand(first + rand_range(0, LANES - 1), (n / 40) % 60 + rand_range(0, 3), cycle);
+    wait_idle(40000);
+
+    // the oldest and the newest of 64 held demands wait on one late line of a new page, and the others on its
+    // earlier lines. Each round adds one demand ahead of the 64, so over 64 rounds the pair straddles every point
+    // of the slot ring, and the slots it leaves are reused while the rest drain slowly.
+    source = new_page(STYLE_MIXED, PAGE_GOOD);
+    fill_ready_pct = 30;
+    late_fills = 0;
+    for (int round = 0; round < FILL_SLOTS; round++) begin
+      int p;
+      longint start;
+      p = copy_page(source);
+      queue_demand(p, 0, cycle);
+      wait_sent();
+      while (accepted.size() > 0) @(posedge core_clock);
+      fill_hold = 1;
+      queue_demand(p, LATE_LINE, cycle);
+      for (int i = 0; i < FILL_SLOTS - 2; i++) queue_demand(p, rand_range(1, LATE_LINE - 6), cycle);
+      queue_demand(p, LATE_LINE, cycle);
+      wait_sent();
+      start = cycle;
+      while (line_stg_cycle[p][LATE_LINE] == 0 && cycle - start < 4000) @(posedge core_clock);
+      if (accepted.size() == FILL_SLOTS && line_stg_cycle[p][LATE_LINE] > 0) late_fills++;
+      run_cycles(20);
+      fill_hold = 0;
+    end
+    wait_idle(40000);
+    fill_ready_pct = 100;
+    $display("INFO %0d demands outstanding at most, %0d of %0d rounds held every slot until the late line", max_outstanding, late_fills, FILL_SLOTS);
+    if (max_outstanding < FILL_SLOTS) fail($sformatf("only %0d demands outstanding at most, the fill slots never filled", max_outstanding));
+    if (late_fills < FILL_SLOTS) fail($sformatf("only %0d of %0d rounds held every slot until the late line decoded", late_fills, FILL_SLOTS));
+  endtask
+
+  function automatic void check_head_latency(int latency);
+    if (latency > HEAD_FILL_LIMIT)
+      fail($sformatf("a head demand's line left the fill port %0d cycles after it decoded, more than %0d", latency, HEAD_FILL_LIMIT));
+  endfunction
 
   function automatic longint accepted_cycle_of(int p);
     foreach (demand_log[i]) if (demand_log[i].page == p) return demand_log[i].accept_cycle;
@@ -912,6 +1039,8 @@ module kerava_pfe_tb;
       "clock_switch": run_clock_switch();
       "backpressure": run_backpressure();
       "same_cycle": run_same_cycle();
+      "lane_errors": run_lane_errors();
+      "fill_ring": run_fill_ring();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

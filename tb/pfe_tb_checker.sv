@@ -135,6 +135,7 @@ module pfe_tb_checker
     bit [511:0] expected;
     bit must_error;
     bit before_error;
+    bit held;
     bit late;
 
     fills_seen++;
@@ -159,10 +160,14 @@ module pfe_tb_checker
       // a demand that arrives after the page ended in error gets the error status whatever its line
       PAGE_READ_ERROR: begin
         before_error = !error_launched[p] || head.accept_cycle <= error_launch_cycle[p];
-        must_error = before_error && error_launched[p] && line >= pages[p].bound_line;
+
+        // the lane cannot be freed before every beat it requested has returned
+        held = pages[p].hold_requested && (pages[p].hold_release < 0 || head.accept_cycle <= pages[p].hold_release);
+        must_error = (before_error || held) && error_launched[p] && line >= pages[p].bound_line;
         if (fill_status === 4'd2) begin
           error_fills++;
           error_fills_by_fault[pages[p].fault] = 1;
+          if (pages[p].lane >= 0) error_fills_by_lane[pages[p].lane][2] = 1;
           if (fill_data !== '0) fail($sformatf("fill tag %h with status 2 carries nonzero data", fill_tag));
           if (before_error && seq_fetch[p] == 1 && line < prefix_max[p])
             fail($sformatf("fill tag %h gives page %0d line %0d status 2, but the line was written to staging before the error", fill_tag, p, line));
@@ -186,6 +191,7 @@ module pfe_tb_checker
         end else begin
           error_fills++;
           error_fills_by_fault[pages[p].fault] = 1;
+          if (pages[p].lane >= 0 && fill_status === 4'd1) error_fills_by_lane[pages[p].lane][1] = 1;
           if (fill_status !== 4'd1) fail($sformatf("fill tag %h (page %0d line %0d, %s in line %0d) status %0d, expected 1",
                                                    fill_tag, p, line, pages[p].fault.name(), pages[p].error_line, fill_status));
           else if (fill_data !== '0) fail($sformatf("fill tag %h with status 1 carries nonzero data", fill_tag));

@@ -23,6 +23,7 @@ module pfe_tb_dram
     longint due;
     int page;
     bit error;
+    bit held;
   } beat_t;
 
   beat_t lane_queue [LANES][$];
@@ -80,6 +81,7 @@ module pfe_tb_dram
       end else begin
         fetch_count[p]++;
         page_first_read[p] = cycle;
+        if (fetch_count[p] == 1) pages[p].lane = lane;
         if (fetch_count[p] == 1 && !pages[p].lane_mask[lane])
           fail($sformatf("page %0d went to lane %0d, which LANE_ENABLE %b had disabled", p, lane, pages[p].lane_mask));
       end
@@ -102,6 +104,13 @@ module pfe_tb_dram
     if (lane_queue[lane].size() > 0 && lane_queue[lane][$].due >= item.due) item.due = lane_queue[lane][$].due + 1;
     item.page = p;
     item.error = (p >= 0 && pages[p].fault == PAGE_READ_ERROR && fetch_count[p] == 1 && beat == pages[p].error_beat);
+
+    // beats past the error point are held back, which keeps the page on its lane after the error
+    item.held = p >= 0 && fetch_count[p] == 1 && pages[p].hold_cycles > 0 && pages[p].hold_beat >= 0 && beat > pages[p].hold_beat;
+    if (item.held) begin
+      item.due += pages[p].hold_cycles;
+      pages[p].hold_requested = 1;
+    end
     lane_queue[lane].push_back(item);
   endfunction
 
@@ -160,6 +169,7 @@ module pfe_tb_dram
           chosen = lane_queue[lane].pop_front();
           credits[lane]--;
           launch = 1;
+          if (chosen.held && pages[chosen.page].hold_release < 0) pages[chosen.page].hold_release = cycle + 1;
           if (chosen.error) begin
             error_launched[chosen.page] = 1;
             error_launch_cycle[chosen.page] = cycle + 1;

@@ -19,6 +19,7 @@ package pfe_tb_pkg;
   // cycles from a line's last byte decoding to its staging write at the pins with no contention,
   // from the specification's Fixed latencies
   localparam int DECODE_TO_STAGING = 4;
+  localparam int HEAD_FILL_LIMIT = 8;
 
   localparam bit [45:0] CADDR_BASE = 46'h2d5a_1200_0000;
   localparam bit [39:0] FRAME_BASE = 40'ha5_3c00_0000;
@@ -56,6 +57,11 @@ package pfe_tb_pkg;
     int probe;
     int extra_latency;
     bit [LANES-1:0] lane_mask;
+    int lane;
+    int hold_beat;
+    int hold_cycles;
+    bit hold_requested;
+    longint hold_release;
   } page_t;
 
   typedef struct {
@@ -127,6 +133,7 @@ package pfe_tb_pkg;
   longint fill_cycle_by_tag [bit [11:0]];
   demand_t probe_log [$];
   bit error_fills_by_fault [int];
+  bit [3:0] error_fills_by_lane [LANES];
 
   // ready behaviour for the bench's receivers and the DRAM, percent of cycles high
   int stg_ready_pct;
@@ -484,6 +491,11 @@ package pfe_tb_pkg;
     pages[p].probe = PROBE_NONE;
     pages[p].extra_latency = 0;
     pages[p].lane_mask = '1;
+    pages[p].lane = -1;
+    pages[p].hold_beat = -1;
+    pages[p].hold_cycles = 0;
+    pages[p].hold_requested = 0;
+    pages[p].hold_release = -1;
 
     case (fault)
       PAGE_OFFSET_ZERO, PAGE_OFFSET_FAR, PAGE_TRUNCATED: begin
@@ -497,6 +509,7 @@ package pfe_tb_pkg;
           bad_offset = (fault == PAGE_OFFSET_ZERO) ? 0 : seq_lit_end[s] + 1;
           stream[p][seq_offset_at[s]] = 8'(bad_offset);
           stream[p][seq_offset_at[s] + 1] = 8'(bad_offset >> 8);
+          pages[p].hold_beat = (seq_offset_at[s] + 1) / 64;
         end
       end
       PAGE_LEFTOVER: pages[p].clen = length + 70;
@@ -522,6 +535,7 @@ package pfe_tb_pkg;
       int beats;
       beats = (pages[p].clen + 63) / 64;
       pages[p].error_beat = beats / 2;
+      pages[p].hold_beat = beats / 2;
       pages[p].bound_line = beat_bound[beats / 2] / 64;
     end
     page_by_frame[pages[p].frame] = p;
@@ -537,6 +551,9 @@ package pfe_tb_pkg;
     pages[p] = pages[source];
     pages[p].caddr = CADDR_BASE + 46'(p) * PAGE_BEATS;
     pages[p].frame = FRAME_BASE + 40'(p) * 40'h1_0003;
+    pages[p].lane = -1;
+    pages[p].hold_requested = 0;
+    pages[p].hold_release = -1;
     page_by_frame[pages[p].frame] = p;
     return p;
   endfunction
@@ -636,6 +653,7 @@ package pfe_tb_pkg;
     fill_cycle_by_tag.delete();
     probe_log.delete();
     error_fills_by_fault.delete();
+    foreach (error_fills_by_lane[l]) error_fills_by_lane[l] = '0;
     page_by_frame.delete();
     stg_ready_pct = 100;
     fill_ready_pct = 100;

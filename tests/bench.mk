@@ -1,7 +1,7 @@
 BENCH_TOP := kerava_pfe_tb
 BENCH_SOURCES := tb/pfe_tb_pkg.sv tb/pfe_tb_dram.sv tb/pfe_tb_checker.sv tb/kerava_pfe_tb.sv
 BENCH_DESIGN = $(sort $(wildcard rtl/models/*.sv)) $(filter-out rtl/models/%,$(sort $(wildcard rtl/*.sv)))
-BENCH_TESTS := workload incompressible readthrough demand_timing multi_demand errors reset clock_switch backpressure same_cycle
+BENCH_TESTS := workload incompressible readthrough demand_timing multi_demand errors reset clock_switch backpressure same_cycle lane_errors fill_ring
 BENCH_SEED ?= 1
 BENCH_PERIOD ?= 0.714
 BENCH_BUILD ?= $(BUILD)/bench
