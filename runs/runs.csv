@@ -26,3 +26,15 @@ trial-full-6,synthesis,fast,-106,,,,,28177.5,LANES 6; whole RTL with the reworke
 trial-full-8,synthesis,fast,-106,,,,,34484.1,LANES 8; whole RTL with the reworked lane
 place-6,placement,fast,-97.4,-6557.1,5.7,0.0993,,,LANES 4; commit 4a8ae5b
 place-6,placement,alternate,178.6,0.0,5.7,0.0993,,,LANES 4; commit 4a8ae5b
+cts-1,clock tree,fast,-109.5,-1290.1,0.1,,,,LANES 4; commit 03c5cae; memory clocks on the nearest leaf net; 16937 hold buffers; estimated wires
+cts-2,clock tree,fast,-0.4,-0.4,0.9,,,26206,LANES 4; commit 03c5cae; memory clocks on buffers of their own; 11599 hold buffers; estimated wires
+route-1,route,fast,,,,781,2309,,LANES 4; commit 03c5cae; tree of cts-2; stopped at fill
+route-2,route,fast,-37.5,-52.8,-15.6,5,37,,LANES 4; commit 03c5cae; tree of cts-2; extracted; hold at FF
+route-2,route,alternate,177.4,0.0,-15.6,5,37,,LANES 4; commit 03c5cae; tree of cts-2; extracted; hold at FF
+route-2,route,shift,186.5,0.0,-15.6,5,37,,LANES 4; commit 03c5cae; tree of cts-2; extracted; hold at FF
+cts-3,clock tree,fast,2.4,0.0,0.7,,,26174,LANES 4; commit 03c5cae; memories clocked 20 ps early; switch gates on their ports; 11348 hold buffers; estimated wires
+route-3,route,fast,-2.7,-2.7,-4.1,10,26,,LANES 4; commit 03c5cae; tree of cts-3; extracted; hold at FF; violations on the M8 and M9 supply straps only
+route-3,route,alternate,162.2,0.0,-5.1,10,26,,LANES 4; commit 03c5cae; tree of cts-3; extracted; hold at FF; violations on the M8 and M9 supply straps only
+route-3,route,shift,162.2,0.0,-3.6,10,26,,LANES 4; commit 03c5cae; tree of cts-3; extracted; hold at FF; violations on the M8 and M9 supply straps only
+place-7,placement,fast,-33.2,-503.9,6.4,0.0993,,,LANES 4; commit 1ab396a; 81424 cells after synthesis
+place-7,placement,alternate,153.8,0.0,6.4,0.0993,,,LANES 4; commit 1ab396a

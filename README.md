@@ -9,7 +9,7 @@ demand lines on the fill port in arrival order.  It is one flat level,
 LCLK (alternate mode) through an in-block glitch-free switch, with scan shift on
 TCLK.
 
-![Placed layout, run place-6](runs/kerava_pfe_placed.png)
+![Placed layout, run place-7](runs/kerava_pfe_placed.png)
 
 The design is **not signed off**.  The full RTL, its testbench and the protocol
 models pass; the layout has been taken through placement only, where fast mode
@@ -21,22 +21,22 @@ interface, pin order, design review, integration notes); the run records are in
 
 | Target | Specification | Result | Commit, run |
 |---|---|---|---|
-| Function | bench passes on RTL | 10 of 10 runs pass | ad8aeb9, `make bench` |
+| Function | bench passes on RTL | 12 of 12 runs pass | 1ab396a, `make bench` |
 | Sign-off source checks | lock, design, bench | pass | d79db49, `signoff run --only lock,design,bench` |
 | Coverage | 90% of lines and branches | pass | d79db49, signoff coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), control passed | d79db49, signoff mutants |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 1ab396a RTL of 2bc650b, signoff mutants on a copy |
 | Protocol models | no error, no deadlock | pass (3.0 M, 6.5 M and 22,644 states) | 67772ca, `make model` |
-| Sustained rate | 900 lines per 1,000 cycles | 289 (open, 4 lanes) | ad8aeb9, bench workload |
-| Head fill latency | at most 8 cycles | 4 (workload), 6 (same_cycle) | ad8aeb9, bench |
+| Sustained rate | 900 lines per 1,000 cycles | 289 (open, 4 lanes) | 2bc650b, bench workload |
+| Head fill latency | at most 8 cycles | 4 (workload, multi_demand), 6 (same_cycle) | 1ab396a, bench |
 | Clock switch | no phase under 357 ps, at most 8 LCLK cycles | 357 ps, 6.63 cycles (RTL only) | ad8aeb9, `tests/clock_switch` |
-| Size | about 80,000 cells | 78,494 cells at `LANES` = 4 | ad8aeb9, trial-full-4 |
-| Memories | 44 (requirements, at the planned 8 lanes) | 24 at 4 lanes | ad8aeb9, place-6 |
-| Fast mode, 714 ps | no negative slack | -97.4 ps after placement (open) | 4a8ae5b, place-6 |
-| Alternate mode, 1,000 ps | no negative slack | +178.6 ps after placement | 4a8ae5b, place-6 |
+| Size | about 80,000 cells | 81,424 cells at `LANES` = 4 | 1ab396a, place-7 synthesis |
+| Memories | 44 (requirements, at the planned 8 lanes) | 24 at 4 lanes | 1ab396a, place-7 |
+| Fast mode, 714 ps | no negative slack | -33.2 ps after placement, ideal clocks (open) | 1ab396a, place-7 |
+| Alternate mode, 1,000 ps | no negative slack | +153.8 ps after placement, ideal clocks | 1ab396a, place-7 |
 | Shift mode, 10 ns | no negative slack | not yet timed | |
 | Skew, insertion delay | 60 ps, 380 ps | no clock tree yet | |
-| SLVT share | at most 35% of cells | 10.7% of placed cells | 4a8ae5b, place-6 |
-| Outline | 2:1 at 58% | 277.0 x 138.5 um, 57.9% | 4a8ae5b, place-6 |
+| SLVT share | at most 35% of cells | 8.1% of placed cells | 1ab396a, place-7 |
+| Outline | 2:1 at 58% | 278.6 x 139.3 um, 58.0% | 1ab396a, place-7 |
 | Routing layers | signal M1 to M7, M8 and M9 for power | set in the flow, not yet routed | 4a8ae5b |
 | Static IR drop | 3% per rail | not yet run | |
 
