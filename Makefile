@@ -14,6 +14,7 @@ PLACE_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/place.tcl flow/scan_stitc
 export BUILD PIN_LIST
 
 -include tools/tools.mk
+-include tools/equiv.mk
 -include tests/bench.mk
 -include model/model.mk
 
@@ -63,6 +64,49 @@ $(BUILD)/reports/place_%.rpt: $(BUILD)/timing.hash
 	MODE=$* $(call layout,flow/report_timing.tcl,$@)
 	$(call failing_paths,$*,$(BUILD)/reports/place_$*_failing.tsv,$(BUILD)/logs/failing_$*.log)
 
+CTS_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/cts.tcl tools/clock_tree.tcl
+ROUTE_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/route.tcl
+FINAL_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/final.tcl
+ROUTED_REPORTS := $(foreach mode,fast alternate shift,$(foreach corner,slow fast,$(BUILD)/reports/route_$(mode)_$(corner).rpt))
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64 fakeram7_64x256,$(PLATFORM)/lef/$(macro).lef)
+GDS_CELLS := $(foreach flavour,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+.PHONY: cts route final gds
+
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.odb $(ROUTED_REPORTS)
+gds: $(BUILD)/6_final.gds
+
+$(eval $(call content_stamp,cts,$(BUILD)/3_place.odb $(CTS_SCRIPTS) $(CONSTRAINTS),$(LAYOUT_VERSION)))
+$(eval $(call content_stamp,route,$(BUILD)/4_cts.odb $(ROUTE_SCRIPTS) $(CONSTRAINTS),$(LAYOUT_VERSION)))
+$(eval $(call content_stamp,final,$(BUILD)/5_route.odb $(FINAL_SCRIPTS),$(LAYOUT_VERSION)))
+$(eval $(call content_stamp,routed_timing,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/corners.tcl flow/report_routed.tcl $(CONSTRAINTS),$(LAYOUT_VERSION)))
+$(eval $(call content_stamp,gds,$(BUILD)/6_final.def scripts/merge_gds.py,$(GDS_LEFS) $(GDS_CELLS)))
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.hash
+	$(call layout,flow/cts.tcl,$(BUILD)/logs/4_cts.log)
+	grep -E '^cts:' $(BUILD)/logs/4_cts.log
+
+$(BUILD)/5_route.odb: $(BUILD)/route.hash
+	$(call layout,flow/route.tcl,$(BUILD)/logs/5_route.log)
+	grep -E '^route:' $(BUILD)/logs/5_route.log
+
+$(BUILD)/6_final.odb: $(BUILD)/final.hash
+	$(call layout,flow/final.tcl,$(BUILD)/logs/6_final.log)
+
+$(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
+
+$(ROUTED_REPORTS): $(BUILD)/reports/route_%.rpt: $(BUILD)/routed_timing.hash
+	@mkdir -p $(@D)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(call layout,flow/report_routed.tcl,$@)
+
+$(BUILD)/6_final.gds: $(BUILD)/gds.hash
+	python3 scripts/merge_gds.py --def $(BUILD)/6_final.def --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fake*' --output $@
+
 $(PICTURE): $(BUILD)/picture.hash
 	DEF=$(BUILD)/3_place.def IMAGE=$(BUILD)/placed_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
@@ -96,6 +140,7 @@ ci:
 	python3 -m unittest discover -s tests/model
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	tests/clock_switch/run.sh tests/clock_switch/rtl.f
+	tests/latency/run.sh
 	$(MAKE) place timing
 	$(MAKE) check-slack
 	$(MAKE) check-floorplan

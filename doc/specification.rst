@@ -850,24 +850,21 @@ staging write to the fill.
    * - Stage
      - Cycles
      - Measured by
-   * - lane, last byte to ``out_valid``
-     - open
-     - not yet measured
-   * - crossbar, lane output to ``x_*``
-     - open
-     - not yet measured
-   * - staging writer
-     - open
-     - not yet measured
-   * - head bypass, compare
-     - open
-     - not yet measured
-   * - fill register to ``fill_valid``
-     - open
-     - not yet measured
+   * - last decoded byte to the staging write at the pins, no contention
+     - 4
+     - the latency test (``tests/latency``), fastest of 4,928 lines in the
+       workload run (commit 1ab396a)
+   * - staging write to the head's ``fill_valid``
+     - 0 to 2
+     - the testbench's workload, multi_demand and same_cycle runs
    * - total
      - at most 8
-     - 4 in the workload run and 6 in the same_cycle run (commit ad8aeb9)
+     - 4 in the workload and multi_demand runs and 6 in the same_cycle run
+       (commit 1ab396a)
+
+The latency test reads the lane's line register inside the design and
+fails when the fastest line takes other than the 4 cycles that the
+testbench adds to what it sees at the ports.
 
 A lane writes 8 bytes a cycle on literal runs and matches, so a page takes
 at least 512 cycles, and four lanes produce at most 500 staging lines per
