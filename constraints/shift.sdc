@@ -1,9 +1,14 @@
 set mode shift
 source constraints/names.sdc
 
-# shift passes tclk through the final mux and every scan flop reads its scan input
+# shift passes tclk through the final mux
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+
+# The mux's select pins are held in place of scan_en, which stays free: with scan_en held
+# at 1 the timer passes no edge through the clock gates, whose test enable it drives, and
+# the scan inputs behind them would go untimed. Functional paths are then timed on tclk too.
+set_case_analysis 1 [get_pins $tclk_select_pin]
+set_case_analysis 0 [get_pins $switched_select_pin]
 
 source constraints/clock_mclk.sdc
 source constraints/clock_lclk.sdc
