@@ -25,6 +25,7 @@ def main():
         if port not in ports:
             sys.exit(f"equiv_netlist: {args.top} has no port {port}")
         ports.remove(port)
+
     start, end = header.span(1)
     text = text[:start] + ",\n    ".join(ports) + text[end:]
 
