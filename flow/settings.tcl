@@ -58,3 +58,26 @@ set scan_chains 16
 set place_density 0.72
 set place_pad 1
 set max_fanout 24
+
+# clock tree
+set corner_libraries {slow SS fast FF}
+set clock_rc_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_max_skew 40
+set switch_clock_gates {mclk u_clock_switch.u_gate_mclk.u_cell lclk u_clock_switch.u_gate_lclk.u_cell}
+set macro_clock_pins {clk rclk wclk}
+set macro_clock_buffer BUFx4_ASAP7_75t_SL
+set macro_clock_reach 60
+# the memories want 50 ps of hold on every input and give 200 ps of clock to output, so they are clocked early
+set macro_clock_lead 20
+set hold_margin 0
+
+# routing
+# M1 holds the cells' pins, and wires on it would take their access
+set route_layers M2-M7
+# the upper layers hold no pins, so the router can fill more of their tracks; every memory pin leaves on M4, and
+# the via stacks under the M5 straps take horizontal tracks on M2 and M4 in the band under the south memories
+set route_adjustments {M2 0.2 M3 0.25 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
+set pin_access_keepout 0.05
+set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}

@@ -167,16 +167,61 @@ Routed timing of route-3, by mode and corner (ps):
      - 253.0
      - -3.55
 
+On the RTL of commit 2bc650b
+----------------------------
+
+Route-4 ran the whole flow on the RTL of commit 2bc650b (81,424 cells,
+24,672 registers after synthesis), with the settings of route-3.  The
+synthesis step's register scan (``scripts/unscanned.py``) cannot
+elaborate this RTL, since its elaborator rejects ``$onehot`` in the
+reorder buffer's assertion (``pfe_rob.sv`` line 426); route-4 therefore
+kept that step's list from the first placement, whose four unscanned
+modules (the clock switch and the three reset synchronizers) this
+commit leaves unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of route-4
+     - Fast WNS SS (ps)
+     - Fast TNS SS (ps)
+     - Hold (ps)
+   * - placement, ideal clocks
+     - -33.2
+     - -504
+     - 6.4
+   * - clock tree, estimated wires
+     - 29.0
+     - 0
+     - 4.4
+   * - routed, extracted
+     - -28.0
+     - -383
+     - -12.4 SS, -26.6 FF
+
+Its registers are clocked at 325.4 to 386.6 ps in fast mode and 325.5 to
+386.7 ps in alternate mode (SS, no derates, routed), 61.2 ps of skew, so
+both just miss the specification's 380 and 60 ps; the tree itself read
+343 to 373 ps and 29.9 ps of skew on estimated wires.  The memories lie
+within 302 to 365 ps.  The routed spread is where hold now fails: the
+worst ends at FF are lane 0's ``out_low`` registers, behind their clock
+gate, fed from the crossbar (-26.6 ps), and at SS lane 2's ``f_data``
+(-12.4 ps).  Global routing left 7 edges over the reserve, and the
+router's 26 markers again lie on the M8 and M9 straps only.
+``kerava_pfe_routed.png`` shows route-4 (M5 and above hidden).
+
 Open and unchecked
 ------------------
 
-- Hold at FF misses by up to 5.1 ps, and fast-mode setup at SS by 2.7 ps;
-  no repair runs after the tree, at global route or on the routed
-  database yet.
+- Hold at FF misses by up to 5.1 ps in route-3 and 26.6 ps in route-4,
+  and fast-mode setup at SS by 2.7 and 28.0 ps; no repair runs at global
+  route or on the routed database yet, and the clock tree's estimate reads
+  about 30 ps less skew than the routed tree.
+- Route-4's register tree misses 380 ps and 60 ps by 6.6 and 1.2 ps.
 - The supply mesh's 26 spacing markers on M8 and M9, and the 5 to 10
   gcell edges over the reserve.
-- In fast and alternate mode 567 register clock pins have no arrival;
-  they were not traced further.
+- In route-3, 567 register clock pins had no arrival in fast and
+  alternate mode; they were not traced further.
 - The technology LEF states no antenna rules, so the antenna check finds
   nothing and no repair is possible; the kit has none to meet.
 - The memories have no layout, so their cells stay empty in the GDS. The
@@ -189,4 +234,5 @@ Run times on 8 threads: clock tree and its repairs 4 to 5.5 minutes,
 global route 10 to 25 seconds, detailed route 1.6 minutes (route-2) to 7.4
 minutes (route-3, which spent 5 of them on nets at their slew and load
 limits), final database and extraction 1 minute, six timing reports 1.5
-minutes, GDS merge 4.5 minutes.
+minutes, GDS merge 3 to 4.5 minutes.  Route-4 took 15.7 minutes from
+the floorplan to the routed reports.

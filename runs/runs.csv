@@ -38,3 +38,9 @@ route-3,route,alternate,162.2,0.0,-5.1,10,26,,LANES 4; commit 03c5cae; tree of c
 route-3,route,shift,162.2,0.0,-3.6,10,26,,LANES 4; commit 03c5cae; tree of cts-3; extracted; hold at FF; violations on the M8 and M9 supply straps only
 place-7,placement,fast,-33.2,-503.9,6.4,0.0993,,,LANES 4; commit 1ab396a; 81424 cells after synthesis
 place-7,placement,alternate,153.8,0.0,6.4,0.0993,,,LANES 4; commit 1ab396a
+route-4,placement,fast,-33.2,-503.9,6.4,,,25167,LANES 4; commit 2bc650b; ideal clocks
+route-4,placement,alternate,153.8,0.0,6.4,,,25167,LANES 4; commit 2bc650b; ideal clocks
+route-4,clock tree,fast,29.0,0.0,4.4,,,26321,LANES 4; commit 2bc650b; flow of route-3; 12208 hold buffers; estimated wires
+route-4,route,fast,-28.0,-383.3,-26.6,7,26,,LANES 4; commit 2bc650b; extracted; hold at FF; violations on the M8 and M9 supply straps only
+route-4,route,alternate,160.4,0.0,-26.6,7,26,,LANES 4; commit 2bc650b; extracted; hold at FF; violations on the M8 and M9 supply straps only
+route-4,route,shift,160.4,0.0,-26.6,7,26,,LANES 4; commit 2bc650b; extracted; hold at FF; violations on the M8 and M9 supply straps only

@@ -1,0 +1,77 @@
+source flow/corners.tcl
+read_db $build/4_cts.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc constraints/fast.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_rc_layer
+set_dont_use $dont_use
+unset_case_analysis [get_ports {scan_en test_mode}]
+file mkdir $build/reports
+
+# the memories' pins sit a track apart at their edge, and vias dropped into them from M5 short their neighbours:
+# keep M5 off the pin columns while routing, so that each pin is left on M4
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set keepout [expr {round($pin_access_keepout * $dbu)}]
+set m5 [[[ord::get_db] getTech] findLayer M5]
+set pin_keepouts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box ""
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin_box [$pin getBBox]
+    if {$box eq ""} {
+      set box [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
+    } else {
+      lassign $box x1 y1 x2 y2
+      set box [list [expr {min($x1, [$pin_box xMin])}] [expr {min($y1, [$pin_box yMin])}] \
+        [expr {max($x2, [$pin_box xMax])}] [expr {max($y2, [$pin_box yMax])}]]
+    }
+  }
+  lassign $box x1 y1 x2 y2
+  lappend pin_keepouts [odb::dbObstruction_create $block $m5 [expr {$x1 - $keepout}] $y1 [expr {$x2 + $keepout}] $y2]
+}
+
+# global route
+set_routing_layers -signal $route_layers -clock $clock_layers
+dict for {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+file delete $build/reports/congestion.rpt
+# nets of paths that miss would keep their short routes through full edges, so the route goes by congestion alone
+global_route -congestion_report_file $build/reports/congestion.rpt -critical_nets_percentage 0 -verbose
+# the edges over the adjusted capacity are counted and listed; the stage goes on to detailed routing, which judges them
+set overflow 0
+if {[file exists $build/reports/congestion.rpt]} {
+  set report [open $build/reports/congestion.rpt]
+  set overflow [regexp -all -line {^violation type} [read $report]]
+  close $report
+}
+puts "route: global route over the adjusted capacity on $overflow gcell edges"
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# the kit's technology file states no antenna rules, so this only confirms that nothing is found
+check_antennas
+
+# detailed route
+lassign [split $route_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $build/reports/route_drc.rpt -verbose 1
+
+foreach keepout $pin_keepouts {
+  odb::dbObstruction_destroy $keepout
+}
+
+# fill
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $build/5_route.odb
+
+set report [open $build/reports/route_drc.rpt]
+puts "route: [regexp -all -line {^violation type} [read $report]] violations after detailed route"
+close $report
