@@ -18,7 +18,7 @@ export BUILD PIN_LIST
 -include tests/bench.mk
 -include model/model.mk
 
-.PHONY: synth floorplan place timing picture early check-slack check-floorplan check-floorplan-fails pins ci FORCE
+.PHONY: synth floorplan place timing picture early check-slack check-routed check-floorplan check-floorplan-fails pins ci FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_2_floorplan_scan.odb
@@ -146,7 +146,17 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
 	$(MAKE) early
-	$(MAKE) equiv
+	$(MAKE) final
+	$(MAKE) check-routed
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/6_final.v || python3 scripts/check_pending.py equivalence --pending signoff/pending
+
+# router violations and negative routed slack fail unless signoff/pending lists them
+check-routed: $(ROUTED_REPORTS)
+	python3 scripts/check_router.py --report $(BUILD)/reports/route_drc.rpt --pending signoff/pending
+	for mode in fast alternate shift; do for corner in slow fast; do \
+	  python3 scripts/check_slack.py --report $(BUILD)/reports/route_$${mode}_$${corner}.rpt \
+	    --mode $$mode --stage routed --corner $$corner --pending signoff/pending || exit 1; \
+	done; done
 
 FORCE:
 

@@ -38,8 +38,8 @@ set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap {width 0.544 spacing 0.224 pitch 10.8 offset 2.0}
-set m8_strap {width 1.6 spacing 0.8 pitch 16.2 offset 3.0}
-set m9_strap {width 1.6 spacing 0.8 pitch 16.2 offset 3.0}
+set m8_strap {width 1.6 spacing 1.2 pitch 16.2 offset 3.0}
+set m9_strap {width 1.6 spacing 1.2 pitch 16.2 offset 3.0}
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_R

@@ -17,6 +17,8 @@ def main():
     parser = argparse.ArgumentParser(description="fail on negative placed slack that the pending list does not hold")
     parser.add_argument("--report", required=True)
     parser.add_argument("--mode", required=True)
+    parser.add_argument("--stage", default="placed")
+    parser.add_argument("--corner", default="")
     parser.add_argument("--pending", required=True)
     args = parser.parse_args()
 
@@ -33,7 +35,7 @@ def main():
     keys = pending_keys(args.pending)
     failed = 0
     for check, value in (("setup", figures["max"]), ("hold", figures["min"])):
-        key = f"placed_{check}_{args.mode}"
+        key = f"{args.stage}_{check}_{args.mode}" + (f"_{args.corner}" if args.corner else "")
         if value >= 0:
             print(f"PASS {key}: {value:.1f} ps")
         elif key in keys:
