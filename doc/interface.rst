@@ -401,8 +401,10 @@ decoded finishes first.  A second ``CLOCK_SELECT`` write during a switch
 waits behind it.
 
 While ``test_mode`` is high the switch selects LCLK, whatever
-``CLOCK_SELECT`` holds, a ``CLOCK_SELECT`` write starts no switch, and while ``test_mode`` and ``scan_en`` are both
-high the core clock is ``tclk``.
+``CLOCK_SELECT`` holds, ``clksw_sel`` is 0, and a ``CLOCK_SELECT`` write
+starts no switch.  The engine stays on LCLK after ``test_mode`` falls.
+While ``test_mode`` and ``scan_en`` are both high the core clock is
+``tclk``.
 
 Reset
 -----

@@ -57,6 +57,10 @@ module pfe_clock_switch (
       clksw_busy <= 1'b0;
       clksw_sel <= 1'b0;
       target_mclk <= 1'b0;
+    end else if (test_mode) begin
+      clksw_busy <= 1'b0;
+      clksw_sel <= 1'b0;
+      target_mclk <= 1'b0;
     end else begin
       if (start) begin
         clksw_busy <= 1'b1;

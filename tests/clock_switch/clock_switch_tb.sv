@@ -8,6 +8,11 @@ module clock_switch_tb;
   localparam real TCLK_PERIOD = 10.0;
   localparam real SHORTEST_PHASE = 0.357;
   localparam real SWITCH_LIMIT = 8.0;
+  localparam int RACE_STEPS = 65;
+
+  // busy rises two cycles after the packet and the old clock runs three more, so the core clock
+  // can stand still for at most the rest of the switch limit, counted with mclk as the old clock
+  localparam real STOP_LIMIT = SWITCH_LIMIT * LCLK_PERIOD - 5.0 * MCLK_PERIOD;
   localparam int PAGE_LEN = 4114;
 
   logic mclk = 1'b0;
@@ -45,6 +50,9 @@ module clock_switch_tb;
   logic req_valid = 1'b0;
   logic req_ready;
   logic [127:0] req_data = '0;
+  logic shift_mode;
+
+  assign shift_mode = test_mode & scan_en;
 
   kerava_pfe dut (.*);
 
@@ -55,7 +63,9 @@ module clock_switch_tb;
   real shortest_high = 1.0e9;
   real shortest_low = 1.0e9;
   real longest_switch = 0.0;
+  real longest_phase = 0.0;
   bit check_fills;
+  bit ports_ignored = 1'b0;
 
   task automatic fail(input string text);
     errors++;
@@ -65,12 +75,23 @@ module clock_switch_tb;
   // source clocks with random phase
   real mclk_phase;
   real lclk_phase;
+  bit mclk_running = 1'b1;
 
+  // the memory pll stops mclk low and restarts it at a random phase
   initial begin
     mclk_phase = real'($urandom_range(0, 713)) / 1000.0;
     lclk_phase = real'($urandom_range(0, 999)) / 1000.0;
     #(mclk_phase);
-    forever #(MCLK_PERIOD / 2.0) mclk = ~mclk;
+    forever begin
+      #(MCLK_PERIOD / 2.0);
+      if (mclk || mclk_running) begin
+        mclk = ~mclk;
+      end else begin
+        wait (mclk_running);
+        #(real'($urandom_range(0, 713)) / 1000.0);
+        mclk = 1'b1;
+      end
+    end
   end
 
   initial begin
@@ -98,8 +119,30 @@ module clock_switch_tb;
         if (width < shortest_low) shortest_low = width;
         if (width < SHORTEST_PHASE - 0.0005) fail($sformatf("low phase of %0.3f ns", width));
       end
+      if (rst_n && !shift_mode && width > longest_phase) longest_phase = width;
     end
     last_edge = $realtime;
+  end
+
+  // core clock stops
+  initial begin
+    forever begin
+      #0.1;
+      if (measuring && rst_n && !shift_mode && $realtime - last_edge > STOP_LIMIT) begin
+        fail($sformatf("core clock stopped for more than %0.2f ns", STOP_LIMIT));
+        #20;
+        finish_test();
+      end
+    end
+  end
+
+  // mclk stopped
+  always @(posedge clksw_sel) begin
+    if (!mclk_running) fail("clksw_sel rose while MCLK was stopped");
+  end
+
+  always @(posedge clksw_busy) begin
+    if (!mclk_running) fail("a switch started while MCLK was stopped");
   end
 
 `ifdef SWITCH_STATUS
@@ -209,10 +252,10 @@ module clock_switch_tb;
   always @(posedge `CORE_CLOCK) begin
     bit sent;
     cycle++;
-    if (rdreq_valid && !rdreq_ready_seen[1]) fail("rdreq_valid without ready two cycles before");
+    if (rdreq_valid && !rdreq_ready_seen[1] && !ports_ignored) fail("rdreq_valid without ready two cycles before");
     rdreq_ready_seen <= {rdreq_ready_seen[0], rdreq_ready};
     rdreq_ready <= $urandom_range(0, 7) != 0;
-    if (rdreq_valid) begin
+    if (rdreq_valid && !ports_ignored) begin
       read_t item;
       item.addr = rdreq_addr;
       item.tag = rdreq_tag;
@@ -222,7 +265,7 @@ module clock_switch_tb;
     end
     for (int lane = 0; lane < LANES; lane++) begin
       if (rdat_flush) credits[lane] = 0;
-      else if (rdat_credit[lane]) credits[lane]++;
+      else if (rdat_credit[lane] && !ports_ignored) credits[lane]++;
       if (credits[lane] > 2) fail($sformatf("lane %0d holds %0d credits", lane, credits[lane]));
     end
     if (rdat_flush) begin
@@ -257,7 +300,7 @@ module clock_switch_tb;
   int staged = 0;
 
   always @(posedge `CORE_CLOCK) begin
-    if (stg_valid) begin
+    if (stg_valid && !ports_ignored) begin
       int frame;
       int line;
       frame = int'(stg_addr[45:6]);
@@ -287,7 +330,7 @@ module clock_switch_tb;
   logic [1:0] fill_ready_seen = 2'b00;
 
   always @(posedge `CORE_CLOCK) begin
-    if (fill_valid) begin
+    if (fill_valid && !ports_ignored) begin
       if (!fill_ready_seen[1]) fail("fill_valid without ready two cycles before");
       if (fill_tag != 12'(fills)) fail($sformatf("fill tag %0d, expected %0d", fill_tag, fills));
       if (fill_status != 4'd0) fail($sformatf("fill status %0d", fill_status));
@@ -307,7 +350,7 @@ module clock_switch_tb;
 
   // nothing starts while busy is high
   always @(posedge `CORE_CLOCK) begin
-    if (rst_n && clksw_busy) begin
+    if (rst_n && clksw_busy && !ports_ignored) begin
       if (rdreq_valid) fail("rdreq_valid while clksw_busy");
       if (stg_valid) fail("stg_valid while clksw_busy");
       if (fill_valid) fail("fill_valid while clksw_busy");
@@ -329,11 +372,26 @@ module clock_switch_tb;
     edges_while_busy = 0;
   end
 
+  task automatic time_switch(input bit select_mclk, input real taken);
+    real elapsed;
+    if (busy_rise - taken > (select_mclk ? LCLK_PERIOD : MCLK_PERIOD) + 0.01) fail("clksw_busy rose late");
+    while (clksw_busy && $realtime - taken < 2.0 * SWITCH_LIMIT * LCLK_PERIOD) @(negedge clksw_busy or posedge lclk);
+    if (clksw_busy) begin
+      fail("switch did not end");
+      return;
+    end
+    elapsed = ($realtime - taken) / LCLK_PERIOD;
+    if (elapsed > longest_switch) longest_switch = elapsed;
+    if (elapsed > SWITCH_LIMIT) fail($sformatf("switch took %0.2f LCLK cycles", elapsed));
+    if (edges_while_busy < 4) fail($sformatf("only %0d core edges while busy", edges_while_busy));
+    if (clksw_sel != select_mclk) fail("clksw_sel did not follow the switch");
+    switches++;
+  endtask
+
   task automatic request_switch(input bit select_mclk);
     bit expected;
     bit old_select;
     real taken;
-    real elapsed;
     old_select = clksw_sel;
     expected = (select_mclk != old_select) && (mpll_locked || !select_mclk);
     send(clock_packet(select_mclk));
@@ -349,14 +407,209 @@ module clock_switch_tb;
       fail("no switch after CLOCK_SELECT");
       return;
     end
-    if (busy_rise - taken > (select_mclk ? LCLK_PERIOD : MCLK_PERIOD) + 0.01) fail("clksw_busy rose late");
-    wait (!clksw_busy);
-    elapsed = ($realtime - taken) / LCLK_PERIOD;
-    if (elapsed > longest_switch) longest_switch = elapsed;
-    if (elapsed > SWITCH_LIMIT) fail($sformatf("switch took %0.2f LCLK cycles", elapsed));
-    if (edges_while_busy < 4) fail($sformatf("only %0d core edges while busy", edges_while_busy));
-    if (clksw_sel != select_mclk) fail("clksw_sel did not follow the switch");
-    switches++;
+    time_switch(select_mclk, taken);
+  endtask
+
+  // lock race
+  int race_step = 0;
+  int race_started = 0;
+  int race_refused = 0;
+  int mclk_stops = 0;
+  real latest_start = -100.0;
+  real earliest_refusal = 100.0;
+  logic [16:0] offsets_tried = '0;
+
+  // the memory pll lowers mpll_locked, waits 8 lclk cycles and stops mclk if clksw_sel and
+  // clksw_busy are low. otherwise it keeps mclk running, lets the switch end and asks for lclk,
+  // and stops mclk after that switch, so that every step ends with mclk stopped
+  task automatic pll_race(input real offset);
+    logic [127:0] mclk_packet;
+    bit lowered;
+    real fall_time;
+    real taken;
+    real actual;
+    bit started;
+    mclk_packet = clock_packet(1'b1);
+    lowered = 1'b0;
+    started = 1'b0;
+    if (clksw_sel) request_switch(1'b0);
+    repeat ($urandom_range(2, 12)) @(posedge `CORE_CLOCK);
+    #(real'($urandom_range(0, 999)) / 1000.0);
+
+    fork
+      begin
+        if (offset >= 1.0) begin
+          wait (lowered);
+          #((offset - 1.0) * LCLK_PERIOD);
+        end
+        send(mclk_packet);
+        taken = packet_taken;
+        for (int count = 0; count < 6 && !clksw_busy; count++) @(posedge `CORE_CLOCK);
+        started = clksw_busy;
+        if (started) time_switch(1'b1, taken);
+        else if (clksw_sel) fail("clksw_sel moved on a refused switch");
+      end
+
+      begin
+        // the packet is taken one lclk cycle after the sender drives it, so the fall can be placed after it
+        if (offset < 1.0) begin
+          wait (send_pending && send_packet == mclk_packet);
+          wait (!send_pending);
+          #((1.0 - offset) * LCLK_PERIOD);
+        end
+        mpll_locked = 1'b0;
+        fall_time = $realtime;
+        lowered = 1'b1;
+        #(SWITCH_LIMIT * LCLK_PERIOD);
+        if (clksw_sel || clksw_busy) begin
+          while (clksw_busy) @(negedge clksw_busy or posedge lclk);
+          if (clksw_sel) request_switch(1'b0);
+        end
+        if (!clksw_sel && !clksw_busy) begin
+          mclk_running = 1'b0;
+          mclk_stops++;
+        end else begin
+          fail("MCLK could not be stopped");
+        end
+      end
+    join
+
+    actual = (taken - fall_time) / LCLK_PERIOD;
+    if (actual >= -4.0 && actual < 13.0) offsets_tried[int'($floor(actual)) + 4] = 1'b1;
+    if (started) begin
+      race_started++;
+      if (actual > latest_start) latest_start = actual;
+      // a packet decoded up to three cycles after the fall may still see the synchronized lock high
+      if (actual >= 3.0) fail($sformatf("switch toward MCLK started %0.2f cycles after mpll_locked fell", actual));
+    end else begin
+      race_refused++;
+      if (actual < earliest_refusal) earliest_refusal = actual;
+      if (actual <= -2.0) fail($sformatf("switch toward MCLK refused %0.2f cycles before mpll_locked fell", -actual));
+    end
+
+    repeat ($urandom_range(2, 10)) @(posedge lclk);
+    mclk_running = 1'b1;
+    repeat (10) @(posedge lclk);
+    mpll_locked = 1'b1;
+    repeat (4) @(posedge `CORE_CLOCK);
+    race_step++;
+  endtask
+
+  task automatic next_race();
+    pll_race(-4.0 + 16.0 * real'(race_step) / real'(RACE_STEPS - 1) + real'($urandom_range(0, 249)) / 1000.0);
+  endtask
+
+  // test mode
+  real test_mode_switch = 0.0;
+  int test_mode_refusals = 0;
+  int shift_checks = 0;
+
+  // waits for eight core periods in a row of the given length and gives the edge that began them
+  task automatic await_core_period(input real period, input real timeout, output real run_start);
+    real begin_time;
+    real previous;
+    int run;
+    begin_time = $realtime;
+    previous = -1.0;
+    run = 0;
+    run_start = -1.0;
+    while (run < 8 && $realtime - begin_time < timeout) begin
+      @(posedge `CORE_CLOCK);
+      if (previous >= 0.0 && $realtime - previous > period - 0.01 && $realtime - previous < period + 0.01) begin
+        if (run == 0) run_start = previous;
+        run++;
+      end else begin
+        run = 0;
+      end
+      previous = $realtime;
+    end
+    if (run < 8) run_start = -1.0;
+  endtask
+
+  task automatic raise_test_mode();
+    real raised;
+    real run_start;
+    if (!clksw_sel) request_switch(1'b1);
+    repeat ($urandom_range(3, 20)) @(posedge `CORE_CLOCK);
+    #(real'($urandom_range(0, 999)) / 1000.0);
+    test_mode = 1'b1;
+    raised = $realtime;
+    await_core_period(LCLK_PERIOD, 40.0, run_start);
+    if (run_start < 0.0) begin
+      fail("core clock did not turn to LCLK under test_mode");
+    end else begin
+      if ((run_start - raised) / LCLK_PERIOD > test_mode_switch) test_mode_switch = (run_start - raised) / LCLK_PERIOD;
+      if (run_start - raised > SWITCH_LIMIT * LCLK_PERIOD) fail("core clock took too long to turn to LCLK under test_mode");
+    end
+  endtask
+
+  // scan_en moves with tclk and lclk both low, as on a tester, so that the test clock mux makes no short phase
+  task automatic set_scan_enable(input bit value);
+    @(negedge tclk);
+    @(negedge lclk);
+    #0.1;
+    scan_en = value;
+  endtask
+
+  task automatic test_mode_capture();
+    real taken;
+    real run_start;
+    bit busy_seen;
+    bit select_seen;
+    raise_test_mode();
+
+    // a write toward lclk is tried as well, because a switch that reports mclk in use would ignore the first
+    busy_seen = 1'b0;
+    select_seen = 1'b0;
+    for (int value = 1; value >= 0; value--) begin
+      send(clock_packet(value[0]));
+      taken = packet_taken;
+      while ($realtime - taken < SWITCH_LIMIT * LCLK_PERIOD) begin
+        @(posedge `CORE_CLOCK);
+        busy_seen |= clksw_busy;
+        select_seen |= clksw_sel;
+      end
+      await_core_period(LCLK_PERIOD, 20.0, run_start);
+      if (run_start < 0.0) fail("core clock left LCLK after CLOCK_SELECT under test_mode");
+      test_mode_refusals++;
+    end
+    if (busy_seen) fail("CLOCK_SELECT started a switch under test_mode");
+    if (select_seen) fail("clksw_sel was 1 while test_mode selected LCLK");
+
+    repeat ($urandom_range(3, 20)) @(posedge `CORE_CLOCK);
+    #(real'($urandom_range(0, 999)) / 1000.0);
+    test_mode = 1'b0;
+    repeat (2) @(posedge lclk);
+    await_core_period(clksw_sel ? MCLK_PERIOD : LCLK_PERIOD, 40.0, run_start);
+    if (run_start < 0.0) fail("core clock does not match clksw_sel after test_mode fell");
+    request_switch(!clksw_sel);
+    request_switch(!clksw_sel);
+  endtask
+
+  task automatic test_mode_shift();
+    real run_start;
+    raise_test_mode();
+
+    // scan shift loads the scanned flops of a netlist, so the port monitors rest and the engine is reset after it
+    ports_ignored = 1'b1;
+    set_scan_enable(1'b1);
+    await_core_period(TCLK_PERIOD, 120.0, run_start);
+    if (run_start < 0.0) fail("core clock is not TCLK in scan shift");
+    else shift_checks++;
+    set_scan_enable(1'b0);
+    await_core_period(LCLK_PERIOD, 20.0, run_start);
+    if (run_start < 0.0) fail("core clock did not return to LCLK after scan shift");
+
+    rst_n = 1'b0;
+    repeat (4) @(posedge lclk);
+    ports_ignored = 1'b0;
+    repeat (4) @(posedge lclk);
+    rst_n = 1'b1;
+    test_mode = 1'b0;
+    repeat (30) @(posedge `CORE_CLOCK);
+    if (clksw_sel) fail("clksw_sel is 1 after reset");
+    request_switch(1'b1);
+    request_switch(1'b0);
   endtask
 
   // stimulus
@@ -383,6 +636,8 @@ module clock_switch_tb;
     join_none
 
     for (int index = 0; index < switch_target; index++) begin
+      if (index % 3 == 0 && race_step < RACE_STEPS) next_race();
+      if (index == switch_target / 2) test_mode_capture();
       repeat ($urandom_range(3, 60)) @(posedge `CORE_CLOCK);
       #($urandom_range(0, 999) / 1000.0);
       if (clksw_sel == 1'b0 && $urandom_range(0, 5) == 0) begin
@@ -397,12 +652,14 @@ module clock_switch_tb;
       end
       request_switch(!clksw_sel);
     end
+    while (race_step < RACE_STEPS) next_race();
 
     wait (pages_sent == page_target);
     for (int count = 0; count < 30000 && !(staged == 64 * page_target && (!check_fills || fills == page_target)); count++) begin
       @(posedge lclk);
     end
     repeat (50) @(posedge `CORE_CLOCK);
+    test_mode_shift();
     finish_test();
   end
 
@@ -416,12 +673,24 @@ module clock_switch_tb;
     if (staged != 64 * page_target) fail($sformatf("%0d staging lines of %0d", staged, 64 * page_target));
     if (check_fills && fills != page_target) fail($sformatf("%0d fills of %0d", fills, page_target));
     if (refusals == 0) fail("no switch toward MCLK was tried with mpll_locked low");
+    if (offsets_tried != '1) fail($sformatf("lock race offsets tried %b", offsets_tried));
+    if (mclk_stops < RACE_STEPS) fail($sformatf("MCLK stopped %0d times in %0d race steps", mclk_stops, RACE_STEPS));
+    if (test_mode_refusals == 0) fail("no CLOCK_SELECT was tried under test_mode");
+    if (shift_checks == 0) fail("scan shift clock not checked");
     $display("FIGURE switches %0d", switches);
     $display("FIGURE refused %0d", refusals);
     $display("FIGURE phases %0d", phases);
     $display("FIGURE shortest_high_ns %0.3f", shortest_high);
     $display("FIGURE shortest_low_ns %0.3f", shortest_low);
     $display("FIGURE longest_switch_lclk_cycles %0.2f", longest_switch);
+    $display("FIGURE longest_phase_ns %0.3f", longest_phase);
+    $display("FIGURE race_steps %0d", race_step);
+    $display("FIGURE race_switches %0d", race_started);
+    $display("FIGURE race_refused %0d", race_refused);
+    $display("FIGURE race_latest_start_lclk_cycles %0.2f", latest_start);
+    $display("FIGURE race_earliest_refusal_lclk_cycles %0.2f", earliest_refusal);
+    $display("FIGURE mclk_stops %0d", mclk_stops);
+    $display("FIGURE test_mode_switch_lclk_cycles %0.2f", test_mode_switch);
     $display("FIGURE staging_lines %0d", staged);
     if (check_fills) $display("FIGURE fills %0d", fills);
     else $display("fills not checked");
