@@ -146,8 +146,8 @@ First review
      - medium
      - Budgets restated from the library; LVT flops by default and SLVT
        on the hardest paths within the 35% cap.
-     - placed timing, open (run place-6: fast WNS -97.4 ps); SLVT share
-       10.7% on place-6
+     - placed timing, open (run place-7: fast WNS -33.2 ps with ideal
+       clocks, after place-6's -97.4 ps); SLVT share 8.1% on place-7
    * - DR-16
      - Requests queued in intake ahead of slot allocation, and those that
        the two-cycle ready latency still lets in, were not counted against
@@ -175,6 +175,14 @@ First review
      - None in this implementation, open.  The next-page entry of
        second-review case 4 is the planned fix for the gap between pages.
      - workload figure ``lines_per_kcycle`` of 289 (commit ad8aeb9)
+   * - DR-19
+     - Under ``test_mode`` the core runs on LCLK, but ``clksw_sel`` kept
+       showing MCLK when the engine had been on MCLK, and the engine would
+       have returned to MCLK when ``test_mode`` fell.
+     - medium
+     - The switch clears its select, target and busy registers while
+       ``test_mode`` is high (commit 755a01e).
+     - clock-switch test, test-mode case
 
 Second review
 -------------
@@ -197,21 +205,23 @@ interface specification.
        slot still points to its entry.
      - fixed
      - The line is stored at the youngest waiting slot.
-     - testbench run multi_demand; Murphi pipeline model (C5)
+     - testbench runs multi_demand and fill_ring; Murphi pipeline model (C5)
    * - 2
      - The return order of read data was undefined, so a lane could not
        tell a late beat from a wrong one.
      - fixed
      - The interface requires in-order return within each lane, and a beat
        out of order ends the page with a read-data error.
-     - testbench run errors
+     - testbench run errors for the interface rule; a beat with a wrong
+       tag is not yet sent by the testbench
    * - 3
      - The memory PLL drops ``mpll_locked`` and stops MCLK at once, while a
        switch toward MCLK that was already decoded is still running.
      - fixed
      - ``mpll_locked`` must fall at least 8 LCLK cycles before MCLK stops
        (interface specification, Clock switch).
-     - not tested, because the clock-switch test never stops MCLK
+     - clock-switch test, lock-race steps with the packet from 4 LCLK
+       cycles before to 12 after the lock falls (commit 755a01e)
    * - 4
      - A lane is idle for a DRAM read latency between pages, so 900 lines
        per kcycle are out of reach.
@@ -235,8 +245,9 @@ interface specification.
      - fixed
      - ``test_mode`` forces LCLK through an unscanned path, and the
        synchronizer flops are not scanned.
-     - not tested, because no testbench drives ``test_mode`` high.  The
-       unscanned flops are listed by the scan step of the flow.
+     - clock-switch test, test-mode case, which found ``clksw_sel`` left
+       at 1 under ``test_mode`` (now cleared).  The unscanned flops are
+       listed by the scan step of the flow.
 
 Model checking of the matcher added one rule to the plan: a demand that
 needs a read of the matcher macro is held at the matcher's input while a
