@@ -765,6 +765,8 @@ module kerava_pfe_tb;
 
   task automatic run_same_cycle();
     localparam int LINE = 12;
+    localparam int HEAD_SLOTS [2] = '{13, 41};
+    int gap_worst;
     int calibration [LANES];
     int finish [LANES];
     int order [LANES];
@@ -805,13 +807,19 @@ module kerava_pfe_tb;
     // each with a demand for the same line, timed so that every line finishes in one cycle. The head demand goes in
     // while lanes are still free, because req_ready stays low once every lane is busy.
     worst = 0;
-    for (int shift = -2; shift <= 2; shift++) begin
+    for (int trial_index = 0; trial_index < 10; trial_index++) begin
+      int shift;
       int trial [LANES];
       longint start [LANES];
       longint first_stg;
       longint last_stg;
       int latency;
       bit [11:0] head_tag;
+
+      // Fill slots are taken in ring order, one per demand since reset. The sweep runs at two points of the ring, and
+      // the head demand reaches its slot by advancing from an older one rather than by registering at the head.
+      shift = trial_index % 5 - 2;
+      pad_to_slot(HEAD_SLOTS[trial_index / 5] - 1, variant_page[order[LANES - 1]]);
 
       for (int i = 0; i < LANES; i++) begin
         trial[i] = copy_page(variant_page[order[i]]);
@@ -834,13 +842,50 @@ module kerava_pfe_tb;
         if (line_stg_cycle[trial[i]][LINE] > last_stg) last_stg = line_stg_cycle[trial[i]][LINE];
       end
       latency = int'(fill_cycle_by_tag[head_tag] - first_stg) + DECODE_TO_STAGING;
-      $display("INFO shift %0d: line %0d of all lanes staged within %0d cycles, head fill %0d cycles after the first",
-               shift, LINE, int'(last_stg - first_stg), int'(fill_cycle_by_tag[head_tag] - first_stg));
+      $display("INFO shift %0d, head in slot %0d: line %0d of all lanes staged within %0d cycles, head fill %0d cycles after the first",
+               shift, slot_of(head_tag), LINE, int'(last_stg - first_stg), int'(fill_cycle_by_tag[head_tag] - first_stg));
       if (latency > worst) worst = latency;
     end
     $display("FIGURE same_cycle_fill_latency_cycles %0d", worst);
     check_head_latency(worst);
+
+    // One cycle of low fill_ready, swept across the head line's decode, so that the line passes the head while
+    // the port is held. Only the cycles in which fill_ready allowed a transfer count toward the limit.
+    gap_worst = 0;
+    for (int gap = -6; gap <= 0; gap++) begin
+      int p;
+      int latency;
+      bit [11:0] head_tag;
+
+      p = copy_page(variant_page[order[0]]);
+      queue_demand(p, 0, cycle);
+      head_tag = next_tag;
+      queue_demand(p, LINE, cycle);
+      wait_sent();
+      fill_gap_cycle = accepted_cycle_of(p) + finish[order[0]] + gap;
+      wait_idle();
+      latency = int'(fill_cycle_by_tag[head_tag] - line_stg_cycle[p][LINE]) + DECODE_TO_STAGING;
+      if (fill_gap_cycle + 2 <= fill_cycle_by_tag[head_tag]) latency--;
+      $display("INFO fill_ready low in cycle %0d from line %0d's staging write: head fill %0d cycles after it",
+               int'(fill_gap_cycle - line_stg_cycle[p][LINE]), LINE, int'(fill_cycle_by_tag[head_tag] - line_stg_cycle[p][LINE]));
+      if (latency > gap_worst) gap_worst = latency;
+    end
+    fill_gap_cycle = -1;
+    $display("FIGURE fill_gap_head_latency_cycles %0d", gap_worst);
+    check_head_latency(gap_worst);
     dram_random_pick = 1;
+  endtask
+
+  // demands for a spare page until the next demand accepted takes the given fill slot
+  task automatic pad_to_slot(int slot, int source);
+    int padding;
+    int spare;
+    padding = ((slot - demands_accepted) % FILL_SLOTS + FILL_SLOTS) % FILL_SLOTS;
+    if (padding == 0) return;
+    spare = copy_page(source);
+    for (int i = 0; i < padding; i++) queue_demand(spare, rand_range(0, 63), cycle);
+    wait_sent();
+    wait_idle();
   endtask
 
   // lines next to a page's error point: the error line of a decode fault, the first line that needs the bad beat
@@ -965,6 +1010,11 @@ module kerava_pfe_tb;
   function automatic void check_head_latency(int latency);
     if (latency > HEAD_FILL_LIMIT)
       fail($sformatf("a head demand's line left the fill port %0d cycles after it decoded, more than %0d", latency, HEAD_FILL_LIMIT));
+  endfunction
+
+  function automatic int slot_of(bit [11:0] tag);
+    for (int i = demand_log.size() - 1; i >= 0; i--) if (demand_log[i].tag == tag) return i % FILL_SLOTS;
+    return -1;
   endfunction
 
   function automatic longint accepted_cycle_of(int p);

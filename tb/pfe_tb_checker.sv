@@ -231,7 +231,7 @@ module pfe_tb_checker
     end
 
     stg_next = busy_recent > 0 || stg_ready_pct >= 100 || chance(stg_ready_pct);
-    fill_next = busy_recent > 0 || (!fill_hold && (fill_ready_pct >= 100 || chance(fill_ready_pct)));
+    fill_next = busy_recent > 0 || (!fill_hold && cycle != fill_gap_cycle && (fill_ready_pct >= 100 || chance(fill_ready_pct)));
     if (!fill_next) fill_low_cycle = cycle + 1;
 
     #(DRIVE_DELAY_NS);

@@ -142,6 +142,7 @@ package pfe_tb_pkg;
   int dram_latency_min;
   int dram_latency_max;
   bit fill_hold;
+  longint fill_gap_cycle;
 
   function automatic void fail(string message);
     errors++;
@@ -661,6 +662,7 @@ package pfe_tb_pkg;
     dram_latency_min = 60;
     dram_latency_max = 60;
     fill_hold = 0;
+    fill_gap_cycle = -1;
     for (int p = 0; p < MAX_PAGES; p++) begin
       page_first_read[p] = 0;
       page_last_line[p] = 0;
