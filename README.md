@@ -12,23 +12,25 @@ TCLK.
 ![Placed layout, run place-7](runs/kerava_pfe_placed.png)
 
 The design is **not signed off**.  The full RTL, its testbench and the protocol
-models pass; the layout has been taken through placement only, where fast mode
-still misses timing.  The specification is in `doc/` (specification,
-interface, pin order, design review, integration notes); the run records are in
-`runs/`.
+models pass, and the layout has been taken through clock tree, routing and a
+merged GDS, but timing is not closed after routing and no whole sign-off run
+has been made yet.  The specification is in `doc/` (specification, interface,
+pin order, design review, integration notes); the run records are in `runs/`;
+the misses that are still open are listed, each with its figure, in
+`signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Result | Commit, run |
 |---|---|---|---|
 | Function | bench passes on RTL | 12 of 12 runs pass | 1ab396a, `make bench` |
-| Sign-off source checks | lock, design, bench | pass | d79db49, `signoff run --only lock,design,bench` |
-| Coverage | 90% of lines and branches | pass | d79db49, signoff coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 1ab396a RTL of 2bc650b, signoff mutants on a copy |
+| Sign-off source checks | lock, design, bench | pass | b96bb10, CI check of `signoff run --only lock,design,bench,coverage,mutants` |
+| Coverage | 90% of lines and branches | pass | b96bb10, the same run |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 20 of 20 | 5a8244f, CI check of signoff mutants |
 | Protocol models | no error, no deadlock | pass (3.0 M, 6.5 M and 22,644 states) | 67772ca, `make model` |
 | Sustained rate | 900 lines per 1,000 cycles | 289 (open, 4 lanes) | 2bc650b, bench workload |
-| Head fill latency | at most 8 cycles | 4 (workload, multi_demand), 6 (same_cycle) | 1ab396a, bench |
-| Clock switch | no phase under 357 ps, at most 8 LCLK cycles | 357 ps, 6.63 cycles (RTL only) | ad8aeb9, `tests/clock_switch` |
+| Head fill latency | at most 8 cycles | 4 (workload, multi_demand), 6 (same_cycle) | 755a01e, bench and `tests/latency` |
+| Clock switch | no phase under 357 ps, at most 8 LCLK cycles, no request or fill lost | 357 ps, 6.64 cycles, none lost, lock race and test mode pass (RTL only) | 755a01e, `tests/clock_switch` |
 | Size | about 80,000 cells | 81,424 cells at `LANES` = 4 | 1ab396a, place-7 synthesis |
 | Memories | 44 (requirements, at the planned 8 lanes) | 24 at 4 lanes | 1ab396a, place-7 |
 | Fast mode, 714 ps | no negative slack | -33.2 ps after placement, ideal clocks (open) | 1ab396a, place-7 |
