@@ -44,3 +44,8 @@ route-4,clock tree,fast,29.0,0.0,4.4,,,26321,LANES 4; commit 2bc650b; flow of ro
 route-4,route,fast,-28.0,-383.3,-26.6,7,26,,LANES 4; commit 2bc650b; extracted; hold at FF; violations on the M8 and M9 supply straps only
 route-4,route,alternate,160.4,0.0,-26.6,7,26,,LANES 4; commit 2bc650b; extracted; hold at FF; violations on the M8 and M9 supply straps only
 route-4,route,shift,160.4,0.0,-26.6,7,26,,LANES 4; commit 2bc650b; extracted; hold at FF; violations on the M8 and M9 supply straps only
+ci-5aa00f3,placement,fast,-40.5,,4.8,,,,LANES 4; CI check of commit 5aa00f3; ideal clocks
+ci-5aa00f3,placement,alternate,144.3,,4.8,,,,LANES 4; CI check of commit 5aa00f3; ideal clocks
+ci-5aa00f3,route,fast,-176.1,-871.6,-20.1,,0,,LANES 4; CI check of commit 5aa00f3; extracted; setup at SS, hold at FF
+ci-5aa00f3,route,alternate,101.4,0.0,-20.1,,0,,LANES 4; CI check of commit 5aa00f3; extracted; setup at SS, hold at FF
+ci-5aa00f3,route,shift,143.1,0.0,-20.1,,0,,LANES 4; CI check of commit 5aa00f3; extracted; setup at SS, hold at FF
