@@ -67,12 +67,14 @@ module pfe_lane #(
   logic gclk;
   logic lane_wake;
   logic lane_active;
+  logic lane_enable;
 
   assign lane_wake = rst | start_valid | beat_valid | replay_valid;
+  assign lane_enable = lane_wake | lane_active;
 
   pfe_clock_gate u_clock_gate (
     .CLK  (clk),
-    .ENA  (lane_wake | lane_active),
+    .ENA  (lane_enable),
     .SE   (scan_en),
     .GCLK (gclk)
   );
@@ -173,19 +175,20 @@ module pfe_lane #(
   assign drain_data = drain_words[drain_word];
 
   // each landing register has its own clock gate, which saves a hold
-  // multiplexer on every one of its bits
+  // multiplexer on every one of its bits; the gates take the lane's enable
+  // rather than its gated clock, so that no register sits behind two gates
   logic [1:0] landing_clk;
 
   pfe_clock_gate u_landing_gate_0 (
-    .CLK  (gclk),
-    .ENA  (beat_take & ~landing_write_sel),
+    .CLK  (clk),
+    .ENA  (lane_enable & beat_take & ~landing_write_sel),
     .SE   (scan_en),
     .GCLK (landing_clk[0])
   );
 
   pfe_clock_gate u_landing_gate_1 (
-    .CLK  (gclk),
-    .ENA  (beat_take & landing_write_sel),
+    .CLK  (clk),
+    .ENA  (lane_enable & beat_take & landing_write_sel),
     .SE   (scan_en),
     .GCLK (landing_clk[1])
   );
@@ -1055,15 +1058,15 @@ module pfe_lane #(
   logic [1:0] out_clk;
 
   pfe_clock_gate u_out_low_gate (
-    .CLK  (gclk),
-    .ENA  (line_load | replay_low_load),
+    .CLK  (clk),
+    .ENA  (lane_enable & (line_load | replay_low_load)),
     .SE   (scan_en),
     .GCLK (out_clk[0])
   );
 
   pfe_clock_gate u_out_high_gate (
-    .CLK  (gclk),
-    .ENA  (line_load | replay_high_load),
+    .CLK  (clk),
+    .ENA  (lane_enable & (line_load | replay_high_load)),
     .SE   (scan_en),
     .GCLK (out_clk[1])
   );
