@@ -1,0 +1,7 @@
+# the tree is evened out on the extracted wires first, judged by skew alone, and each kept round is routed again
+repair_clock_tree -max_skew $routed_max_skew -no_timing -rounds 6 -more_rounds -route_args $route_args \
+  -extract_args $extract_args
+
+# rounds of repair, route and extraction; hold is repaired at the fast corner that the session also loads
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
+  -extract_args $extract_args -route_args $route_args
