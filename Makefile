@@ -17,8 +17,9 @@ export BUILD PIN_LIST
 -include tools/equiv.mk
 -include tests/bench.mk
 -include model/model.mk
+-include flow/checks.mk
 
-.PHONY: synth floorplan place timing picture early check-slack check-routed check-floorplan check-floorplan-fails pins ci FORCE
+.PHONY: synth floorplan place timing picture early check-slack check-routed check-floorplan check-floorplan-fails pins ci signoff FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_2_floorplan_scan.odb
@@ -65,7 +66,8 @@ $(BUILD)/reports/place_%.rpt: $(BUILD)/timing.hash
 	$(call failing_paths,$*,$(BUILD)/reports/place_$*_failing.tsv,$(BUILD)/logs/failing_$*.log)
 
 CTS_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/cts.tcl tools/clock_tree.tcl
-ROUTE_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/route.tcl
+ROUTE_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/route.tcl flow/pin_keepouts.tcl
+ECO_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/eco.tcl flow/pin_keepouts.tcl tools/routed_repair.tcl
 FINAL_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/final.tcl
 ROUTED_REPORTS := $(foreach mode,fast alternate shift,$(foreach corner,slow fast,$(BUILD)/reports/route_$(mode)_$(corner).rpt))
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -73,16 +75,18 @@ GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(
   $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64 fakeram7_64x256,$(PLATFORM)/lef/$(macro).lef)
 GDS_CELLS := $(foreach flavour,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-.PHONY: cts route final gds
+.PHONY: cts route eco final gds
 
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_2_eco.odb
 final: $(BUILD)/6_final.odb $(ROUTED_REPORTS)
 gds: $(BUILD)/6_final.gds
 
 $(eval $(call content_stamp,cts,$(BUILD)/3_place.odb $(CTS_SCRIPTS) $(CONSTRAINTS),$(LAYOUT_VERSION)))
 $(eval $(call content_stamp,route,$(BUILD)/4_cts.odb $(ROUTE_SCRIPTS) $(CONSTRAINTS),$(LAYOUT_VERSION)))
-$(eval $(call content_stamp,final,$(BUILD)/5_route.odb $(FINAL_SCRIPTS),$(LAYOUT_VERSION)))
+$(eval $(call content_stamp,eco,$(BUILD)/5_route.odb $(ECO_SCRIPTS) $(CONSTRAINTS),$(LAYOUT_VERSION)))
+$(eval $(call content_stamp,final,$(BUILD)/5_2_eco.odb $(FINAL_SCRIPTS),$(LAYOUT_VERSION)))
 $(eval $(call content_stamp,routed_timing,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/corners.tcl flow/report_routed.tcl $(CONSTRAINTS),$(LAYOUT_VERSION)))
 $(eval $(call content_stamp,gds,$(BUILD)/6_final.def scripts/merge_gds.py,$(GDS_LEFS) $(GDS_CELLS)))
 
@@ -93,6 +97,10 @@ $(BUILD)/4_cts.odb: $(BUILD)/cts.hash
 $(BUILD)/5_route.odb: $(BUILD)/route.hash
 	$(call layout,flow/route.tcl,$(BUILD)/logs/5_route.log)
 	grep -E '^route:' $(BUILD)/logs/5_route.log
+
+$(BUILD)/5_2_eco.odb: $(BUILD)/eco.hash
+	$(call layout,flow/eco.tcl,$(BUILD)/logs/5_2_eco.log)
+	grep -E '^eco:' $(BUILD)/logs/5_2_eco.log
 
 $(BUILD)/6_final.odb: $(BUILD)/final.hash
 	$(call layout,flow/final.tcl,$(BUILD)/logs/6_final.log)
@@ -157,6 +165,21 @@ check-routed: $(ROUTED_REPORTS)
 	  python3 scripts/check_slack.py --report $(BUILD)/reports/route_$${mode}_$${corner}.rpt \
 	    --mode $$mode --stage routed --corner $$corner --pending signoff/pending || exit 1; \
 	done; done
+
+# the whole sign-off: the layout to GDS, the sign-off command, then the project's own checks, each run even where
+# an earlier one fails
+OWN_CHECKS := check-routed check-clock-tree check-cells scan-shift clock-switch-netlist reset-four-state \
+  reset-four-state-netlist equiv
+SIGNOFF_THREADS ?= 6
+
+signoff: $(BUILD)/6_final.gds $(ROUTED_REPORTS)
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out build/signoff/$(DESIGN) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check EQUIV_NETLIST=$(BUILD)/6_final.v > $(BUILD)/logs/signoff_$$check.log 2>&1 \
+	    && echo "pass $$check" || { echo "FAIL $$check (log: $(BUILD)/logs/signoff_$$check.log)"; status=1; }; \
+	done; \
+	exit $$status
 
 FORCE:
 

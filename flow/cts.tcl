@@ -9,6 +9,18 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 unset_case_analysis [get_ports {scan_en test_mode}]
 set block [ord::get_db_block]
 
+# clock gates
+set gate_master [[ord::get_db] findMaster $clock_gate_master]
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gate_count
+  }
+}
+detailed_placement
+puts "cts: $gate_count clock gates on $clock_gate_master"
+
 # the builder would give the memories a tree of their own, clocked well ahead of the registers
 set macro_clocks {}
 foreach inst [$block getInsts] {
@@ -24,35 +36,55 @@ puts "cts: [llength $macro_clocks] memory clock pins taken off the tree"
 
 source tools/clock_tree.tcl
 
-# the source trees balance the switch's clock gates against the synchronizers, which would delay the core clock by
-# the depth of those trees: the gates hang on their ports again, and the buffers left without loads go
-dict for {port gate} $switch_clock_gates {
-  set clock_pin [[$block findInst $gate] findITerm CLK]
-  set net [$clock_pin getNet]
-  $clock_pin disconnect
-  $clock_pin connect [[$block findBTerm $port] getNet]
-  while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-    set output [$net getFirstOutput]
-    if {$output eq "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]]} break
-    set driver [$output getInst]
-    set input [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $input
-  }
+proc is_tree_buffer {inst} {
+  string match BUF* [[$inst getMaster] getName]
 }
-
-# each memory clock pin gets a buffer of its own beside it, since its 25 fF would slow a common leaf
 proc tree_buffers {net} {
   set buffers {}
   foreach pin [$net getITerms] {
     if {[$pin isOutputSignal]} continue
     set inst [$pin getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {![is_tree_buffer $inst]} continue
     lappend buffers $inst {*}[tree_buffers [[$inst findITerm Y] getNet]]
   }
   return $buffers
 }
+proc tree_leaves {net} {
+  set leaves {}
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} continue
+    set inst [$pin getInst]
+    if {[is_tree_buffer $inst]} {
+      lappend leaves {*}[tree_leaves [[$inst findITerm Y] getNet]]
+    } else {
+      lappend leaves $pin
+    }
+  }
+  return $leaves
+}
+
+# the source trees balance the switch's gates, synchronizers and reset synchronizers against the core tree behind
+# the switch, which would delay them by its whole depth and leave their half-cycle paths a few picoseconds: they hang
+# on their ports again, and the source trees go
+foreach port $source_clock_ports {
+  set port_net [[$block findBTerm $port] getNet]
+  set buffers [tree_buffers $port_net]
+  set leaves [tree_leaves $port_net]
+  set nets [lmap buffer $buffers { [$buffer findITerm Y] getNet }]
+  foreach pin $leaves {
+    $pin disconnect
+    $pin connect $port_net
+  }
+  foreach buffer $buffers {
+    odb::dbInst_destroy $buffer
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+  puts "cts: $port drives its [llength $leaves] clock pins directly, [llength $buffers] buffers removed"
+}
+
+# each memory clock pin gets a strong buffer of its own beside it, since its 25 fF would slow a common leaf
 proc arrival {inst pin} {
   get_property [get_pins [$inst getName]/$pin] arrival_max_rise
 }
@@ -104,24 +136,68 @@ set mean [expr {$total / [llength $register_pins]}]
 set target [expr {$mean - $macro_clock_lead}]
 puts [format "cts: register clock pins arrive at %.1f ps on average, memories aim at %.1f ps" $mean $target]
 
-foreach entry $macro_buffers {
-  lassign $entry buffer pin candidates
-  set source [[[$buffer findITerm A] getNet] getFirstOutput]
-  set added [expr {[arrival [$pin getInst] [[$pin getMTerm] getName]] - [arrival [$source getInst] Y]}]
-  set best ""
-  foreach candidate $candidates {
-    if {[distance $candidate $buffer] > $macro_clock_reach * $dbu} continue
-    set error [expr {abs([arrival $candidate Y] + $added - $target)}]
-    if {$best eq "" || $error < $best_error} {
-      set best $candidate
-      set best_error $error
+# each round moves a memory's buffer to the tree buffer whose arrival, with what the memory's own buffer and wire
+# added in the last round, comes closest to the aim
+for {set round 1} {$round <= $macro_clock_rounds} {incr round} {
+  set moved 0
+  set worst 0.0
+  foreach entry $macro_buffers {
+    lassign $entry buffer pin candidates
+    set source [[[$buffer findITerm A] getNet] getFirstOutput]
+    set reached [arrival [$pin getInst] [[$pin getMTerm] getName]]
+    set worst [expr {max($worst, abs($reached - $target))}]
+    if {abs($reached - $target) <= $macro_clock_tolerance} continue
+    set added [expr {$reached - [arrival [$source getInst] Y]}]
+    set best ""
+    foreach candidate $candidates {
+      if {[distance $candidate $buffer] > $macro_clock_reach * $dbu} continue
+      set error [expr {abs([arrival $candidate Y] + $added - $target)}]
+      if {$best eq "" || $error < $best_error} {
+        set best $candidate
+        set best_error $error
+      }
+    }
+    if {$best ne "" && $best ne [$source getInst]} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect [[$best findITerm Y] getNet]
+      incr moved
     }
   }
-  if {$best ne ""} {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [[$best findITerm Y] getNet]
-  }
+  puts [format "cts: memory clock round %d, worst %.1f ps from the aim, %d buffers moved" $round $worst $moved]
+  if {$moved == 0} break
+  estimate_parasitics -placement
 }
+
+# the tree's levels lie up to 110 ps apart near the reorder buffer and the matcher, so a memory that no tree buffer
+# serves within twice the tolerance gets delay buffers in front of its own
+set pad_master [[ord::get_db] findMaster $macro_clock_pad]
+set pad_count 0
+for {set round 1} {$round <= $macro_clock_pads} {incr round} {
+  set padded 0
+  foreach entry $macro_buffers {
+    lassign $entry buffer pin candidates
+    if {$target - [arrival [$pin getInst] [[$pin getMTerm] getName]] <= 2 * $macro_clock_tolerance} continue
+    set input [$buffer findITerm A]
+    set source_net [$input getNet]
+    set name macro_clock_pad_[incr pad_count]
+    set pad [odb::dbInst_create $block $pad_master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    $input disconnect
+    [$pad findITerm A] connect $source_net
+    [$pad findITerm Y] connect $net
+    $input connect $net
+    $pad setLocation {*}[$buffer getLocation]
+    $pad setPlacementStatus PLACED
+    incr padded
+  }
+  puts "cts: memory clock pad round $round, $padded delay buffers added"
+  if {$padded == 0} break
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 estimate_parasitics -placement
 foreach entry $macro_buffers {
   lassign $entry buffer pin candidates

@@ -1,5 +1,5 @@
 source flow/corners.tcl
-read_db $build/5_route.odb
+read_db $build/5_2_eco.odb
 source $platform/setRC.tcl
 # the platform gives the supply layers no resistance; these are the extraction rules' values
 set_layer_rc -layer M8 -resistance 8.4e-3

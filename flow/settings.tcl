@@ -65,13 +65,23 @@ set clock_rc_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew 40
-set switch_clock_gates {mclk u_clock_switch.u_gate_mclk.u_cell lclk u_clock_switch.u_gate_lclk.u_cell}
+# the clock pins' limit is 60 ps at the typical corner; 55 ps at the slow one lets a leaf drive about 50 pins
+set clock_max_slew 55
+# every clock gate drives a tree of its own, and the x1 gate adds 15 ps to each of the three gates on the deepest way
+set clock_gate_master ICGx3_ASAP7_75t_SL
+set source_clock_ports {mclk lclk tclk}
 set macro_clock_pins {clk rclk wclk}
-set macro_clock_buffer BUFx4_ASAP7_75t_SL
-set macro_clock_reach 60
-# the memories want 50 ps of hold on every input and give 200 ps of clock to output, so they are clocked early
-set macro_clock_lead 20
-set hold_margin 0
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+set macro_clock_reach 80
+set macro_clock_rounds 4
+set macro_clock_tolerance 8
+set macro_clock_pad BUFx2_ASAP7_75t_SL
+set macro_clock_pads 3
+# the skew limit covers the memories' clock pins too, so they aim at the registers' mean and hold repair pads their
+# inputs
+set macro_clock_lead 0
+# the routed tree comes out up to 20 ps apart from its estimate at the fast corner
+set hold_margin 10
 
 # routing
 # M1 holds the cells' pins, and wires on it would take their access
@@ -81,3 +91,9 @@ set route_layers M2-M7
 set route_adjustments {M2 0.2 M3 0.25 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 set pin_access_keepout 0.05
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
+
+# routed repair
+# the routed tree spreads about 30 ps wider than its estimate, most on the long nets of the lanes' gate trees
+set routed_max_skew 30
+set routed_setup_margin 0
+set routed_hold_margin 5

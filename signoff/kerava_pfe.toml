@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/kerava_pfe/synth.v"
-def = "build/kerava_pfe/3_place.def"
+def = "build/kerava_pfe/6_final.def"
 gds = "build/kerava_pfe/6_final.gds"
 
 [[mode]]
