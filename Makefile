@@ -18,6 +18,8 @@ export BUILD PIN_LIST
 -include tests/bench.mk
 -include model/model.mk
 -include flow/checks.mk
+-include tests/netlist.mk
+-include tests/reset.mk
 
 .PHONY: synth floorplan place timing picture early check-slack check-routed check-floorplan check-floorplan-fails pins ci signoff FORCE
 
@@ -156,6 +158,9 @@ ci:
 	$(MAKE) early
 	$(MAKE) final
 	$(MAKE) check-routed
+	$(MAKE) check-clock-tree check-clock-tree-fails check-cells check-cells-fails
+	$(MAKE) scan-shift scan-shift-fails clock-switch-netlist
+	$(MAKE) reset-four-state reset-four-state-fails reset-four-state-netlist
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/6_final.v || python3 scripts/check_pending.py equivalence --pending signoff/pending
 
 # router violations and negative routed slack fail unless signoff/pending lists them

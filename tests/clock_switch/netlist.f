@@ -1,11 +1,0 @@
-tests/clock_switch/netlist_clock.sv
-build/kerava_pfe/synth.v
-$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
-$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
-$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_OA_RVT_TT_201020.v
-$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
-rtl/models/fakeregfile_128x64.sv
-rtl/models/fakeregfile_64x64.sv
-rtl/models/fakeram_256x64.sv
-rtl/models/fakeram7_64x256.sv
