@@ -124,7 +124,7 @@ $(PICTURE): $(BUILD)/picture.hash
 	test $$(stat -c %s $@) -lt 300000
 
 early: $(BUILD)/3_place.def
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN).early --early $(BUILD)/3_place.def
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) -D build=$(BUILD) --out build/signoff/$(DESIGN).early --early $(BUILD)/3_place.def
 
 # negative placed slack fails unless signoff/pending lists it
 check-slack: $(BUILD)/reports/place_fast.rpt $(BUILD)/reports/place_alternate.rpt
@@ -179,7 +179,7 @@ SIGNOFF_THREADS ?= 6
 
 signoff: $(BUILD)/6_final.gds $(ROUTED_REPORTS)
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out build/signoff/$(DESIGN) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check EQUIV_NETLIST=$(BUILD)/6_final.v > $(BUILD)/logs/signoff_$$check.log 2>&1 \
 	    && echo "pass $$check" || { echo "FAIL $$check (log: $(BUILD)/logs/signoff_$$check.log)"; status=1; }; \

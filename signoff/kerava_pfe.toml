@@ -1,10 +1,14 @@
 include = "signoff/kerava_pfe.limits.toml"
 design = "design.json"
 
+# the flow's build folder; make signoff passes its own
+[vars]
+build = "build/kerava_pfe"
+
 [files]
-synth = "build/kerava_pfe/synth.v"
-def = "build/kerava_pfe/6_final.def"
-gds = "build/kerava_pfe/6_final.gds"
+synth = "$build/synth.v"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "fast"
