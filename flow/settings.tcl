@@ -64,7 +64,7 @@ set corner_libraries {slow SS fast FF}
 set clock_rc_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set clock_max_skew 40
+set clock_max_skew 30
 # the clock pins' limit is 60 ps at the typical corner; 55 ps at the slow one lets a leaf drive about 50 pins
 set clock_max_slew 55
 # every clock gate drives a tree of its own, and the x1 gate adds 15 ps to each of the three gates on the deepest way
