@@ -5,6 +5,37 @@ import re
 import sys
 
 
+def fail(message):
+    sys.exit(f"equiv_netlist: {message}")
+
+
+def remove_port(text, top, port):
+    header = re.search(r"^module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.S | re.M)
+    if not header:
+        fail(f"no module {top}")
+    ports = [name.strip() for name in header.group(1).split(",")]
+    if port not in ports:
+        fail(f"{top} has no port {port}")
+    ports.remove(port)
+    start, end = header.span(1)
+    text = text[:start] + ",\n    ".join(ports) + text[end:]
+
+    body_start = text.index(");", start) + 2
+    body_end = text.find("endmodule", body_start)
+    if body_end < 0:
+        fail(f"no endmodule after the header of {top}")
+    body = text[body_start:body_end]
+
+    # some writers declare a port twice, as output and as wire
+    declaration = re.compile(r"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?)" + re.escape(port) + r"\s*;\n", re.M)
+    wire = re.compile(r"^\s*wire\s+(?:\[[^\]]*\]\s*)?" + re.escape(port) + r"\s*;", re.M)
+    replacement = "" if wire.search(body) else r"\1wire\2" + port + ";\n"
+    body, count = declaration.subn(replacement, body, count=1)
+    if count != 1:
+        fail(f"no output declaration of {port}")
+    return text[:body_start] + body + text[body_end:]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True)
@@ -16,24 +47,8 @@ def main():
     with open(args.netlist) as handle:
         text = handle.read()
 
-    header = re.search(r"^module\s+" + re.escape(args.top) + r"\s*\((.*?)\);", text, re.S | re.M)
-    if not header:
-        sys.exit(f"equiv_netlist: no module {args.top} in {args.netlist}")
-    ports = [name.strip() for name in header.group(1).split(",")]
-
     for port in args.ports:
-        if port not in ports:
-            sys.exit(f"equiv_netlist: {args.top} has no port {port}")
-        ports.remove(port)
-
-    start, end = header.span(1)
-    text = text[:start] + ",\n    ".join(ports) + text[end:]
-
-    for port in args.ports:
-        declaration = re.compile(r"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?)" + re.escape(port) + r"\s*;", re.M)
-        text, count = declaration.subn(r"\1wire\2" + port + ";", text, count=1)
-        if count != 1:
-            sys.exit(f"equiv_netlist: no output declaration of {port}")
+        text = remove_port(text, args.top, port)
 
     with open(args.output, "w") as handle:
         handle.write(text)
