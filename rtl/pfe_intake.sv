@@ -115,11 +115,15 @@ module pfe_intake #(
   logic [117:0] queue_entry;
   logic [117:0] head_entry;
   logic         head_valid;
+  logic         head_in_range;
 
   assign queue_push = demand_request || enable_request;
   assign queue_entry = is_config ? {1'b1, 109'd0, request_data[7:0]} : request_data[127:10];
   assign head_valid = queue_count != 3'd0;
-  assign head_entry = queue_data[queue_read];
+
+  // the read index never passes the last row, but a read past it would be x
+  assign head_in_range = queue_read < 3'(DEPTH);
+  assign head_entry = head_in_range ? queue_data[queue_read] : '0;
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
@@ -265,11 +269,11 @@ module pfe_intake #(
   end
 
   // a demand for the page that the stage is starting sees no table entry yet
-  assign same_page_forward = new_page_go && queue_same_page[queue_read];
+  assign same_page_forward = new_page_go && head_in_range && queue_same_page[queue_read];
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      head_match[lane] = (lane_state[lane] != LANE_FREE && queue_match[queue_read][lane])
+      head_match[lane] = (lane_state[lane] != LANE_FREE && head_in_range && queue_match[queue_read][lane])
                          || (same_page_forward && new_lane == 3'(lane));
     end
   end

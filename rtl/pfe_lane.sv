@@ -316,7 +316,8 @@ module pfe_lane #(
   // input byte buffer
 
   logic [23:0][7:0] in_buf;
-  logic [31:0][7:0] merged;
+  // rows 24 to 39 stay zero, so that a step of up to 15 bytes reads no x
+  logic [39:0][7:0] merged;
   logic [4:0]       merged_count;
   logic [4:0]       moved_count;
   logic [3:0]       take;
