@@ -180,7 +180,7 @@ for {set round 1} {$round <= $macro_clock_pads} {incr round} {
     set input [$buffer findITerm A]
     set source_net [$input getNet]
     set name macro_clock_pad_[incr pad_count]
-    set pad [odb::dbInst_create $block $pad_master $name]
+    set pad [odb::dbInst_create $block $pad_master ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     $input disconnect

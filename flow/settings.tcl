@@ -95,5 +95,6 @@ set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 # routed repair
 # the routed tree spreads about 30 ps wider than its estimate, most on the long nets of the lanes' gate trees
 set routed_max_skew 30
-set routed_setup_margin 0
+# sign-off read hold 1.6 ps below the flow's own extraction on the first repaired layout
+set routed_setup_margin 5
 set routed_hold_margin 5
