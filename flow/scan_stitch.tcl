@@ -28,15 +28,22 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous [[$inst findITerm QN] getNet]
   }
 
-  # the scan output leaves its tie cell for the last flop of the chain
+  # the scan output leaves its tie cell for the last flop of the chain; the buffers that synthesis put behind the
+  # tie go with it, since a net left without loads would keep the port's name in the DEF
   set port [$block findBTerm "scan_out\[$chain\]"]
   set old [$port getNet]
   $port disconnect
   $port connect $previous
-  foreach iterm [$old getITerms] {
-    set driver [$iterm getInst]
-    if {[string match TIE* [[$driver getMaster] getName]]} { odb::dbInst_destroy $driver }
+  while {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] <= 1} {
+    set input NULL
+    foreach iterm [$old getITerms] {
+      set driver [$iterm getInst]
+      set driver_input [$driver findITerm A]
+      if {$driver_input ne "NULL"} { set input [$driver_input getNet] }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $old
+    set old $input
   }
-  if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
 }
 puts "scan: $count flops stitched into $scan_chains chains"

@@ -107,6 +107,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and are stitched into 16 chains by location after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["req_data[8]", "req_data[9]"]
+reason = "bits 9:8 are reserved in the demand packet and in the configuration packet alike, so no register reads them"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
