@@ -18,6 +18,10 @@ foreach inst [$block getInsts] {
     incr gate_count
   }
 }
+# placement repair may have resized the switch's join and mux, which sit on every clock path
+dict for {name master} $switch_cells {
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
 detailed_placement
 puts "cts: $gate_count clock gates on $clock_gate_master"
 

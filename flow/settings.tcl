@@ -64,17 +64,18 @@ set corner_libraries {slow SS fast FF}
 set clock_rc_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set clock_max_skew 30
+set clock_max_skew 20
 # the clock pins' limit is 60 ps at the typical corner; 55 ps at the slow one lets a leaf drive about 50 pins
 set clock_max_slew 55
 # every clock gate drives a tree of its own, and the x1 gate adds 15 ps to each of the three gates on the deepest way
 set clock_gate_master ICGx3_ASAP7_75t_SL
 set source_clock_ports {mclk lclk tclk}
+set switch_cells {u_clock_switch.u_clock_join OR2x2_ASAP7_75t_SL u_clock_switch.u_core_clock_mux AO22x2_ASAP7_75t_SL}
 set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 set macro_clock_reach 80
 set macro_clock_rounds 4
-set macro_clock_tolerance 8
+set macro_clock_tolerance 5
 set macro_clock_pad BUFx2_ASAP7_75t_SL
 set macro_clock_pads 3
 # the skew limit covers the memories' clock pins too, so they aim at the registers' mean and hold repair pads their
