@@ -5,6 +5,7 @@ RTL_TOP ?= rtl/$(DESIGN).sv
 PIN_LIST ?= flow/pin_order.txt
 PIN_DOC ?= doc/pin_order.rst
 PICTURE ?= runs/$(DESIGN)_placed.png
+ROUTED_PICTURE ?= runs/$(DESIGN)_routed.png
 
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl \
@@ -21,13 +22,14 @@ export BUILD PIN_LIST
 -include tests/netlist.mk
 -include tests/reset.mk
 
-.PHONY: synth floorplan place timing picture early check-slack check-routed check-floorplan check-floorplan-fails pins ci signoff FORCE
+.PHONY: synth floorplan place timing picture routed-picture early check-slack check-routed check-floorplan check-floorplan-fails pins ci signoff FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_2_floorplan_scan.odb
 place: $(BUILD)/3_place.odb
 timing: $(BUILD)/reports/place_fast.rpt $(BUILD)/reports/place_alternate.rpt
 picture: $(PICTURE)
+routed-picture: $(ROUTED_PICTURE)
 
 # a stage reruns only when the content of its inputs or its command changes
 define content_stamp
@@ -42,6 +44,7 @@ $(eval $(call content_stamp,floorplan,$(BUILD)/synth.v $(BUILD)/unscanned.txt $(
 $(eval $(call content_stamp,place,$(BUILD)/2_2_floorplan_scan.odb $(PLACE_SCRIPTS) $(CONSTRAINTS),$(LAYOUT_VERSION)))
 $(eval $(call content_stamp,timing,$(BUILD)/3_place.odb flow/report_timing.tcl tools/failing_paths.tcl $(CONSTRAINTS),$(LAYOUT_VERSION)))
 $(eval $(call content_stamp,picture,$(BUILD)/3_place.def flow/picture.tcl,))
+$(eval $(call content_stamp,routed_picture,$(BUILD)/6_final.def flow/picture.tcl,))
 
 $(BUILD)/synth.v: $(BUILD)/synth.hash
 	@mkdir -p $(BUILD)/logs
@@ -121,6 +124,12 @@ $(PICTURE): $(BUILD)/picture.hash
 	DEF=$(BUILD)/3_place.def IMAGE=$(BUILD)/placed_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 	convert $(BUILD)/placed_full.png -resize 1400x -colors 32 $@
+	test $$(stat -c %s $@) -lt 300000
+
+$(ROUTED_PICTURE): $(BUILD)/routed_picture.hash
+	DEF=$(BUILD)/6_final.def IMAGE=$(BUILD)/routed_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl > $(BUILD)/logs/routed_picture.log 2>&1
+	convert $(BUILD)/routed_full.png -resize 1400x -colors 32 $@
 	test $$(stat -c %s $@) -lt 300000
 
 early: $(BUILD)/3_place.def
