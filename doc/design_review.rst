@@ -80,7 +80,9 @@ First review
        buffer, matcher and intake sit together at the east end by the
        ``fill_`` and ``req_`` pins.
      - workload figure ``fill_latency_cycles`` of 4 on RTL (commit
-       ad8aeb9), not yet on a netlist; floorplan check on run place-6
+       ad8aeb9); the bench, which fails a head latency above 8, passes on
+       the synthesized and routed netlists (run signoff-1); floorplan check
+       on run place-6
    * - DR-08
      - A reset while beats are outstanding leaves the sender's credits
        wrong, and beats requested before reset are decoded as the new

@@ -195,17 +195,20 @@ top of that, since the drops add.
      - 2.5
      - 5.0
 
-The 24 macros come to 44.0 mW.  The block's total power is not yet
-measured, and static IR drop has not been run.  Both will be taken from
-the workload run's activity.
+The 24 macros come to 44.0 mW.  On the workload run's activity the
+standard cells draw 61.4 mW at the typical corner (run signoff-1).  Static
+IR drop was 4.34% on VDD and 4.36% on VSS there, at the FIFO memories,
+because sign-off adds these figures to the memories' own Liberty power of
+about 7.3 mW each; the standard cells drop at most 1.7%.
 
 Hand-off views
 --------------
 
-The block will be handed over as the views below.  The layout has been
-taken through placement only (run place-6), and the Makefile does not yet
-build any view but the pin order.  Until the block is signed off the views
-will come from the best routed database, and the README will say so.
+The block will be handed over as the views below.  Until the block is
+signed off the views come from the best routed database, and the README
+says so.  ``make final`` writes the routed netlist, DEF and SPEF, and
+``make gds`` the merged GDS; the abstract and the timing models are not
+built yet.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +219,7 @@ will come from the best routed database, and the README will say so.
      - State
    * - layout
      - GDS of the routed block
-     - not yet built
+     - ``make gds`` (``build/kerava_pfe/6_final.gds``)
    * - abstract
      - LEF with pins on the south edge and the M9 supply straps
      - not yet built
@@ -225,10 +228,10 @@ will come from the best routed database, and the README will say so.
      - not yet built
    * - netlist
      - routed Verilog netlist with the macros as instances
-     - not yet built (placed netlist only)
+     - ``make final`` (``6_final.v``)
    * - parasitics
      - SPEF of the routed block
-     - not yet built
+     - ``make final`` (``6_final.spef``)
    * - constraints
      - SDC for the fast, alternate and shift modes
      - in ``constraints/``

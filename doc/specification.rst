@@ -770,7 +770,13 @@ Clock tree
 One tree serves all three modes below the switch: a balanced trunk on M6
 and M7 under a double-width, double-spacing rule to one tap per lane
 column and taps in the south band, then each lane's clock gate and a local
-tree.  No clock tree has been built in the flow yet.  Macro clock pins join the register tree.
+tree.  The lane's inner gates (landing and output registers) take the core
+clock and the lane's enable, so that no register sits behind two gates.
+Macro clock pins join the register tree, each through a buffer of its own
+aimed at the registers' mean arrival.  The switch's synchronizers, reset
+synchronizers and falling-edge enable registers hang directly on their
+clock ports.  The measured figures are at SS without derates, from the
+clock port through the switch, on the routed layout of run route-11.
 
 .. list-table::
    :header-rows: 1
@@ -778,22 +784,16 @@ tree.  No clock tree has been built in the flow yet.  Macro clock pins join the 
 
    * - Part
      - Budget (ps)
-     - Measured
-   * - clock switch
+     - Measured (ps)
+   * - clock switch, port to mux output
      - 50
-     - not yet measured
-   * - trunk
-     - 150
-     - not yet measured
-   * - gate and local tree
-     - 140
-     - not yet measured
-   * - insertion delay, in each mode
+     - 71.6
+   * - insertion delay, fast and alternate mode
      - 340 (limit 380)
-     - not yet measured
-   * - global skew, in each mode
+     - 346.6
+   * - global skew, registers and memories, each mode
      - 60 (limit 60)
-     - not yet measured
+     - 48.9
 
 Power
 ^^^^^
@@ -827,10 +827,10 @@ the supply on each rail.
      - 2
      - 2.5
      - 5.0
-   * - standard cells
+   * - standard cells, workload activity at TT
      -
      -
-     - not yet measured
+     - 61.4 (run signoff-1)
 
 Fixed latencies and throughput
 ------------------------------

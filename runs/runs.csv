@@ -49,3 +49,15 @@ ci-5aa00f3,placement,alternate,144.3,,4.8,,,,LANES 4; CI check of commit 5aa00f3
 ci-5aa00f3,route,fast,-176.1,-871.6,-20.1,,0,,LANES 4; CI check of commit 5aa00f3; extracted; setup at SS, hold at FF
 ci-5aa00f3,route,alternate,101.4,0.0,-20.1,,0,,LANES 4; CI check of commit 5aa00f3; extracted; setup at SS, hold at FF
 ci-5aa00f3,route,shift,143.1,0.0,-20.1,,0,,LANES 4; CI check of commit 5aa00f3; extracted; setup at SS, hold at FF
+route-5,route,fast,9.0,0.0,2.1,13,0,,LANES 4; RTL of 7148456; switch's own sinks on the ports; routed repair from -175.3 setup and -21.2 hold; skew 108.1 ps and insertion 373.4 ps at SS
+route-6,route,fast,2.8,0.0,2.0,27,0,,LANES 4; RTL 2997fda; memories at the mean; skew 65.2 ps and insertion 348.0 ps at SS
+route-7,route,fast,3.2,0.0,5.1,24,0,,LANES 4; commit a18454e; memories on BUFx12f; skew 60.4 ps and insertion 339.3 ps at SS
+route-8,route,fast,1.3,0.0,5.1,11,0,,LANES 4; commit cff031a; builder skew bound 30 ps; skew 48.2 ps and insertion 341.1 ps at SS
+route-9,route,fast,10.9,0.0,5.1,,0,,LANES 4; commit e602cd4; RTL e0e7037; skew 58.9 ps and insertion 376.7 ps at SS; signoff-1 ran on it
+signoff-1,signoff,all,,,,,0,,LANES 4; whole run on route-9; slack 72 of 72 pass; structure and ir fail; IR 4.34% VDD 4.36% VSS
+route-10,route,fast,8.8,0.0,5.0,145,0,,LANES 4; scan outputs' tie buffers removed; skew 60.3 ps and insertion 359.6 ps at SS
+route-11,placement,fast,-103.7,,6.9,,,,LANES 4; commit 2e5208f; ideal clocks
+route-11,route,fast,10.2,0.0,5.1,126,0,,LANES 4; commit 2e5208f; extracted; skew 48.9 ps and insertion 346.6 ps at SS; hold at FF
+route-11,route,alternate,146.3,0.0,5.1,,0,,LANES 4; commit 2e5208f; extracted
+route-11,route,shift,214.5,0.0,5.1,,0,,LANES 4; commit 2e5208f; extracted
+route-12,route,fast,10.1,0.0,5.2,152,0,,LANES 4; M5 straps at 1.35 um over the memories (not kept); IR 4.21% VDD and VSS within 3%; skew 43.5 ps at SS

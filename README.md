@@ -9,46 +9,58 @@ demand lines on the fill port in arrival order.  It is one flat level,
 LCLK (alternate mode) through an in-block glitch-free switch, with scan shift on
 TCLK.
 
-![Placed layout, run place-7](runs/kerava_pfe_placed.png)
+![Routed layout, run route-11](runs/kerava_pfe_routed.png)
 
-The design is **not signed off**.  The full RTL, its testbench and the protocol
-models pass, and the layout has been taken through clock tree, routing and a
-merged GDS, but timing is not closed after routing and no whole sign-off run
-has been made yet.  The specification is in `doc/` (specification, interface,
-pin order, design review, integration notes); the run records are in `runs/`;
-the misses that are still open are listed, each with its figure, in
-`signoff/pending`.
+The design is **not signed off**.  A whole sign-off run has been made on
+the routed layout of commit e602cd4 (run route-9, record
+`runs/signoff_run_1.rst`).  Setup and hold pass in all three modes at
+every corner there, as do the function, logic, layout and deck checks,
+but static IR drop misses its limit, and the structure check failed on
+the scan outputs, which commit ad2380b mends.  The specification is in
+`doc/` (specification, interface, pin order, design review, integration
+notes); the run records are in `runs/`; the misses that are still open
+are listed, each with its figure, in `signoff/pending`.
 
 ## Targets and results
 
+Figures name the commit and the run that gave them.  Route-11 is the
+layout of commit 2e5208f, which `make ci` rebuilds; signoff-1 is the
+whole sign-off run on route-9 (commit e602cd4).
+
 | Target | Specification | Result | Commit, run |
 |---|---|---|---|
-| Function | bench passes on RTL | 12 of 12 runs pass | 1ab396a, `make bench` |
-| Sign-off source checks | lock, design, bench | pass | b96bb10, CI check of `signoff run --only lock,design,bench,coverage,mutants` |
-| Coverage | 90% of lines and branches | pass | b96bb10, the same run |
-| Mutants | 26 of 30, 14 of 20 in control | pass (4 survivors: two cannot change an output at four lanes, one acts only during reset, one only slows input) | 7148456, `signoff run --only mutants` |
+| Function | bench passes on RTL and netlists | 12 of 12 runs on RTL; bench, gatesim (synthesized and final netlist, four starts each) pass | e602cd4, signoff-1 |
+| Coverage | 90% of lines and branches | pass | e602cd4, signoff-1 |
+| Mutants | 85% of 30, 70% of 20 in control | pass, 4 survivors (listed in the run record) | e602cd4, signoff-1 |
 | Protocol models | no error, no deadlock | pass (3.0 M, 6.5 M and 22,644 states) | 67772ca, `make model` |
 | Sustained rate | 900 lines per 1,000 cycles | 289 (open, 4 lanes) | 2bc650b, bench workload |
 | Head fill latency | at most 8 cycles | 4 (workload, multi_demand), 6 (same_cycle) | 755a01e, bench and `tests/latency` |
-| Clock switch | no phase under 357 ps, at most 8 LCLK cycles, no request or fill lost | 357 ps, 6.64 cycles, none lost, lock race and test mode pass (RTL only) | 755a01e, `tests/clock_switch` |
-| Size | about 80,000 cells | 81,424 cells at `LANES` = 4 | 1ab396a, place-7 synthesis |
-| Memories | 44 (requirements, at the planned 8 lanes) | 24 at 4 lanes | 1ab396a, place-7 |
-| Fast mode, 714 ps | no negative slack | -33.2 ps after placement, ideal clocks (open) | 1ab396a, place-7 |
-| Alternate mode, 1,000 ps | no negative slack | +153.8 ps after placement, ideal clocks | 1ab396a, place-7 |
-| Routed, fast mode at SS | no negative slack | -176.1 ps (open), on the clock switch's and reset synchronizers' registers | 5aa00f3, CI check route |
-| Routed, alternate and shift at SS | no negative slack | +101.4 ps and +143.1 ps | 5aa00f3, CI check route |
-| Routed hold, FF, every mode | no negative slack | -20.1 ps (open) | 5aa00f3, CI check route |
-| Skew, insertion delay | 60 ps, 380 ps, both modes | 61.2 ps, 325 to 387 ps at the registers (open; no project script yet) | 2bc650b, route-4 |
-| SLVT share | at most 35% of cells | 8.1% of placed cells | 1ab396a, place-7 |
-| Outline | 2:1 at 58% | 278.6 x 139.3 um, 58.0% | 1ab396a, place-7 |
-| Routing | signal M1 to M7, M8 and M9 for power, no router violation | routed on M2 to M7, 0 violations | 5aa00f3, CI check route |
-| Equivalence, netlist against RTL | proved | no answer within 1,800 s (open) | 5aa00f3, CI check |
-| Whole sign-off run | SIGNOFF PASS | not yet run | |
-| Static IR drop | 3% per rail | not yet run | |
+| Clock switch, RTL and netlist | no phase under 357 ps, at most 8 LCLK cycles, no request or fill lost | 357 ps, 6.64 LCLK cycles, none lost, on RTL and on the routed netlist | 2e5208f, `tests/clock_switch`, `make clock-switch-netlist` on route-11 |
+| Scan shift | every chain shifts | 16 chains of 1,540 and 1,541 flops, 24,650 in all | 2e5208f, `make scan-shift` on route-11 |
+| Four-state reset | no control output unknown after reset | 9 control outputs known on RTL and routed netlist | 2e5208f, `make reset-four-state` and `reset-four-state-netlist` on route-11 |
+| Size | about 80,000 cells | 81,941 cells at `LANES` = 4 | e0e7037, synthesis |
+| Memories | 44 (requirements, at the planned 8 lanes) | 24 at 4 lanes | e0e7037 |
+| Setup, hold, every mode and corner | no negative slack | pass (72 of 72 items) | e602cd4, signoff-1 |
+| Setup and hold after the routed repair, flow's extraction | no negative slack | setup +10.2 ps at SS (fast), hold +5.1 ps at FF | 2e5208f, route-11 |
+| Fast mode after placement, ideal clocks | closed by the routed repair | -103.7 ps (open) | 2e5208f, route-11 |
+| Skew | 60 ps in fast and alternate mode | 48.9 ps at SS, 50.8 ps at FF | 2e5208f, route-11, `make check-clock-tree` |
+| Insertion delay, ports through the switch | at most 380 ps | 346.6 ps at SS | 2e5208f, route-11, `make check-clock-tree` |
+| Slew, capacitance, fanout | Liberty's and the SDC's | pass | e602cd4, signoff-1 |
+| SLVT share | at most 35% of cells | 5.6% | 2e5208f, route-11, `make check-cells` |
+| Outline | 2:1 at 58% | 278.64 x 139.32 um, 58.09% | 2e5208f, route-11, `make check-cells` |
+| Routing | signal M1 to M7, M8 and M9 for power, no violation | routed on M2 to M7; router, routing and DRC checks pass | e602cd4, signoff-1 |
+| LVS | every pin on its net | pass | e602cd4, signoff-1 |
+| Equivalence | proved | sign-off's rtl and equiv pass; the project's two-step proof passes (exit 0) | e602cd4, signoff-1; 2e5208f, `make equiv-fails` on route-11 |
+| Crossings | every crossing listed | pass | e602cd4, signoff-1 |
+| Structure | no unlisted unread input or fighting driver | failed on signoff-1 (reserved `req_data[9:8]`, scan outputs); passes on route-11 | e602cd4, signoff-1; ad2380b, route-11, `--only structure` |
+| Static IR drop | 3% per rail | 4.34% VDD, 4.36% VSS (open) | e602cd4, signoff-1 |
+| Whole sign-off run | SIGNOFF PASS | not signed off (see the run record) | e602cd4, signoff-1 |
 
 The sustained-rate goal needs eight lanes, and eight lanes (124,176 cells)
 exceed both the size that the plan's rule selects and what a whole sign-off run
 fits on this machine.  The trial synthesis record in `runs/` gives the figures.
+The IR figure counts each memory at its own Liberty power (about 7.3 mW) with
+the specification's 1.5 or 2.5 mW added on top; the run record explains it.
 
 ## Building and testing
 
@@ -64,17 +76,23 @@ The test command, which CI runs through `.ci/run`, is
 It runs the reference model's tests, sign-off's source, bench, coverage and
 mutant checks, the clock-switch and latency tests, the flow through placement
 with its slack check, the floorplan check and its failing case, sign-off's
-early run on the placed layout, the flow on through clock tree, routing and
-extraction with its router and slack checks, and the equivalence proof of the
-routed netlist against the RTL.  A miss fails it unless `signoff/pending`
-lists it.  Other targets:
+early run on the placed layout, the flow on through clock tree, routing, the
+routed repair and extraction with its router and slack checks, the clock-tree
+and cell checks, the scan shift, the clock-switch test and the four-state
+reset check on the routed netlist, each own check with its failing case, and
+the equivalence proof of the routed netlist against the RTL.  A miss fails it
+unless `signoff/pending` lists it.  The layout flow runs at a fixed eight
+threads, so that a run repeats exactly.  Other targets:
 
 | Target | What it does |
 |---|---|
 | `make bench` | the top-level testbench, all runs |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
 | `make synth`, `make floorplan`, `make place`, `make timing` | the flow to placement, stage by stage |
-| `make cts`, `make route`, `make final`, `make gds` | clock tree, routing, extraction with routed timing, merged GDS |
-| `make equiv` | the equivalence proof |
-| `make picture` | the layout picture in `runs/` |
+| `make cts`, `make route`, `make eco`, `make final`, `make gds` | clock tree, routing, routed repair, extraction with routed timing, merged GDS |
+| `make check-clock-tree`, `make check-cells` | skew and insertion, SLVT share, outline and utilization |
+| `make scan-shift`, `make clock-switch-netlist`, `make reset-four-state-netlist` | the netlist simulations |
+| `make equiv`, `make equiv-fails` | the equivalence proof, and its failing case |
+| `make signoff` | the layout to GDS, the whole sign-off run and every own check |
+| `make picture`, `make routed-picture` | the layout pictures in `runs/` |
 | `make pins` | the pin order, from the top's port list |
