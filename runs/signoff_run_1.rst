@@ -113,18 +113,45 @@ Mutant survivors
      - at four lanes the lane number never sets bit 2
    * - ``pfe_xbar.sv:198``, bit 2 of a quad's ``line`` inverted in the head
        compare
-     - not explained yet; the head line's bit 2 must differ from the
-       quad's in a cycle where only the head hit decides the order
+     - at four lanes the second quad holds no lane, so the row picks quad 0
+       whenever it is valid, with or without a head hit
    * - ``pfe_rob.sv:228``, ``ram_enable`` held at 1 after its clear
      - an extra read of the memory returns data that no slot takes
    * - ``pfe_lane.sv:534``, ``move`` stuck at 0 in ``buffer_room``
      - the buffer then reports less room and the lane's input only slows
 
-The xbar survivor needs a bench case, which has not been written.
+None of the four changes what the outputs carry at four lanes: two are dead
+at four lanes, one adds a read that nothing takes, and one only slows a
+lane's input, which the bench measures but does not bound.  No bench case
+was added; at eight lanes the first two would be live.
 
-Still running and not judged
-----------------------------
+Audit time-out
+--------------
 
-The checks ``clocks``, ``sdc``, ``constrained``, ``exceptions``,
-``goals``, ``faults``, ``levels`` and ``record`` come after the timer's
-audit of every port, which takes over an hour in each mode on one core.
+``clocks``, ``sdc``, ``constrained`` and ``exceptions`` ended in an error:
+the timer's audit of every port in fast mode at SS had not finished after
+its 60 minutes (the earlier partial timing run on route-5 showed about two
+seconds a port over some 2,400 ports).  They have no verdict on this
+layout.  The configuration now sets ``patience = 3``, which triples every
+time-out.  ``goals`` failed on the sustained rate alone (289 lines per 1,000
+cycles against 900), and ``record`` wrote the run's figures to
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   ERROR clocks       0 of 1 items passed, 8815 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+   FAIL  goals        1 of 2 items passed, 0 s
+           fail bench_lines_per_kcycle: 289 (at least 900)
+   figures: ... synth_cells=81917 core_area_um2=38820 cell_area_um2=16388 power_mw=267.86
+            setup_slack_ns=0.012701 hold_slack_ns=0.002516
+   SIGNOFF FAIL kerava_pfe (not signed off): 21 passed; failed: structure, ir, clocks, sdc,
+            constrained, exceptions, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Later layouts
+-------------
+
+Route-11 (commit 2e5208f, the layout that ``make ci`` rebuilds) was judged
+by ``--only slack,electrical`` and ``--only structure,crossings``: slack 72 of
+72 (setup +15.2 ps, hold +2.9 ps), electrical 19 of 19, structure 7 of 7 and
+crossings pass.

@@ -1,6 +1,9 @@
 include = "signoff/kerava_pfe.limits.toml"
 design = "design.json"
 
+# the timer's audit of every port ran past its 60 minutes in fast mode at SS
+patience = 3
+
 # the flow's build folder; make signoff passes its own
 [vars]
 build = "build/kerava_pfe"

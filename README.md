@@ -14,9 +14,10 @@ TCLK.
 The design is **not signed off**.  A whole sign-off run has been made on
 the routed layout of commit e602cd4 (run route-9, record
 `runs/signoff_run_1.rst`).  Setup and hold pass in all three modes at
-every corner there, as do the function, logic, layout and deck checks,
-but static IR drop misses its limit, and the structure check failed on
-the scan outputs, which commit ad2380b mends.  The specification is in
+every corner there, as do the function, logic, layout and deck checks.
+Static IR drop misses its limit, the structure check failed on the scan
+outputs (mended in commit ad2380b), the timer's audit of the ports ran
+past its time-out, and the sustained-rate goal is missed.  The specification is in
 `doc/` (specification, interface, pin order, design review, integration
 notes); the run records are in `runs/`; the misses that are still open
 are listed, each with its figure, in `signoff/pending`.
@@ -40,7 +41,7 @@ whole sign-off run on route-9 (commit e602cd4).
 | Four-state reset | no control output unknown after reset | 9 control outputs known on RTL and routed netlist | 2e5208f, `make reset-four-state` and `reset-four-state-netlist` on route-11 |
 | Size | about 80,000 cells | 81,941 cells at `LANES` = 4 | e0e7037, synthesis |
 | Memories | 44 (requirements, at the planned 8 lanes) | 24 at 4 lanes | e0e7037 |
-| Setup, hold, every mode and corner | no negative slack | pass (72 of 72 items) | e602cd4, signoff-1 |
+| Setup, hold, every mode and corner | no negative slack | pass (72 of 72 items; setup +12.7 ps, hold +2.5 ps) on route-9, and on route-11 (setup +15.2 ps, hold +2.9 ps) | e602cd4, signoff-1; 2e5208f, `--only slack,electrical` |
 | Setup and hold after the routed repair, flow's extraction | no negative slack | setup +10.2 ps at SS (fast), hold +5.1 ps at FF | 2e5208f, route-11 |
 | Fast mode after placement, ideal clocks | closed by the routed repair | -103.7 ps (open) | 2e5208f, route-11 |
 | Skew | 60 ps in fast and alternate mode | 48.9 ps at SS, 50.8 ps at FF | 2e5208f, route-11, `make check-clock-tree` |
@@ -52,9 +53,11 @@ whole sign-off run on route-9 (commit e602cd4).
 | LVS | every pin on its net | pass | e602cd4, signoff-1 |
 | Equivalence | proved | sign-off's rtl and equiv pass; the project's two-step proof passes (exit 0) | e602cd4, signoff-1; 2e5208f, `make equiv-fails` on route-11 |
 | Crossings | every crossing listed | pass | e602cd4, signoff-1 |
-| Structure | no unlisted unread input or fighting driver | failed on signoff-1 (reserved `req_data[9:8]`, scan outputs); passes on route-11 | e602cd4, signoff-1; ad2380b, route-11, `--only structure` |
+| Structure | no unlisted unread input or fighting driver | failed on signoff-1 (reserved `req_data[9:8]`, scan outputs); passes on route-11 | e602cd4, signoff-1; 2e5208f, route-11, `--only structure,crossings` |
 | Static IR drop | 3% per rail | 4.34% VDD, 4.36% VSS (open) | e602cd4, signoff-1 |
-| Whole sign-off run | SIGNOFF PASS | not signed off (see the run record) | e602cd4, signoff-1 |
+| Clocks, SDC, constrained, exceptions | sign-off's audit of every port | no verdict: the audit ran past its 60-minute time-out (open) | e602cd4, signoff-1 |
+| Power | on the workload's activity | 267.9 mW: standard cells 61.4, memories 162.5 by their Liberty views and 44.0 added by the specification's figures | e602cd4, signoff-1 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; structure, ir, clocks, sdc, constrained, exceptions and goals fail | e602cd4, signoff-1 |
 
 The sustained-rate goal needs eight lanes, and eight lanes (124,176 cells)
 exceed both the size that the plan's rule selects and what a whole sign-off run
