@@ -20,9 +20,14 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# the M5 straps cross each macro's M4 supply stripes
-define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+# the memories draw their current through the vias on their M4 supply stripes, so over their supply pins the M5
+# straps stand four times as close as over the cells; a grid over the whole outline and halo would take the rail
+# vias of the rows beside them
+define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -grid_over_pg_pins
+add_pdn_stripe -grid macros -layer M5 -width [dict get $macro_m5_strap width] \
+  -spacing [dict get $macro_m5_strap spacing] -pitch [dict get $macro_m5_strap pitch] \
+  -offset [dict get $macro_m5_strap offset]
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen

@@ -36,6 +36,7 @@ set pin_edge_margin 10.0
 # power grid
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set macro_m5_strap {width 0.12 spacing 0.072 pitch 1.35 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap {width 0.544 spacing 0.224 pitch 10.8 offset 2.0}
 set m8_strap {width 1.6 spacing 1.2 pitch 16.2 offset 3.0}
