@@ -84,6 +84,10 @@ first clocked 20 ps ahead of the registers' mean and came out 260 to
        (2e5208f)
      - 48.9 / 50.8
      - 346.6
+   * - route-13
+     - the same tree settings, M5 straps close over the memories (2b68087)
+     - 38.9 / 37.8
+     - 337.7
 
 Route-9 and route-10 come from the same settings of the tree and differ by
 placement alone, so the spread from one placement to the next is about
@@ -125,6 +129,10 @@ round.
      - -57.9 / +10.2
      - -15.1 / +5.1
      - 0
+   * - route-13
+     - -181.7 / +5.9
+     - -14.2 / +5.1
+     - 0
 
 A sign-off timing run on route-5 (``--only slack,electrical``) passed setup
 in every mode and corner and missed hold at FF by 1.6 ps on seven endpoints
@@ -136,7 +144,8 @@ What is left
 ------------
 
 With the builder's bound at 20 ps, route-11 meets skew with 11 ps to spare
-at SS and 9 ps at FF, and insertion with 33 ps.  Two placements of one
+at SS and 9 ps at FF, and insertion with 33 ps; route-13, placed anew
+around the new supply straps, with 21 ps and 42 ps.  Two placements of one
 setting differed by about 6 ps of skew.  The tree builder's estimate does not see the
 extra delay of the long gate-tree nets after routing, and the evening-out
 after routing gains little (route-5: 119.9 to 101.4 ps by its own measure,

@@ -61,3 +61,7 @@ route-11,route,fast,10.2,0.0,5.1,126,0,,LANES 4; commit 2e5208f; extracted; skew
 route-11,route,alternate,146.3,0.0,5.1,,0,,LANES 4; commit 2e5208f; extracted
 route-11,route,shift,214.5,0.0,5.1,,0,,LANES 4; commit 2e5208f; extracted
 route-12,route,fast,10.1,0.0,5.2,152,0,,LANES 4; M5 straps at 1.35 um over the memories (not kept); IR 4.21% VDD and VSS within 3%; skew 43.5 ps at SS
+route-13,placement,fast,-8.2,,7.4,,,,LANES 4; commit 2b68087; ideal clocks
+route-13,route,fast,5.9,0.0,2.7,268,0,,LANES 4; commit 2b68087; M5 straps at 1.35 um over the memories' supply pins; extracted; hold at FF one corner a session; skew 38.9 ps and insertion 337.7 ps at SS; IR 2.44%
+route-13,route,alternate,152.6,0.0,2.7,268,0,,LANES 4; commit 2b68087; extracted
+route-13,route,shift,216.1,0.0,5.0,268,0,,LANES 4; commit 2b68087; extracted

@@ -98,7 +98,19 @@ A second grid with M5 straps at a pitch of 1.35 um over the memories
 (route-12, not kept) took the memory drop below the limit on VSS, and VDD
 fell to 4.21% at a cell row beside the reorder-buffer memories, where
 pdngen had removed the rail vias that the memory grid's halo covered
-(PDN-0195, at y = 72.6 um).  The grid of the kept layout is the first one.
+(PDN-0195, at y = 72.6 um).  A third grid lays the close M5 straps over
+each memory's supply pins alone (``-grid_over_pg_pins``), which removes no
+via; on that layout (route-13, commit 2b68087) ``--only power,ir`` passes
+with 2.44% (17.1 mV) and 267.5 mW.
+
+.. code-block:: text
+
+   FAIL  ir           2 of 3 items passed, 1587 s
+           fail pending/*: nothing fails under the pending row kerava_pfe:ir: remove the row
+   figures: power_mw=267.5 ... ir_drop_pct=2.441 ir_drop_mv=17.087
+
+Sign-off still counts each memory at its Liberty power with the
+specification's figure added, as above.
 
 Mutant survivors
 ----------------

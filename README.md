@@ -9,24 +9,25 @@ demand lines on the fill port in arrival order.  It is one flat level,
 LCLK (alternate mode) through an in-block glitch-free switch, with scan shift on
 TCLK.
 
-![Routed layout, run route-11](runs/kerava_pfe_routed.png)
+![Routed layout, run route-13](runs/kerava_pfe_routed.png)
 
 The design is **not signed off**.  A whole sign-off run has been made on
 the routed layout of commit e602cd4 (run route-9, record
 `runs/signoff_run_1.rst`).  Setup and hold pass in all three modes at
 every corner there, as do the function, logic, layout and deck checks.
-Static IR drop misses its limit, the structure check failed on the scan
-outputs (mended in commit ad2380b), the timer's audit of the ports ran
-past its time-out, and the sustained-rate goal is missed.  The specification is in
+Static IR drop missed its limit there and passes on the later layout with
+close M5 straps over the memories (route-13), the structure check failed on
+the scan outputs (mended in commit ad2380b), the timer's audit of the ports
+ran past its time-out, and the sustained-rate goal is missed.  The specification is in
 `doc/` (specification, interface, pin order, design review, integration
 notes); the run records are in `runs/`; the misses that are still open
 are listed, each with its figure, in `signoff/pending`.
 
 ## Targets and results
 
-Figures name the commit and the run that gave them.  Route-11 is the
-layout of commit 2e5208f, which `make ci` rebuilds; signoff-1 is the
-whole sign-off run on route-9 (commit e602cd4).
+Figures name the commit and the run that gave them.  Route-13 is the
+layout of commit 2b68087, which `make ci` rebuilds; route-11 is that of
+2e5208f; signoff-1 is the whole sign-off run on route-9 (commit e602cd4).
 
 | Target | Specification | Result | Commit, run |
 |---|---|---|---|
@@ -36,25 +37,25 @@ whole sign-off run on route-9 (commit e602cd4).
 | Protocol models | no error, no deadlock | pass (3.0 M, 6.5 M and 22,644 states) | 67772ca, `make model` |
 | Sustained rate | 900 lines per 1,000 cycles | 289 (open, 4 lanes) | 2bc650b, bench workload |
 | Head fill latency | at most 8 cycles | 4 (workload, multi_demand), 6 (same_cycle) | 755a01e, bench and `tests/latency` |
-| Clock switch, RTL and netlist | no phase under 357 ps, at most 8 LCLK cycles, no request or fill lost | 357 ps, 6.64 LCLK cycles, none lost, on RTL and on the routed netlist | 2e5208f, `tests/clock_switch`, `make clock-switch-netlist` on route-11 |
-| Scan shift | every chain shifts | 16 chains of 1,540 and 1,541 flops, 24,650 in all | 2e5208f, `make scan-shift` on route-11 |
-| Four-state reset | no control output unknown after reset | 9 control outputs known on RTL and routed netlist | 2e5208f, `make reset-four-state` and `reset-four-state-netlist` on route-11 |
+| Clock switch, RTL and netlist | no phase under 357 ps, at most 8 LCLK cycles, no request or fill lost | 357 ps, 6.64 LCLK cycles, none lost, on RTL and on the routed netlist | 2b68087, `tests/clock_switch`, `make clock-switch-netlist` on route-13 |
+| Scan shift | every chain shifts | 16 chains of 1,540 and 1,541 flops, 24,650 in all | 2b68087, `make scan-shift` on route-13 |
+| Four-state reset | no control output unknown after reset | 9 control outputs known on RTL and routed netlist | 2b68087, `make reset-four-state` and `reset-four-state-netlist` on route-13 |
 | Size | about 80,000 cells | 81,941 cells at `LANES` = 4 | e0e7037, synthesis |
 | Memories | 44 (requirements, at the planned 8 lanes) | 24 at 4 lanes | e0e7037 |
 | Setup, hold, every mode and corner | no negative slack | pass (72 of 72 items; setup +12.7 ps, hold +2.5 ps) on route-9, and on route-11 (setup +15.2 ps, hold +2.9 ps) | e602cd4, signoff-1; 2e5208f, `--only slack,electrical` |
-| Setup and hold after the routed repair, flow's extraction | no negative slack | setup +10.2 ps at SS (fast), hold +5.1 ps at FF | 2e5208f, route-11 |
-| Fast mode after placement, ideal clocks | closed by the routed repair | -103.7 ps (open) | 2e5208f, route-11 |
-| Skew | 60 ps in fast and alternate mode | 48.9 ps at SS, 50.8 ps at FF | 2e5208f, route-11, `make check-clock-tree` |
-| Insertion delay, ports through the switch | at most 380 ps | 346.6 ps at SS | 2e5208f, route-11, `make check-clock-tree` |
+| Setup and hold after the routed repair, flow's extraction | no negative slack | setup +5.9 ps at SS (fast), hold +2.7 ps at FF, one corner a session | 2b68087, route-13 |
+| Fast mode after placement, ideal clocks | closed by the routed repair | -8.2 ps (open) | 2b68087, route-13 |
+| Skew | 60 ps in fast and alternate mode | 38.9 ps at SS, 37.8 ps at FF | 2b68087, route-13, `make check-clock-tree` |
+| Insertion delay, ports through the switch | at most 380 ps | 337.7 ps at SS | 2b68087, route-13, `make check-clock-tree` |
 | Slew, capacitance, fanout | Liberty's and the SDC's | pass | e602cd4, signoff-1 |
-| SLVT share | at most 35% of cells | 5.6% | 2e5208f, route-11, `make check-cells` |
-| Outline | 2:1 at 58% | 278.64 x 139.32 um, 58.09% | 2e5208f, route-11, `make check-cells` |
+| SLVT share | at most 35% of cells | 5.4% | 2b68087, route-13, `make check-cells` |
+| Outline | 2:1 at 58% | 278.64 x 139.32 um, 58.09% | 2b68087, route-13, `make check-cells` |
 | Routing | signal M1 to M7, M8 and M9 for power, no violation | routed on M2 to M7; router, routing and DRC checks pass | e602cd4, signoff-1 |
 | LVS | every pin on its net | pass | e602cd4, signoff-1 |
-| Equivalence | proved | sign-off's rtl and equiv pass; the project's two-step proof passes (exit 0) | e602cd4, signoff-1; 2e5208f, `make equiv-fails` on route-11 |
+| Equivalence | proved | sign-off's rtl and equiv pass; the project's two-step proof passes (exit 0) | e602cd4, signoff-1; 2b68087, `make equiv-fails` on route-13 |
 | Crossings | every crossing listed | pass | e602cd4, signoff-1 |
-| Structure | no unlisted unread input or fighting driver | failed on signoff-1 (reserved `req_data[9:8]`, scan outputs); passes on route-11 | e602cd4, signoff-1; 2e5208f, route-11, `--only structure,crossings` |
-| Static IR drop | 3% per rail | 4.34% VDD, 4.36% VSS (open) | e602cd4, signoff-1 |
+| Structure | no unlisted unread input or fighting driver | failed on signoff-1 (reserved `req_data[9:8]`, scan outputs); passes on route-11 and route-13 | e602cd4, signoff-1; 2e5208f and 2b68087, `--only structure` |
+| Static IR drop | 3% per rail | 4.34% VDD, 4.36% VSS on route-9; 2.44% on route-13 | e602cd4, signoff-1; 2b68087, `--only power,ir` |
 | Clocks, SDC, constrained, exceptions | sign-off's audit of every port | no verdict: the audit ran past its 60-minute time-out (open) | e602cd4, signoff-1 |
 | Power | on the workload's activity | 267.9 mW: standard cells 61.4, memories 162.5 by their Liberty views and 44.0 added by the specification's figures | e602cd4, signoff-1 |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; structure, ir, clocks, sdc, constrained, exceptions and goals fail | e602cd4, signoff-1 |
@@ -62,8 +63,10 @@ whole sign-off run on route-9 (commit e602cd4).
 The sustained-rate goal needs eight lanes, and eight lanes (124,176 cells)
 exceed both the size that the plan's rule selects and what a whole sign-off run
 fits on this machine.  The trial synthesis record in `runs/` gives the figures.
-The IR figure counts each memory at its own Liberty power (about 7.3 mW) with
-the specification's 1.5 or 2.5 mW added on top; the run record explains it.
+Sign-off counts each memory at its own Liberty power (about 7.3 mW) with the
+specification's 1.5 or 2.5 mW added on top, so the IR figures rest on four to
+six times the memory power that the requirements state; the run record
+explains it.
 
 ## Building and testing
 
