@@ -199,7 +199,9 @@ The 24 macros come to 44.0 mW.  On the workload run's activity the
 standard cells draw 61.4 mW at the typical corner (run signoff-1).  Static
 IR drop was 4.34% on VDD and 4.36% on VSS there, at the FIFO memories,
 because sign-off adds these figures to the memories' own Liberty power of
-about 7.3 mW each; the standard cells drop at most 1.7%.
+about 7.3 mW each; the standard cells drop at most 1.7%.  With M5 straps
+at 1.35 um over the memories' supply pins the drop is 2.44% (run
+route-13).
 
 Hand-off views
 --------------

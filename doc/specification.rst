@@ -776,7 +776,7 @@ Macro clock pins join the register tree, each through a buffer of its own
 aimed at the registers' mean arrival.  The switch's synchronizers, reset
 synchronizers and falling-edge enable registers hang directly on their
 clock ports.  The measured figures are at SS without derates, from the
-clock port through the switch, on the routed layout of run route-11.
+clock port through the switch, on the routed layout of run route-13.
 
 .. list-table::
    :header-rows: 1
@@ -787,19 +787,20 @@ clock port through the switch, on the routed layout of run route-11.
      - Measured (ps)
    * - clock switch, port to mux output
      - 50
-     - 71.6
+     - 71.1
    * - insertion delay, fast and alternate mode
      - 340 (limit 380)
-     - 346.6
+     - 337.7
    * - global skew, registers and memories, each mode
      - 60 (limit 60)
-     - 48.9
+     - 38.9
 
 Power
 ^^^^^
 
 M1 and M2 carry the follow-pin rails, M5 vertical and M6 horizontal
-straps cross the macros' M4 stripes, and M8 and M9 form a dense mesh.  The
+straps cross the macros' M4 stripes, at a pitch of 1.35 um for M5 over each
+macro's supply pins and 5.4 um elsewhere, and M8 and M9 form a dense mesh.  The
 block's supply pins are its M9 straps.  Static IR drop stays within 3% of
 the supply on each rail.
 
