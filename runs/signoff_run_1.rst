@@ -163,7 +163,9 @@ cycles against 900), and ``record`` wrote the run's figures to
 Later layouts
 -------------
 
-Route-11 (commit 2e5208f, the layout that ``make ci`` rebuilds) was judged
+Route-11 (commit 2e5208f) was judged
 by ``--only slack,electrical`` and ``--only structure,crossings``: slack 72 of
 72 (setup +15.2 ps, hold +2.9 ps), electrical 19 of 19, structure 7 of 7 and
-crossings pass.
+crossings pass.  Route-13 (commit 2b68087, the layout that ``make ci`` now
+rebuilds) passes slack 72 of 72 (setup +9.6 ps, hold +2.2 ps), electrical,
+structure, power and ir (2.44%).

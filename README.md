@@ -42,7 +42,7 @@ layout of commit 2b68087, which `make ci` rebuilds; route-11 is that of
 | Four-state reset | no control output unknown after reset | 9 control outputs known on RTL and routed netlist | 2b68087, `make reset-four-state` and `reset-four-state-netlist` on route-13 |
 | Size | about 80,000 cells | 81,941 cells at `LANES` = 4 | e0e7037, synthesis |
 | Memories | 44 (requirements, at the planned 8 lanes) | 24 at 4 lanes | e0e7037 |
-| Setup, hold, every mode and corner | no negative slack | pass (72 of 72 items; setup +12.7 ps, hold +2.5 ps) on route-9, and on route-11 (setup +15.2 ps, hold +2.9 ps) | e602cd4, signoff-1; 2e5208f, `--only slack,electrical` |
+| Setup, hold, every mode and corner | no negative slack | pass (72 of 72 items) on route-9 (setup +12.7 ps, hold +2.5 ps), route-11 (+15.2 ps, +2.9 ps) and route-13 (+9.6 ps, +2.2 ps) | e602cd4, signoff-1; 2e5208f and 2b68087, `--only slack,electrical` |
 | Setup and hold after the routed repair, flow's extraction | no negative slack | setup +5.9 ps at SS (fast), hold +2.7 ps at FF, one corner a session | 2b68087, route-13 |
 | Fast mode after placement, ideal clocks | closed by the routed repair | -8.2 ps (open) | 2b68087, route-13 |
 | Skew | 60 ps in fast and alternate mode | 38.9 ps at SS, 37.8 ps at FF | 2b68087, route-13, `make check-clock-tree` |
