@@ -120,12 +120,19 @@ modes = ["alternate"]
 input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.500]
 
-# sustained workload: eight lanes sustain one line per cycle
+# sustained rate of a lane on literal runs: 8 bytes per cycle, so eight lanes give one line per cycle;
+# 90% of it held over whole pages, page changes included
 [[goal]]
-figure = "bench_lines_per_kcycle"
-min = 900
+figure = "bench_incompressible_bytes_per_cycle_per_lane"
+min = 7.2
 
 # a head demand's line leaves the fill port at most 8 cycles after its last byte decodes
 [[goal]]
 figure = "bench_fill_latency_cycles"
 max = 8
+
+# outline at 58% starting utilization of the netlist frozen at commit 2b9aaf4 (die 40,644 um2),
+# with 2% for the lanes' next-page entries
+[[goal]]
+figure = "die_area_um2"
+max = 41450
