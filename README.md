@@ -23,6 +23,15 @@ ran past its time-out, and the sustained-rate goal is missed.  The specification
 notes); the run records are in `runs/`; the misses that are still open
 are listed, each with its figure, in `signoff/pending`.
 
+## RTL freeze
+
+The RTL froze at commit 2b9aaf4: 81,781 cells and 24,672 registers after
+synthesis, on an outline of 278.64 x 139.32 um of core (282.96 x 143.64 um
+of die, 40,644 um2) at 58.1% starting utilization.  The one planned change
+after the freeze is the lanes' next-page entry.  Every later RTL change
+names in its commit message the report line, review finding or failing
+test that asks for it.
+
 ## Targets and results
 
 Figures name the commit and the run that gave them.  Route-13 is the
@@ -35,7 +44,8 @@ layout of commit 2b68087, which `make ci` rebuilds; route-11 is that of
 | Coverage | 90% of lines and branches | pass | e602cd4, signoff-1 |
 | Mutants | 85% of 30, 70% of 20 in control | pass, 4 survivors (listed in the run record) | e602cd4, signoff-1 |
 | Protocol models | no error, no deadlock | pass (3.0 M, 6.5 M and 22,644 states) | 67772ca, `make model` |
-| Sustained rate | 900 lines per 1,000 cycles | 289 (open, 4 lanes) | 2bc650b, bench workload |
+| Sustained rate per lane | at least 7.2 bytes per cycle on incompressible pages, page changes included | 6.45 (open) | e602cd4, signoff-1, bench incompressible |
+| Die area | at most 41,450 um2 | 40,644 um2 | 2b68087, route-13 |
 | Head fill latency | at most 8 cycles | 4 (workload, multi_demand), 6 (same_cycle) | 755a01e, bench and `tests/latency` |
 | Clock switch, RTL and netlist | no phase under 357 ps, at most 8 LCLK cycles, no request or fill lost | 357 ps, 6.64 LCLK cycles, none lost, on RTL and on the routed netlist | 2b68087, `tests/clock_switch`, `make clock-switch-netlist` on route-13 |
 | Scan shift | every chain shifts | 16 chains of 1,540 and 1,541 flops, 24,650 in all | 2b68087, `make scan-shift` on route-13 |
