@@ -249,11 +249,29 @@ Pages and residency
 -------------------
 
 A page is known by its ``caddr``.  A demand whose ``caddr`` equals that of
-a page held by a lane is resident there, and its ``clen`` and ``frame``
-are ignored.  Otherwise the demand starts a new page in the lowest-numbered
-free, enabled lane.  While no such lane is free, or while all 64 fill slots
-are in use, ``req_ready`` is held low.  It may also be low for a few
-cycles while the matcher's single-port memory is busy with other work.
+a page held by a lane, as its current page or as its next page, is
+resident there, and its ``clen`` and ``frame`` are ignored.  Otherwise the
+demand starts a new page in the lowest-numbered free, enabled lane.  If no
+such lane is free, the page becomes the next page of the lowest-numbered
+enabled lane that has a page and no next page.  The engine requests the
+next page's beats after the current page's and decodes it when the
+current page has ended.  While every enabled lane has both a page and a
+next page, or while all 64 fill slots are in use, ``req_ready`` is held
+low.  It may also be low for a few cycles while the matcher's single-port
+memory is busy with other work.
+
+A demand for a page that a lane holds as its next page waits inside the
+engine until the lane starts decoding that page, and the requests behind
+it wait with it, so ``req_ready`` may fall while it waits.
+
+A page whose lane holds no next page stays resident, and its decoded
+lines can be read again, until the lane is freed.  If its lane holds a
+next page, the page stops being resident a few cycles after it ends, and a later demand for it fetches and decodes it again, in a free
+lane or as a next page.  In particular, if the first read request of the
+lane's next page was issued before the page's last staging write
+(``stg_last``), a demand accepted after that write no longer finds the
+page resident in the lane.  For a demand accepted near the page's end,
+whether it gets a replay or a new fetch is not fixed at the ports.
 
 The compressed page starts at ``caddr`` and is ``clen`` bytes long.  It is
 fetched as ``ceil(clen / 64)`` beats, in order, and decodes to exactly
@@ -288,33 +306,50 @@ Read requests and read data
 ---------------------------
 
 Each read request fetches one 64-byte beat.  ``rdreq_tag`` names the lane
-and the beat number within its page.  The memory side must return the
-beats of each lane in the order in which that lane's requests were issued;
-beats of different lanes may interleave in any order.  A beat whose tag is
-not the next one expected for its lane, or whose ``rdat_error`` is high,
-ends the page with a read-data error.
+and the beat number within its page, which starts at 0 for each page.  A
+lane's requests for one page are issued in beat order.  A lane's next page
+is requested from beat 0 after the last request of its current page, so a
+lane's requests form one stream in which each page's beats follow the
+previous page's.  If the current page ends in error before all its beats
+are requested, the engine requests no more of them and begins the next
+page.
+
+The memory side must return the beats of each lane in the order in which
+that lane's requests were issued, across page boundaries as well; beats of
+different lanes may interleave in any order.  A beat whose tag is not the
+one expected at its place in the lane's stream, or whose ``rdat_error`` is
+high, ends the page of that beat with a read-data error.  A bad beat of a
+lane's next page does not end the current page, and the next page ends in
+error only once it is decoded up to that beat.  Every beat requested must
+be returned, also after its page has ended, and the engine drops the beats
+of a page that has ended and returns their credits.
 
 ``rdat_`` is credited per lane and has no ready.  The sender may send a
 beat for lane *n* only while it holds a credit for lane *n*, and each beat
 uses one.  Each cycle in which ``rdat_credit[n]`` is high returns one
 credit.  A lane has two credits, one for each of its landing registers, so
-no more than two beats of one lane are ever in flight.  The engine issues
-no more requests for a lane than its landing registers and free FIFO
-space can hold (ten beats), so a read latency of up to about 80 core cycles
-keeps a lane decoding literals at 8 bytes a cycle.
+no more than two beats of one lane are ever in flight.  The two credits
+serve the beats of both of a lane's pages.  The engine issues no more
+requests for a lane than its landing registers and free FIFO space can
+hold (ten beats, counting both pages), so a read latency of up to 80 core
+cycles keeps a lane decoding literals at 8 bytes a cycle, also across
+pages.
 
 While ``rdat_flush`` is high the sender must hold its credit counts at
 zero and discard every beat for a request that it accepted before
 ``rdat_flush`` fell.  ``rdat_flush`` is high from reset until the engine's
 credit state is initialized.  The engine then grants the initial credits,
-two for each lane, as pulses.
+two for each lane, as pulses.  Beats requested for a next page are
+discarded under ``rdat_flush`` like any other.
 
 Staging writes
 --------------
 
 One staging write carries one decoded line.  The lines of a page are
 written in line order.  ``stg_last`` marks line 63.  Lines of different
-lanes interleave.
+lanes interleave.  A lane decodes its pages one after the other, so the
+staging writes of a lane's next page all follow those of its current
+page.
 
 A page that ends in error writes a prefix of its lines and sets
 ``stg_last`` on none.  The prefix never reaches the line that holds the
@@ -329,7 +364,9 @@ Fills
 
 Every demand gets exactly one fill, and fills leave in the order in which
 their demands were accepted.  The fill carries the demand's tag, the line
-and status 0, or zero data and the page's error status.
+and status 0, or zero data and the page's error status.  A demand that
+makes a page a lane's next page keeps its place in that order, so every
+later fill waits until its line has been decoded.
 
 For a page that ends in error, a demand for a line that was not decoded
 before the error always gets the error status.  A demand for a line that
@@ -358,19 +395,35 @@ Where requests meet
        near the end of the page).
    * - A demand that arrives after the lane that held its page was freed
      - The page is fetched and decoded again, and written to staging again.
+   * - A demand for a new page while every enabled lane has a page
+     - The page becomes a lane's next page.  Its beats are requested after
+       the current page's, and it is decoded when the current page has
+       ended.
+   * - A demand for a page held as a lane's next page
+     - It waits inside the engine until the lane starts the page, and the
+       requests behind it wait too.
+   * - A demand for a page that has ended while its lane holds a next page
+     - The page is fetched and decoded again, and written to staging again
+       (see Pages and residency for a demand near the page's end).
+   * - The current page ends in error with beats of the next page in flight
+     - The next page is decoded normally.  The current page's remaining
+       beats are dropped.
    * - A demand that arrives in the same cycle as its line is decoded
      - It gets the line; whether by waiting or by replay is not visible.
    * - Two pages with the same ``caddr`` and different ``clen`` or ``frame``
-     - The first one's fields are used until its lane is freed.
+     - The first one's fields are used until its lane is freed or the
+       page stops being resident.
    * - Demands for different pages
      - Each page goes to its own lane; staging writes of different pages
        interleave in any order.
    * - ``LANE_ENABLE`` cleared for a lane with a page
-     - The page finishes; the lane takes no new page.
+     - The page finishes, and so does a next page that the lane already
+       holds; the lane takes no new page.
 
 A lane is freed when its page has ended (all 64 lines written to staging,
 or an error), every beat requested for the page has returned and its
-credit has been returned, and no fill slot waits on the lane.
+credit has been returned, no fill slot waits on the lane, and the lane
+holds no next page.
 
 Clock switch
 ------------
@@ -390,7 +443,8 @@ names the other clock starts a switch:
 
 While ``clksw_busy`` is high the engine starts no new transfer on
 ``rdreq_``, ``stg_`` or ``fill_`` and grants no credit; credits earned in
-that time are granted after it.
+that time are granted after it.  Beats of a next page in flight during a
+switch follow the same rules as every other beat.
 
 The switch ends within 8 LCLK cycles of *e0*.  A switch toward MCLK starts
 only if ``mpll_locked`` is high when the packet is decoded; otherwise the
@@ -418,8 +472,9 @@ and until the core reset has been released:
   ``rdat_credit`` and ``clksw_busy`` are low;
 * ``rdat_flush`` is high and ``clksw_sel`` is 0.
 
-Reset drops every page, demand, beat and credit.  Beats for requests
-issued before reset are discarded by the sender under ``rdat_flush``.
+Reset drops every page, next page, demand, beat and credit.  Beats for
+requests issued before reset, for current and next pages alike, are
+discarded by the sender under ``rdat_flush``.
 After reset the engine raises ``req_ready`` and grants the initial credits
 within 16 core cycles, and accepts a request in the first cycle in which
 ``req_ready`` allows it.

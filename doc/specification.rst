@@ -35,18 +35,20 @@ Units and pipeline
      - ``pfe_intake``
      - registers each request, queues up to six, splits demand and
        configuration packets, gives each demand its fill slot in arrival
-       order, finds the lane that holds its page or starts the page in a
-       free lane, holds the configuration registers
+       order, finds the lane that holds its page, starts a new page in a
+       free lane or holds it as a lane's next page, runs each lane's
+       switch to its next page, holds the configuration registers
    * - Page fetch
      - ``pfe_fetch``
      - issues one read request per 64-byte beat, round-robin over lanes,
-       registers read data at the pins and again at the die centre, passes
-       each beat to its lane, returns credits
+       a lane's next page after its current page, registers read data at
+       the pins and again at the die centre, marks the first beat of each
+       page, passes each beat to its lane, returns credits
    * - Decoder lane
      - ``pfe_lane``
      - two landing registers, the compressed-input FIFO, token parser,
        literal and match copy into the 4 KB window, line assembly, replay
-       of a decoded line from the window
+       of a decoded line from the window, the next page's start and input
    * - Lane crossbar
      - ``pfe_xbar``
      - two registered stages from the lanes' outputs to one flit a cycle,
@@ -92,7 +94,8 @@ Fetch to lanes
    * - ``start_valid``
      - out
      - ``LANES``
-     - one-cycle pulse that starts a page in a lane
+     - one-cycle pulse that hands a page to a lane, which holds it until
+       it starts it
    * - ``start_clen``, ``start_frame``
      - out
      - 13, 40
@@ -105,7 +108,11 @@ Fetch to lanes
      - out
      - 512, 1
      - beat and its error, valid with the pulse (the error is
-       ``rdat_error`` or a tag that is not the lane's next beat)
+       ``rdat_error`` or a tag that is not the one expected)
+   * - ``beat_first``
+     - out
+     - 1
+     - the beat is the first of its page, valid with the pulse
    * - ``lane_credit``
      - in
      - ``LANES``
@@ -117,10 +124,29 @@ Fetch to lanes
    * - ``lane_ended``
      - in
      - ``LANES``
-     - level, the lane's page has ended and no more beats are requested
+     - level, the lane's current page has ended
+   * - ``lane_phase``
+     - in
+     - ``LANES``
+     - level, toggles in each cycle in which the lane starts a page
 
 Fetch issues a lane's beats in order and keeps at most ten outstanding per
-lane (issued less ``lane_space``).
+lane (issued less ``lane_space``), counting the beats of both of the
+lane's pages.  It holds one next page per lane, passes its ``clen`` and
+``frame`` to the lane at once, and issues its beats once every beat of
+the current page is issued, or once the current page has ended with beats
+still to issue.  A page with a ``clen`` of 0 or above 4352 has no beats.
+Fetch keeps a phase per lane that toggles with each page whose issue it
+begins, so ``lane_ended`` stops the issue only while ``lane_phase`` equals
+it, that is, while fetch issues the page that the lane is decoding.
+
+Beat numbers restart at 0 with each page, as the tag's beat field is the
+beat within the page.  Fetch expects the tag of each arriving beat from
+the lane's request order.  When it begins a page, it records how many
+beats of the previous page it issued, and the arrival after that many
+beats of the previous page is the new page's beat 0, which it marks with
+``beat_first``.  It begins a page only after the previous page's first
+beat has arrived, so at most one such boundary is open per lane.
 
 Demand path to fetch and lanes
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -136,7 +162,7 @@ Demand path to fetch and lanes
    * - ``fetch_valid``, ``fetch_ready``
      - out, in
      - 1, 1
-     - start a page in a lane
+     - hand a page to a lane, as its page or as its next page
    * - ``fetch_lane``, ``fetch_caddr``, ``fetch_clen``, ``fetch_frame``
      - out
      - 3, 46, 13, 40
@@ -152,13 +178,31 @@ Demand path to fetch and lanes
    * - ``lane_idle``
      - in
      - ``LANES``
-     - level, the lane has no page or its page has ended and nothing is left
-       inside the lane
+     - level, the lane holds no next page, and it has no page or its page
+       has ended and nothing is left inside the lane
    * - ``fetch_idle``
      - in
      - ``LANES``
-     - level, every beat requested for the lane's page has returned and been
-       credited, and no more will be requested
+     - level, fetch holds no next page for the lane, every beat requested
+       has returned and been credited, and no more will be requested
+   * - ``start_phase``
+     - out
+     - ``LANES``
+     - level, toggles when the lane may start the page that it holds
+   * - ``switch_phase``
+     - out
+     - ``LANES``
+     - level, toggles when the demand path takes the lane's held page as
+       its current page
+   * - ``lane_ended``, ``lane_phase``
+     - in
+     - ``LANES``
+     - as in Fetch to lanes
+   * - ``replay_queued``
+     - in, from the matcher
+     - ``LANES``
+     - level, the matcher holds a replay request for the lane that it has
+       not yet passed on
 
 Crossbar output
 ^^^^^^^^^^^^^^^
@@ -227,10 +271,19 @@ Demand path
 -----------
 
 Each demand takes the next of 64 fill slots, in arrival order.  Intake
-compares its ``caddr`` with the page of every lane.  A demand for a page
-that no lane holds starts the page in the lowest-numbered free, enabled
-lane.  A demand for a page that a lane holds in error gets the page's
-error status at once.  Every other demand goes to the matcher.
+compares its ``caddr`` with the current page and the next page of every
+lane.  A page is resident from the cycle in which it becomes a lane's
+current page until the lane is freed or the page is retired (see Next
+page).  A demand for a resident page goes to the matcher, which gives it
+the page's error status at once if the page has ended in error.  A demand
+for a page that no lane holds starts the page in the lowest-numbered
+free, enabled lane.  If no such lane is free, the page becomes the next
+page of the lowest-numbered enabled lane that has a current page and no
+next page, and the demand is held in that lane's next-page entry.  If
+every enabled lane has a next page as well, the demand waits in intake's
+decision stage.  A demand for a page that a lane holds as its next page
+also waits in the stage, until the page becomes current, and every
+request behind it waits with it.
 
 Intake raises ``req_ready`` only when every request that may still reach
 a fill slot has one.  Because the sender samples ready two cycles late,
@@ -239,8 +292,9 @@ each of the last three cycles in which ready was high, and one more.  That
 count must fit the six-entry queue, and together with the slots in use and
 the demand in the decision stage it must not exceed 64.  Every counted
 request is taken to be a demand.  ``req_ready`` is also low while a
-switch runs or a ``CLOCK_SELECT`` packet is being decoded, and while a new
-page needs a lane and none is free.
+switch runs or a ``CLOCK_SELECT`` packet is being decoded, and while a
+demand for a new page waits in the stage because no lane is free and no
+next-page entry is open.
 
 Matcher
 ^^^^^^^
@@ -304,6 +358,72 @@ order, so every slot that points to an entry leaves before the entry's
 own slot is freed and reused.  A fill with a nonzero status carries zero
 data.
 
+Next page
+^^^^^^^^^
+
+Each lane has a next-page entry in intake, which holds the page's
+``caddr`` and its first demand (fill slot, line and tag).  The demand's
+fill slot is taken when the page is taken, in arrival order, but the
+demand reaches the matcher only when the page becomes the lane's current
+page.  Until then its reorder buffer slot stays free and the fill head
+waits at it.  Intake hands the page to fetch at once, and fetch passes
+its ``clen`` and ``frame`` to the lane, which holds them.
+
+The switch to the next page runs in three steps.  Each crosses between
+intake and the lane through flops on both sides.
+
+1. Retire.  When the lane has ended its current page (``lane_ended``
+   high while ``lane_phase`` equals ``switch_phase``) and intake holds a
+   next page for it, intake retires the current page.  From the next
+   cycle the page is not resident, and a demand for it is treated as one
+   for a page that no lane holds, which fetches and decodes it again.
+2. Start.  Intake toggles ``start_phase`` once every demand for the
+   retired page is decided: no demand for the lane was dispatched in the
+   previous cycle, and in the previous cycle the matcher held no demand
+   for the lane in its queue, decision stage or registration register and
+   no replay request for it.  Every replay of the old page has then been
+   passed to the lane.  The lane starts its held page when
+   ``start_phase`` differs from ``lane_phase``, its old page's end flit
+   has been issued, no replay is waiting in it or being issued, and no
+   landing register holds a beat of the old page.  Every replay of the
+   old page therefore reads the window before the new page's first chunk
+   is issued, and so before its first window write.
+3. Switch.  Intake takes the held page as current when the lane has
+   started it (``lane_phase`` equals ``start_phase``), the old page's end
+   flit has passed ``x_*``, no demand for the lane was dispatched in the
+   last two cycles, the matcher holds no demand and no replay request for
+   the lane, and no slot waits on the lane.  In that cycle it pulses
+   ``page_start`` for the lane, dispatches the held demand, makes the page
+   resident and toggles ``switch_phase``.  The lane issues no flit of its
+   new page (a line, line 63 or the end flit) while ``switch_phase``
+   differs from ``lane_phase``.  The matcher therefore clears the lane's
+   decoded bits after the old page's last flit and before the new page's
+   first, and no flit of the old page can complete a slot of the new one.
+
+A free lane starts its first page the same way, with both phases toggled
+in the cycle in which intake starts the page.  The two phases differ only
+between steps 2 and 3, and the lane's phase runs at most one page ahead of
+``switch_phase``, so one bit of each is enough.  Intake frees the
+lane's next-page entry only at step 3, after the lane has started the
+page it held, so no unit ever holds two next pages for one lane.
+
+The RTL asserts the three rules that the switch rests on: no replay of the
+old page is issued after the new page's first chunk, the lane takes the
+new page's input from the beat that fetch marked as its first, and the
+held demand reaches the matcher only after the lane's page start.
+
+A later demand for the held page is dispatched from the stage in the
+cycle after step 3, as a demand for a resident page.  If ``LANE_ENABLE``
+is cleared for a lane after it took a next page, the lane decodes both
+pages.
+
+Fills keep arrival order.  Every fill behind a held demand waits for it,
+so the held page's first line delays the fills of later demands until it
+decodes.  The head latency of 8 cycles (see Fixed latencies and
+throughput) still holds, since the held demand is registered before the
+new page's first flit can pass ``x_*``, and its line, when it is the head,
+takes the head bypass.
+
 Errors and freeing a lane
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -311,14 +431,32 @@ A kind-3 flit ends the lane's page in error.  Every slot waiting on a line
 whose decoded bit is clear gets the flit's status.  A slot waiting on a
 replay, whose line was decoded before the error, keeps waiting and gets
 the line with status 0.  Later demands for the page get the error status
-from intake until the lane is freed.
+from the matcher until the lane is freed or the page is retired.
 
 The demand path frees a lane when all of the following hold: the lane's
 end flit has passed ``x_*``, ``lane_idle`` and ``fetch_idle`` are high, no
-slot waits on the lane, and no replay for it is outstanding.  Both of the
-last two conditions are needed, because a replay can still be inside the
-crossbar after the slot's request was sent.  A later demand for the page
-fetches and decodes it again.
+slot waits on the lane, no replay for it is outstanding, and intake holds
+no next page for it.  The two conditions on slots and replays are needed,
+because a replay can still be inside the crossbar after the slot's request
+was sent.  A lane with a next page is never freed and goes on to the next
+page after the switch.  A later demand for a freed or retired page fetches
+and decodes it again.
+
+A read-data error (``rdat_error``, or a tag other than the one expected)
+belongs to the page of its beat, by the beat's place in the lane's
+stream.  A bad beat of the current page ends the current page when the
+parser reaches it.  A bad beat of the next page, arriving while the
+current page decodes, is dropped and marks the next page, and the next
+page ends with a read-data error once it is current and its parser needs a
+byte at or past the bad beat.  The current page is not affected by it.
+
+When the current page ends, normally or in error, with beats of the next
+page already in the lane or in flight, the lane drops the rest of the
+current page's input, keeps the next page's, and takes the beats that
+are still to arrive as usual.  When it ends in error with beats of its own
+still to issue, fetch stops its issue and begins the next page's, and the
+lane drops the current page's beats that are still in flight.  Each
+dropped beat returns its credit and its space.
 
 Page decoding
 -------------
@@ -365,11 +503,38 @@ with a sequence whose literal run is empty.
    * - input left when the output reaches 4096
      - at the last literal length, before the literals
 
-A read-data error ends the page when the lane reaches it, which depends on
+A read-data error ends the page when the parser reaches it, which depends on
 timing.  The lines written are at most those that the beats before the bad
 one can produce.  The reference model in ``model/`` gives that limit
 (``read_error_limit``), counting a literal run that the lane streams out
 before it reaches the bad beat.
+
+Input across pages
+^^^^^^^^^^^^^^^^^^
+
+A lane holds at most one next page, whose ``clen`` and ``frame`` come with
+``start_valid``.  The lane's input is one stream of beats in request
+order, and the first beat of each page carries ``beat_first``.  An
+arriving beat belongs to the held next page if that page's first beat has
+already arrived, or if it carries ``beat_first`` while the current page's
+own first beat is not outstanding.  Every other beat belongs to the
+current page, and is dropped if the current page has ended or has failed
+on an earlier beat, or if it arrives ahead of the current page's first
+beat.  Beats of both pages are taken into the landing registers and FIFO
+in arrival order.  The FIFO's read side stops at the next page's first
+word while the current page decodes.
+
+When the current page ends, the lane drops the rest of its input: the
+read side, the FIFO words up to the next page's first word, and any
+landing register that holds one of its beats, which is emptied without a
+FIFO write.  The read side then fills from the next page's words, so the
+parser finds bytes in the cycle in which it starts the next page.  A
+page's input begins at a beat boundary, so the parser's position within
+the beat restarts at 0 and no byte of one page is ever read as part of
+another.
+
+A page with a ``clen`` of 0 or above 4352 has no beats, and the lane ends
+it with a decode error at its start, without waiting for input.
 
 The lane has 10,031 cells (commit ad8aeb9).  It has five clock gates: its
 own, one for each landing register and one for each half of the output
@@ -388,6 +553,20 @@ page as follows.
      - 598
    * - short overlapping matches
      - 1,241
+
+The all-literal figure counts from ``start_valid`` to the end flit with
+the testbench's read latency of 20 cycles, and was 570 at commit 2b9aaf4.
+In that run the parser takes 531 cycles on the page (clen 4114): the
+token, 17 length bytes at one a cycle, 512 literal chunks of 8 bytes and
+the end check.  A probe of the parser's states counted no stall in the
+512 literal chunks, so the FIFO's read side, the 24-byte input buffer and
+the credit loop keep up at 8 bytes a cycle.  The other 39 cycles are the
+first beat's read latency and its way through the landing register, FIFO
+and input buffer, 27 cycles, and the 12 cycles from the end check to the
+end flit, in which line 63 and the end flit pass the lane's output
+register one after the other.  Between pages the next page's input is already in
+the lane, so only the end of a page and the switch remain (see Fixed
+latencies and throughput).
 
 Memories
 --------
@@ -585,8 +764,8 @@ While the MCLK side is still in reset the core runs on LCLK and cannot
 switch, because a switch toward MCLK starts only while ``mpll_locked`` is
 high, and the memory PLL raises it only with MCLK running.  While the core
 is still in reset, both sides of the switch may run, and the core sees the
-LCLK side only.  A reset of the core drops every page, demand, beat and
-credit, keeps ``rdat_flush`` high, and grants the initial credits by
+LCLK side only.  A reset of the core drops every page, next page, demand,
+beat and credit, keeps ``rdat_flush`` high, and grants the initial credits by
 pulses after its release.  The sender discards read data for requests
 that it accepted before ``rdat_flush`` fell.  ``mpll_locked`` is
 synchronized into the core clock by a synchronizer without reset.
@@ -871,19 +1050,30 @@ A lane writes 8 bytes a cycle on literal runs and matches, so a page takes
 at least 512 cycles, and four lanes produce at most 500 staging lines per
 1,000 core cycles.  The requirement is 900 in steady state, which the
 workload run measures as ``lines_per_kcycle``.  It measured 289 at commit
-ad8aeb9.  The goal is open and cannot be met with four lanes.  Two causes
-lower the figure further.  A lane takes more than 512 cycles for a page
-(see Page decoding), and between pages a lane is idle for one DRAM read
-latency while its next page's first beats arrive.  At 80 cycles of latency
-on a 512-cycle page the gap is about 14% of the lane's time.  The planned
-fix for the gap is a next-page entry per lane, which fetches the next
-page's first beats while the current page decodes.  It is not in this
-implementation.
+ad8aeb9.  The goal is open and cannot be met with four lanes.
 
 A lane keeps up to ten beats requested (its two landing registers and
-eight FIFO words of 64 bytes), which is 640 bytes of input, or 80 cycles at
-8 bytes a cycle.  A read latency of up to 80 core cycles, 57 ns in fast
-mode, therefore keeps a lane decoding literals at full rate.
+eight beats of FIFO), which is 640 bytes of input, or 80 cycles at 8 bytes
+a cycle.  The design point is a read latency of 80 core cycles, 57 ns in
+fast mode, at which a lane decodes literals at full rate.  The ten beats
+count both of a lane's pages, so with a next page held the next page's
+first beats are requested while the current page decodes, and a lane no
+longer waits one read latency between pages.
+
+The per-lane rate on incompressible pages must be at least 7.2 bytes a
+cycle, 90% of 8, which the testbench's incompressible run measures over
+whole pages, page changes included, as
+``incompressible_bytes_per_cycle_per_lane``.  A page of one 4096-byte
+literal run (clen 4114) takes 531 parser cycles (see Page decoding).
+Counted along the pipeline, the next page's first token is parsed 9
+cycles after the old page's end check, which is the time the old page's
+line 63 and end flit take to be issued through the output register.  The
+switch's three steps (see Next page) run beside it and take 5 cycles
+from the end check to the lane's start in the quiet case, when no demand
+for the old page is in flight.  A page then takes 539 cycles, and the
+expected rate at the design point is 4096 / 539 = 7.6 bytes a cycle per
+lane.  Replays, demands for a page at its end
+and staging backpressure lengthen the switch.
 
 A replay takes two cycles of the lane's window read ports and one
 crossbar cycle, and demanded and replayed lines go ahead of staging-only
