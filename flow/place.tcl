@@ -10,7 +10,14 @@ set block [ord::get_db_block]
 # the flow leaves the test pins free, so that the scan enable gets its buffer tree and shift paths their repair
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-global_placement -timing_driven -density $place_density -pad_left $place_pad -pad_right $place_pad
+# room for routes is judged on the router's own layers and reserves
+set_routing_layers -signal $route_layers -clock $clock_layers
+dict for {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_placement -timing_driven -density $place_density -routability_target_rc_metric $place_route_aim \
+  -pad_left $place_pad -pad_right $place_pad
+set_routing_layers -signal $signal_layers -clock $clock_layers
 source flow/scan_stitch.tcl
 
 estimate_parasitics -placement

@@ -18,7 +18,8 @@ dict for {layer adjustment} $route_adjustments {
 }
 file delete $build/reports/congestion.rpt
 # nets of paths that miss would keep their short routes through full edges, so the route goes by congestion alone
-global_route -congestion_report_file $build/reports/congestion.rpt -critical_nets_percentage 0 -verbose
+global_route -congestion_report_file $build/reports/congestion.rpt -guide_file $build/reports/route.guide \
+  -critical_nets_percentage 0 -verbose
 # the edges over the adjusted capacity are counted and listed; the stage goes on to detailed routing, which judges them
 set overflow 0
 if {[file exists $build/reports/congestion.rpt]} {

@@ -25,7 +25,9 @@ set wide_channel 10.0
 set south_channel 8.0
 set macro_halo 2.0
 set south_setback 20.16
-set east_setback 15.0
+# the matcher pair starts east of lane 2's bank 1 and FIFO, so that three memories never stack in one column and
+# leave the horizontal routes across it only M6
+set east_setback 8.5
 set mouth_depth 8.0
 
 # pins
@@ -58,6 +60,8 @@ set scan_chains 16
 # placement
 set place_density 0.72
 set place_pad 1
+# the placer's estimate averages the router's gcells, and at 1.0 it left the router's worst edges over their reserve
+set place_route_aim 0.9
 set max_fanout 24
 
 # clock tree
