@@ -21,6 +21,7 @@ export BUILD PIN_LIST
 -include flow/checks.mk
 -include tests/netlist.mk
 -include tests/reset.mk
+-include flow/handoff.mk
 
 .PHONY: synth floorplan place timing picture routed-picture early check-slack check-routed check-floorplan check-floorplan-fails pins ci signoff FORCE
 

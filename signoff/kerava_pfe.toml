@@ -135,3 +135,12 @@ reason = "the side being switched in reports itself on only while the core clock
 scheme = "synchroniser"
 from = ["u_clock_switch.switch_mclk", "u_clock_switch.mclk_on", "u_clock_switch.lclk_on"]
 reason = "the switch's request and its enable handshake cross between the core, MCLK and LCLK domains through two-flop synchronizers"
+
+# the committed abstract and timing models, which make handoff builds from the final layout
+[[rebuilt]]
+committed = "views/kerava_pfe.lef"
+built = "$build/handoff/kerava_pfe.lef"
+
+[[rebuilt]]
+committed = "views/kerava_pfe_*.lib"
+built = "$build/handoff/kerava_pfe_*.lib"
