@@ -6,8 +6,92 @@ edge.  The expander carries two engines, one for each pair of DDR5-5600
 channels, and each engine connects to the memory-side switch on the south
 and to the host link through the request and fill ports.  The ports and
 their protocols are given in the interface specification, and the pin
-order in the pin order document.  This document gives what the chip must
-provide around the block.
+order in the pin order document.  This document lists the views that are
+handed over and gives what the chip must provide around the block.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the final layout of the flow
+(``6_final.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds``) into
+``handoff/`` of the build folder.  It takes the layout as it stands, so
+``make final gds`` comes first, and it fails if a view is missing or
+empty.  The abstract and the six timing models are also committed under
+``views/`` (``make handoff-views`` copies them), and sign-off compares the
+committed copies with the ones just built.  The views described here were
+built from route-13 (layout of commit 2b68087) in run handoff-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - View
+     - File
+     - How it is made
+   * - layout
+     - ``kerava_pfe.gds``
+     - the flow's merged GDS (``make gds``), copied
+   * - abstract
+     - ``kerava_pfe.lef``
+     - the layout tool's abstract writer with an obstruction over the
+       whole outline on every layer in use; ``scripts/abstract_lef.py``
+       then opens each pin shape, grown by the minimum spacing of its
+       layer
+   * - timing models
+     - ``kerava_pfe_MODE_CORNER.lib``, for the modes fast, alternate and
+       shift at SS and FF
+     - one session for each model with one corner loaded, on the extracted
+       final layout, from a run-time copy of the mode's constraints without
+       ``set_driving_cell``; ``scripts/derate_model.py`` then puts the 5%
+       OCV derates on the delay arcs, which the writer leaves out
+   * - netlists
+     - ``kerava_pfe.v``, ``kerava_pfe_pg.v``
+     - written from the final database, without and with the supply
+       connections
+   * - parasitics
+     - ``kerava_pfe_ss.spef``, ``kerava_pfe_ff.spef``
+     - the flow's extraction (``make final``); the kit has one set of
+       extraction rules, so both files hold the same extraction
+   * - constraints
+     - ``kerava_pfe_MODE_CORNER.sdc``
+     - written by the timer from the mode's constraints, one file for each
+       corner because the port budgets count from a register chosen at
+       each corner; none sources another file
+   * - timing reports
+     - ``reports/timing_MODE_CORNER.rpt``
+     - slack by clock group, the five worst setup and hold paths of each
+       group, and the worst port paths of each interface with a summary
+   * - pin table
+     - ``kerava_pfe_pins.csv``
+     - pin, direction, layer and the centre's x and y in um, from the final
+       DEF, signal pins west to east and then each supply strap
+   * - clock table
+     - ``clock_insertion.csv``
+     - the core clock's arrival at every register and memory clock pin, by
+       mode and corner
+
+``make handoff-check`` reads the views as an integrator would: the
+abstract into a parent of its own, one model against registers outside
+the block, and each constraints file alone with the netlist and
+parasitics.  The results are in the run record Hand-off views.
+
+Outline and pins
+----------------
+
+The block is 282.96 x 143.64 um (class ``BLOCK``).  All 1,849 signal pins
+lie on the south edge, west to east in the order of the pin order
+document, alternately on M5 (925 pins, 0.024 x 0.084 um) and M7 (924 pins,
+0.032 x 0.070 um).  Their centres run from x = 9.996 um to 272.940 um, on
+average 0.142 um apart, and each lies on a track of its layer as the kit
+places them (M5 at a pitch of 0.048 um from 0.012, M7 at 0.064 um from
+0.016).  A parent with the kit's tracks keeps every pin on its own tracks
+when the block's x origin is a multiple of 0.192 um.
+
+The abstract obstructs the whole outline on M1 to M9 and on the threshold
+implant layers.  Only the pin shapes are open on M5, M7 and M9, each
+with a margin of the layer's minimum spacing (0.024, 0.032 and 0.040 um),
+so the parent's routes reach the signal pins from the south and its
+supply reaches the M9 straps from above.
 
 Clocks
 ------
@@ -23,7 +107,7 @@ Clocks
    * - ``mclk``
      - memory PLL, half the DRAM clock
      - 1.4 GHz
-     - may stop only as described under Clock switch
+     - may stop only as described under Clock switch and PLL interlock
    * - ``lclk``
      - host-link PLL, asynchronous to ``mclk``
      - 1.0 GHz
@@ -34,16 +118,92 @@ Clocks
      - 100 MHz
      - scan shift only
 
-All three clocks enter at the middle of the south edge, where the clock
-switch sits.  The core clock is taken from the switch output
-(``u_clock_switch.u_core_clock_mux/Y``, where the block's constraints
-define one generated clock for each mode) and must reach
-every register within 380 ps of the clock pin, including the switch, with
-at most 60 ps of skew, in both functional modes.  The neighbours' port
-budgets assume that insertion delay.  No clock tree has been built yet, so
-neither figure has been measured.  During scan test the tester drives
-the functional clocks with the PLLs bypassed for capture, and ``tclk``
-with ``test_mode`` and ``scan_en`` high for shift.
+The three clock pins lie together on the south edge at x = 93.52 to
+93.84 um, with ``rst_n``, ``mpll_locked``, ``test_mode`` and ``scan_en``
+beside them.  The core clock is taken from the switch output
+(``u_clock_switch.u_core_clock_mux/Y``), where the constraints define one
+generated clock in each mode: ``core_mclk`` in fast mode, ``core_lclk`` in
+alternate mode and ``core_tclk`` in shift mode.  Each timing model names
+the three clock pins and times the ports against the mode's clock pin,
+with the insertion delay from that pin to the block's registers inside
+each arc.  The models were written with no driver on any port, so the
+parent's own clock driver and wire add to the figures below.  During scan
+test the tester drives the functional clocks with the PLLs bypassed for
+capture, and ``tclk`` with ``test_mode`` and ``scan_en`` high for shift.
+
+Clock insertion and skew
+------------------------
+
+The arrival of the core clock's rising edge at each of the 24,702 register
+and memory clock pins, counted from the clock pin through the switch,
+without OCV derates (run handoff-1 on route-13).  The specification limits
+insertion to 380 ps and skew to 60 ps in the functional modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 16 12 12 12 12
+
+   * - Mode
+     - Corner
+     - Clock pin
+     - Switch output (ps)
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Skew (ps)
+   * - fast
+     - SS
+     - ``mclk``
+     - 69.4
+     - 273.7
+     - 296.4
+     - 334.1
+     - 60.4
+   * - fast
+     - FF
+     - ``mclk``
+     - 40.1
+     - 172.9
+     - 190.8
+     - 223.5
+     - 50.6
+   * - alternate
+     - SS
+     - ``lclk``
+     - 74.6
+     - 278.9
+     - 301.6
+     - 339.3
+     - 60.4
+   * - alternate
+     - FF
+     - ``lclk``
+     - 42.9
+     - 175.7
+     - 193.6
+     - 226.2
+     - 50.5
+   * - shift
+     - SS
+     - ``tclk``
+     - 25.9
+     - 230.3
+     - 253.0
+     - 290.7
+     - 60.4
+   * - shift
+     - FF
+     - ``tclk``
+     - 15.7
+     - 148.6
+     - 166.5
+     - 199.1
+     - 50.5
+
+At SS the skew is 0.4 ps over its limit in both functional modes, and the
+flow's own clock-tree check fails on it in the same way.  The
+synchronizers of the clock switch hang directly on ``mclk`` and ``lclk``
+and are clocked within 30 ps of the pin.
 
 Clock switch and PLL interlock
 ------------------------------
@@ -71,10 +231,148 @@ While ``clksw_busy`` is high, the request sender sends nothing after it
 has sampled busy, the read-data sender launches no beat after it has
 sampled busy, and the engine starts no transfer and grants no credit.
 Every transfer committed before a neighbour saw busy is taken.  A switch
-ends within 8 LCLK cycles of the packet's acceptance, and the clock-switch
-test on RTL measured at most 6.63 LCLK cycles (commit ad8aeb9).  While
+ends within 8 LCLK cycles of the packet's acceptance.  The clock-switch
+test measured at most 6.64 LCLK cycles and no phase under 357 ps, on RTL
+and on the routed netlist of route-13 (commit 2b68087).  While
 ``test_mode`` is high the core clock is LCLK and a ``CLOCK_SELECT`` write
 starts no switch.
+
+Port budgets
+------------
+
+The external delays below are the neighbours' share of each path.  They
+apply to every port of the interface in either direction and are counted
+from the mean clock arrival at the block's registers (the Mean column
+above), so a neighbour's port registers are clocked near that arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 32 14 14 14
+
+   * - Interface
+     - Data bits
+     - Direction
+     - Fast (ps)
+     - Alternate (ps)
+     - Shift (ps)
+   * - ``req_``
+     - 128
+     - in, ``req_ready`` out
+     - 320
+     - 450
+     - 2000
+   * - ``rdreq_``
+     - 64
+     - out, ``rdreq_ready`` in
+     - 285
+     - 400
+     - 2000
+   * - ``rdat_``
+     - 512
+     - in, ``rdat_credit`` and ``rdat_flush`` out
+     - 285
+     - 400
+     - 2000
+   * - ``stg_``
+     - 576
+     - out, ``stg_ready`` in
+     - 285
+     - 400
+     - 2000
+   * - ``fill_``
+     - 528
+     - out, ``fill_ready`` in
+     - 355
+     - 500
+     - 2000
+   * - ``clksw_``
+     - 2
+     - out
+     - 357
+     - 500
+     - 5000
+   * - ``scan_``
+     - 16 and 16
+     - ``scan_in`` in, ``scan_out`` out, ``scan_en`` in (shift only)
+     - 357
+     - 500
+     - 5000
+
+The clock pins, ``rst_n``, ``mpll_locked`` and ``test_mode`` have no
+budget.  ``rst_n`` and ``mpll_locked`` are asynchronous and reach only
+their synchronizers within 500 ps, and ``test_mode`` is static.
+``req_data[9:8]`` are reserved, and no register reads them, so the models
+give them no arc.
+
+The block meets every budget in every mode at both corners.  The table
+gives the worst slack of each interface's port paths, setup at SS and
+hold at FF, from the reports of handoff-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Interface
+     - Fast setup (ps)
+     - Fast hold (ps)
+     - Alternate setup (ps)
+     - Alternate hold (ps)
+     - Shift setup (ps)
+     - Shift hold (ps)
+   * - ``req_``
+     - 79.0
+     - 8.3
+     - 226.5
+     - 7.3
+     - 7406.5
+     - 11.7
+   * - ``rdreq_``
+     - 150.4
+     - 21.8
+     - 312.9
+     - 20.9
+     - 7442.9
+     - 25.3
+   * - ``rdat_``
+     - 167.7
+     - 10.6
+     - 328.6
+     - 9.7
+     - 7467.7
+     - 14.1
+   * - ``stg_``
+     - 71.8
+     - 25.4
+     - 234.3
+     - 25.4
+     - 7364.3
+     - 25.4
+   * - ``fill_``
+     - 55.0
+     - 16.2
+     - 187.5
+     - 15.3
+     - 7417.5
+     - 19.7
+   * - ``clksw_``
+     - 107.1
+     - 54.4
+     - 241.6
+     - 54.4
+     - 4471.6
+     - 54.4
+   * - ``scan_``
+     - 57.3
+     - 7.7
+     - 191.8
+     - 6.8
+     - 2302.4
+     - 11.2
+
+A parent register that is clocked straight from the clock source, with no
+insertion delay of its own, misses hold into the block by about the
+block's insertion delay.  A stand-in register of that kind missed hold
+into ``req_valid`` by 114 ps with the fast-mode model at SS.
 
 Reset
 -----
@@ -107,70 +405,31 @@ for each of the four lanes.  A lane keeps up to ten reads
 outstanding, so a read latency of up to 80 core cycles keeps it decoding
 at full rate.
 
-Pins and port budgets
----------------------
+Scan
+----
 
-The 1,849 signal pins lie on the south edge of the 277.0 x 138.5 um core,
-west to east in the order of the pin order document, on M5 and M7 (run
-place-6).  The read request and read data
-ports are at the west end, the clock and test pins near the middle, and
-the staging, fill and request ports toward the east end, with ``fill_``
-and ``req_`` side by side at the east end.
-
-The external delays below are the neighbours' share of each path.  They
-apply to every port of the interface in either direction and are counted
-from the mean clock arrival at the block's port registers.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 16 32 16 16
-
-   * - Interface
-     - Data bits
-     - Direction
-     - Fast (ps)
-     - Alternate (ps)
-   * - ``req_``
-     - 128
-     - in, ``req_ready`` out
-     - 320
-     - 450
-   * - ``rdreq_``
-     - 64
-     - out, ``rdreq_ready`` in
-     - 285
-     - 400
-   * - ``rdat_``
-     - 512
-     - in, ``rdat_credit`` and ``rdat_flush`` out
-     - 285
-     - 400
-   * - ``stg_``
-     - 576
-     - out, ``stg_ready`` in
-     - 285
-     - 400
-   * - ``fill_``
-     - 528
-     - out, ``fill_ready`` in
-     - 355
-     - 500
-
-The clock, reset, test and ``clksw_`` pins have no budget from the
-neighbours.  ``mpll_locked``, ``rst_n`` and ``test_mode`` are asynchronous
-or static.
+The core has 16 scan chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``,
+all on the core clock, 1,540 or 1,541 flops each on route-13.  Shift runs
+on ``tclk`` with ``test_mode`` and ``scan_en`` high, and the shift models
+time the ports against ``tclk``.  Capture runs on ``mclk`` or ``lclk``
+with the PLLs bypassed, as timed by the fast and alternate models, where
+``scan_en`` is held low.  The flops of the clock switch and of the three
+reset synchronizers are not scanned, and ``test_mode`` holds the switch on
+LCLK, so scan data never controls the core clock.
 
 Power
 -----
 
-The block's supply pins are its M9 straps, VDD and VSS, on a pitch of
-16.2 um over the whole block.  The parent's M9 straps or bumps connect to
-them.  Signal and clock routing inside the block stays on M1 to M7, and
-M8 and M9 carry power.  Static IR drop inside the block stays within 3%
-of the supply on each rail, and the parent must budget its own drop on
-top of that, since the drops add.
+The block's supply pins are its M9 straps, VDD (17) and VSS (18), 1.6 um
+wide at a pitch of 16.2 um, from y = 2.151 um to 141.489 um, over the
+whole block.  The parent's M9 straps or bumps connect to them from above.
+Inside, M1 and M2 carry the rails, M5 to M7 the straps, at a pitch of
+1.35 um on M5 over each memory's supply pins, and M8 and M9 a dense mesh.
+Signal and clock routing stays on M1 to M7.  Static IR drop inside the
+block stays within 3% of the supply on each rail, and the parent must
+budget its own drop on top, since the drops add.
 
-.. list-table:: Macro power used for the drop analysis
+.. list-table:: Memory power counted by sign-off
    :header-rows: 1
    :widths: 40 15 15 30
 
@@ -195,48 +454,31 @@ top of that, since the drops add.
      - 2.5
      - 5.0
 
-The 24 macros come to 44.0 mW.  On the workload run's activity the
-standard cells draw 61.4 mW at the typical corner (run signoff-1).  Static
-IR drop was 4.34% on VDD and 4.36% on VSS there, at the FIFO memories,
-because sign-off adds these figures to the memories' own Liberty power of
-about 7.3 mW each; the standard cells drop at most 1.7%.  With M5 straps
-at 1.35 um over the memories' supply pins the drop is 2.44% (run
-route-13).
+Sign-off adds these 44.0 mW to the memories' own Liberty power of about
+7.3 mW each, so the drop analysis counts the memories at four to six
+times the figures above.  On the workload
+run's activity sign-off counts 267.5 mW at the typical corner on route-13
+and reads a static IR drop of 2.44% (17.1 mV, ``--only power,ir``).  Of
+the 267.9 mW of route-9, the standard cells drew 61.4 mW (run
+signoff-1).
 
-Hand-off views
+The memories have typical views only.  Their timing carries a 10% derate
+at every corner, and every figure that rests on them is an estimate: the
+memory power above, the drop and the total power, and the memory paths
+inside the timing models.
+
+Sign-off state
 --------------
 
-The block will be handed over as the views below.  Until the block is
-signed off the views come from the best routed database, and the README
-says so.  ``make final`` writes the routed netlist, DEF and SPEF, and
-``make gds`` the merged GDS; the abstract and the timing models are not
-built yet.
+The block is not signed off yet.  The views of handoff-1 come from
+route-13, which has passed sign-off's slack (72 of 72 items), electrical,
+structure, power and IR checks.  The last whole sign-off run was made on
+route-9 (signoff-1).  These items are open:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 36 36
-
-   * - View
-     - Contents
-     - State
-   * - layout
-     - GDS of the routed block
-     - ``make gds`` (``build/kerava_pfe/6_final.gds``)
-   * - abstract
-     - LEF with pins on the south edge and the M9 supply straps
-     - not yet built
-   * - timing model
-     - Liberty, one file per corner and mode
-     - not yet built
-   * - netlist
-     - routed Verilog netlist with the macros as instances
-     - ``make final`` (``6_final.v``)
-   * - parasitics
-     - SPEF of the routed block
-     - ``make final`` (``6_final.spef``)
-   * - constraints
-     - SDC for the fast, alternate and shift modes
-     - in ``constraints/``
-   * - pin order
-     - the south edge, west to east
-     - the pin order document, from ``make pins``
+- skew at SS is 60.4 ps against the limit of 60 ps (above);
+- sign-off's audit of every port (clocks, constraints, constrained and
+  exceptions) ran past its time-out on signoff-1 and has no verdict;
+- the sustained rate per lane is 6.45 bytes per cycle against the goal of
+  7.2;
+- sign-off has not yet compared the committed abstract and models with the
+  ones built from the final layout.
