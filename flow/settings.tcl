@@ -101,6 +101,7 @@ set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 # routed repair
 # the routed tree spreads about 30 ps wider than its estimate, most on the long nets of the lanes' gate trees
 set routed_max_skew 30
-# sign-off read hold 1.6 ps below the flow's own extraction on the first repaired layout
 set routed_setup_margin 5
-set routed_hold_margin 5
+# sign-off read hold 2 to 4 ps below the repair's own figure on route-5, route-11 and route-13, so the repair keeps
+# 12 ps for 8 or more at sign-off
+set routed_hold_margin 12
