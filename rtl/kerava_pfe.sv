@@ -105,6 +105,11 @@ module kerava_pfe #(
   logic [39:0] fetch_frame;
   logic [LANES-1:0] lane_idle;
   logic [LANES-1:0] fetch_idle;
+  logic [LANES-1:0] lane_ended;
+  logic [LANES-1:0] lane_phase;
+  logic [LANES-1:0] start_phase;
+  logic [LANES-1:0] switch_phase;
+  logic [LANES-1:0] replay_queued;
   logic [LANES-1:0] replay_valid;
   logic [5:0] replay_line;
   logic [LANES-1:0] replay_ready;
@@ -162,6 +167,11 @@ module kerava_pfe #(
     .quiesce(clksw_busy),
     .lane_idle(lane_idle),
     .fetch_idle(fetch_idle),
+    .lane_ended(lane_ended),
+    .lane_phase(lane_phase),
+    .replay_queued(replay_queued),
+    .start_phase(start_phase),
+    .switch_phase(switch_phase),
     .x_valid(x_valid),
     .x_kind(x_kind),
     .x_lane(x_lane),
@@ -200,6 +210,7 @@ module kerava_pfe #(
     .replay_line(replay_line),
     .replay_ready(replay_ready),
     .lane_busy(matcher_lane_busy),
+    .replay_queued(replay_queued),
     .register_valid(register_valid),
     .register_slot(register_slot),
     .register_lane(register_lane),
@@ -256,9 +267,9 @@ module kerava_pfe #(
   logic [LANES-1:0] beat_valid;
   logic [511:0] beat_data;
   logic beat_error;
+  logic beat_first;
   logic [LANES-1:0] lane_credit;
   logic [LANES-1:0] lane_space;
-  logic [LANES-1:0] lane_ended;
 
   pfe_fetch #(.LANES(LANES)) u_fetch (
     .clk(clk),
@@ -286,9 +297,11 @@ module kerava_pfe #(
     .beat_valid(beat_valid),
     .beat_data(beat_data),
     .beat_error(beat_error),
+    .beat_first(beat_first),
     .lane_credit(lane_credit),
     .lane_space(lane_space),
     .lane_ended(lane_ended),
+    .lane_phase(lane_phase),
     .fetch_idle(fetch_idle)
   );
 
@@ -312,10 +325,14 @@ module kerava_pfe #(
       .beat_valid(beat_valid[lane]),
       .beat_data(beat_data),
       .beat_error(beat_error),
+      .beat_first(beat_first),
       .lane_credit(lane_credit[lane]),
       .lane_space(lane_space[lane]),
       .lane_ended(lane_ended[lane]),
       .lane_idle(lane_idle[lane]),
+      .lane_phase(lane_phase[lane]),
+      .start_phase(start_phase[lane]),
+      .switch_phase(switch_phase[lane]),
       .replay_valid(replay_valid[lane]),
       .replay_line(replay_line),
       .replay_ready(replay_ready[lane]),

@@ -31,10 +31,12 @@ module pfe_fetch #(
   output logic [LANES-1:0] beat_valid,
   output logic [511:0] beat_data,
   output logic beat_error,
+  output logic beat_first,
 
   input  logic [LANES-1:0] lane_credit,
   input  logic [LANES-1:0] lane_space,
   input  logic [LANES-1:0] lane_ended,
+  input  logic [LANES-1:0] lane_phase,
   output logic [LANES-1:0] fetch_idle
 );
 
@@ -77,16 +79,19 @@ module pfe_fetch #(
   logic [LANES-1:0] lane_credit_q;
   logic [LANES-1:0] lane_space_q;
   logic [LANES-1:0] lane_ended_q;
+  logic [LANES-1:0] lane_phase_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       lane_credit_q <= '0;
       lane_space_q <= '0;
       lane_ended_q <= '1;
+      lane_phase_q <= '0;
     end else begin
       lane_credit_q <= lane_credit;
       lane_space_q <= lane_space;
       lane_ended_q <= lane_ended;
+      lane_phase_q <= lane_phase;
     end
   end
 
@@ -117,21 +122,25 @@ module pfe_fetch #(
     end
   end
 
-  // page start
-  logic [LANES-1:0] accept;
-  logic [7:0] page_beats;
-  logic [LANES-1:0][7:0] beats_left;
-  logic [LANES-1:0] ended_armed;
-  logic [LANES-1:0] start_valid_q;
+  // next page per lane
+  // A command waits in the buffer only while its lane's queued page has not
+  // begun its issue. A clen out of range has no beats.
+  logic [LANES-1:0] take;
+  logic [LANES-1:0] queued_valid;
+  logic [LANES-1:0][45:0] queued_caddr;
+  logic [LANES-1:0][6:0] queued_beats;
+  logic [6:0] page_beats;
+  logic command_clen_good;
 
-  assign page_beats = {1'b0, command_clen[12:6]} + {7'd0, |command_clen[5:0]};
+  assign command_clen_good = command_clen != 13'd0 && command_clen <= 13'd4352;
+  assign page_beats = command_clen_good ? command_clen[12:6] + {6'd0, |command_clen[5:0]} : 7'd0;
 
   // a command for a lane that does not exist is dropped
   always_comb begin
     command_drain = command_valid;
     for (int lane = 0; lane < LANES; lane++) begin
-      accept[lane] = command_valid && command_lane == 3'(lane) && beats_left[lane] == 8'd0;
-      if (command_lane == 3'(lane) && beats_left[lane] != 8'd0) begin
+      take[lane] = command_valid && command_lane == 3'(lane) && !queued_valid[lane];
+      if (command_lane == 3'(lane) && queued_valid[lane]) begin
         command_drain = 1'b0;
       end
     end
@@ -140,26 +149,54 @@ module pfe_fetch #(
   always_ff @(posedge clk) begin
     if (rst) begin
       start_valid <= '0;
-      start_valid_q <= '0;
     end else begin
-      start_valid <= accept;
-      start_valid_q <= start_valid;
+      start_valid <= take;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (|accept) begin
+    if (|take) begin
       start_clen <= command_clen;
       start_frame <= command_frame;
     end
   end
 
-  // lane_ended still shows the previous page for a few cycles after a start, so it counts only once it has been low
+  // issue of a queued page begins once the lane's previous page is issued or
+  // stopped, and once that page's first beat has arrived, so that at most one
+  // page boundary is open in a lane's returning beats
+  logic [LANES-1:0] load;
+  logic [LANES-1:0] load_last;
+  logic [LANES-1:0][7:0] beats_left;
+  logic [LANES-1:0] boundary_open;
+  logic [LANES-1:0][6:0] boundary_count;
+  logic [LANES-1:0] issue_phase;
+  logic [LANES-1:0] lane_stop;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      load[lane] = queued_valid[lane] && beats_left[lane] == 8'd0 && !boundary_open[lane];
+      lane_stop[lane] = lane_ended_q[lane] && lane_phase_q[lane] == issue_phase[lane];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      ended_armed <= '0;
-    end else begin
-      ended_armed <= (ended_armed | (~lane_ended_q & ~start_valid & ~start_valid_q)) & ~accept;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rst) begin
+        queued_valid[lane] <= 1'b0;
+      end else if (take[lane]) begin
+        queued_valid[lane] <= 1'b1;
+      end else if (load[lane]) begin
+        queued_valid[lane] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (take[lane]) begin
+        queued_caddr[lane] <= command_caddr;
+        queued_beats[lane] <= page_beats;
+      end
     end
   end
 
@@ -178,9 +215,10 @@ module pfe_fetch #(
   logic held;
   logic send;
 
+  // a space returned in this cycle counts at once
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      eligible[lane] = (beats_left[lane] != 8'd0) & ~(lane_ended_q[lane] & ended_armed[lane]) & (window[lane] < 4'(MAX_OUTSTANDING));
+      eligible[lane] = (beats_left[lane] != 8'd0) & ~lane_stop[lane] & ((window[lane] - 4'(lane_space_q[lane])) < 4'(MAX_OUTSTANDING));
     end
   end
 
@@ -228,6 +266,8 @@ module pfe_fetch #(
   end
 
   // per-lane page state
+  // Beat numbers restart with each page that has beats. The previous page's
+  // count marks where the new page starts among the returning beats.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (rst) begin
@@ -235,14 +275,18 @@ module pfe_fetch #(
         next_beat[lane] <= 7'd0;
         window[lane] <= 4'd0;
         unreturned[lane] <= 4'd0;
+        issue_phase[lane] <= 1'b0;
       end else begin
-        if (accept[lane]) begin
-          beats_left[lane] <= page_beats;
-          next_beat[lane] <= 7'd0;
+        if (load[lane]) begin
+          beats_left[lane] <= {1'b0, queued_beats[lane]};
+          issue_phase[lane] <= ~issue_phase[lane];
+          if (queued_beats[lane] != 7'd0) begin
+            next_beat[lane] <= 7'd0;
+          end
         end else if (grant[lane]) begin
           beats_left[lane] <= beats_left[lane] - 8'd1;
           next_beat[lane] <= next_beat[lane] + 7'd1;
-        end else if (lane_ended_q[lane] & ended_armed[lane]) begin
+        end else if (lane_stop[lane]) begin
           beats_left[lane] <= 8'd0;
         end
 
@@ -267,25 +311,23 @@ module pfe_fetch #(
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       page_upper_next[lane] <= page_upper[lane] + 39'd1;
-      if (accept[lane]) begin
-        page_upper[lane] <= command_caddr[45:7];
-        beat_low[lane] <= {1'b0, command_caddr[6:0]};
+      if (load[lane]) begin
+        page_upper[lane] <= queued_caddr[lane][45:7];
+        beat_low[lane] <= {1'b0, queued_caddr[lane][6:0]};
       end else if (grant[lane]) begin
         beat_low[lane] <= beat_low[lane] + 8'd1;
       end
     end
   end
 
-  logic [LANES-1:0] accept_last;
-
   always_ff @(posedge clk) begin
-    accept_last <= accept;
+    load_last <= load;
   end
 
   always_ff @(posedge clk) begin
     if (!rst) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        assert (!(grant[lane] && beat_low[lane][7] && (accept[lane] || accept_last[lane])))
+        assert (!(grant[lane] && beat_low[lane][7] && (load[lane] || load_last[lane])))
           else $error("carry beat granted before the incremented base settled");
       end
     end
@@ -319,19 +361,52 @@ module pfe_fetch #(
   end
 
   // read data: pin flops, centre register, lanes
+  // A lane's beats return in request order, so the beat that follows the
+  // previous page's issued count is the new page's first, whatever its tag.
   logic [LANES-1:0][6:0] expected_beat;
+  logic [LANES-1:0] at_boundary;
   logic [2:0] arrival_lane;
   logic arrival_in_range;
+  logic arrival_first;
+  logic [6:0] arrival_expected;
 
   assign arrival_lane = rdat_tag_q[9:7];
   assign arrival_in_range = 32'(arrival_lane) < LANES;
 
+  always_comb begin
+    arrival_first = 1'b0;
+    arrival_expected = 7'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      at_boundary[lane] = boundary_open[lane] && expected_beat[lane] == boundary_count[lane];
+      if (arrival_lane == 3'(lane)) begin
+        arrival_first = at_boundary[lane];
+        arrival_expected = at_boundary[lane] ? 7'd0 : expected_beat[lane];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (rst || accept[lane]) begin
+      if (rst) begin
         expected_beat[lane] <= 7'd0;
-      end else if (rdat_valid_q && arrival_lane == 3'(lane)) begin
-        expected_beat[lane] <= expected_beat[lane] + 7'd1;
+        boundary_open[lane] <= 1'b0;
+      end else begin
+        if (rdat_valid_q && arrival_lane == 3'(lane)) begin
+          expected_beat[lane] <= (at_boundary[lane] ? 7'd0 : expected_beat[lane]) + 7'd1;
+        end
+        if (load[lane] && queued_beats[lane] != 7'd0) begin
+          boundary_open[lane] <= 1'b1;
+        end else if (rdat_valid_q && arrival_lane == 3'(lane) && at_boundary[lane]) begin
+          boundary_open[lane] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (load[lane] && queued_beats[lane] != 7'd0) begin
+        boundary_count[lane] <= next_beat[lane];
       end
     end
   end
@@ -348,14 +423,27 @@ module pfe_fetch #(
 
   always_ff @(posedge clk) begin
     beat_data <= rdat_data_q;
-    beat_error <= rdat_error_q || !arrival_in_range || rdat_tag_q[6:0] != expected_beat[arrival_lane];
+    beat_error <= rdat_error_q || !arrival_in_range || rdat_tag_q[6:0] != arrival_expected;
+    beat_first <= arrival_first;
   end
 
   // lane status
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       fetch_idle[lane] = (beats_left[lane] == 8'd0) && unreturned[lane] == 4'd0 && owed[lane] == 2'd0 && !rdat_credit[lane]
-                         && !(held && rdreq_tag[9:7] == 3'(lane)) && !(command_valid && command_lane == 3'(lane));
+                         && !(held && rdreq_tag[9:7] == 3'(lane)) && !(command_valid && command_lane == 3'(lane))
+                         && !queued_valid[lane];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        assert (!(load[lane] && queued_beats[lane] != 7'd0 && boundary_open[lane]))
+          else $error("two page boundaries open in one lane's beats");
+      end
+      assert (!(rdreq_valid && rdat_flush))
+        else $error("read request while rdat_flush is high");
     end
   end
 

@@ -12,11 +12,16 @@ module pfe_lane #(
   input  logic         beat_valid,
   input  logic [511:0] beat_data,
   input  logic         beat_error,
+  input  logic         beat_first,
 
   output logic         lane_credit,
   output logic         lane_space,
   output logic         lane_ended,
   output logic         lane_idle,
+  output logic         lane_phase,
+
+  input  logic         start_phase,
+  input  logic         switch_phase,
 
   input  logic         replay_valid,
   input  logic [5:0]   replay_line,
@@ -68,8 +73,11 @@ module pfe_lane #(
   logic lane_wake;
   logic lane_active;
   logic lane_enable;
+  logic start_phase_q;
+  logic switch_phase_q;
 
-  assign lane_wake = rst | start_valid | beat_valid | replay_valid;
+  // a phase change from the demand path wakes the lane so that its register takes it
+  assign lane_wake = rst | start_valid | beat_valid | replay_valid | (start_phase != start_phase_q) | (switch_phase != switch_phase_q);
   assign lane_enable = lane_wake | lane_active;
 
   pfe_clock_gate u_clock_gate (
@@ -97,10 +105,8 @@ module pfe_lane #(
   logic        end_flush;
   logic [1:0]  end_status;
   logic [39:0] frame;
-  logic        start_q;
   logic        page_started;
-  logic [12:0] start_clen_q;
-  logic        start_bad;
+  logic        switched;
 
   assign at_idle = state[0];
   assign at_token = state[1];
@@ -113,24 +119,58 @@ module pfe_lane #(
   assign at_end_flit = state[8];
   assign at_done = state[9];
 
-  assign start_bad = (start_clen_q == 13'd0) | (start_clen_q > 13'd4352);
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      start_phase_q <= 1'b0;
+      switch_phase_q <= 1'b0;
+    end else begin
+      start_phase_q <= start_phase;
+      switch_phase_q <= switch_phase;
+    end
+  end
+
+  // the demand path has taken the lane's page as current, so its flits may leave
+  assign switched = switch_phase_q == lane_phase;
+
+  // held page
+
+  logic        held_valid;
+  logic [12:0] held_clen;
+  logic [39:0] held_frame;
+  logic        held_bad;
+  logic        held_seen;
+  logic        held_fault;
+  logic        await_first;
+  logic        start_go;
+  logic        stale_input;
+  logic        replay_pending;
+  logic        replay_high;
+
+  always_ff @(posedge gclk) begin
+    if (start_valid) begin
+      held_clen <= start_clen;
+      held_frame <= start_frame;
+      held_bad <= (start_clen == 13'd0) | (start_clen > 13'd4352);
+    end
+  end
+
+  // The old page's replays all reach the lane before start_phase turns, and
+  // are issued ahead of the new page's first chunk.
+  assign start_go = held_valid & (at_idle | at_done) & (start_phase_q != lane_phase) & ~replay_pending & ~replay_high & ~stale_input;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      start_q <= 1'b0;
       page_started <= 1'b0;
-    end else begin
-      start_q <= start_valid;
-      if (start_q) begin
-        page_started <= 1'b1;
-      end
+      lane_phase <= 1'b0;
+    end else if (start_go) begin
+      page_started <= 1'b1;
+      lane_phase <= ~lane_phase;
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (start_valid) begin
-      start_clen_q <= start_clen;
-      frame <= start_frame;
+    if (start_go) begin
+      frame <= held_frame;
     end
   end
 
@@ -139,16 +179,22 @@ module pfe_lane #(
   logic [511:0]      landing_0;
   logic [511:0]      landing_1;
   logic [1:0]        landing_full;
+  logic [1:0]        landing_next;
   logic              landing_write_sel;
   logic              landing_read_sel;
   logic [7:0]        drain_sel;
   logic [2:0]        drain_word;
+  logic              beat_next;
   logic              beat_take;
   logic              beat_drop;
   logic              beat_take_q;
   logic              beat_drop_q;
+  logic              beat_next_q;
   logic              beat_slot_q;
+  logic              take_next_ok;
+  logic              take_current_ok;
   logic [7:0][63:0]  drain_words;
+  logic              drain_stale;
   logic              drain_go;
   logic              drain_last;
   logic [63:0]       drain_data;
@@ -156,13 +202,39 @@ module pfe_lane #(
   logic [5:0]        fifo_read_ptr;
   logic [6:0]        fifo_count;
   logic [6:0]        fifo_count_next;
+  logic [6:0]        current_count;
+  logic [6:0]        current_count_next;
   logic              fifo_full;
   logic              fifo_empty;
+  logic              current_empty;
 
-  assign beat_take = beat_valid & page_live & ~beat_error & ~beat_fault;
+  // A beat belongs to the held page once that page's first beat has come, or
+  // if it is marked first while the current page's own first beat is not
+  // awaited. Every other beat is the current page's, and is taken only while
+  // that page is live, has not failed and has had its first beat.
+  assign take_next_ok = held_valid & ~held_fault;
+  assign take_current_ok = page_live & ~beat_fault;
+  assign beat_next = held_valid & (held_seen | (beat_first & ~await_first));
+  assign beat_take = beat_valid & ~beat_error & (beat_next ? take_next_ok : (take_current_ok & (~await_first | beat_first)));
   assign beat_drop = beat_valid & ~beat_take;
-  assign drain_go = landing_full[landing_read_sel] & ~fifo_full & page_live;
+
+  // a current page's beat left in a landing register after the page has ended
+  // is emptied without a write
+  assign drain_stale = landing_full[landing_read_sel] & ~landing_next[landing_read_sel] & ~page_live;
+  assign drain_go = landing_full[landing_read_sel] & ~drain_stale & ~fifo_full;
   assign drain_last = drain_go & (drain_word == 3'd7);
+  assign stale_input = (landing_full[0] & ~landing_next[0]) | (landing_full[1] & ~landing_next[1]) | (beat_take_q & ~beat_next_q);
+
+  // A landing register's credit is returned as its first word is written, if
+  // the FIFO has room for all eight, so that the drain then runs without a
+  // stop. A beat sent on that credit passes the lane's credit flops, fetch's
+  // two credit registers, the sender's cycle and the pin and centre registers,
+  // so it reaches the register at least one cycle after the eighth word has
+  // left. The register's credit is otherwise returned when it empties.
+  logic early_credit;
+  logic credit_taken;
+
+  assign early_credit = drain_go & (drain_word == 3'd0) & (fifo_count <= 7'd56);
 
   // the read select has one copy per word, as one flop cannot drive the
   // whole 512-bit multiplexer in time
@@ -202,7 +274,9 @@ module pfe_lane #(
   end
 
   // beat_valid and beat_error come from across the die, so only the capture
-  // uses them directly and everything else counts from registered copies
+  // uses them directly and everything else counts from registered copies;
+  // a beat taken as the held page's in the cycle of the start is the new
+  // current page's
   always_ff @(posedge gclk) begin
     if (rst) begin
       beat_take_q <= 1'b0;
@@ -211,11 +285,12 @@ module pfe_lane #(
       beat_take_q <= beat_take;
       beat_drop_q <= beat_drop;
     end
+    beat_next_q <= beat_next & ~start_go;
     beat_slot_q <= landing_write_sel;
   end
 
   always_ff @(posedge gclk) begin
-    if (rst || start_q || end_flush) begin
+    if (rst) begin
       landing_write_sel <= 1'b0;
     end else if (beat_take) begin
       landing_write_sel <= ~landing_write_sel;
@@ -223,39 +298,88 @@ module pfe_lane #(
   end
 
   always_ff @(posedge gclk) begin
-    if (rst || start_q || end_flush) begin
+    if (rst) begin
       landing_full <= '0;
+      landing_next <= '0;
       landing_read_sel <= 1'b0;
       drain_sel <= '0;
       drain_word <= '0;
     end else begin
       if (beat_take_q) begin
         landing_full[beat_slot_q] <= 1'b1;
+        landing_next[beat_slot_q] <= beat_next_q;
+      end
+      if (start_go) begin
+        landing_next <= '0;
       end
       if (drain_go) begin
         drain_word <= drain_word + 3'd1;
       end
-      if (drain_last) begin
+      if (drain_last || drain_stale) begin
         landing_full[landing_read_sel] <= 1'b0;
         landing_read_sel <= ~landing_read_sel;
         drain_sel <= ~drain_sel;
+        drain_word <= '0;
       end
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (rst || start_q) begin
+    if (rst || drain_last || drain_stale) begin
+      credit_taken <= 1'b0;
+    end else if (early_credit) begin
+      credit_taken <= 1'b1;
+    end
+  end
+
+  // held page and first-beat tracking
+  logic held_seen_now;
+
+  assign held_seen_now = held_seen | (beat_valid & beat_next);
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      held_valid <= 1'b0;
+      held_seen <= 1'b0;
+      held_fault <= 1'b0;
+      await_first <= 1'b0;
       beat_fault <= 1'b0;
-    end else if (beat_valid && beat_error && page_live) begin
-      beat_fault <= 1'b1;
+    end else begin
+      if (start_valid) begin
+        held_valid <= 1'b1;
+        held_seen <= 1'b0;
+        held_fault <= 1'b0;
+      end else if (start_go) begin
+        held_valid <= 1'b0;
+      end else begin
+        held_seen <= held_seen_now;
+        if (beat_valid && beat_error && beat_next) begin
+          held_fault <= 1'b1;
+        end
+      end
+      if (start_go) begin
+        await_first <= ~held_bad & ~held_seen_now;
+        beat_fault <= held_fault | (beat_valid & beat_error & beat_next);
+      end else begin
+        if (beat_valid && beat_first && !beat_next) begin
+          await_first <= 1'b0;
+        end
+        if (beat_valid && beat_error && !beat_next && page_live && (!await_first || beat_first)) begin
+          beat_fault <= 1'b1;
+        end
+      end
     end
   end
 
   // input fifo
+  // The FIFO holds the current page's words and then the held page's. The
+  // read side takes only current words while the page is live, and the held
+  // page's once the current page's have been dropped at its end.
 
   logic        fifo_read;
-  logic [63:0] fifo_read_data;
+  logic        read_allowed;
   logic        read_pending;
+  logic [63:0] fifo_read_data;
   logic        word_valid;
   logic [7:0][7:0] word_q;
   logic        word_append;
@@ -268,7 +392,8 @@ module pfe_lane #(
   // after a one- or two-byte take, which keeps literal chunks at 8 bytes
   assign word_append = word_valid & buffer_room;
   assign read_move = read_pending & (~word_valid | word_append);
-  assign fifo_read = page_live & ~fifo_empty & (~read_pending | read_move);
+  assign read_allowed = page_live ? ~current_empty : (held_valid & ~fifo_empty);
+  assign fifo_read = read_allowed & ~end_flush & (~read_pending | read_move);
 
   pfe_ram_fifo u_fifo (
     .clk           (gclk),
@@ -281,29 +406,52 @@ module pfe_lane #(
     .read_data     (fifo_read_data)
   );
 
-  assign fifo_count_next = fifo_count + {6'd0, drain_go} - {6'd0, fifo_read};
+  // at the end the current page's words are skipped, so the read pointer
+  // lands on the held page's first word
+  always_comb begin
+    fifo_count_next = fifo_count + {6'd0, drain_go} - {6'd0, fifo_read};
+    current_count_next = current_count + {6'd0, drain_go & ~landing_next[landing_read_sel]} - {6'd0, fifo_read & page_live};
+    if (end_flush) begin
+      fifo_count_next = fifo_count_next - current_count;
+      current_count_next = '0;
+    end
+    if (start_go) begin
+      current_count_next = fifo_count_next;
+    end
+  end
 
   always_ff @(posedge gclk) begin
-    if (rst || start_q || end_flush) begin
+    if (rst) begin
       fifo_write_ptr <= '0;
       fifo_read_ptr <= '0;
       fifo_count <= '0;
+      current_count <= '0;
       fifo_full <= 1'b0;
       fifo_empty <= 1'b1;
+      current_empty <= 1'b1;
       read_pending <= 1'b0;
       word_valid <= 1'b0;
     end else begin
       if (drain_go) begin
         fifo_write_ptr <= fifo_write_ptr + 6'd1;
       end
-      if (fifo_read) begin
+      if (end_flush) begin
+        fifo_read_ptr <= fifo_read_ptr + current_count[5:0];
+      end else if (fifo_read) begin
         fifo_read_ptr <= fifo_read_ptr + 6'd1;
       end
       fifo_count <= fifo_count_next;
+      current_count <= current_count_next;
       fifo_full <= fifo_count_next == 7'd64;
       fifo_empty <= fifo_count_next == 7'd0;
-      read_pending <= fifo_read | (read_pending & ~read_move);
-      word_valid <= read_move | (word_valid & ~word_append);
+      current_empty <= current_count_next == 7'd0;
+      if (end_flush) begin
+        read_pending <= 1'b0;
+        word_valid <= 1'b0;
+      end else begin
+        read_pending <= fifo_read | (read_pending & ~read_move);
+        word_valid <= read_move | (word_valid & ~word_append);
+      end
     end
   end
 
@@ -380,10 +528,7 @@ module pfe_lane #(
   logic [11:0] offset_q;
   logic [12:0] out_pos;
   logic [12:0] in_room;
-  logic [5:0]  in_pos;
   logic        token_busy;
-  logic        replay_high;
-  logic        replay_pending;
   logic        issue_chunk;
   logic        issue_last_line;
   logic        issue_end;
@@ -419,7 +564,6 @@ module pfe_lane #(
   logic        decode_error;
   logic        input_error;
   logic        line_done;
-  logic        consumed;
   logic        lit_big;
   logic        match_big;
   logic [12:0] out_pos_next;
@@ -450,8 +594,8 @@ module pfe_lane #(
   assign chunk_full = ({4{at_literal}} & lit_chunk) | ({4{(at_offset & ~match_ext) | at_match}} & match_full);
 
   // after a read-data error no byte past the bad beat arrives, so a parser
-  // that waits for input with nothing left in the lane ends the page
-  assign input_dry = beat_fault & ~beat_take_q & (landing_full == 2'b00) & fifo_empty & ~read_pending & ~word_valid;
+  // that waits for input with none of its page's left in the lane ends the page
+  assign input_dry = beat_fault & ~stale_input & current_empty & ~read_pending & ~word_valid;
   // the output never passes 4096 bytes, so only the last 16 can be short
   assign short_out = out_pos[12] ? (chunk_full != 4'd0) : ((out_pos[11:4] == 8'hff) & ({1'b0, chunk_full} > 5'd16 - {1'b0, out_pos[3:0]}));
   assign short_room = (in_room[12:4] == 9'd0) & (in_room[3:0] < need);
@@ -459,7 +603,8 @@ module pfe_lane #(
   assign short_data = in_count_copy < {1'b0, need};
   // a chunk in the last word of a line may complete it, and then needs the
   // output register, so it waits while the register is owed to another flit
-  assign line_wait = (chunk_full != 4'd0) & token_busy & (out_pos[5:3] == 3'd7) & (out_pos[11:6] != 6'd63);
+  // until the demand path has switched to this page no line of it may leave
+  assign line_wait = (chunk_full != 4'd0) & (token_busy | ~switched) & (out_pos[5:3] == 3'd7) & (out_pos[11:6] != 6'd63);
   assign page_at_end = at_offset & out_pos[12];
   assign offset = {in_buf[1], in_buf[0]};
   assign offset_bad = (offset == 16'd0) | ({3'd0, offset} > {6'd0, out_pos});
@@ -496,7 +641,6 @@ module pfe_lane #(
   // a chunk is at most 8 bytes, so only one that starts in the last word of
   // a line can complete it
   assign line_done = (out_pos[5:3] == 3'd7) & ({1'b0, out_pos[2:0]} + chunk >= 4'd8) & (out_pos[11:6] != 6'd63);
-  assign consumed = move & ({1'b0, in_pos} + {3'd0, need} >= 7'd64);
   assign moved_count = merged_count - {1'b0, need};
   assign ext_sum_lit = extend(lit_rem, in_buf[0]);
   assign ext_sum_match = extend(match_rem, in_buf[0]);
@@ -515,24 +659,23 @@ module pfe_lane #(
       buffer_room <= 1'b1;
     end else begin
       end_flush <= 1'b0;
-      if (start_q) begin
-        state <= start_bad ? S_END_FLIT : S_TOKEN;
-        page_live <= ~start_bad;
-        lane_ended <= start_bad;
-        end_status <= start_bad ? STATUS_DECODE : STATUS_OK;
+      // the input buffer is not cleared at a start, as it already holds the
+      // held page's first bytes
+      if (end_flush) begin
         in_count <= '0;
         in_count_copy <= '0;
         buffer_room <= 1'b1;
       end else begin
-        if (end_flush) begin
-          in_count <= '0;
-          in_count_copy <= '0;
-          buffer_room <= 1'b1;
-        end else begin
-          in_count <= move ? moved_count : merged_count;
-          in_count_copy <= move ? moved_count : merged_count;
-          buffer_room <= move ? (moved_count <= 5'd16) : (merged_count <= 5'd16);
-        end
+        in_count <= move ? moved_count : merged_count;
+        in_count_copy <= move ? moved_count : merged_count;
+        buffer_room <= move ? (moved_count <= 5'd16) : (merged_count <= 5'd16);
+      end
+      if (start_go) begin
+        state <= held_bad ? S_END_FLIT : S_TOKEN;
+        page_live <= ~held_bad;
+        lane_ended <= held_bad;
+        end_status <= held_bad ? STATUS_DECODE : STATUS_OK;
+      end else begin
         if (move) begin
           if (at_token) begin
             if (in_buf[0][7:4] == 4'd15) begin
@@ -594,13 +737,11 @@ module pfe_lane #(
   end
 
   always_ff @(posedge gclk) begin
-    if (rst || start_q) begin
+    if (rst || start_go) begin
       out_pos <= '0;
-      in_room <= rst ? 13'd0 : start_clen_q;
-      in_pos <= '0;
+      in_room <= rst ? 13'd0 : held_clen;
     end else if (move) begin
       in_room <= in_room_next;
-      in_pos <= in_pos + {2'd0, need};
       out_pos <= out_pos_next;
     end
   end
@@ -652,42 +793,69 @@ module pfe_lane #(
   logic [2:0] credit_owed;
   logic [2:0] credit_add;
   logic [3:0] beats_held;
+  logic [3:0] held_beats;
   logic [4:0] space_owed;
   logic [4:0] space_add;
-  logic       consumed_q;
+  logic [2:0] read_word;
+  logic       beat_read;
+  logic [4:0] space_total;
+  logic       take_current_q;
 
-  // a beat taken in the cycle before the flush is not yet in landing_full
-  // or beats_held, so the flush returns it here
-  always_comb begin
-    credit_add = {2'd0, beat_drop_q};
-    space_add = {4'd0, beat_drop_q};
-    if (end_flush) begin
-      credit_add = credit_add + {2'd0, landing_full[0]} + {2'd0, landing_full[1]} + {2'd0, beat_take_q};
-      space_add = space_add + {1'b0, beats_held} + {4'd0, beat_take_q};
-    end else begin
-      credit_add = credit_add + {2'd0, drain_last};
-      space_add = space_add + {4'd0, consumed_q};
+  // A beat's space is returned as its eighth word leaves the FIFO, as the
+  // read side has storage of its own. Each page's input starts at a beat, and
+  // the flush resets the word count. beats_held counts the current page's
+  // beats not yet read out and held_beats the held page's. A landing register
+  // frees its credit as described above, and the flush returns the space of
+  // every current beat, with one taken in the cycle before, which is not yet
+  // counted.
+  assign take_current_q = beat_take_q & ~beat_next_q;
+  assign beat_read = fifo_read & (read_word == 3'd7);
+
+  always_ff @(posedge gclk) begin
+    if (rst || end_flush) begin
+      read_word <= '0;
+    end else if (fifo_read) begin
+      read_word <= read_word + 3'd1;
     end
   end
+
+  always_comb begin
+    credit_add = {2'd0, beat_drop_q} + {2'd0, early_credit | ((drain_last | drain_stale) & ~credit_taken)};
+    space_add = {4'd0, beat_drop_q};
+    if (end_flush) begin
+      space_add = space_add + {1'b0, beats_held} + {4'd0, take_current_q};
+    end else begin
+      space_add = space_add + {4'd0, beat_read};
+    end
+  end
+
+  // the space pulse leaves in the cycle after the return, as it closes the
+  // loop that bounds the read latency at full rate
+  assign space_total = space_owed + space_add;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       credit_owed <= '0;
       space_owed <= '0;
       beats_held <= '0;
-      consumed_q <= 1'b0;
+      held_beats <= '0;
       lane_credit <= 1'b0;
       lane_space <= 1'b0;
     end else begin
-      consumed_q <= consumed;
       credit_owed <= credit_owed + credit_add - {2'd0, credit_owed != 3'd0};
-      space_owed <= space_owed + space_add - {4'd0, space_owed != 5'd0};
+      space_owed <= space_total - {4'd0, space_total != 5'd0};
       lane_credit <= credit_owed != 3'd0;
-      lane_space <= space_owed != 5'd0;
-      if (start_q || end_flush) begin
-        beats_held <= '0;
+      lane_space <= space_total != 5'd0;
+      if (start_go) begin
+        beats_held <= held_beats + {3'd0, beat_take_q} - {3'd0, beat_read};
+        held_beats <= '0;
       end else begin
-        beats_held <= beats_held + {3'd0, beat_take_q} - {3'd0, consumed_q};
+        held_beats <= held_beats + {3'd0, beat_take_q & beat_next_q} - {3'd0, beat_read & ~page_live};
+        if (end_flush) begin
+          beats_held <= '0;
+        end else begin
+          beats_held <= beats_held + {3'd0, take_current_q} - {3'd0, beat_read & page_live};
+        end
       end
     end
   end
@@ -698,8 +866,8 @@ module pfe_lane #(
   logic out_accept;
 
   assign issue_chunk = advance & (chunk_full != 4'd0);
-  assign issue_last_line = at_end_line & ~token_busy & ~replay_pending;
-  assign issue_end = at_end_flit & ~token_busy & ~replay_pending & ~start_q;
+  assign issue_last_line = at_end_line & ~token_busy & ~replay_pending & switched;
+  assign issue_end = at_end_flit & ~token_busy & ~replay_pending & switched;
   assign token_take = (issue_chunk & line_done) | replay_go | issue_last_line | issue_end;
   assign out_accept = out_valid & out_ready;
 
@@ -711,6 +879,7 @@ module pfe_lane #(
   logic        d_far;
   logic [7:0][7:0] d_literal;
   logic        d_line_done;
+  logic [1:0]  d_status;
   logic [5:0]  d_line;
 
   always_ff @(posedge gclk) begin
@@ -747,6 +916,9 @@ module pfe_lane #(
     d_src <= out_pos[11:0] - match_offset;
     d_far <= match_offset[11:5] != 7'd0;
     d_line_done <= line_done;
+    // the end status rides with the end flit, as the held page may start
+    // before the flit reaches the output register
+    d_status <= end_status;
     d_line <= out_pos[11:6];
     if (replay_go) begin
       d_op <= OP_REPLAY_LOW;
@@ -794,6 +966,7 @@ module pfe_lane #(
   logic [11:0] a_pos;
   logic [3:0]  a_count;
   logic        a_line_done;
+  logic [1:0]  a_status;
   logic [5:0]  a_line;
   logic [5:0]  a_src;
   logic        a_far;
@@ -813,6 +986,7 @@ module pfe_lane #(
     a_pos <= d_pos;
     a_count <= is_chunk ? d_count : 4'd0;
     a_line_done <= d_line_done;
+    a_status <= d_status;
     a_line <= d_line;
     a_src <= d_src[5:0];
     a_far <= d_far;
@@ -827,6 +1001,7 @@ module pfe_lane #(
   op_t              s_op;
   logic [11:0]      s_pos;
   logic             s_line_done;
+  logic [1:0]       s_status;
   logic [5:0]       s_line;
   logic [7:0]       s_rotate;
   logic [7:0][12:0] s_byte_source;
@@ -887,6 +1062,7 @@ module pfe_lane #(
     s_op <= a_op;
     s_pos <= a_pos;
     s_line_done <= a_line_done;
+    s_status <= a_status;
     s_line <= a_line;
     for (int r = 0; r < 8; r++) begin
       s_rotate[r] <= rotate == 3'(r);
@@ -928,6 +1104,7 @@ module pfe_lane #(
   op_t         f_op;
   logic [11:0] f_pos;
   logic        f_line_done;
+  logic [1:0]  f_status;
   logic [7:0]  f_lane_used;
   logic [3:0]  f_window_write;
   logic        s_chunk;
@@ -962,6 +1139,7 @@ module pfe_lane #(
     f_op <= s_op;
     f_pos <= s_pos;
     f_line_done <= s_line_done;
+    f_status <= s_status;
     f_lane_used <= s_lane_used;
     f_data <= lane_byte;
   end
@@ -1087,9 +1265,9 @@ module pfe_lane #(
 
   always_ff @(posedge gclk) begin
     if (line_load || end_load || replay_high_load) begin
-      out_kind <= end_load ? ((end_status == STATUS_OK) ? 2'd2 : 2'd3) : (replay_high_load ? 2'd1 : 2'd0);
+      out_kind <= end_load ? ((f_status == STATUS_OK) ? 2'd2 : 2'd3) : (replay_high_load ? 2'd1 : 2'd0);
       out_line <= end_load ? 6'd0 : (replay_high_load ? s_line : ((f_op == OP_LAST_LINE) ? 6'd63 : f_pos[11:6]));
-      out_status <= end_load ? {2'd0, end_status} : 4'd0;
+      out_status <= end_load ? {2'd0, f_status} : 4'd0;
     end
   end
 
@@ -1099,10 +1277,11 @@ module pfe_lane #(
 
   logic lane_quiet;
 
-  assign lane_quiet = (at_idle | at_done) & ~start_q & ~end_flush &
+  assign lane_quiet = (at_idle | at_done) & ~held_valid & ~end_flush &
+                      (start_phase_q == lane_phase) & (switch_phase_q == lane_phase) &
                       ~token_busy & ~out_valid & ~replay_high & ~replay_pending &
-                      ~d_valid & ~a_valid & ~s_valid & ~f_valid & (landing_full == 2'b00) &
-                      ~beat_take_q & ~beat_drop_q & ~consumed_q &
+                      ~d_valid & ~a_valid & ~s_valid & ~f_valid & (landing_full == 2'b00) & fifo_empty &
+                      ~beat_take_q & ~beat_drop_q &
                       (credit_owed == 3'd0) & (space_owed == 5'd0) & ~lane_credit & ~lane_space;
 
   // lane_idle and the gate enable come from flops, so both lag the decode by
@@ -1131,9 +1310,19 @@ module pfe_lane #(
       end
       assert (!at_literal || (lit_big == (lit_rem[12:3] != 10'd0)));
       assert (!(at_match || (at_offset && !match_ext)) || (match_big == (match_rem[12:3] != 10'd0)));
-      assert (!(start_valid && !lane_idle));
-      assert (!(start_q && beat_valid));
+      assert (!(start_valid && held_valid))
+        else $error("lane %0d given a page while it holds one", LANE_ID);
       assert (!(lane_idle && !lane_quiet));
+      assert (!(replay_valid && replay_ready && !switched))
+        else $error("lane %0d took a replay between its page start and the switch", LANE_ID);
+      assert (!(start_go && (replay_pending || replay_high || stale_input)))
+        else $error("lane %0d started a page with the old page's replay or input left", LANE_ID);
+      assert (!(beat_valid && beat_first && held_valid && held_seen))
+        else $error("lane %0d received a second first beat for its held page", LANE_ID);
+      assert (!(beat_valid && beat_first && !held_valid && !await_first))
+        else $error("lane %0d received a first beat for no page", LANE_ID);
+      assert (!(page_live && current_count > fifo_count))
+        else $error("lane %0d counts more current words than its FIFO holds", LANE_ID);
     end
   end
 

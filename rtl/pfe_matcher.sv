@@ -26,6 +26,7 @@ module pfe_matcher #(
   input  logic [LANES-1:0] replay_ready,
 
   output logic [LANES-1:0] lane_busy,
+  output logic [LANES-1:0] replay_queued,
 
   output logic             register_valid,
   output logic [5:0]       register_slot,
@@ -494,6 +495,21 @@ module pfe_matcher #(
   always_ff @(posedge clk) begin
     if (take_replay) begin
       replay_queue[replay_write] <= stage_entry;
+    end
+  end
+
+  // lanes with a replay request not yet passed on
+  logic [3:0] replay_held;
+
+  always_comb begin
+    for (int entry = 0; entry < 4; entry++) begin
+      replay_held[entry] = 3'(2'(entry) - replay_read) < replay_count;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      replay_queued[lane] = 1'b0;
+      for (int entry = 0; entry < 4; entry++) begin
+        replay_queued[lane] = replay_queued[lane] || (replay_held[entry] && replay_queue[entry][8:6] == 3'(lane));
+      end
     end
   end
 

@@ -30,6 +30,11 @@ module pfe_demand_tb;
   logic                   quiesce;
   logic [LANES-1:0]       lane_idle;
   logic [LANES-1:0]       fetch_idle;
+  logic [LANES-1:0]       lane_ended;
+  logic [LANES-1:0]       lane_phase;
+  logic [LANES-1:0]       start_phase;
+  logic [LANES-1:0]       switch_phase;
+  logic [LANES-1:0]       replay_queued;
   logic                   x_valid;
   logic [1:0]             x_kind;
   logic [2:0]             x_lane;
@@ -92,6 +97,11 @@ module pfe_demand_tb;
     .quiesce           (quiesce),
     .lane_idle         (lane_idle),
     .fetch_idle        (fetch_idle),
+    .lane_ended        (lane_ended),
+    .lane_phase        (lane_phase),
+    .replay_queued     (replay_queued),
+    .start_phase       (start_phase),
+    .switch_phase      (switch_phase),
     .x_valid           (x_valid),
     .x_kind            (x_kind),
     .x_lane            (x_lane),
@@ -130,6 +140,7 @@ module pfe_demand_tb;
     .replay_line      (replay_line),
     .replay_ready     (replay_ready),
     .lane_busy        (matcher_lane_busy),
+    .replay_queued    (replay_queued),
     .register_valid   (register_valid),
     .register_slot    (register_slot),
     .register_lane    (register_lane),
@@ -205,6 +216,9 @@ module pfe_demand_tb;
   } flit_t;
 
   logic [45:0] lane_caddr [LANES];
+  logic [45:0] held_caddr [LANES];
+  logic        held_valid [LANES];
+  int          held_pages = 0;
   logic        lane_busy [LANES];
   logic        lane_auto [LANES];
   int          lane_next_line [LANES];
@@ -226,11 +240,18 @@ module pfe_demand_tb;
   logic        manual_mode = 1'b0;
   int          round_robin = 0;
 
+  // A page handed to a lane is held until start_phase turns and the lane has
+  // emitted the old page's flits and replays, and the lane decodes it only
+  // once switch_phase has followed.
+  logic [LANES-1:0] lane_switched;
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_idle[lane] = !lane_busy[lane] || (lane_done[lane] && lane_queue[lane].size() == 0
-                        && replay_lines[lane].size() == 0);
-      fetch_idle[lane] = cycle >= lane_fetch_idle_time[lane] && !fetch_hold[lane];
+      lane_idle[lane] = !held_valid[lane] && (!lane_busy[lane] || (lane_done[lane] && lane_queue[lane].size() == 0
+                        && replay_lines[lane].size() == 0));
+      fetch_idle[lane] = cycle >= lane_fetch_idle_time[lane] && !fetch_hold[lane] && !held_valid[lane];
+      lane_ended[lane] = !lane_busy[lane] || lane_done[lane];
+      lane_switched[lane] = switch_phase[lane] == lane_phase[lane];
     end
   end
 
@@ -275,7 +296,9 @@ module pfe_demand_tb;
   logic x_found;
 
   initial begin
+    lane_phase = '0;
     for (int lane = 0; lane < LANES; lane++) begin
+      held_valid[lane] = 1'b0;
       lane_busy[lane] = 1'b0;
       lane_done[lane] = 1'b0;
       lane_fetch_idle_time[lane] = 0;
@@ -289,15 +312,31 @@ module pfe_demand_tb;
       x_valid <= 1'b0;
     end else begin
       if (fetch_valid && fetch_ready) begin
-        lane_caddr[fetch_lane] = fetch_caddr;
-        lane_busy[fetch_lane] = 1'b1;
-        lane_done[fetch_lane] = 1'b0;
-        lane_auto[fetch_lane] = !manual_mode;
-        lane_next_line[fetch_lane] = 0;
-        lane_next_time[fetch_lane] = cycle + start_delay;
-        lane_interval[fetch_lane] = decode_interval;
-        lane_fetch_idle_time[fetch_lane] = cycle + start_delay + 4;
-        lane_pages[fetch_lane]++;
+        if (held_valid[fetch_lane]) begin
+          $display("ERROR cycle %0d: lane %0d given a page while it holds one", cycle, fetch_lane);
+          errors++;
+        end
+        if (lane_busy[fetch_lane]) begin
+          held_pages++;
+        end
+        held_caddr[fetch_lane] = fetch_caddr;
+        held_valid[fetch_lane] = 1'b1;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (held_valid[lane] && start_phase[lane] != lane_phase[lane] && lane_ended[lane] && lane_queue[lane].size() == 0
+            && replay_lines[lane].size() == 0) begin
+          held_valid[lane] = 1'b0;
+          lane_phase[lane] <= ~lane_phase[lane];
+          lane_caddr[lane] = held_caddr[lane];
+          lane_busy[lane] = 1'b1;
+          lane_done[lane] = 1'b0;
+          lane_auto[lane] = !manual_mode;
+          lane_next_line[lane] = 0;
+          lane_next_time[lane] = cycle + start_delay;
+          lane_interval[lane] = decode_interval;
+          lane_fetch_idle_time[lane] = cycle + start_delay + 4;
+          lane_pages[lane]++;
+        end
       end
       for (int lane = 0; lane < LANES; lane++) begin
         if (replay_valid[lane] && replay_ready[lane]) begin
@@ -309,7 +348,7 @@ module pfe_demand_tb;
           void'(replay_time[lane].pop_front());
           void'(replay_lines[lane].pop_front());
         end
-        if (lane_busy[lane] && lane_auto[lane] && !lane_done[lane] && cycle >= lane_next_time[lane]) begin
+        if (lane_busy[lane] && lane_auto[lane] && !lane_done[lane] && lane_switched[lane] && cycle >= lane_next_time[lane]) begin
           lane_step(lane);
           lane_next_time[lane] = cycle + lane_interval[lane];
         end
@@ -547,7 +586,7 @@ module pfe_demand_tb;
 
   function automatic int lane_of(input logic [45:0] caddr);
     for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_busy[lane] && !lane_done[lane] && lane_caddr[lane] == caddr) begin
+      if (lane_busy[lane] && !lane_done[lane] && lane_switched[lane] && lane_caddr[lane] == caddr) begin
         return lane;
       end
     end
@@ -920,6 +959,7 @@ module pfe_demand_tb;
   int covered_store_fill;
   int covered_pointer_store;
   int covered_demand_stall;
+  int covered_switch;
   int reuse_store_slot = -1;
   int reuse_first = 3;
   int reuse_second = 40;
@@ -939,6 +979,7 @@ module pfe_demand_tb;
       covered_store_fill += int'(u_rob.take_store);
       covered_pointer_store += int'(u_rob.store_valid && $countones(u_rob.store_candidates) > 1);
       covered_demand_stall += int'(u_matcher.stage_valid && !u_matcher.stage_take);
+      covered_switch += int'(u_intake.switch_fire);
       if (u_rob.store_valid && u_rob.store_candidates[reuse_first] && u_rob.store_candidates[reuse_second]) begin
         reuse_store_slot = int'(u_rob.store_target);
       end
@@ -975,12 +1016,14 @@ module pfe_demand_tb;
     $display("lookups merging the read stage %0d, the write buffer %0d; head bypass %0d, from the holding register %0d",
              covered_lookup_read_stage, covered_lookup_buffer, covered_bypass, covered_store_fill);
     $display("stores with pointers %0d; matcher stall cycles %0d", covered_pointer_store, covered_demand_stall);
+    $display("pages held as a lane's next page %0d, switches %0d", held_pages, covered_switch);
     if (test_name == "all") begin
       check(covered_join != 0 && covered_merge_read != 0 && covered_merge_buffer != 0 && covered_read != 0
             && covered_new != 0 && covered_replay != 0 && covered_error != 0, "a matcher path was not taken");
       check(covered_lookup_read_stage != 0 && covered_lookup_buffer != 0, "no lookup merged a pending write");
       check(covered_bypass != 0 && covered_store_fill != 0 && covered_pointer_store != 0,
             "no head bypass or pointer store");
+      check(held_pages != 0 && covered_switch != 0, "no page was held as a next page");
     end
     $display("accepted %0d, filled %0d, cycles %0d", accepted_count, fill_count, cycle);
     if (errors == 0) begin

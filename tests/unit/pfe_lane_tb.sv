@@ -30,10 +30,14 @@ module pfe_lane_tb;
   logic         beat_valid;
   logic [511:0] beat_data;
   logic         beat_error;
+  logic         beat_first;
   logic         lane_credit;
   logic         lane_space;
   logic         lane_ended;
   logic         lane_idle;
+  logic         lane_phase;
+  logic         start_phase;
+  logic         switch_phase;
   logic         replay_valid;
   logic [5:0]   replay_line;
   logic         replay_ready;
@@ -57,10 +61,14 @@ module pfe_lane_tb;
     .beat_valid   (beat_valid),
     .beat_data    (beat_data),
     .beat_error   (beat_error),
+    .beat_first   (beat_first),
     .lane_credit  (lane_credit),
     .lane_space   (lane_space),
     .lane_ended   (lane_ended),
     .lane_idle    (lane_idle),
+    .lane_phase   (lane_phase),
+    .start_phase  (start_phase),
+    .switch_phase (switch_phase),
     .replay_valid (replay_valid),
     .replay_line  (replay_line),
     .replay_ready (replay_ready),
@@ -334,10 +342,32 @@ module pfe_lane_tb;
     return data;
   endfunction
 
-  // one page through the lane
+  // pages through the lane
+  // The driver stands in for fetch and the demand path. Fetch hands a page to
+  // the lane once the lane has started the one before and the demand path has
+  // switched to it, and issues each page's beats after the page before, with
+  // the first beat of each marked. The demand path turns start_phase once the
+  // lane has ended its page and every replay of it has come back, and turns
+  // switch_phase once the lane has started the held page and the old page's
+  // end flit has left.
+
+  localparam int MAX_STREAM = 8;
+  localparam int CREDIT_CYCLES = 6;
+
+  byte unsigned page_comp [MAX_STREAM][8192];
+  byte unsigned page_expect [MAX_STREAM][4096];
+  int page_clen [MAX_STREAM];
+  int page_beats [MAX_STREAM];
+  int page_error_beat [MAX_STREAM];
+  int page_status [MAX_STREAM];
+  int page_lines [MAX_STREAM];
+  logic [39:0] page_frame [MAX_STREAM];
+  string page_name [MAX_STREAM];
 
   int cycle = 0;
   int page_cycles;
+  int stream_cycles;
+  int switch_cycles;
 
   task automatic step();
     @(posedge clk);
@@ -345,25 +375,8 @@ module pfe_lane_tb;
     cycle++;
   endtask
 
-  task automatic run_page(int mode, int error_kind, bit stress, int replays, int latency, string name, int reset_at = 0);
+  task automatic prepare_page(int slot, int mode, int error_kind, string name);
     int clen;
-    int beats;
-    int error_beat;
-    int issued;
-    int delivered;
-    int credits;
-    int spaced;
-    int ready_time [128];
-    int lines_seen;
-    int queue [$];
-    bit end_seen;
-    bit replay_active;
-    int replays_left;
-    int start_cycle;
-    int end_cycle;
-    int timeout;
-    logic [39:0] frame;
-
     pages++;
     build_page(mode, error_kind);
     clen = comp_len;
@@ -382,9 +395,10 @@ module pfe_lane_tb;
     for (int i = comp_len; i < 8192; i++) begin
       comp[i] = 8'($urandom);
     end
-    beats = (clen + 63) / 64;
-    error_beat = (error_kind == E_BEAT) ? pick(0, beats - 1) : -1;
-    reference_decode(clen, (error_beat >= 0) ? error_beat * 64 : NO_LIMIT);
+    // fetch requests no beat for a clen out of range
+    page_beats[slot] = (clen == 0 || clen > 4352) ? 0 : (clen + 63) / 64;
+    page_error_beat[slot] = (error_kind == E_BEAT) ? pick(0, page_beats[slot] - 1) : -1;
+    reference_decode(clen, (page_error_beat[slot] >= 0) ? page_error_beat[slot] * 64 : NO_LIMIT);
     if (error_kind == E_NONE) begin
       check(expect_status == 0, "generator page does not decode cleanly in the reference");
       for (int i = 0; i < 4096; i++) begin
@@ -394,42 +408,172 @@ module pfe_lane_tb;
         end
       end
     end
-    frame = {8'($urandom), 32'($urandom)};
+    page_comp[slot] = comp;
+    page_expect[slot] = expect_out;
+    page_clen[slot] = clen;
+    page_status[slot] = expect_status;
+    page_lines[slot] = expect_lines;
+    page_frame[slot] = {8'($urandom), 32'($urandom)};
+    page_name[slot] = name;
+  endtask
 
-    start_valid = 1'b1;
-    start_clen = 13'(clen);
-    start_frame = frame;
-    start_cycle = cycle;
-    step();
-    start_valid = 1'b0;
+  function automatic logic [511:0] page_line(int slot, int line);
+    logic [511:0] data;
+    for (int i = 0; i < 64; i++) begin
+      data[i*8 +: 8] = page_expect[slot][line * 64 + i];
+    end
+    return data;
+  endfunction
 
+  logic start_phase_drive = 1'b0;
+  logic switch_phase_drive = 1'b0;
+
+  assign start_phase = start_phase_drive;
+  assign switch_phase = switch_phase_drive;
+
+  task automatic run_stream(int count, bit stress, int replays, int latency, int reset_at = 0);
+    int issue_page;
+    int issue_beat;
+    int issued;
+    int delivered;
+    int credits;
+    int credit_due [$];
+    int spaced;
+    int ready_time [$];
+    int beat_page [$];
+    int beat_index [$];
+    int handed;
+    int started;
+    int goes;
+    int switches;
+    int out_page;
+    int lines_seen;
+    int queue [$];
+    bit replay_active;
+    int replay_page;
+    int replays_left;
+    int start_cycle;
+    int end_cycle [MAX_STREAM];
+    int hand_at;
+    int go_at;
+    int switch_at;
+    int timeout;
+    logic phase_seen;
+    int end_check;
+    bit token_due;
+
+    issue_page = 0;
+    issue_beat = 0;
     issued = 0;
     delivered = 0;
     credits = 2;
     spaced = 0;
+    handed = 0;
+    started = 0;
+    goes = 0;
+    switches = 0;
+    out_page = 0;
     lines_seen = 0;
-    end_seen = 0;
     replay_active = 0;
     replays_left = replays;
-    end_cycle = 0;
-    timeout = 30000;
+    start_cycle = cycle;
+    hand_at = cycle;
+    go_at = -1;
+    switch_at = -1;
+    timeout = 30000 * count;
+    phase_seen = lane_phase;
+    end_check = -1;
+    token_due = 0;
+    switch_cycles = 0;
     forever begin
-      check(!$isunknown({lane_credit, lane_space, lane_ended, lane_idle, replay_ready, out_valid}), "control output unknown");
-      credits += int'(lane_credit);
+      check(!$isunknown({lane_credit, lane_space, lane_ended, lane_idle, lane_phase, replay_ready, out_valid}), "control output unknown");
+      // a credit reaches the sender through fetch's two registers and the
+      // rdat_credit port, and its beat the lane through the pin and centre
+      // registers, six cycles in all
+      if (lane_credit) begin
+        credit_due.push_back(cycle + CREDIT_CYCLES);
+      end
+      while (credit_due.size() > 0 && credit_due[0] <= cycle) begin
+        credits++;
+        void'(credit_due.pop_front());
+      end
       spaced += int'(lane_space);
+      if (lane_phase !== phase_seen) begin
+        started++;
+        phase_seen = lane_phase;
+        token_due = end_check >= 0;
+      end
 
-      if (issued < beats && !lane_ended && issued - spaced < 10 && (!stress || pick(0, 3) != 0)) begin
-        ready_time[issued] = cycle + latency + (stress ? pick(0, 40) : 0);
+      // cycles from a page's end check to the next page's first token
+      if (dut.finish_ok || dut.decode_error || dut.input_error) begin
+        end_check = cycle;
+      end
+      if (token_due && dut.at_token && dut.move) begin
+        switch_cycles = cycle - end_check;
+        token_due = 0;
+      end
+
+      // fetch hands the next page, and begins the first one with both phases
+      start_valid = 1'b0;
+      if (handed < count && started == handed && switches == handed && cycle >= hand_at) begin
+        start_valid = 1'b1;
+        start_clen = 13'(page_clen[handed]);
+        start_frame = page_frame[handed];
+        if (handed == 0) begin
+          start_phase_drive = ~start_phase_drive;
+          switch_phase_drive = ~switch_phase_drive;
+          goes = 1;
+          switches = 1;
+        end
+        handed++;
+      end
+
+      // demand path: start, then switch
+      if (goes == started && goes < handed && lane_ended && started == switches && queue.size() == 0 && !replay_valid) begin
+        if (go_at < 0) go_at = cycle + (stress ? pick(0, 12) : 0);
+        if (cycle >= go_at) begin
+          start_phase_drive = ~start_phase_drive;
+          goes++;
+          go_at = -1;
+        end
+      end
+      if (switches < goes && started == goes && out_page == switches && queue.size() == 0) begin
+        if (switch_at < 0) switch_at = cycle + (stress ? pick(0, 12) : 0);
+        if (cycle >= switch_at) begin
+          switch_phase_drive = ~switch_phase_drive;
+          switches++;
+          switch_at = -1;
+          hand_at = cycle + (stress ? pick(0, 200) : 0);
+        end
+      end
+
+      // fetch issues beats page after page, and stops a page that has ended
+      while (issue_page < handed && (issue_beat >= page_beats[issue_page] ||
+             (lane_ended && started == issue_page + 1 && !start_valid))) begin
+        issue_page++;
+        issue_beat = 0;
+      end
+      if (issue_page < handed && issued - spaced < 10 && (!stress || pick(0, 3) != 0)) begin
+        ready_time.push_back(cycle + latency + (stress ? pick(0, 40) : 0));
+        beat_page.push_back(issue_page);
+        beat_index.push_back(issue_beat);
+        issue_beat++;
         issued++;
       end
 
       beat_valid = 1'b0;
       beat_error = 1'b0;
+      beat_first = 1'b0;
       if (delivered < issued && ready_time[delivered] <= cycle && credits > 0 && (!stress || pick(0, 2) != 0)) begin
+        int p;
+        int b;
+        p = beat_page[delivered];
+        b = beat_index[delivered];
         beat_valid = 1'b1;
-        beat_error = delivered == error_beat;
+        beat_error = b == page_error_beat[p];
+        beat_first = b == 0;
         for (int i = 0; i < 64; i++) begin
-          beat_data[i*8 +: 8] = comp[delivered * 64 + i];
+          beat_data[i*8 +: 8] = page_comp[p][b * 64 + i];
         end
         credits--;
         delivered++;
@@ -437,85 +581,106 @@ module pfe_lane_tb;
 
       out_ready = stress ? (pick(0, 4) != 0) : 1'b1;
       if (out_valid && out_ready) begin
-        check(out_frame == frame, "frame differs");
-        case (out_kind)
-          2'd0: begin
-            check(!end_seen, "decoded line after the end flit");
-            check(out_line == 6'(lines_seen), $sformatf("line %0d out of order, expected %0d", out_line, lines_seen));
-            check(lines_seen < expect_lines, $sformatf("line %0d beyond the %0d expected", out_line, expect_lines));
-            check(out_data == expect_line(out_line), $sformatf("line %0d data differs", out_line));
-            lines_seen++;
-          end
-          2'd1: begin
-            check(queue.size() > 0, "replayed line without a request");
-            if (queue.size() > 0) begin
-              check(out_line == 6'(queue[0]), $sformatf("replay line %0d, expected %0d", out_line, queue[0]));
-              check(out_data == expect_line(queue[0]), $sformatf("replay line %0d data differs", queue[0]));
-              void'(queue.pop_front());
+        check(out_page < count || out_kind == 2'd1, "flit after the last page's end");
+        if (out_page < count || out_kind == 2'd1) begin
+          check(out_page < switches || out_kind == 2'd1, $sformatf("flit of page %0d before the switch to it", out_page));
+          case (out_kind)
+            2'd0: begin
+              check(out_frame == page_frame[out_page], "frame differs");
+              check(out_line == 6'(lines_seen), $sformatf("line %0d out of order, expected %0d", out_line, lines_seen));
+              check(lines_seen < page_lines[out_page], $sformatf("line %0d beyond the %0d expected", out_line, page_lines[out_page]));
+              check(out_data == page_line(out_page, out_line), $sformatf("line %0d data differs", out_line));
+              lines_seen++;
             end
-          end
-          default: begin
-            check(!end_seen, "second end flit");
-            check(lines_seen == expect_lines, $sformatf("end after %0d lines, expected %0d", lines_seen, expect_lines));
-            check(out_kind == ((expect_status == 0) ? 2'd2 : 2'd3), $sformatf("end kind %0d, expected status %0d", out_kind, expect_status));
-            check(out_status == 4'(expect_status), $sformatf("end status %0d, expected %0d", out_status, expect_status));
-            end_seen = 1;
-            end_cycle = cycle;
-          end
-        endcase
+            2'd1: begin
+              check(queue.size() > 0, "replayed line without a request");
+              if (queue.size() > 0) begin
+                check(out_line == 6'(queue[0] % 64), $sformatf("replay line %0d, expected %0d", out_line, queue[0] % 64));
+                check(out_data == page_line(queue[0] / 64, queue[0] % 64), $sformatf("replay line %0d data differs", queue[0] % 64));
+                void'(queue.pop_front());
+              end
+            end
+            default: begin
+              check(lines_seen == page_lines[out_page], $sformatf("end after %0d lines, expected %0d", lines_seen, page_lines[out_page]));
+              check(out_kind == ((page_status[out_page] == 0) ? 2'd2 : 2'd3), $sformatf("end kind %0d, expected status %0d", out_kind, page_status[out_page]));
+              check(out_status == 4'(page_status[out_page]), $sformatf("end status %0d, expected %0d", out_status, page_status[out_page]));
+              end_cycle[out_page] = cycle;
+              $display("page %0d clen %0d status %0d lines %0d ends %0d cycles after the stream's start: %s", pages - count + out_page + 1,
+                       page_clen[out_page], page_status[out_page], page_lines[out_page], cycle - start_cycle, page_name[out_page]);
+              out_page++;
+              lines_seen = 0;
+              replays_left = replays;
+            end
+          endcase
+        end
       end
 
+      // replays of the page that the demand path holds, until the start
       if (!replay_active) begin
         replay_valid = 1'b0;
-        if (replays_left > 0 && lines_seen > 0 && pick(0, 15) == 0) begin
+        if (replays_left > 0 && lines_seen > 0 && out_page == switches - 1 && goes == started && pick(0, 15) == 0) begin
           replay_valid = 1'b1;
           replay_line = 6'(pick(0, lines_seen - 1));
+          replay_page = out_page;
           replays_left--;
         end
       end
       if (replay_valid && replay_ready) begin
-        queue.push_back(int'(replay_line));
+        queue.push_back(replay_page * 64 + int'(replay_line));
       end
       replay_active = replay_valid && !replay_ready;
-      if (end_seen && lines_seen == 0) begin
-        replays_left = 0;
-      end
 
-      if (!end_seen) begin
+      if (out_page < count && out_page == switches - 1 && started == switches && !lane_ended) begin
         check(!lane_idle, "lane idle before its end flit");
       end
       if (reset_at > 0 && cycle - start_cycle == reset_at) begin
         beat_valid = 1'b0;
         replay_valid = 1'b0;
+        start_valid = 1'b0;
         rst = 1'b1;
+        start_phase_drive = 1'b0;
+        switch_phase_drive = 1'b0;
         repeat (3) begin
           step();
         end
         rst = 1'b0;
         check(lane_idle, "lane not idle after a reset in mid-page");
         check(!out_valid && !lane_credit && !lane_space, "output after a reset in mid-page");
-        $display("page %0d reset after %0d cycles with %0d lines out: %s", pages, reset_at, lines_seen, name);
+        $display("page %0d reset after %0d cycles with %0d lines out: %s", pages, reset_at, lines_seen, page_name[0]);
         step();
         return;
       end
-      if (end_seen && delivered == issued && !beat_valid && lane_idle && !replay_valid && queue.size() == 0 && replays_left == 0) begin
+      if (out_page == count && delivered == issued && !beat_valid && lane_idle && !replay_valid && queue.size() == 0 && credit_due.size() == 0) begin
         break;
       end
       timeout--;
       if (timeout == 0) begin
-        check(0, $sformatf("timeout: %0d lines, end %0d, beats %0d of %0d delivered", lines_seen, end_seen, delivered, beats));
+        check(0, $sformatf("timeout: page %0d, %0d lines, beats %0d of %0d delivered, handed %0d started %0d goes %0d switches %0d",
+                           out_page, lines_seen, delivered, issued, handed, started, goes, switches));
         break;
       end
       step();
     end
     beat_valid = 1'b0;
     replay_valid = 1'b0;
+    start_valid = 1'b0;
     check(lane_ended, "lane_ended low after the end");
-    check(credits == 2, $sformatf("%0d credits held after the page, expected 2", credits));
+    check(credits == 2, $sformatf("%0d credits held after the pages, expected 2", credits));
     check(spaced == delivered, $sformatf("%0d space pulses for %0d beats", spaced, delivered));
-    page_cycles = end_cycle - start_cycle;
-    $display("page %0d clen %0d status %0d lines %0d cycles %0d: %s", pages, clen, expect_status, expect_lines, page_cycles, name);
+    page_cycles = end_cycle[0] - start_cycle;
+    stream_cycles = (count > 1) ? (end_cycle[count - 1] - end_cycle[0]) / (count - 1) : page_cycles;
     step();
+  endtask
+
+  task automatic run_pair(int mode_a, int error_a, int mode_b, int error_b, string name);
+    prepare_page(0, mode_a, error_a, name);
+    prepare_page(1, mode_b, error_b, name);
+    run_stream(2, 1, 8, 40);
+  endtask
+
+  task automatic run_page(int mode, int error_kind, bit stress, int replays, int latency, string name, int reset_at = 0);
+    prepare_page(0, mode, error_kind, name);
+    run_stream(1, stress, replays, latency, reset_at);
   endtask
 
   // test sequence
@@ -528,6 +693,7 @@ module pfe_lane_tb;
     beat_valid = 1'b0;
     beat_data = '0;
     beat_error = 1'b0;
+    beat_first = 1'b0;
     replay_valid = 1'b0;
     replay_line = '0;
     out_ready = 1'b1;
@@ -563,6 +729,43 @@ module pfe_lane_tb;
     run_page(G_LITERAL, E_NONE, 1, 12, 60, "replays literal");
     run_page(G_MIXED, E_NONE, 1, 6, 20, "reset in mid-page", 300);
     run_page(G_SHORT, E_NONE, 0, 0, 20, "first page after reset");
+
+    // pages back to back, each page's beats requested behind the one before
+    for (int n = 0; n < 6; n++) begin
+      prepare_page(n, G_LITERAL, E_NONE, "literal stream");
+    end
+    run_stream(6, 0, 0, 60);
+    $display("FIGURE lane_cycles_literal_stream %0d", stream_cycles);
+    $display("FIGURE lane_cycles_end_check_to_next_token %0d", switch_cycles);
+    run_pair(G_LITERAL, E_BEAT, G_LITERAL, E_NONE, "read error, next page in flight");
+    run_pair(G_MIXED, E_OFFSET_ZERO, G_MIXED, E_NONE, "decode error, next page in flight");
+    run_pair(G_LITERAL, E_SHORT_CLEN, G_LONG, E_NONE, "input past clen, next page in flight");
+    run_pair(G_LITERAL, E_NONE, G_LITERAL, E_BEAT, "read error on the next page");
+    run_pair(G_MIXED, E_CLEN_ZERO, G_SHORT, E_NONE, "clen zero, then a page");
+    run_pair(G_SHORT, E_NONE, G_MIXED, E_CLEN_BIG, "a page, then clen above 4352");
+    run_pair(G_MIXED, E_NONE, G_MIXED, E_NONE, "replays at the switch");
+
+    // an early decode error with beats still to come, a page without beats, then a page
+    prepare_page(0, G_MIXED, E_OFFSET_ZERO, "early error, then clen zero");
+    prepare_page(1, G_MIXED, E_CLEN_ZERO, "clen zero after an early error");
+    prepare_page(2, G_LITERAL, E_NONE, "a page after clen zero");
+    run_stream(3, 0, 0, 80);
+    prepare_page(0, G_MIXED, E_CLEN_BIG, "clen above 4352 first");
+    prepare_page(1, G_LONG, E_NONE, "a page after clen above 4352");
+    run_stream(2, 1, 4, 80);
+    for (int n = 0; n < 12; n++) begin
+      int count;
+      count = pick(2, 5);
+      for (int s = 0; s < count; s++) begin
+        int mode;
+        int error_kind;
+        mode = pick(0, 5);
+        error_kind = (pick(0, 2) == 0) ? pick(1, 9) : E_NONE;
+        if (error_kind == E_NO_LAST_TOKEN) mode = G_MATCH_END;
+        prepare_page(s, mode, error_kind, $sformatf("stream %0d/%0d", mode, error_kind));
+      end
+      run_stream(count, pick(0, 1) == 1, pick(0, 8), pick(5, 80));
+    end
     for (int n = 0; n < 40; n++) begin
       int mode;
       int error_kind;
