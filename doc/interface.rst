@@ -252,26 +252,31 @@ A page is known by its ``caddr``.  A demand whose ``caddr`` equals that of
 a page held by a lane, as its current page or as its next page, is
 resident there, and its ``clen`` and ``frame`` are ignored.  Otherwise the
 demand starts a new page in the lowest-numbered free, enabled lane.  If no
-such lane is free, the page becomes the next page of the lowest-numbered
-enabled lane that has a page and no next page.  The engine requests the
-next page's beats after the current page's and decodes it when the
-current page has ended.  While every enabled lane has both a page and a
-next page, or while all 64 fill slots are in use, ``req_ready`` is held
-low.  It may also be low for a few cycles while the matcher's single-port
-memory is busy with other work.
+such lane is free, the page becomes the next page of an enabled lane that
+has a page and no next page, the one whose page began decoding first.  The
+engine requests the next page's beats after the current page's and decodes
+it when the current page has ended.  While every enabled lane has both a
+page and a next page, or while all 64 fill slots are in use, ``req_ready``
+is held low.  It may also be low for a few cycles while the matcher's
+single-port memory is busy with other work.
 
 A demand for a page that a lane holds as its next page waits inside the
 engine until the lane starts decoding that page, and the requests behind
-it wait with it, so ``req_ready`` may fall while it waits.
+it wait with it, so ``req_ready`` may fall while it waits.  A
+``CLOCK_SELECT`` write is not held up by it, but a ``LANE_ENABLE`` write
+is.  The host must not send a demand for a new page while every lane is
+disabled, because that demand, and every request behind it, would wait
+for good.
 
-A page whose lane holds no next page stays resident, and its decoded
-lines can be read again, until the lane is freed.  If its lane holds a
-next page, the page stops being resident a few cycles after it ends, and a later demand for it fetches and decodes it again, in a free
-lane or as a next page.  In particular, if the first read request of the
-lane's next page was issued before the page's last staging write
-(``stg_last``), a demand accepted after that write no longer finds the
-page resident in the lane.  For a demand accepted near the page's end,
-whether it gets a replay or a new fetch is not fixed at the ports.
+A page whose lane holds no next page stays resident, and its decoded lines
+can be read again, until the lane is freed.  If its lane holds a next page,
+the page stops being resident a few cycles after it ends, and a later
+demand for it fetches and decodes it again, in a free lane or as a next
+page.  In particular, if the first read request of the lane's next page was
+issued before the page's last staging write (``stg_last``), a demand
+accepted after that write no longer finds the page resident in the lane.
+For a demand accepted near the page's end, whether it gets a replay or a
+new fetch is not fixed at the ports.
 
 The compressed page starts at ``caddr`` and is ``clen`` bytes long.  It is
 fetched as ``ceil(clen / 64)`` beats, in order, and decodes to exactly
@@ -316,31 +321,40 @@ page.
 
 The memory side must return the beats of each lane in the order in which
 that lane's requests were issued, across page boundaries as well; beats of
-different lanes may interleave in any order.  A beat whose tag is not the
-one expected at its place in the lane's stream, or whose ``rdat_error`` is
-high, ends the page of that beat with a read-data error.  A bad beat of a
-lane's next page does not end the current page, and the next page ends in
-error only once it is decoded up to that beat.  Every beat requested must
-be returned, also after its page has ended, and the engine drops the beats
-of a page that has ended and returns their credits.
+different lanes may interleave in any order.  The sender returns the tag of
+each request unchanged.  The engine takes a beat's lane from the tag's lane
+field, so a beat with a wrong lane field, or one for a lane that has no
+beat outstanding, breaks the contract and is not handled.  A beat whose
+beat field is not the one expected at its place in the lane's stream, or
+whose ``rdat_error`` is high, ends the page of that beat with a read-data
+error.  A bad beat of a lane's next page does not end the current page, and
+the next page ends in error only once it is decoded up to that beat.  Every
+beat requested must be returned, also after its page has ended, and the
+engine drops the beats of a page that has ended and returns their credits.
 
 ``rdat_`` is credited per lane and has no ready.  The sender may send a
 beat for lane *n* only while it holds a credit for lane *n*, and each beat
 uses one.  Each cycle in which ``rdat_credit[n]`` is high returns one
-credit.  A lane has two credits, one for each of its landing registers, so
-no more than two beats of one lane are ever in flight.  The two credits
-serve the beats of both of a lane's pages.  The engine issues no more
-requests for a lane than its landing registers and free FIFO space can
-hold (ten beats, counting both pages), so a read latency of up to 80 core
-cycles keeps a lane decoding literals at 8 bytes a cycle, also across
-pages.
+credit, which the sender can spend from the next cycle.  A lane has two
+credits, one for each of its landing registers, so no more than two beats
+of one lane are ever in flight.  The two credits serve the beats of both of
+a lane's pages.  The engine issues no more requests for a lane than its
+landing registers and free FIFO space can hold (ten beats, counting both
+pages).  The read latency up to which a lane decodes literals at 8 bytes a
+cycle is given in the specification, Fixed latencies and throughput.
 
 While ``rdat_flush`` is high the sender must hold its credit counts at
 zero and discard every beat for a request that it accepted before
 ``rdat_flush`` fell.  ``rdat_flush`` is high from reset until the engine's
 credit state is initialized.  The engine then grants the initial credits,
 two for each lane, as pulses.  Beats requested for a next page are
-discarded under ``rdat_flush`` like any other.
+discarded under ``rdat_flush`` like any other.  The engine issues no read
+request while ``rdat_flush`` is high.  ``rdat_flush`` rises at the first
+core clock edge in reset, and the core registers, the pin flops among
+them, are held in reset at the next edge as well.  The sender must launch
+no beat after a clock edge at which it samples ``rdat_flush`` high, so
+every beat that it launched before reaches the pin flops in reset and is
+dropped there without a credit.
 
 Staging writes
 --------------

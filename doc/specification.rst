@@ -116,11 +116,11 @@ Fetch to lanes
    * - ``lane_credit``
      - in
      - ``LANES``
-     - pulse, a landing register has drained (becomes ``rdat_credit``)
+     - pulse, a landing register's credit (becomes ``rdat_credit``)
    * - ``lane_space``
      - in
      - ``LANES``
-     - pulse, one received beat has fully left the lane
+     - pulse, one received beat has left the landing registers and FIFO
    * - ``lane_ended``
      - in
      - ``LANES``
@@ -131,22 +131,26 @@ Fetch to lanes
      - level, toggles in each cycle in which the lane starts a page
 
 Fetch issues a lane's beats in order and keeps at most ten outstanding per
-lane (issued less ``lane_space``), counting the beats of both of the
-lane's pages.  It holds one next page per lane, passes its ``clen`` and
-``frame`` to the lane at once, and issues its beats once every beat of
-the current page is issued, or once the current page has ended with beats
-still to issue.  A page with a ``clen`` of 0 or above 4352 has no beats.
-Fetch keeps a phase per lane that toggles with each page whose issue it
-begins, so ``lane_ended`` stops the issue only while ``lane_phase`` equals
-it, that is, while fetch issues the page that the lane is decoding.
+lane (issued less ``lane_space``, with a pulse counted in the cycle it
+arrives), counting the beats of both of the lane's pages.  It holds one
+next page per lane, passes its ``clen`` and ``frame`` to the lane at once,
+and issues its beats once every beat of the current page is issued, or
+once the current page has ended with beats still to issue.  A page with a
+``clen`` of 0 or above 4352 has no beats.  Fetch keeps a phase per lane
+that toggles with each page whose issue it begins, so ``lane_ended`` stops
+the issue only while ``lane_phase`` equals it, that is, while fetch issues
+the page that the lane is decoding.
 
 Beat numbers restart at 0 with each page, as the tag's beat field is the
 beat within the page.  Fetch expects the tag of each arriving beat from
-the lane's request order.  When it begins a page, it records how many
-beats of the previous page it issued, and the arrival after that many
-beats of the previous page is the new page's beat 0, which it marks with
-``beat_first``.  It begins a page only after the previous page's first
-beat has arrived, so at most one such boundary is open per lane.
+the lane's request order.  When it begins a page with beats, it records
+how many beats it issued for the last page with beats, and the arrival
+after that many of that page's beats is the new page's beat 0, which it
+marks with ``beat_first``.  It begins a page only after the first beat of
+the last page with beats has arrived, so at most one such boundary is open
+per lane.  A page without beats toggles fetch's phase like any other, but
+opens no boundary and leaves the count as it was, so it never holds up
+the page after it.
 
 Demand path to fetch and lanes
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -278,12 +282,23 @@ page).  A demand for a resident page goes to the matcher, which gives it
 the page's error status at once if the page has ended in error.  A demand
 for a page that no lane holds starts the page in the lowest-numbered
 free, enabled lane.  If no such lane is free, the page becomes the next
-page of the lowest-numbered enabled lane that has a current page and no
-next page, and the demand is held in that lane's next-page entry.  If
-every enabled lane has a next page as well, the demand waits in intake's
-decision stage.  A demand for a page that a lane holds as its next page
-also waits in the stage, until the page becomes current, and every
-request behind it waits with it.
+page of an enabled lane that has a current page and no next page, and the
+demand is held in that lane's next-page entry.  Of such lanes, intake
+takes the one whose current page became current first, as it is likely to
+end first.  It keeps that order in a matrix of one bit per pair of lanes.
+A lane qualifies only once it has started the page it was last given
+(``lane_phase`` equal to ``start_phase``).  If every enabled lane has a
+next page as well, the demand waits in intake's decision stage.  A demand
+for a page that a lane holds as its next page also waits in the stage,
+until the page becomes current, and every request behind it waits with
+it.  Lanes that are freed meanwhile stay idle, so a page that gets several
+demands before it becomes current costs throughput.
+
+A ``CLOCK_SELECT`` packet is taken from the port flop, not the queue, so a
+demand that waits in the stage does not delay a clock switch.  A
+``LANE_ENABLE`` packet passes through the queue and waits behind such a
+demand.  A demand for a new page that arrives while every lane is
+disabled therefore waits for good, and the host must not send one.
 
 Intake raises ``req_ready`` only when every request that may still reach
 a fill slot has one.  Because the sender samples ready two cycles late,
@@ -403,9 +418,15 @@ intake and the lane through flops on both sides.
 A free lane starts its first page the same way, with both phases toggled
 in the cycle in which intake starts the page.  The two phases differ only
 between steps 2 and 3, and the lane's phase runs at most one page ahead of
-``switch_phase``, so one bit of each is enough.  Intake frees the
-lane's next-page entry only at step 3, after the lane has started the
-page it held, so no unit ever holds two next pages for one lane.
+``switch_phase``, so one bit of each is enough.  Intake frees the lane's
+next-page entry only at step 3, and gives a lane a next page only once the
+lane has started the page it was last given, so no unit ever holds two
+pages for one lane that it has not started.
+
+The slot of a held demand is free in the reorder buffer until step 3, so
+it is not among the slots that wait on the lane in steps 3 and in freeing
+a lane.  While such a slot is the fill head, ``head_valid`` is low and the
+head bypass, which needs a waiting head slot, takes no line.
 
 The RTL asserts the three rules that the switch rests on: no replay of the
 old page is issued after the new page's first chunk, the lane takes the
@@ -420,9 +441,15 @@ pages.
 Fills keep arrival order.  Every fill behind a held demand waits for it,
 so the held page's first line delays the fills of later demands until it
 decodes.  The head latency of 8 cycles (see Fixed latencies and
-throughput) still holds, since the held demand is registered before the
-new page's first flit can pass ``x_*``, and its line, when it is the head,
-takes the head bypass.
+throughput) still holds for a held demand.  Until step 3 has reached the
+lane, the lane holds the chunk that would complete a line of the new
+page, not the line, so the line's last byte is written only once the held
+demand is registered, and the line then takes the head bypass.
+
+A host that reads each line just after its staging write (read-through)
+sends the last demands of a page after the page has ended.  When the lane
+holds a next page, the page is retired by then, and those demands fetch
+and decode it again.
 
 Errors and freeing a lane
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -536,37 +563,56 @@ another.
 A page with a ``clen`` of 0 or above 4352 has no beats, and the lane ends
 it with a decode error at its start, without waiting for input.
 
+A landing register's credit is returned as its first word is written to
+the FIFO, if the FIFO has room for all eight, and otherwise when the
+register empties.  The drain then runs without a stop, and a beat sent on
+that credit passes the lane's credit flops, fetch's two credit registers,
+the sender's cycle and the pin and centre registers, so it reaches the
+register one cycle after its eighth word has left at the earliest.  The
+lane asserts that no beat is taken into a full landing register.  A
+beat's space is returned as its eighth word leaves the FIFO, since the
+read side has storage of its own, and the pulse leaves the lane in the
+next cycle.  Both returns close loops that bound the rate: with a credit
+returned only at the end of the drain, two landing registers could not
+keep up with the eight-cycle drain, and a lane lost 29 cycles a page to
+it in the first next-page run.
+
 The lane has 10,031 cells (commit ad8aeb9).  It has five clock gates: its
 own, one for each landing register and one for each half of the output
 data register.  The lane's unit testbench measures the decode time of a
 page as follows.
 
-.. list-table:: Page decode time (lane unit testbench, commit ad8aeb9)
+.. list-table:: Page decode time (lane unit testbench, commit 9d95455)
    :header-rows: 1
    :widths: 60 40
 
    * - Page
      - Cycles
    * - all literals
-     - 569
+     - 568
    * - long matches
-     - 598
+     - 597
    * - short overlapping matches
-     - 1,241
+     - 1,240
+   * - all literals, one of six back to back at a read latency of 60
+     - 539
+   * - end check to the next page's first token, back to back
+     - 9
 
-The all-literal figure counts from ``start_valid`` to the end flit with
-the testbench's read latency of 20 cycles, and was 570 at commit 2b9aaf4.
-In that run the parser takes 531 cycles on the page (clen 4114): the
-token, 17 length bytes at one a cycle, 512 literal chunks of 8 bytes and
-the end check.  A probe of the parser's states counted no stall in the
-512 literal chunks, so the FIFO's read side, the 24-byte input buffer and
-the credit loop keep up at 8 bytes a cycle.  The other 39 cycles are the
-first beat's read latency and its way through the landing register, FIFO
-and input buffer, 27 cycles, and the 12 cycles from the end check to the
-end flit, in which line 63 and the end flit pass the lane's output
-register one after the other.  Between pages the next page's input is already in
-the lane, so only the end of a page and the switch remain (see Fixed
-latencies and throughput).
+A single page counts from ``start_valid`` to the end flit with the
+testbench's read latency of 20 cycles.  The all-literal page took 570
+cycles at commit 2b9aaf4.  In that run the parser takes 531 cycles on the
+page (clen 4114): the token, 17 length bytes at one a cycle, 512 literal
+chunks of 8 bytes and the end check.  A probe of the parser's states
+counted no stall in the 512 literal chunks, since that testbench returns
+credits at once.  The other 39 cycles are the first beat's read latency
+and its way through the landing register, FIFO and input buffer, 27
+cycles, and the 12 cycles from the end check to the end flit, in which
+line 63 and the end flit pass the lane's output register one after the
+other.  Between pages the next page's input is already in the lane, so
+only the end of a page and the switch remain (see Fixed latencies and
+throughput).  The unit testbench now returns a credit to the lane six
+cycles after ``lane_credit``, as fetch and the sender do.
 
 Memories
 --------
@@ -1053,27 +1099,71 @@ workload run measures as ``lines_per_kcycle``.  It measured 289 at commit
 ad8aeb9.  The goal is open and cannot be met with four lanes.
 
 A lane keeps up to ten beats requested (its two landing registers and
-eight beats of FIFO), which is 640 bytes of input, or 80 cycles at 8 bytes
-a cycle.  The design point is a read latency of 80 core cycles, 57 ns in
-fast mode, at which a lane decodes literals at full rate.  The ten beats
-count both of a lane's pages, so with a next page held the next page's
-first beats are requested while the current page decodes, and a lane no
-longer waits one read latency between pages.
+eight beats of FIFO), counted from a request's issue until the beat's
+eighth word leaves the FIFO.  The ten beats count both of a lane's pages,
+so the next page's first beats are requested while the current page
+decodes, and a lane no longer waits one read latency between pages.
+
+The read latency *R* is counted in core cycles from ``rdreq_valid`` at the
+pins to ``rdat_valid`` of the same beat at the pins.  A beat's place in
+the window lasts at least *R* plus 16 cycles of the engine's own path:
+two for a returned space to reach fetch and the request to issue, one to
+the pins, three from the pins into the landing register, one to start its
+drain, eight in which its words are written to the FIFO and read out
+behind one another, and one for the read stage.  At 8 bytes a cycle the
+ten places must turn over in 80 cycles, so the design point is *R* = 64
+core cycles, 46 ns in fast mode.  Above it the window limits the input to
+about 640 / (*R* + 16) bytes a cycle.
 
 The per-lane rate on incompressible pages must be at least 7.2 bytes a
-cycle, 90% of 8, which the testbench's incompressible run measures over
-whole pages, page changes included, as
+cycle, 90% of 8, which the testbench's incompressible run measures at
+*R* = 60 over whole pages, page changes included, as
 ``incompressible_bytes_per_cycle_per_lane``.  A page of one 4096-byte
-literal run (clen 4114) takes 531 parser cycles (see Page decoding).
-Counted along the pipeline, the next page's first token is parsed 9
-cycles after the old page's end check, which is the time the old page's
-line 63 and end flit take to be issued through the output register.  The
-switch's three steps (see Next page) run beside it and take 5 cycles
-from the end check to the lane's start in the quiet case, when no demand
-for the old page is in flight.  A page then takes 539 cycles, and the
-expected rate at the design point is 4096 / 539 = 7.6 bytes a cycle per
-lane.  Replays, demands for a page at its end
-and staging backpressure lengthen the switch.
+literal run (clen 4114) takes 531 parser cycles (see Page decoding).  The
+next page's first token is parsed 9 cycles after the old page's end check
+(``lane_cycles_end_check_to_next_token`` of the lane unit testbench),
+which is the time the old page's line 63 and end flit take to be issued
+through the output register.  The switch's three steps (see Next page) run
+beside it and take 5 cycles from the end check to the lane's start when no
+demand for the old page is in flight.  A page then takes 539 cycles
+(``lane_cycles_literal_stream``), 7.6 bytes a cycle per lane.  Replays,
+demands for a page at its end and staging backpressure lengthen the
+switch.
+
+.. list-table:: Incompressible rate against read latency (commit 9d95455)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - *R* (core cycles)
+     - fast mode (ns)
+     - bytes a cycle per lane
+   * - 60
+     - 43
+     - 7.63
+   * - 64
+     - 46
+     - 7.63
+   * - 68
+     - 49
+     - 7.39
+   * - 72
+     - 51
+     - 7.07
+   * - 80
+     - 57
+     - 6.53
+   * - 100
+     - 71
+     - 5.44
+
+The row for 60 is the testbench's incompressible run.  The other rows are
+the same run with the memory model's fixed latency changed in a local copy
+of the testbench.  The goal of 7.2 holds up to about *R* = 70, 50 ns in
+fast mode.  At 80 cycles, the figure that this document gave as the design
+point before the window's own path was counted, the rate is 6.53 and the
+goal is not met.  A memory whose access and the path to it outside the
+block take longer than about 50 ns needs a wider window, and so more
+landing storage in each lane, which this implementation does not have.
 
 A replay takes two cycles of the lane's window read ports and one
 crossbar cycle, and demanded and replayed lines go ahead of staging-only
