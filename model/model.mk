@@ -1,34 +1,46 @@
 # Murphi models of the fill-order protocol and the matcher pipeline, checked with
-# rumur (Debian package rumur). Not part of CI: the two runs of the protocol model
-# take about four minutes together.
+# rumur (Debian package rumur). Not part of CI: the four runs of the protocol
+# model take about ten minutes together on four threads.
 
 # keep the including Makefile's default goal
 model_default_goal := $(.DEFAULT_GOAL)
 
 MODEL_DIR ?= model/murphi
 MODEL_BUILD ?= build/model
-MODEL_THREADS ?= 2
+MODEL_THREADS ?= 4
 MODEL_CFLAGS = -O2 -mcx16
 
 RUMUR ?= rumur
 CC ?= cc
 
-# fill_order.m with reset and clock switch together exceeds five minutes, so it
-# is checked once with one reset and once with one switch
-MODEL_RUNS = fill_order_reset fill_order_switch matcher_pipeline
+# fill_order.m with two lanes and next pages exceeds five minutes even without
+# reset or switch, so it is checked in four runs. Two lanes without next pages,
+# pages without beats or crossbar latency, once with one reset and once with one
+# switch. One lane with all three, one reset and one switch. Two lanes with next
+# pages and two outstanding demands, with no reset or switch.
+MODEL_RUNS = fill_order_reset fill_order_switch fill_order_next fill_order_lanes matcher_pipeline
+
+fill_order_reset_set = LANES=2 HOST=3 RESETS=1 SWITCHES=0 NEXT_PAGES=false EMPTY_PAGES=false CROSSBAR=false
+fill_order_switch_set = LANES=2 HOST=3 RESETS=0 SWITCHES=1 NEXT_PAGES=false EMPTY_PAGES=false CROSSBAR=false
+fill_order_next_set = LANES=1 HOST=3 RESETS=1 SWITCHES=1 NEXT_PAGES=true EMPTY_PAGES=true CROSSBAR=true
+fill_order_lanes_set = LANES=2 HOST=2 RESETS=0 SWITCHES=0 NEXT_PAGES=true EMPTY_PAGES=false CROSSBAR=false
+
+setting_name = $(word 1,$(subst =, ,$(1)))
+setting_value = $(word 2,$(subst =, ,$(1)))
 
 .PHONY: model
 .SECONDARY: $(foreach run,$(MODEL_RUNS),$(MODEL_BUILD)/$(run).m $(MODEL_BUILD)/$(run).c $(MODEL_BUILD)/$(run).verifier)
 model: $(addprefix $(MODEL_BUILD)/,$(addsuffix .pass,$(MODEL_RUNS)))
 	@echo "model: all $(words $(MODEL_RUNS)) runs passed"
 
-$(MODEL_BUILD)/fill_order_reset.m: $(MODEL_DIR)/fill_order.m
+# a constant that sed does not find would leave the run at the file's size
+$(MODEL_BUILD)/fill_order_%.m: $(MODEL_DIR)/fill_order.m
+	$(if $(fill_order_$*_set),,$(error model: no settings for fill_order_$*))
 	mkdir -p $(MODEL_BUILD)
-	sed -e 's/^  RESETS: [0-9]*;/  RESETS: 1;/' -e 's/^  SWITCHES: [0-9]*;/  SWITCHES: 0;/' $< > $@
-
-$(MODEL_BUILD)/fill_order_switch.m: $(MODEL_DIR)/fill_order.m
-	mkdir -p $(MODEL_BUILD)
-	sed -e 's/^  RESETS: [0-9]*;/  RESETS: 0;/' -e 's/^  SWITCHES: [0-9]*;/  SWITCHES: 1;/' $< > $@
+	sed $(foreach setting,$(fill_order_$*_set),-e 's/^  $(call setting_name,$(setting)): [a-z0-9]*;/  $(call setting_name,$(setting)): $(call setting_value,$(setting));/') $< > $@
+	for setting in $(fill_order_$*_set); do \
+	  grep -qx "  $${setting%%=*}: $${setting#*=};" $@ || { echo "model: $< sets no $${setting%%=*}"; rm -f $@; exit 1; }; \
+	done
 
 $(MODEL_BUILD)/matcher_pipeline.m: $(MODEL_DIR)/matcher_pipeline.m
 	mkdir -p $(MODEL_BUILD)
