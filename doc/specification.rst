@@ -1178,33 +1178,60 @@ checked in Murphi before the matcher and reorder buffer RTL was written.
 The models are in ``model/murphi/`` and ``make -f model/model.mk model``
 checks them with rumur.
 
-.. list-table::
+.. list-table:: Model runs (``make -f model/model.mk model``, commit 61d25d7, four threads)
    :header-rows: 1
-   :widths: 22 44 18
+   :widths: 22 44 18 10
 
    * - Model
      - Size
      - States
+     - Seconds
    * - ``fill_order.m``, one reset
-     - 2 lanes, 3 pages, 2 lines a page, 2 slots, one beat a line
+     - 2 lanes without next pages, 3 pages, 2 lines a page, 2 slots, one
+       beat a line
      - 3,015,053
+     - 55
    * - ``fill_order.m``, one switch
      - as above
      - 6,546,854
+     - 89
+   * - ``fill_order.m``, next page
+     - 1 lane with its next page, pages without beats, crossbar latency,
+       one reset and one switch
+     - 15,324,029
+     - 120
+   * - ``fill_order.m``, two lanes
+     - 2 lanes with next pages, 2 demands outstanding, no reset or switch
+     - 13,879,582
+     - 204
    * - ``matcher_pipeline.m``
      - 2 entries of one lane, 3 slots, one page change
      - 22,644
+     - 1
 
 The message model checks ownership (a beat, flit or replay that a lane or
-entry does not expect is an error), data (each fill carries its own line,
-or the error of its page when its line was not decoded before the error),
-order (fills against the host's own queue of demands), credit conservation
-and deadlock.  The pipeline model checks that a lookup completes only
-slots that wait for its line, that a waiting slot's entry stays live, that
-each fill carries its own line from the head bypass or the reorder buffer,
-and deadlock.  With reset and switch together the message model passed 20
-million states without finishing in five minutes, so it is run once with
-one reset and once with one switch.
+entry does not expect is an error, and each beat must belong to the page
+that the lane takes it for by its place in the stream), data (each fill
+carries its own line, or the error of its page when its line was not
+decoded before the error), order (fills against the host's own queue of
+demands), credit conservation and deadlock.  For the next page it also
+checks that fetch marks ``beat_first`` on exactly the first beat of each
+page, that a page is current or next in one lane at most, that every next
+page has its held demand, and that ``start_phase`` differs from
+``switch_phase`` only between steps 2 and 3.  The pipeline model checks
+that a lookup completes only slots that wait for its line, that a waiting
+slot's entry stays live, that each fill carries its own line from the head
+bypass or the reorder buffer, and deadlock.
+
+With two lanes and next pages the message model passed 17 million states
+without finishing in five minutes, even without reset and switch, so it is
+run four times.  Two lanes without next pages, pages without beats or
+crossbar latency are run once with one reset and once with one switch, as
+before the next page was added.  One lane with its next page is run with
+pages without beats, a crossbar that holds two flits per lane, one reset
+and one switch.  Two lanes with next pages are run with at most two
+demands outstanding, which is enough for a page to be current in one lane
+while it is demanded again or held as the next page of the other.
 
 .. list-table:: Counterexamples
    :header-rows: 1
@@ -1259,21 +1286,133 @@ one reset and once with one switch.
      - replay decided after the demand's own slot is added
      - a demand for a line decoded long before is never replayed
        (deadlock)
+   * - C13
+     - next page given to a lane that has not started its page
+     - page A starts in a free lane, and a demand for page B in the next
+       cycles, with no other lane free, makes B the lane's next page while
+       the lane still holds A unstarted
+   * - C14
+     - ``beat_first`` counted from the previous page's beats alone
+     - page A ends in error with its beat 1 in flight, a page without beats
+       becomes current, page B becomes the next page and is begun at once,
+       and A's beat 1 is marked as B's first
+   * - C15
+     - lane starts its held page without waiting for ``start_phase``
+     - the lane starts the held page as its page ends, and intake never
+       retires the old page (deadlock)
+   * - C16
+     - lane starts with a replay still queued
+     - a demand for a decoded line of the ended page is replayed after the
+       start, and the switch waits for its slot (deadlock)
+   * - C17
+     - lane starts with a beat of the old page landed
+     - decode error on beat 0 with beat 1 landed, and the old beat 1 is
+       decoded as the new page's beat 0
+   * - C18
+     - lane issues a flit of its new page before ``switch_phase`` changes
+     - a next page without beats ends at once, and its end flit reaches the
+       demand path while the old page is still current there
+   * - C19
+     - switch while a slot waits on the lane
+     - a replay of the old page is still in the crossbar at the switch and
+       arrives after the new page is current
+   * - C20
+     - held demand registered when it arrives
+     - the held demand for line 0 of the next page is completed by line 0 of
+       the current page
+   * - C21
+     - decoded bits kept at the switch
+     - a demand for line 1 of the new page finds the old page's decoded bit
+       and is replayed before the line is decoded
+   * - C22
+     - a ``beat_first`` beat goes to the held page while the current page's
+       first beat is outstanding
+     - the lane starts page A before its first beat arrives, takes B as
+       next, and A's first beat is taken as B's
+   * - C23
+     - page retired with no next page held
+     - a page without beats is retired, and the lane is freed with its
+       phases apart
+   * - C24
+     - bad beat of the held page dropped without marking the page
+     - beat 0 of the held page is bad, and after the start beat 1 is decoded
+       as beat 0
+   * - C25
+     - held page's beats dropped with the old page's input
+     - the next page's landed beat 0 is dropped, and its beat 1 is decoded as
+       beat 0
+   * - C26
+     - fetch begins the next page only after every beat of the current one
+     - the page ends in error with a beat never issued, fetch keeps the next
+       page after the switch, and the following next page finds fetch full
+   * - C27
+     - dropped beat returns no credit
+     - a bad beat of the held page is dropped and the lane is left one credit
+       short
+   * - C28
+     - dropped beat returns no space
+     - a bad beat of the held page is dropped and the lane is freed with a
+       beat still counted against its space
+   * - C29
+     - lane freed while a slot waits on it
+     - the lane is freed with a replay in the crossbar
+   * - C30
+     - lane starts a page expecting its first beat, which has arrived
+     - beat 0 arrives before the start, beat 1 is dropped, and the next
+       page's beat 0 is taken as the current page's
+   * - C31
+     - a beat goes to the held page only when it carries ``beat_first``
+     - both beats of a held page arrive before the lane starts it, beat 1 is
+       dropped, and the page waits for it (deadlock)
+   * - C32
+     - fetch begins a page before the previous page's first beat arrives
+     - B is begun while A's beat 0 is in flight, and A's beat 0 arrives
+       without ``beat_first``
+   * - C33
+     - retired page stays resident
+     - a demand for the retired page is registered after the lane started
+       the next page, and its replay cannot leave (deadlock)
+   * - C34
+     - demand for a page held as another lane's next page starts it again
+     - page B is the next page of lane 0, and a second demand for B makes it
+       the next page of lane 1
 
 Each counterexample is a required case of the demand path's unit
-testbench or of the top-level testbench.  Two weakened rules were not
-caught, and the reasons are known.  Freeing a
-lane while a slot still waits passed, because the message model has no
-crossbar latency and a waiting slot there always has its replay queued in
-the lane.  Granting credits while busy is high passed, because the model
-has no cycle timing at the switch.  Both rules stay in the design and are
-covered by the testbench.
+testbench or of the top-level testbench.  C13 and C14 were found with the
+rules of Next page and Fetch to lanes at commit 8a8f026, and the model
+passes with two rules in their place.  Intake makes a page a lane's next
+page only while the lane's ``lane_phase`` equals ``switch_phase``, so that
+a lane never holds two pages that it has not started.  When fetch begins a
+page, the page's beat 0 is the arrival after every beat that fetch has
+issued for the lane and that has not yet arrived, and a page without beats
+opens no boundary.  A fix for C14 that made fetch wait for the beats of the
+page before a page without beats failed instead, because intake can then
+hand fetch a second next page.  The other cases weaken one rule each.
 
-The message model leaves out the crossbar's latency, staging writes and
-``stg_ready``, ``LANE_ENABLE``, ``mpll_locked``, the 2-cycle ready latency
-(the host stops when it samples busy), beats out of order, a reset during
-a switch, and any liveness property beyond deadlock.  A beat there stands
-for one line of output.  The pipeline model leaves out errors, the
+Four weakened rules were not caught, and the reasons are known.  A switch
+before the lane has started its held page passed, because with one bit per
+phase the lane still starts afterwards and issues its flits in the same
+order.  The RTL asserts that the held demand reaches the matcher only
+after the page start.  Retiring a page before the lane has ended it
+passed, because the page is then only fetched again for a later demand.
+Stopping the next page's issue on ``lane_ended`` whatever the phases passed,
+because it only delays that issue.  These three rules stay in the design
+and need testbench cases.  Granting credits while busy is high passed,
+because the model has no cycle timing at the switch, and it is covered by
+the testbench.  Freeing a lane while a slot still waits, which passed
+before the crossbar's latency was modelled, now fails as C29.
+
+The message model leaves out staging writes and ``stg_ready``,
+``LANE_ENABLE``, ``mpll_locked``, the 2-cycle ready latency (the host stops
+when it samples busy), the count behind ``req_ready``, the crossbar's head
+priority, beats out of order, the lane's FIFO beyond one beat of space,
+the matcher's pipeline (intake decides a demand in one step, so the
+conditions of step 2 on demands and replays always hold), and any liveness
+property beyond deadlock.  Crossbar latency, pages without beats and a
+reset during a switch are in the next-page run only.  Fetch begins a page
+in the step that makes its condition true, because in the RTL it does so
+within a cycle, long before the lane can start the page.  A beat there
+stands for one line of output.  The pipeline model leaves out errors, the
 reorder buffer macro's port and holding register (a line is stored in the
 cycle its lookup completes), the second matcher macro, and the fill
 register timing.
