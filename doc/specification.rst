@@ -133,13 +133,17 @@ Fetch to lanes
 Fetch issues a lane's beats in order and keeps at most ten outstanding per
 lane (issued less ``lane_space``, with a pulse counted in the cycle it
 arrives), counting the beats of both of the lane's pages.  It holds one
-next page per lane, passes its ``clen`` and ``frame`` to the lane at once,
-and issues its beats once every beat of the current page is issued, or
-once the current page has ended with beats still to issue.  A page with a
-``clen`` of 0 or above 4352 has no beats.  Fetch keeps a phase per lane
-that toggles with each page whose issue it begins, so ``lane_ended`` stops
-the issue only while ``lane_phase`` equals it, that is, while fetch issues
-the page that the lane is decoding.
+next page per lane as a beat count, passes its ``clen`` and ``frame`` to
+the lane at once, and issues its beats once every beat of the current page
+is issued, or once the current page has ended with beats still to issue.
+The page's address is read from intake's ``next_caddr`` as that issue
+begins.  Intake rewrites a lane's ``next_caddr`` only after the lane has
+started the page, and fetch begins a page before its lane can start it,
+which fetch asserts.  A page with a ``clen`` of 0 or above 4352 has no
+beats.  Fetch keeps a phase per lane that toggles with each page whose
+issue it begins, so ``lane_ended`` stops the issue only while
+``lane_phase`` equals it, that is, while fetch issues the page that the
+lane is decoding.
 
 Beat numbers restart at 0 with each page, as the tag's beat field is the
 beat within the page.  Fetch expects the tag of each arriving beat from
@@ -167,10 +171,19 @@ Demand path to fetch and lanes
      - out, in
      - 1, 1
      - hand a page to a lane, as its page or as its next page
-   * - ``fetch_lane``, ``fetch_caddr``, ``fetch_clen``, ``fetch_frame``
+   * - ``fetch_lane``, ``fetch_clen``, ``fetch_frame``
      - out
-     - 3, 46, 13, 40
+     - 3, 13, 40
      - lane and page fields
+   * - ``next_caddr``
+     - out
+     - ``LANES`` x 46
+     - level, ``caddr`` of the page last handed to each lane
+   * - ``fetch_caddr``
+     - out
+     - 46
+     - ``caddr`` with the page fields, left open at the top, as fetch reads
+       ``next_caddr``
    * - ``replay_valid``, ``replay_ready``
      - out, in
      - ``LANES``
@@ -377,7 +390,9 @@ Next page
 ^^^^^^^^^
 
 Each lane has a next-page entry in intake, which holds the page's
-``caddr`` and its first demand (fill slot, line and tag).  The demand's
+``caddr`` and its first demand (fill slot, line and tag).  The ``caddr``
+is written for every page handed to the lane, a free lane's first page
+included, and fetch takes the page's address from it.  The demand's
 fill slot is taken when the page is taken, in arrival order, but the
 demand reaches the matcher only when the page becomes the lane's current
 page.  Until then its reorder buffer slot stays free and the fill head

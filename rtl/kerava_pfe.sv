@@ -100,9 +100,9 @@ module kerava_pfe #(
   logic fetch_valid;
   logic fetch_ready;
   logic [2:0] fetch_lane;
-  logic [45:0] fetch_caddr;
   logic [12:0] fetch_clen;
   logic [39:0] fetch_frame;
+  logic [LANES-1:0][45:0] next_caddr;
   logic [LANES-1:0] lane_idle;
   logic [LANES-1:0] fetch_idle;
   logic [LANES-1:0] lane_ended;
@@ -159,9 +159,11 @@ module kerava_pfe #(
     .fetch_valid(fetch_valid),
     .fetch_ready(fetch_ready),
     .fetch_lane(fetch_lane),
-    .fetch_caddr(fetch_caddr),
+    // fetch reads the page address from next_caddr instead
+    .fetch_caddr(),
     .fetch_clen(fetch_clen),
     .fetch_frame(fetch_frame),
+    .next_caddr(next_caddr),
     .cfg_clock_valid(cfg_clock_valid),
     .cfg_clock_mclk(cfg_clock_mclk),
     .quiesce(clksw_busy),
@@ -288,9 +290,9 @@ module kerava_pfe #(
     .fetch_valid(fetch_valid),
     .fetch_ready(fetch_ready),
     .fetch_lane(fetch_lane),
-    .fetch_caddr(fetch_caddr),
     .fetch_clen(fetch_clen),
     .fetch_frame(fetch_frame),
+    .next_caddr(next_caddr),
     .start_valid(start_valid),
     .start_clen(start_clen),
     .start_frame(start_frame),

@@ -20,9 +20,9 @@ module pfe_fetch #(
   input  logic fetch_valid,
   output logic fetch_ready,
   input  logic [2:0] fetch_lane,
-  input  logic [45:0] fetch_caddr,
   input  logic [12:0] fetch_clen,
   input  logic [39:0] fetch_frame,
+  input  logic [LANES-1:0][45:0] next_caddr,
 
   output logic [LANES-1:0] start_valid,
   output logic [12:0] start_clen,
@@ -98,7 +98,6 @@ module pfe_fetch #(
   // page command buffer
   logic command_valid;
   logic [2:0] command_lane;
-  logic [45:0] command_caddr;
   logic [12:0] command_clen;
   logic [39:0] command_frame;
   logic command_drain;
@@ -116,7 +115,6 @@ module pfe_fetch #(
   always_ff @(posedge clk) begin
     if (!command_valid) begin
       command_lane <= fetch_lane;
-      command_caddr <= fetch_caddr;
       command_clen <= fetch_clen;
       command_frame <= fetch_frame;
     end
@@ -124,10 +122,12 @@ module pfe_fetch #(
 
   // next page per lane
   // A command waits in the buffer only while its lane's queued page has not
-  // begun its issue. A clen out of range has no beats.
+  // begun its issue. A clen out of range has no beats. The page's address is
+  // read from intake's next_caddr as its issue begins. Intake rewrites that
+  // entry only after the lane has started the page, and issue always begins
+  // before the start, which is asserted below.
   logic [LANES-1:0] take;
   logic [LANES-1:0] queued_valid;
-  logic [LANES-1:0][45:0] queued_caddr;
   logic [LANES-1:0][6:0] queued_beats;
   logic [6:0] page_beats;
   logic command_clen_good;
@@ -154,12 +154,11 @@ module pfe_fetch #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (|take) begin
-      start_clen <= command_clen;
-      start_frame <= command_frame;
-    end
-  end
+  // the buffer empties as its command is taken and loads new fields only at
+  // the end of the next cycle, so it still holds the command while
+  // start_valid is high
+  assign start_clen = command_clen;
+  assign start_frame = command_frame;
 
   // issue of a queued page begins once the lane's previous page is issued or
   // stopped, and once that page's first beat has arrived, so that at most one
@@ -194,7 +193,6 @@ module pfe_fetch #(
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (take[lane]) begin
-        queued_caddr[lane] <= command_caddr;
         queued_beats[lane] <= page_beats;
       end
     end
@@ -312,8 +310,8 @@ module pfe_fetch #(
     for (int lane = 0; lane < LANES; lane++) begin
       page_upper_next[lane] <= page_upper[lane] + 39'd1;
       if (load[lane]) begin
-        page_upper[lane] <= queued_caddr[lane][45:7];
-        beat_low[lane] <= {1'b0, queued_caddr[lane][6:0]};
+        page_upper[lane] <= next_caddr[lane][45:7];
+        beat_low[lane] <= {1'b0, next_caddr[lane][6:0]};
       end else if (grant[lane]) begin
         beat_low[lane] <= beat_low[lane] + 8'd1;
       end
@@ -441,6 +439,8 @@ module pfe_fetch #(
       for (int lane = 0; lane < LANES; lane++) begin
         assert (!(load[lane] && queued_beats[lane] != 7'd0 && boundary_open[lane]))
           else $error("two page boundaries open in one lane's beats");
+        assert (!(load[lane] && lane_phase_q[lane] != issue_phase[lane]))
+          else $error("lane %0d started a page before fetch began it, so its next_caddr may have moved on", lane);
       end
       assert (!(rdreq_valid && rdat_flush))
         else $error("read request while rdat_flush is high");

@@ -14,6 +14,7 @@ module pfe_intake #(
   output logic [45:0]      fetch_caddr,
   output logic [12:0]      fetch_clen,
   output logic [39:0]      fetch_frame,
+  output logic [LANES-1:0][45:0] next_caddr,
 
   output logic             cfg_clock_valid,
   output logic             cfg_clock_mclk,
@@ -160,7 +161,6 @@ module pfe_intake #(
 
   // next-page entries
   logic [LANES-1:0]       next_valid;
-  logic [LANES-1:0][45:0] next_caddr;
   logic [LANES-1:0][5:0]  next_slot;
   logic [LANES-1:0][5:0]  next_line;
   logic [LANES-1:0][11:0] next_tag;
@@ -560,10 +560,19 @@ module pfe_intake #(
     end
   end
 
+  // the entry's address is also written when a free lane starts a page, so
+  // that fetch always finds the address of the page last handed to the lane
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if ((next_go && open_lane == 3'(lane)) || (new_page_go && new_lane == 3'(lane))) begin
+        next_caddr[lane] <= stage_caddr;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (next_go && open_lane == 3'(lane)) begin
-        next_caddr[lane] <= stage_caddr;
         next_slot[lane] <= slot_tail[5:0];
         next_line[lane] <= stage_entry[104:99];
         next_tag[lane] <= stage_entry[116:105];

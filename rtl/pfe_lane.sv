@@ -879,7 +879,6 @@ module pfe_lane #(
   logic        d_far;
   logic [7:0][7:0] d_literal;
   logic        d_line_done;
-  logic [1:0]  d_status;
   logic [5:0]  d_line;
 
   always_ff @(posedge gclk) begin
@@ -916,9 +915,6 @@ module pfe_lane #(
     d_src <= out_pos[11:0] - match_offset;
     d_far <= match_offset[11:5] != 7'd0;
     d_line_done <= line_done;
-    // the end status rides with the end flit, as the held page may start
-    // before the flit reaches the output register
-    d_status <= end_status;
     d_line <= out_pos[11:6];
     if (replay_go) begin
       d_op <= OP_REPLAY_LOW;
@@ -934,6 +930,10 @@ module pfe_lane #(
       d_op <= OP_LAST_LINE;
     end else begin
       d_op <= OP_END;
+      // the end status rides in the low position bits of the end flit, which
+      // carries no bytes, as the held page may start before the flit reaches
+      // the output register
+      d_pos[1:0] <= end_status;
     end
   end
 
@@ -966,7 +966,6 @@ module pfe_lane #(
   logic [11:0] a_pos;
   logic [3:0]  a_count;
   logic        a_line_done;
-  logic [1:0]  a_status;
   logic [5:0]  a_line;
   logic [5:0]  a_src;
   logic        a_far;
@@ -986,7 +985,6 @@ module pfe_lane #(
     a_pos <= d_pos;
     a_count <= is_chunk ? d_count : 4'd0;
     a_line_done <= d_line_done;
-    a_status <= d_status;
     a_line <= d_line;
     a_src <= d_src[5:0];
     a_far <= d_far;
@@ -1001,7 +999,6 @@ module pfe_lane #(
   op_t              s_op;
   logic [11:0]      s_pos;
   logic             s_line_done;
-  logic [1:0]       s_status;
   logic [5:0]       s_line;
   logic [7:0]       s_rotate;
   logic [7:0][12:0] s_byte_source;
@@ -1062,7 +1059,6 @@ module pfe_lane #(
     s_op <= a_op;
     s_pos <= a_pos;
     s_line_done <= a_line_done;
-    s_status <= a_status;
     s_line <= a_line;
     for (int r = 0; r < 8; r++) begin
       s_rotate[r] <= rotate == 3'(r);
@@ -1104,7 +1100,6 @@ module pfe_lane #(
   op_t         f_op;
   logic [11:0] f_pos;
   logic        f_line_done;
-  logic [1:0]  f_status;
   logic [7:0]  f_lane_used;
   logic [3:0]  f_window_write;
   logic        s_chunk;
@@ -1139,7 +1134,6 @@ module pfe_lane #(
     f_op <= s_op;
     f_pos <= s_pos;
     f_line_done <= s_line_done;
-    f_status <= s_status;
     f_lane_used <= s_lane_used;
     f_data <= lane_byte;
   end
@@ -1265,9 +1259,9 @@ module pfe_lane #(
 
   always_ff @(posedge gclk) begin
     if (line_load || end_load || replay_high_load) begin
-      out_kind <= end_load ? ((f_status == STATUS_OK) ? 2'd2 : 2'd3) : (replay_high_load ? 2'd1 : 2'd0);
+      out_kind <= end_load ? ((f_pos[1:0] == STATUS_OK) ? 2'd2 : 2'd3) : (replay_high_load ? 2'd1 : 2'd0);
       out_line <= end_load ? 6'd0 : (replay_high_load ? s_line : ((f_op == OP_LAST_LINE) ? 6'd63 : f_pos[11:6]));
-      out_status <= end_load ? {2'd0, f_status} : 4'd0;
+      out_status <= end_load ? {2'd0, f_pos[1:0]} : 4'd0;
     end
   end
 
