@@ -115,7 +115,9 @@ First review
        64 cycles.
      - high
      - Two landing registers a lane, and requests issued up to ten beats
-       ahead, which covers a read latency of 80 cycles.
+       ahead.  Ten beats are 80 cycles of a beat's round trip, of which 16
+       are the engine's own, so they cover a read latency of 64 cycles at
+       the pins (corrected by finding NP-1).
      - testbench run incompressible at the stated latency
    * - DR-12
      - A beat launched on a credit just before the switch arrives while

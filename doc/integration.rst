@@ -402,8 +402,10 @@ high it holds its credit counts at zero and discards every beat for a
 request that it accepted before ``rdat_flush`` fell.  The engine then
 grants two credits for each lane by pulses.  ``rdat_credit`` has one bit
 for each of the four lanes.  A lane keeps up to ten reads
-outstanding, so a read latency of up to 80 core cycles keeps it decoding
-at full rate.
+outstanding, which covers a read latency of 64 core cycles at the pins
+(46 ns in fast mode) at full rate, once the engine's own 16 cycles of each
+beat's round trip are counted (specification, Fixed latencies and
+throughput).
 
 Scan
 ----
