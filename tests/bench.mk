@@ -1,5 +1,7 @@
 BENCH_TOP := kerava_pfe_tb
 BENCH_SOURCES := tb/pfe_tb_pkg.sv tb/pfe_tb_dram.sv tb/pfe_tb_checker.sv tb/kerava_pfe_tb.sv
+# sign-off's bench stays at the ports, so the monitor bound to the reorder buffer macros is in these runs only
+BENCH_MONITORS := tb/pfe_tb_rob_reads.sv
 BENCH_DESIGN = $(sort $(wildcard rtl/models/*.sv)) $(filter-out rtl/models/%,$(sort $(wildcard rtl/*.sv)))
 BENCH_TESTS := workload incompressible readthrough demand_timing multi_demand errors reset clock_switch backpressure same_cycle lane_errors fill_ring
 BENCH_SEED ?= 1
@@ -9,9 +11,9 @@ BENCH_THREADS ?= 2
 
 .PHONY: bench bench-build bench-four-state $(addprefix bench-,$(BENCH_TESTS)) $(addprefix bench-four-state-,$(BENCH_TESTS))
 
-$(BENCH_BUILD)/bench.f: $(BENCH_DESIGN) $(BENCH_SOURCES)
+$(BENCH_BUILD)/bench.f: $(BENCH_DESIGN) $(BENCH_SOURCES) $(BENCH_MONITORS)
 	mkdir -p $(@D)
-	printf '%s\n' $(BENCH_DESIGN) $(BENCH_SOURCES) > $@
+	printf '%s\n' $(BENCH_DESIGN) $(BENCH_SOURCES) $(BENCH_MONITORS) > $@
 
 $(BENCH_BUILD)/obj/$(BENCH_TOP): $(BENCH_BUILD)/bench.f
 	$(VERILATOR) --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
