@@ -176,6 +176,7 @@ module kerava_pfe_tb;
   realtime switch_e0_time;
   realtime worst_switch_ns;
   int switches_done;
+  int switches_with_next;
   bit switch_queued;
   bit queued_target;
   longint quiet_until;
@@ -236,8 +237,9 @@ module kerava_pfe_tb;
               switch_target = value[0];
               switch_e0 = cycle + 1;
               switch_e0_time = $realtime;
-              $display("INFO switch toward %s taken in cycle %0d with %0d beats requested and not yet returned",
-                       value[0] ? "MCLK" : "LCLK", cycle + 1, dram.in_flight());
+              $display("INFO switch toward %s taken in cycle %0d with %0d beats requested and not yet returned, %0d of them for next pages",
+                       value[0] ? "MCLK" : "LCLK", cycle + 1, dram.in_flight(), dram.next_page_in_flight());
+              if (dram.next_page_in_flight() > 0) switches_with_next++;
             end
           end
         end
@@ -453,27 +455,52 @@ module kerava_pfe_tb;
     if (timed_fills == 0) fail("no head demand was timed for fill latency");
   endtask
 
+  // The figure is measured at the specification's design point of the read latency. Each lane's own rate is
+  // taken from one page end to the next on that lane, so it spans whole pages and their changes.
   task automatic run_incompressible();
     int first;
     int rate;
-    real page_rate;
-    int counted;
+    real figure;
+    longint first_end [LANES];
+    longint last_end [LANES];
+    int ends [LANES];
+
     first = make_pages(40, STYLE_RANDOM);
     switch_clock(1'b1);
+    dram_latency_min = DESIGN_READ_LATENCY;
+    dram_latency_max = DESIGN_READ_LATENCY;
     stg_cycles.delete();
     feed_pages(first, 40, 0);
     wait_idle();
     rate = lines_per_kcycle(256);
-    $display("FIGURE incompressible_bytes_per_cycle_per_lane %0.2f", real'(rate) * 64.0 / 1000.0 / LANES);
-    page_rate = 0.0;
-    counted = 0;
+    figure = real'(rate) * 64.0 / 1000.0 / LANES;
+    $display("FIGURE incompressible_bytes_per_cycle_per_lane %0.2f", figure);
+    if (figure < LANE_RATE_GOAL - 0.001)
+      fail($sformatf("incompressible_bytes_per_cycle_per_lane %0.2f at a read latency of %0d cycles, below the goal of %0.1f",
+                     figure, DESIGN_READ_LATENCY, LANE_RATE_GOAL));
+
+    foreach (ends[l]) ends[l] = 0;
     for (int p = first; p < first + 40; p++) begin
-      if (page_last_line[p] > page_first_read[p]) begin
-        page_rate += 4096.0 / real'(page_last_line[p] - page_first_read[p]);
-        counted++;
-      end
+      int l;
+      l = fetch_lane[p];
+      if (l < 0 || page_last_line[p] == 0) continue;
+      if (ends[l] == 0 || page_last_line[p] < first_end[l]) first_end[l] = page_last_line[p];
+      if (ends[l] == 0 || page_last_line[p] > last_end[l]) last_end[l] = page_last_line[p];
+      ends[l]++;
     end
-    if (counted > 0) $display("INFO incompressible page from first read request to line 63: %0.2f bytes per cycle, mean of %0d pages", page_rate / counted, counted);
+    for (int l = 0; l < LANES; l++) begin
+      real lane_rate;
+      if (ends[l] < 3) begin
+        fail($sformatf("lane %0d decoded only %0d incompressible pages, too few for its own rate", l, ends[l]));
+        continue;
+      end
+      lane_rate = 4096.0 * real'(ends[l] - 1) / real'(last_end[l] - first_end[l]);
+      $display("INFO lane %0d: %0d incompressible pages, %0.2f bytes per cycle from its first page end to its last", l, ends[l], lane_rate);
+      if (lane_rate < LANE_RATE_GOAL)
+        fail($sformatf("lane %0d decodes incompressible pages at %0.2f bytes per cycle, below the goal of %0.1f", l, lane_rate, LANE_RATE_GOAL));
+    end
+    dram_latency_min = 60;
+    dram_latency_max = 60;
   endtask
 
   task automatic run_readthrough();
@@ -578,6 +605,142 @@ module kerava_pfe_tb;
     for (int line = 1; line <= 30; line++) queue_demand(page_b, line, cycle);
     wait_idle();
     dram_random_pick = 1;
+    held_page_demands();
+    replays_at_switch();
+    next_page_after_start();
+    held_page_second_lane();
+  endtask
+
+  // One enabled lane. The host reads each line of the current page just after its staging write while the lane
+  // holds a next page, so replays of the old page are queued and in the crossbar as the lane switches, and the last
+  // demands arrive around the retire.
+  task automatic replays_at_switch();
+    queue_config(8'h01, 32'h0000_0001, cycle);
+    probes_active = 1;
+    for (int round = 0; round < 3; round++) begin
+      int current;
+      int held;
+      current = new_page(STYLE_MIXED, PAGE_GOOD);
+      held = new_page(STYLE_MIXED, PAGE_GOOD);
+      pages[current].probe = PROBE_READ_THROUGH;
+      queue_demand(current, 0, cycle);
+      queue_demand(held, rand_range(0, 63), cycle);
+      queue_demand(held, rand_range(0, 63), cycle + 5);
+      wait_sent();
+      wait_idle();
+      if (fetch_count[held] != 1) fail($sformatf("page %0d, held while the current page was read through, was fetched %0d times", held, fetch_count[held]));
+      $display("INFO read-through page %0d with next page %0d: %0d fetches of the read-through page", current, held, fetch_count[current]);
+    end
+    probes_active = 0;
+    queue_config(8'h01, 32'(ALL_LANES), cycle);
+    wait_sent();
+  endtask
+
+  // One enabled lane. A short page starts in the free lane and a demand for a new page follows 1 to 6 cycles later,
+  // so the new page may become the lane's next page only once the lane has started the first. With the long read
+  // latency every beat of the first page is requested long before its first beat returns.
+  task automatic next_page_after_start();
+    queue_config(8'h01, 32'h0000_0001, cycle);
+    dram_latency_min = 150;
+    dram_latency_max = 150;
+    for (int gap = 1; gap <= 6; gap++) begin
+      int first;
+      int second;
+      first = new_page(STYLE_TOKENS, PAGE_GOOD);
+      second = new_page(STYLE_TOKENS, PAGE_GOOD);
+      queue_demand(first, rand_range(0, 63), cycle);
+      queue_demand(second, rand_range(0, 63), cycle + gap);
+      queue_demand(first, 63, cycle + gap + 1);
+      wait_sent();
+      wait_idle();
+      if (fetch_count[first] != 1 || fetch_count[second] != 1 || pages[second].lane != 0)
+        fail($sformatf("pages %0d and %0d, %0d cycles apart: %0d and %0d fetches, the second on lane %0d",
+                       first, second, gap, fetch_count[first], fetch_count[second], pages[second].lane));
+    end
+    dram_latency_min = 60;
+    dram_latency_max = 60;
+    queue_config(8'h01, 32'(ALL_LANES), cycle);
+    wait_sent();
+  endtask
+
+  // Two enabled lanes, both with a page. A demand makes a new page the next page of one of them, and a second demand
+  // for it must wait for that lane rather than make it the other lane's next page too.
+  task automatic held_page_second_lane();
+    int busy [2];
+    int held;
+    int after;
+    queue_config(8'h01, 32'h0000_0003, cycle);
+    for (int l = 0; l < 2; l++) busy[l] = new_page(STYLE_RANDOM, PAGE_GOOD);
+    held = new_page(STYLE_MIXED, PAGE_GOOD);
+    after = new_page(STYLE_MIXED, PAGE_GOOD);
+    for (int l = 0; l < 2; l++) queue_demand(busy[l], 63, cycle);
+    queue_demand(held, 20, cycle + 30);
+    queue_demand(held, 40, cycle + 31);
+    queue_demand(after, 5, cycle + 32);
+    wait_sent();
+    wait_idle();
+    if (fetch_count[held] != 1) fail($sformatf("page %0d, demanded twice while held as a next page, was fetched %0d times", held, fetch_count[held]));
+    $display("INFO page %0d held as the next page of lane %0d, page %0d after it on lane %0d", held, pages[held].lane, after, pages[after].lane);
+    queue_config(8'h01, 32'(ALL_LANES), cycle);
+    wait_sent();
+  endtask
+
+  // One enabled lane. The demand that makes a page the lane's next page becomes the head of the fill order once the
+  // current page's fill leaves, and later demands for the held page, with one for the current page behind them, wait
+  // in intake until the lane starts it. The two pages differ, so a line of the current page that takes the held
+  // demand's place shows in the data. In the last case the held demand is alone.
+  task automatic held_page_demands();
+    localparam int HELD_LINES [5] = '{0, 1, 9, 40, 40};
+    int late_decided;
+
+    late_decided = 0;
+    worst_fill_latency = 0;
+    queue_config(8'h01, 32'h0000_0001, cycle);
+    foreach (HELD_LINES[v]) begin
+      int current;
+      int held;
+      bit alone;
+      bit [11:0] held_tag;
+      bit [11:0] later_tag;
+      longint current_end;
+
+      alone = v == $size(HELD_LINES) - 1;
+      current = new_page(STYLE_MIXED, PAGE_GOOD);
+      held = new_page(STYLE_MIXED, PAGE_GOOD);
+      queue_demand(current, 63, cycle);
+      held_tag = next_tag;
+      queue_demand(held, HELD_LINES[v], cycle);
+      later_tag = next_tag;
+      if (!alone) begin
+        queue_demand(held, HELD_LINES[v], cycle + 20);
+        queue_demand(held, 0, cycle + 20);
+        queue_demand(held, 63, cycle + 21);
+        queue_demand(current, 10, cycle + 22);
+      end
+
+      // the current page is fetched again for the last demand, so its first end is taken now
+      wait_sent();
+      while (page_last_line[current] == 0 && accepted.size() > 0) @(posedge core_clock);
+      current_end = page_last_line[current];
+      wait_idle();
+
+      if (fetch_count[held] != 1) fail($sformatf("page %0d, demanded while held as a next page, was fetched %0d times", held, fetch_count[held]));
+      if (pages[held].lane != 0) fail($sformatf("page %0d went to lane %0d, not lane 0 as its next page", held, pages[held].lane));
+      if (!alone && accept_cycle_of_tag(later_tag) + 20 < current_end) late_decided++;
+      if (!latency_by_tag.exists(held_tag)) begin
+        fail($sformatf("the held demand for line %0d of page %0d was not timed at the head of the fill order", HELD_LINES[v], held));
+      end else begin
+        $display("INFO held demand for line %0d of the next page, %0s: head fill latency %0d cycles",
+                 HELD_LINES[v], alone ? "alone" : "with later demands", latency_by_tag[held_tag]);
+        check_head_latency(latency_by_tag[held_tag]);
+      end
+    end
+    $display("INFO worst head fill latency with held demands: %0d cycles", worst_fill_latency);
+    if (late_decided < $size(HELD_LINES) - 1)
+      fail($sformatf("only %0d of %0d later demands for a held page were accepted well before the current page ended",
+                     late_decided, $size(HELD_LINES) - 1));
+    queue_config(8'h01, 32'(ALL_LANES), cycle);
+    wait_sent();
   endtask
 
   task automatic run_errors();
@@ -628,6 +791,157 @@ module kerava_pfe_tb;
     end
     wait_idle();
     foreach (kinds[k]) if (!error_fills_by_fault.exists(kinds[k])) fail($sformatf("no fill with error status for a %s page", kinds[k].name()));
+    next_page_errors();
+  endtask
+
+  // a decode-error page whose error lies in line `from` or later
+  function automatic int late_decode_error(int from);
+    int p;
+    for (int tries = 0; tries < 20; tries++) begin
+      p = new_page(STYLE_MIXED, PAGE_OFFSET_ZERO, 0, from);
+      if (pages[p].error_line >= from) return p;
+    end
+    $fatal(1, "BENCH FAIL no page with a decode error in line %0d or later", from);
+    return p;
+  endfunction
+
+  // a decode-error page whose bad offset lies in its first beat
+  function automatic int first_beat_decode_error();
+    int p;
+    for (int tries = 0; tries < 40; tries++) begin
+      p = new_page(STYLE_MIXED, PAGE_OFFSET_ZERO, 0, 0);
+      if (pages[p].hold_beat == 0) return p;
+    end
+    $fatal(1, "BENCH FAIL no page with a decode error in its first beat");
+    return p;
+  endfunction
+
+  // One enabled lane, so the second page of each pair is the lane's next page. Rounds 0 to 3: an error late in the
+  // current page comes with the next page's beats in flight, an early one with the current page's own beats still
+  // to issue. Rounds 4 to 6: a bad beat of the next page, by rdat_error or by a wrong beat number, arrives while the
+  // current page decodes. Rounds 7 and 8: the current page fails on its first beat with the next beats landed.
+  // Rounds 9 to 12: a next page without beats follows a short page that failed while the memory held its last beats
+  // back until the page after had begun, or follows a good page, or takes a free lane, and a good page follows it.
+  task automatic next_page_errors();
+    int current;
+    int next;
+    int last;
+    longint evidence;
+
+    queue_config(8'h01, 32'h0000_0001, cycle);
+    for (int round = 0; round < 13; round++) begin
+      last = -1;
+      case (round)
+        0: begin
+          current = late_decode_error(56);
+          next = new_page(STYLE_MIXED, PAGE_GOOD);
+        end
+        1: begin
+          current = new_page(STYLE_MIXED, PAGE_OFFSET_ZERO, 0, 8);
+          next = new_page(STYLE_MIXED, PAGE_GOOD);
+        end
+        2: begin
+          current = new_page(STYLE_RANDOM, PAGE_READ_ERROR);
+          set_error_beat(current, page_beats(current) - 2);
+          next = new_page(STYLE_MIXED, PAGE_GOOD);
+        end
+        3: begin
+          current = new_page(STYLE_RANDOM, PAGE_READ_ERROR);
+          set_error_beat(current, 3);
+          next = new_page(STYLE_MIXED, PAGE_GOOD);
+        end
+        4, 5, 6: begin
+          current = new_page(STYLE_TOKENS, PAGE_GOOD, PAGE_BYTES);
+          next = new_page(STYLE_MIXED, PAGE_READ_ERROR);
+          set_error_beat(next, round == 6 ? 0 : 1);
+          pages[next].tag_error = round == 5;
+        end
+        7: begin
+          current = first_beat_decode_error();
+          next = new_page(STYLE_MIXED, PAGE_GOOD);
+        end
+        8: begin
+          current = new_page(STYLE_MIXED, PAGE_READ_ERROR);
+          set_error_beat(current, 0);
+          next = new_page(STYLE_MIXED, PAGE_GOOD);
+        end
+        9, 10: begin
+          current = new_page(STYLE_TOKENS, PAGE_OFFSET_ZERO, 0, 1);
+          pages[current].hold_cycles = 800;
+          next = new_page(STYLE_MIXED, round == 9 ? PAGE_CLEN_ZERO : PAGE_CLEN_BIG);
+          last = new_page(STYLE_MIXED, PAGE_GOOD);
+        end
+        11: begin
+          current = new_page(STYLE_MIXED, PAGE_GOOD);
+          next = new_page(STYLE_MIXED, PAGE_CLEN_ZERO);
+          last = new_page(STYLE_MIXED, PAGE_GOOD);
+        end
+        default: begin
+          current = new_page(STYLE_MIXED, PAGE_CLEN_ZERO);
+          next = new_page(STYLE_MIXED, PAGE_GOOD);
+        end
+      endcase
+      if (round >= 9) begin
+        dram_latency_min = DESIGN_READ_LATENCY;
+        dram_latency_max = DESIGN_READ_LATENCY;
+      end
+
+      queue_demand(current, 63, cycle);
+      queue_demand(current, edge_line(current), cycle);
+      queue_demand(next, edge_line(next), cycle);
+      queue_demand(current, 0, cycle);
+      queue_demand(next, 63, cycle + 20);
+      if (last >= 0) queue_demand(last, rand_range(0, 63), cycle + 20);
+      wait_sent();
+
+      // once the current page has ended the lane holds the next one, so the page is fetched again
+      if (round < 4 && pages[current].fault != PAGE_GOOD) begin
+        wait_error_found(current);
+        if (round == 0) evidence = line_stg_cycle[current][pages[current].error_line - 1];
+        queue_demand(current, edge_line(current), cycle + 30);
+        queue_demand(current, 0, cycle + 30);
+      end
+      if (round >= 4 && round <= 6) begin
+        while (page_last_line[current] == 0 && accepted.size() > 0) @(posedge core_clock);
+        evidence = page_last_line[current];
+      end
+      wait_idle();
+      dram_latency_min = 60;
+      dram_latency_max = 60;
+
+      $display("INFO round %0d: page %0d (%0s) then page %0d (%0s), the first page's requests %0s",
+               round, current, pages[current].fault.name(), next, pages[next].fault.name(), stream_cut[current] ? "cut short" : "complete");
+      if (pages[next].lane >= 0 && pages[next].lane != 0) fail($sformatf("page %0d went to lane %0d, not lane 0", next, pages[next].lane));
+      if (last >= 0 && pages[last].lane != 0) fail($sformatf("page %0d went to lane %0d, not lane 0", last, pages[last].lane));
+      case (round)
+        0: if (page_first_read[next] >= evidence)
+             fail($sformatf("page %0d was first requested after page %0d wrote its last line before the error", next, current));
+        1, 3: if (!stream_cut[current])
+                fail($sformatf("page %0d ended in error only after all its beats were requested", current));
+        2: if (page_first_read[next] >= error_launch_cycle[current])
+             fail($sformatf("page %0d was first requested after the read error of page %0d returned", next, current));
+        4, 5, 6: if (!error_launched[next] || error_launch_cycle[next] >= evidence)
+                   fail($sformatf("the read error of page %0d returned after page %0d had ended", next, current));
+        9, 10: if (pages[current].hold_release < 0 || page_first_read[last] >= pages[current].hold_release)
+                 fail($sformatf("page %0d was not requested while the held beats of page %0d were still out", last, current));
+        default: ;
+      endcase
+    end
+
+    // every dropped beat returned its space, so the lane again keeps ten beats requested
+    dram_latency_min = 150;
+    dram_latency_max = 150;
+    foreach (dram.most_ahead[l]) dram.most_ahead[l] = 0;
+    current = new_page(STYLE_RANDOM, PAGE_GOOD);
+    queue_demand(current, 0, cycle);
+    wait_idle();
+    $display("INFO lane 0 kept %0d beats requested after the error rounds", dram.most_ahead[0]);
+    if (dram.most_ahead[0] != LANE_BEATS_AHEAD)
+      fail($sformatf("lane 0 kept at most %0d beats requested after the error rounds, not %0d", dram.most_ahead[0], LANE_BEATS_AHEAD));
+    dram_latency_min = 60;
+    dram_latency_max = 60;
+    queue_config(8'h01, 32'(ALL_LANES), cycle);
+    wait_sent();
   endtask
 
   task automatic run_reset();
@@ -668,6 +982,55 @@ module kerava_pfe_tb;
     switch_clock(1'b1);
     feed_pages(first + 41, 19, 2);
     wait_idle();
+    reset_with_next_pages();
+  endtask
+
+  // Every lane holds a next page whose beats are requested, and the read latency is long enough that those beats
+  // would return after the reset. The first request after it names a page that was a next page before it. The
+  // reset falls on LCLK, because the bench's core clock follows clksw_sel, which returns to LCLK in reset.
+  task automatic reset_with_next_pages();
+    int current [LANES];
+    int held [LANES];
+    int waiting;
+    longint start;
+
+    switch_clock(1'b0);
+    for (int l = 0; l < LANES; l++) current[l] = new_page(STYLE_TOKENS, PAGE_GOOD);
+    for (int l = 0; l < LANES; l++) held[l] = new_page(STYLE_MIXED, PAGE_GOOD);
+    dram_latency_min = 150;
+    dram_latency_max = 300;
+    for (int l = 0; l < LANES; l++) queue_demand(current[l], 63, cycle);
+    for (int l = 0; l < LANES; l++) queue_demand(held[l], rand_range(0, 63), cycle);
+    wait_sent();
+    start = cycle;
+    while (dram.next_page_in_flight() < 2 * LANES && cycle - start < 2000) @(posedge core_clock);
+    waiting = dram.next_page_in_flight();
+    if (waiting < 2 * LANES) fail($sformatf("only %0d beats of next pages in flight before the reset", waiting));
+
+    // rst_n falls just before an edge at which the memory launches a beat
+    start = cycle;
+    do begin
+      @(posedge core_clock);
+      #(DRIVE_DELAY_NS + 0.01);
+    end while (!dram.beat_due() && cycle - start < 1000);
+    #(0.2);
+    reset_assert();
+    $display("INFO %0d of the beats in flight at the reset belong to next pages", waiting);
+    repeat (10) @(posedge lclk);
+    queue_demand(held[2], 0, 0);
+    queue_demand(current[2], 40, 0);
+    queue_demand(held[0], 63, 0);
+    #(0.17);
+    reset_release();
+    run_cycles(26);
+    if (first_send_cycle != first_ready_cycle + 2)
+      fail($sformatf("first request after reset in cycle %0d, req_ready first high in cycle %0d", first_send_cycle, first_ready_cycle));
+    wait_idle();
+    if (fetch_count[held[2]] != 1) fail($sformatf("page %0d fetched %0d times after the reset, expected once", held[2], fetch_count[held[2]]));
+    $display("INFO %0d beats launched after rst_n fell, before the memory saw rdat_flush", dram.beats_in_reset);
+    if (dram.beats_in_reset == 0) fail("no beat was launched between rst_n falling and rdat_flush rising");
+    dram_latency_min = 60;
+    dram_latency_max = 60;
   endtask
 
   task automatic run_clock_switch();
@@ -723,12 +1086,36 @@ module kerava_pfe_tb;
     wait_idle();
     $display("INFO %0d clock switches, the longest %0.3f ns from e0 to clksw_busy falling", switches_done, worst_switch_ns);
     if (switches_done < 6) fail($sformatf("only %0d clock switches completed", switches_done));
+    switch_behind_held_page();
+    $display("INFO %0d clock switches taken with beats of next pages in flight", switches_with_next);
+    if (switches_with_next < 3) fail($sformatf("only %0d clock switches taken with beats of next pages in flight", switches_with_next));
+  endtask
+
+  // Every lane has a page, a demand makes a new page lane 0's next page and a second demand for it waits in intake.
+  // A CLOCK_SELECT right behind them must still raise clksw_busy in e0 + 2 and end within 8 LCLK cycles.
+  task automatic switch_behind_held_page();
+    for (int round = 0; round < 2; round++) begin
+      int first;
+      longint start;
+      first = make_pages(LANES + 1, STYLE_RANDOM);
+      for (int i = 0; i < LANES; i++) queue_demand(first + i, 63, cycle);
+      queue_demand(first + LANES, 5, cycle + 30);
+      queue_demand(first + LANES, 40, cycle + 30);
+      queue_config(8'h00, 32'(round), cycle + 30);
+      start = cycle;
+      while (request_queue.size() > 0 && cycle - start < 2000) @(posedge core_clock);
+      run_cycles(4);
+      while ((switch_active || clksw_busy === 1'b1) && cycle - start < 2000) @(posedge core_clock);
+      if (clksw_sel !== 1'(round)) fail($sformatf("clksw_sel %b after a CLOCK_SELECT of %0d behind a held page's demand", clksw_sel, round));
+      wait_idle();
+    end
   endtask
 
   task automatic run_backpressure();
     int first;
     first = make_pages(48, STYLE_MIXED);
     switch_clock(1'b1);
+    every_entry_taken();
     stg_ready_pct = 70;
     fill_ready_pct = 60;
     rdreq_ready_pct = 75;
@@ -761,6 +1148,49 @@ module kerava_pfe_tb;
     stg_ready_pct = 100;
     fill_ready_pct = 100;
     rdreq_ready_pct = 100;
+  endtask
+
+  // Twelve new pages at once: four take the lanes, four more their next-page entries, and the demand for the ninth
+  // waits in intake's decision stage. Until a lane's page ends, only the six-entry queue may take requests behind it.
+  // Later demands for the held pages wait for them.
+  task automatic every_entry_taken();
+    int first;
+    int behind;
+    int requested;
+    longint ninth_accept;
+    longint first_end;
+
+    first = make_pages(12, STYLE_RANDOM);
+    for (int i = 0; i < 12; i++) queue_demand(first + i, rand_range(0, 63), cycle);
+    for (int i = 0; i < 2 * LANES; i++) queue_demand(first + LANES + i % LANES, rand_range(0, 63), cycle);
+    for (int i = 0; i < 30; i++) queue_demand(first + i % LANES, rand_range(0, 63), cycle);
+
+    // the lanes' first pages are fetched again later, so their end and the pages requested by then are taken now
+    first_end = 0;
+    requested = 0;
+    while (first_end == 0 && accepted.size() + request_queue.size() > 0) begin
+      @(posedge core_clock);
+      for (int i = 0; i < LANES; i++) if (page_last_line[first + i] > 0) first_end = page_last_line[first + i];
+    end
+    if (first_end == 0) fail("none of the lanes' first pages ended");
+    for (int i = 0; i < 12; i++) if (fetch_count[first + i] > 0 && page_first_read[first + i] < first_end) requested++;
+    wait_sent();
+    wait_idle();
+
+    ninth_accept = accepted_cycle_of(first + 2 * LANES);
+    behind = 0;
+    foreach (demand_log[i]) if (demand_log[i].accept_cycle > ninth_accept && demand_log[i].accept_cycle <= first_end - 8) behind++;
+    $display("INFO %0d pages requested before the first page ended, %0d requests taken behind the ninth page's demand meanwhile",
+             requested, behind);
+    if (requested != 2 * LANES)
+      fail($sformatf("%0d pages requested before the first of the lanes' pages ended, expected %0d", requested, 2 * LANES));
+    if (behind > 6) fail($sformatf("%0d requests taken behind a demand that waits for a next-page entry, more than the queue's 6", behind));
+    for (int i = 0; i < 2 * LANES; i++)
+      if (pages[first + i].lane != i % LANES) fail($sformatf("page %0d went to lane %0d, expected lane %0d", first + i, pages[first + i].lane, i % LANES));
+
+    // later demands for a held page wait for it, and start it nowhere else
+    for (int i = LANES; i < 2 * LANES; i++)
+      if (fetch_count[first + i] != 1) fail($sformatf("page %0d, demanded again while held as a next page, was fetched %0d times", first + i, fetch_count[first + i]));
   endtask
 
   task automatic run_same_cycle();
@@ -1017,6 +1447,11 @@ module kerava_pfe_tb;
     return -1;
   endfunction
 
+  function automatic longint accept_cycle_of_tag(bit [11:0] tag);
+    for (int i = demand_log.size() - 1; i >= 0; i--) if (demand_log[i].tag == tag) return demand_log[i].accept_cycle;
+    return 0;
+  endfunction
+
   function automatic longint accepted_cycle_of(int p);
     foreach (demand_log[i]) if (demand_log[i].page == p) return demand_log[i].accept_cycle;
     return 0;
@@ -1056,6 +1491,7 @@ module kerava_pfe_tb;
     switch_e0_time = 0;
     worst_switch_ns = 0;
     switches_done = 0;
+    switches_with_next = 0;
     switch_queued = 0;
     queued_target = 0;
     quiet_until = -1;

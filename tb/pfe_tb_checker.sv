@@ -25,6 +25,8 @@ module pfe_tb_checker
   longint fill_low_cycle;
   int error_fill_line [MAX_PAGES];
   longint error_seen_cycle [MAX_PAGES];
+  int lane_writing [LANES];
+  int lane_writing_seq [LANES];
 
   initial begin
     stg_ready = 1'b1;
@@ -35,6 +37,7 @@ module pfe_tb_checker
     fill_low_cycle = -100;
     foreach (error_fill_line[p]) error_fill_line[p] = 64;
     foreach (error_seen_cycle[p]) error_seen_cycle[p] = 0;
+    foreach (lane_writing[l]) lane_writing[l] = -1;
   end
 
   function automatic bit decode_fault(int p);
@@ -77,11 +80,22 @@ module pfe_tb_checker
     line_stg_cycle[p][line] = cycle;
     if (line == 0) begin
       close_sequence(p);
+
+      // a lane writes its pages one after the other, so the page it wrote before this one is complete
+      if (fetch_lane[p] >= 0) begin
+        int older;
+        older = lane_writing[fetch_lane[p]];
+        if (older >= 0 && older != p && seq_open[older] && seq_count[older] == lane_writing_seq[fetch_lane[p]]) close_sequence(older);
+      end
       if (seq_count[p] >= fetch_count[p]) begin
         fail($sformatf("page %0d written to staging again without a new fetch (%0d writes of line 0, %0d fetches)",
                        p, seq_count[p] + 1, fetch_count[p]));
       end
       seq_count[p]++;
+      if (fetch_lane[p] >= 0) begin
+        lane_writing[fetch_lane[p]] = p;
+        lane_writing_seq[fetch_lane[p]] = seq_count[p];
+      end
       seq_fetch[p] = fetch_count[p];
       next_line[p] = 0;
       seq_open[p] = 1;
@@ -164,6 +178,9 @@ module pfe_tb_checker
         // the lane cannot be freed before every beat it requested has returned
         held = pages[p].hold_requested && (pages[p].hold_release < 0 || head.accept_cycle <= pages[p].hold_release);
         must_error = (before_error || held) && error_launched[p] && line >= pages[p].bound_line;
+
+        // the page was retired while the demand waited in intake, and a new fetch decoded the line again
+        if (fetch_count[p] >= 2 && line_stg_cycle[p][line] > error_launch_cycle[p]) must_error = 0;
         if (fill_status === 4'd2) begin
           error_fills++;
           error_fills_by_fault[pages[p].fault] = 1;
@@ -199,9 +216,11 @@ module pfe_tb_checker
       end
     endcase
 
+    if (fill_status === 4'd0) good_fills++;
     if (head.timed && fill_low_cycle < head.stg_cycle - 2) begin
       int latency;
       latency = int'(cycle - head.stg_cycle) + DECODE_TO_STAGING;
+      latency_by_tag[head.tag] = latency;
       timed_fills++;
       if (latency > worst_fill_latency) worst_fill_latency = latency;
     end
@@ -211,6 +230,7 @@ module pfe_tb_checker
     if (clksw_busy === 1'b1) busy_recent = 3;
     else if (busy_recent > 0) busy_recent--;
 
+    if (!monitor) foreach (lane_writing[l]) lane_writing[l] = -1;
     if (monitor) begin
       if ($isunknown({stg_valid, fill_valid}))
         fail($sformatf("unknown valid: stg_valid %b fill_valid %b", stg_valid, fill_valid));

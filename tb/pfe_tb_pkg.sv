@@ -21,6 +21,13 @@ package pfe_tb_pkg;
   localparam int DECODE_TO_STAGING = 4;
   localparam int HEAD_FILL_LIMIT = 8;
 
+  // the specification's Fixed latencies and throughput: the read latency of the design point and the per-lane goal
+  localparam int DESIGN_READ_LATENCY = 64;
+  localparam real LANE_RATE_GOAL = 7.2;
+
+  // requests that a lane may have outstanding, over both of its pages
+  localparam int LANE_BEATS_AHEAD = 10;
+
   localparam bit [45:0] CADDR_BASE = 46'h2d5a_1200_0000;
   localparam bit [39:0] FRAME_BASE = 40'ha5_3c00_0000;
 
@@ -53,6 +60,7 @@ package pfe_tb_pkg;
     fault_t fault;
     int error_line;
     int error_beat;
+    bit tag_error;
     int bound_line;
     int probe;
     int extra_latency;
@@ -110,6 +118,8 @@ package pfe_tb_pkg;
   longint page_first_read [MAX_PAGES];
   longint page_last_line [MAX_PAGES];
   int page_by_frame [bit [39:0]];
+  int fetch_lane [MAX_PAGES];
+  bit prefetched [MAX_PAGES];
 
   // run state
   longint cycle;
@@ -131,6 +141,9 @@ package pfe_tb_pkg;
   int credit_pulses;
   bit page_demanded [MAX_PAGES];
   longint fill_cycle_by_tag [bit [11:0]];
+  int latency_by_tag [bit [11:0]];
+  int good_fills;
+  bit stream_cut [MAX_PAGES];
   demand_t probe_log [$];
   bit error_fills_by_fault [int];
   bit [3:0] error_fills_by_lane [LANES];
@@ -434,7 +447,7 @@ package pfe_tb_pkg;
     return -1;
   endfunction
 
-  function automatic int new_page(style_t style, fault_t fault, int short_until = 0);
+  function automatic int new_page(style_t style, fault_t fault, int short_until = 0, int error_from = -1);
     int p;
     int length;
     int s;
@@ -488,6 +501,7 @@ package pfe_tb_pkg;
     pages[p].frame = FRAME_BASE + 40'(p) * 40'h1_0003;
     pages[p].error_line = 64;
     pages[p].error_beat = -1;
+    pages[p].tag_error = 0;
     pages[p].bound_line = 64;
     pages[p].probe = PROBE_NONE;
     pages[p].extra_latency = 0;
@@ -500,7 +514,7 @@ package pfe_tb_pkg;
 
     case (fault)
       PAGE_OFFSET_ZERO, PAGE_OFFSET_FAR, PAGE_TRUNCATED: begin
-        s = pick_sequence(rand_range(8, 40));
+        s = pick_sequence(error_from >= 0 ? error_from : rand_range(8, 40));
         if (s < 0) s = pick_sequence(1);
         if (s < 0) $fatal(1, "BENCH FAIL no sequence fits the error case of page %0d", p);
         if (fault == PAGE_TRUNCATED) begin
@@ -562,6 +576,16 @@ package pfe_tb_pkg;
   function automatic int page_beats(int p);
     if (pages[p].clen <= 0 || pages[p].clen > MAX_CLEN) return PAGE_BEATS;
     return (pages[p].clen + 63) / 64;
+  endfunction
+
+  // moves a read-error page's bad beat, and the first line that needs it
+  function automatic void set_error_beat(int p, int beat);
+    int error_at;
+    if (pages[p].fault != PAGE_READ_ERROR || beat >= page_beats(p)) $fatal(1, "BENCH FAIL page %0d cannot take a read error in beat %0d", p, beat);
+    void'(decode_stream(p, pages[p].clen, error_at));
+    pages[p].error_beat = beat;
+    pages[p].hold_beat = beat;
+    pages[p].bound_line = beat_bound[beat] / 64;
   endfunction
 
   function automatic bit [511:0] line_of(int p, int line);
@@ -652,6 +676,8 @@ package pfe_tb_pkg;
     dram_random_pick = 1;
     credit_pulses = 0;
     fill_cycle_by_tag.delete();
+    latency_by_tag.delete();
+    good_fills = 0;
     probe_log.delete();
     error_fills_by_fault.delete();
     foreach (error_fills_by_lane[l]) error_fills_by_lane[l] = '0;
@@ -666,6 +692,9 @@ package pfe_tb_pkg;
     for (int p = 0; p < MAX_PAGES; p++) begin
       page_first_read[p] = 0;
       page_last_line[p] = 0;
+      fetch_lane[p] = -1;
+      prefetched[p] = 0;
+      stream_cut[p] = 0;
       error_launch_cycle[p] = 0;
       for (int line = 0; line < 64; line++) line_stg_cycle[p][line] = 0;
     end
