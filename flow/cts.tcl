@@ -88,6 +88,37 @@ foreach port $source_clock_ports {
   puts "cts: $port drives its [llength $leaves] clock pins directly, [llength $buffers] buffers removed"
 }
 
+# sign-off wants a buffer between a clock port and its registers, so the switch's synchronizers and the reset
+# synchronizer share one per port; the switch's gates stay on the port
+set port_buffer_master [[ord::get_db] findMaster $port_clock_buffer]
+foreach port $source_clock_ports {
+  set port_net [[$block findBTerm $port] getNet]
+  set registers [lmap pin [$port_net getITerms] {
+    if {![string match *DFF* [[[$pin getInst] getMaster] getName]] && ![string match SDF* [[[$pin getInst] getMaster] getName]]} continue
+    set pin
+  }]
+  if {[llength $registers] == 0} continue
+  set buffer [odb::dbInst_create $block $port_buffer_master ${port}_register_buffer]
+  set net [odb::dbNet_create $block ${port}_registers]
+  $net setSigType CLOCK
+  set x 0
+  set y 0
+  foreach pin $registers {
+    lassign [[$pin getInst] getLocation] pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+    $pin disconnect
+    $pin connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]
+  $buffer setPlacementStatus PLACED
+  puts "cts: $port reaches its [llength $registers] registers through ${port}_register_buffer"
+}
+global_connect
+detailed_placement
+
 # each memory clock pin gets a strong buffer of its own beside it, since its 25 fF would slow a common leaf
 proc arrival {inst pin} {
   get_property [get_pins [$inst getName]/$pin] arrival_max_rise
@@ -103,7 +134,10 @@ set count 0
 set macro_buffers {}
 foreach entry $macro_clocks {
   lassign $entry pin root
-  set candidates [tree_buffers $root]
+  set candidates [lmap candidate [tree_buffers $root] {
+    if {[[$candidate getMaster] getName] ni $macro_clock_drivers} continue
+    set candidate
+  }]
   if {[llength $candidates] == 0} {
     error "cts: no tree below [$root getName] for [[$pin getInst] getName]"
   }
@@ -125,10 +159,22 @@ detailed_placement
 
 # first from the nearest buffer of the tree, to measure what the new buffer and its wire add; then from the buffer
 # nearby whose arrival, with that added, comes closest to the aim
+set share [dict create]
+proc shared {share candidate} {
+  expr {[dict exists $share [$candidate getName]] ? [dict get $share [$candidate getName]] : 0}
+}
 foreach entry $macro_buffers {
   lassign $entry buffer pin candidates
-  set nearest [lindex [lsort -integer -index 1 [lmap candidate $candidates { list $candidate [distance $candidate $buffer] }]] 0 0]
+  set free [lmap candidate $candidates {
+    if {[shared $share $candidate] >= $macro_clock_share} continue
+    list $candidate [distance $candidate $buffer]
+  }]
+  if {[llength $free] == 0} {
+    error "cts: every strong tree buffer for [[$pin getInst] getName] feeds $macro_clock_share memory buffers"
+  }
+  set nearest [lindex [lsort -integer -index 1 $free] 0 0]
   [$buffer findITerm A] connect [[$nearest findITerm Y] getNet]
+  dict incr share [$nearest getName]
 }
 estimate_parasitics -placement
 set register_pins [all_registers -edge_triggered -clock_pins]
@@ -155,6 +201,7 @@ for {set round 1} {$round <= $macro_clock_rounds} {incr round} {
     set best ""
     foreach candidate $candidates {
       if {[distance $candidate $buffer] > $macro_clock_reach * $dbu} continue
+      if {$candidate ne [$source getInst] && [shared $share $candidate] >= $macro_clock_share} continue
       set error [expr {abs([arrival $candidate Y] + $added - $target)}]
       if {$best eq "" || $error < $best_error} {
         set best $candidate
@@ -164,6 +211,8 @@ for {set round 1} {$round <= $macro_clock_rounds} {incr round} {
     if {$best ne "" && $best ne [$source getInst]} {
       [$buffer findITerm A] disconnect
       [$buffer findITerm A] connect [[$best findITerm Y] getNet]
+      dict incr share [[$source getInst] getName] -1
+      dict incr share [$best getName]
       incr moved
     }
   }

@@ -75,10 +75,15 @@ set clock_max_slew 55
 # every clock gate drives a tree of its own, and the x1 gate adds 15 ps to each of the three gates on the deepest way
 set clock_gate_master ICGx3_ASAP7_75t_SL
 set source_clock_ports {mclk lclk tclk}
+set port_clock_buffer BUFx4_ASAP7_75t_SL
 set switch_cells {u_clock_switch.u_clock_join OR2x2_ASAP7_75t_SL u_clock_switch.u_core_clock_mux AO22x2_ASAP7_75t_SL}
 set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 set macro_clock_reach 80
+# a tree buffer feeds at most two memory buffers, and only a strong one feeds any: seven on one BUFx4 left the
+# registers behind it 50 ps late (route-15)
+set macro_clock_share 2
+set macro_clock_drivers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set macro_clock_rounds 4
 set macro_clock_tolerance 5
 set macro_clock_pad BUFx2_ASAP7_75t_SL
