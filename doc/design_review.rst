@@ -176,9 +176,12 @@ First review
        and four lanes produce at most 500 staging lines per 1,000 cycles
        against the required 900.
      - high
-     - None in this implementation, open.  The next-page entry of
-       second-review case 4 is the planned fix for the gap between pages.
-     - workload figure ``lines_per_kcycle`` of 289 (commit ad8aeb9)
+     - The sustained rate is stated per lane, as the requirements state
+       it: 7.2 bytes a cycle on incompressible pages, page changes
+       included.  The next-page entry of second-review case 4 closes the
+       gap between pages (see Next-page entry review).
+     - testbench run incompressible, 7.63 bytes a cycle per lane at a read
+       latency of 64 cycles (commit 739ecf1), against 6.45 before the entry
    * - DR-19
      - Under ``test_mode`` the core runs on LCLK, but ``clksw_sel`` kept
        showing MCLK when the engine had been on MCLK, and the engine would
@@ -229,12 +232,11 @@ interface specification.
    * - 4
      - A lane is idle for a DRAM read latency between pages, so 900 lines
        per kcycle are out of reach.
-     - still open
-     - Not fixed in this implementation.  The planned fix is a next-page
-       entry per lane that fetches the next page's first beats while the
-       current page decodes.
-     - workload figure ``lines_per_kcycle`` of 289 at four lanes (commit
-       ad8aeb9), see DR-18
+     - fixed
+     - A next-page entry per lane fetches the next page's first beats
+       while the current page decodes (commit 9d95455).
+     - testbench run incompressible (see DR-18 and the next-page entry
+       review)
    * - 5
      - The head demand's line has no priority in the crossbar and can wait
        behind staging-only lines at every merge.
@@ -260,3 +262,126 @@ changes no unit boundary, and intake counts the held demand against
 ``req_ready``.  The change of ``LANES`` from the planned 8 to 4 and the
 smaller lane changed no unit boundary either, and DR-17 and DR-18 record
 them.
+
+Next-page entry review
+----------------------
+
+The next-page entry changes who owns a lane and a beat, so its
+specification was reviewed in the same way before its RTL, against the
+requirements and the changed specification alone.  The review worked 34
+cases through it and found the ten faults below.  The fill-order model,
+extended with the entry, found two more (C13 and C14, specification, Model
+checking).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - NP-1
+     - A beat holds one of the lane's ten window places from its request
+       until it has left the lane, which is the read latency plus 16 of
+       the engine's own cycles.  At the stated 80 cycles an incompressible
+       page takes at least 598 cycles, 6.85 bytes a cycle against 7.2.
+     - high
+     - The window stays at ten beats, as the landing registers and FIFO
+       hold.  The design point is restated as a read latency of 64 cycles
+       at the pins (46 ns in fast mode), and the rate above it is stated.
+       The credit now returns as a beat's first word enters the FIFO, and
+       the space as its last word leaves it.
+     - testbench run incompressible at 64 cycles, which fails below 7.2
+       bytes a cycle per lane: 7.63 (commit 739ecf1)
+   * - NP-2
+     - A page without beats (``clen`` of 0 or above 4352) never has a first
+       beat, so fetch would never begin the page after it, or would mark a
+       late beat of the page before as that page's first.
+     - high
+     - A page without beats opens no boundary and leaves fetch's count of
+       the last page with beats as it was.
+     - testbench run errors (model cases C14, C18 and C23); lane unit
+       testbench
+   * - NP-3
+     - A demand waiting in the decision stage for a page held as a next
+       page holds every request behind it, and a ``CLOCK_SELECT`` behind it
+       would miss the switch's bound of 8 LCLK cycles.
+     - high
+     - ``CLOCK_SELECT`` is taken from the port flop and never waits in the
+       queue.  A ``LANE_ENABLE`` that disables every lane while a new page
+       waits is a host fault, which the interface specification forbids.
+     - testbench run clock_switch, with ``CLOCK_SELECT`` right behind a
+       second demand for a held page
+   * - NP-4
+     - The lowest-numbered busy lane took every next page, though it may
+       end last, and a second demand for a held page then stalls intake
+       while other lanes are free.
+     - medium
+     - A next page goes to the lane whose current page became current
+       first.  The stall of intake behind a second demand for a held page
+       is kept and its cost is stated in the specification.
+     - testbench runs backpressure and multi_demand (C34)
+   * - NP-5
+     - After a staging stall the lane could start the next page and finish
+       its line 0 before the switch lets it out, and the held head demand
+       would fill 10 to 12 cycles after its last byte.
+     - medium
+     - The lane withholds the chunk that would complete a line of the new
+       page, not the finished line, until the switch, so the head latency
+       of 8 cycles holds.
+     - testbench run multi_demand, held demands at the head of the fill
+       order (C20, C21)
+   * - NP-6
+     - Nothing ordered the first read request after reset against the fall
+       of ``rdat_flush``, and a beat launched as ``rst_n`` falls could earn
+       a credit after the release.
+     - medium
+     - No read request and no credit while ``rdat_flush`` is high, which
+       fetch asserts, and a beat that arrives while it is high is dropped
+       without a credit.
+     - testbench run reset, with a beat launched as ``rst_n`` falls and a
+       request for a former next page first after the reset
+   * - NP-7
+     - A read tag with a wrong lane field sends the beat to another lane,
+       whose credits then overrun.
+     - medium
+     - The interface requires the sender to return the lane field of the
+       request.  Only the beat field and ``rdat_error`` are checked.
+     - none at the ports, since such a beat is outside the interface; the
+       testbench's wrong-tag cases change the beat field only
+   * - NP-8
+     - Whether the held demand's slot counts as a slot waiting on the lane
+       was not said.  If it did, the switch would never fire.
+     - low
+     - The held demand's slot stays free in the reorder buffer until the
+       switch, so it never waits on the lane.
+     - testbench run multi_demand, a held demand at the head with no other
+       fill outstanding
+   * - NP-9
+     - ``head_*`` was undefined while the head slot is a held demand, so the
+       old page's line of the same number might take the head bypass.
+     - low
+     - ``head_valid`` stays low while the head slot is free, which it is
+       until the held demand is registered at the switch.
+     - testbench run multi_demand (C20, C21)
+   * - NP-10
+     - Two figures for the time from a page's end check to the next page's
+       first token disagreed.
+     - low
+     - The figure is taken once from the lane unit testbench.
+     - lane unit testbench, pages back to back
+   * - C13
+     - A page could become the next page of a lane that had not yet
+       started the page it was last given.
+     - high
+     - A lane takes a next page only once it has started the page it was
+       last given.
+     - fill-order model; testbench run multi_demand (C13, C22, C32)
+   * - C14
+     - After a page without beats, fetch marked a late beat of the page
+       before as the new page's first.
+     - high
+     - As NP-2.
+     - fill-order model; testbench run errors (C14)
