@@ -1132,7 +1132,7 @@ about 640 / (*R* + 16) bytes a cycle.
 
 The per-lane rate on incompressible pages must be at least 7.2 bytes a
 cycle, 90% of 8, which the testbench's incompressible run measures at
-*R* = 60 over whole pages, page changes included, as
+the design point, *R* = 64, over whole pages, page changes included, as
 ``incompressible_bytes_per_cycle_per_lane``.  A page of one 4096-byte
 literal run (clen 4114) takes 531 parser cycles (see Page decoding).  The
 next page's first token is parsed 9 cycles after the old page's end check
@@ -1171,9 +1171,11 @@ switch.
      - 71
      - 5.44
 
-The row for 60 is the testbench's incompressible run.  The other rows are
-the same run with the memory model's fixed latency changed in a local copy
-of the testbench.  The goal of 7.2 holds up to about *R* = 70, 50 ns in
+The row for 64 is the testbench's incompressible run, which fails when
+the figure, or any one lane's rate from page end to page end, is below 7.2
+(7.63, and 7.60 on each lane, at commit 739ecf1).  The other rows are the
+same run with the memory model's fixed latency changed in a local copy of
+the testbench.  The goal of 7.2 holds up to about *R* = 70, 50 ns in
 fast mode.  At 80 cycles, the figure that this document gave as the design
 point before the window's own path was counted, the rate is 6.53 and the
 goal is not met.  A memory whose access and the path to it outside the
