@@ -65,3 +65,17 @@ route-13,placement,fast,-8.2,,7.4,,,,LANES 4; commit 2b68087; ideal clocks
 route-13,route,fast,5.9,0.0,2.7,268,0,,LANES 4; commit 2b68087; M5 straps at 1.35 um over the memories' supply pins; extracted; hold at FF one corner a session; skew 38.9 ps and insertion 337.7 ps at SS; IR 2.44%
 route-13,route,alternate,152.6,0.0,2.7,268,0,,LANES 4; commit 2b68087; extracted
 route-13,route,shift,216.1,0.0,5.0,268,0,,LANES 4; commit 2b68087; extracted
+gr-1,placement,fast,-32.8,-460.8,6.8,67,,,LANES 4; route-13's netlist; east setback 8.5 um; overflow at global route after the clock tree (72 by GRT-9010)
+gr-2,placement,fast,10.1,0.0,4.9,75,,,LANES 4; route-13's netlist; gr-1 with the placer on the router's layers and reserves; overflow at global route after the clock tree (92 by GRT-9010)
+route-14,placement,fast,-7.0,-10.8,7.7,,,,LANES 4; route-13's netlist; commits b7414c7 6ec7c48 7a10bb9; ideal clocks
+route-14,route,fast,12.1,0.0,9.7,48,0,16475.8,LANES 4; route-13's netlist; commits b7414c7 6ec7c48 7a10bb9; extracted; hold at FF one corner a session; 53 edges by GRT-9010; 2218 routed hold buffers; skew 51.0 ps and insertion 364.1 ps at SS; IR 2.44%
+route-14,route,alternate,184.9,0.0,9.0,48,0,,LANES 4; route-13's netlist; commits b7414c7 6ec7c48 7a10bb9; extracted
+route-14,route,shift,211.9,0.0,12.0,48,0,,LANES 4; route-13's netlist; commits b7414c7 6ec7c48 7a10bb9; extracted
+route-14,signoff,all,16.9,,7.1,,,,LANES 4; route-13's netlist; --only slack: 72 of 72 with hold at FF worst at u_rob.g_ram[0] wd_in[147]; --only power and ir before -all_gains: 2.38% VDD and 2.44% VSS
+route-15,route,fast,9.8,0.0,8.5,48,0,16507.2,LANES 4; route-14 with 15 ps of routed hold margin (not kept); extracted; hold at FF one corner a session; 2634 routed hold buffers
+route-15,placement,fast,-46.3,-664.5,,,,,LANES 4; commit b393430 (next-page entry); ideal clocks
+route-15,route,fast,10.9,0.0,4.2,3,0,,LANES 4; commit b393430; flow's extraction; skew 78.8 ps and insertion 404.6 ps at SS (seven memory buffers on one BUFx4)
+route-16,placement,fast,-46.3,-664.5,,,,,LANES 4; commit 1b0b673; ideal clocks
+route-16,route,fast,12.4,0.0,3.2,25,0,,LANES 4; commit 1b0b673; flow's extraction; hold at FF one corner a session; skew 61.4 ps and insertion 377.4 ps at SS; SLVT 6.2%
+route-16,route,alternate,172.9,0.0,3.2,25,0,,LANES 4; commit 1b0b673; flow's extraction; insertion 379.5 ps at SS
+route-16,route,shift,186.9,0.0,3.1,25,0,,LANES 4; commit 1b0b673; flow's extraction
