@@ -155,23 +155,62 @@ check-floorplan-fails: $(BUILD)/3_place.def
 pins: $(RTL_TOP) scripts/pin_order.py
 	python3 scripts/pin_order.py --rtl $(RTL_TOP) --pins $(PIN_LIST) --doc $(PIN_DOC)
 
-# what every landing runs
+# what every landing runs, with independent steps side by side; each step logs to a file of its own, which is
+# printed when the step fails, and a failed step fails the run once the others have ended
+CI_LOGS = $(BUILD)/logs/ci
+CI_JOBS ?= 4
+CI_SIGNOFF_THREADS ?= 3
+ci_comma := ,
+CI_STEPS := ci-unit ci-function ci-tests ci-early ci-routed ci-clock-tree ci-netlist ci-equiv
+
+# $(call ci_step,name,commands)
+define ci_step
+@mkdir -p $(CI_LOGS)
+@start=$$(date +%s); ( $(2) ) > $(CI_LOGS)/$(1).log 2>&1; status=$$?; \
+  echo "$$([ $$status -eq 0 ] && echo pass || echo FAIL) $(1) in $$(( $$(date +%s) - start )) s, log $(CI_LOGS)/$(1).log"; \
+  [ $$status -eq 0 ] || { cat $(CI_LOGS)/$(1).log; exit 1; }
+endef
+
+.PHONY: ci-steps $(CI_STEPS) ci-place ci-final
+
 ci:
-	python3 -m unittest discover -s tests/model
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-	tests/clock_switch/run.sh tests/clock_switch/rtl.f
-	tests/latency/run.sh
-	$(MAKE) place timing
-	$(MAKE) check-slack
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-fails
-	$(MAKE) early
-	$(MAKE) final
-	$(MAKE) check-routed
-	$(MAKE) check-clock-tree check-clock-tree-fails check-cells check-cells-fails
-	$(MAKE) scan-shift scan-shift-fails clock-switch-netlist
-	$(MAKE) reset-four-state reset-four-state-fails reset-four-state-netlist
-	$(MAKE) equiv-fails EQUIV_NETLIST=$(BUILD)/6_final.v
+	$(MAKE) -k -j $(CI_JOBS) ci-steps
+
+ci-steps: $(CI_STEPS)
+
+ci-unit:
+	$(call ci_step,unit,python3 -m unittest discover -s tests/model)
+
+ci-function:
+	$(call ci_step,function,signoff run signoff/$(DESIGN).toml -j $(CI_SIGNOFF_THREADS) \
+	  --only lock$(ci_comma)design$(ci_comma)bench$(ci_comma)coverage$(ci_comma)mutants --out build/signoff/ci-function)
+
+ci-tests:
+	$(call ci_step,tests,tests/clock_switch/run.sh tests/clock_switch/rtl.f && tests/latency/run.sh \
+	  && $(MAKE) -j 1 reset-four-state reset-four-state-fails)
+
+ci-place:
+	$(call ci_step,place,$(MAKE) -j 1 place timing && $(MAKE) -j 1 check-slack check-floorplan check-floorplan-fails)
+
+# the early run takes the placed layout as it stands, so that it never races the layout steps for their stamps; it
+# keeps its eight jobs, since its three port audits start only behind the timing of their modes
+ci-early: ci-place
+	$(call ci_step,early,$(MAKE) -j 1 early -o $(BUILD)/3_place.def)
+
+ci-final: ci-place
+	$(call ci_step,final,$(MAKE) -j 1 final)
+
+ci-routed: ci-final
+	$(call ci_step,routed,$(MAKE) -j 1 check-routed)
+
+ci-clock-tree: ci-final
+	$(call ci_step,clock-tree,$(MAKE) -j 1 check-clock-tree check-clock-tree-fails check-cells check-cells-fails)
+
+ci-netlist: ci-final
+	$(call ci_step,netlist,$(MAKE) -j 1 scan-shift scan-shift-fails clock-switch-netlist reset-four-state-netlist)
+
+ci-equiv: ci-final
+	$(call ci_step,equiv,$(MAKE) -j 1 equiv-fails EQUIV_NETLIST=$(BUILD)/6_final.v)
 
 # router violations and negative routed slack fail unless signoff/pending lists them
 check-routed: $(ROUTED_REPORTS)

@@ -97,7 +97,11 @@ routed repair and extraction with its router and slack checks, the clock-tree
 and cell checks, the scan shift, the clock-switch test and the four-state
 reset check on the routed netlist, each own check with its failing case, and
 the equivalence proof of the routed netlist against the RTL.  A miss fails it
-unless `signoff/pending` lists it.  The layout flow runs at a fixed eight
+unless `signoff/pending` lists it.  Independent steps run side by side, up to
+four at a time: the function checks and tests beside the layout, the early
+run beside the clock tree and routing, and the checks of the routed layout
+together.  Each step writes its log under `build/kerava_pfe/logs/ci`, which
+is printed when the step fails.  The layout flow runs at a fixed eight
 threads, so that a run repeats exactly.  Other targets:
 
 | Target | What it does |
