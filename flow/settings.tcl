@@ -25,9 +25,9 @@ set wide_channel 10.0
 set south_channel 8.0
 set macro_halo 2.0
 set south_setback 20.16
-# at 8.5 um the matcher pair clears lane 2's bank 1 and FIFO, which took route-13's netlist from 304 to 72 edges over
-# the reserve at global route, but the clock tree came out 11 to 30 ps later on both netlists tried
-set east_setback 15.0
+# the matcher pair starts east of lane 2's bank 1 and FIFO, so that three memories never stack in one column and
+# leave the horizontal routes across it only M6
+set east_setback 8.5
 set mouth_depth 8.0
 
 # pins
