@@ -126,21 +126,28 @@ guides that the route stage now keeps (``reports/route.guide``); route-13's
 guides come from routing its own ``4_cts.odb`` again with the same
 settings, which gave the same 304 edges.
 
-The move has a cost in the clock tree.  Where the move alone differs, the
+The move came with a later clock tree.  Where the move alone differs, the
 registers were clocked later on average at the clock-tree stage, by 12.9 ps
 on route-13's netlist (gr-1 against route-13) and by 11.2 ps on the RTL of
-739ecf1 (ci-h5-3 against gr-3), and on the RTL of 739ecf1 the routed
-tree reached 404.2 ps of insertion and 78.4 ps of skew at SS with the move,
-against 374.4 and 65.1 ps without it (limits 380 and 60 ps).  On that RTL
-the overflow without the move is 14 edges.  Commit 64d5509 therefore sets
-the memories back at 15 um, and keeps the placer's changes.
+739ecf1 (ci-h5-3 against gr-3), and on the RTL of 739ecf1 the routed tree
+reached 404.2 ps of insertion and 78.4 ps of skew at SS with the move,
+against 374.4 and 65.1 ps without it (limits 380 and 60 ps).  Commit
+64d5509 set the memories back at 15 um for this.  Ci-h5-3's late
+sinks, 381 registers of lane 3 at 390 to 404 ps, match those of route-15
+in "Runs route-15 and route-16" (section "Route-15: a memory cluster on a
+weak tree buffer"), which hung on a BUFx4 that the memory clock step had
+loaded with seven memory buffers; ci-h5-3's tree was not traced further.
+Commit 2afa995 limits that load, and route-16, with the move, reached
+379.5 ps.
+Commit 38735d4 therefore moves the memories east again.  Whether the move
+itself still makes the tree later once the memory buffers are spread was
+not measured.
 
 What is left
 ------------
 
-The target of no overflow at global route is not met: 14 edges on the RTL
-of 739ecf1 (gr-3), and 268 on route-13's netlist at 15 um.  With the move,
-route-14 left 48 edges one track over the reserve, all with free tracks, at
+The target of no overflow at global route is not met.  Route-14 left 48
+edges one track over the reserve, all with free tracks, at
 the matcher's north-west corner under lane 2's FIFO (x = 161 to 165 um,
 y = 65 to 75 um), along the east pin edge of lane 2's bank 1, in the south
 band at x = 175 to 180 um, and at lane 3's west pin edge.  The band under
@@ -150,17 +157,16 @@ crossed it at x = 180 um, 829 of them between standard cells alone.  The
 matcher's second memory and the reorder buffer's second memory face their
 pins east, away from the logic, so their routes cross the memory beside
 them on M6 or run through the band or the gap above.  Turning those
-memories, or a taller band, is a floorplan change that was not tried, and
-why the move makes the tree later was not found.
-
-On the RTL of 739ecf1 the clock-tree check fails without the move as well
-(skew 65.1 ps at SS and 65.2 ps at FF).
+memories, or a taller band, is a floorplan change that was not tried.  On
+the RTL of 739ecf1 global routing left 3 edges with the move (ci-h5-3),
+14 without it (gr-3) and 25 with it and the spread memory buffers
+(route-16), so one placement each does not rank the settings there.
 
 Sign-off's ``--only power,ir`` passed on route-14 as it stood before the
 last change to the routed repair (``-all_gains``, which resized cells and
 moved no memory or strap): 2.38% on VDD and 2.44% on VSS, both at lane 0's
-FIFO memory, against 2.44% on route-13, and 269.0 mW.  No layout with the
-memories at 15 um and the new settings was judged for IR.
+FIFO memory, against 2.44% on route-13, and 269.0 mW.  No layout of the RTL
+of 739ecf1 was judged for IR here.
 
 .. code-block:: text
 
@@ -205,7 +211,7 @@ the miss first.  The repair now routes a round for any gain
      - -24.6 / +12.0
      - 2,218
      - 16,476
-   * - route-15, 15 ps
+   * - hold-15, 15 ps
      - -180.8 / +9.8
      - -24.6 / +8.5
      - 2,634
@@ -235,7 +241,7 @@ stage added 12,525 hold buffers on route-14 and 10,960 on route-13.
      - +12.1
      - +17.1
      - +9.7 / +9.0 / +12.0
-   * - route-15
+   * - hold-15
      - +9.8
      - +18.5
      - +8.5 / +8.5 / +8.5
@@ -261,10 +267,10 @@ the repair's own figure, so 12 ps fell short of the aim of 8 to 10 ps.
    hold/fast/TT 0.014903 ns (at least 0), g_lane[3].u_lane.frame[26]$_DFFE_PP_/QN to u_xbar.row_data[183]$_DFF_P_/SI
    figures: period_ns=0.714 setup_slack_ns=0.016875 hold_slack_ns=0.007105
 
-Route-15 kept 15 ps on the same routed layout.  Its first round reached
+Run hold-15 kept 15 ps on route-14's routed layout.  Its first round reached
 +0.4 ps of setup and +11.2 ps of hold, its second traded hold for setup
 (+9.8 and +8.5 ps), and then no round mended more (RSZ-0064, RCX-0970), so
-the margin stays at 12 ps and sign-off was not run on route-15.  On gr-3
+the margin stays at 12 ps and sign-off was not run on hold-15.  On gr-3
 the repair stopped at 3.0 ps, where more hold would have cost the setup
 margin (RCX-0992), and the flow's own reports then read -4.1 ps at FF.  The
 repair's figure, taken with both corners in one session, read 0 to 7 ps
@@ -336,4 +342,5 @@ passed.  Its layout equalled route-14 in every routed report, so a rebuild
 of one netlist repeats exactly.  Ci-h5-3 ran commit 739ecf1 with the
 memories at 8.5 um and the committed split of jobs.  Every step ran, and
 the clock-tree check failed it (78.4 ps of skew and 404.2 ps of insertion
-at SS).  No CI run was timed after commit 64d5509.
+at SS), the miss that commit 2afa995 mends.  No CI run was timed after
+commit 3a0df99.

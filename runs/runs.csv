@@ -72,7 +72,7 @@ route-14,route,fast,12.1,0.0,9.7,48,0,16475.8,LANES 4; route-13's netlist; commi
 route-14,route,alternate,184.9,0.0,9.0,48,0,,LANES 4; route-13's netlist; commits b7414c7 6ec7c48 7a10bb9; extracted
 route-14,route,shift,211.9,0.0,12.0,48,0,,LANES 4; route-13's netlist; commits b7414c7 6ec7c48 7a10bb9; extracted
 route-14,signoff,all,16.9,,7.1,,,,LANES 4; route-13's netlist; --only slack: 72 of 72 with hold at FF worst at u_rob.g_ram[0] wd_in[147]; --only power and ir before -all_gains: 2.38% VDD and 2.44% VSS
-route-15,route,fast,9.8,0.0,8.5,48,0,16507.2,LANES 4; route-14 with 15 ps of routed hold margin (not kept); extracted; hold at FF one corner a session; 2634 routed hold buffers
+hold-15,route,fast,9.8,0.0,8.5,48,0,16507.2,LANES 4; route-14's routed layout with 15 ps of routed hold margin (not kept); extracted; hold at FF one corner a session; 2634 routed hold buffers
 route-15,placement,fast,-46.3,-664.5,,,,,LANES 4; commit b393430 (next-page entry); ideal clocks
 route-15,route,fast,10.9,0.0,4.2,3,0,,LANES 4; commit b393430; flow's extraction; skew 78.8 ps and insertion 404.6 ps at SS (seven memory buffers on one BUFx4)
 route-16,placement,fast,-46.3,-664.5,,,,,LANES 4; commit 1b0b673; ideal clocks
