@@ -133,7 +133,7 @@ on route-13's netlist (gr-1 against route-13) and by 11.2 ps on the RTL of
 reached 404.2 ps of insertion and 78.4 ps of skew at SS with the move,
 against 374.4 and 65.1 ps without it (limits 380 and 60 ps).  Commit
 64d5509 set the memories back at 15 um for this.  Ci-h5-3's late
-sinks, 381 registers of lane 3 at 390 to 404 ps, match those of route-15
+sinks, 327 registers of lane 3 at 394 to 404 ps, match those of route-15
 in "Runs route-15 and route-16" (section "Route-15: a memory cluster on a
 weak tree buffer"), which hung on a BUFx4 that the memory clock step had
 loaded with seven memory buffers; ci-h5-3's tree was not traced further.
