@@ -2,12 +2,20 @@ Hand-off views
 ==============
 
 Run handoff-1 is ``make handoff``, ``make handoff-check`` and
-``make handoff-check-fails`` with 4 threads on a copy of the final layout of
-route-13 (commit 2b68087), with the scripts of commit 8798f86.  The
+``make handoff-check-fails`` with 4 threads on the layout in
+``build/route13``, with the scripts of commit 8798f86.  The
 views are those that the integration notes list.  ``make handoff`` built
 all 26 of them in about four minutes, and two more builds from
 the same layout gave the same abstract, models, constraints and clock
 table byte for byte.
+
+That layout was not route-13 (commit 2b68087), although handoff-1 was
+recorded as such.  It was a final layout left in the build folder by an
+earlier build from before commit ad2380b.  Its scan outputs still had
+their tie buffers, and its skew at SS was 60.4 ps, against 38.9 ps on
+route-13.  The findings of handoff-1 below stand as they were made, and
+they describe that older layout, not route-13.  Run handoff-2 (below) was
+made on route-16.
 
 Abstract
 --------
@@ -175,3 +183,95 @@ What was not checked
   ``clock_skew_fast_slow`` and ``clock_skew_alternate_slow`` by the same
   0.4 ps.  The specification (Clock tree) gives 38.9 ps for route-13, a
   figure that this layout does not reproduce.
+
+Run handoff-2: route-16
+-----------------------
+
+Run handoff-2 is ``make handoff-check THREADS=4`` and then
+``make handoff-check-fails THREADS=4`` on route-16, the final layout in
+``build/kerava_pfe`` (layout of commit 1b0b673, with the lanes' next-page
+entry), with the scripts of commit d873838.  Since ``flow/settings.tcl``
+had changed in a comment since the views of commit 1badaf0 were built,
+``make handoff`` built all 26 views again, in about four minutes.  The GDS,
+abstract, models, constraints, netlists, SPEF, pin table and clock table
+came out byte for byte as before, and the abstract and the six models equal
+the copies in ``views/``.  The checks then took under three minutes, and
+both targets exited 0.
+
+.. code-block:: text
+
+   PASS abstract: 1849 signal pins on the edge and on track, supply pins on M9, 9 layers obstructed
+   lef check: block kerava_pfe 285.12 x 144.72 um placed at (30.72, 38.88) in a parent of 345600 x 216000 units
+   PASS lef check
+   PASS model kerava_pfe_fast_ss: 1840 ports timed against mclk, 6 untimed as listed (...)
+   PASS model kerava_pfe_shift_ss: 1841 ports timed against tclk, 5 untimed as listed (...)
+   PASS slack model_fast_ss setup: 199.15 ps against 201.74 ps (-2.59, tolerance 5)
+   PASS slack model_fast_ss hold: -130.01 ps against -130.63 ps (+0.62, tolerance 5)
+   handoff checks: every one failed on its bad input
+
+Every one of the six models passed its structural check with the same
+ports timed and untimed as in handoff-1.  In the parent of
+``tests/cases/handoff_top.v`` the derated fast-mode model at SS lies
+within 2.6 ps of the flat block on all four paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (ps of slack)
+     - Model, derated
+     - Flat block
+   * - into ``req_valid``, setup
+     - 709.24
+     - 710.04
+   * - into ``req_valid``, hold
+     - -130.01
+     - -130.63
+   * - from ``rdreq_valid``, setup
+     - 199.15
+     - 201.74
+   * - from ``rdreq_valid``, hold
+     - 400.01
+     - 398.95
+
+Each constraints file, read alone, gave the worst slack of the flow's
+routed report of its mode and corner to 0.00 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SS setup / hold (ps)
+     - FF setup / hold (ps)
+   * - fast
+     - 12.43 / 15.69
+     - 180.67 / 3.17
+   * - alternate
+     - 172.88 / 15.69
+     - 258.07 / 3.17
+   * - shift
+     - 186.93 / 15.69
+     - 258.07 / 3.15
+
+Every bad input of handoff-1 failed again with the same message, the
+figures following the new layout (``FAIL abstract: M5: 925 obstructions
+cover pins, first (0, 0, 285120, 144720)``, ``FAIL slack sdc_fast_ss
+setup: 12.45 ps against 12.43 ps``).
+
+The clock table gives 25,249 register and memory clock pins.  At SS the
+skew is 61.4 ps in every mode, 1.4 ps over the limit of 60 ps, and the
+insertion delay in alternate mode is 379.5 ps against 380 ps.  The skew
+miss is listed as pending.
+
+Not checked in handoff-2:
+
+- The GDS was copied and not opened, and the netlist with supply
+  connections was read by no tool.
+- Only the fast-mode model at SS was timed in a parent.
+- While reading the SPEF, the flat reference printed 3,680 warnings such
+  as ``clksw_busy not connected to net u_pfe/clksw_busy`` (1655), two for
+  each of the 1,840 timed ports, and ``net req_data[8] not found`` (1650)
+  for both reserved bits.  They were not examined.
+- Of the second build's timing reports only the interface slack summaries
+  were compared with the first build's, and they are the same.
+- Sign-off's comparison of the committed views with the built ones is
+  part of the whole run signoff-2, which has not finished.
