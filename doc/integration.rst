@@ -19,7 +19,9 @@ Hand-off views
 empty.  The abstract and the six timing models are also committed under
 ``views/`` (``make handoff-views`` copies them), and sign-off compares the
 committed copies with the ones just built.  The views described here were
-built from route-13 (layout of commit 2b68087) in run handoff-1.
+built from route-16, the layout of commit 1b0b673 with the lanes' next-page
+entry, and checked in run handoff-2.  The copies under ``views/`` are those
+of commit 1badaf0, and handoff-2 built the same files byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -78,11 +80,11 @@ parasitics.  The results are in the run record Hand-off views.
 Outline and pins
 ----------------
 
-The block is 282.96 x 143.64 um (class ``BLOCK``).  All 1,849 signal pins
+The block is 285.12 x 144.72 um (class ``BLOCK``).  All 1,849 signal pins
 lie on the south edge, west to east in the order of the pin order
 document, alternately on M5 (925 pins, 0.024 x 0.084 um) and M7 (924 pins,
-0.032 x 0.070 um).  Their centres run from x = 9.996 um to 272.940 um, on
-average 0.142 um apart, and each lies on a track of its layer as the kit
+0.032 x 0.070 um).  Their centres run from x = 9.996 um to 275.100 um, on
+average 0.143 um apart, and each lies on a track of its layer as the kit
 places them (M5 at a pitch of 0.048 um from 0.012, M7 at 0.064 um from
 0.016).  A parent with the kit's tracks keeps every pin on its own tracks
 when the block's x origin is a multiple of 0.192 um.
@@ -118,8 +120,8 @@ Clocks
      - 100 MHz
      - scan shift only
 
-The three clock pins lie together on the south edge at x = 93.52 to
-93.84 um, with ``rst_n``, ``mpll_locked``, ``test_mode`` and ``scan_en``
+The three clock pins lie together on the south edge at x = 94.22 to
+94.48 um, with ``rst_n``, ``mpll_locked``, ``test_mode`` and ``scan_en``
 beside them.  The core clock is taken from the switch output
 (``u_clock_switch.u_core_clock_mux/Y``), where the constraints define one
 generated clock in each mode: ``core_mclk`` in fast mode, ``core_lclk`` in
@@ -134,9 +136,9 @@ capture, and ``tclk`` with ``test_mode`` and ``scan_en`` high for shift.
 Clock insertion and skew
 ------------------------
 
-The arrival of the core clock's rising edge at each of the 24,702 register
+The arrival of the core clock's rising edge at each of the 25,249 register
 and memory clock pins, counted from the clock pin through the switch,
-without OCV derates (run handoff-1 on route-13).  The specification limits
+without OCV derates (run handoff-2 on route-16).  The specification limits
 insertion to 380 ps and skew to 60 ps in the functional modes.
 
 .. list-table::
@@ -154,56 +156,59 @@ insertion to 380 ps and skew to 60 ps in the functional modes.
    * - fast
      - SS
      - ``mclk``
-     - 69.4
-     - 273.7
-     - 296.4
-     - 334.1
-     - 60.4
+     - 65.1
+     - 316.0
+     - 343.3
+     - 377.4
+     - 61.4
    * - fast
      - FF
      - ``mclk``
-     - 40.1
-     - 172.9
-     - 190.8
-     - 223.5
-     - 50.6
+     - 38.1
+     - 205.2
+     - 222.1
+     - 255.3
+     - 50.1
    * - alternate
      - SS
      - ``lclk``
-     - 74.6
-     - 278.9
-     - 301.6
-     - 339.3
-     - 60.4
+     - 67.2
+     - 318.1
+     - 345.4
+     - 379.5
+     - 61.4
    * - alternate
      - FF
      - ``lclk``
-     - 42.9
-     - 175.7
-     - 193.6
-     - 226.2
-     - 50.5
+     - 39.2
+     - 206.2
+     - 223.1
+     - 256.3
+     - 50.1
    * - shift
      - SS
      - ``tclk``
-     - 25.9
-     - 230.3
-     - 253.0
-     - 290.7
-     - 60.4
+     - 25.4
+     - 276.5
+     - 303.8
+     - 337.9
+     - 61.4
    * - shift
      - FF
      - ``tclk``
-     - 15.7
-     - 148.6
-     - 166.5
-     - 199.1
-     - 50.5
+     - 15.5
+     - 182.6
+     - 199.5
+     - 232.7
+     - 50.1
 
-At SS the skew is 0.4 ps over its limit in both functional modes, and the
-flow's own clock-tree check fails on it in the same way.  The
-synchronizers of the clock switch hang directly on ``mclk`` and ``lclk``
-and are clocked within 30 ps of the pin.
+At SS the skew is 61.4 ps, 1.4 ps over its limit in both functional modes,
+and the flow's own clock-tree check reports the same figure as an open,
+listed miss.  The registers alone span 55.8 ps, and the memories' clock
+pins set both ends.  The insertion delay in alternate mode is 0.5 ps
+inside its limit.  The six registers on ``mclk`` and the six on ``lclk``
+(the switch's synchronizers and the reset synchronizer) hang behind one
+buffer for each port, while the switch's gates hang on the ports.
 
 Clock switch and PLL interlock
 ------------------------------
@@ -306,7 +311,7 @@ give them no arc.
 
 The block meets every budget in every mode at both corners.  The table
 gives the worst slack of each interface's port paths, setup at SS and
-hold at FF, from the reports of handoff-1.
+hold at FF, from the reports of handoff-2 on route-16.
 
 .. list-table::
    :header-rows: 1
@@ -320,59 +325,59 @@ hold at FF, from the reports of handoff-1.
      - Shift setup (ps)
      - Shift hold (ps)
    * - ``req_``
-     - 79.0
-     - 8.3
-     - 226.5
-     - 7.3
-     - 7406.5
-     - 11.7
+     - 44.7
+     - 17.4
+     - 191.0
+     - 16.9
+     - 7378.5
+     - 20.6
    * - ``rdreq_``
-     - 150.4
-     - 21.8
-     - 312.9
-     - 20.9
-     - 7442.9
-     - 25.3
+     - 96.3
+     - 28.8
+     - 258.8
+     - 28.2
+     - 7388.8
+     - 31.6
    * - ``rdat_``
-     - 167.7
-     - 10.6
-     - 328.6
-     - 9.7
-     - 7467.7
-     - 14.1
+     - 109.1
+     - 15.1
+     - 271.6
+     - 14.5
+     - 7401.6
+     - 18.2
    * - ``stg_``
-     - 71.8
-     - 25.4
-     - 234.3
-     - 25.4
-     - 7364.3
-     - 25.4
+     - 23.5
+     - 18.7
+     - 186.0
+     - 18.2
+     - 7316.0
+     - 21.7
    * - ``fill_``
-     - 55.0
-     - 16.2
-     - 187.5
-     - 15.3
-     - 7417.5
-     - 19.7
+     - 40.4
+     - 24.0
+     - 172.9
+     - 23.5
+     - 7402.9
+     - 27.2
    * - ``clksw_``
-     - 107.1
-     - 54.4
-     - 241.6
-     - 54.4
-     - 4471.6
-     - 54.4
+     - 102.1
+     - 49.3
+     - 236.6
+     - 49.3
+     - 4466.6
+     - 49.3
    * - ``scan_``
-     - 57.3
-     - 7.7
-     - 191.8
-     - 6.8
-     - 2302.4
-     - 11.2
+     - 59.1
+     - 20.4
+     - 193.6
+     - 19.8
+     - 1829.2
+     - 22.7
 
 A parent register that is clocked straight from the clock source, with no
 insertion delay of its own, misses hold into the block by about the
 block's insertion delay.  A stand-in register of that kind missed hold
-into ``req_valid`` by 114 ps with the fast-mode model at SS.
+into ``req_valid`` by 130 ps with the fast-mode model at SS.
 
 Reset
 -----
@@ -411,9 +416,9 @@ Scan
 ----
 
 The core has 16 scan chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``,
-all on the core clock, 1,540 or 1,541 flops each on route-13.  Shift runs
-on ``tclk`` with ``test_mode`` and ``scan_en`` high, and the shift models
-time the ports against ``tclk``.  Capture runs on ``mclk`` or ``lclk``
+all on the core clock, 1,574 or 1,575 flops each (25,197 in all) on
+route-16.  Shift runs on ``tclk`` with ``test_mode`` and ``scan_en`` high,
+and the shift models time the ports against ``tclk``.  Capture runs on ``mclk`` or ``lclk``
 with the PLLs bypassed, as timed by the fast and alternate models, where
 ``scan_en`` is held low.  The flops of the clock switch and of the three
 reset synchronizers are not scanned, and ``test_mode`` holds the switch on
@@ -423,7 +428,7 @@ Power
 -----
 
 The block's supply pins are its M9 straps, VDD (17) and VSS (18), 1.6 um
-wide at a pitch of 16.2 um, from y = 2.151 um to 141.489 um, over the
+wide at a pitch of 16.2 um, from y = 2.151 um to 142.569 um, over the
 whole block.  The parent's M9 straps or bumps connect to them from above.
 Inside, M1 and M2 carry the rails, M5 to M7 the straps, at a pitch of
 1.35 um on M5 over each memory's supply pins, and M8 and M9 a dense mesh.
@@ -458,11 +463,14 @@ budget its own drop on top, since the drops add.
 
 Sign-off adds these 44.0 mW to the memories' own Liberty power of about
 7.3 mW each, so the drop analysis counts the memories at four to six
-times the figures above.  On the workload
-run's activity sign-off counts 267.5 mW at the typical corner on route-13
-and reads a static IR drop of 2.44% (17.1 mV, ``--only power,ir``).  Of
-the 267.9 mW of route-9, the standard cells drew 61.4 mW (run
-signoff-1).
+times the figures above.  The drop was last judged on route-14, which has
+route-13's netlist, as it stood before the routed repair's last change.
+On the workload run's activity sign-off counted 269.0 mW at the typical
+corner there and read a static IR drop of 2.38% (16.6 mV) on VDD and
+2.44% (17.1 mV) on VSS (``--only power,ir``), both at lane 0's FIFO
+memory.  No layout with the next-page entry, route-16 included, has been
+judged for power or IR.  Of the 267.9 mW of route-9, the standard cells
+drew 61.4 mW (run signoff-1).
 
 The memories have typical views only.  Their timing carries a 10% derate
 at every corner, and every figure that rests on them is an estimate: the
@@ -472,15 +480,23 @@ inside the timing models.
 Sign-off state
 --------------
 
-The block is not signed off yet.  The views of handoff-1 come from
-route-13, which has passed sign-off's slack (72 of 72 items), electrical,
-structure, power and IR checks.  The last whole sign-off run was made on
-route-9 (signoff-1).  These items are open:
+The block is not signed off.  The whole sign-off run signoff-2 is in
+progress on commit 1badaf0, which has the RTL and flow of route-16, and
+the last finished whole run was made on route-9 (signoff-1).  On route-16
+the flow's routed reports give +12.4 ps of setup at SS in fast mode and
++3.2 ps of hold at FF, and handoff-2 passed every check of the views.
+These misses are listed as pending:
 
-- skew at SS is 60.4 ps against the limit of 60 ps (above);
-- sign-off's audit of every port (clocks, constraints, constrained and
-  exceptions) ran past its time-out on signoff-1 and has no verdict;
-- the sustained rate per lane is 6.45 bytes per cycle against the goal of
-  7.2;
-- sign-off has not yet compared the committed abstract and models with the
-  ones built from the final layout.
+- fast mode after placement with ideal clocks misses setup by 46.3 ps,
+  which the routed repair closes;
+- skew at SS is 61.4 ps against the limit of 60 ps (above);
+- sign-off's clocks check (run audit-1, on a layout from before commit
+  ad2380b) found the synchronizers of ``mclk`` and ``lclk`` hung straight
+  on the ports and a clock slew of 78.3 ps at TT against 60 ps.  The ports
+  have a buffer each from route-16 on, and the slew is judged again by
+  signoff-2.
+
+The same audit passed the sdc, constrained and exceptions checks.
+Sign-off has not yet compared the committed abstract and models with the
+ones built from the final layout, and the clock-switch test has not been
+run on the routed netlist of route-16.
