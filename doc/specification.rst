@@ -848,13 +848,15 @@ path, so scan data never controls the clock switch.
 Floorplan
 ---------
 
-The core is 277.0 x 138.5 um (2:1) at 57.9% starting utilization, with
-every signal pin on the south long edge.  The outline is derived from the
-synthesized area: 12,283.3 um2 of standard cells and 9,947.3 um2 of
-macros (run place-6, floorplan) make 22,230.6 um2, which at 58% needs
-38,329 um2, a 2:1 core of 276.9 x 138.4 um.  Rounded to rows of 0.27 um and sites of
-0.054 um this is 277.02 x 138.51 um, which the cells and macros fill to
-57.9%.
+The core is 280.8 x 140.4 um (2:1) at 58.1% starting utilization, with
+every signal pin on the south long edge, and the die is 285.12 x 144.72 um
+(41,263 um2).  The outline is derived from the synthesized area.
+Synthesis of commit 1b0b673 gives 83,794 cells and 25,219 registers, and
+its floorplan (route-16) counts 12,946.3 um2 of standard cells and
+9,947.3 um2 of macros, which make 22,893.6 um2.  At 58% this needs
+39,472 um2, a 2:1 core of 281.0 x 140.5 um.  Rounded to rows of 0.27 um and
+sites of 0.054 um this is 280.800 x 140.400 um, which the cells and macros
+fill to 58.1%.
 
 The north band holds lanes 0 to 3 from west to east, one column each.  A
 lane's five macros sit in two tiers against the north edge, 67.2 um tall,
@@ -950,7 +952,13 @@ registers is taken as 290 ps (trunk and local tree), which costs 29 ps.
 
 An SRAM read is 218 ps typical and 240 ps with the derate, so its data is
 registered before further logic.  SLVT cells, with logic, stay at or below
-35% of the cells.
+35% of the cells, and on route-16 (commit 1b0b673) they are 6.2% of
+108,592 cells.
+
+After the routed repair, route-16 has +12.4 ps of setup slack at SS in fast
+mode and +3.2 ps of hold slack at FF, on the flow's extraction.  After
+placement, with ideal clocks, fast mode misses setup by 46.3 ps, and the
+routed repair closes it.
 
 Port budgets
 ^^^^^^^^^^^^
@@ -1013,10 +1021,14 @@ column and taps in the south band, then each lane's clock gate and a local
 tree.  The lane's inner gates (landing and output registers) take the core
 clock and the lane's enable, so that no register sits behind two gates.
 Macro clock pins join the register tree, each through a buffer of its own
-aimed at the registers' mean arrival.  The switch's synchronizers, reset
-synchronizers and falling-edge enable registers hang directly on their
-clock ports.  The measured figures are at SS without derates, from the
-clock port through the switch, on the routed layout of run route-13.
+aimed at the registers' mean arrival.  A tree buffer feeds at most two such
+buffers, and only a BUFx8, BUFx12f or BUFx16f feeds any.  The registers on
+``mclk`` and on ``lclk`` (the switch's synchronizers and the reset
+synchronizer) hang behind one buffer for each port.  The switch's gates
+stay directly on the ports, as do its falling-edge enable registers behind
+an inverter.  The measured figures are at SS without derates, from the
+clock port through the switch, on the routed layout of run route-16
+(commit 1b0b673).
 
 .. list-table::
    :header-rows: 1
@@ -1027,13 +1039,17 @@ clock port through the switch, on the routed layout of run route-13.
      - Measured (ps)
    * - clock switch, port to mux output
      - 50
-     - 71.1
+     - 65.1 (fast), 67.2 (alternate)
    * - insertion delay, fast and alternate mode
      - 340 (limit 380)
-     - 337.7
+     - 377.4 (fast), 379.5 (alternate)
    * - global skew, registers and memories, each mode
      - 60 (limit 60)
-     - 38.9
+     - 61.4
+
+The skew misses its limit by 1.4 ps and is listed as pending.  The
+registers span 55.8 ps, and the memories' clock pins set both ends
+(316.0 to 377.4 ps in fast mode).  At FF the skew is 50.1 ps.
 
 Power
 ^^^^^
