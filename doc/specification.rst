@@ -835,8 +835,9 @@ Scan
 ----
 
 The core has 16 scan chains (``scan_in[15:0]``, ``scan_out[15:0]``), all on
-the core clock, balanced by flop count and stitched by placement.  In run
-place-6 each chain has 1,496 or 1,497 flops.  Every flop of the clock
+the core clock, balanced by flop count and stitched by placement.  On route-16 the
+chains hold 25,197 flops, 1,574 or 1,575 each, and the scan shift through
+every chain passes on the routed netlist (``make scan-shift``).  Every flop of the clock
 switch and of the three reset synchronizers is left unscanned.  Clock
 gates are ASAP7 ICG cells behind ``pfe_clock_gate``, with the test enable
 on ``scan_en``: five in each lane, one for each of the crossbar's quad
