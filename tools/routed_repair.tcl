@@ -1,7 +1,3 @@
-# the tree is evened out on the extracted wires first, judged by skew alone, and each kept round is routed again
-repair_clock_tree -max_skew $routed_max_skew -no_timing -rounds 6 -more_rounds -route_args $route_args \
-  -extract_args $extract_args
-
 # rounds of repair, route and extraction; hold is repaired at the fast corner that the session also loads
 # without -all_gains the repair leaves a setup miss of 180 ps untouched as too far for new wires to pay (RCX-0970),
 # once the hold rounds have come first
