@@ -73,7 +73,8 @@ $(BUILD)/reports/place_%.rpt: $(BUILD)/timing.hash
 
 CTS_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/cts.tcl tools/clock_tree.tcl
 ROUTE_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/route.tcl flow/pin_keepouts.tcl
-ECO_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/eco.tcl flow/pin_keepouts.tcl tools/routed_repair.tcl
+ECO_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/eco.tcl flow/macro_clock_eco.tcl flow/eco_hold.tcl \
+  flow/pin_keepouts.tcl tools/routed_clock_repair.tcl tools/routed_repair.tcl tools/routed_hold_repair.tcl
 FINAL_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/final.tcl
 ROUTED_REPORTS := $(foreach mode,fast alternate shift,$(foreach corner,slow fast,$(BUILD)/reports/route_$(mode)_$(corner).rpt))
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -105,8 +106,9 @@ $(BUILD)/5_route.odb: $(BUILD)/route.hash
 	grep -E '^route:' $(BUILD)/logs/5_route.log
 
 $(BUILD)/5_2_eco.odb: $(BUILD)/eco.hash
-	$(call layout,flow/eco.tcl,$(BUILD)/logs/5_2_eco.log)
-	grep -E '^eco:' $(BUILD)/logs/5_2_eco.log
+	$(call layout,flow/eco.tcl,$(BUILD)/logs/5_1_eco.log)
+	CORNER=fast $(call layout,flow/eco_hold.tcl,$(BUILD)/logs/5_2_eco.log)
+	grep -E '^eco:' $(BUILD)/logs/5_1_eco.log $(BUILD)/logs/5_2_eco.log
 
 $(BUILD)/6_final.odb: $(BUILD)/final.hash
 	$(call layout,flow/final.tcl,$(BUILD)/logs/6_final.log)

@@ -19,23 +19,15 @@ lassign [split $route_layers -] bottom_layer top_layer
 set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $build/reports/eco_drc.rpt -verbose 1]
+source tools/routed_clock_repair.tcl
+source flow/macro_clock_eco.tcl
 source tools/routed_repair.tcl
 
 foreach keepout $pin_keepouts {
   odb::dbObstruction_destroy $keepout
 }
+write_db $build/5_1_eco.odb
 
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-write_db $build/5_2_eco.odb
-
-extract_parasitics {*}$extract_args
-report_tns
-report_wns
+extract_parasitics {*}$extract_args -for_timing
 report_worst_slack -max
 report_worst_slack -min
-set report [open $build/reports/eco_drc.rpt]
-puts "eco: [regexp -all -line {^violation type} [read $report]] violations after the repair's last route"
-close $report

@@ -107,6 +107,7 @@ set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 # the routed tree spreads about 30 ps wider than its estimate, most on the long nets of the lanes' gate trees
 set routed_max_skew 30
 set routed_setup_margin 5
+set macro_clock_trim_rounds 2
 # the repair's figure, from both corners in one session, read 2 to 5 ps above sign-off's hold on route-5 to route-14;
 # 12 ps left +7.1 ps at sign-off on route-14, and 15 ps ended lower, at +8.5 ps in the repair
 set routed_hold_margin 12
