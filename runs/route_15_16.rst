@@ -83,13 +83,11 @@ alternate mode, and the tree is about 20 ps deeper than on route-13
 364.1 ps on route-13's netlist).
 
 Hold at FF is +3.2 ps on the flow's extraction, though the routed repair
-keeps 12 ps of hold, and hold at SS is +15.7 ps.  The repair's session
-loads both corners, while the report loads one.  With several corners in
-one session a generated clock, such as the core clock at the switch, can
-take part of the slow corner's latency at the fast corner, so the likely
-cause is that the repair sees more hold at FF than there is.  That was not
-confirmed by a run.  Repairing hold in a session with the fast corner
-alone is the open fix.
+keeps 12 ps of hold, and hold at SS is +15.7 ps.  The repair stopped
+short where more hold would cost setup (its RCX-0992 and RCX-0970 lines),
+not because its session loads both corners: a session of both corners and
+one of the fast corner alone read the same +3.17 ps (run eco-h7-2, which
+also mends it with a hold repair at the fast corner alone).
 
 Not run on these layouts by the flow: the sign-off command, which the
 whole run signoff-2 runs on a clean rebuild of route-16's commit.
