@@ -463,14 +463,10 @@ budget its own drop on top, since the drops add.
 
 Sign-off adds these 44.0 mW to the memories' own Liberty power of about
 7.3 mW each, so the drop analysis counts the memories at four to six
-times the figures above.  The drop was last judged on route-14, which has
-route-13's netlist, as it stood before the routed repair's last change.
-On the workload run's activity sign-off counted 269.0 mW at the typical
-corner there and read a static IR drop of 2.38% (16.6 mV) on VDD and
-2.44% (17.1 mV) on VSS (``--only power,ir``), both at lane 0's FIFO
-memory.  No layout with the next-page entry, route-16 included, has been
-judged for power or IR.  Of the 267.9 mW of route-9, the standard cells
-drew 61.4 mW (run signoff-1).
+times the figures above.  On route-16, sign-off (run signoff-2) read a
+static IR drop of 2.44% (17.1 mV) on VDD and 2.25% (15.8 mV) on VSS, with
+274 mW in the drop analysis, and route-17 read the same.  Of the 267.9
+mW of route-9, the standard cells drew 61.4 mW (run signoff-1).
 
 The memories have typical views only.  Their timing carries a 10% derate
 at every corner, and every figure that rests on them is an estimate: the
@@ -480,23 +476,21 @@ inside the timing models.
 Sign-off state
 --------------
 
-The block is not signed off.  The whole sign-off run signoff-2 is in
-progress on commit 1badaf0, which has the RTL and flow of route-16, and
-the last finished whole run was made on route-9 (signoff-1).  On route-16
-the flow's routed reports give +12.4 ps of setup at SS in fast mode and
-+3.2 ps of hold at FF, and handoff-2 passed every check of the views.
-These misses are listed as pending:
-
-- fast mode after placement with ideal clocks misses setup by 46.3 ps,
-  which the routed repair closes;
-- skew at SS is 61.4 ps against the limit of 60 ps (above);
-- sign-off's clocks check (run audit-1, on a layout from before commit
-  ad2380b) found the synchronizers of ``mclk`` and ``lclk`` hung straight
-  on the ports and a clock slew of 78.3 ps at TT against 60 ps.  The ports
-  have a buffer each from route-16 on, and the slew is judged again by
-  signoff-2.
-
-The same audit passed the sdc, constrained and exceptions checks.
-Sign-off has not yet compared the committed abstract and models with the
-ones built from the final layout, and the clock-switch test has not been
-run on the routed netlist of route-16.
+The block is not signed off.  The whole sign-off run signoff-2, on a
+clean checkout of commit 1badaf0 (release 1.0, layout route-16), was
+stopped before its port audit ended, so ``clocks``, ``sdc``,
+``constrained``, ``exceptions``, ``drc``, ``antenna``, ``mutants`` and
+the goals have no verdict on it (runs/signoff_run_2.rst).  Every check
+that ended passed, among them slack (72 of 72 items, setup +19.3 ps and
+hold +2.3 ps), electrical, routing, LVS, IR, gatesim and rebuilt, which
+found the committed abstract and models equal to those built.  The flow of
+later commits (route-17) adds a hold repair at the fast corner alone and a
+routed correction of the memory clocks: sign-off's slack there is +17.0
+ps of setup and +6.8 ps of hold, and skew at SS is 56.6 ps.  The misses
+still listed as pending are the placed setup of fast mode (46.3 ps, closed
+by the routed repair) and sign-off's clocks check, which run audit-1 (on a
+layout from before commit ad2380b) failed on the synchronizers of
+``mclk`` and ``lclk`` hung straight on the ports, since given a buffer
+each, and on a clock slew of 78.3 ps at TT against 60 ps.  The same audit
+passed the sdc, constrained and exceptions checks.  The clock-switch test, the scan shift, the four-state reset check and
+the equivalence proof pass on route-16's routed netlist.
