@@ -959,7 +959,12 @@ registered before further logic.  SLVT cells, with logic, stay at or below
 After the routed repair, route-16 has +12.4 ps of setup slack at SS in fast
 mode and +3.2 ps of hold slack at FF, on the flow's extraction.  After
 placement, with ideal clocks, fast mode misses setup by 46.3 ps, and the
-routed repair closes it.
+routed repair closes it.  From commit e3324c2 on (route-17) the routed
+stage also corrects each memory's clock buffer on the extracted wires and
+repairs hold again in a session with the fast corner alone, which gives
++12.0 ps of setup at SS and +12.1 ps of hold at FF on the flow's
+extraction, and +17.0 ps and +6.8 ps at sign-off (``--only
+slack,electrical,power,ir``).  Skew at SS falls from 61.4 ps to 56.6 ps.
 
 Port budgets
 ^^^^^^^^^^^^
