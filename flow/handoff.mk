@@ -129,7 +129,7 @@ handoff-views: handoff
 signoff: handoff
 
 # each view read as its user reads it; every check runs, and the target fails if one does
-handoff-check: handoff
+handoff-check: handoff $(ROUTED_REPORTS)
 	@mkdir -p $(HANDOFF_CHECKS)
 	@status=0; \
 	LEF=$(HANDOFF)/kerava_pfe.lef openroad -exit -no_splash flow/handoff_check_lef.tcl > $(HANDOFF_CHECKS)/lef.log 2>&1 \
