@@ -275,3 +275,55 @@ Not checked in handoff-2:
   were compared with the first build's, and they are the same.
 - Sign-off's comparison of the committed views with the built ones is
   part of the whole run signoff-2, which has not finished.
+
+Run handoff-3: route-17
+-----------------------
+
+Run handoff-3 is ``make handoff-views`` and ``make handoff-check`` on
+route-17, the layout that main's flow makes from commit e3324c2 on.  The
+layout was rebuilt from synthesis in a build folder of its own, and its
+final DEF equals, byte for byte, the one that sign-off exported for
+route-17 in run so-route17 (MD5 0044f55f).  The abstract came out as
+before, so ``views/kerava_pfe.lef`` is unchanged.  The six timing models
+changed with the routed memory clock correction and the hold repair, and
+were committed from this run (commit 215c775).
+
+The first ``make handoff-check`` failed all twelve comparisons of the
+written constraints, for example ``FAIL slack sdc_shift_ff hold: 12.05 ps
+against 5.13 ps``.  The flow's routed timing reports in that folder came
+from an earlier layout, and the target did not depend on them.  With
+``$(ROUTED_REPORTS)`` made a prerequisite (commit 511e3b2) the reports
+were rebuilt, and every check passed:
+
+.. code-block:: text
+
+   PASS lef check
+   PASS slack model_fast_ss setup: 199.14 ps against 201.73 ps (-2.59, tolerance 5)
+   PASS slack model_fast_ss hold: -130.02 ps against -130.64 ps (+0.62, tolerance 5)
+   PASS slack sdc_fast_ss setup: 11.98 ps against 11.98 ps (+0.00, tolerance 0.01)
+   PASS slack sdc_fast_ff hold: 12.05 ps against 12.05 ps (+0.00, tolerance 0.01)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SS setup / hold (ps)
+     - FF setup / hold (ps)
+   * - fast
+     - 11.98 / 17.13
+     - 176.96 / 12.05
+   * - alternate
+     - 182.93 / 17.13
+     - 258.07 / 12.05
+   * - shift
+     - 186.93 / 17.13
+     - 258.07 / 12.05
+
+The clock table of route-17 gives 25,249 clock pins in every mode, with
+insertion delays at SS of 320.9 to 377.5 ps in fast mode (skew 56.6 ps),
+323.0 to 379.6 ps in alternate mode and 281.4 to 338.0 ps in shift mode.
+At FF the latest pins arrive at 255.3, 256.3 and 232.7 ps.
+
+``make handoff-check-fails`` was not run again on route-17.  Its bad
+inputs do not depend on the layout, and they failed on route-16
+(handoff-2).

@@ -84,3 +84,5 @@ ci-h5-3,route,fast,22.5,0.0,12.1,3,0,,LANES 4; CI run of 739ecf1 with the south 
 eco-h7-2,route,fast,12.0,0.0,12.1,25,0,,LANES 4; commit 58fcc41 on route-16's routing; memory clocks corrected on extracted wires and hold repaired again at FF alone; skew 56.6 ps and insertion 379.6 ps at SS
 route-17,route,fast,12.0,0.0,12.1,25,0,,LANES 4; commit e3324c2 rebuilt from empty by the CI rehearsal (1216 s); flow's extraction; skew 56.6 ps and insertion 377.5/379.6 ps at SS; SLVT 6.1% of 109522 cells
 route-17,sign-off,all,17.0,0.0,6.8,,,,LANES 4; commit e3324c2; signoff --only slack,electrical,power,ir: slack 72 of 72; IR 2.44% VDD and 2.25% VSS
+record-17,sign-off,all,17.0,0.0,6.8,,,16863.2,LANES 4; route-17 rebuilt from synthesis (final DEF equal to so-route17's); signoff --only bench,size,placement,slack,power,routing --record; 83770 cells; 273.7 mW; figures in runs/signoff.csv
+handoff-3,hand-off,all,12.0,,12.1,,,,LANES 4; route-17; make handoff-views and handoff-check; six models renewed (215c775); every view check passes after the routed reports were made a prerequisite (511e3b2)
