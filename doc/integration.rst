@@ -19,9 +19,10 @@ Hand-off views
 empty.  The abstract and the six timing models are also committed under
 ``views/`` (``make handoff-views`` copies them), and sign-off compares the
 committed copies with the ones just built.  The views described here were
-built from route-16, the layout of commit 1b0b673 with the lanes' next-page
-entry, and checked in run handoff-2.  The copies under ``views/`` are those
-of commit 1badaf0, and handoff-2 built the same files byte for byte.
+built from route-17, the layout that the flow makes from commit e3324c2 on,
+and checked in run handoff-3.  The six timing models under ``views/`` were
+committed from that run (commit 215c775), and the abstract came out the
+same as route-16's.
 
 .. list-table::
    :header-rows: 1
@@ -138,7 +139,7 @@ Clock insertion and skew
 
 The arrival of the core clock's rising edge at each of the 25,249 register
 and memory clock pins, counted from the clock pin through the switch,
-without OCV derates (run handoff-2 on route-16).  The specification limits
+without OCV derates (run handoff-3 on route-17).  The specification limits
 insertion to 380 ps and skew to 60 ps in the functional modes.
 
 .. list-table::
@@ -157,10 +158,10 @@ insertion to 380 ps and skew to 60 ps in the functional modes.
      - SS
      - ``mclk``
      - 65.1
-     - 316.0
+     - 320.9
      - 343.3
-     - 377.4
-     - 61.4
+     - 377.5
+     - 56.6
    * - fast
      - FF
      - ``mclk``
@@ -173,10 +174,10 @@ insertion to 380 ps and skew to 60 ps in the functional modes.
      - SS
      - ``lclk``
      - 67.2
-     - 318.1
+     - 323.0
      - 345.4
-     - 379.5
-     - 61.4
+     - 379.6
+     - 56.6
    * - alternate
      - FF
      - ``lclk``
@@ -189,10 +190,10 @@ insertion to 380 ps and skew to 60 ps in the functional modes.
      - SS
      - ``tclk``
      - 25.4
-     - 276.5
+     - 281.4
      - 303.8
-     - 337.9
-     - 61.4
+     - 338.0
+     - 56.6
    * - shift
      - FF
      - ``tclk``
@@ -202,11 +203,12 @@ insertion to 380 ps and skew to 60 ps in the functional modes.
      - 232.7
      - 50.1
 
-At SS the skew is 61.4 ps, 1.4 ps over its limit in both functional modes,
-and the flow's own clock-tree check reports the same figure as an open,
-listed miss.  The registers alone span 55.8 ps, and the memories' clock
-pins set both ends.  The insertion delay in alternate mode is 0.5 ps
-inside its limit.  The six registers on ``mclk`` and the six on ``lclk``
+The skew at SS is 56.6 ps in every mode, within its limit.  The
+insertion delay in alternate mode is 0.4 ps inside its limit.  It is set
+by the clock pin of lane 0's window bank 2, which the routed correction of
+the memory clocks could not pull in, and the registers alone reach 378.8 ps
+(run eco-h7-2, with the same insertion and skew).  The six registers on
+``mclk`` and the six on ``lclk``
 (the switch's synchronizers and the reset synchronizer) hang behind one
 buffer for each port, while the switch's gates hang on the ports.
 
@@ -311,7 +313,7 @@ give them no arc.
 
 The block meets every budget in every mode at both corners.  The table
 gives the worst slack of each interface's port paths, setup at SS and
-hold at FF, from the reports of handoff-2 on route-16.
+hold at FF, from the timing reports of run handoff-3 on route-17.
 
 .. list-table::
    :header-rows: 1
@@ -325,59 +327,60 @@ hold at FF, from the reports of handoff-2 on route-16.
      - Shift setup (ps)
      - Shift hold (ps)
    * - ``req_``
-     - 44.7
-     - 17.4
-     - 191.0
-     - 16.9
-     - 7378.5
-     - 20.6
+     - 45.5
+     - 17.6
+     - 191.9
+     - 17.0
+     - 7379.4
+     - 20.7
    * - ``rdreq_``
-     - 96.3
-     - 28.8
-     - 258.8
-     - 28.2
-     - 7388.8
-     - 31.6
+     - 87.0
+     - 29.0
+     - 249.5
+     - 28.4
+     - 7379.5
+     - 31.8
    * - ``rdat_``
-     - 109.1
-     - 15.1
-     - 271.6
-     - 14.5
-     - 7401.6
-     - 18.2
-   * - ``stg_``
-     - 23.5
-     - 18.7
-     - 186.0
-     - 18.2
-     - 7316.0
-     - 21.7
-   * - ``fill_``
-     - 40.4
-     - 24.0
-     - 172.9
-     - 23.5
-     - 7402.9
-     - 27.2
-   * - ``clksw_``
      - 102.1
-     - 49.3
-     - 236.6
-     - 49.3
-     - 4466.6
-     - 49.3
+     - 15.2
+     - 264.6
+     - 14.6
+     - 7394.6
+     - 18.3
+   * - ``stg_``
+     - 30.2
+     - 18.9
+     - 192.7
+     - 18.3
+     - 7322.7
+     - 21.9
+   * - ``fill_``
+     - 50.4
+     - 24.2
+     - 182.9
+     - 23.7
+     - 7412.9
+     - 27.3
+   * - ``clksw_``
+     - 112.1
+     - 45.7
+     - 246.6
+     - 45.7
+     - 4476.6
+     - 45.7
    * - ``scan_``
-     - 59.1
-     - 20.4
-     - 193.6
-     - 19.8
-     - 1829.2
-     - 22.7
+     - 65.3
+     - 20.5
+     - 199.8
+     - 19.9
+     - 1830.2
+     - 23.6
 
 A parent register that is clocked straight from the clock source, with no
 insertion delay of its own, misses hold into the block by about the
 block's insertion delay.  A stand-in register of that kind missed hold
-into ``req_valid`` by 130 ps with the fast-mode model at SS.
+into ``req_valid`` by 130 ps with the fast-mode model at SS (run
+handoff-3).
 
 Reset
 -----
@@ -416,13 +419,15 @@ Scan
 ----
 
 The core has 16 scan chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``,
-all on the core clock, 1,574 or 1,575 flops each (25,197 in all) on
-route-16.  Shift runs on ``tclk`` with ``test_mode`` and ``scan_en`` high,
-and the shift models time the ports against ``tclk``.  Capture runs on ``mclk`` or ``lclk``
-with the PLLs bypassed, as timed by the fast and alternate models, where
-``scan_en`` is held low.  The flops of the clock switch and of the three
-reset synchronizers are not scanned, and ``test_mode`` holds the switch on
-LCLK, so scan data never controls the core clock.
+all on the core clock, 1,574 or 1,575 flops each (25,197 in all).  The
+chains are the same on route-16 and route-17, which share their synthesis
+and placement.  Shift runs on ``tclk`` with ``test_mode`` and ``scan_en``
+high, and the shift models time the ports against ``tclk``.  Capture runs
+on ``mclk`` or ``lclk`` with the PLLs bypassed, as timed by the fast and
+alternate models, where ``scan_en`` is held low.  The flops of the clock
+switch and of the three reset synchronizers are not scanned, and
+``test_mode`` holds the switch on LCLK, so scan data never controls the
+core clock.
 
 Power
 -----
@@ -463,10 +468,11 @@ budget its own drop on top, since the drops add.
 
 Sign-off adds these 44.0 mW to the memories' own Liberty power of about
 7.3 mW each, so the drop analysis counts the memories at four to six
-times the figures above.  On route-16, sign-off (run signoff-2) read a
-static IR drop of 2.44% (17.1 mV) on VDD and 2.25% (15.8 mV) on VSS, with
-274 mW in the drop analysis, and route-17 read the same.  Of the 267.9
-mW of route-9, the standard cells drew 61.4 mW (run signoff-1).
+times the figures above.  On route-17, sign-off read a static IR drop of
+2.44% (17.1 mV) on VDD and 2.25% (15.8 mV) on VSS (run so-route17, commit
+e3324c2), as on route-16 (run signoff-2).  With the workload at TT the
+block draws 273.7 mW (runs so-route17 and record-17), of which the memories
+draw 207.8 mW and the standard cells 65.9 mW.
 
 The memories have typical views only.  Their timing carries a 10% derate
 at every corner, and every figure that rests on them is an estimate: the

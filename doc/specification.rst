@@ -835,9 +835,10 @@ Scan
 ----
 
 The core has 16 scan chains (``scan_in[15:0]``, ``scan_out[15:0]``), all on
-the core clock, balanced by flop count and stitched by placement.  On route-16 the
-chains hold 25,197 flops, 1,574 or 1,575 each, and the scan shift through
-every chain passes on the routed netlist (``make scan-shift``).  Every flop of the clock
+the core clock, balanced by flop count and stitched by placement.  The
+chains hold 25,197 flops, 1,574 or 1,575 each, on route-16 and route-17,
+which share their placement.  The scan shift through every chain passes on
+route-16's routed netlist (``make scan-shift``).  Every flop of the clock
 switch and of the three reset synchronizers is left unscanned.  Clock
 gates are ASAP7 ICG cells behind ``pfe_clock_gate``, with the test enable
 on ``scan_en``: five in each lane, one for each of the crossbar's quad
@@ -852,12 +853,19 @@ Floorplan
 The core is 280.8 x 140.4 um (2:1) at 58.1% starting utilization, with
 every signal pin on the south long edge, and the die is 285.12 x 144.72 um
 (41,263 um2).  The outline is derived from the synthesized area.
-Synthesis of commit 1b0b673 gives 83,794 cells and 25,219 registers, and
-its floorplan (route-16) counts 12,946.3 um2 of standard cells and
-9,947.3 um2 of macros, which make 22,893.6 um2.  At 58% this needs
-39,472 um2, a 2:1 core of 281.0 x 140.5 um.  Rounded to rows of 0.27 um and
-sites of 0.054 um this is 280.800 x 140.400 um, which the cells and macros
-fill to 58.1%.
+Synthesis gives 83,794 cells and 25,219 registers, and its floorplan counts
+12,946.3 um2 of standard cells and 9,947.3 um2 of macros, which make
+22,893.6 um2.  These figures hold for route-16 (commit 1b0b673) and
+route-17 (commit e3324c2), whose synthesized netlists and floorplans are
+the same.  At 58% this needs 39,472 um2, a 2:1 core of 281.0 x 140.5 um.
+Rounded to rows of 0.27 um and sites of 0.054 um this is
+280.800 x 140.400 um (39,424 um2), which the cells and macros fill to
+58.1%.
+
+Sign-off counts 83,770 cells in the synthesized netlist, leaving out the
+24 macros.  On the routed layout of route-17 it counts 109,522 placed
+cells with 16,863 um2 of standard cell area, and 1.127 m of wire (run
+record-17).
 
 The north band holds lanes 0 to 3 from west to east, one column each.  A
 lane's five macros sit in two tiers against the north edge, 67.2 um tall,
@@ -953,18 +961,19 @@ registers is taken as 290 ps (trunk and local tree), which costs 29 ps.
 
 An SRAM read is 218 ps typical and 240 ps with the derate, so its data is
 registered before further logic.  SLVT cells, with logic, stay at or below
-35% of the cells, and on route-16 (commit 1b0b673) they are 6.2% of
-108,592 cells.
+35% of the cells, and on route-17 they are 6.1% of 109,522 cells (run
+route-17, the CI rehearsal of commit e3324c2).
 
-After the routed repair, route-16 has +12.4 ps of setup slack at SS in fast
-mode and +3.2 ps of hold slack at FF, on the flow's extraction.  After
-placement, with ideal clocks, fast mode misses setup by 46.3 ps, and the
-routed repair closes it.  From commit e3324c2 on (route-17) the routed
-stage also corrects each memory's clock buffer on the extracted wires and
-repairs hold again in a session with the fast corner alone, which gives
-+12.0 ps of setup at SS and +12.1 ps of hold at FF on the flow's
-extraction, and +17.0 ps and +6.8 ps at sign-off (``--only
-slack,electrical,power,ir``).  Skew at SS falls from 61.4 ps to 56.6 ps.
+After placement, with ideal clocks, fast mode misses setup by 46.3 ps, and
+the routed repair closes it.  Route-16 and route-17 share that placement.
+The routed stage repairs the clock tree, corrects the memory clock buffers
+(see Clock tree), repairs setup and hold at both corners, and then repairs
+hold again in a session with the fast corner alone.  On the flow's
+extraction route-17 has +12.0 ps of setup slack at SS in fast mode and
++12.1 ps of hold slack at FF (run route-17).  Sign-off's slack check passes
+all 72 items on route-17, with +17.0 ps of setup and +6.8 ps of hold (run
+record-17).  Route-16, without the memory clock correction and the second
+hold repair, had +12.4 ps and +3.2 ps on the flow's extraction.
 
 Port budgets
 ^^^^^^^^^^^^
@@ -1022,19 +1031,21 @@ Clock tree
 ^^^^^^^^^^
 
 One tree serves all three modes below the switch: a balanced trunk on M6
-and M7 under a double-width, double-spacing rule to one tap per lane
-column and taps in the south band, then each lane's clock gate and a local
-tree.  The lane's inner gates (landing and output registers) take the core
-clock and the lane's enable, so that no register sits behind two gates.
-Macro clock pins join the register tree, each through a buffer of its own
-aimed at the registers' mean arrival.  A tree buffer feeds at most two such
-buffers, and only a BUFx8, BUFx12f or BUFx16f feeds any.  The registers on
-``mclk`` and on ``lclk`` (the switch's synchronizers and the reset
-synchronizer) hang behind one buffer for each port.  The switch's gates
-stay directly on the ports, as do its falling-edge enable registers behind
-an inverter.  The measured figures are at SS without derates, from the
-clock port through the switch, on the routed layout of run route-16
-(commit 1b0b673).
+and M7 under a double-width, double-spacing rule to one tap per lane column
+and taps in the south band, then each lane's clock gate and a local tree.
+The lane's inner gates (landing and output registers) take the core clock
+and the lane's enable, so that no register sits behind two gates.  Macro
+clock pins join the register tree, each through a buffer of its own aimed
+at the registers' mean arrival.  A tree buffer feeds at most two such
+buffers, and only a BUFx8, BUFx12f or BUFx16f feeds any.  After routing,
+each memory clock pin is timed at SS on the extracted wires, and its buffer
+gains or loses a pad, or moves to a strong tree buffer nearby, to bring it
+towards that mean.  The registers on ``mclk`` and on ``lclk`` (the switch's
+synchronizers and the reset synchronizer) hang behind one buffer for each
+port.  The switch's gates stay directly on the ports, as do its
+falling-edge enable registers behind an inverter.  The measured figures are
+at SS without derates, from the clock port through the switch, on route-17
+(clock table of run handoff-3).
 
 .. list-table::
    :header-rows: 1
@@ -1048,14 +1059,16 @@ clock port through the switch, on the routed layout of run route-16
      - 65.1 (fast), 67.2 (alternate)
    * - insertion delay, fast and alternate mode
      - 340 (limit 380)
-     - 377.4 (fast), 379.5 (alternate)
+     - 377.5 (fast), 379.6 (alternate)
    * - global skew, registers and memories, each mode
      - 60 (limit 60)
-     - 61.4
+     - 56.6
 
-The skew misses its limit by 1.4 ps and is listed as pending.  The
-registers span 55.8 ps, and the memories' clock pins set both ends
-(316.0 to 377.4 ps in fast mode).  At FF the skew is 50.1 ps.
+The clock pins span 320.9 to 377.5 ps in fast mode.  The latest is the
+clock pin of lane 0's window bank 2, whose buffer the routed correction
+could not move because every strong tree buffer near it already feeds two
+memory buffers (run eco-h7-2, with the same insertion and skew).  At FF the
+skew is 50.1 ps.
 
 Power
 ^^^^^
@@ -1093,7 +1106,7 @@ the supply on each rail.
    * - standard cells, workload activity at TT
      -
      -
-     - 61.4 (run signoff-1)
+     - 65.9 (run so-route17, route-17)
 
 Fixed latencies and throughput
 ------------------------------
