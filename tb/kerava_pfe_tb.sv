@@ -453,6 +453,7 @@ module kerava_pfe_tb;
     check_head_latency(worst_fill_latency);
     $display("INFO %0d head fills timed for fill latency", timed_fills);
     if (timed_fills == 0) fail("no head demand was timed for fill latency");
+    every_lane_freed();
   endtask
 
   // The figure is measured at the specification's design point of the read latency. Each lane's own rate is
@@ -743,6 +744,29 @@ module kerava_pfe_tb;
     wait_sent();
   endtask
 
+  // Once the bench is idle every lane has been freed, so no page is resident. A demand for each lane's last page
+  // fetches it again, and these pages, demanded in lane order, take the lanes in that order from lane 0. A lane that
+  // was not freed keeps its page, which then gets a replay, or takes one of the pages as its next page.
+  task automatic every_lane_freed();
+    int probe [LANES];
+    int fetches [LANES];
+    queue_config(8'h01, 32'(ALL_LANES), cycle);
+    wait_sent();
+    wait_idle();
+    for (int l = 0; l < LANES; l++) begin
+      probe[l] = dram.lane_page[l];
+      if (probe[l] < 0 || fetch_lane[probe[l]] != l || pages[probe[l]].fault != PAGE_GOOD) probe[l] = new_page(STYLE_RANDOM, PAGE_GOOD);
+      fetches[l] = fetch_count[probe[l]];
+      queue_demand(probe[l], rand_range(0, 63), cycle);
+    end
+    wait_sent();
+    wait_idle();
+    for (int l = 0; l < LANES; l++)
+      if (fetch_count[probe[l]] != fetches[l] + 1 || fetch_lane[probe[l]] != l)
+        fail($sformatf("page %0d, demanded after the bench went idle, was fetched %0d more times and last on lane %0d, expected once on lane %0d, so a lane was not freed",
+                       probe[l], fetch_count[probe[l]] - fetches[l], fetch_lane[probe[l]], l));
+  endtask
+
   task automatic run_errors();
     fault_t kinds [$];
     int bad;
@@ -792,6 +816,7 @@ module kerava_pfe_tb;
     wait_idle();
     foreach (kinds[k]) if (!error_fills_by_fault.exists(kinds[k])) fail($sformatf("no fill with error status for a %s page", kinds[k].name()));
     next_page_errors();
+    every_lane_freed();
   endtask
 
   // a decode-error page whose error lies in line `from` or later
@@ -983,6 +1008,7 @@ module kerava_pfe_tb;
     feed_pages(first + 41, 19, 2);
     wait_idle();
     reset_with_next_pages();
+    every_lane_freed();
   endtask
 
   // Every lane holds a next page whose beats are requested, and the read latency is long enough that those beats
@@ -1389,6 +1415,7 @@ module kerava_pfe_tb;
       if (!error_fills_by_lane[l][1]) fail($sformatf("no fill with decode error status for a page on lane %0d", l));
       if (!error_fills_by_lane[l][2]) fail($sformatf("no fill with read-data error status for a page on lane %0d", l));
     end
+    every_lane_freed();
   endtask
 
   // every fill slot stays in use while fills leave slowly, and demands crowd onto a few lines at a time, so that
