@@ -1,5 +1,5 @@
 name,figure,value
-kerava_pfe,bench_cycles,15530
+kerava_pfe,bench_cycles,16585
 kerava_pfe,bench_fill_gap_head_latency_cycles,5
 kerava_pfe,bench_fill_latency_cycles,4
 kerava_pfe,bench_incompressible_bytes_per_cycle_per_lane,7.63

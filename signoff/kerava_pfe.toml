@@ -144,3 +144,9 @@ built = "$build/handoff/kerava_pfe.lef"
 [[rebuilt]]
 committed = "views/kerava_pfe_*.lib"
 built = "$build/handoff/kerava_pfe_*.lib"
+
+# the bench again with the read monitor bound to the reorder buffer's memories, whose reads reach no port
+[[extra_bench]]
+top = "kerava_pfe_tb"
+files = ["tb/pfe_tb_pkg.sv", "tb/pfe_tb_dram.sv", "tb/pfe_tb_checker.sv", "tb/kerava_pfe_tb.sv", "tb/pfe_tb_rob_reads.sv"]
+plusargs = ["+test=demand_timing +seed=1"]
