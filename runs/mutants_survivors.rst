@@ -171,8 +171,9 @@ it: one short run of the testbench with the monitor bound is enough,
 because every run starts in reset.  Such an extra bench has top
 ``kerava_pfe_tb``, the four testbench files and
 ``tb/pfe_tb_rob_reads.sv``, and one run, ``+test=demand_timing +seed=1``
-(1,569 cycles).  ``signoff validate`` accepts that entry, but sign-off's
-configuration does not hold it yet, so the mutant stays a survivor.
+(1,569 cycles).  Commit f1b7d1e adds that entry to sign-off's
+configuration.  At a release the entry does not count, so there the
+mutant stays a survivor.
 
 .. list-table:: Survivors that remain
    :header-rows: 1
@@ -187,4 +188,29 @@ configuration does not hold it yet, so the mutant stays a survivor.
      - equal to the RTL with four lanes (proved)
    * - rob 228
      - changes only the reorder buffer macros' pins in reset; caught by the
-       read monitor, which sign-off takes only as an extra bench
+       read monitor, which sign-off takes as an extra bench outside a
+       release (commit f1b7d1e)
+
+Run mut-main
+------------
+
+Run mut-main is ``signoff run --only bench,coverage,mutants --record`` on
+commit f1b7d1e, with the lane-freeing check and the extra bench.  Bench
+passed 17 of 17 items, and coverage reached 98.9% of lines and of
+branches with the design's own bench alone.  The mutants check caught 28
+of the 30 mutants drawn over all modules (93.3%, against 85%) and 20 of 20
+in control logic.  With the design's own bench alone, which is what binds
+at a release, the first figure is 27 of 30 (90.0%).  The two survivors
+are the ones proved equal to the RTL above:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 925 s
+           note: survivor 0 (all): rtl/pfe_fetch.sv:417: u_fetch.arrival_lane[2] stuck at 0 in 'arrival_lane == 3'(lane)', ...
+           note: survivor 5 (all): rtl/pfe_xbar.sv:198: u_xbar.g_quad[0].g_used.line[2] inverted in 'head_line == quad_line[quad]', ...
+
+The lane-freeing check added 1,055 cycles to the workload run, so
+``bench_cycles`` moved from 15,530 to 16,585, and the run renewed that
+figure in ``runs/signoff.csv``.  Gatesim, which runs the changed
+testbench on the synthesized and the final netlist, was not part of this
+run.

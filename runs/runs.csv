@@ -86,3 +86,4 @@ route-17,route,fast,12.0,0.0,12.1,25,0,,LANES 4; commit e3324c2 rebuilt from emp
 route-17,sign-off,all,17.0,0.0,6.8,,,,LANES 4; commit e3324c2; signoff --only slack,electrical,power,ir: slack 72 of 72; IR 2.44% VDD and 2.25% VSS
 record-17,sign-off,all,17.0,0.0,6.8,,,16863.2,LANES 4; route-17 rebuilt from synthesis (final DEF equal to so-route17's); signoff --only bench,size,placement,slack,power,routing --record; 83770 cells; 273.7 mW; figures in runs/signoff.csv
 handoff-3,hand-off,all,12.0,,12.1,,,,LANES 4; route-17; make handoff-views and handoff-check; six models renewed (215c775); every view check passes after the routed reports were made a prerequisite (511e3b2)
+mut-main,function,all,,,,,,,commit 04c9bec plus the extra bench; signoff --only bench,coverage,mutants --record: bench 17 of 17; coverage 98.9% lines and branches; mutants 28 of 30 (90.0% by the design's bench alone) and 20 of 20; survivors pfe_fetch.sv:417 and pfe_xbar.sv:198
