@@ -23,6 +23,8 @@ source flow/scan_stitch.tcl
 estimate_parasitics -placement
 buffer_ports
 repair_design
+# setup repair on placement estimates with ideal clocks, so that the placed stage closes like the later ones
+repair_timing -setup
 detailed_placement
 improve_placement
 check_placement -verbose
