@@ -227,10 +227,12 @@ check-routed: $(ROUTED_REPORTS)
 OWN_CHECKS := check-routed check-clock-tree check-cells scan-shift clock-switch-netlist reset-four-state \
   reset-four-state-netlist equiv-fails
 SIGNOFF_THREADS ?= 6
+# SIGNOFF_FLAGS=--release judges the release bars, with nothing left open
+SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD)/6_final.gds $(ROUTED_REPORTS)
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check EQUIV_NETLIST=$(BUILD)/6_final.v > $(BUILD)/logs/signoff_$$check.log 2>&1 \
 	    && echo "pass $$check" || { echo "FAIL $$check (log: $(BUILD)/logs/signoff_$$check.log)"; status=1; }; \
