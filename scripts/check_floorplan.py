@@ -184,7 +184,8 @@ def main():
     report.check("routing layers", int(low.lstrip("M")) >= 1 and top_layer <= 7 and not high_pins,
                  f"signal layers {flow['signal_layers']}, {len(high_pins)} signal pins above M7")
 
-    # scan chains: from each scan input through SI and QN to its scan output, across port buffers
+    # scan chains: from each scan input through SI and QN to its scan output, across port buffers and across
+    # inverter pairs, which the placed repair may put into a scan link
     pin_net = {}
     loads = {}
     for net, connections in placed["nets"].items():
@@ -194,22 +195,29 @@ def main():
     components = placed["components"]
 
     def fanout(net):
-        nets = [net]
+        nets = [(net, 0)]
+        visited = set()
         found = []
         while nets:
-            current = nets.pop()
+            current, parity = nets.pop()
+            if current is None or current in visited:
+                continue
+            visited.add(current)
             for inst, pin in loads.get(current, []):
                 if inst == "PIN" or pin in ("Y", "QN"):
-                    found.append((inst, pin))
+                    found.append((inst, pin, parity))
                 elif components[inst][0].startswith("BUF") and pin == "A":
-                    nets.append(pin_net.get((inst, "Y")))
+                    nets.append((pin_net.get((inst, "Y")), parity))
+                elif components[inst][0].startswith("INV") and pin == "A":
+                    nets.append((pin_net.get((inst, "Y")), 1 - parity))
                 elif pin == "SI":
-                    found.append((inst, pin))
+                    found.append((inst, pin, parity))
         return found
 
     chains = int(flow["scan_chains"])
     lengths = []
     broken = []
+    inverted = []
     for index in range(chains):
         net = pin_net.get(("PIN", f"scan_in[{index}]"))
         end = f"scan_out[{index}]"
@@ -219,14 +227,18 @@ def main():
         while net and net not in seen:
             seen.add(net)
             reached = fanout(net)
-            following = [inst for inst, pin in reached if pin == "SI"]
-            if ("PIN", end) in reached:
+            following = [(inst, parity) for inst, pin, parity in reached if pin == "SI"]
+            ends = [parity for inst, pin, parity in reached if (inst, pin) == ("PIN", end)]
+            if ends:
                 whole = not following
+                inverted += [(index, end) for parity in ends if parity]
                 break
             if len(following) != 1:
                 break
+            if following[0][1]:
+                inverted.append((index, following[0][0]))
             length += 1
-            net = pin_net.get((following[0], "QN"))
+            net = pin_net.get((following[0][0], "QN"))
         lengths.append(length)
         if not whole or length == 0:
             broken.append(index)
@@ -234,6 +246,7 @@ def main():
     report.check("scan chains", not broken and sum(lengths) == scan_flops,
                  f"{chains - len(broken)} of {chains} chains whole, {sum(lengths)} of {scan_flops} scan flops, "
                  f"lengths {min(lengths)} to {max(lengths)}")
+    report.check("scan link polarity", not inverted, f"{len(inverted)} links through an odd number of inverters {inverted[:3]}")
     report.check("chain balance", max(lengths) - min(lengths) <= 1, f"longest minus shortest {max(lengths) - min(lengths)}")
 
     print(f"{report.failures} checks failed")
