@@ -327,3 +327,64 @@ At FF the latest pins arrive at 255.3, 256.3 and 232.7 ps.
 ``make handoff-check-fails`` was not run again on route-17.  Its bad
 inputs do not depend on the layout, and they failed on route-16
 (handoff-2).
+
+Run handoff-4: route-18
+-----------------------
+
+Run handoff-4 is ``make handoff-views`` and ``make handoff-check`` on
+route-18, the layout that the flow makes from commit 17883c5 on, in the
+build folder of run route-18.  The views were built from the final DEF
+that run record-18 judged (SHA-256 1b4f3ff8 in both the views' source list
+and record-18's inputs).  ``make handoff`` built all 26 views, and every
+model passed its structural check with the same ports timed and untimed as
+before.  The abstract came out equal to ``views/kerava_pfe.lef``, which has
+not changed since route-16.  The six timing models changed with the new
+placement and were committed from this run (commit 7320cbb).  Every check
+passed:
+
+.. code-block:: text
+
+   PASS abstract: 1849 signal pins on the edge and on track, supply pins on M9, 9 layers obstructed
+   PASS lef check
+   PASS model kerava_pfe_fast_ss: 1840 ports timed against mclk, 6 untimed as listed (...)
+   PASS model kerava_pfe_shift_ss: 1841 ports timed against tclk, 5 untimed as listed (...)
+   PASS slack model_fast_ss setup: 216.70 ps against 220.60 ps (-3.90, tolerance 5)
+   PASS slack model_fast_ss hold: -113.64 ps against -115.01 ps (+1.37, tolerance 5)
+   PASS slack sdc_fast_ss setup: 3.92 ps against 3.92 ps (+0.00, tolerance 0.01)
+   PASS slack sdc_fast_ff hold: 12.05 ps against 12.05 ps (+0.00, tolerance 0.01)
+
+In the parent of ``tests/cases/handoff_top.v`` the derated fast-mode model
+at SS lies 3.9 ps from the flat block on the setup path from
+``rdreq_valid`` (2.6 ps on route-17), inside the tolerance of 5 ps.  Each
+constraints file, read alone, gave the worst slack of the flow's routed
+report of its mode and corner to 0.00 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SS setup / hold (ps)
+     - FF setup / hold (ps)
+   * - fast
+     - 3.92 / 20.86
+     - 166.94 / 12.05
+   * - alternate
+     - 153.28 / 20.86
+     - 258.50 / 12.05
+   * - shift
+     - 188.12 / 20.86
+     - 258.50 / 12.05
+
+The clock table of route-18 gives 25,249 clock pins in every mode, with
+insertion delays at SS of 311.7 to 368.5 ps in fast mode (skew 56.8 ps),
+311.4 to 368.2 ps in alternate mode and 272.4 to 329.3 ps in shift mode.
+At FF the latest pins arrive at 243.7, 243.5 and 221.2 ps.  The pin table
+holds 1,849 signal pins and 35 supply shapes.
+
+Not checked in handoff-4:
+
+- ``make handoff-check-fails`` was not run again.  Its bad inputs do not
+  depend on the layout, and they failed on route-16 (handoff-2).
+- The GDS was copied and not opened, the netlist with supply connections
+  was read by no tool, and only the fast-mode model at SS was timed in a
+  parent.
