@@ -19,10 +19,10 @@ Hand-off views
 empty.  The abstract and the six timing models are also committed under
 ``views/`` (``make handoff-views`` copies them), and sign-off compares the
 committed copies with the ones just built.  The views described here were
-built from route-17, the layout that the flow makes from commit e3324c2 on,
-and checked in run handoff-3.  The six timing models under ``views/`` were
-committed from that run (commit 215c775), and the abstract came out the
-same as route-16's.
+built from route-18, the layout that the flow makes from commit 17883c5 on,
+and checked in run handoff-4.  The six timing models under ``views/`` were
+committed from that run (commit 7320cbb), and the abstract came out the
+same as route-17's.
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +139,7 @@ Clock insertion and skew
 
 The arrival of the core clock's rising edge at each of the 25,249 register
 and memory clock pins, counted from the clock pin through the switch,
-without OCV derates (run handoff-3 on route-17).  The specification limits
+without OCV derates (run handoff-4 on route-18).  The specification limits
 insertion to 380 ps and skew to 60 ps in the functional modes.
 
 .. list-table::
@@ -157,60 +157,60 @@ insertion to 380 ps and skew to 60 ps in the functional modes.
    * - fast
      - SS
      - ``mclk``
-     - 65.1
-     - 320.9
-     - 343.3
-     - 377.5
-     - 56.6
+     - 65.8
+     - 311.7
+     - 335.2
+     - 368.5
+     - 56.8
    * - fast
      - FF
      - ``mclk``
-     - 38.1
-     - 205.2
-     - 222.1
-     - 255.3
-     - 50.1
+     - 38.4
+     - 196.4
+     - 214.7
+     - 243.7
+     - 47.3
    * - alternate
      - SS
      - ``lclk``
-     - 67.2
-     - 323.0
-     - 345.4
-     - 379.6
-     - 56.6
+     - 65.6
+     - 311.4
+     - 334.9
+     - 368.2
+     - 56.8
    * - alternate
      - FF
      - ``lclk``
-     - 39.2
-     - 206.2
-     - 223.1
-     - 256.3
-     - 50.1
+     - 38.2
+     - 196.2
+     - 214.5
+     - 243.5
+     - 47.3
    * - shift
      - SS
      - ``tclk``
-     - 25.4
-     - 281.4
-     - 303.8
-     - 338.0
-     - 56.6
+     - 26.5
+     - 272.4
+     - 296.0
+     - 329.3
+     - 56.9
    * - shift
      - FF
      - ``tclk``
-     - 15.5
-     - 182.6
-     - 199.5
-     - 232.7
-     - 50.1
+     - 15.9
+     - 173.9
+     - 192.2
+     - 221.2
+     - 47.3
 
-The skew at SS is 56.6 ps in every mode, within its limit.  The
-insertion delay in alternate mode is 0.4 ps inside its limit.  It is set
-by the clock pin of lane 0's window bank 2, which the routed correction of
-the memory clocks could not pull in, and the registers alone reach 378.8 ps
-(run eco-h7-2, with the same insertion and skew).  The six registers on
-``mclk`` and the six on ``lclk``
-(the switch's synchronizers and the reset synchronizer) hang behind one
-buffer for each port, while the switch's gates hang on the ports.
+The skew at SS is 56.8 ps in both functional modes, within its limit,
+and 56.9 ps in shift mode.  The insertion delay in fast mode is 368.5 ps,
+11.5 ps inside its limit.  It is set by the read clock pin of lane 0's
+FIFO, which the routed correction of the memory clocks could not pull in,
+because no free tree buffer lies within its reach (run route-18).  The six
+registers on ``mclk`` and the six on ``lclk`` (the switch's synchronizers
+and the reset synchronizer) hang behind one buffer for each port, while
+the switch's gates hang on the ports.
 
 Clock switch and PLL interlock
 ------------------------------
