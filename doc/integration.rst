@@ -313,7 +313,7 @@ give them no arc.
 
 The block meets every budget in every mode at both corners.  The table
 gives the worst slack of each interface's port paths, setup at SS and
-hold at FF, from the timing reports of run handoff-3 on route-17.
+hold at FF, from the timing reports of run handoff-4 on route-18.
 
 .. list-table::
    :header-rows: 1
@@ -327,60 +327,60 @@ hold at FF, from the timing reports of run handoff-3 on route-17.
      - Shift setup (ps)
      - Shift hold (ps)
    * - ``req_``
-     - 45.5
-     - 17.6
-     - 191.9
-     - 17.0
-     - 7379.4
-     - 20.7
+     - 70.9
+     - 24.1
+     - 218.4
+     - 23.9
+     - 7398.4
+     - 27.2
    * - ``rdreq_``
-     - 87.0
-     - 29.0
-     - 249.5
-     - 28.4
-     - 7379.5
-     - 31.8
+     - 85.4
+     - 31.0
+     - 247.9
+     - 30.8
+     - 7377.9
+     - 34.0
    * - ``rdat_``
-     - 102.1
-     - 15.2
-     - 264.6
-     - 14.6
-     - 7394.6
-     - 18.3
-   * - ``stg_``
-     - 30.2
-     - 18.9
-     - 192.7
-     - 18.3
-     - 7322.7
-     - 21.9
-   * - ``fill_``
-     - 50.4
-     - 24.2
-     - 182.9
+     - 129.3
+     - 23.9
+     - 291.8
      - 23.7
-     - 7412.9
-     - 27.3
+     - 7421.8
+     - 27.0
+   * - ``stg_``
+     - 18.6
+     - 31.7
+     - 181.1
+     - 31.5
+     - 7311.1
+     - 34.1
+   * - ``fill_``
+     - 20.8
+     - 28.2
+     - 153.3
+     - 28.2
+     - 7383.3
+     - 28.2
    * - ``clksw_``
-     - 112.1
-     - 45.7
-     - 246.6
-     - 45.7
-     - 4476.6
-     - 45.7
+     - 89.2
+     - 48.1
+     - 223.7
+     - 48.1
+     - 4453.7
+     - 48.1
    * - ``scan_``
-     - 65.3
-     - 20.5
-     - 199.8
-     - 19.9
-     - 1830.2
-     - 23.6
+     - 59.9
+     - 24.3
+     - 194.4
+     - 24.1
+     - 1438.5
+     - 24.7
 
 A parent register that is clocked straight from the clock source, with no
 insertion delay of its own, misses hold into the block by about the
 block's insertion delay.  A stand-in register of that kind missed hold
-into ``req_valid`` by 130 ps with the fast-mode model at SS (run
-handoff-3).
+into ``req_valid`` by 114 ps with the fast-mode model at SS (run
+handoff-4).
 
 Reset
 -----
