@@ -419,9 +419,10 @@ Scan
 ----
 
 The core has 16 scan chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``,
-all on the core clock, 1,574 or 1,575 flops each (25,197 in all).  The
-chains are the same on route-16 and route-17, which share their synthesis
-and placement.  Shift runs on ``tclk`` with ``test_mode`` and ``scan_en``
+all on the core clock, 1,574 or 1,575 flops each (25,197 in all).
+Route-18 is built from the same synthesis as route-16 and route-17, and
+its placement stage again stitches 25,197 flops into 16 chains (run
+route-18).  Shift runs on ``tclk`` with ``test_mode`` and ``scan_en``
 high, and the shift models time the ports against ``tclk``.  Capture runs
 on ``mclk`` or ``lclk`` with the PLLs bypassed, as timed by the fast and
 alternate models, where ``scan_en`` is held low.  The flops of the clock
@@ -468,11 +469,12 @@ budget its own drop on top, since the drops add.
 
 Sign-off adds these 44.0 mW to the memories' own Liberty power of about
 7.3 mW each, so the drop analysis counts the memories at four to six
-times the figures above.  On route-17, sign-off read a static IR drop of
-2.44% (17.1 mV) on VDD and 2.25% (15.8 mV) on VSS (run so-route17, commit
-e3324c2), as on route-16 (run signoff-2).  With the workload at TT the
-block draws 273.7 mW (runs so-route17 and record-17), of which the memories
-draw 207.8 mW and the standard cells 65.9 mW.
+times the figures above.  Static IR drop was last measured on route-17,
+where sign-off read 2.43% (17.0 mV) on VDD and 2.24% (15.7 mV) on VSS in
+run signoff-3, and 2.44% (17.1 mV) and 2.25% (15.8 mV) in run so-route17.
+It has not yet been measured on route-18.  With the workload at TT
+route-18 draws 271.7 mW (run record-18), of which the memories draw
+206.6 mW and the standard cells 65.1 mW.
 
 The memories have typical views only.  Their timing carries a 10% derate
 at every corner, and every figure that rests on them is an estimate: the
