@@ -836,9 +836,10 @@ Scan
 
 The core has 16 scan chains (``scan_in[15:0]``, ``scan_out[15:0]``), all on
 the core clock, balanced by flop count and stitched by placement.  The
-chains hold 25,197 flops, 1,574 or 1,575 each, on route-16 and route-17,
-which share their placement.  The scan shift through every chain passes on
-route-16's routed netlist (``make scan-shift``).  Every flop of the clock
+chains hold 25,197 flops, 1,574 or 1,575 each, and route-18's placement
+stitches the same count into 16 chains (run route-18).  The scan shift
+through every chain passes on route-16's routed netlist (``make
+scan-shift``) and has not been run on route-18.  Every flop of the clock
 switch and of the three reset synchronizers is left unscanned.  Clock
 gates are ASAP7 ICG cells behind ``pfe_clock_gate``, with the test enable
 on ``scan_en``: five in each lane, one for each of the crossbar's quad
@@ -855,17 +856,17 @@ every signal pin on the south long edge, and the die is 285.12 x 144.72 um
 (41,263 um2).  The outline is derived from the synthesized area.
 Synthesis gives 83,794 cells and 25,219 registers, and its floorplan counts
 12,946.3 um2 of standard cells and 9,947.3 um2 of macros, which make
-22,893.6 um2.  These figures hold for route-16 (commit 1b0b673) and
-route-17 (commit e3324c2), whose synthesized netlists and floorplans are
-the same.  At 58% this needs 39,472 um2, a 2:1 core of 281.0 x 140.5 um.
-Rounded to rows of 0.27 um and sites of 0.054 um this is
+22,893.6 um2.  These figures hold for route-16 (commit 1b0b673), route-17
+(commit e3324c2) and route-18 (commit 17883c5), whose synthesized netlists
+and floorplans are the same.  At 58% this needs 39,472 um2, a 2:1 core of
+281.0 x 140.5 um.  Rounded to rows of 0.27 um and sites of 0.054 um this is
 280.800 x 140.400 um (39,424 um2), which the cells and macros fill to
 58.1%.
 
 Sign-off counts 83,770 cells in the synthesized netlist, leaving out the
-24 macros.  On the routed layout of route-17 it counts 109,522 placed
-cells with 16,863 um2 of standard cell area, and 1.127 m of wire (run
-record-17).
+24 macros.  On the routed layout of route-18 it counts 109,817 placed
+cells with 16,873 um2 of standard cell area, and 1.122 m of wire (run
+record-18).
 
 The north band holds lanes 0 to 3 from west to east, one column each.  A
 lane's five macros sit in two tiers against the north edge, 67.2 um tall,
@@ -961,19 +962,23 @@ registers is taken as 290 ps (trunk and local tree), which costs 29 ps.
 
 An SRAM read is 218 ps typical and 240 ps with the derate, so its data is
 registered before further logic.  SLVT cells, with logic, stay at or below
-35% of the cells, and on route-17 they are 6.1% of 109,522 cells (run
-route-17, the CI rehearsal of commit e3324c2).
+35% of the cells, and on route-18 they are 6.0% of 109,817 cells (run
+route-18).
 
-After placement, with ideal clocks, fast mode misses setup by 46.3 ps, and
-the routed repair closes it.  Route-16 and route-17 share that placement.
-The routed stage repairs the clock tree, corrects the memory clock buffers
-(see Clock tree), repairs setup and hold at both corners, and then repairs
-hold again in a session with the fast corner alone.  On the flow's
-extraction route-17 has +12.0 ps of setup slack at SS in fast mode and
-+12.1 ps of hold slack at FF (run route-17).  Sign-off's slack check passes
-all 72 items on route-17, with +17.0 ps of setup and +6.8 ps of hold (run
-record-17).  Route-16, without the memory clock correction and the second
-hold repair, had +12.4 ps and +3.2 ps on the flow's extraction.
+The placement stage repairs setup after the electrical repair and before
+detailed placement.  After placement, with ideal clocks, route-18 then has
++22.6 ps of setup slack in fast mode and +182.4 ps in alternate mode (run
+route-18).  Route-16 and route-17, whose placement had the electrical
+repair alone, missed setup there by 46.3 ps in fast mode, and only the
+routed repair closed it.  The routed stage repairs the clock tree, corrects
+the memory clock buffers (see Clock tree), repairs setup and hold at both
+corners, and then repairs hold again in a session with the fast corner
+alone.  On the flow's extraction route-18 has +3.9 ps of setup slack at SS
+in fast mode and +12.1 ps of hold slack at FF (run route-18), against
++12.0 ps and +12.1 ps on route-17.  That setup slack meets, but it is
+short of the 5 ps that the routed repair aims to keep.  Sign-off's slack
+check passes all 72 items on route-18, with +9.5 ps of setup and +8.3 ps
+of hold (run record-18).
 
 Port budgets
 ^^^^^^^^^^^^
@@ -1106,7 +1111,7 @@ the supply on each rail.
    * - standard cells, workload activity at TT
      -
      -
-     - 65.9 (run so-route17, route-17)
+     - 65.1 (run record-18, route-18)
 
 Fixed latencies and throughput
 ------------------------------
