@@ -1049,8 +1049,8 @@ towards that mean.  The registers on ``mclk`` and on ``lclk`` (the switch's
 synchronizers and the reset synchronizer) hang behind one buffer for each
 port.  The switch's gates stay directly on the ports, as do its
 falling-edge enable registers behind an inverter.  The measured figures are
-at SS without derates, from the clock port through the switch, on route-17
-(clock table of run handoff-3).
+at SS without derates, from the clock port through the switch, on route-18
+(clock table of run handoff-4).
 
 .. list-table::
    :header-rows: 1
@@ -1061,19 +1061,18 @@ at SS without derates, from the clock port through the switch, on route-17
      - Measured (ps)
    * - clock switch, port to mux output
      - 50
-     - 65.1 (fast), 67.2 (alternate)
+     - 65.8 (fast), 65.6 (alternate)
    * - insertion delay, fast and alternate mode
      - 340 (limit 380)
-     - 377.5 (fast), 379.6 (alternate)
+     - 368.5 (fast), 368.2 (alternate)
    * - global skew, registers and memories, each mode
      - 60 (limit 60)
-     - 56.6
+     - 56.8 (56.9 in shift mode)
 
-The clock pins span 320.9 to 377.5 ps in fast mode.  The latest is the
-clock pin of lane 0's window bank 2, whose buffer the routed correction
-could not move because every strong tree buffer near it already feeds two
-memory buffers (run eco-h7-2, with the same insertion and skew).  At FF the
-skew is 50.1 ps.
+The clock pins span 311.7 to 368.5 ps in fast mode.  The latest is the
+read clock pin of lane 0's FIFO, whose buffer the routed correction could
+not move because no free tree buffer lies within its reach (run route-18).
+At FF the skew is 47.3 ps.
 
 Power
 ^^^^^
