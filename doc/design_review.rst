@@ -150,8 +150,8 @@ First review
      - medium
      - Budgets restated from the library; LVT flops by default and SLVT
        on the hardest paths within the 35% cap.
-     - placed timing, open (run place-7: fast WNS -33.2 ps with ideal
-       clocks, after place-6's -97.4 ps); SLVT share 8.1% on place-7
+     - placed timing, closed (run route-18: fast mode +22.6 ps with ideal
+       clocks, after -46.3 ps on route-17); SLVT share 6.0% on route-18
    * - DR-16
      - Requests queued in intake ahead of slot allocation, and those that
        the two-cycle ready latency still lets in, were not counted against
