@@ -19,10 +19,10 @@ Hand-off views
 empty.  The abstract and the six timing models are also committed under
 ``views/`` (``make handoff-views`` copies them), and sign-off compares the
 committed copies with the ones just built.  The views described here were
-built from route-17, the layout that the flow makes from commit e3324c2 on,
-and checked in run handoff-3.  The six timing models under ``views/`` were
-committed from that run (commit 215c775), and the abstract came out the
-same as route-16's.
+built from route-18, the layout that the flow makes from commit 17883c5 on,
+and checked in run handoff-4.  The six timing models under ``views/`` were
+committed from that run (commit 7320cbb), and the abstract came out the
+same as route-17's.
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +139,7 @@ Clock insertion and skew
 
 The arrival of the core clock's rising edge at each of the 25,249 register
 and memory clock pins, counted from the clock pin through the switch,
-without OCV derates (run handoff-3 on route-17).  The specification limits
+without OCV derates (run handoff-4 on route-18).  The specification limits
 insertion to 380 ps and skew to 60 ps in the functional modes.
 
 .. list-table::
@@ -157,60 +157,60 @@ insertion to 380 ps and skew to 60 ps in the functional modes.
    * - fast
      - SS
      - ``mclk``
-     - 65.1
-     - 320.9
-     - 343.3
-     - 377.5
-     - 56.6
+     - 65.8
+     - 311.7
+     - 335.2
+     - 368.5
+     - 56.8
    * - fast
      - FF
      - ``mclk``
-     - 38.1
-     - 205.2
-     - 222.1
-     - 255.3
-     - 50.1
+     - 38.4
+     - 196.4
+     - 214.7
+     - 243.7
+     - 47.3
    * - alternate
      - SS
      - ``lclk``
-     - 67.2
-     - 323.0
-     - 345.4
-     - 379.6
-     - 56.6
+     - 65.6
+     - 311.4
+     - 334.9
+     - 368.2
+     - 56.8
    * - alternate
      - FF
      - ``lclk``
-     - 39.2
-     - 206.2
-     - 223.1
-     - 256.3
-     - 50.1
+     - 38.2
+     - 196.2
+     - 214.5
+     - 243.5
+     - 47.3
    * - shift
      - SS
      - ``tclk``
-     - 25.4
-     - 281.4
-     - 303.8
-     - 338.0
-     - 56.6
+     - 26.5
+     - 272.4
+     - 296.0
+     - 329.3
+     - 56.9
    * - shift
      - FF
      - ``tclk``
-     - 15.5
-     - 182.6
-     - 199.5
-     - 232.7
-     - 50.1
+     - 15.9
+     - 173.9
+     - 192.2
+     - 221.2
+     - 47.3
 
-The skew at SS is 56.6 ps in every mode, within its limit.  The
-insertion delay in alternate mode is 0.4 ps inside its limit.  It is set
-by the clock pin of lane 0's window bank 2, which the routed correction of
-the memory clocks could not pull in, and the registers alone reach 378.8 ps
-(run eco-h7-2, with the same insertion and skew).  The six registers on
-``mclk`` and the six on ``lclk``
-(the switch's synchronizers and the reset synchronizer) hang behind one
-buffer for each port, while the switch's gates hang on the ports.
+The skew at SS is 56.8 ps in both functional modes, within its limit,
+and 56.9 ps in shift mode.  The insertion delay in fast mode is 368.5 ps,
+11.5 ps inside its limit.  It is set by the read clock pin of lane 0's
+FIFO, which the routed correction of the memory clocks could not pull in,
+because no free tree buffer lies within its reach (run route-18).  The six
+registers on ``mclk`` and the six on ``lclk`` (the switch's synchronizers
+and the reset synchronizer) hang behind one buffer for each port, while
+the switch's gates hang on the ports.
 
 Clock switch and PLL interlock
 ------------------------------
@@ -313,7 +313,7 @@ give them no arc.
 
 The block meets every budget in every mode at both corners.  The table
 gives the worst slack of each interface's port paths, setup at SS and
-hold at FF, from the timing reports of run handoff-3 on route-17.
+hold at FF, from the timing reports of run handoff-4 on route-18.
 
 .. list-table::
    :header-rows: 1
@@ -327,60 +327,60 @@ hold at FF, from the timing reports of run handoff-3 on route-17.
      - Shift setup (ps)
      - Shift hold (ps)
    * - ``req_``
-     - 45.5
-     - 17.6
-     - 191.9
-     - 17.0
-     - 7379.4
-     - 20.7
+     - 70.9
+     - 24.1
+     - 218.4
+     - 23.9
+     - 7398.4
+     - 27.2
    * - ``rdreq_``
-     - 87.0
-     - 29.0
-     - 249.5
-     - 28.4
-     - 7379.5
-     - 31.8
+     - 85.4
+     - 31.0
+     - 247.9
+     - 30.8
+     - 7377.9
+     - 34.0
    * - ``rdat_``
-     - 102.1
-     - 15.2
-     - 264.6
-     - 14.6
-     - 7394.6
-     - 18.3
-   * - ``stg_``
-     - 30.2
-     - 18.9
-     - 192.7
-     - 18.3
-     - 7322.7
-     - 21.9
-   * - ``fill_``
-     - 50.4
-     - 24.2
-     - 182.9
+     - 129.3
+     - 23.9
+     - 291.8
      - 23.7
-     - 7412.9
-     - 27.3
+     - 7421.8
+     - 27.0
+   * - ``stg_``
+     - 18.6
+     - 31.7
+     - 181.1
+     - 31.5
+     - 7311.1
+     - 34.1
+   * - ``fill_``
+     - 20.8
+     - 28.2
+     - 153.3
+     - 28.2
+     - 7383.3
+     - 28.2
    * - ``clksw_``
-     - 112.1
-     - 45.7
-     - 246.6
-     - 45.7
-     - 4476.6
-     - 45.7
+     - 89.2
+     - 48.1
+     - 223.7
+     - 48.1
+     - 4453.7
+     - 48.1
    * - ``scan_``
-     - 65.3
-     - 20.5
-     - 199.8
-     - 19.9
-     - 1830.2
-     - 23.6
+     - 59.9
+     - 24.3
+     - 194.4
+     - 24.1
+     - 1438.5
+     - 24.7
 
 A parent register that is clocked straight from the clock source, with no
 insertion delay of its own, misses hold into the block by about the
 block's insertion delay.  A stand-in register of that kind missed hold
-into ``req_valid`` by 130 ps with the fast-mode model at SS (run
-handoff-3).
+into ``req_valid`` by 114 ps with the fast-mode model at SS (run
+handoff-4).
 
 Reset
 -----
@@ -419,9 +419,10 @@ Scan
 ----
 
 The core has 16 scan chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``,
-all on the core clock, 1,574 or 1,575 flops each (25,197 in all).  The
-chains are the same on route-16 and route-17, which share their synthesis
-and placement.  Shift runs on ``tclk`` with ``test_mode`` and ``scan_en``
+all on the core clock, 1,574 or 1,575 flops each (25,197 in all).
+Route-18 is built from the same synthesis as route-16 and route-17, and
+its placement stage again stitches 25,197 flops into 16 chains (run
+route-18).  Shift runs on ``tclk`` with ``test_mode`` and ``scan_en``
 high, and the shift models time the ports against ``tclk``.  Capture runs
 on ``mclk`` or ``lclk`` with the PLLs bypassed, as timed by the fast and
 alternate models, where ``scan_en`` is held low.  The flops of the clock
@@ -468,11 +469,12 @@ budget its own drop on top, since the drops add.
 
 Sign-off adds these 44.0 mW to the memories' own Liberty power of about
 7.3 mW each, so the drop analysis counts the memories at four to six
-times the figures above.  On route-17, sign-off read a static IR drop of
-2.44% (17.1 mV) on VDD and 2.25% (15.8 mV) on VSS (run so-route17, commit
-e3324c2), as on route-16 (run signoff-2).  With the workload at TT the
-block draws 273.7 mW (runs so-route17 and record-17), of which the memories
-draw 207.8 mW and the standard cells 65.9 mW.
+times the figures above.  Static IR drop was last measured on route-17,
+where sign-off read 2.43% (17.0 mV) on VDD and 2.24% (15.7 mV) on VSS in
+run signoff-3, and 2.44% (17.1 mV) and 2.25% (15.8 mV) in run so-route17.
+It has not yet been measured on route-18.  With the workload at TT
+route-18 draws 271.7 mW (run record-18), of which the memories draw
+206.6 mW and the standard cells 65.1 mW.
 
 The memories have typical views only.  Their timing carries a 10% derate
 at every corner, and every figure that rests on them is an estimate: the
