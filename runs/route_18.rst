@@ -79,3 +79,19 @@ The equivalence proof of the routed netlist against the RTL passes on
 route-18 (``make equiv``, 80 s), and every hand-off view check passes
 (``make handoff-views handoff-check``: the abstract is unchanged, the six
 timing models were rebuilt in commit 7320cbb).
+
+The CI rehearsal of commit 0ab9257 then failed the floorplan check on
+route-18's placement::
+
+   FAIL scan chains: 6 of 16 chains whole, 19665 of 25197 scan flops, lengths 297 to 1575
+   FAIL chain balance: longest minus shortest 1278
+
+The chains were whole, but the check's trace followed only buffers.  The
+placed repair feeds some scan inputs from the output of a logic inverter on
+the previous flop's QN through a second inverter (lane 1's ``in_count[0]``
+to ``d_src[10]``, for example), which keeps the link's polarity.  Commit
+46b87c1 lets the trace cross inverters and fail a link through an odd
+number of them.  On route-18's placement with lane 1's ``d_src[10]`` scan
+input moved onto the middle net of such a pair it gives ``FAIL scan link
+polarity: 1 links through an odd number of inverters``, and route-17's and
+route-18's placements pass with 16 chains of 1,574 and 1,575 flops.
