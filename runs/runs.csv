@@ -87,3 +87,9 @@ route-17,sign-off,all,17.0,0.0,6.8,,,,LANES 4; commit e3324c2; signoff --only sl
 record-17,sign-off,all,17.0,0.0,6.8,,,16863.2,LANES 4; route-17 rebuilt from synthesis (final DEF equal to so-route17's); signoff --only bench,size,placement,slack,power,routing --record; 83770 cells; 273.7 mW; figures in runs/signoff.csv
 handoff-3,hand-off,all,12.0,,12.1,,,,LANES 4; route-17; make handoff-views and handoff-check; six models renewed (215c775); every view check passes after the routed reports were made a prerequisite (511e3b2)
 mut-main,function,all,,,,,,,commit 04c9bec plus the extra bench; signoff --only bench,coverage,mutants --record: bench 17 of 17; coverage 98.9% lines and branches; mutants 28 of 30 (90.0% by the design's bench alone) and 20 of 20; survivors pfe_fetch.sv:417 and pfe_xbar.sv:198
+signoff-3,signoff,all,,,,25,0,,LANES 4; make signoff of d42d00b on route-17 rebuilt from empty; sign-off command ended by the machine for want of memory during the port audit: no verdict; every ended check passes (slack 72 of 72; IR 2.43% VDD 2.24% VSS); own checks pass
+ci-0ab9257,placement,fast,22.6,0.0,18.6,,,,LANES 4; CI rehearsal of commit 0ab9257 (route-18): floorplan check fails on its chain trace (6 of 16 chains whole); mended in 46b87c1
+route-18,placement,fast,22.6,0.0,18.6,,,,LANES 4; commit 17883c5; setup repair at placement; ideal clocks; alternate +182.4 ps
+route-18,route,fast,3.9,0.0,12.1,11,0,,LANES 4; commit 17883c5; flow's extraction; setup at SS and hold at FF; skew 56.8 ps and insertion 368.5/368.2 ps at SS; SLVT 6.0% of 109817 cells
+record-18,sign-off,all,9.5,0.0,8.3,,,16872.9,LANES 4; route-18; signoff --only bench,size,placement,slack,power,routing --record; 271.7 mW; figures in runs/signoff.csv
+handoff-4,hand-off,all,3.9,,12.1,,,,LANES 4; route-18; make handoff-views handoff-check; six models renewed (7320cbb); every view check passes
