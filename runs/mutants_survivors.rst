@@ -214,3 +214,20 @@ The lane-freeing check added 1,055 cycles to the workload run, so
 figure in ``runs/signoff.csv``.  Gatesim, which runs the changed
 testbench on the synthesized and the final netlist, was not part of this
 run.
+
+Run mut-room: the input buffer's room
+-------------------------------------
+
+Signoff-1's survivor in ``pfe_lane.sv``, ``move`` stuck at 0 in the
+update of ``buffer_room`` (now line 671), only slows a lane's input.  The
+incompressible run now fails when the rate per lane misses the goal, and
+run mut-room shows that it catches this mutant: the line was changed to
+``buffer_room <= 1'b0 ? ... : (merged_count <= 5'd16)`` in a copy of commit
+46b87c1 and ``make bench-incompressible`` was run on it::
+
+   FIGURE incompressible_bytes_per_cycle_per_lane 5.17
+   BENCH FAIL t=5828.739 ns cycle 8142: incompressible_bytes_per_cycle_per_lane 5.17 at a read latency of 64 cycles, below the goal of 7.2
+   BENCH FAIL t=5828.739 ns cycle 8142: lane 0 decodes incompressible pages at 5.16 bytes per cycle, below the goal of 7.2
+   BENCH FAIL 5 errors
+
+Each lane falls from 7.60 to 5.16 bytes per cycle.
