@@ -93,3 +93,5 @@ route-18,placement,fast,22.6,0.0,18.6,,,,LANES 4; commit 17883c5; setup repair a
 route-18,route,fast,3.9,0.0,12.1,11,0,,LANES 4; commit 17883c5; flow's extraction; setup at SS and hold at FF; skew 56.8 ps and insertion 368.5/368.2 ps at SS; SLVT 6.0% of 109817 cells
 record-18,sign-off,all,9.5,0.0,8.3,,,16872.9,LANES 4; route-18; signoff --only bench,size,placement,slack,power,routing --record; 271.7 mW; figures in runs/signoff.csv
 handoff-4,hand-off,all,3.9,,12.1,,,,LANES 4; route-18; make handoff-views handoff-check; six models renewed (7320cbb); every view check passes
+mut-room,function,fast,,,,,,,commit 46b87c1 with move stuck at 0 in the update of buffer_room (pfe_lane.sv:671); make bench-incompressible fails at 5.17 bytes per cycle per lane against 7.2
+ci-a8d7245,route,fast,3.9,0.0,12.1,11,0,,LANES 4; CI rehearsal of commit a8d7245 (route-18) from a fresh clone with an empty HOME: every step passes in 1058 s
