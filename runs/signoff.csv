@@ -12,9 +12,13 @@ kerava_pfe,bench_steady_start_ns,1258
 kerava_pfe,cell_area_um2,16872.9
 kerava_pfe,core_area_um2,39424.3
 kerava_pfe,die_area_um2,41262.6
+kerava_pfe,excepted_endpoints,66
+kerava_pfe,exceptions,13
 kerava_pfe,hold_slack_ns,0.008292
+kerava_pfe,max_delays_ns,1.214
 kerava_pfe,period_ns,0.714
 kerava_pfe,power_mw,271.678
 kerava_pfe,setup_slack_ns,0.009478
 kerava_pfe,synth_cells,83770
+kerava_pfe,timed_endpoints,189957
 kerava_pfe,wire_length_um,1.12151e+06
