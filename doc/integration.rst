@@ -469,10 +469,9 @@ budget its own drop on top, since the drops add.
 
 Sign-off adds these 44.0 mW to the memories' own Liberty power of about
 7.3 mW each, so the drop analysis counts the memories at four to six
-times the figures above.  Static IR drop was last measured on route-17,
-where sign-off read 2.43% (17.0 mV) on VDD and 2.24% (15.7 mV) on VSS in
-run signoff-3, and 2.44% (17.1 mV) and 2.25% (15.8 mV) in run so-route17.
-It has not yet been measured on route-18.  With the workload at TT
+times the figures above.  On route-18 sign-off reads a static IR drop of
+2.43% (17.0 mV) on VDD and 2.24% (15.7 mV) on VSS, both at lane 0's FIFO
+(run signoff-4).  With the workload at TT
 route-18 draws 271.7 mW (run record-18), of which the memories draw
 206.6 mW and the standard cells 65.1 mW.
 
@@ -484,21 +483,20 @@ inside the timing models.
 Sign-off state
 --------------
 
-The block is not signed off.  The whole sign-off run signoff-2, on a
-clean checkout of commit 1badaf0 (release 1.0, layout route-16), was
-stopped before its port audit ended, so ``clocks``, ``sdc``,
-``constrained``, ``exceptions``, ``drc``, ``antenna``, ``mutants`` and
-the goals have no verdict on it (runs/signoff_run_2.rst).  Every check
-that ended passed, among them slack (72 of 72 items, setup +19.3 ps and
-hold +2.3 ps), electrical, routing, LVS, IR, gatesim and rebuilt, which
-found the committed abstract and models equal to those built.  The flow of
-later commits (route-17) adds a hold repair at the fast corner alone and a
-routed correction of the memory clocks: sign-off's slack there is +17.0
-ps of setup and +6.8 ps of hold, and skew at SS is 56.6 ps.  The misses
-still listed as pending are the placed setup of fast mode (46.3 ps, closed
-by the routed repair) and sign-off's clocks check, which run audit-1 (on a
-layout from before commit ad2380b) failed on the synchronizers of
-``mclk`` and ``lclk`` hung straight on the ports, since given a buffer
-each, and on a clock slew of 78.3 ps at TT against 60 ps.  The same audit
-passed the sdc, constrained and exceptions checks.  The clock-switch test, the scan shift, the four-state reset check and
-the equivalence proof pass on route-16's routed netlist.
+The block is not signed off.  The release run signoff-4, ``make signoff``
+with the release bars on a clean checkout of commit 0ab9257 (release 1.0,
+layout route-18), gave SIGNOFF FAIL on one item of the ``record`` check:
+four figures of the port audit (excepted endpoints, exceptions, maximum
+delay and timed endpoints) were missing from ``runs/signoff.csv``, because
+no earlier recording run had reached the port audit.  Commit 1a6a0ad adds
+them as signoff-4 measured them, and no whole run has been made since.
+Every other check passed (runs/signoff_run_4.rst).  Among them are slack
+in all three modes at every corner (72 of 72 items, setup +9.5 ps at SS,
+hold +8.3 ps at FF), the port audit (``clocks``, ``sdc``, ``constrained``
+and ``exceptions``, whole for the first time), electrical, routing, DRC,
+LVS, IR, equivalence, gatesim, bench, coverage, mutants, the goals and
+``rebuilt``, which found the committed abstract and models equal to those
+built.  The project's own checks of the same run pass on route-18's routed
+netlist: skew and insertion, SLVT share and outline, routed slack, the scan
+shift through all 16 chains, the clock-switch test, the four-state reset
+check and the equivalence proof.  Nothing is listed as pending.

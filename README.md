@@ -9,25 +9,29 @@ demand lines on the fill port in arrival order.  It is one flat level,
 LCLK (alternate mode) through an in-block glitch-free switch, with scan shift on
 TCLK.
 
-![Routed layout, run route-16](runs/kerava_pfe_routed.png)
+![Routed layout, route-18 (release 1.0)](runs/kerava_pfe_routed.png)
 
-The design is **not signed off**.  Release 1.0 is commit 1badaf0.  Its release
-run, signoff-2, was `make signoff` on a clean checkout with an empty build
-folder: every stage to GDS, the hand-off views and the sign-off command.  It
-was stopped before sign-off's port audit ended, so `clocks`, `sdc`,
-`constrained`, `exceptions` and the goals have no verdict on it, and the
-project's own checks ran on the same layout in the working checkout instead.
-Every sign-off check that ended passed, among them setup and hold in all three
-modes at every corner, electrical, routing, DRC, LVS, IR drop, equivalence,
-gatesim, bench, coverage and mutants.  The port audit alone (run audit-1, on
-an older layout) passed `sdc`, `constrained` and `exceptions` and failed
-`clocks`.
+The design is **not signed off**.  Release 1.0 is commit 0ab9257, with the
+layout route-18.  Its release run, signoff-4, was `make signoff` with the
+release bars on a clean checkout with an empty build folder: every stage to
+GDS, the hand-off views, `signoff run --release` and every own check.  It
+gave SIGNOFF FAIL on one item of the `record` check alone, which found four
+figures of the port audit missing from `runs/signoff.csv`, since no earlier
+recording run had reached the port audit.  Every other check passed (29 in
+all, among them setup and hold in all three modes at every corner, the port
+audit, electrical, routing, DRC, LVS, IR drop, equivalence, gatesim, bench,
+coverage, mutants and the goals), and so did every own check
+(runs/signoff_run_4.rst).  Commit 1a6a0ad adds the four figures as
+signoff-4 measured them; no whole run has been made with them.  Later
+commits change only the floorplan check's scan chain trace (46b87c1) and
+the records.
 
 The specification is in `doc/` (specification, interface, pin order, design
-review, integration notes), the run records are in `runs/`, and the misses
+review, integration notes) and the run records are in `runs/`.  The misses
 that are still open are listed, each with its figure, in `signoff/pending`.
-The hand-off views are built by `make handoff`; the LEF abstract and the six
-timing models are kept in `views/`.
+It is empty, since the cause of the one item that signoff-4 failed was
+mended in commit 1a6a0ad.  The hand-off views are built by `make handoff`; the LEF
+abstract and the six timing models are kept in `views/`.
 
 ## RTL freeze
 
@@ -42,45 +46,45 @@ line, review finding or failing test that asks for it.
 
 ## Targets and results
 
-Figures name the commit and the run that gave them.  Route-16 is the layout
-of commits 1badaf0 (release 1.0) and 1b0b673; signoff-2 is the whole run of
-`make signoff` on a clean checkout of 1badaf0, which rebuilt route-16 from an
-empty build folder.  Route-17 is the layout that `make ci` rebuilds from
-commit e3324c2 on, with the routed correction of the memory clocks and the
-fast-corner hold repair.
+Figures name the commit and the run that gave them.  Route-18 is the layout
+of commit 0ab9257 (release 1.0), which adds a setup repair at placement to
+the flow of route-17.  Signoff-4 is the whole run of `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of 0ab9257, which rebuilt
+route-18 from an empty build folder (runs/signoff_run_4.rst).
 
 | Target | Specification | Result | Commit, run |
 |---|---|---|---|
-| Function | bench passes on RTL and netlists | 12 of 12 runs on RTL, seeds 1 to 8 (`make bench`); sign-off's bench: 17 of 17 items pass; gatesim: pass | 739ecf1, `make bench`; 1badaf0, signoff-2 |
-| Coverage | 90% of lines and branches | pass (3 of 3 items) | 1badaf0, signoff-2 |
-| Mutants | 85% of 30, 70% of 20 in control | pass, 6 survivors of 50 drawn (listed in runs/signoff_run_2.rst); the reorder buffer's `ram_enable` mutant is caught by the read monitor of `make bench` only, since sign-off's bench may not reach inside the design | 1badaf0, signoff-2; 335f04c, `make bench` |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 29 checks pass; record fails on one item, four port audit figures missing from `runs/signoff.csv` (added in 1a6a0ad, not yet judged by a whole run); every own check passes | 0ab9257, signoff-4 |
+| Function | bench passes on RTL and netlists | sign-off's bench: 17 of 17 items; gatesim on the synthesized and final netlists: 24 of 24 items | 0ab9257, signoff-4 |
+| Coverage | 90% of lines and branches | pass (3 of 3 items); 98.9% of lines and branches in run mut-main | 0ab9257, signoff-4; d42d00b, mut-main |
+| Mutants | 85% of 30, 70% of 20 in control | pass: 27 of 30 (90.0%) and 20 of 20 with the design's own bench, as a release counts them; the reorder buffer's `ram_enable` mutant survives that bench and is caught by the read monitor, the extra bench outside a release (28 of 30 in run mut-main); the two others are proved equal to the RTL at four lanes (runs/mutants_survivors.rst) | 0ab9257, signoff-4; d42d00b, mut-main |
 | Protocol models | no error, no deadlock | pass, five runs (3.0 M, 6.5 M, 15.3 M, 13.9 M and 22,644 states), the next-page entry included | 61d25d7, `make model` |
-| Sustained rate per lane | at least 7.2 bytes per cycle on incompressible pages, page changes included | 7.63 (7.60 on each lane) at the design point of 64 cycles of read latency; sign-off's goals check: not judged: signoff-2 was still running this check at the stop | 739ecf1, bench incompressible; 1badaf0, signoff-2 |
-| Die area | at most 41,450 um2 | 41,263 um2 (285.12 x 144.72 um) | 1badaf0, route-16 |
-| Head fill latency | at most 8 cycles | 4 (workload, multi_demand with held next-page demands), 5 (fill gap), 6 (same_cycle) | 739ecf1, bench and `tests/latency` |
-| Clock switch, RTL and netlist | no phase under 357 ps, at most 8 LCLK cycles, no request or fill lost | 357 ps, 6.64 LCLK cycles, none lost, on RTL and on route-16's netlist | 1badaf0, `tests/clock_switch` and `make clock-switch-netlist` on route-16 |
-| Scan shift | every chain shifts | 16 chains of 1,574 and 1,575 flops, 25,197 in all | 1badaf0, `make scan-shift` on route-16 |
-| Four-state reset | no control output unknown after reset | pass on RTL and on route-16's netlist | 1badaf0, `make reset-four-state` and `reset-four-state-netlist` |
-| Size | about 80,000 cells | 83,794 cells at `LANES` = 4 | 1b0b673, synthesis |
-| Memories | 44 (requirements, at the planned 8 lanes) | 24 at 4 lanes | 1b0b673 |
-| Setup, hold, every mode and corner | no negative slack, extracted, 5% OCV | pass, 72 of 72 items on route-16 (setup +19.3 ps at SS, hold +2.3 ps at FF); route-17: pass, 72 of 72 items, setup +17.0 ps, hold +6.8 ps | 1badaf0, signoff-2; e3324c2, route-17, `--only slack,electrical,power,ir` |
-| Setup and hold after the routed repair, flow's extraction | no negative slack | route-16: setup +12.4 ps at SS, hold +3.2 ps at FF; route-17: setup +12.0 ps, hold +12.1 ps at FF | 1badaf0, route-16; e3324c2, route-17 (CI rehearsal) |
-| Fast mode after placement, ideal clocks | closed by the routed repair | -46.3 ps (pending) | 1b0b673, route-16 and route-17 |
-| Skew | 60 ps in fast and alternate mode | route-16: 61.4 ps at SS (missed), 50.1 ps at FF; route-17: 56.6 ps at SS, 50.1 ps at FF | 1badaf0, route-16; e3324c2, route-17, `make check-clock-tree` |
-| Insertion delay, ports through the switch | at most 380 ps | route-16: 377.4 ps (fast) and 379.5 ps (alternate) at SS; route-17: 377.5 and 379.6 ps | 1badaf0, route-16; e3324c2, route-17 |
-| Slew, capacitance, fanout | Liberty's and the SDC's | pass (19 of 19 items) | 1badaf0, signoff-2 |
-| SLVT share | at most 35% of cells | 6.2% on route-16, 6.1% on route-17 | `make check-cells` |
-| Outline | 2:1 at 58% | core 280.80 x 140.40 um, 58.07% | 1badaf0, route-16, `make check-cells` |
-| Routing | signal M1 to M7, M8 and M9 for power, no violation | router: 0 violations, 25 gcell edges over the reserve at global route; sign-off's routing: pass; drc: pass; antenna: not judged: signoff-2 was still running this check at the stop | 1badaf0, route-16 and signoff-2 |
-| LVS | every pin on its net | pass (7 of 7 items) | 1badaf0, signoff-2 |
-| Equivalence | proved | sign-off's rtl: pass, equiv: pass; the project's two-step proof passes (exit 0) and finds its changed gate | 1badaf0, signoff-2; `make equiv-fails` on route-16 |
-| Crossings | every crossing listed | pass | 1badaf0, signoff-2 |
-| Structure | no unlisted unread input or fighting driver | pass | 1badaf0, signoff-2 |
-| Static IR drop | 3% per rail | route-16: pass; route-17: 2.44% VDD, 2.25% VSS | 1badaf0, signoff-2; e3324c2, route-17 |
-| Clocks, SDC, constrained, exceptions | sign-off's audit of every port | sdc, constrained and exceptions pass on the layout of audit-1; clocks failed there (synchronizers hung on the ports, since given a buffer; clock slew 78.3 ps at TT); on route-16: clocks not judged: signoff-2 was still running this check at the stop, sdc not judged: signoff-2 was still running this check at the stop, constrained not judged: signoff-2 was still running this check at the stop, exceptions not judged: signoff-2 was still running this check at the stop | audit-1; 1badaf0, signoff-2 |
-| Power | on the workload's activity | pass (274 mW in the IR analysis on the workload's activity) | 1badaf0, signoff-2 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, reports, pin order | 26 views built by `make handoff`, each checked as its user reads it; sign-off's rebuilt: pass (7 of 7) | 1badaf0, handoff-2 and signoff-2 |
-| Whole sign-off run | SIGNOFF PASS | no verdict: signoff-2 was stopped during its port audit; every check that had ended passed (runs/signoff_run_2.rst) | 1badaf0, signoff-2 |
+| Sustained rate per lane | at least 7.2 bytes per cycle on incompressible pages, page changes included | 7.63 (7.60 on each lane) at the design point of 64 cycles of read latency; sign-off's goals check: pass; with the input buffer's room mutant the run fails at 5.17 | 0ab9257, signoff-4; 46b87c1, mut-room |
+| Die area | at most 41,450 um2 | 41,263 um2 (285.12 x 144.72 um) | 0ab9257, signoff-4 |
+| Head fill latency | at most 8 cycles | 4 (workload and multi_demand), 5 (fill gap), 6 (same_cycle) | 0ab9257, signoff-4 |
+| Clock switch, RTL and netlist | no phase under 357 ps, at most 8 LCLK cycles, no request or fill lost | 357 ps, 6.64 LCLK cycles, none lost, on RTL and on route-18's netlist (308 switches, 15 refused) | 0ab9257, `tests/clock_switch` in CI and signoff-4's `clock-switch-netlist` |
+| Scan shift | every chain shifts | pass: 16 chains of 1,574 and 1,575 flops, 25,197 in all, on route-18's netlist | 0ab9257, signoff-4's `scan-shift` |
+| Four-state reset | no control output unknown after reset | pass on RTL and on route-18's netlist (34 ports classified) | 0ab9257, signoff-4 |
+| Size | about 80,000 cells | 83,794 cells at `LANES` = 4 (sign-off's size counts 83,770, without the 24 memories) | 0ab9257, synthesis and signoff-4 |
+| Memories | 44 (requirements, at the planned 8 lanes) | 24 at 4 lanes | 0ab9257 |
+| Setup, hold, every mode and corner | no negative slack, extracted, 5% OCV | pass, 72 of 72 items: setup +9.5 ps in fast mode at SS, hold +8.3 ps at FF; alternate and shift setup +189.4 ps at SS | 0ab9257, signoff-4 |
+| Setup and hold after the routed repair, flow's extraction | no negative slack | setup +3.9 ps at SS, hold +12.1 ps at FF | 0ab9257, route-18 and signoff-4's `check-routed` |
+| Fast mode after placement, ideal clocks | no negative slack | +22.6 ps (alternate mode +182.4 ps); -46.3 ps on route-17 before the placed repair | 17883c5, route-18 |
+| Skew | 60 ps in fast and alternate mode | 56.8 ps at SS, 47.3 ps at FF | 0ab9257, signoff-4's `check-clock-tree` |
+| Insertion delay, ports through the switch | at most 380 ps | 368.5 ps (fast) and 368.2 ps (alternate) at SS | 0ab9257, signoff-4's `check-clock-tree` |
+| Slew, capacitance, fanout | Liberty's and the SDC's | pass (19 of 19 items) | 0ab9257, signoff-4 |
+| SLVT share | at most 35% of cells | 6.0% of 109,817 cells | 0ab9257, signoff-4's `check-cells` |
+| Outline | 2:1 at 58% | core 280.80 x 140.40 um, 58.07% | 0ab9257, signoff-4's `check-cells` |
+| Routing | signal M1 to M7, M8 and M9 for power, no violation | router: 0 violations, 11 gcell edges over the reserve at global route; sign-off's routing: pass (6 of 6 items); drc: pass (3 of 3); antenna: not applicable, the kit has no antenna rules | 0ab9257, route-18 and signoff-4 |
+| LVS | every pin on its net | pass (7 of 7 items) | 0ab9257, signoff-4 |
+| Equivalence | proved | sign-off's rtl: pass (6 of 6), equiv: pass (6 of 6); the project's two-step proof of the routed netlist passes and finds its changed gate | 0ab9257, signoff-4 and its `equiv-fails` |
+| Crossings | every crossing listed | pass (10 of 10 items) | 0ab9257, signoff-4 |
+| Structure | no unlisted unread input or fighting driver | pass (7 of 7 items) | 0ab9257, signoff-4 |
+| Static IR drop | 3% per rail | pass: 2.43% on VDD (17.0 mV), 2.24% on VSS (15.7 mV) | 0ab9257, signoff-4 |
+| Clocks, SDC, constrained, exceptions | sign-off's audit of every port | pass: clocks 15 of 15 (port register skew 23.1 ps at SS against 35.7 in fast mode, clock slew 48.1 ps at TT), sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3 | 0ab9257, signoff-4 |
+| Power | on the workload's activity | pass (5 of 5 items), 271.7 mW | 0ab9257, signoff-4 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, reports, pin order | 26 views built by `make handoff`, each checked as its user reads it (run handoff-4); sign-off's rebuilt: pass (7 of 7 items) | 0ab9257, handoff-4 and signoff-4 |
+| CI | `make ci` from a clean clone, aim 30 minutes | every step passes in 1,058 s | a8d7245, CI rehearsal |
 
 Sign-off counts each memory at its own Liberty power (about 7.3 mW) with the
 specification's 1.5 or 2.5 mW added on top, so the IR figures rest on four to
@@ -122,6 +126,6 @@ threads, so that a run repeats exactly.  Other targets:
 | `make check-clock-tree`, `make check-cells` | skew and insertion, SLVT share, outline and utilization |
 | `make scan-shift`, `make clock-switch-netlist`, `make reset-four-state-netlist` | the netlist simulations |
 | `make equiv`, `make equiv-fails` | the equivalence proof, and its failing case |
-| `make signoff` | the layout to GDS, the whole sign-off run and every own check |
+| `make signoff` | the layout to GDS, the whole sign-off run and every own check; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make picture`, `make routed-picture` | the layout pictures in `runs/` |
 | `make pins` | the pin order, from the top's port list |
