@@ -62,7 +62,7 @@ route-18 from an empty build folder (runs/signoff_run_4.rst).
 | Sustained rate per lane | at least 7.2 bytes per cycle on incompressible pages, page changes included | 7.63 (7.60 on each lane) at the design point of 64 cycles of read latency; sign-off's goals check: pass; with the input buffer's room mutant the run fails at 5.17 | 0ab9257, signoff-4; 46b87c1, mut-room |
 | Die area | at most 41,450 um2 | 41,263 um2 (285.12 x 144.72 um) | 0ab9257, signoff-4 |
 | Head fill latency | at most 8 cycles | 4 (workload and multi_demand), 5 (fill gap), 6 (same_cycle) | 0ab9257, signoff-4 |
-| Clock switch, RTL and netlist | no phase under 357 ps, at most 8 LCLK cycles, no request or fill lost | 357 ps, 6.64 LCLK cycles, none lost, on RTL and on route-18's netlist (308 switches, 15 refused) | 0ab9257, `tests/clock_switch` in CI and signoff-4's `clock-switch-netlist` |
+| Clock switch, RTL and netlist | no phase under 357 ps, at most 8 LCLK cycles, no request or fill lost | 357 ps, 6.64 LCLK cycles, none lost, on RTL and on route-18's netlist (308 switches, 15 refused) | a8d7245, `tests/clock_switch` in the CI rehearsal; 0ab9257, signoff-4's `clock-switch-netlist` |
 | Scan shift | every chain shifts | pass: 16 chains of 1,574 and 1,575 flops, 25,197 in all, on route-18's netlist | 0ab9257, signoff-4's `scan-shift` |
 | Four-state reset | no control output unknown after reset | pass on RTL and on route-18's netlist (34 ports classified) | 0ab9257, signoff-4 |
 | Size | about 80,000 cells | 83,794 cells at `LANES` = 4 (sign-off's size counts 83,770, without the 24 memories) | 0ab9257, synthesis and signoff-4 |
