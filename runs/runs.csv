@@ -96,3 +96,4 @@ handoff-4,hand-off,all,3.9,,12.1,,,,LANES 4; route-18; make handoff-views handof
 mut-room,function,fast,,,,,,,commit 46b87c1 with move stuck at 0 in the update of buffer_room (pfe_lane.sv:671); make bench-incompressible fails at 5.17 bytes per cycle per lane against 7.2
 ci-a8d7245,route,fast,3.9,0.0,12.1,11,0,,LANES 4; CI rehearsal of commit a8d7245 (route-18) from a fresh clone with an empty HOME: every step passes in 1058 s
 signoff-4,signoff,all,9.5,0.0,8.3,11,0,16872.9,LANES 4; make signoff SIGNOFF_FLAGS=--release of 0ab9257 on route-18 rebuilt from empty; SIGNOFF FAIL on record alone (4 port audit figures missing from runs/signoff.csv; added in 1a6a0ad); 29 checks pass, port audit whole for the first time; IR 2.43% VDD 2.24% VSS; 271.7 mW; every own check passes
+ci-15e9677,route,fast,3.9,0.0,12.1,11,0,,LANES 4; CI rehearsal of main at commit 15e9677 (route-18) from a fresh clone with an empty HOME: every step passes in 975 s

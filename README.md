@@ -84,7 +84,7 @@ route-18 from an empty build folder (runs/signoff_run_4.rst).
 | Clocks, SDC, constrained, exceptions | sign-off's audit of every port | pass: clocks 15 of 15 (port register skew 23.1 ps at SS against 35.7 in fast mode, clock slew 48.1 ps at TT), sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3 | 0ab9257, signoff-4 |
 | Power | on the workload's activity | pass (5 of 5 items), 271.7 mW | 0ab9257, signoff-4 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, reports, pin order | 26 views built by `make handoff`, each checked as its user reads it (run handoff-4); sign-off's rebuilt: pass (7 of 7 items) | 0ab9257, handoff-4 and signoff-4 |
-| CI | `make ci` from a clean clone, aim 30 minutes | every step passes in 1,058 s | a8d7245, CI rehearsal |
+| CI | `make ci` from a clean clone, aim 30 minutes | every step passes in 975 s (1,058 s at a8d7245) | 15e9677, CI rehearsal |
 
 Sign-off counts each memory at its own Liberty power (about 7.3 mW) with the
 specification's 1.5 or 2.5 mW added on top, so the IR figures rest on four to
