@@ -135,15 +135,17 @@ handoff-check: handoff $(ROUTED_REPORTS)
 	LEF=$(HANDOFF)/kerava_pfe.lef openroad -exit -no_splash flow/handoff_check_lef.tcl > $(HANDOFF_CHECKS)/lef.log 2>&1 \
 	  || status=1; \
 	grep -E '^(PASS|FAIL|lef check)' $(HANDOFF_CHECKS)/lef.log || status=1; \
-	CORNER=slow MODEL=$(HANDOFF)/kerava_pfe_fast_ss.lib sta -no_splash -exit flow/handoff_check_model.tcl \
-	  > $(HANDOFF_CHECKS)/model_fast_ss.log 2>&1 || status=1; \
-	CORNER=slow NETLIST=$(HANDOFF)/kerava_pfe.v SPEF=$(HANDOFF)/kerava_pfe_ss.spef \
-	  sta -no_splash -exit -threads $(THREADS) flow/handoff_check_flat.tcl > $(HANDOFF_CHECKS)/flat_fast_ss.log 2>&1 \
-	  || status=1; \
-	python3 scripts/compare_slack.py --name model_fast_ss --reference $(HANDOFF_CHECKS)/flat_fast_ss.log \
-	  --check $(HANDOFF_CHECKS)/model_fast_ss.log --tolerance $(HANDOFF_MODEL_TOLERANCE) || status=1; \
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  flow_corner=$$([ $$corner = ss ] && echo slow || echo fast); \
+	  MODE=$$mode CORNER=$$flow_corner MODEL=$(HANDOFF)/kerava_pfe_$${mode}_$$corner.lib \
+	    sta -no_splash -exit flow/handoff_check_model.tcl > $(HANDOFF_CHECKS)/model_$${mode}_$$corner.log 2>&1 \
+	    || status=1; \
+	  MODE=$$mode CORNER=$$flow_corner NETLIST=$(HANDOFF)/kerava_pfe.v SPEF=$(HANDOFF)/kerava_pfe_$$corner.spef \
+	    sta -no_splash -exit -threads $(THREADS) flow/handoff_check_flat.tcl \
+	    > $(HANDOFF_CHECKS)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
+	  python3 scripts/compare_slack.py --name model_$${mode}_$$corner \
+	    --reference $(HANDOFF_CHECKS)/flat_$${mode}_$$corner.log --check $(HANDOFF_CHECKS)/model_$${mode}_$$corner.log \
+	    --tolerance $(HANDOFF_MODEL_TOLERANCE) || status=1; \
 	  CORNER=$$flow_corner NETLIST=$(HANDOFF)/kerava_pfe.v SPEF=$(HANDOFF)/kerava_pfe_$$corner.spef \
 	    SDC=$(HANDOFF)/kerava_pfe_$${mode}_$$corner.sdc \
 	    $(call layout,flow/handoff_check_sdc.tcl,$(HANDOFF_CHECKS)/sdc_$${mode}_$$corner.log) || status=1; \

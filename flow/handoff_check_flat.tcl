@@ -9,7 +9,9 @@ foreach macro $macro_masters {
   read_liberty $lib_dir/$macro.lib
 }
 read_verilog $::env(NETLIST)
-read_verilog tests/cases/handoff_top.v
+# the parent of the mode that the check reads; fast mode's is also the LEF check's
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "fast"}]
+read_verilog [expr {$mode eq "fast" ? "tests/cases/handoff_top.v" : "tests/cases/handoff_top_$mode.v"}]
 link_design handoff_top
 set flat 1
 read_sdc tests/cases/handoff_top.sdc

@@ -4,7 +4,9 @@ foreach group {SEQ INVBUF} {
   read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_LVT_${library_corner}_nldm_*.lib*]] 0]
 }
 read_liberty $::env(MODEL)
-read_verilog tests/cases/handoff_top.v
+# the parent of the mode that the check reads; fast mode's is also the LEF check's
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "fast"}]
+read_verilog [expr {$mode eq "fast" ? "tests/cases/handoff_top.v" : "tests/cases/handoff_top_$mode.v"}]
 link_design handoff_top
 set flat 0
 read_sdc tests/cases/handoff_top.sdc
