@@ -388,3 +388,69 @@ Not checked in handoff-4:
 - The GDS was copied and not opened, the netlist with supply connections
   was read by no tool, and only the fast-mode model at SS was timed in a
   parent.
+
+Run handoff-5: the release layout, every model in a parent
+-----------------------------------------------------------
+
+Run handoff-5 is ``make handoff-check`` and ``make handoff-check-fails`` in
+the build folder of the release run signoff-5 (commit ad12cbb, route-18),
+first with the scripts of ad12cbb and then once more with those of commit
+8f1f3f9, which extend the model check to all six timing models.  Until then only the fast-mode model
+at SS had been timed in a parent (handoff-1 to handoff-4).  The extension
+gives each mode a parent of its own: ``tests/cases/handoff_top.v`` drives
+``mclk`` (fast mode, also the LEF check's parent),
+``tests/cases/handoff_top_alternate.v`` drives ``lclk``, and
+``tests/cases/handoff_top_shift.v`` drives ``tclk`` with ``test_mode``
+high and ``scan_en`` low.  The parent's clock runs at the mode's period
+(714, 1,000 and 10,000 ps), and the flat block takes the case analysis on
+the clock switch that the block's constraints of that mode set.  Each
+model is compared with the flat block at its corner, on the worst of the
+paths through ``req_valid`` and ``rdreq_valid``, with the tolerance of
+5 ps that handoff-1 set from the fast-mode model at SS.
+
+``make handoff`` rebuilt the views from signoff-5's final layout, and the
+abstract and the six models came out equal to those under ``views/``.
+The LEF check, every constraints file read alone (each to 0.00 ps of the
+flow's report, as in handoff-4) and every bad input of
+``make handoff-check-fails`` passed.  Three of the twelve model
+comparisons fail, all on setup at FF:
+
+.. code-block:: text
+
+   PASS slack model_fast_ss setup: 216.70 ps against 220.60 ps (-3.90, tolerance 5)
+   PASS slack model_fast_ss hold: -113.64 ps against -115.01 ps (+1.37, tolerance 5)
+   FAIL slack model_fast_ff setup: 407.96 ps against 413.69 ps (-5.73, tolerance 5)
+   PASS slack model_fast_ff hold: -106.69 ps against -106.91 ps (+0.22, tolerance 5)
+   PASS slack model_alternate_ss setup: 502.44 ps against 506.41 ps (-3.97, tolerance 5)
+   PASS slack model_alternate_ss hold: -113.89 ps against -115.19 ps (+1.30, tolerance 5)
+   FAIL slack model_alternate_ff setup: 693.94 ps against 699.78 ps (-5.84, tolerance 5)
+   PASS slack model_alternate_ff hold: -106.72 ps against -106.82 ps (+0.10, tolerance 5)
+   PASS slack model_shift_ss setup: 9531.75 ps against 9535.03 ps (-3.28, tolerance 5)
+   PASS slack model_shift_ss hold: -84.65 ps against -86.58 ps (+1.93, tolerance 5)
+   FAIL slack model_shift_ff setup: 9711.74 ps against 9716.77 ps (-5.03, tolerance 5)
+   PASS slack model_shift_ff hold: -89.00 ps against -89.83 ps (+0.83, tolerance 5)
+
+``make handoff-check`` therefore fails, and the failure stays in as a
+listed miss (README, Open).  The worst setup path in each failing case is
+from ``rdreq_valid`` to the parent's capture register.  In fast mode at
+FF the model gives that output 274.74 ps and the flat block 272.33 ps,
+and the capture register's setup time is 9.80 ps behind the model and
+6.48 ps behind the flat block.  The difference lies in the load: the
+model gives the output pin a capacitance of 0.731 fF, which the parent
+adds to its register's D pin (0.659 fF), so the model's tables see
+1.39 fF and give a slew of 7.70 ps.  In the flat block the output buffer
+drives 0.73 fF in all, the block's wire to the pin and the register's D
+pin together, with a slew of 5.67 ps.  Where the writer's 0.731 fF comes
+from was not traced.  The
+models err on the pessimistic side for setup, by at most 5.84 ps, and on
+the optimistic side for hold, by at most 1.93 ps (shift mode at SS).  The
+models were not changed in this run: they are the release's views, and
+sign-off's ``rebuilt`` check compares them with the ones that make
+builds.
+
+Not checked in handoff-5:
+
+- The GDS was copied and not opened, and the netlist with supply
+  connections was read by no tool.
+- The model comparisons cover two port paths of each model, not every
+  port.
