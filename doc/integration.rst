@@ -20,9 +20,9 @@ empty.  The abstract and the six timing models are also committed under
 ``views/`` (``make handoff-views`` copies them), and sign-off compares the
 committed copies with the ones just built.  The views described here were
 built from route-18, the layout that the flow makes from commit 17883c5 on,
-and checked in run handoff-4.  The six timing models under ``views/`` were
-committed from that run (commit 7320cbb), and the abstract came out the
-same as route-17's.
+and checked in runs handoff-4 and handoff-5.  The six timing models under
+``views/`` were committed from handoff-4 (commit 7320cbb), and the
+abstract came out the same as route-17's.
 
 .. list-table::
    :header-rows: 1
@@ -74,9 +74,17 @@ same as route-17's.
        mode and corner
 
 ``make handoff-check`` reads the views as an integrator would: the
-abstract into a parent of its own, one model against registers outside
-the block, and each constraints file alone with the netlist and
-parasitics.  The results are in the run record Hand-off views.
+abstract into a parent of its own, each model against registers outside
+the block in a parent of its mode, and each constraints file alone with
+the netlist and parasitics.  The results are in the run record Hand-off
+views.  In run handoff-5 the check fails on three of its twelve model
+comparisons: at FF, in every mode, the model reads setup on the path from
+``rdreq_valid`` 5.03 to 5.84 ps worse than the flat block, against a
+tolerance of 5 ps.  The model gives each output pin a capacitance that the
+parent adds to its own load, so output slews and delays come out somewhat
+high.  Hold slack in the models is up to 1.93 ps better than in the flat
+block; keep that much hold margin at the block's ports, or time the block
+flat.
 
 Outline and pins
 ----------------
@@ -471,7 +479,7 @@ Sign-off adds these 44.0 mW to the memories' own Liberty power of about
 7.3 mW each, so the drop analysis counts the memories at four to six
 times the figures above.  On route-18 sign-off reads a static IR drop of
 2.43% (17.0 mV) on VDD and 2.24% (15.7 mV) on VSS, both at lane 0's FIFO
-(run signoff-4).  With the workload at TT
+(runs signoff-4 and signoff-5).  With the workload at TT
 route-18 draws 271.7 mW (run record-18), of which the memories draw
 206.6 mW and the standard cells 65.1 mW.
 
@@ -483,20 +491,33 @@ inside the timing models.
 Sign-off state
 --------------
 
-The block is not signed off.  The release run signoff-4, ``make signoff``
-with the release bars on a clean checkout of commit 0ab9257 (release 1.0,
-layout route-18), gave SIGNOFF FAIL on one item of the ``record`` check:
-four figures of the port audit (excepted endpoints, exceptions, maximum
-delay and timed endpoints) were missing from ``runs/signoff.csv``, because
-no earlier recording run had reached the port audit.  Commit 1a6a0ad adds
-them as signoff-4 measured them, and no whole run has been made since.
-Every other check passed (runs/signoff_run_4.rst).  Among them are slack
+The block is signed off.  The release run signoff-5, ``make signoff`` with
+the release bars on a clean checkout of commit ad12cbb (release 1.0, layout
+route-18) and an empty build folder, gave SIGNOFF PASS with 30 checks
+passing and nothing pending (runs/signoff_run_5.rst).  Among them are slack
 in all three modes at every corner (72 of 72 items, setup +9.5 ps at SS,
 hold +8.3 ps at FF), the port audit (``clocks``, ``sdc``, ``constrained``
-and ``exceptions``, whole for the first time), electrical, routing, DRC,
-LVS, IR, equivalence, gatesim, bench, coverage, mutants, the goals and
+and ``exceptions``), electrical, routing, DRC, LVS, IR, equivalence,
+gatesim, bench, coverage, mutants, the goals, the record of figures and
 ``rebuilt``, which found the committed abstract and models equal to those
 built.  The project's own checks of the same run pass on route-18's routed
 netlist: skew and insertion, SLVT share and outline, routed slack, the scan
 shift through all 16 chains, the clock-switch test, the four-state reset
-check and the equivalence proof.  Nothing is listed as pending.
+check and the equivalence proof.  The run before it, signoff-4 on commit
+0ab9257, had the same layout and failed only the record of four port audit
+figures, which commit 1a6a0ad added.
+
+What stays open:
+
+- The hand-off check of the timing models fails on three of its twelve
+  comparisons, setup at FF (see Hand-off views); the models are
+  pessimistic there.
+- Setup in fast mode at SS has +9.5 ps at sign-off and +3.9 ps on the
+  flow's extraction; hold at FF has +8.3 ps.  These margins are thin, so
+  the parent should time the block flat, with its own clock tree and
+  parasitics, before tape-out.
+- DRC judged 87 of the die's 435 windows; LVS traced metal and vias to the
+  cells' pins, since the kit has no LVS deck.
+- The memory figures are estimates (see Power).
+- The reorder buffer's ``ram_enable`` mutant, which changes only the
+  macros' pins in reset, survives the design's own bench.
