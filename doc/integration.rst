@@ -80,9 +80,12 @@ the netlist and parasitics.  The results are in the run record Hand-off
 views.  In run handoff-5 the check fails on three of its twelve model
 comparisons: at FF, in every mode, the model reads setup on the path from
 ``rdreq_valid`` 5.03 to 5.84 ps worse than the flat block, against a
-tolerance of 5 ps.  The model gives each output pin a capacitance that the
-parent adds to its own load, so output slews and delays come out somewhat
-high.  Hold slack in the models is up to 1.93 ps better than in the flat
+tolerance of 5 ps.  The model gives each output pin the capacitance of the
+block's own net to that pin, which its arcs already hold, and the parent
+adds it to its own load, so output slews and delays come out somewhat
+high.  An integrator may set the output pins' capacitance to 0 in a copy
+of the models: so changed, the fast-mode model at FF came within 0.84 ps
+of the flat block (run capx).  Hold slack in the models is up to 1.93 ps better than in the flat
 block; keep that much hold margin at the block's ports, or time the block
 flat.
 

@@ -436,12 +436,16 @@ from ``rdreq_valid`` to the parent's capture register.  In fast mode at
 FF the model gives that output 274.74 ps and the flat block 272.33 ps,
 and the capture register's setup time is 9.80 ps behind the model and
 6.48 ps behind the flat block.  The difference lies in the load: the
-model gives the output pin a capacitance of 0.731 fF, which the parent
-adds to its register's D pin (0.659 fF), so the model's tables see
-1.39 fF and give a slew of 7.70 ps.  In the flat block the output buffer
-drives 0.73 fF in all, the block's wire to the pin and the register's D
-pin together, with a slew of 5.67 ps.  Where the writer's 0.731 fF comes
-from was not traced.  The
+model gives the output pin a capacitance of 0.731 fF, which is the total
+capacitance of the block's own net from the output buffer to the pin in
+the block's parasitics (0.000730761 pF).  The parent adds it to its
+register's D pin (0.659 fF), so the model's tables see 1.39 fF and give a
+slew of 7.70 ps, against 5.67 ps at the same pin in the flat block.  The
+tables already hold that net's delay, so the net is counted twice.  In
+run capx, a copy of the fast-mode model at FF with the capacitance of
+every output pin set to 0 read a setup slack of 412.85 ps in the same
+parent, 0.84 ps from the flat block's 413.69 ps, and the same hold
+slack as before (-106.69 ps).  The copy was not committed.  The
 models err on the pessimistic side for setup, by at most 5.84 ps, and on
 the optimistic side for hold, by at most 1.93 ps (shift mode at SS).  The
 models were not changed in this run: they are the release's views, and

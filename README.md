@@ -41,9 +41,11 @@ Open:
   comparisons (run handoff-5, the first to time all six models in a
   parent): at FF each mode's model reads setup on `rdreq_valid` 5.03 to
   5.84 ps worse than the flat block, against a tolerance of 5 ps, because
-  the model's output pin capacitance is added to the parent's load.  The
-  models are pessimistic there, and read hold up to 1.93 ps better than
-  the flat block.
+  each output pin carries the capacitance of the block's own net, which
+  the arcs already hold.  The models are pessimistic there, and read hold
+  up to 1.93 ps better than the flat block.  A copy of the fast-mode model
+  at FF without that capacitance came within 0.84 ps (run capx); the
+  released views keep it, since changing them needs a new whole run.
 
 The specification is in `doc/` (specification, interface, pin order, design
 review, integration notes) and the run records are in `runs/`.  A miss
