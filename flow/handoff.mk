@@ -17,6 +17,9 @@ HANDOFF_SDC_TOLERANCE := 0.01
 # model without its 5% derates would be about 20 ps off
 HANDOFF_MODEL_TOLERANCE := 5
 
+# the memories, whose views in the kit have no layout: the GDS holds them as empty cells
+HANDOFF_BLACK_BOXES := fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64 fakeram7_64x256
+
 HANDOFF_INPUTS = $(addprefix $(BUILD)/6_final.,odb def v spef gds)
 HANDOFF_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/handoff_layout.tcl flow/handoff_model.tcl \
   flow/handoff_timing.tcl scripts/abstract_lef.py scripts/check_abstract.py scripts/check_models.py \
@@ -135,6 +138,10 @@ handoff-check: handoff $(ROUTED_REPORTS)
 	LEF=$(HANDOFF)/kerava_pfe.lef openroad -exit -no_splash flow/handoff_check_lef.tcl > $(HANDOFF_CHECKS)/lef.log 2>&1 \
 	  || status=1; \
 	grep -E '^(PASS|FAIL|lef check)' $(HANDOFF_CHECKS)/lef.log || status=1; \
+	python3 scripts/check_gds.py --gds $(HANDOFF)/kerava_pfe.gds --def $(BUILD)/6_final.def --top $(DESIGN) \
+	  --black-boxes $(HANDOFF_BLACK_BOXES) || status=1; \
+	python3 scripts/check_netlists.py --netlist $(HANDOFF)/kerava_pfe.v --pg $(HANDOFF)/kerava_pfe_pg.v \
+	  --def $(BUILD)/6_final.def --top $(DESIGN) || status=1; \
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  flow_corner=$$([ $$corner = ss ] && echo slow || echo fast); \
 	  MODE=$$mode CORNER=$$flow_corner MODEL=$(HANDOFF)/kerava_pfe_$${mode}_$$corner.lib \
@@ -192,4 +199,12 @@ handoff-check-fails: handoff
 	{ cat $(PIN_LIST); echo 'spare_pin'; } > $(HANDOFF_BAD)/pin_order.txt
 	! python3 scripts/handoff_pins.py --def $(BUILD)/6_final.def --pins $(HANDOFF_BAD)/pin_order.txt \
 	  --output $(HANDOFF_BAD)/pins.csv
+	awk '/^DIEAREA/ { $$8 = $$8 + 54 } { print }' $(BUILD)/6_final.def > $(HANDOFF_BAD)/taller.def
+	! python3 scripts/check_gds.py --gds $(HANDOFF)/kerava_pfe.gds --def $(HANDOFF_BAD)/taller.def --top $(DESIGN) \
+	  --black-boxes $(HANDOFF_BLACK_BOXES) > $(HANDOFF_BAD)/taller.log
+	grep -q '^FAIL gds: top cell outline' $(HANDOFF_BAD)/taller.log
+	sed '0,/\.VDD(VDD)/s//.VDD(VSS)/' $(HANDOFF)/kerava_pfe_pg.v > $(HANDOFF_BAD)/crossed_supply.v
+	! python3 scripts/check_netlists.py --netlist $(HANDOFF)/kerava_pfe.v --pg $(HANDOFF_BAD)/crossed_supply.v \
+	  --def $(BUILD)/6_final.def --top $(DESIGN) > $(HANDOFF_BAD)/crossed_supply.log
+	grep -q '^FAIL netlists: 1 supply pins not on their supply net' $(HANDOFF_BAD)/crossed_supply.log
 	@echo "handoff checks: every one failed on its bad input"
