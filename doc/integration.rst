@@ -75,8 +75,9 @@ abstract came out the same as route-17's.
 
 ``make handoff-check`` reads the views as an integrator would: the
 abstract into a parent of its own, each model against registers outside
-the block in a parent of its mode, and each constraints file alone with
-the netlist and parasitics.  The results are in the run record Hand-off
+the block in a parent of its mode, each constraints file alone with the
+netlist and parasitics, the GDS against the DEF's outline and cells, and
+the netlist with supplies against the one without.  The results are in the run record Hand-off
 views.  In run handoff-5 the check fails on three of its twelve model
 comparisons: at FF, in every mode, the model reads setup on the path from
 ``rdreq_valid`` 5.03 to 5.84 ps worse than the flat block, against a

@@ -452,9 +452,28 @@ models were not changed in this run: they are the release's views, and
 sign-off's ``rebuilt`` check compares them with the ones that make
 builds.
 
+A third pass, with the scripts of commit fdc1848, added two checks that
+handoff-1 to handoff-4 had left out, and both passed:
+
+.. code-block:: text
+
+   PASS gds: top cell kerava_pfe of 285.120 x 144.720 um, 402538 components of 239 cells placed as in the DEF, 4 black boxes without layout
+   PASS netlists: 402538 instances, every DEF component, the same signal connections in both, VDD and VSS on every instance, 34 ports plus the two supplies
+
+``scripts/check_gds.py`` opens the merged GDS and finds one top cell of
+the die's outline, and every cell of the DEF's components, with layout
+except the four memories, placed as often as the DEF places it.
+``scripts/check_netlists.py`` reads both netlists and finds the netlist
+with supplies equal to the one without them, apart from the two supply
+ports and VDD and VSS on every instance.  Each failed on its bad input in
+``make handoff-check-fails``::
+
+   FAIL gds: top cell outline (0, 0, 285120, 144720) in DEF units, the die area is (0, 0, 285120, 144774)
+   FAIL netlists: 1 supply pins not on their supply net, first FILLER_0_10.VDD on VSS
+
 Not checked in handoff-5:
 
-- The GDS was copied and not opened, and the netlist with supply
-  connections was read by no tool.
+- The GDS check compares cell names and counts, not positions or layers;
+  sign-off's DRC and LVS read the layout itself.
 - The model comparisons cover two port paths of each model, not every
   port.

@@ -104,7 +104,7 @@ rebuilt route-18 from an empty build folder (runs/signoff_run_5.rst).
 | Static IR drop | 3% per rail | pass: 2.43% on VDD (17.0 mV), 2.24% on VSS (15.7 mV) | ad12cbb, signoff-5 |
 | Clocks, SDC, constrained, exceptions | sign-off's audit of every port | pass: clocks 15 of 15 (port register skew 23.1 ps at SS against 35.7 in fast mode, clock slew 48.1 ps at TT), sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3 | ad12cbb, signoff-5 |
 | Power | on the workload's activity | pass (5 of 5 items), 271.7 mW | ad12cbb, signoff-5 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, reports, pin order | 26 views built by `make handoff`; sign-off's rebuilt: pass (7 of 7 items); `make handoff-check`, which reads each view as its user does: **fails** on 3 of 12 model comparisons, setup at FF in every mode, where the model is pessimistic by 5.03 to 5.84 ps against a tolerance of 5 ps (runs/handoff_views.rst, handoff-5); the LEF check, the six constraints files and the other nine comparisons pass | ad12cbb, handoff-5 and signoff-5 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, reports, pin order | 26 views built by `make handoff`; sign-off's rebuilt: pass (7 of 7 items); `make handoff-check`, which reads each view as its user does: **fails** on 3 of 12 model comparisons, setup at FF in every mode, where the model is pessimistic by 5.03 to 5.84 ps against a tolerance of 5 ps (runs/handoff_views.rst, handoff-5); the LEF, GDS and netlist checks, the six constraints files and the other nine comparisons pass | ad12cbb, handoff-5 and signoff-5 |
 | CI | `make ci` from a clean clone, aim 30 minutes | every step passes in 975 s (1,058 s at a8d7245) | 15e9677, CI rehearsal |
 
 Sign-off counts each memory at its own Liberty power (about 7.3 mW) with the
