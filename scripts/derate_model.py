@@ -8,6 +8,8 @@ QUOTED = re.compile(r'"[^"]*"')
 NUMBER = re.compile(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?")
 DERATE = re.compile(r"^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s+-(cell_delay|net_delay)\s*$")
 DELAY_TYPES = ("rising_edge", "falling_edge")
+OUTPUT_CAPACITANCE = ("capacitance", "rise_capacitance", "fall_capacitance")
+CAPACITANCE_RANGE = re.compile(r"^(\s*(?:rise|fall)_capacitance_range\s*)\(.*\)\s*;\s*$")
 
 
 def global_derates(path):
@@ -30,7 +32,8 @@ def scale(text, factor):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="put the OCV derates on a block model's delay arcs")
+    parser = argparse.ArgumentParser(description="put the OCV derates on a block model's delay arcs and "
+                                     "take the block's own nets off its output pins' capacitance")
     parser.add_argument("--input", required=True)
     parser.add_argument("--derates", required=True, help="the constraints file that sets the global derates")
     parser.add_argument("--stamp", required=True, help="first line, in place of the writer's own")
@@ -47,13 +50,27 @@ def main():
     output = [f"/* {args.stamp} */"]
     group = None
     scaled = {"early": 0, "late": 0}
+    # The writer gives an output pin the capacitance of the block's own net to it, whose delay its arcs already
+    # hold; a parent would add that capacitance to its load and count the net twice, so it is set to 0
+    output_pin = False
+    outputs = 0
     for line in lines[1:]:
         if group is None:
             found = GROUP.match(line)
             if found and found.group(1) == "timing":
                 group = {"lines": [line], "depth": 1, "type": None, "early": False}
-            else:
-                output.append(line)
+                continue
+            if found and found.group(1) in ("pin", "bus"):
+                output_pin = False
+            attribute = ATTRIBUTE.match(line)
+            if attribute and attribute.group(1) == "direction":
+                output_pin = attribute.group(2).strip() == "output"
+                outputs += output_pin
+            elif output_pin and attribute and attribute.group(1) in OUTPUT_CAPACITANCE:
+                line = line[: line.index(":") + 1] + " 0;"
+            elif output_pin and CAPACITANCE_RANGE.match(line):
+                line = CAPACITANCE_RANGE.sub(r"\1(0, 0);", line)
+            output.append(line)
             continue
 
         group["lines"].append(line)
@@ -95,7 +112,8 @@ def main():
         sys.exit(f"derate_model: {args.input} ends inside a timing group")
     with open(args.output, "w") as handle:
         handle.write("\n".join(output) + "\n")
-    print(f"model: {scaled['late']} late arcs derated by {late:g}, {scaled['early']} early arcs by {early:g}")
+    print(f"model: {scaled['late']} late arcs derated by {late:g}, {scaled['early']} early arcs by {early:g}, "
+          f"capacitance of {outputs} output pins and buses set to 0")
 
 
 if __name__ == "__main__":
