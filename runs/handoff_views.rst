@@ -477,3 +477,62 @@ Not checked in handoff-5:
   sign-off's DRC and LVS read the layout itself.
 - The model comparisons cover two port paths of each model, not every
   port.
+
+Run handoff-6: models without the output pins' capacitance
+-----------------------------------------------------------
+
+Run handoff-6 is ``make handoff-views``, ``make handoff-check`` and ``make
+handoff-check-fails`` in the build folder of signoff-5 (route-18), with
+the scripts of commit 4a338a0.  ``scripts/derate_model.py`` now sets the
+capacitance of every output pin and bus of a model to 0, beside putting
+the 5% derates on its arcs, since the arcs already hold the block's own
+net to each pin::
+
+   model: 1174 late arcs derated by 1.05, 1174 early arcs by 0.95, capacitance of 1179 output pins and buses set to 0
+
+Only those capacitance lines changed in the six models, which commit
+4a338a0 holds; the abstract came out equal to ``views/kerava_pfe.lef``.
+Every check passed, the twelve model comparisons among them:
+
+.. list-table:: Model against the flat block, worst of the paths through ``req_valid`` and ``rdreq_valid`` (ps, model minus flat)
+   :header-rows: 1
+
+   * - Model
+     - Setup, handoff-5
+     - Setup, handoff-6
+     - Hold, both runs
+   * - fast, SS
+     - -3.90
+     - -0.58
+     - +1.37
+   * - fast, FF
+     - -5.73
+     - -0.84
+     - +0.22
+   * - alternate, SS
+     - -3.97
+     - -0.66
+     - +1.30
+   * - alternate, FF
+     - -5.84
+     - -0.95
+     - +0.10
+   * - shift, SS
+     - -3.28
+     - +0.18
+     - +1.93
+   * - shift, FF
+     - -5.03
+     - -0.05
+     - +0.83
+
+The models still read hold up to 1.93 ps better than the flat block.  The
+LEF, GDS and netlist checks, the six constraints files and every bad input
+of ``make handoff-check-fails`` passed as in handoff-5.
+
+Run rebuilt-6 is ``signoff run --only rebuilt,lock`` with the six new
+models committed and the same build folder: ``rebuilt`` passed 7 of 7
+items (the abstract and the six models equal to those built) and
+``lock`` 2 of 2.  No whole sign-off run has been made with the new
+models.  Of sign-off's checks only ``rebuilt`` reads the committed views,
+and the layout has not changed since signoff-5.

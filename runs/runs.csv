@@ -100,3 +100,5 @@ ci-15e9677,route,fast,3.9,0.0,12.1,11,0,,LANES 4; CI rehearsal of main at commit
 signoff-5,signoff,all,9.5,0.0,8.3,11,0,16872.9,LANES 4; make signoff SIGNOFF_FLAGS=--release of ad12cbb (release 1.0) on route-18 rebuilt from empty (final DEF MD5 ed3ee612 as route-18); SIGNOFF PASS with 30 checks and nothing pending; record 25 of 25; IR 2.43% VDD 2.24% VSS; 271.7 mW; every own check passes
 handoff-5,hand-off,all,3.9,,12.1,,,,LANES 4; route-18 in the build of signoff-5 (ad12cbb); make handoff-check with all six models timed in a parent (8f1f3f9) and the GDS and netlist checks (fdc1848): FAIL on three FF setup comparisons (model pessimistic by 5.03 to 5.84 ps against a 5 ps tolerance; output pin capacitance counted twice); every other view check and every bad input pass
 capx,hand-off,fast,,,,,,,route-18 (build of signoff-5); copy of kerava_pfe_fast_ff.lib with every output pin capacitance set to 0 in the parent of make handoff-check: setup 412.85 ps against the flat 413.69 ps (-0.84; -5.73 with the capacitance); not committed
+handoff-6,hand-off,all,3.9,,12.1,,,,LANES 4; route-18 in the build of signoff-5; scripts of 4a338a0 (output pin capacitance of the models set to 0); every view check passes: model against flat within 0.95 ps on setup and 1.93 ps on hold in all six models; every bad input fails
+rebuilt-6,signoff,all,,,,,,,LANES 4; signoff run --only rebuilt,lock with the models of 4a338a0 on the build of signoff-5: rebuilt 7 of 7 and lock 2 of 2 (SIGNOFF PARTIAL as --only gives)
