@@ -20,9 +20,11 @@ empty.  The abstract and the six timing models are also committed under
 ``views/`` (``make handoff-views`` copies them), and sign-off compares the
 committed copies with the ones just built.  The views described here were
 built from route-18, the layout that the flow makes from commit 17883c5 on,
-and checked in runs handoff-4 and handoff-5.  The six timing models under
-``views/`` were committed from handoff-4 (commit 7320cbb), and the
-abstract came out the same as route-17's.
+and checked in runs handoff-4 to handoff-6.  The six timing models under
+``views/`` were committed from handoff-6 (commit 4a338a0), after release
+1.0, with the capacitance of their output pins set to 0; release 1.0
+(commit ad12cbb) holds the earlier models, committed from handoff-4
+(commit 7320cbb).  The abstract came out the same as route-17's.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +48,9 @@ abstract came out the same as route-17's.
      - one session for each model with one corner loaded, on the extracted
        final layout, from a run-time copy of the mode's constraints without
        ``set_driving_cell``; ``scripts/derate_model.py`` then puts the 5%
-       OCV derates on the delay arcs, which the writer leaves out
+       OCV derates on the delay arcs, which the writer leaves out, and
+       sets the output pins' capacitance to 0, since the arcs already hold
+       the block's own net to each pin
    * - netlists
      - ``kerava_pfe.v``, ``kerava_pfe_pg.v``
      - written from the final database, without and with the supply
@@ -77,18 +81,17 @@ abstract came out the same as route-17's.
 abstract into a parent of its own, each model against registers outside
 the block in a parent of its mode, each constraints file alone with the
 netlist and parasitics, the GDS against the DEF's outline and cells, and
-the netlist with supplies against the one without.  The results are in the run record Hand-off
-views.  In run handoff-5 the check fails on three of its twelve model
-comparisons: at FF, in every mode, the model reads setup on the path from
-``rdreq_valid`` 5.03 to 5.84 ps worse than the flat block, against a
-tolerance of 5 ps.  The model gives each output pin the capacitance of the
-block's own net to that pin, which its arcs already hold, and the parent
-adds it to its own load, so output slews and delays come out somewhat
-high.  An integrator may set the output pins' capacitance to 0 in a copy
-of the models: so changed, the fast-mode model at FF came within 0.84 ps
-of the flat block (run capx).  Hold slack in the models is up to 1.93 ps better than in the flat
-block; keep that much hold margin at the block's ports, or time the block
-flat.
+the netlist with supplies against the one without.  The results are in
+the run record Hand-off views.  In run handoff-5 the check failed on three of its twelve model
+comparisons: at FF, in every mode, the release's models read setup on the
+path from ``rdreq_valid`` 5.03 to 5.84 ps worse than the flat block,
+against a tolerance of 5 ps.  Each output pin carried the capacitance of
+the block's own net to it, which the arcs already hold, and the parent
+added it to its own load.  The models of commit 4a338a0 have no
+capacitance on their output pins, and with them every check passes (run
+handoff-6): each model lies within 0.95 ps of the flat block on setup.
+Hold slack in the models is up to 1.93 ps better than in the flat block;
+keep that much hold margin at the block's ports, or time the block flat.
 
 Outline and pins
 ----------------
@@ -513,9 +516,10 @@ figures, which commit 1a6a0ad added.
 
 What stays open:
 
-- The hand-off check of the timing models fails on three of its twelve
-  comparisons, setup at FF (see Hand-off views); the models are
-  pessimistic there.
+- The timing models of commit 4a338a0, which pass every hand-off check,
+  came after the release run; no whole run has been made with them (see
+  Hand-off views).  Only sign-off's ``rebuilt`` check reads them, and it
+  passes (run rebuilt-6).
 - Setup in fast mode at SS has +9.5 ps at sign-off and +3.9 ps on the
   flow's extraction; hold at FF has +8.3 ps.  These margins are thin, so
   the parent should time the block flat, with its own clock tree and

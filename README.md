@@ -20,9 +20,22 @@ and hold in all three modes at every corner, the port audit, electrical,
 routing, DRC, LVS, IR drop, equivalence, gatesim, bench, coverage, mutants,
 the goals and the record of figures), and every own check passed
 (runs/signoff_run_5.rst).  The run rebuilt route-18's final DEF byte for
-byte.  Commits after ad12cbb change the records and extend the hand-off
-check to all six timing models (run handoff-5); the design, flow,
-constraints and views are those of ad12cbb.
+byte.
+
+After ad12cbb the hand-off checks grew and the timing models changed.
+`make handoff-check` now times all six timing models in a parent, opens
+the GDS and reads both netlists (commits 8f1f3f9 and fdc1848).  On the
+release layout three of its twelve model comparisons failed (run
+handoff-5): each output pin of a model carried the capacitance of the
+block's own net to it, which the arcs already hold, so at FF the models
+read setup 5.03 to 5.84 ps worse than the flat block, against a tolerance
+of 5 ps.  Commit 4a338a0 sets that capacitance to 0 and holds the six
+rebuilt models; every hand-off check then passes (run handoff-6), and so
+do sign-off's `rebuilt` and `lock` checks (run rebuilt-6).  No whole run
+has been made with the new models.  Of sign-off's checks only `rebuilt`
+reads them, and the design, flow, constraints and layout are those of
+ad12cbb.  Release 1.0 therefore carries the earlier models; an integrator
+should take the models of main.
 
 Open:
 
@@ -37,15 +50,10 @@ Open:
   the cells' pins without device extraction, since the kit has no LVS deck.
 - Power, IR drop and the paths that touch the memories rest on the
   memories' typical-only views and are estimates.
-- The hand-off check of the timing models fails on three of twelve
-  comparisons (run handoff-5, the first to time all six models in a
-  parent): at FF each mode's model reads setup on `rdreq_valid` 5.03 to
-  5.84 ps worse than the flat block, against a tolerance of 5 ps, because
-  each output pin carries the capacitance of the block's own net, which
-  the arcs already hold.  The models are pessimistic there, and read hold
-  up to 1.93 ps better than the flat block.  A copy of the fast-mode model
-  at FF without that capacitance came within 0.84 ps (run capx); the
-  released views keep it, since changing them needs a new whole run.
+- The timing models read hold up to 1.93 ps better than the flat block
+  (run handoff-6).
+- A whole sign-off run with the models of commit 4a338a0 is still to be
+  made.
 
 The specification is in `doc/` (specification, interface, pin order, design
 review, integration notes) and the run records are in `runs/`.  A miss
@@ -104,7 +112,7 @@ rebuilt route-18 from an empty build folder (runs/signoff_run_5.rst).
 | Static IR drop | 3% per rail | pass: 2.43% on VDD (17.0 mV), 2.24% on VSS (15.7 mV) | ad12cbb, signoff-5 |
 | Clocks, SDC, constrained, exceptions | sign-off's audit of every port | pass: clocks 15 of 15 (port register skew 23.1 ps at SS against 35.7 in fast mode, clock slew 48.1 ps at TT), sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3 | ad12cbb, signoff-5 |
 | Power | on the workload's activity | pass (5 of 5 items), 271.7 mW | ad12cbb, signoff-5 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, reports, pin order | 26 views built by `make handoff`; sign-off's rebuilt: pass (7 of 7 items); `make handoff-check`, which reads each view as its user does: **fails** on 3 of 12 model comparisons, setup at FF in every mode, where the model is pessimistic by 5.03 to 5.84 ps against a tolerance of 5 ps (runs/handoff_views.rst, handoff-5); the LEF, GDS and netlist checks, the six constraints files and the other nine comparisons pass | ad12cbb, handoff-5 and signoff-5 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, reports, pin order | 26 views built by `make handoff`; sign-off's rebuilt: pass (7 of 7 items); `make handoff-check`, which reads each view as its user does: the release's models failed 3 of 12 comparisons with the flat block (setup at FF, 5.03 to 5.84 ps against 5); with the output pins' capacitance set to 0 every check passes, the models within 0.95 ps on setup and 1.93 ps on hold (runs/handoff_views.rst) | ad12cbb, signoff-5 and handoff-5; 4a338a0, handoff-6 and rebuilt-6 |
 | CI | `make ci` from a clean clone, aim 30 minutes | every step passes in 975 s (1,058 s at a8d7245) | 15e9677, CI rehearsal |
 
 Sign-off counts each memory at its own Liberty power (about 7.3 mW) with the
