@@ -156,5 +156,7 @@ threads, so that a run repeats exactly.  Other targets:
 | `make scan-shift`, `make clock-switch-netlist`, `make reset-four-state-netlist` | the netlist simulations |
 | `make equiv`, `make equiv-fails` | the equivalence proof, and its failing case |
 | `make signoff` | the layout to GDS, the whole sign-off run and every own check; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make handoff`, `make handoff-views` | the hand-off views from the final layout, and the copy of the abstract and the six timing models into `views/` |
+| `make handoff-check`, `make handoff-check-fails` | each view read as its user reads it, and each of those checks on a bad input |
 | `make picture`, `make routed-picture` | the layout pictures in `runs/` |
 | `make pins` | the pin order, from the top's port list |
