@@ -102,3 +102,5 @@ handoff-5,hand-off,all,3.9,,12.1,,,,LANES 4; route-18 in the build of signoff-5 
 capx,hand-off,fast,,,,,,,route-18 (build of signoff-5); copy of kerava_pfe_fast_ff.lib with every output pin capacitance set to 0 in the parent of make handoff-check: setup 412.85 ps against the flat 413.69 ps (-0.84; -5.73 with the capacitance); not committed
 handoff-6,hand-off,all,3.9,,12.1,,,,LANES 4; route-18 in the build of signoff-5; scripts of 4a338a0 (output pin capacitance of the models set to 0); every view check passes: model against flat within 0.95 ps on setup and 1.93 ps on hold in all six models; every bad input fails
 rebuilt-6,signoff,all,,,,,,,LANES 4; signoff run --only rebuilt,lock with the models of 4a338a0 on the build of signoff-5: rebuilt 7 of 7 and lock 2 of 2 (SIGNOFF PARTIAL as --only gives)
+ci-419e1f9,route,fast,3.9,0.0,12.1,11,0,,LANES 4; CI rehearsal of main at commit 419e1f9 (route-18) from a fresh clone with an empty HOME: every step passes in 948 s
+ci-9526cbf,route,fast,3.9,0.0,12.1,11,0,,LANES 4; CI rehearsal of main at commit 9526cbf (route-18; models of 4a338a0) from a fresh clone with an empty HOME: every step passes in 922 s

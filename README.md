@@ -113,7 +113,7 @@ rebuilt route-18 from an empty build folder (runs/signoff_run_5.rst).
 | Clocks, SDC, constrained, exceptions | sign-off's audit of every port | pass: clocks 15 of 15 (port register skew 23.1 ps at SS against 35.7 in fast mode, clock slew 48.1 ps at TT), sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3 | ad12cbb, signoff-5 |
 | Power | on the workload's activity | pass (5 of 5 items), 271.7 mW | ad12cbb, signoff-5 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, reports, pin order | 26 views built by `make handoff`; sign-off's rebuilt: pass (7 of 7 items); `make handoff-check`, which reads each view as its user does: the release's models failed 3 of 12 comparisons with the flat block (setup at FF, 5.03 to 5.84 ps against 5); with the output pins' capacitance set to 0 every check passes, the models within 0.95 ps on setup and 1.93 ps on hold (runs/handoff_views.rst) | ad12cbb, signoff-5 and handoff-5; 4a338a0, handoff-6 and rebuilt-6 |
-| CI | `make ci` from a clean clone, aim 30 minutes | every step passes in 975 s (1,058 s at a8d7245) | 15e9677, CI rehearsal |
+| CI | `make ci` from a clean clone, aim 30 minutes | every step passes in 922 s (948 s at 419e1f9) | 9526cbf, CI rehearsal |
 
 Sign-off counts each memory at its own Liberty power (about 7.3 mW) with the
 specification's 1.5 or 2.5 mW added on top, so the IR figures rest on four to
