@@ -34,7 +34,7 @@ rebuilt models; every hand-off check then passes (run handoff-6), and so
 do sign-off's `rebuilt` and `lock` checks (run rebuilt-6).  No whole run
 has been made with the new models.  Of sign-off's checks only `rebuilt`
 reads them, and the design, flow, constraints and layout are those of
-ad12cbb.  Release 1.0 therefore carries the earlier models; an integrator
+ad12cbb.  Release 1.0 carries the earlier models; an integrator
 should take the models of main.
 
 Open:
