@@ -20,11 +20,14 @@ empty.  The abstract and the six timing models are also committed under
 ``views/`` (``make handoff-views`` copies them), and sign-off compares the
 committed copies with the ones just built.  The views described here were
 built from route-18, the layout that the flow makes from commit 17883c5 on,
-and checked in runs handoff-4 to handoff-6.  The six timing models under
-``views/`` were committed from handoff-6 (commit 4a338a0), after release
-1.0, with the capacitance of their output pins set to 0; release 1.0
-(commit ad12cbb) holds the earlier models, committed from handoff-4
-(commit 7320cbb).  The abstract came out the same as route-17's.
+and checked in runs handoff-4 to handoff-7.  The six timing models under
+``views/`` were committed from handoff-6 (commit 4a338a0), with the
+capacitance of their output pins set to 0, and release 1.0.1 (commit
+01acf48) carries them; its release run signoff-6 rebuilt them unchanged.
+Release 1.0 (commit ad12cbb) holds the earlier models, committed from
+handoff-4 (commit 7320cbb), which read setup at FF up to 5.84 ps worse
+than the flat block; take the models of release 1.0.1.  The abstract came
+out the same as route-17's.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +92,8 @@ against a tolerance of 5 ps.  Each output pin carried the capacitance of
 the block's own net to it, which the arcs already hold, and the parent
 added it to its own load.  The models of commit 4a338a0 have no
 capacitance on their output pins, and with them every check passes (run
-handoff-6): each model lies within 0.95 ps of the flat block on setup.
+handoff-6, and again on release 1.0.1 in run handoff-7): each model lies
+within 0.95 ps of the flat block on setup.
 Hold slack in the models is up to 1.93 ps better than in the flat block;
 keep that much hold margin at the block's ports, or time the block flat.
 
@@ -486,7 +490,7 @@ Sign-off adds these 44.0 mW to the memories' own Liberty power of about
 7.3 mW each, so the drop analysis counts the memories at four to six
 times the figures above.  On route-18 sign-off reads a static IR drop of
 2.43% (17.0 mV) on VDD and 2.24% (15.7 mV) on VSS, both at lane 0's FIFO
-(runs signoff-4 and signoff-5).  With the workload at TT
+(runs signoff-4 to signoff-6).  With the workload at TT
 route-18 draws 271.7 mW (run record-18), of which the memories draw
 206.6 mW and the standard cells 65.1 mW.
 
@@ -498,28 +502,25 @@ inside the timing models.
 Sign-off state
 --------------
 
-The block is signed off.  The release run signoff-5, ``make signoff`` with
-the release bars on a clean checkout of commit ad12cbb (release 1.0, layout
-route-18) and an empty build folder, gave SIGNOFF PASS with 30 checks
-passing and nothing pending (runs/signoff_run_5.rst).  Among them are slack
-in all three modes at every corner (72 of 72 items, setup +9.5 ps at SS,
-hold +8.3 ps at FF), the port audit (``clocks``, ``sdc``, ``constrained``
-and ``exceptions``), electrical, routing, DRC, LVS, IR, equivalence,
-gatesim, bench, coverage, mutants, the goals, the record of figures and
-``rebuilt``, which found the committed abstract and models equal to those
-built.  The project's own checks of the same run pass on route-18's routed
-netlist: skew and insertion, SLVT share and outline, routed slack, the scan
-shift through all 16 chains, the clock-switch test, the four-state reset
-check and the equivalence proof.  The run before it, signoff-4 on commit
-0ab9257, had the same layout and failed only the record of four port audit
-figures, which commit 1a6a0ad added.
+The block is signed off.  The release run signoff-6, ``make signoff`` with
+the release bars on a clean checkout of commit 01acf48 (release 1.0.1,
+layout route-18) and an empty build folder, gave SIGNOFF PASS with 30
+checks passing and nothing pending (runs/signoff_run_6.rst).  Among them
+are slack in all three modes at every corner (72 of 72 items, with
+setup +9.5 ps at SS and hold +8.3 ps at FF), the port audit (``clocks``, ``sdc``,
+``constrained`` and ``exceptions``), electrical, routing, DRC, LVS, IR,
+equivalence, gatesim, bench, coverage, mutants, the goals, the record of
+figures and ``rebuilt``, which found the committed abstract and the models
+of commit 4a338a0 equal to those built.  The project's own checks of the
+same run pass on route-18's routed netlist: skew and insertion, SLVT share
+and outline, routed slack, the scan shift through all 16 chains, the
+clock-switch test, the four-state reset check and the equivalence proof.
+Release 1.0 (commit ad12cbb), signed off by run signoff-5 on the same
+layout with the same figures, differs in its earlier timing models (see
+Hand-off views) and in the hand-off checks, which grew after it.
 
 What stays open:
 
-- The timing models of commit 4a338a0, which pass every hand-off check,
-  came after the release run; no whole run has been made with them (see
-  Hand-off views).  Only sign-off's ``rebuilt`` check reads them, and it
-  passes (run rebuilt-6).
 - Setup in fast mode at SS has +9.5 ps at sign-off and +3.9 ps on the
   flow's extraction; hold at FF has +8.3 ps.  These margins are thin, so
   the parent should time the block flat, with its own clock tree and

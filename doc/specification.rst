@@ -839,7 +839,7 @@ the core clock, balanced by flop count and stitched by placement.  The
 chains hold 25,197 flops, 1,574 or 1,575 each, and route-18's placement
 stitches the same count into 16 chains (run route-18).  The scan shift
 through every chain passes on route-18's routed netlist (``make
-scan-shift`` in runs signoff-4 and signoff-5).  Every flop of the clock
+scan-shift`` in runs signoff-4 to signoff-6).  Every flop of the clock
 switch and of the three reset synchronizers is left unscanned.  Clock
 gates are ASAP7 ICG cells behind ``pfe_clock_gate``, with the test enable
 on ``scan_en``: five in each lane, one for each of the crossbar's quad

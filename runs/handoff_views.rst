@@ -536,3 +536,39 @@ items (the abstract and the six models equal to those built) and
 ``lock`` 2 of 2.  No whole sign-off run has been made with the new
 models.  Of sign-off's checks only ``rebuilt`` reads the committed views,
 and the layout has not changed since signoff-5.
+
+Run handoff-7: the views of release 1.0.1
+-----------------------------------------
+
+Run handoff-7 is ``make handoff-check THREADS=4`` and ``make
+handoff-check-fails THREADS=4`` in the build folder of the release run
+signoff-6 (commit 01acf48, release 1.0.1, route-18), started while that
+run's port audit went on.  The views are those that signoff-6 built from
+its final layout; its ``rebuilt`` check found the abstract and the six
+models equal to those under ``views/``.  Every check passed, each figure
+equal to handoff-6's:
+
+.. code-block:: text
+
+   PASS lef check
+   PASS gds: top cell kerava_pfe of 285.120 x 144.720 um, 402538 components of 239 cells placed as in the DEF, 4 black boxes without layout
+   PASS netlists: 402538 instances, every DEF component, the same signal connections in both, VDD and VSS on every instance, 34 ports plus the two supplies
+   PASS slack model_fast_ss setup: 220.02 ps against 220.60 ps (-0.58, tolerance 5)
+   PASS slack model_fast_ss hold: -113.64 ps against -115.01 ps (+1.37, tolerance 5)
+   PASS slack model_fast_ff setup: 412.85 ps against 413.69 ps (-0.84, tolerance 5)
+   PASS slack model_fast_ff hold: -106.69 ps against -106.91 ps (+0.22, tolerance 5)
+   PASS slack model_alternate_ss setup: 505.75 ps against 506.41 ps (-0.66, tolerance 5)
+   PASS slack model_alternate_ss hold: -113.89 ps against -115.19 ps (+1.30, tolerance 5)
+   PASS slack model_alternate_ff setup: 698.83 ps against 699.78 ps (-0.95, tolerance 5)
+   PASS slack model_alternate_ff hold: -106.72 ps against -106.82 ps (+0.10, tolerance 5)
+   PASS slack model_shift_ss setup: 9535.21 ps against 9535.03 ps (+0.18, tolerance 5)
+   PASS slack model_shift_ss hold: -84.65 ps against -86.58 ps (+1.93, tolerance 5)
+   PASS slack model_shift_ff setup: 9716.72 ps against 9716.77 ps (-0.05, tolerance 5)
+   PASS slack model_shift_ff hold: -89.00 ps against -89.83 ps (+0.83, tolerance 5)
+
+The six constraints files, each read alone with the final netlist and
+SPEF, came to 0.00 ps of the flow's reports on setup and hold (fast mode
+at SS: setup 3.92 ps, hold 20.86 ps), and every bad input of ``make
+handoff-check-fails`` failed as it should ("handoff checks: every one
+failed on its bad input").  The models still read hold up to 1.93 ps
+better than the flat block.

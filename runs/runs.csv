@@ -104,3 +104,5 @@ handoff-6,hand-off,all,3.9,,12.1,,,,LANES 4; route-18 in the build of signoff-5;
 rebuilt-6,signoff,all,,,,,,,LANES 4; signoff run --only rebuilt,lock with the models of 4a338a0 on the build of signoff-5: rebuilt 7 of 7 and lock 2 of 2 (SIGNOFF PARTIAL as --only gives)
 ci-419e1f9,route,fast,3.9,0.0,12.1,11,0,,LANES 4; CI rehearsal of main at commit 419e1f9 (route-18) from a fresh clone with an empty HOME: every step passes in 948 s
 ci-9526cbf,route,fast,3.9,0.0,12.1,11,0,,LANES 4; CI rehearsal of main at commit 9526cbf (route-18; models of 4a338a0) from a fresh clone with an empty HOME: every step passes in 922 s
+signoff-6,signoff,all,9.5,0.0,8.3,11,0,16872.9,LANES 4; make signoff SIGNOFF_FLAGS=--release on a clean checkout of 01acf48 (release 1.0.1; models of 4a338a0); route-18 rebuilt (DEF MD5 ed3ee612); SIGNOFF PASS with 30 checks and nothing pending; record 25 of 25; IR 2.43% VDD 2.24% VSS; 271.7 mW; every own check passes; figures equal to signoff-5
+handoff-7,hand-off,all,3.9,,12.1,,,,LANES 4; make handoff-check and handoff-check-fails in the build of signoff-6; every view check passes, figures equal to handoff-6
