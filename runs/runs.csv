@@ -106,3 +106,4 @@ ci-419e1f9,route,fast,3.9,0.0,12.1,11,0,,LANES 4; CI rehearsal of main at commit
 ci-9526cbf,route,fast,3.9,0.0,12.1,11,0,,LANES 4; CI rehearsal of main at commit 9526cbf (route-18; models of 4a338a0) from a fresh clone with an empty HOME: every step passes in 922 s
 signoff-6,signoff,all,9.5,0.0,8.3,11,0,16872.9,LANES 4; make signoff SIGNOFF_FLAGS=--release on a clean checkout of 01acf48 (release 1.0.1; models of 4a338a0); route-18 rebuilt (DEF MD5 ed3ee612); SIGNOFF PASS with 30 checks and nothing pending; record 25 of 25; IR 2.43% VDD 2.24% VSS; 271.7 mW; every own check passes; figures equal to signoff-5
 handoff-7,hand-off,all,3.9,,12.1,,,,LANES 4; make handoff-check and handoff-check-fails in the build of signoff-6; every view check passes, figures equal to handoff-6
+ci-0d66057,route,fast,3.9,0.0,12.1,11,0,,LANES 4; CI rehearsal of main at commit 0d66057 (release 1.0.1 records) from a fresh clone with an empty HOME: every step passes in 903 s

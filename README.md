@@ -110,7 +110,7 @@ figure equals that of signoff-5, the run of release 1.0 (ad12cbb).
 | Clocks, SDC, constrained, exceptions | sign-off's audit of every port | pass: clocks 15 of 15 (port register skew 23.1 ps at SS against 35.7 in fast mode, clock slew 48.1 ps at TT), sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3 | 01acf48, signoff-6 |
 | Power | on the workload's activity | pass (5 of 5 items), 271.7 mW | 01acf48, signoff-6 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, reports, pin order | 26 views built by `make handoff`; sign-off's rebuilt: pass (7 of 7 items); `make handoff-check`, which reads each view as its user does: every check passes, the models within 0.95 ps of the flat block on setup and 1.93 ps optimistic on hold; every check fails on its bad input; release 1.0's models had failed 3 of 12 comparisons (setup at FF, 5.03 to 5.84 ps against 5) (runs/handoff_views.rst) | 01acf48, signoff-6 and handoff-7; ad12cbb, handoff-5 |
-| CI | `make ci` from a clean clone, aim 30 minutes | every step passes in 922 s (948 s at 419e1f9) | 9526cbf, CI rehearsal |
+| CI | `make ci` from a clean clone, aim 30 minutes | every step passes in 903 s (922 s at 9526cbf) | 0d66057, CI rehearsal |
 
 Sign-off counts each memory at its own Liberty power (about 7.3 mW) with the
 specification's 1.5 or 2.5 mW added on top, so the IR figures rest on four to
