@@ -22,6 +22,7 @@ export BUILD PIN_LIST
 -include tests/netlist.mk
 -include tests/reset.mk
 -include flow/handoff.mk
+-include eco/lane_guard.mk
 
 .PHONY: synth floorplan place timing picture routed-picture early check-slack check-routed check-floorplan check-floorplan-fails pins ci signoff FORCE
 
