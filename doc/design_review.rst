@@ -271,7 +271,7 @@ specification was reviewed in the same way before its RTL, against the
 requirements and the changed specification alone.  The review worked 34
 cases through it and found the ten faults below.  The fill-order model,
 extended with the entry, found two more (C13 and C14, specification, Model
-checking).
+checking).  NP-11 is a fault of release 1.0.1 that release 1.1 fixes.
 
 .. list-table::
    :header-rows: 1
@@ -310,8 +310,8 @@ checking).
        would miss the switch's bound of 8 LCLK cycles.
      - high
      - ``CLOCK_SELECT`` is taken from the port flop and never waits in the
-       queue.  A ``LANE_ENABLE`` that disables every lane while a new page
-       waits is a host fault, which the interface specification forbids.
+       queue.  A ``LANE_ENABLE`` write that would disable every lane is
+       ignored from release 1.1 (NP-11).
      - testbench run clock_switch, with ``CLOCK_SELECT`` right behind a
        second demand for a held page
    * - NP-4
@@ -385,3 +385,15 @@ checking).
      - high
      - As NP-2.
      - fill-order model; testbench run errors (C14)
+   * - NP-11
+     - A ``LANE_ENABLE`` write of 0 is taken, and the next demand for a new
+       page waits in the decision stage for good.  The write that would
+       enable the lanes again waits in the queue behind it with every later
+       request, so only ``rst_n`` recovers the engine.
+     - high
+     - A ``LANE_ENABLE`` write whose bits ``LANES``-1:0 are all 0 is
+       ignored.  Release 1.1 makes the change as an ECO on the layout of
+       release 1.0.1.
+     - testbench run ``+test=lane_errors,lane_guard +seed=1``, whose
+       lane_guard part ends at the watchdog on the RTL of release 1.0.1;
+       fill-order model tests

@@ -239,7 +239,8 @@ A configuration packet produces no fill.
      - ``LANE_ENABLE``
      - all ones
      - bit *n* lets lane *n* take new pages; a lane that is cleared
-       finishes its current page
+       finishes its current page.  A write whose bits ``LANES``-1:0 are
+       all 0 is ignored (release 1.1)
    * - others
      -
      -
@@ -264,9 +265,10 @@ A demand for a page that a lane holds as its next page waits inside the
 engine until the lane starts decoding that page, and the requests behind
 it wait with it, so ``req_ready`` may fall while it waits.  A
 ``CLOCK_SELECT`` write is not held up by it, but a ``LANE_ENABLE`` write
-is.  The host must not send a demand for a new page while every lane is
-disabled, because that demand, and every request behind it, would wait
-for good.
+is.  Release 1.0.1 took a ``LANE_ENABLE`` write of 0, and the next demand
+for a new page then waited for good.  Every request behind it waited as
+well, the write that would have enabled the lanes again among them, and
+only ``rst_n`` recovered the engine.
 
 A page whose lane holds no next page stays resident, and its decoded lines
 can be read again, until the lane is freed.  If its lane holds a next page,

@@ -310,8 +310,14 @@ demands before it becomes current costs throughput.
 A ``CLOCK_SELECT`` packet is taken from the port flop, not the queue, so a
 demand that waits in the stage does not delay a clock switch.  A
 ``LANE_ENABLE`` packet passes through the queue and waits behind such a
-demand.  A demand for a new page that arrives while every lane is
-disabled therefore waits for good, and the host must not send one.
+demand.  When it reaches the stage, its value is written to
+``lane_enable`` unless its bits ``LANES``-1:0 are all 0.  Such a packet
+leaves the stage like any other and the register keeps its value (release
+1.1), so at least one lane is always enabled and a demand for a new page
+waits in the stage only until an enabled lane can take it.  Release 1.0.1
+wrote every value.  After a write of 0 the next demand for a new page
+waited in the stage for good, with the packet that would enable the lanes
+again queued behind it, and only ``rst_n`` recovered the engine.
 
 Intake raises ``req_ready`` only when every request that may still reach
 a fill slot has one.  Because the sender samples ready two cycles late,
