@@ -23,8 +23,10 @@ export BUILD PIN_LIST
 -include tests/reset.mk
 -include flow/handoff.mk
 -include eco/lane_guard.mk
+-include eco/lane_guard_layout.mk
 
-.PHONY: synth floorplan place timing picture routed-picture early check-slack check-routed check-floorplan check-floorplan-fails pins ci signoff FORCE
+.PHONY: synth floorplan place timing picture routed-picture early check-slack check-routed check-floorplan check-floorplan-fails pins ci signoff \
+  signoff-base FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_2_floorplan_scan.odb
@@ -164,7 +166,8 @@ CI_LOGS = $(BUILD)/logs/ci
 CI_JOBS ?= 4
 CI_SIGNOFF_THREADS ?= 3
 ci_comma := ,
-CI_STEPS := ci-unit ci-function ci-tests ci-early ci-routed ci-clock-tree ci-netlist ci-equiv
+CI_STEPS := ci-unit ci-function ci-tests ci-early ci-routed ci-clock-tree ci-netlist ci-equiv ci-eco-function \
+  ci-eco-routed ci-eco-equiv
 
 # $(call ci_step,name,commands)
 define ci_step
@@ -174,7 +177,7 @@ define ci_step
   [ $$status -eq 0 ] || { cat $(CI_LOGS)/$(1).log; exit 1; }
 endef
 
-.PHONY: ci-steps $(CI_STEPS) ci-place ci-final
+.PHONY: ci-steps $(CI_STEPS) ci-place ci-final ci-eco-source ci-eco
 
 ci:
 	$(MAKE) -k -j $(CI_JOBS) ci-steps
@@ -215,6 +218,25 @@ ci-netlist: ci-final
 ci-equiv: ci-final
 	$(call ci_step,equiv,$(MAKE) -j 1 equiv-fails EQUIV_NETLIST=$(BUILD)/6_final.v)
 
+# the lane-guard ECO: the patched copy's function checks, its new run failing on the frozen RTL, then the ECO on the
+# base layout with the router, slack and equivalence checks of its own layout
+ci-eco-source:
+	$(call ci_step,eco-source,$(MAKE) -j 1 eco-source)
+
+ci-eco-function: ci-eco-source
+	$(call ci_step,eco-function,$(MAKE) -j 1 eco-model eco-bench-fails \
+	  && signoff run $(ECO_CONFIG) -j $(CI_SIGNOFF_THREADS) -D build=$(ECO_BUILD) -D base=$(BUILD) \
+	  --only lock$(ci_comma)design$(ci_comma)bench$(ci_comma)coverage$(ci_comma)mutants --out build/signoff/ci-eco-function)
+
+ci-eco: ci-final ci-eco-source
+	$(call ci_step,eco,$(MAKE) -j 1 eco-layout)
+
+ci-eco-routed: ci-eco
+	$(call ci_step,eco-routed,$(MAKE) -j 1 eco-routed)
+
+ci-eco-equiv: ci-eco
+	$(call ci_step,eco-equiv,$(MAKE) -j 1 eco-equiv)
+
 # router violations and negative routed slack fail unless signoff/pending lists them
 check-routed: $(ROUTED_REPORTS)
 	python3 scripts/check_router.py --report $(BUILD)/reports/route_drc.rpt --pending signoff/pending
@@ -223,20 +245,34 @@ check-routed: $(ROUTED_REPORTS)
 	    --mode $$mode --stage routed --corner $$corner --pending signoff/pending || exit 1; \
 	done; done
 
-# the whole sign-off: the layout to GDS, the sign-off command, then the project's own checks, each run even where
-# an earlier one fails
+# the whole sign-off of the base layout: the layout to GDS, the sign-off command, then the project's own checks, each
+# run even where an earlier one fails
 OWN_CHECKS := check-routed check-clock-tree check-cells scan-shift clock-switch-netlist reset-four-state \
   reset-four-state-netlist equiv-fails
 SIGNOFF_THREADS ?= 6
 # SIGNOFF_FLAGS=--release judges the release bars, with nothing left open
 SIGNOFF_FLAGS ?=
 
-signoff: $(BUILD)/6_final.gds $(ROUTED_REPORTS)
+signoff-base: $(BUILD)/6_final.gds $(ROUTED_REPORTS)
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check EQUIV_NETLIST=$(BUILD)/6_final.v > $(BUILD)/logs/signoff_$$check.log 2>&1 \
 	    && echo "pass $$check" || { echo "FAIL $$check (log: $(BUILD)/logs/signoff_$$check.log)"; status=1; }; \
+	done; \
+	exit $$status
+
+# the whole sign-off of the release: the base layout to GDS, the lane-guard ECO on it and its views, the sign-off
+# command on the ECO's configuration, then the project's own checks on the ECO's layout and patched RTL, and the new
+# bench run failing on the frozen RTL
+signoff: $(ECO_BUILD)/6_final.gds $(ECO_FINAL) $(ECO_BUILD)/synth.v $(ECO_SOURCE)/design.json
+	$(MAKE) eco-handoff
+	status=0; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) -D build=$(ECO_BUILD) -D base=$(BUILD) \
+	  --out build/signoff/$(DESIGN)_lane_guard $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(OWN_CHECKS) eco-bench-fails; do \
+	  $(ECO_MAKE) $$check EQUIV_NETLIST=$(ECO_BUILD)/6_final.v > $(ECO_BUILD)/logs/signoff_$$check.log 2>&1 \
+	    && echo "pass $$check" || { echo "FAIL $$check (log: $(ECO_BUILD)/logs/signoff_$$check.log)"; status=1; }; \
 	done; \
 	exit $$status
 

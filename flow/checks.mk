@@ -9,6 +9,7 @@ CLOCK_TREE_MODES = fast alternate
 CLOCK_TREE_CORNERS = slow fast
 CLOCK_TREE_BAD = $(BUILD)/clock_tree_bad
 CELLS_BAD = $(BUILD)/cells_bad
+FLOORPLAN_DEF ?= $(BUILD)/2_1_floorplan.def
 
 .PHONY: clock-tree check-clock-tree check-clock-tree-fails check-cells check-cells-fails
 
@@ -50,7 +51,7 @@ check-clock-tree-fails: clock-tree
 	grep -E '^FAIL clock tree alternate fast: .* no end line' $(CLOCK_TREE_BAD)/cut.log
 
 check-cells:
-	python3 scripts/check_cells.py --floorplan $(BUILD)/2_1_floorplan.def --final $(BUILD)/6_final.def \
+	python3 scripts/check_cells.py --floorplan $(FLOORPLAN_DEF) --final $(BUILD)/6_final.def \
 	  --max-slvt $(MAX_SLVT_SHARE) --aspect $(CORE_ASPECT) --utilization $(START_UTILIZATION) --pending signoff/pending
 
 # the check must fail on the final cells with every LVT cell turned SLVT, and on a final layout that is missing
@@ -59,11 +60,11 @@ check-cells-fails:
 	mkdir -p $(CELLS_BAD)
 	sed -e '/^NETS /q' -e '/^COMPONENTS /,/^END COMPONENTS/s/_ASAP7_75t_L /_ASAP7_75t_SL /' $(BUILD)/6_final.def \
 	  > $(CELLS_BAD)/6_final_slvt.def
-	! python3 scripts/check_cells.py --floorplan $(BUILD)/2_1_floorplan.def --final $(CELLS_BAD)/6_final_slvt.def \
+	! python3 scripts/check_cells.py --floorplan $(FLOORPLAN_DEF) --final $(CELLS_BAD)/6_final_slvt.def \
 	  --max-slvt $(MAX_SLVT_SHARE) --aspect $(CORE_ASPECT) --utilization $(START_UTILIZATION) --pending /dev/null \
 	  > $(CELLS_BAD)/slvt.log
 	grep '^FAIL slvt_share' $(CELLS_BAD)/slvt.log
-	! python3 scripts/check_cells.py --floorplan $(BUILD)/2_1_floorplan.def --final $(CELLS_BAD)/missing.def \
+	! python3 scripts/check_cells.py --floorplan $(FLOORPLAN_DEF) --final $(CELLS_BAD)/missing.def \
 	  --max-slvt $(MAX_SLVT_SHARE) --aspect $(CORE_ASPECT) --utilization $(START_UTILIZATION) --pending /dev/null \
 	  > $(CELLS_BAD)/missing.log
 	grep '^FAIL cells: .* is missing' $(CELLS_BAD)/missing.log

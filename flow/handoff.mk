@@ -55,7 +55,7 @@ define handoff_sources
 grep -nE '(^|[[;{])[[:space:]]*source[[:space:]]' $(1)
 endef
 
-.PHONY: handoff handoff-views handoff-check handoff-check-fails
+.PHONY: handoff-layout handoff-layout-views handoff-layout-check handoff-layout-check-fails
 
 # the views follow the final database as it stands, which make final and make gds bring up to date
 $(HANDOFF)/source.hash: FORCE
@@ -120,19 +120,19 @@ $(HANDOFF_SDCS): $(HANDOFF)/kerava_pfe_%.sdc: $(HANDOFF)/reports/timing_%.rpt
 $(HANDOFF)/clock_insertion.csv: $(HANDOFF_CLOCK_TABLES)
 	python3 scripts/handoff_clocks.py --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --output $@ $^
 
-handoff: $(HANDOFF_VIEWS)
+handoff-layout: $(HANDOFF_VIEWS)
 	@$(call handoff_views_present,$^)
 	@echo "handoff: $(words $^) views in $(HANDOFF)"
 
 # the abstract and the models that the repository holds, which sign-off compares with the ones just built
-handoff-views: handoff
+handoff-layout-views: handoff-layout
 	cp $(HANDOFF)/kerava_pfe.lef $(HANDOFF_LIBS) views/
 
 # sign-off checks the committed views against these, so they are built from the same final layout first
-signoff: handoff
+signoff-base: handoff-layout
 
 # each view read as its user reads it; every check runs, and the target fails if one does
-handoff-check: handoff $(ROUTED_REPORTS)
+handoff-layout-check: handoff-layout $(ROUTED_REPORTS)
 	@mkdir -p $(HANDOFF_CHECKS)
 	@status=0; \
 	LEF=$(HANDOFF)/kerava_pfe.lef openroad -exit -no_splash flow/handoff_check_lef.tcl > $(HANDOFF_CHECKS)/lef.log 2>&1 \
@@ -163,7 +163,7 @@ handoff-check: handoff $(ROUTED_REPORTS)
 	exit $$status
 
 # each check above, and the view checks of make handoff, must fail on a bad input
-handoff-check-fails: handoff
+handoff-layout-check-fails: handoff-layout
 	rm -rf $(HANDOFF_BAD)
 	mkdir -p $(HANDOFF_BAD)
 	awk '/^  PIN rdreq_valid$$/ { inside = 1 } inside && $$1 == "RECT" { $$2 = $$2 + 0.024; $$4 = $$4 + 0.024; inside = 0 } \
