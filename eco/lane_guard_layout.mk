@@ -24,7 +24,7 @@ $(eval $(call eco_stamp,eco,$(BUILD)/6_final.odb $(ECO_LAYOUT_SCRIPTS) $(CONSTRA
 $(eval $(call eco_stamp,gds,$(ECO_BUILD)/6_final.def scripts/merge_gds.py,$(GDS_LEFS) $(GDS_CELLS)))
 
 .PHONY: eco-synth eco-layout eco-gds eco-routed eco-equiv eco-handoff eco-picture handoff handoff-views handoff-check \
-  handoff-check-fails handoff-base
+  handoff-check-fails handoff-base handoff-base-views
 
 # the patched RTL, synthesized for the equivalence of the ECO's netlist
 $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.hash
@@ -74,6 +74,11 @@ handoff-check-fails: eco-handoff
 	$(ECO_MAKE) handoff-layout-check-fails
 
 handoff-base: handoff-layout
+
+# release 1.0.1 keeps its own timing models, since the ECO's wires move some port paths by up to 0.9 ps; the abstract
+# is the same for both
+handoff-base-views: handoff-layout
+	$(MAKE) handoff-layout-views VIEWS_MODELS=release-1.0.1/
 
 eco-picture: $(ECO_BUILD)/6_final.def
 	DEF=$(ECO_BUILD)/6_final.def IMAGE=$(ECO_BUILD)/routed_full.png QT_QPA_PLATFORM=offscreen \

@@ -1,4 +1,6 @@
 HANDOFF ?= $(BUILD)/handoff
+VIEWS_DIR ?= views
+VIEWS_MODELS ?=
 HANDOFF_MODES := fast alternate shift
 HANDOFF_CORNERS := ss ff
 HANDOFF_CLOCKS := mclk lclk tclk
@@ -126,7 +128,9 @@ handoff-layout: $(HANDOFF_VIEWS)
 
 # the abstract and the models that the repository holds, which sign-off compares with the ones just built
 handoff-layout-views: handoff-layout
-	cp $(HANDOFF)/kerava_pfe.lef $(HANDOFF_LIBS) views/
+	mkdir -p $(VIEWS_DIR)
+	cp $(HANDOFF)/kerava_pfe.lef $(VIEWS_DIR)/
+	cp $(HANDOFF_LIBS) $(VIEWS_DIR)/$(VIEWS_MODELS)
 
 # sign-off checks the committed views against these, so they are built from the same final layout first
 signoff-base: handoff-layout

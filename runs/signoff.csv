@@ -22,3 +22,26 @@ kerava_pfe,setup_slack_ns,0.009478
 kerava_pfe,synth_cells,83770
 kerava_pfe,timed_endpoints,189957
 kerava_pfe,wire_length_um,1.12151e+06
+kerava_pfe-lane_guard,bench_cycles,16585
+kerava_pfe-lane_guard,bench_fill_gap_head_latency_cycles,5
+kerava_pfe-lane_guard,bench_fill_latency_cycles,4
+kerava_pfe-lane_guard,bench_incompressible_bytes_per_cycle_per_lane,7.63
+kerava_pfe-lane_guard,bench_lines_per_kcycle,310
+kerava_pfe-lane_guard,bench_multi_demand_fill_latency_cycles,4
+kerava_pfe-lane_guard,bench_readthrough_lines_per_kcycle,256
+kerava_pfe-lane_guard,bench_same_cycle_fill_latency_cycles,6
+kerava_pfe-lane_guard,bench_steady_end_ns,9634
+kerava_pfe-lane_guard,bench_steady_start_ns,1258
+kerava_pfe-lane_guard,cell_area_um2,16873.1
+kerava_pfe-lane_guard,core_area_um2,39424.3
+kerava_pfe-lane_guard,die_area_um2,41262.6
+kerava_pfe-lane_guard,excepted_endpoints,66
+kerava_pfe-lane_guard,exceptions,13
+kerava_pfe-lane_guard,hold_slack_ns,0.008292
+kerava_pfe-lane_guard,max_delays_ns,1.214
+kerava_pfe-lane_guard,period_ns,0.714
+kerava_pfe-lane_guard,power_mw,271.678
+kerava_pfe-lane_guard,setup_slack_ns,0.009478
+kerava_pfe-lane_guard,synth_cells,83714
+kerava_pfe-lane_guard,timed_endpoints,189957
+kerava_pfe-lane_guard,wire_length_um,1.12152e+06
