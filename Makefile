@@ -270,10 +270,7 @@ signoff: $(ECO_BUILD)/6_final.gds $(ECO_FINAL) $(ECO_BUILD)/synth.v $(ECO_SOURCE
 	status=0; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) -D build=$(ECO_BUILD) -D base=$(BUILD) \
 	  --out build/signoff/$(DESIGN)_lane_guard $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(OWN_CHECKS) eco-bench-fails; do \
-	  $(ECO_MAKE) $$check EQUIV_NETLIST=$(ECO_BUILD)/6_final.v > $(ECO_BUILD)/logs/signoff_$$check.log 2>&1 \
-	    && echo "pass $$check" || { echo "FAIL $$check (log: $(ECO_BUILD)/logs/signoff_$$check.log)"; status=1; }; \
-	done; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 FORCE:

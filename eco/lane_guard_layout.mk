@@ -23,7 +23,7 @@ $(eval $(call eco_stamp,synth,$(ECO_SOURCE)/design.json $(ECO_RTL_FILES) tools/s
 $(eval $(call eco_stamp,eco,$(BUILD)/6_final.odb $(ECO_LAYOUT_SCRIPTS) $(CONSTRAINTS),$(LAYOUT_VERSION)))
 $(eval $(call eco_stamp,gds,$(ECO_BUILD)/6_final.def scripts/merge_gds.py,$(GDS_LEFS) $(GDS_CELLS)))
 
-.PHONY: eco-synth eco-layout eco-gds eco-routed eco-equiv eco-handoff eco-picture handoff handoff-views handoff-check \
+.PHONY: eco-synth eco-layout eco-gds eco-routed eco-equiv eco-own-checks eco-handoff eco-picture handoff handoff-views handoff-check \
   handoff-check-fails handoff-base handoff-base-views
 
 # the patched RTL, synthesized for the equivalence of the ECO's netlist
@@ -57,6 +57,16 @@ eco-routed: $(ECO_FINAL)
 # the ECO's netlist against the patched RTL, and the same proof failing on a netlist with one gate changed
 eco-equiv: $(ECO_FINAL)
 	$(ECO_MAKE) equiv-fails EQUIV_NETLIST=$(ECO_BUILD)/6_final.v
+
+# the project's own checks on the ECO's layout and the patched RTL, each run even where an earlier one fails, and the
+# new bench run on the frozen RTL
+eco-own-checks: $(ECO_FINAL)
+	@status=0; \
+	for check in $(OWN_CHECKS) eco-bench-fails; do \
+	  $(ECO_MAKE) $$check EQUIV_NETLIST=$(ECO_BUILD)/6_final.v > $(ECO_BUILD)/logs/signoff_$$check.log 2>&1 \
+	    && echo "pass $$check" || { echo "FAIL $$check (log: $(ECO_BUILD)/logs/signoff_$$check.log)"; status=1; }; \
+	done; \
+	exit $$status
 
 # the hand-off views of the release are those of the ECO's layout; handoff-base gives release 1.0.1's
 eco-handoff: $(ECO_FINAL) $(ECO_BUILD)/6_final.gds
