@@ -46,9 +46,9 @@ route-4,route,alternate,160.4,0.0,-26.6,7,26,,LANES 4; commit 2bc650b; extracted
 route-4,route,shift,160.4,0.0,-26.6,7,26,,LANES 4; commit 2bc650b; extracted; hold at FF; violations on the M8 and M9 supply straps only
 ci-5aa00f3,placement,fast,-40.5,,4.8,,,,LANES 4; CI check of commit 5aa00f3; ideal clocks
 ci-5aa00f3,placement,alternate,144.3,,4.8,,,,LANES 4; CI check of commit 5aa00f3; ideal clocks
-ci-5aa00f3,route,fast,-176.1,-871.6,-20.1,,0,,LANES 4; CI check of commit 5aa00f3; extracted; setup at SS, hold at FF
-ci-5aa00f3,route,alternate,101.4,0.0,-20.1,,0,,LANES 4; CI check of commit 5aa00f3; extracted; setup at SS, hold at FF
-ci-5aa00f3,route,shift,143.1,0.0,-20.1,,0,,LANES 4; CI check of commit 5aa00f3; extracted; setup at SS, hold at FF
+ci-5aa00f3,route,fast,-176.1,-871.6,-20.1,,0,,"LANES 4; CI check of commit 5aa00f3; extracted; setup at SS, hold at FF"
+ci-5aa00f3,route,alternate,101.4,0.0,-20.1,,0,,"LANES 4; CI check of commit 5aa00f3; extracted; setup at SS, hold at FF"
+ci-5aa00f3,route,shift,143.1,0.0,-20.1,,0,,"LANES 4; CI check of commit 5aa00f3; extracted; setup at SS, hold at FF"
 route-5,route,fast,9.0,0.0,2.1,13,0,,LANES 4; RTL of 7148456; switch's own sinks on the ports; routed repair from -175.3 setup and -21.2 hold; skew 108.1 ps and insertion 373.4 ps at SS
 route-6,route,fast,2.8,0.0,2.0,27,0,,LANES 4; RTL 2997fda; memories at the mean; skew 65.2 ps and insertion 348.0 ps at SS
 route-7,route,fast,3.2,0.0,5.1,24,0,,LANES 4; commit a18454e; memories on BUFx12f; skew 60.4 ps and insertion 339.3 ps at SS
@@ -83,27 +83,32 @@ gr-3,route,fast,9.7,0.0,-4.0,14,0,,LANES 4; RTL of 739ecf1; placer changes; sout
 ci-h5-3,route,fast,22.5,0.0,12.1,3,0,,LANES 4; CI run of 739ecf1 with the south memories 8.5 um from the east edge; extracted; hold at FF one corner a session; skew 78.4 ps and insertion 404.2 ps at SS; clock-tree check fails
 eco-h7-2,route,fast,12.0,0.0,12.1,25,0,,LANES 4; commit 58fcc41 on route-16's routing; memory clocks corrected on extracted wires and hold repaired again at FF alone; skew 56.6 ps and insertion 379.6 ps at SS
 route-17,route,fast,12.0,0.0,12.1,25,0,,LANES 4; commit e3324c2 rebuilt from empty by the CI rehearsal (1216 s); flow's extraction; skew 56.6 ps and insertion 377.5/379.6 ps at SS; SLVT 6.1% of 109522 cells
-route-17,sign-off,all,17.0,0.0,6.8,,,,LANES 4; commit e3324c2; signoff --only slack,electrical,power,ir: slack 72 of 72; IR 2.44% VDD and 2.25% VSS
-record-17,sign-off,all,17.0,0.0,6.8,,,16863.2,LANES 4; route-17 rebuilt from synthesis (final DEF equal to so-route17's); signoff --only bench,size,placement,slack,power,routing --record; 83770 cells; 273.7 mW; figures in runs/signoff.csv
+route-17,sign-off,all,17.0,0.0,6.8,,,,"LANES 4; commit e3324c2; signoff --only slack,electrical,power,ir: slack 72 of 72; IR 2.44% VDD and 2.25% VSS"
+record-17,sign-off,all,17.0,0.0,6.8,,,16863.2,"LANES 4; route-17 rebuilt from synthesis (final DEF equal to so-route17's); signoff --only bench,size,placement,slack,power,routing --record; 83770 cells; 273.7 mW; figures in runs/signoff.csv"
 handoff-3,hand-off,all,12.0,,12.1,,,,LANES 4; route-17; make handoff-views and handoff-check; six models renewed (215c775); every view check passes after the routed reports were made a prerequisite (511e3b2)
-mut-main,function,all,,,,,,,commit 04c9bec plus the extra bench; signoff --only bench,coverage,mutants --record: bench 17 of 17; coverage 98.9% lines and branches; mutants 28 of 30 (90.0% by the design's bench alone) and 20 of 20; survivors pfe_fetch.sv:417 and pfe_xbar.sv:198
+mut-main,function,all,,,,,,,"commit 04c9bec plus the extra bench; signoff --only bench,coverage,mutants --record: bench 17 of 17; coverage 98.9% lines and branches; mutants 28 of 30 (90.0% by the design's bench alone) and 20 of 20; survivors pfe_fetch.sv:417 and pfe_xbar.sv:198"
 signoff-3,signoff,all,,,,25,0,,LANES 4; make signoff of d42d00b on route-17 rebuilt from empty; sign-off command ended by the machine for want of memory during the port audit: no verdict; every ended check passes (slack 72 of 72; IR 2.43% VDD 2.24% VSS); own checks pass
 ci-0ab9257,placement,fast,22.6,0.0,18.6,,,,LANES 4; CI rehearsal of commit 0ab9257 (route-18): floorplan check fails on its chain trace (6 of 16 chains whole); mended in 46b87c1
 route-18,placement,fast,22.6,0.0,18.6,,,,LANES 4; commit 17883c5; setup repair at placement; ideal clocks; alternate +182.4 ps
 route-18,route,fast,3.9,0.0,12.1,11,0,,LANES 4; commit 17883c5; flow's extraction; setup at SS and hold at FF; skew 56.8 ps and insertion 368.5/368.2 ps at SS; SLVT 6.0% of 109817 cells
-record-18,sign-off,all,9.5,0.0,8.3,,,16872.9,LANES 4; route-18; signoff --only bench,size,placement,slack,power,routing --record; 271.7 mW; figures in runs/signoff.csv
+record-18,sign-off,all,9.5,0.0,8.3,,,16872.9,"LANES 4; route-18; signoff --only bench,size,placement,slack,power,routing --record; 271.7 mW; figures in runs/signoff.csv"
 handoff-4,hand-off,all,3.9,,12.1,,,,LANES 4; route-18; make handoff-views handoff-check; six models renewed (7320cbb); every view check passes
 mut-room,function,fast,,,,,,,commit 46b87c1 with move stuck at 0 in the update of buffer_room (pfe_lane.sv:671); make bench-incompressible fails at 5.17 bytes per cycle per lane against 7.2
 ci-a8d7245,route,fast,3.9,0.0,12.1,11,0,,LANES 4; CI rehearsal of commit a8d7245 (route-18) from a fresh clone with an empty HOME: every step passes in 1058 s
-signoff-4,signoff,all,9.5,0.0,8.3,11,0,16872.9,LANES 4; make signoff SIGNOFF_FLAGS=--release of 0ab9257 on route-18 rebuilt from empty; SIGNOFF FAIL on record alone (4 port audit figures missing from runs/signoff.csv; added in 1a6a0ad); 29 checks pass, port audit whole for the first time; IR 2.43% VDD 2.24% VSS; 271.7 mW; every own check passes
+signoff-4,signoff,all,9.5,0.0,8.3,11,0,16872.9,"LANES 4; make signoff SIGNOFF_FLAGS=--release of 0ab9257 on route-18 rebuilt from empty; SIGNOFF FAIL on record alone (4 port audit figures missing from runs/signoff.csv; added in 1a6a0ad); 29 checks pass, port audit whole for the first time; IR 2.43% VDD 2.24% VSS; 271.7 mW; every own check passes"
 ci-15e9677,route,fast,3.9,0.0,12.1,11,0,,LANES 4; CI rehearsal of main at commit 15e9677 (route-18) from a fresh clone with an empty HOME: every step passes in 975 s
 signoff-5,signoff,all,9.5,0.0,8.3,11,0,16872.9,LANES 4; make signoff SIGNOFF_FLAGS=--release of ad12cbb (release 1.0) on route-18 rebuilt from empty (final DEF MD5 ed3ee612 as route-18); SIGNOFF PASS with 30 checks and nothing pending; record 25 of 25; IR 2.43% VDD 2.24% VSS; 271.7 mW; every own check passes
 handoff-5,hand-off,all,3.9,,12.1,,,,LANES 4; route-18 in the build of signoff-5 (ad12cbb); make handoff-check with all six models timed in a parent (8f1f3f9) and the GDS and netlist checks (fdc1848): FAIL on three FF setup comparisons (model pessimistic by 5.03 to 5.84 ps against a 5 ps tolerance; output pin capacitance counted twice); every other view check and every bad input pass
 capx,hand-off,fast,,,,,,,route-18 (build of signoff-5); copy of kerava_pfe_fast_ff.lib with every output pin capacitance set to 0 in the parent of make handoff-check: setup 412.85 ps against the flat 413.69 ps (-0.84; -5.73 with the capacitance); not committed
 handoff-6,hand-off,all,3.9,,12.1,,,,LANES 4; route-18 in the build of signoff-5; scripts of 4a338a0 (output pin capacitance of the models set to 0); every view check passes: model against flat within 0.95 ps on setup and 1.93 ps on hold in all six models; every bad input fails
-rebuilt-6,signoff,all,,,,,,,LANES 4; signoff run --only rebuilt,lock with the models of 4a338a0 on the build of signoff-5: rebuilt 7 of 7 and lock 2 of 2 (SIGNOFF PARTIAL as --only gives)
+rebuilt-6,signoff,all,,,,,,,"LANES 4; signoff run --only rebuilt,lock with the models of 4a338a0 on the build of signoff-5: rebuilt 7 of 7 and lock 2 of 2 (SIGNOFF PARTIAL as --only gives)"
 ci-419e1f9,route,fast,3.9,0.0,12.1,11,0,,LANES 4; CI rehearsal of main at commit 419e1f9 (route-18) from a fresh clone with an empty HOME: every step passes in 948 s
 ci-9526cbf,route,fast,3.9,0.0,12.1,11,0,,LANES 4; CI rehearsal of main at commit 9526cbf (route-18; models of 4a338a0) from a fresh clone with an empty HOME: every step passes in 922 s
 signoff-6,signoff,all,9.5,0.0,8.3,11,0,16872.9,LANES 4; make signoff SIGNOFF_FLAGS=--release on a clean checkout of 01acf48 (release 1.0.1; models of 4a338a0); route-18 rebuilt (DEF MD5 ed3ee612); SIGNOFF PASS with 30 checks and nothing pending; record 25 of 25; IR 2.43% VDD 2.24% VSS; 271.7 mW; every own check passes; figures equal to signoff-5
-handoff-7,hand-off,all,3.9,,12.1,,,,LANES 4; make handoff-check and handoff-check-fails in the build of signoff-6; every view check passes, figures equal to handoff-6
+handoff-7,hand-off,all,3.9,,12.1,,,,"LANES 4; make handoff-check and handoff-check-fails in the build of signoff-6; every view check passes, figures equal to handoff-6"
 ci-0d66057,route,fast,3.9,0.0,12.1,11,0,,LANES 4; CI rehearsal of main at commit 0d66057 (release 1.0.1 records) from a fresh clone with an empty HOME: every step passes in 903 s
+eco-1,eco,fast,3.9,0.0,12.1,,0,,"LANES 4; make eco-layout at 317084b: the lane-guard ECO on route-18's final database (3 cells added, 9 nets rerouted); flow's extraction: every mode and corner as route-18 except alternate setup at SS +152.7 ps (+153.3); DEF MD5 6f9383e4 on two runs"
+lg-logic,signoff,all,,,,,,,LANES 4; signoff --only equiv rtl frozen structure goals on eco-1: frozen 6 of 6 (cells_added 3 removed 0 resized 0 moved 0 nets_rerouted 9); equiv and rtl 6 of 6 against the patched copy; structure 7 of 7
+lg-record,signoff,all,9.5,0.0,8.3,,,16873.1,LANES 4; signoff --only bench size placement slack power routing --record on eco-1 and the patched copy: 19 figures written for kerava_pfe-lane_guard; slack 72 of 72; 271.7 mW; 83714 synthesized cells
+eco-own-1,eco,all,3.9,0.0,12.1,,0,,LANES 4; make eco-own-checks on eco-1: every own check passes (skew 56.8/47.3 ps; insertion 368.5/368.2 ps; SLVT 6.0% of 109820 cells; 16 scan chains; clock switch; four-state reset; equivalence with its failing case; the new run fails on the frozen RTL)
+eco-handoff-1,hand-off,all,,,,,,,LANES 4; make handoff-views on eco-1: abstract equal to route-18's; models up to 0.88 ps from release 1.0.1's (rdat_data[441] hold constraint -86.17 to -87.04 ps at SS); rebuilt 7 of 7 for each configuration on its own build (rebuilt-base and rebuilt-eco)
