@@ -77,11 +77,15 @@ handoff: eco-handoff
 handoff-views: eco-handoff
 	$(ECO_MAKE) handoff-layout-views
 
+# the hand-off checks compare with the routed reports, which the base flow makes with its final layout and the ECO
+# only with its router and slack checks
+ECO_ROUTED_REPORTS := $(foreach mode,fast alternate shift,$(foreach corner,slow fast,$(ECO_BUILD)/reports/route_$(mode)_$(corner).rpt))
+
 handoff-check: eco-handoff
-	$(ECO_MAKE) handoff-layout-check
+	$(ECO_MAKE) $(ECO_ROUTED_REPORTS) handoff-layout-check
 
 handoff-check-fails: eco-handoff
-	$(ECO_MAKE) handoff-layout-check-fails
+	$(ECO_MAKE) $(ECO_ROUTED_REPORTS) handoff-layout-check-fails
 
 handoff-base: handoff-layout
 
