@@ -39,8 +39,8 @@ routed-picture: $(ROUTED_PICTURE)
 define content_stamp
 $(BUILD)/$(1).hash: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2) /dev/null; echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; { sha256sum $(2) /dev/null; echo '$(3)'; } > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 $(eval $(call content_stamp,synth,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS) scripts/unscanned.py,$(THREADS) $(SYNTHESIS_VERSION)))

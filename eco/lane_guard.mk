@@ -49,8 +49,8 @@ endef
 # the copy is made again when the patch or a copied file changes in content, not in date
 $(ECO_BUILD)/source.hash: $(ECO_PATCH) $(ECO_COPIED) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_PATCH) $(ECO_COPIED) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(ECO_PATCH) $(ECO_COPIED) > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # the patch must apply with no offset and no fuzz; the copy is built beside its place and moved in whole
 $(ECO_SOURCE)/design.json: export ECO_DESIGN_REWRITE = $(eco_design_rewrite)

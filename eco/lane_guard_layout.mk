@@ -15,8 +15,8 @@ ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
 define eco_stamp
 $(ECO_BUILD)/$(1).hash: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2) /dev/null; echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; { sha256sum $(2) /dev/null; echo '$(3)'; } > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 $(eval $(call eco_stamp,synth,$(ECO_SOURCE)/design.json $(ECO_RTL_FILES) tools/synth.tcl $(CONSTRAINTS) scripts/unscanned.py,$(THREADS) $(SYNTHESIS_VERSION)))

@@ -62,9 +62,8 @@ endef
 # the views follow the final database as it stands, which make final and make gds bring up to date
 $(HANDOFF)/source.hash: FORCE
 	@mkdir -p $(@D)/work $(@D)/reports $(@D)/logs
-	@sha256sum $(HANDOFF_INPUTS) $(HANDOFF_SCRIPTS) $(CONSTRAINTS) > $@.new
-	@echo '$(LAYOUT_VERSION)' >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { sha256sum $(HANDOFF_INPUTS) $(HANDOFF_SCRIPTS) $(CONSTRAINTS); echo '$(LAYOUT_VERSION)'; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(HANDOFF)/kerava_pfe.gds: $(HANDOFF)/source.hash
 	cp $(BUILD)/6_final.gds $@
