@@ -9,25 +9,42 @@ their protocols are given in the interface specification, and the pin
 order in the pin order document.  This document lists the views that are
 handed over and gives what the chip must provide around the block.
 
+Release 1.1
+-----------
+
+Release 1.1 ignores a ``LANE_ENABLE`` write whose bits for the present
+lanes are all 0 (interface specification, Configuration registers), so at
+least one lane is always enabled.  The engine gives no sign that it
+ignored the write: it leaves the queue in order and produces no fill, as
+every configuration packet does.  Host software that wrote 0 to stop new
+pages must instead stop sending demands, or keep one lane enabled.  Every
+other write behaves as in release 1.0.1.  The ports, pins, outline, clock
+tree and placement are those of release 1.0.1, and the abstract is the
+same.
+
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the final layout of the flow
-(``6_final.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds``) into
-``handoff/`` of the build folder.  It takes the layout as it stands, so
-``make final gds`` comes first, and it fails if a view is missing or
-empty.  The abstract and the six timing models are also committed under
+``make handoff`` builds every view from the final layout of release 1.1,
+the layout of the lane-guard ECO (``6_final.odb``, ``.def``, ``.v``,
+``.spef`` and ``.gds`` in ``build/kerava_pfe_lane_guard``), into
+``handoff/`` of that folder.  It takes the layout as it stands, so the ECO
+and its GDS are made first, and it fails if a view is missing or empty.
+The abstract and the six timing models are also committed under
 ``views/`` (``make handoff-views`` copies them), and sign-off compares the
-committed copies with the ones just built.  The views described here were
-built from route-18, the layout that the flow makes from commit 17883c5 on,
-and checked in runs handoff-4 to handoff-7.  The six timing models under
-``views/`` were committed from handoff-6 (commit 4a338a0), with the
-capacitance of their output pins set to 0, and release 1.0.1 (commit
-01acf48) carries them; its release run signoff-6 rebuilt them unchanged.
-Release 1.0 (commit ad12cbb) holds the earlier models, committed from
-handoff-4 (commit 7320cbb), which read setup at FF up to 5.84 ps worse
-than the flat block; take the models of release 1.0.1.  The abstract came
-out the same as route-17's.
+committed copies with the ones just built.
+
+Release 1.1 is route-18 with three cells added by the ECO, so its
+abstract is the same as release 1.0.1's, and route-17's.  Its timing
+models differ from release 1.0.1's by up to 0.88 ps: the new wires pass
+beside the input net of ``rdat_data[441]``, whose hold constraint at SS
+moves from -86.17 to -87.04 ps (runs/eco_lane_guard.rst).  Take the models
+in ``views/`` for release 1.1.  Release 1.0.1's models, committed from run
+handoff-6 (commit 4a338a0) and rebuilt unchanged by its release run
+signoff-6, are in ``views/release-1.0.1/``, and ``make handoff-base`` and
+``make handoff-base-views`` build them from route-18.  Release 1.0 (commit
+ad12cbb) holds earlier models, which read setup at FF up to 5.84 ps worse
+than the flat block.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +55,8 @@ out the same as route-17's.
      - How it is made
    * - layout
      - ``kerava_pfe.gds``
-     - the flow's merged GDS (``make gds``), copied
+     - the flow's merged GDS (``make gds``, and ``make eco-gds`` for the
+       ECO's layout), copied
    * - abstract
      - ``kerava_pfe.lef``
      - the layout tool's abstract writer with an obstruction over the
@@ -60,8 +78,9 @@ out the same as route-17's.
        connections
    * - parasitics
      - ``kerava_pfe_ss.spef``, ``kerava_pfe_ff.spef``
-     - the flow's extraction (``make final``); the kit has one set of
-       extraction rules, so both files hold the same extraction
+     - the flow's extraction (``make final``, and the ECO stage for its
+       layout); the kit has one set of extraction rules, so both files hold
+       the same extraction
    * - constraints
      - ``kerava_pfe_MODE_CORNER.sdc``
      - written by the timer from the mode's constraints, one file for each
@@ -93,7 +112,8 @@ the block's own net to it, which the arcs already hold, and the parent
 added it to its own load.  The models of commit 4a338a0 have no
 capacitance on their output pins, and with them every check passes (run
 handoff-6, and again on release 1.0.1 in run handoff-7): each model lies
-within 0.95 ps of the flat block on setup.
+within 0.95 ps of the flat block on setup.  Release 1.1's models lie
+within 0.96 ps (run handoff-8).
 Hold slack in the models is up to 1.93 ps better than in the flat block;
 keep that much hold margin at the block's ports, or time the block flat.
 
@@ -502,22 +522,26 @@ inside the timing models.
 Sign-off state
 --------------
 
-The block is signed off.  The release run signoff-6, ``make signoff`` with
-the release bars on a clean checkout of commit 01acf48 (release 1.0.1,
-layout route-18) and an empty build folder, gave SIGNOFF PASS with 30
-checks passing and nothing pending (runs/signoff_run_6.rst).  Among them
-are slack in all three modes at every corner (72 of 72 items, with
-setup +9.5 ps at SS and hold +8.3 ps at FF), the port audit (``clocks``, ``sdc``,
-``constrained`` and ``exceptions``), electrical, routing, DRC, LVS, IR,
-equivalence, gatesim, bench, coverage, mutants, the goals, the record of
-figures and ``rebuilt``, which found the committed abstract and the models
-of commit 4a338a0 equal to those built.  The project's own checks of the
-same run pass on route-18's routed netlist: skew and insertion, SLVT share
-and outline, routed slack, the scan shift through all 16 chains, the
-clock-switch test, the four-state reset check and the equivalence proof.
-Release 1.0 (commit ad12cbb), signed off by run signoff-5 on the same
-layout with the same figures, differs in its earlier timing models (see
-Hand-off views) and in the hand-off checks, which grew after it.
+The block is signed off as release 1.1 (commit 54436f1), route-18 with
+the lane-guard ECO.  Its release run signoff-7, ``make signoff`` with the
+release bars on a clean checkout and an empty build folder, rebuilt
+route-18 byte for byte, applied the ECO and gave SIGNOFF PASS on the ECO's
+configuration with 31 checks passing and nothing pending
+(runs/signoff_run_7.rst).  Among them are the frozen check against
+route-18 (3 cells added, none removed, resized or moved, 9 nets rerouted),
+slack in all three modes at every corner (72 of 72 items, with setup
++9.5 ps at SS and hold +8.3 ps at FF), the port audit (``clocks``,
+``sdc``, ``constrained`` and ``exceptions``), electrical, routing, DRC,
+LVS, IR, equivalence with the patched RTL, gatesim, bench, coverage,
+mutants, the goals, the record of figures and ``rebuilt``.  The project's
+own checks of the same run pass on the ECO's layout and the patched RTL:
+skew and insertion, SLVT share and outline, routed slack, the scan shift
+through all 16 chains, the clock-switch test, the four-state reset check
+and the equivalence proof, and the new bench run fails on the frozen RTL.
+Every figure that the two releases share equals that of signoff-6, the
+release run of release 1.0.1 (commit 01acf48).  Release 1.0 (commit
+ad12cbb, signoff-5) differs from release 1.0.1 in its earlier timing
+models and in the hand-off checks, which grew after it.
 
 What stays open:
 

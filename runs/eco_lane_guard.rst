@@ -34,7 +34,12 @@ mutant checks pass: 17 of 17 bench items, 98.9% of lines (1,475 of 1,492)
 and of branches (624 of 631), and mutants 27 of 30 with the design's own
 bench and 20 of 20, with the survivors of release 1.0.1
 (runs/mutants_survivors.rst).  The 29 model tests pass, 5 of them new for
-the register.
+the register.  No mutant was drawn on the new condition.  In its place
+four faults of it were run by hand through the cases, in a scratch copy
+that is not kept: the frozen rule (the run hangs at the watchdog), a write
+of 0 taken as all ones (a page goes to a disabled lane), the guard written
+with ``&`` for ``|`` (the one-lane write is ignored) and a lost reset of
+``lane_enable`` (the reset case fails).  Each was caught.
 
 The netlist change
 ------------------

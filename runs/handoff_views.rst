@@ -572,3 +572,37 @@ at SS: setup 3.92 ps, hold 20.86 ps), and every bad input of ``make
 handoff-check-fails`` failed as it should ("handoff checks: every one
 failed on its bad input").  The models still read hold up to 1.93 ps
 better than the flat block.
+
+Run handoff-8: the views of release 1.1
+---------------------------------------
+
+Run handoff-8 is ``make handoff-check`` and ``make handoff-check-fails``
+in the build folder of the release run signoff-7 (commit 54436f1, release
+1.1, the lane-guard ECO on route-18), started while that run's port audit
+went on.  Its views are those that signoff-7 built from the ECO's layout,
+and that run's ``rebuilt`` check found the abstract and the six models
+equal to those under ``views/``.
+
+The first attempt failed six of its checks, each with ``No such file or
+directory`` for the ECO's routed report of a mode and corner.  The
+constraints check compares each file with those reports, which the base
+flow makes with its final layout and the ECO makes only with its router
+and slack checks, and ``make handoff-check`` listed them before the
+Makefile had named them.  Commit 7ecf19b makes the ECO's hand-off checks
+build the reports first.  In the release build, ``make eco-routed`` made
+them, and both targets then passed.  Every figure lies within 0.01 ps of
+handoff-7's, and the GDS holds 402,534 components against 402,538, since
+the ECO's three cells took the place of 10 fill cells and 3 went back:
+
+.. code-block:: text
+
+   PASS gds: top cell kerava_pfe of 285.120 x 144.720 um, 402534 components of 239 cells placed as in the DEF, 4 black boxes without layout
+   PASS slack model_fast_ss setup: 220.02 ps against 220.60 ps (-0.58, tolerance 5)
+   PASS slack model_alternate_ss hold: -113.90 ps against -115.19 ps (+1.29, tolerance 5)
+   PASS slack model_alternate_ff setup: 698.82 ps against 699.78 ps (-0.96, tolerance 5)
+   PASS slack sdc_alternate_ss setup: 152.65 ps against 152.65 ps (+0.00, tolerance 0.01)
+   PASS slack model_shift_ss hold: -84.65 ps against -86.58 ps (+1.93, tolerance 5)
+
+The models lie within 0.96 ps of the flat block on setup and read hold up
+to 1.93 ps better.  The six constraints files came to 0.00 ps of the
+flow's reports, and every bad input failed as it should.

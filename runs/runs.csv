@@ -112,3 +112,6 @@ lg-logic,signoff,all,,,,,,,LANES 4; signoff --only equiv rtl frozen structure go
 lg-record,signoff,all,9.5,0.0,8.3,,,16873.1,LANES 4; signoff --only bench size placement slack power routing --record on eco-1 and the patched copy: 19 figures written for kerava_pfe-lane_guard; slack 72 of 72; 271.7 mW; 83714 synthesized cells
 eco-own-1,eco,all,3.9,0.0,12.1,,0,,LANES 4; make eco-own-checks on eco-1: every own check passes (skew 56.8/47.3 ps; insertion 368.5/368.2 ps; SLVT 6.0% of 109820 cells; 16 scan chains; clock switch; four-state reset; equivalence with its failing case; the new run fails on the frozen RTL)
 eco-handoff-1,hand-off,all,,,,,,,LANES 4; make handoff-views on eco-1: abstract equal to route-18's; models up to 0.88 ps from release 1.0.1's (rdat_data[441] hold constraint -86.17 to -87.04 ps at SS); rebuilt 7 of 7 for each configuration on its own build (rebuilt-base and rebuilt-eco)
+signoff-7,signoff,all,9.5,0.0,8.3,11,0,16873.1,LANES 4; make signoff SIGNOFF_FLAGS=--release on a clean checkout of 54436f1 (release 1.1); route-18 rebuilt (DEF MD5 ed3ee612) and the lane-guard ECO applied (DEF MD5 6f9383e4); SIGNOFF PASS with 31 checks and nothing pending; frozen 6 of 6 (3 cells added; 9 nets rerouted); record 25 of 25; every own check passes; figures equal to signoff-6
+handoff-8,hand-off,all,3.9,,12.1,,,,LANES 4; make handoff-check and handoff-check-fails in the build of signoff-7 (ECO's views); first attempt failed 6 constraints comparisons on missing routed reports (fixed in 7ecf19b); after make eco-routed every check passes; models within 0.96 ps on setup and 1.93 ps optimistic on hold
+ci-7ecf19b,route,fast,3.9,0.0,12.1,11,0,,LANES 4; CI rehearsal of main at commit 7ecf19b from a fresh clone with an empty HOME: FAIL in 1852 s; eco-routed raced eco-equiv on a stage stamp (fixed in a2a4424); every other step passed
