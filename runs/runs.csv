@@ -115,3 +115,4 @@ eco-handoff-1,hand-off,all,,,,,,,LANES 4; make handoff-views on eco-1: abstract 
 signoff-7,signoff,all,9.5,0.0,8.3,11,0,16873.1,LANES 4; make signoff SIGNOFF_FLAGS=--release on a clean checkout of 54436f1 (release 1.1); route-18 rebuilt (DEF MD5 ed3ee612) and the lane-guard ECO applied (DEF MD5 6f9383e4); SIGNOFF PASS with 31 checks and nothing pending; frozen 6 of 6 (3 cells added; 9 nets rerouted); record 25 of 25; every own check passes; figures equal to signoff-6
 handoff-8,hand-off,all,3.9,,12.1,,,,LANES 4; make handoff-check and handoff-check-fails in the build of signoff-7 (ECO's views); first attempt failed 6 constraints comparisons on missing routed reports (fixed in 7ecf19b); after make eco-routed every check passes; models within 0.96 ps on setup and 1.93 ps optimistic on hold
 ci-7ecf19b,route,fast,3.9,0.0,12.1,11,0,,LANES 4; CI rehearsal of main at commit 7ecf19b from a fresh clone with an empty HOME: FAIL in 1852 s; eco-routed raced eco-equiv on a stage stamp (fixed in a2a4424); every other step passed
+ci-a2a4424,route,fast,3.9,0.0,12.1,11,0,,LANES 4; CI rehearsal of main at commit a2a4424 from a fresh clone with an empty HOME: every step passes in 2188 s (eco-function 2184 s); shared the machine with signoff-7's own checks for its first 15 minutes
