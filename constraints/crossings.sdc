@@ -2,7 +2,7 @@
 foreach from [list $mclk_group $lclk_group $tclk_group] {
   foreach to [list $mclk_group $lclk_group $tclk_group] {
     if {$from eq $to} continue
-    set_max_delay -ignore_clock_latency 714 -from [get_clocks $from] -to [get_clocks $to]
+    set_max_delay -ignore_clock_latency $mclk_period -from [get_clocks $from] -to [get_clocks $to]
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
   }
 }

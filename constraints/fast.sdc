@@ -1,5 +1,6 @@
 set mode fast
 source constraints/names.sdc
+source constraints/grade.sdc
 
 # functional capture holds the test mux and scan enables low
 set_case_analysis 0 [get_ports test_mode]

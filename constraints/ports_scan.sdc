@@ -1,5 +1,5 @@
 # the tester drives and samples scan ports on the shift clock; half of the core period is given in every mode
-set budget [dict get {fast 357 alternate 500 shift 5000} $mode]
+set budget [dict get [list fast $mclk_half_period alternate 500 shift 5000] $mode]
 set_input_delay {*}$outside -max $budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $budget [get_ports scan_out*]

@@ -1,5 +1,6 @@
 set mode shift
 source constraints/names.sdc
+source constraints/grade.sdc
 
 # shift passes tclk through the final mux
 set_case_analysis 1 [get_ports test_mode]
