@@ -7,10 +7,20 @@ PIN_DOC ?= doc/pin_order.rst
 PICTURE ?= runs/$(DESIGN)_placed.png
 ROUTED_PICTURE ?= runs/$(DESIGN)_routed.png
 
+# the speed grade whose constraints and settings the layout takes (constraints/grade.sdc); empty for DDR5-5600, whose
+# build folder and stamps stay as they were
+GRADE ?=
+GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).tcl)
+ifneq ($(GRADE),)
+export GRADE
+endif
+# the grade's memory clock in ns, for the tests that run the clock, as constraints/grade.sdc gives it
+GRADE_PERIOD_NS := $(shell echo 'set GRADE $(or $(GRADE),5600); source constraints/grade.sdc; puts [expr {$$mclk_period / 1000.0}]' | tclsh)
+
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
-FLOORPLAN_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl \
+FLOORPLAN_SCRIPTS := flow/settings.tcl $(GRADE_SETTINGS) flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl \
   flow/power.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS := flow/settings.tcl $(GRADE_SETTINGS) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
 
 export BUILD PIN_LIST
 
@@ -24,9 +34,10 @@ export BUILD PIN_LIST
 -include flow/handoff.mk
 -include eco/lane_guard.mk
 -include eco/lane_guard_layout.mk
+-include flow/grade.mk
 
 .PHONY: synth floorplan place timing picture routed-picture early check-slack check-routed check-floorplan check-floorplan-fails pins ci signoff \
-  signoff-base FORCE
+  signoff-base signoff-5600 release-1.1-md5 FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_2_floorplan_scan.odb
@@ -46,7 +57,7 @@ endef
 $(eval $(call content_stamp,synth,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS) scripts/unscanned.py,$(THREADS) $(SYNTHESIS_VERSION)))
 $(eval $(call content_stamp,floorplan,$(BUILD)/synth.v $(BUILD)/unscanned.txt $(PIN_LIST) $(FLOORPLAN_SCRIPTS) $(CONSTRAINTS),$(LAYOUT_VERSION)))
 $(eval $(call content_stamp,place,$(BUILD)/2_2_floorplan_scan.odb $(PLACE_SCRIPTS) $(CONSTRAINTS),$(LAYOUT_VERSION)))
-$(eval $(call content_stamp,timing,$(BUILD)/3_place.odb flow/report_timing.tcl tools/failing_paths.tcl $(CONSTRAINTS),$(LAYOUT_VERSION)))
+$(eval $(call content_stamp,timing,$(BUILD)/3_place.odb flow/report_timing.tcl $(GRADE_SETTINGS) tools/failing_paths.tcl $(CONSTRAINTS),$(LAYOUT_VERSION)))
 $(eval $(call content_stamp,picture,$(BUILD)/3_place.def flow/picture.tcl,))
 $(eval $(call content_stamp,routed_picture,$(BUILD)/6_final.def flow/picture.tcl,))
 
@@ -74,11 +85,11 @@ $(BUILD)/reports/place_%.rpt: $(BUILD)/timing.hash
 	MODE=$* $(call layout,flow/report_timing.tcl,$@)
 	$(call failing_paths,$*,$(BUILD)/reports/place_$*_failing.tsv,$(BUILD)/logs/failing_$*.log)
 
-CTS_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/cts.tcl tools/clock_tree.tcl
-ROUTE_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/route.tcl flow/pin_keepouts.tcl
-ECO_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/eco.tcl flow/macro_clock_eco.tcl flow/eco_hold.tcl \
+CTS_SCRIPTS := flow/settings.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/cts.tcl tools/clock_tree.tcl
+ROUTE_SCRIPTS := flow/settings.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/route.tcl flow/pin_keepouts.tcl
+ECO_SCRIPTS := flow/settings.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/eco.tcl flow/macro_clock_eco.tcl flow/eco_hold.tcl \
   flow/pin_keepouts.tcl tools/routed_clock_repair.tcl tools/routed_repair.tcl tools/routed_hold_repair.tcl
-FINAL_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/final.tcl
+FINAL_SCRIPTS := flow/settings.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/final.tcl
 ROUTED_REPORTS := $(foreach mode,fast alternate shift,$(foreach corner,slow fast,$(BUILD)/reports/route_$(mode)_$(corner).rpt))
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
@@ -97,7 +108,7 @@ $(eval $(call content_stamp,cts,$(BUILD)/3_place.odb $(CTS_SCRIPTS) $(CONSTRAINT
 $(eval $(call content_stamp,route,$(BUILD)/4_cts.odb $(ROUTE_SCRIPTS) $(CONSTRAINTS),$(LAYOUT_VERSION)))
 $(eval $(call content_stamp,eco,$(BUILD)/5_route.odb $(ECO_SCRIPTS) $(CONSTRAINTS),$(LAYOUT_VERSION)))
 $(eval $(call content_stamp,final,$(BUILD)/5_2_eco.odb $(FINAL_SCRIPTS),$(LAYOUT_VERSION)))
-$(eval $(call content_stamp,routed_timing,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/corners.tcl flow/report_routed.tcl $(CONSTRAINTS),$(LAYOUT_VERSION)))
+$(eval $(call content_stamp,routed_timing,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/corners.tcl $(GRADE_SETTINGS) flow/report_routed.tcl $(CONSTRAINTS),$(LAYOUT_VERSION)))
 $(eval $(call content_stamp,gds,$(BUILD)/6_final.def scripts/merge_gds.py,$(GDS_LEFS) $(GDS_CELLS)))
 
 $(BUILD)/4_cts.odb: $(BUILD)/cts.hash
@@ -262,15 +273,31 @@ signoff-base: $(BUILD)/6_final.gds $(ROUTED_REPORTS)
 	done; \
 	exit $$status
 
-# the whole sign-off of the release: the base layout to GDS, the lane-guard ECO on it and its views, the sign-off
-# command on the ECO's configuration, then the project's own checks on the ECO's layout and patched RTL, and the new
-# bench run failing on the frozen RTL
-signoff: $(ECO_BUILD)/6_final.gds $(ECO_FINAL) $(ECO_BUILD)/synth.v $(ECO_SOURCE)/design.json
+# release 1.1, the DDR5-5600 grade, as signed off: the base layout to GDS, the lane-guard ECO on it and its views, the
+# sign-off command on the ECO's configuration, then the project's own checks on the ECO's layout and patched RTL, and
+# the new bench run failing on the frozen RTL
+signoff-5600: $(ECO_BUILD)/6_final.gds $(ECO_FINAL) $(ECO_BUILD)/synth.v $(ECO_SOURCE)/design.json
 	$(MAKE) eco-handoff
 	status=0; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) -D build=$(ECO_BUILD) -D base=$(BUILD) \
 	  --out build/signoff/$(DESIGN)_lane_guard $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
+
+# the final DEFs of release 1.1 (route-18 and the lane-guard ECO), which every later release must rebuild unchanged
+RELEASE_1_1_MD5 := ed3ee61200f57a5efd9122a1ac9d8f7a $(BUILD)/6_final.def 6f9383e497f3550df33a67669195d1b4 $(ECO_BUILD)/6_final.def
+
+release-1.1-md5: $(BUILD)/6_final.def $(ECO_BUILD)/6_final.def
+	printf '%s  %s\n' $(RELEASE_1_1_MD5) | md5sum --check
+
+# the whole sign-off of release 1.2: both grades rebuilt, release 1.1's final DEFs checked, the DDR5-6400 grade to
+# GDS and its views, the sign-off command on the grade's configuration, then the project's own checks on its layout
+signoff: release-1.1-md5 grade-gds
+	$(MAKE) handoff-$(GRADE_NAME)
+	status=0; \
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_THREADS) -D build=$(GRADE_BUILD) -D eco=$(ECO_BUILD) \
+	  --out build/signoff/$(DESIGN)_$(GRADE_NAME) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory grade-own-checks || status=1; \
 	exit $$status
 
 FORCE:

@@ -111,3 +111,8 @@ set macro_clock_trim_rounds 2
 # the repair's figure, from both corners in one session, read 2 to 5 ps above sign-off's hold on route-5 to route-14;
 # 12 ps left +7.1 ps at sign-off on route-14, and 15 ps ended lower, at +8.5 ps in the repair
 set routed_hold_margin 12
+
+# settings that differ by speed grade stand in a file of the grade's own, read last
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne "5600"} {
+  source flow/grade_$::env(GRADE).tcl
+}

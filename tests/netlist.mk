@@ -59,8 +59,8 @@ scan-shift-fails: $(NETSIM)/scan_cut.f
 
 # the clock-switch test of the RTL, on the netlist
 clock-switch-netlist: $(NETSIM)/netlist.f
-	printf '%s\n' -f $(abspath $<) $(abspath tests/clock_switch/netlist_clock.sv tests/clock_switch/clock_switch_tb.sv) \
-	  > $(NETSIM)/clock_switch.f
+	printf '%s\n' -f $(abspath $<) +define+MCLK_PERIOD_NS=$(GRADE_PERIOD_NS) \
+	  $(abspath tests/clock_switch/netlist_clock.sv tests/clock_switch/clock_switch_tb.sv) > $(NETSIM)/clock_switch.f
 	$(call simulate,$(NETSIM)/clock_switch.f,clock_switch_tb,$(NETSIM_SEED),$(NETSIM)/clock_switch.log)
 	grep -E '^(FIGURE|CLOCK SWITCH)' $(NETSIM)/clock_switch.log
 	grep -qx 'CLOCK SWITCH PASS' $(NETSIM)/clock_switch.log

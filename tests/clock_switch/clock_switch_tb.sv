@@ -3,10 +3,15 @@
 module clock_switch_tb;
 
   localparam int LANES = 8;
-  localparam real MCLK_PERIOD = 0.714;
+  // the memory clock of the speed grade under test (DDR5-5600 by default); the shortest phase that the switch may
+  // give is half of it
+`ifndef MCLK_PERIOD_NS
+`define MCLK_PERIOD_NS 0.714
+`endif
+  localparam real MCLK_PERIOD = `MCLK_PERIOD_NS;
   localparam real LCLK_PERIOD = 1.0;
   localparam real TCLK_PERIOD = 10.0;
-  localparam real SHORTEST_PHASE = 0.357;
+  localparam real SHORTEST_PHASE = MCLK_PERIOD / 2.0;
   localparam real SWITCH_LIMIT = 8.0;
   localparam int RACE_STEPS = 65;
 
@@ -79,7 +84,7 @@ module clock_switch_tb;
 
   // the memory pll stops mclk low and restarts it at a random phase
   initial begin
-    mclk_phase = real'($urandom_range(0, 713)) / 1000.0;
+    mclk_phase = real'($urandom_range(0, int'(MCLK_PERIOD * 1000.0) - 1)) / 1000.0;
     lclk_phase = real'($urandom_range(0, 999)) / 1000.0;
     #(mclk_phase);
     forever begin
@@ -677,6 +682,7 @@ module clock_switch_tb;
     if (mclk_stops < RACE_STEPS) fail($sformatf("MCLK stopped %0d times in %0d race steps", mclk_stops, RACE_STEPS));
     if (test_mode_refusals == 0) fail("no CLOCK_SELECT was tried under test_mode");
     if (shift_checks == 0) fail("scan shift clock not checked");
+    $display("FIGURE mclk_period_ns %0.3f", MCLK_PERIOD);
     $display("FIGURE switches %0d", switches);
     $display("FIGURE refused %0d", refusals);
     $display("FIGURE phases %0d", phases);

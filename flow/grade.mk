@@ -1,0 +1,106 @@
+# The DDR5-6400 grade: release 1.1's design laid out again with a 0.625 ns memory clock, in a build folder of its own.
+# It starts from the patched copy's synthesized netlist, made for release 1.1's equivalence proof, and takes the
+# base flow's stages with GRADE=6400, which chooses the grade's clock (constraints/grade.sdc) and settings
+# (flow/grade_6400.tcl).
+
+GRADE_NAME := 6400
+GRADE_BUILD ?= $(dir $(BUILD))$(DESIGN)_$(GRADE_NAME)
+GRADE_CONFIG := signoff/$(DESIGN)_$(GRADE_NAME).toml
+GRADE_FINAL := $(addprefix $(GRADE_BUILD)/6_final.,odb def v spef)
+GRADE_PERIOD_NS_$(GRADE_NAME) := $(shell echo 'set GRADE $(GRADE_NAME); source constraints/grade.sdc; puts [expr {$$mclk_period / 1000.0}]' | tclsh)
+
+# the base flow's rules with the grade's folder, clock and netlist; the netlist is copied, never synthesized there
+GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) GRADE=$(GRADE_NAME) GRADE_BUILD=$(GRADE_BUILD) ECO_BUILD=$(ECO_BUILD) \
+  RTL_FILES="$(ECO_RTL_FILES)" $(addprefix -o ,$(GRADE_BUILD)/synth.v $(GRADE_BUILD)/unscanned.txt)
+
+# the rules below belong to the calling make, not to the grade's own
+ifeq ($(GRADE),)
+
+.PHONY: grade-netlist grade-place grade-timing grade-cts grade-route grade-final grade-gds grade-routed grade-equiv \
+  grade-floorplan-check grade-clock-switch grade-netlist-tests grade-own-checks \
+  handoff-$(GRADE_NAME) handoff-views-$(GRADE_NAME) handoff-check-$(GRADE_NAME) handoff-check-fails-$(GRADE_NAME)
+
+$(GRADE_BUILD)/synth.v: $(ECO_BUILD)/synth.v $(ECO_SOURCE)/design.json scripts/unscanned.py
+	@mkdir -p $(@D)/logs
+	cmp -s $< $@ || cp $< $@
+	python3 scripts/unscanned.py --output $(GRADE_BUILD)/unscanned.txt $(ECO_RTL_FILES)
+
+$(GRADE_BUILD)/unscanned.txt: $(GRADE_BUILD)/synth.v
+
+grade-netlist: $(GRADE_BUILD)/synth.v
+
+grade-place: grade-netlist
+	$(GRADE_MAKE) place
+
+grade-timing: grade-netlist
+	$(GRADE_MAKE) timing
+
+grade-cts: grade-netlist
+	$(GRADE_MAKE) cts
+
+grade-route: grade-netlist
+	$(GRADE_MAKE) route
+
+grade-final: grade-netlist
+	$(GRADE_MAKE) final
+
+grade-gds: grade-netlist
+	$(GRADE_MAKE) gds
+
+grade-floorplan-check: grade-netlist
+	$(GRADE_MAKE) check-floorplan check-floorplan-fails
+
+# router and slack checks, every mode and corner, on the grade's layout
+grade-routed: grade-netlist
+	$(GRADE_MAKE) check-routed
+
+# the grade's netlist against the patched RTL, and the same proof failing on a netlist with one gate changed
+grade-equiv: grade-netlist
+	$(GRADE_MAKE) equiv-fails EQUIV_NETLIST=$(GRADE_BUILD)/6_final.v
+
+# the clock-switch test of the patched RTL with the grade's memory clock
+$(GRADE_BUILD)/clock_switch_rtl.f: tests/clock_switch/rtl.f $(ECO_SOURCE)/design.json
+	@mkdir -p $(@D)
+	sed 's|^rtl/|$(ECO_SOURCE)/rtl/|' $< > $@
+
+grade-clock-switch: $(GRADE_BUILD)/clock_switch_rtl.f
+	MCLK_PERIOD_NS=$(GRADE_PERIOD_NS_$(GRADE_NAME)) tests/clock_switch/run.sh $<
+
+# the same test, scan flush and four-state reset on the grade's netlist
+grade-netlist-tests: grade-netlist
+	$(GRADE_MAKE) clock-switch-netlist scan-shift scan-shift-fails reset-four-state-netlist
+
+# hand-off of the grade, as release 1.1's from its own layout; the abstract must equal release 1.1's, and the timing
+# models go to a folder of their own
+GRADE_VIEWS_MODELS := ddr5-$(GRADE_NAME)/
+GRADE_ROUTED_REPORTS := $(foreach mode,fast alternate shift,$(foreach corner,slow fast,$(GRADE_BUILD)/reports/route_$(mode)_$(corner).rpt))
+
+handoff-$(GRADE_NAME): grade-gds
+	$(GRADE_MAKE) handoff-layout
+
+handoff-views-$(GRADE_NAME): handoff-$(GRADE_NAME)
+	mkdir -p views/$(GRADE_VIEWS_MODELS)
+	cp $(GRADE_BUILD)/handoff/kerava_pfe_*_*.lib views/$(GRADE_VIEWS_MODELS)
+
+handoff-check-$(GRADE_NAME): handoff-$(GRADE_NAME)
+	$(GRADE_MAKE) $(GRADE_ROUTED_REPORTS) handoff-layout-check
+
+handoff-check-fails-$(GRADE_NAME): handoff-$(GRADE_NAME)
+	$(GRADE_MAKE) handoff-layout-check-fails
+
+# the project's own checks on the grade's layout, each run even where an earlier one fails: those of release 1.1 on
+# its layout, the floorplan and starting utilization, and the clock switch on the patched RTL at the grade's clock
+GRADE_OWN_CHECKS = $(OWN_CHECKS) check-floorplan check-floorplan-fails
+
+grade-own-checks: grade-netlist
+	@status=0; \
+	for check in $(GRADE_OWN_CHECKS); do \
+	  $(GRADE_MAKE) $$check EQUIV_NETLIST=$(GRADE_BUILD)/6_final.v > $(GRADE_BUILD)/logs/signoff_$$check.log 2>&1 \
+	    && echo "pass $$check" || { echo "FAIL $$check (log: $(GRADE_BUILD)/logs/signoff_$$check.log)"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory grade-clock-switch > $(GRADE_BUILD)/logs/signoff_grade-clock-switch.log 2>&1 \
+	  && echo "pass grade-clock-switch" \
+	  || { echo "FAIL grade-clock-switch (log: $(GRADE_BUILD)/logs/signoff_grade-clock-switch.log)"; status=1; }; \
+	exit $$status
+
+endif

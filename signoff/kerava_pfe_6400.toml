@@ -1,0 +1,161 @@
+include = "signoff/kerava_pfe_6400.limits.toml"
+name = "kerava_pfe_6400"
+# release 1.1's design: the frozen sources with the lane guard, copied and patched in the lane-guard ECO's folder
+design = "$eco/source/design.json"
+
+# the timer's audit of every port ran past its 60 minutes in fast mode at SS
+patience = 3
+
+# the grade's build folder, and the ECO's, whose patched copy and synthesized netlist the grade takes; make signoff
+# passes both
+[vars]
+build = "build/kerava_pfe_6400"
+eco = "build/kerava_pfe_lane_guard"
+
+[files]
+synth = "$build/synth.v"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
+
+[[mode]]
+name = "fast"
+sdc = ["constraints/fast.sdc"]
+vars = { GRADE = "6400" }
+
+[[mode]]
+name = "alternate"
+sdc = ["constraints/alternate.sdc"]
+vars = { GRADE = "6400" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { GRADE = "6400" }
+
+[timing]
+# the crossings get one MCLK period
+max_delay_ns = 0.625
+
+# every port, clocks included, is driven by a BUFx4 and loaded with 10 fF
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# status outputs to the memory PLL's controller: half of the core period
+[[timing.port]]
+name = "clksw_*"
+modes = ["fast"]
+output_ns = [0.0, 0.3125]
+
+[[timing.port]]
+name = "clksw_*"
+modes = ["alternate"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "clksw_*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+# scan ports, driven and sampled by the tester: half of the core period
+[[timing.port]]
+name = "scan_in*"
+modes = ["fast"]
+input_ns = [0.0, 0.3125]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["alternate"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["fast"]
+output_ns = [0.0, 0.3125]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["alternate"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+# the interfaces in shift mode, where only the chains move
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and are stitched into 16 chains by location after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["req_data[8]", "req_data[9]"]
+reason = "bits 9:8 are reserved in the demand packet and in the configuration packet alike, so no register reads them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "rst_n is asserted asynchronously and released through a synchronizer in each of the MCLK, LCLK and core domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mpll_locked"]
+reason = "the memory PLL's lock pin is asynchronous and is synchronized into the core clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clock_switch.mclk_on", "u_clock_switch.lclk_on"]
+to = ["u_clock_switch.clksw_busy", "u_clock_switch.clksw_sel"]
+reason = "the side being switched in reports itself on only while the core clock is stopped, so the core flops sample a settled level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_switch.switch_mclk", "u_clock_switch.mclk_on", "u_clock_switch.lclk_on"]
+reason = "the switch's request and its enable handshake cross between the core, MCLK and LCLK domains through two-flop synchronizers"
+
+# the grade's abstract must equal release 1.1's, whose place it takes; its timing models are its own
+[[rebuilt]]
+committed = "views/kerava_pfe.lef"
+built = "$build/handoff/kerava_pfe.lef"
+
+[[rebuilt]]
+committed = "views/ddr5-6400/kerava_pfe_*.lib"
+built = "$build/handoff/kerava_pfe_*.lib"
+
+# the bench again with the read monitor bound to the reorder buffer's memories, whose reads reach no port
+[[extra_bench]]
+top = "kerava_pfe_tb"
+files = ["$eco/source/tb/pfe_tb_pkg.sv", "$eco/source/tb/pfe_tb_dram.sv", "$eco/source/tb/pfe_tb_checker.sv",
+  "$eco/source/tb/kerava_pfe_tb.sv", "$eco/source/tb/pfe_tb_rob_reads.sv"]
+plusargs = ["+test=demand_timing +seed=1"]
