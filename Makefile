@@ -176,9 +176,10 @@ pins: $(RTL_TOP) scripts/pin_order.py
 CI_LOGS = $(BUILD)/logs/ci
 CI_JOBS ?= 4
 CI_SIGNOFF_THREADS ?= 3
+CI_MUTANT_THREADS ?= 4
 ci_comma := ,
 CI_STEPS := ci-unit ci-function ci-tests ci-early ci-routed ci-clock-tree ci-netlist ci-equiv ci-eco-function \
-  ci-eco-routed ci-eco-equiv
+  ci-eco-routed ci-eco-equiv ci-grade-routed ci-grade-equiv
 
 # $(call ci_step,name,commands)
 define ci_step
@@ -188,7 +189,7 @@ define ci_step
   [ $$status -eq 0 ] || { cat $(CI_LOGS)/$(1).log; exit 1; }
 endef
 
-.PHONY: ci-steps $(CI_STEPS) ci-place ci-final ci-eco-source ci-eco
+.PHONY: ci-steps $(CI_STEPS) ci-place ci-final ci-eco-source ci-eco ci-grade
 
 ci:
 	$(MAKE) -k -j $(CI_JOBS) ci-steps
@@ -198,9 +199,10 @@ ci-steps: $(CI_STEPS)
 ci-unit:
 	$(call ci_step,unit,python3 -m unittest discover -s tests/model)
 
+# the frozen sources' mutants are those of the patched copy less the lane guard, so they run only there
 ci-function:
 	$(call ci_step,function,signoff run signoff/$(DESIGN).toml -j $(CI_SIGNOFF_THREADS) \
-	  --only lock$(ci_comma)design$(ci_comma)bench$(ci_comma)coverage$(ci_comma)mutants --out build/signoff/ci-function)
+	  --only lock$(ci_comma)design$(ci_comma)bench$(ci_comma)coverage --out build/signoff/ci-function)
 
 ci-tests:
 	$(call ci_step,tests,tests/clock_switch/run.sh tests/clock_switch/rtl.f && tests/latency/run.sh \
@@ -236,7 +238,7 @@ ci-eco-source:
 
 ci-eco-function: ci-eco-source
 	$(call ci_step,eco-function,$(MAKE) -j 1 eco-model eco-bench-fails \
-	  && signoff run $(ECO_CONFIG) -j $(CI_SIGNOFF_THREADS) -D build=$(ECO_BUILD) -D base=$(BUILD) \
+	  && signoff run $(ECO_CONFIG) -j $(CI_MUTANT_THREADS) -D build=$(ECO_BUILD) -D base=$(BUILD) \
 	  --only lock$(ci_comma)design$(ci_comma)bench$(ci_comma)coverage$(ci_comma)mutants --out build/signoff/ci-eco-function)
 
 ci-eco: ci-final ci-eco-source
@@ -247,6 +249,17 @@ ci-eco-routed: ci-eco
 
 ci-eco-equiv: ci-eco
 	$(call ci_step,eco-equiv,$(MAKE) -j 1 eco-equiv)
+
+# the DDR5-6400 grade from the patched copy's netlist through detailed routing, beside the base flow, with the router
+# and slack checks and the equivalence of its final netlist
+ci-grade: ci-eco-source
+	$(call ci_step,grade,$(MAKE) -j 1 grade-final)
+
+ci-grade-routed: ci-grade
+	$(call ci_step,grade-routed,$(MAKE) -j 1 grade-routed)
+
+ci-grade-equiv: ci-grade
+	$(call ci_step,grade-equiv,$(MAKE) -j 1 grade-equiv)
 
 # router violations and negative routed slack fail unless signoff/pending lists them
 check-routed: $(ROUTED_REPORTS)
