@@ -397,3 +397,65 @@ checking).  NP-11 is a fault of release 1.0.1 that release 1.1 fixes.
      - testbench run ``+test=lane_errors,lane_guard +seed=1``, whose
        lane_guard part ends at the watchdog on the RTL of release 1.0.1;
        fill-order model tests
+
+DDR5-6400 grade review
+----------------------
+
+The DDR5-6400 grade (specification, Speed grades) was reviewed before
+its layout in the same way, against the requirements and the grade's
+plan alone.  The clock switch was worked through in both directions at
+the new clock ratio and needs no change.  The review found the three
+faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GR-01
+     - At 1.6 GHz the lanes' cover of 64 cycles at the pins is 40.0 ns,
+       against 45.7 ns at 1.4 GHz.  A memory side that keeps the 45.7 ns
+       takes about 73 cycles, beyond the cover.  The testbench returns
+       reads after 64 cycles, so with the RTL unchanged it repeats
+       release 1.1's rate cycle for cycle and cannot show the loss.
+       The review counted 8 of the engine's own cycles and put the cover
+       at 72 cycles, one short of 73.  With the 16 of NP-1 it is 64,
+       nine short.
+     - medium
+     - The specification states the cover of each grade in cycles and
+       nanoseconds.  The grade's rate is judged at the testbench's design
+       point of 64 cycles, and its rate at its own read latency is listed
+       as not measured.  A testbench setting for that latency and a
+       deeper input buffer are later changes.
+     - the derivation in the specification, Speed grades; the open item
+       in the README and in ``signoff/pending``
+   * - GR-02
+     - Fast-mode port budgets scaled with the period, to the alternate
+       mode's share of it (45%, 40% and 50% of 0.625 ns, so 281.25, 250
+       and 312.5 ps), take time from the neighbours, whose paths and the
+       parent's wires do not shorten.  A neighbour's ``fill_`` path of
+       340 ps, within the 355 ps that the requirements allow, fails at
+       the parent by 27.5 ps while both blocks pass their own sign-off.
+     - medium
+     - The fast-mode budgets stay at 320, 285 and 355 ps, and the
+       block's own port paths take the whole shortening of the period.
+     - sign-off's port audit on the grade's configuration
+       (``signoff/kerava_pfe_6400.toml``) in the grade's release run
+   * - GR-03
+     - The outline is fixed with the abstract, and it holds release
+       1.1's netlist at 58.07% (run signoff-7).  The cell check allows the starting
+       utilization about 0.12 points from 58%.  A netlist synthesized at
+       the shorter period and 5% larger would start at about 61%
+       (58.07% x 1.05).
+     - low
+     - The grade starts from release 1.1's synthesized netlist and gains
+       its speed in the layout flow.  A synthesis at the new period is
+       used only if its cell area stays within the check's tolerance.  If
+       the grade cannot close so, a larger outline is agreed with the
+       parent, and the utilization target is not raised.
+     - the starting-utilization check on the grade's floorplan (``make
+       grade-floorplan-check``) and in the grade's release run

@@ -3,11 +3,12 @@ Integration
 
 ``kerava_pfe`` is one hard block with every signal pin on its south long
 edge.  The expander carries two engines, one for each pair of DDR5-5600
-channels, and each engine connects to the memory-side switch on the south
-and to the host link through the request and fill ports.  The ports and
-their protocols are given in the interface specification, and the pin
-order in the pin order document.  This document lists the views that are
-handed over and gives what the chip must provide around the block.
+or DDR5-6400 channels (see Speed grades), and each engine connects to the
+memory-side switch on the south and to the host link through the request
+and fill ports.  The ports and their protocols are given in the
+interface specification, and the pin order in the pin order document.
+This document lists the views that are handed over and gives what the
+chip must provide around the block.
 
 Release 1.1
 -----------
@@ -117,6 +118,57 @@ within 0.96 ps (run handoff-8).
 Hold slack in the models is up to 1.93 ps better than in the flat block;
 keep that much hold margin at the block's ports, or time the block flat.
 
+Speed grades
+------------
+
+The block is built in two speed grades, one for each DRAM speed, with
+MCLK at half the DRAM clock (specification, Speed grades).  Both grades
+have the same RTL, outline, pins, pin order and supply pins, so their
+abstract is one file, and the DDR5-6400 grade drops into the parent in
+place of the DDR5-5600 grade without a change there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 9 22 22 34
+
+   * - Grade
+     - Release
+     - Abstract
+     - Timing models
+     - GDS and netlists
+   * - DDR5-5600
+     - 1.0.1
+     - ``views/kerava_pfe.lef``
+     - ``views/release-1.0.1/``
+     - ``make handoff-base``, in ``handoff/`` of ``build/kerava_pfe``
+   * - DDR5-5600
+     - 1.1
+     - ``views/kerava_pfe.lef``
+     - ``views/``
+     - ``make handoff``, in ``handoff/`` of
+       ``build/kerava_pfe_lane_guard``
+   * - DDR5-6400
+     - 1.2
+     - ``views/kerava_pfe.lef``
+     - ``views/ddr5-6400/``
+     - ``make handoff-6400``, in ``handoff/`` of
+       ``build/kerava_pfe_6400``
+
+MCLK runs at 1.4 GHz (0.714 ns) in the DDR5-5600 grade and at 1.6 GHz
+(0.625 ns) in the DDR5-6400 grade, and the constraints that depend on it
+differ with it.  The block's constraints take MCLK's period, setup
+uncertainty and half period from ``constraints/grade.sdc``, chosen by
+``GRADE``.  The DDR5-6400 grade is timed with ``GRADE`` = 6400 in each
+mode, and 5600, the default, gives the DDR5-5600 grade.  Of the port
+budgets only those of ``clksw_`` and ``scan_`` in fast mode change (see
+Port budgets).  LCLK, TCLK, the alternate and shift modes and the ports'
+protocols are the same in both grades.
+
+The parent must time the block with the models of the grade that it
+runs, because the fast-mode models of the two grades are written at
+different MCLK periods.  Figures in this document that name a run are
+those of the DDR5-5600 grade.
+
 Outline and pins
 ----------------
 
@@ -148,7 +200,7 @@ Clocks
      - Condition
    * - ``mclk``
      - memory PLL, half the DRAM clock
-     - 1.4 GHz
+     - 1.4 GHz, or 1.6 GHz in the DDR5-6400 grade
      - may stop only as described under Clock switch and PLL interlock
    * - ``lclk``
      - host-link PLL, asynchronous to ``mclk``
@@ -344,6 +396,10 @@ above), so a neighbour's port registers are clocked near that arrival.
      - 500
      - 5000
 
+The ``clksw_`` and ``scan_`` budgets are half the core period, so in fast
+mode they are 312.5 ps in the DDR5-6400 grade.  Every other budget is
+the same in both grades.
+
 The clock pins, ``rst_n``, ``mpll_locked`` and ``test_mode`` have no
 budget.  ``rst_n`` and ``mpll_locked`` are asynchronous and reach only
 their synchronizers within 500 ps, and ``test_mode`` is static.
@@ -450,9 +506,9 @@ request that it accepted before ``rdat_flush`` fell.  The engine then
 grants two credits for each lane by pulses.  ``rdat_credit`` has one bit
 for each of the four lanes.  A lane keeps up to ten reads
 outstanding, which covers a read latency of 64 core cycles at the pins
-(46 ns in fast mode) at full rate, once the engine's own 16 cycles of each
-beat's round trip are counted (specification, Fixed latencies and
-throughput).
+(46 ns at 1.4 GHz and 40 ns at 1.6 GHz) at full rate, once the engine's
+own 16 cycles of each beat's round trip are counted (specification, Fixed
+latencies and throughput).
 
 Scan
 ----
@@ -513,6 +569,8 @@ times the figures above.  On route-18 sign-off reads a static IR drop of
 (runs signoff-4 to signoff-6).  With the workload at TT
 route-18 draws 271.7 mW (run record-18), of which the memories draw
 206.6 mW and the standard cells 65.1 mW.
+
+.. the grade's power and IR drop, from its release run, go here
 
 The memories have typical views only.  Their timing carries a 10% derate
 at every corner, and every figure that rests on them is an estimate: the

@@ -24,7 +24,7 @@ Ports
    * - ``mclk``
      - in
      - 1
-     - memory PLL clock, 1.4 GHz, fast mode
+     - memory PLL clock, 1.4 GHz (1.6 GHz in the DDR5-6400 grade), fast mode
    * - ``lclk``
      - in
      - 1

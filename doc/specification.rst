@@ -7,8 +7,9 @@ the request port.  The engine fetches the compressed page from DRAM,
 decodes it in one of its decoder lanes, writes the 64 decoded lines to a
 DRAM staging area, and returns every waiting demand line on the fill port
 in the order in which the demands were accepted.  It is one flat level,
-``kerava_pfe``, on ASAP7, with a core clock of 1.4 GHz in fast mode and
-1.0 GHz in alternate mode.
+``kerava_pfe``, on ASAP7, with a core clock in fast mode of 1.4 GHz in
+the DDR5-5600 grade and 1.6 GHz in the DDR5-6400 grade (see Speed
+grades), and of 1.0 GHz in alternate mode.
 
 The external ports, packet layouts and handshakes are given in the
 interface specification, which this document does not repeat.  Every
@@ -689,7 +690,7 @@ Clocks and modes
      - Use
    * - ``mclk``
      - port, memory PLL
-     - 0.714 ns
+     - 0.714 ns (DDR5-5600), 0.625 ns (DDR5-6400)
      - fast mode
    * - ``lclk``
      - port, host-link PLL, asynchronous to ``mclk``
@@ -795,10 +796,99 @@ A switch runs as follows, counted from the cycle *e0* in which the
    owed credits are granted.
 
 The switch must end within 8 LCLK cycles of *e0*, and no high or low phase
-at the switch output may be shorter than half an MCLK period (0.357 ns).
+at the switch output may be shorter than half an MCLK period (0.357 ns
+in the DDR5-5600 grade, 0.3125 ns in the DDR5-6400 grade).
 The clock-switch test on RTL at commit ad8aeb9 measured a longest switch
 of 6.63 LCLK cycles and a shortest phase of 0.357 ns.  It has not been run
 on a netlist.  A second ``CLOCK_SELECT`` waits in intake until busy falls.
+
+Speed grades
+------------
+
+The expander runs its DRAM at DDR5-5600 or at DDR5-6400, and the engine
+is built in one speed grade for each.  MCLK is half the DRAM clock, so it
+runs at 1.4 GHz in the DDR5-5600 grade (release 1.1) and at 1.6 GHz, half
+of 3.2 GHz, in the DDR5-6400 grade (release 1.2).  The DDR5-6400 grade
+is release 1.1's design laid out again at the shorter period, with the
+same RTL, pins, pin order and outline, so it takes release 1.1's place
+in the parent.  ``constraints/grade.sdc`` gives each grade's MCLK
+period, setup uncertainty and half period, chosen by ``GRADE`` (5600 by
+default, or 6400).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - DDR5-5600
+     - DDR5-6400
+   * - release
+     - 1.1
+     - 1.2
+   * - ``mclk`` and ``core_mclk``
+     - 0.714 ns, 1.4 GHz
+     - 0.625 ns, 1.6 GHz
+   * - MCLK setup uncertainty, about 3% of the period
+     - 21.5 ps
+     - 18.75 ps
+   * - shortest phase in a clock switch, half an MCLK period
+     - 357 ps
+     - 312.5 ps
+   * - read latency covered at full rate, 64 cycles
+     - 45.7 ns
+     - 40.0 ns
+   * - ``lclk``, ``tclk``, hold uncertainty
+     - 1.0 ns, 10 ns, 8 ps
+     - the same
+   * - port budgets, fast and alternate mode
+     - ``req_`` 320 and 450 ps, ``rdreq_``, ``rdat_`` and ``stg_`` 285
+       and 400 ps, ``fill_`` 355 and 500 ps
+     - the same
+   * - skew, insertion delay through the switch
+     - 60 ps, at most 380 ps
+     - the same
+   * - SLVT share, routing layers, static IR drop
+     - at most 35%, M1 to M7, 3% per rail
+     - the same
+   * - die, starting utilization
+     - 285.12 x 144.72 um, 58%
+     - the same
+   * - rate per lane, head fill latency
+     - at least 7.2 bytes a cycle, at most 8 cycles
+     - the same, in MCLK cycles
+
+LCLK, TCLK, the alternate and shift modes, the function and the RTL are
+the same in both grades, and so is every figure counted in cycles.  The
+port budgets stay in picoseconds, because the neighbours' own paths and
+the parent's wires to them do not shorten with the period (design
+review, GR-02).  A fast-mode path inside the block therefore loses the
+89 ps by which the period shortens, less the 2.75 ps by which the setup
+uncertainty shrinks.
+
+A clock switch must still end within 8 LCLK cycles of the packet's
+acceptance.  ``make grade-clock-switch`` runs the clock-switch test at
+the grade's MCLK period, with half that period as the shortest phase.
+
+A lane holds 640 bytes ahead of its parser (two landing registers of 64
+bytes and the 512-byte FIFO), which is 80 cycles of input at 8 bytes a
+cycle.  A beat holds its place for the read latency *R* and the engine's
+own 16 cycles (see Fixed latencies and throughput), so the lanes cover
+*R* = 64 cycles at full rate in both grades.  That is 64 x 0.714 ns =
+45.7 ns at 1.4 GHz and 64 x 0.625 ns = 40.0 ns at 1.6 GHz.  The goal of
+7.2 bytes a cycle holds up to about *R* = 70, which is 50 ns at 1.4 GHz
+and 43.8 ns at 1.6 GHz.
+
+The testbench's memory model returns reads after 64 cycles, 45.7 ns at
+1.4 GHz.  A memory side that takes the same 45.7 ns at 1.6 GHz gives
+*R* = 45.7 / 0.625 = 73.1 cycles, 9 beyond the cover (design review,
+GR-01).  The window then limits a lane's input to 640 / (73.1 + 16) =
+7.18 bytes a cycle, so a page's 4096 literal bytes take at least 570
+parser cycles instead of 512, and the rate would fall below the 7.07
+measured at *R* = 72 (commit 9d95455), under the goal.  The testbench
+counts in cycles and is unchanged for the DDR5-6400 grade, so the
+grade's rate is judged at the testbench's design point of 64 cycles.
+The rate at the grade's own read latency is not measured.  A testbench
+setting for that latency and a deeper input buffer are later changes.
 
 Resets
 ------
@@ -966,6 +1056,10 @@ registers is taken as 290 ps (trunk and local tree), which costs 29 ps.
      - 60
      - 746
 
+The fast-mode rows are those of the DDR5-5600 grade.  At the DDR5-6400
+grade's 625 ps and 18.75 ps the same count leaves 363 ps with RVT flops
+and 399 ps with LVT flops.
+
 An SRAM read is 218 ps typical and 240 ps with the derate, so its data is
 registered before further logic.  SLVT cells, with logic, stay at or below
 35% of the cells, and on route-18 they are 6.0% of 109,817 cells (run
@@ -1037,6 +1131,11 @@ within about 20 um of their pins, input flops within about 30 um.
      - 220
      - 500
      - 346
+
+The fast wire figures are those of the DDR5-5600 grade.  In the
+DDR5-6400 grade the delays are the same, so each fast wire is shorter by
+89 ps of period less 2.75 ps of uncertainty, divided by 1.05 for OCV,
+which is 82 ps.
 
 Clock tree
 ^^^^^^^^^^
@@ -1172,8 +1271,9 @@ the pins, three from the pins into the landing register, one to start its
 drain, eight in which its words are written to the FIFO and read out
 behind one another, and one for the read stage.  At 8 bytes a cycle the
 ten places must turn over in 80 cycles, so the design point is *R* = 64
-core cycles, 46 ns in fast mode.  Above it the window limits the input to
-about 640 / (*R* + 16) bytes a cycle.
+core cycles, 46 ns in fast mode in the DDR5-5600 grade and 40 ns in the
+DDR5-6400 grade (see Speed grades).  Above it the window limits the input
+to about 640 / (*R* + 16) bytes a cycle.
 
 The per-lane rate on incompressible pages must be at least 7.2 bytes a
 cycle, 90% of 8, which the testbench's incompressible run measures at
@@ -1195,7 +1295,7 @@ switch.
    :widths: 30 35 35
 
    * - *R* (core cycles)
-     - fast mode (ns)
+     - fast mode at 1.4 GHz (ns)
      - bytes a cycle per lane
    * - 60
      - 43
@@ -1221,10 +1321,11 @@ the figure, or any one lane's rate from page end to page end, is below 7.2
 (7.63, and 7.60 on each lane, at commit 739ecf1).  The other rows are the
 same run with the memory model's fixed latency changed in a local copy of
 the testbench.  The goal of 7.2 holds up to about *R* = 70, 50 ns in
-fast mode.  At 80 cycles, the figure that this document gave as the design
-point before the window's own path was counted, the rate is 6.53 and the
-goal is not met.  A memory whose access and the path to it outside the
-block take longer than about 50 ns needs a wider window, and so more
+fast mode at 1.4 GHz and 43.8 ns at 1.6 GHz.  At 80 cycles, the figure
+that this document gave as the design point before the window's own path
+was counted, the rate is 6.53 and the goal is not met.  A memory whose
+access and the path to it outside the block take longer than about 50 ns
+(43.8 ns in the DDR5-6400 grade) needs a wider window, and so more
 landing storage in each lane, which this implementation does not have.
 
 A replay takes two cycles of the lane's window read ports and one
