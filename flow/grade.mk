@@ -17,7 +17,7 @@ GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) GRADE=$(GRADE_NAME) GRADE_BUILD=$(GRAD
 ifeq ($(GRADE),)
 
 .PHONY: grade-netlist grade-place grade-timing grade-cts grade-route grade-final grade-gds grade-routed grade-equiv \
-  grade-floorplan-check grade-clock-switch grade-netlist-tests grade-own-checks \
+  grade-floorplan-check grade-clock-switch grade-netlist-tests grade-own-checks grade-picture \
   handoff-$(GRADE_NAME) handoff-views-$(GRADE_NAME) handoff-check-$(GRADE_NAME) handoff-check-fails-$(GRADE_NAME)
 
 $(GRADE_BUILD)/synth.v: $(ECO_BUILD)/synth.v $(ECO_SOURCE)/design.json scripts/unscanned.py
@@ -69,6 +69,9 @@ grade-clock-switch: $(GRADE_BUILD)/clock_switch_rtl.f
 # the same test, scan flush and four-state reset on the grade's netlist
 grade-netlist-tests: grade-netlist
 	$(GRADE_MAKE) clock-switch-netlist scan-shift scan-shift-fails reset-four-state-netlist
+
+grade-picture: grade-netlist
+	$(GRADE_MAKE) routed-picture ROUTED_PICTURE=runs/$(DESIGN)_$(GRADE_NAME)_routed.png
 
 # hand-off of the grade, as release 1.1's from its own layout; the abstract must equal release 1.1's, and the timing
 # models go to a folder of their own
