@@ -20,7 +20,7 @@ GRADE_PERIOD_NS := $(shell echo 'set GRADE $(or $(GRADE),5600); source constrain
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOORPLAN_SCRIPTS := flow/settings.tcl $(GRADE_SETTINGS) flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl \
   flow/power.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := flow/settings.tcl $(GRADE_SETTINGS) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS := flow/settings.tcl $(GRADE_SETTINGS) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl tools/port_buffers.tcl
 
 export BUILD PIN_LIST
 

@@ -8,6 +8,12 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_dont_use $dont_use
 unset_case_analysis [get_ports {scan_en test_mode}]
+# the scan enable is free in the flow's view, so its hold is timed here as shift mode times it, from the core clock's
+# mean arrival
+if {$scan_enable_hold} {
+  source /opt/signoff/sdc.tcl
+  set_input_delay {*}[at_mean_arrival core_mclk] -min 0 [get_ports scan_en]
+}
 
 source flow/pin_keepouts.tcl
 

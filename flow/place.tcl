@@ -9,6 +9,9 @@ set block [ord::get_db_block]
 
 # the flow leaves the test pins free, so that the scan enable gets its buffer tree and shift paths their repair
 unset_case_analysis [get_ports {scan_en test_mode}]
+if {$input_buffers_at_pins} {
+  source tools/port_buffers.tcl
+}
 
 # room for routes is judged on the router's own layers and reserves
 set_routing_layers -signal $route_layers -clock $clock_layers
@@ -27,6 +30,30 @@ repair_design
 repair_timing -setup
 detailed_placement
 improve_placement
+
+# the repair draws some input buffers toward their logic, and a timing model of the block lumps the wire left on the
+# pin: those buffers go back to their pins
+if {$input_buffers_at_pins} {
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set moved 0
+  foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set pin [$term getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    if {abs($buffer_x - $x) + abs($buffer_y - $y) < 5 * $dbu} continue
+    $buffer setLocation $x $y
+    incr moved
+  }
+  puts "place: $moved input buffers moved back to their pins"
+  detailed_placement
+}
 check_placement -verbose
 
 write_db $build/3_place.odb

@@ -63,6 +63,7 @@ set place_pad 1
 # the placer's estimate averages the router's gcells, and at 1.0 it left the router's worst edges over their reserve
 set place_route_aim 0.9
 set max_fanout 24
+set input_buffers_at_pins 0
 
 # clock tree
 set corner_libraries {slow SS fast FF}
@@ -111,6 +112,7 @@ set macro_clock_trim_rounds 2
 # the repair's figure, from both corners in one session, read 2 to 5 ps above sign-off's hold on route-5 to route-14;
 # 12 ps left +7.1 ps at sign-off on route-14, and 15 ps ended lower, at +8.5 ps in the repair
 set routed_hold_margin 12
+set scan_enable_hold 0
 
 # settings that differ by speed grade stand in a file of the grade's own, read last
 if {[info exists ::env(GRADE)] && $::env(GRADE) ne "5600"} {
