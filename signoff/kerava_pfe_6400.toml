@@ -32,6 +32,10 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { GRADE = "6400" }
 
+# the workload at the grade's memory clock, whose period the bench takes as a plusarg
+[power]
+workload = "test=workload,seed=1 +period_ns=0.625"
+
 [timing]
 # the crossings get one MCLK period
 max_delay_ns = 0.625
