@@ -103,7 +103,7 @@ check passes (handoff-11).
      - and input buffers back at their pins
      - +5.5 ps
      - +12.1 ps
-     - +2.9 ps
+     - +3.3 ps
      - 10.6 um
 
 Both settings stand in ``flow/grade_6400.tcl``, and their default in

@@ -606,3 +606,37 @@ the ECO's three cells took the place of 10 fill cells and 3 went back:
 The models lie within 0.96 ps of the flat block on setup and read hold up
 to 1.93 ps better.  The six constraints files came to 0.00 ps of the
 flow's reports, and every bad input failed as it should.
+
+Runs handoff-9 to handoff-11: the views of the DDR5-6400 grade
+--------------------------------------------------------------
+
+``make handoff-check-6400`` builds the grade's views in its build folder
+and reads each as its user reads it.  Its abstract equals
+``views/kerava_pfe.lef`` byte for byte in every run, and the GDS,
+netlist and constraints checks pass in each.
+
+Handoff-9, on grade-1's layout, failed the model comparison on hold in
+every mode, by 48.9 to 68.2 ps, the model reading better than the flat
+block.  The setup repair at 0.625 ns had drawn ``req_valid``'s first
+buffer 98 um from its pin, so 20.1 fF of wire stood on the pin against
+1.3 fF in release 1.1's model.  Liberty lumps that wire on the pin, and
+both the parent's driver and the hold constraint behind it then read
+wrong.  Handoff-10, on grade-4's layout with a buffer of its own at every
+port, failed at SS alone (+8.45 to +9.11 ps), with ``req_valid``'s buffer
+still 21.8 um away.  Handoff-11, on grade-5's layout, where such buffers
+go back to their pins after the placed repair, passes every check, and
+``make handoff-check-fails-6400`` sees each check fail on its bad input:
+
+.. code-block:: text
+
+   FAIL slack model_fast_ss hold: -166.39 ps against -233.99 ps (+67.60, tolerance 5)     handoff-9
+   FAIL slack model_fast_ss hold: -118.27 ps against -127.09 ps (+8.82, tolerance 5)      handoff-10
+   PASS slack model_fast_ss hold: -142.02 ps against -144.91 ps (+2.89, tolerance 5)      handoff-11
+   PASS slack model_shift_ss hold: -112.60 ps against -115.87 ps (+3.27, tolerance 5)     handoff-11
+   PASS slack model_alternate_ff setup: 697.39 ps against 699.38 ps (-1.99, tolerance 5)  handoff-11
+   PASS slack sdc_fast_ss setup: 5.54 ps against 5.54 ps (+0.00, tolerance 0.01)          handoff-11
+
+The grade's models lie within 1.99 ps of the flat block on setup and read
+hold up to 3.27 ps better.  Handoff-11 ran in the trial build of grade-5,
+whose final layout the release run rebuilds; its six models are those in
+``views/ddr5-6400/``.

@@ -116,3 +116,10 @@ signoff-7,signoff,all,9.5,0.0,8.3,11,0,16873.1,LANES 4; make signoff SIGNOFF_FLA
 handoff-8,hand-off,all,3.9,,12.1,,,,LANES 4; make handoff-check and handoff-check-fails in the build of signoff-7 (ECO's views); first attempt failed 6 constraints comparisons on missing routed reports (fixed in 7ecf19b); after make eco-routed every check passes; models within 0.96 ps on setup and 1.93 ps optimistic on hold
 ci-7ecf19b,route,fast,3.9,0.0,12.1,11,0,,LANES 4; CI rehearsal of main at commit 7ecf19b from a fresh clone with an empty HOME: FAIL in 1852 s; eco-routed raced eco-equiv on a stage stamp (fixed in a2a4424); every other step passed
 ci-a2a4424,route,fast,3.9,0.0,12.1,11,0,,LANES 4; CI rehearsal of main at commit a2a4424 from a fresh clone with an empty HOME: every step passes in 2188 s (eco-function 2184 s); shared the machine with signoff-7's own checks for its first 15 minutes
+before-6400,signoff,fast,-76.8,-35470.0,8.3,11,0,16873.1,LANES 4; release 1.1's layout (lane-guard ECO on route-18) timed by sign-off's slack check with the DDR5-6400 grade's configuration (MCLK 0.625 ns); 1705 of 53728 endpoints miss setup in fast mode at SS; 11 stg_ outputs miss by up to 33.8 ps; hold +8.3 ps at FF
+grade-1,route,fast,3.2,0.0,12.1,70,0,,LANES 4; DDR5-6400 grade from the patched copy's netlist with the DDR5-5600 settings; placed -67.4 ps on one endpoint; flow's extraction; sign-off's slack (g1-slack) +14.3 ps setup and +8.8 ps hold; SLVT 8.4%; every own check passes; its hand-off check handoff-9 fails (models 48.9 to 68.2 ps optimistic on hold: req_ input buffers up to 127 um from their pins)
+grade-2,cts,fast,,,,,,,LANES 4; grade-1 with set_dont_touch on the input buffers; the repair put new buffers between the pins and them (up to 127 um away); stopped after the clock tree
+grade-3,route,fast,0.5,0.0,-5.8,,0,,LANES 4; grade-1 with a buffer of its own at every port (tools/port_buffers.tcl); farthest first cell of an input 27.6 um; hold fails in shift mode (-5.8 ps at FF and -3.0 ps at SS) on scan_en to the nearest scan enables
+grade-4,route,fast,0.5,0.0,12.1,,0,,LANES 4; grade-3 with the scan enable timed in the routed hold repair; every routed check passes; sign-off's slack (g4-slack) +9.8 ps setup and +7.1 ps hold; handoff-10 fails the model comparison on hold by 8.45 to 9.11 ps at SS (req_valid's buffer 21.8 um from its pin)
+grade-5,route,fast,5.5,0.0,12.1,,0,16928.2,LANES 4; grade-4 with input buffers more than 5 um from their pins moved back after the placed repair (72); every routed check and every own check passes; sign-off (g5-record) +9.7 ps setup and +7.6 ps hold; IR 2.64% VDD and 2.53% VSS; 304.9 mW; handoff-11 passes (models within 3.27 ps on hold and 1.99 ps on setup)
+signoff-8,signoff,all,14.3,0.0,8.8,70,0,16925,"LANES 4; signoff run --record on grade-1's layout (commit 7c6f342, not a release run); 27 checks pass; power failed on the workload's 0.714 ns clock (fixed in 3d84fc3) and ir on the missing power; port audit passes (clocks 15 of 15, sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3)"
