@@ -444,7 +444,7 @@ faults below.
      - The fast-mode budgets stay at 320, 285 and 355 ps, and the
        block's own port paths take the whole shortening of the period.
      - sign-off's port audit on the grade's configuration
-       (``signoff/kerava_pfe_6400.toml``) in the grade's release run
+       (``signoff/kerava_pfe_6400.toml``) in the grade's release run, signoff-9
    * - GR-03
      - The outline is fixed with the abstract, and it holds release
        1.1's netlist at 58.07% (run signoff-7).  The cell check allows the starting
@@ -458,4 +458,4 @@ faults below.
        the grade cannot close so, a larger outline is agreed with the
        parent, and the utilization target is not raised.
      - the starting-utilization check on the grade's floorplan (``make
-       grade-floorplan-check``) and in the grade's release run
+       grade-floorplan-check``) and in the grade's release run, signoff-9

@@ -570,7 +570,11 @@ times the figures above.  On route-18 sign-off reads a static IR drop of
 route-18 draws 271.7 mW (run record-18), of which the memories draw
 206.6 mW and the standard cells 65.1 mW.
 
-.. the grade's power and IR drop, from its release run, go here
+In the DDR5-6400 grade the workload runs at 0.625 ns and the grade's
+layout draws 304.9 mW at TT, of which the memories draw 229.8 mW and the
+standard cells 75.1 mW.  Sign-off reads a static IR drop of 2.64%
+(18.5 mV) on VDD, at lane 0's FIFO, and 2.53% (17.7 mV) on VSS (run
+signoff-9).
 
 The memories have typical views only.  Their timing carries a 10% derate
 at every corner, and every figure that rests on them is an estimate: the

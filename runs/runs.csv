@@ -121,5 +121,7 @@ grade-1,route,fast,3.2,0.0,12.1,70,0,,LANES 4; DDR5-6400 grade from the patched 
 grade-2,cts,fast,,,,,,,LANES 4; grade-1 with set_dont_touch on the input buffers; the repair put new buffers between the pins and them (up to 127 um away); stopped after the clock tree
 grade-3,route,fast,0.5,0.0,-5.8,,0,,LANES 4; grade-1 with a buffer of its own at every port (tools/port_buffers.tcl); farthest first cell of an input 27.6 um; hold fails in shift mode (-5.8 ps at FF and -3.0 ps at SS) on scan_en to the nearest scan enables
 grade-4,route,fast,0.5,0.0,12.1,,0,,LANES 4; grade-3 with the scan enable timed in the routed hold repair; every routed check passes; sign-off's slack (g4-slack) +9.8 ps setup and +7.1 ps hold; handoff-10 fails the model comparison on hold by 8.45 to 9.11 ps at SS (req_valid's buffer 21.8 um from its pin)
-grade-5,route,fast,5.5,0.0,12.1,,0,16928.2,LANES 4; grade-4 with input buffers more than 5 um from their pins moved back after the placed repair (72); every routed check and every own check passes; sign-off (g5-record) +9.7 ps setup and +7.6 ps hold; IR 2.64% VDD and 2.53% VSS; 304.9 mW; handoff-11 passes (models within 3.27 ps on hold and 1.99 ps on setup)
+grade-5,route,fast,5.5,0.0,12.1,44,0,16928.2,LANES 4; grade-4 with input buffers more than 5 um from their pins moved back after the placed repair (72); every routed check and every own check passes; sign-off (g5-record) +9.7 ps setup and +7.6 ps hold; IR 2.64% VDD and 2.53% VSS; 304.9 mW; handoff-11 passes (models within 3.27 ps on hold and 1.99 ps on setup)
 signoff-8,signoff,all,14.3,0.0,8.8,70,0,16925,"LANES 4; signoff run --record on grade-1's layout (commit 7c6f342, not a release run); 27 checks pass; power failed on the workload's 0.714 ns clock (fixed in 3d84fc3) and ir on the missing power; port audit passes (clocks 15 of 15, sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3)"
+signoff-9,signoff,all,9.7,0.0,7.6,44,0,16928.2,"LANES 4; make signoff SIGNOFF_FLAGS=--release on a clean checkout of 8725171 (release 1.2, the DDR5-6400 grade); route-18 and the lane-guard ECO rebuilt with final DEF MD5s ed3ee612 and 6f9383e4; the grade's final DEF equal to grade-5's (MD5 0d2d2cbe); SIGNOFF PASS with 30 checks; record 25 of 25; every own check passes; IR 2.64% VDD and 2.53% VSS; 304.9 mW"
+ci-e7906ca,route,fast,5.5,0.0,12.1,44,0,,LANES 4; CI rehearsal of main at commit e7906ca from a fresh clone with an empty HOME: every step passes in 1378 s (eco-function 1374 s; grade 520 s); shared the machine with signoff-9's port audit
