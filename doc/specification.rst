@@ -799,8 +799,10 @@ The switch must end within 8 LCLK cycles of *e0*, and no high or low phase
 at the switch output may be shorter than half an MCLK period (0.357 ns
 in the DDR5-5600 grade, 0.3125 ns in the DDR5-6400 grade).
 The clock-switch test on RTL at commit ad8aeb9 measured a longest switch
-of 6.63 LCLK cycles and a shortest phase of 0.357 ns.  It has not been run
-on a netlist.  A second ``CLOCK_SELECT`` waits in intake until busy falls.
+of 6.63 LCLK cycles and a shortest phase of 0.357 ns.  On the final
+netlists it measured 6.64 LCLK cycles and 0.357 ns in release 1.1 (run
+signoff-7) and 6.38 LCLK cycles and 0.313 ns in the DDR5-6400 grade (run
+signoff-9).  A second ``CLOCK_SELECT`` waits in intake until busy falls.
 
 Speed grades
 ------------
