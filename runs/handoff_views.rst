@@ -638,5 +638,7 @@ go back to their pins after the placed repair, passes every check, and
 
 The grade's models lie within 1.99 ps of the flat block on setup and read
 hold up to 3.27 ps better.  Handoff-11 ran in the trial build of grade-5,
-whose final layout the release run rebuilds; its six models are those in
-``views/ddr5-6400/``.
+and its six models are those in ``views/ddr5-6400/``.  Handoff-12 ran both
+targets again in the build of the release run signoff-9, whose final DEF
+equals grade-5's and whose ``rebuilt`` check found the same views: every
+check passed with the same figures, and every bad input failed.

@@ -125,3 +125,4 @@ grade-5,route,fast,5.5,0.0,12.1,44,0,16928.2,LANES 4; grade-4 with input buffers
 signoff-8,signoff,all,14.3,0.0,8.8,70,0,16925,"LANES 4; signoff run --record on grade-1's layout (commit 7c6f342, not a release run); 27 checks pass; power failed on the workload's 0.714 ns clock (fixed in 3d84fc3) and ir on the missing power; port audit passes (clocks 15 of 15, sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3)"
 signoff-9,signoff,all,9.7,0.0,7.6,44,0,16928.2,"LANES 4; make signoff SIGNOFF_FLAGS=--release on a clean checkout of 8725171 (release 1.2, the DDR5-6400 grade); route-18 and the lane-guard ECO rebuilt with final DEF MD5s ed3ee612 and 6f9383e4; the grade's final DEF equal to grade-5's (MD5 0d2d2cbe); SIGNOFF PASS with 30 checks; record 25 of 25; every own check passes; IR 2.64% VDD and 2.53% VSS; 304.9 mW"
 ci-e7906ca,route,fast,5.5,0.0,12.1,44,0,,LANES 4; CI rehearsal of main at commit e7906ca from a fresh clone with an empty HOME: every step passes in 1378 s (eco-function 1374 s; grade 520 s); shared the machine with signoff-9's port audit
+handoff-12,hand-off,all,5.5,,12.1,,,,LANES 4; make handoff-check-6400 and handoff-check-fails-6400 in the build of signoff-9 (release 1.2); every view check passes with handoff-11's figures (models within 1.99 ps on setup and 3.27 ps optimistic on hold; constraints within 0.00 ps); every bad input fails
