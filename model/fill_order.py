@@ -44,11 +44,12 @@ class Instance:
     status: int
     output: bytes
     lines: int
+    lane: int
     ended: bool = False
     staging: list = field(default_factory=list)
 
 
-def _start(demand, page):
+def _start(demand, page, lane):
     result = decode(page.data, demand.clen)
     status, output, lines = result.status, result.data, result.lines
     if page.read_error_beat is not None:
@@ -58,7 +59,7 @@ def _start(demand, page):
         if page.read_error_lines > min(limit, lines):
             raise ValueError("more lines before the read-data error than its beats can give")
         status, lines = STATUS_READ_ERROR, page.read_error_lines
-    instance = Instance(demand.caddr, demand.clen, demand.frame, status, output, lines)
+    instance = Instance(demand.caddr, demand.clen, demand.frame, status, output, lines, lane)
     for number in range(lines):
         address = (demand.frame << 6) | number
         data = output[number * LINE_BYTES:(number + 1) * LINE_BYTES]
@@ -68,7 +69,10 @@ def _start(demand, page):
 
 def expected(events, pages, lanes=LANES):
     # events in acceptance order: ("demand", Demand), ("end", caddr) when the page's
-    # end flit passes, ("free", caddr) when its lane is freed
+    # end flit passes, ("free", caddr) when its lane is freed, ("enable", value) for a
+    # LANE_ENABLE write
+    present = (1 << lanes) - 1
+    enabled = present
     resident = {}
     instances = []
     fills = []
@@ -76,9 +80,12 @@ def expected(events, pages, lanes=LANES):
         if kind == "demand":
             instance = resident.get(item.caddr)
             if instance is None:
-                if len(resident) == lanes:
-                    raise ValueError("demand for a new page while every lane is busy")
-                instance = _start(item, pages[item.caddr])
+                # next pages are left out, so a new page needs a free, enabled lane
+                busy = {held.lane for held in resident.values()}
+                free = [lane for lane in range(lanes) if enabled >> lane & 1 and lane not in busy]
+                if not free:
+                    raise ValueError("demand for a new page while no enabled lane is free")
+                instance = _start(item, pages[item.caddr], free[0])
                 resident[item.caddr] = instance
                 instances.append(instance)
             if instance.status == STATUS_GOOD:
@@ -93,6 +100,10 @@ def expected(events, pages, lanes=LANES):
             if not resident[item].ended:
                 raise ValueError(f"lane of page {item:#x} freed before its end")
             del resident[item]
+        elif kind == "enable":
+            # a write that clears every present lane is ignored
+            if item & present:
+                enabled = item & present
         else:
             raise ValueError(f"unknown event {kind}")
     return fills, instances

@@ -406,10 +406,12 @@ module pfe_intake #(
     end
   end
 
+  // a write that clears every lane is ignored, because a later demand for a new page
+  // would wait for good and hold the write that enables them again behind it
   always_ff @(posedge clk) begin
     if (rst) begin
       lane_enable <= '1;
-    end else if (stage_config) begin
+    end else if (stage_config && |stage_entry[LANES-1:0]) begin
       lane_enable <= stage_entry[LANES-1:0];
     end
   end

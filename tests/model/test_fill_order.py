@@ -89,6 +89,45 @@ class FillOrder(unittest.TestCase):
         with self.assertRaises(ValueError):
             expected([self.demand(1, 0, 0x100), ("free", 0x100)], self.pages)
 
+    def test_zero_lane_enable_is_ignored(self):
+        # bits above the present lanes count as 0
+        events = [("enable", 0b0110), ("enable", 0), ("enable", 0xF0), self.demand(1, 4, 0x100), self.demand(2, 7, 0x200)]
+        fills, instances = expected(events, self.pages, lanes=4)
+        self.assertEqual([instance.lane for instance in instances], [1, 2])
+        self.assertEqual(fills[0].data, line(self.good_data, 4))
+        self.assertEqual(fills[1].data, line(self.other_data, 7))
+
+    def test_zero_lane_enable_after_reset_value(self):
+        _, instances = expected([("enable", 0), self.demand(1, 0, 0x100)], self.pages, lanes=4)
+        self.assertEqual(instances[0].lane, 0)
+
+    def test_one_lane_left_takes_every_new_page(self):
+        events = [("enable", 0b0100), self.demand(1, 3, 0x100), ("end", 0x100), ("free", 0x100),
+                  self.demand(2, 5, 0x200), ("end", 0x200), ("free", 0x200), self.demand(3, 6, 0x100)]
+        fills, instances = expected(events, self.pages, lanes=4)
+        self.assertEqual([instance.lane for instance in instances], [2, 2, 2])
+        self.assertEqual([fill.tag for fill in fills], [1, 2, 3])
+        self.assertEqual(fills[2].data, line(self.good_data, 6))
+
+    def test_one_lane_left_refuses_a_second_page(self):
+        events = [("enable", 0b0100), self.demand(1, 3, 0x100), self.demand(2, 5, 0x200)]
+        with self.assertRaisesRegex(ValueError, "no enabled lane is free"):
+            expected(events, self.pages, lanes=4)
+
+    def test_cleared_lanes_keep_their_pages(self):
+        # lanes 0 and 1 hold pages when they are disabled, and still fill demands for them
+        pages = dict(self.pages)
+        pages[0x400] = Page(self.other)
+        events = [self.demand(1, 1, 0x100), self.demand(2, 2, 0x200), ("enable", 0b1000),
+                  self.demand(3, 8, 0x100), self.demand(4, 9, 0x200), ("demand", Demand(5, 10, 0x400, len(self.other)))]
+        fills, instances = expected(events, pages, lanes=4)
+        self.assertEqual([instance.lane for instance in instances], [0, 1, 3])
+        self.assertEqual([fill.data for fill in fills[2:]],
+                         [line(self.good_data, 8), line(self.other_data, 9), line(self.other_data, 10)])
+        events += [("end", 0x100), ("free", 0x100), self.demand(6, 0, 0x100)]
+        with self.assertRaisesRegex(ValueError, "no enabled lane is free"):
+            expected(events, pages, lanes=4)
+
 
 if __name__ == "__main__":
     unittest.main()
