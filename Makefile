@@ -32,12 +32,10 @@ export BUILD PIN_LIST
 -include tests/netlist.mk
 -include tests/reset.mk
 -include flow/handoff.mk
--include eco/lane_guard.mk
--include eco/lane_guard_layout.mk
 -include flow/grade.mk
 
 .PHONY: synth floorplan place timing picture routed-picture early check-slack check-routed check-floorplan check-floorplan-fails pins ci signoff \
-  signoff-base signoff-5600 release-1.1-md5 FORCE
+  handoff handoff-views handoff-check handoff-check-fails FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_2_floorplan_scan.odb
@@ -178,8 +176,7 @@ CI_JOBS ?= 4
 CI_SIGNOFF_THREADS ?= 3
 CI_MUTANT_THREADS ?= 4
 ci_comma := ,
-CI_STEPS := ci-unit ci-function ci-tests ci-early ci-routed ci-clock-tree ci-netlist ci-equiv ci-eco-function \
-  ci-eco-routed ci-eco-equiv ci-grade-routed ci-grade-equiv
+CI_STEPS := ci-unit ci-function ci-tests ci-early ci-routed ci-clock-tree ci-netlist ci-equiv ci-grade-routed ci-grade-equiv
 
 # $(call ci_step,name,commands)
 define ci_step
@@ -189,7 +186,7 @@ define ci_step
   [ $$status -eq 0 ] || { cat $(CI_LOGS)/$(1).log; exit 1; }
 endef
 
-.PHONY: ci-steps $(CI_STEPS) ci-place ci-final ci-eco-source ci-eco ci-grade
+.PHONY: ci-steps $(CI_STEPS) ci-place ci-final ci-grade
 
 ci:
 	$(MAKE) -k -j $(CI_JOBS) ci-steps
@@ -199,10 +196,9 @@ ci-steps: $(CI_STEPS)
 ci-unit:
 	$(call ci_step,unit,python3 -m unittest discover -s tests/model)
 
-# the frozen sources' mutants are those of the patched copy less the lane guard, so they run only there
 ci-function:
-	$(call ci_step,function,signoff run signoff/$(DESIGN).toml -j $(CI_SIGNOFF_THREADS) \
-	  --only lock$(ci_comma)design$(ci_comma)bench$(ci_comma)coverage --out build/signoff/ci-function)
+	$(call ci_step,function,signoff run signoff/$(DESIGN).toml -j $(CI_MUTANT_THREADS) \
+	  --only lock$(ci_comma)design$(ci_comma)bench$(ci_comma)coverage$(ci_comma)mutants --out build/signoff/ci-function)
 
 ci-tests:
 	$(call ci_step,tests,tests/clock_switch/run.sh tests/clock_switch/rtl.f && tests/latency/run.sh \
@@ -231,28 +227,9 @@ ci-netlist: ci-final
 ci-equiv: ci-final
 	$(call ci_step,equiv,$(MAKE) -j 1 equiv-fails EQUIV_NETLIST=$(BUILD)/6_final.v)
 
-# the lane-guard ECO: the patched copy's function checks, its new run failing on the frozen RTL, then the ECO on the
-# base layout with the router, slack and equivalence checks of its own layout
-ci-eco-source:
-	$(call ci_step,eco-source,$(MAKE) -j 1 eco-source)
-
-ci-eco-function: ci-eco-source
-	$(call ci_step,eco-function,$(MAKE) -j 1 eco-model eco-bench-fails \
-	  && signoff run $(ECO_CONFIG) -j $(CI_MUTANT_THREADS) -D build=$(ECO_BUILD) -D base=$(BUILD) \
-	  --only lock$(ci_comma)design$(ci_comma)bench$(ci_comma)coverage$(ci_comma)mutants --out build/signoff/ci-eco-function)
-
-ci-eco: ci-final ci-eco-source
-	$(call ci_step,eco,$(MAKE) -j 1 eco-layout)
-
-ci-eco-routed: ci-eco
-	$(call ci_step,eco-routed,$(MAKE) -j 1 eco-routed)
-
-ci-eco-equiv: ci-eco
-	$(call ci_step,eco-equiv,$(MAKE) -j 1 eco-equiv)
-
-# the DDR5-6400 grade from the patched copy's netlist through detailed routing, beside the base flow, with the router
+# the DDR5-6400 grade from the base flow's netlist through detailed routing, beside the base flow, with the router
 # and slack checks and the equivalence of its final netlist
-ci-grade: ci-eco-source
+ci-grade: ci-place
 	$(call ci_step,grade,$(MAKE) -j 1 grade-final)
 
 ci-grade-routed: ci-grade
@@ -269,48 +246,31 @@ check-routed: $(ROUTED_REPORTS)
 	    --mode $$mode --stage routed --corner $$corner --pending signoff/pending || exit 1; \
 	done; done
 
-# the whole sign-off of the base layout: the layout to GDS, the sign-off command, then the project's own checks, each
-# run even where an earlier one fails
+# hand-off of the DDR5-5600 layout; its timing models are those in views/, the DDR5-6400 grade's in views/ddr5-6400/
+handoff: handoff-layout
+
+handoff-views: handoff-layout-views
+
+handoff-check: handoff-layout-check
+
+handoff-check-fails: handoff-layout-check-fails
+
+# the whole sign-off of the DDR5-5600 layout: the layout to GDS and its views, the sign-off command, then the
+# project's own checks, each run even where an earlier one fails
 OWN_CHECKS := check-routed check-clock-tree check-cells scan-shift clock-switch-netlist reset-four-state \
-  reset-four-state-netlist equiv-fails
+  reset-four-state-netlist equiv-fails check-floorplan check-floorplan-fails
 SIGNOFF_THREADS ?= 6
 # SIGNOFF_FLAGS=--release judges the release bars, with nothing left open
 SIGNOFF_FLAGS ?=
 
-signoff-base: $(BUILD)/6_final.gds $(ROUTED_REPORTS)
+signoff: $(BUILD)/6_final.gds $(ROUTED_REPORTS)
+	$(MAKE) handoff-layout
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check EQUIV_NETLIST=$(BUILD)/6_final.v > $(BUILD)/logs/signoff_$$check.log 2>&1 \
 	    && echo "pass $$check" || { echo "FAIL $$check (log: $(BUILD)/logs/signoff_$$check.log)"; status=1; }; \
 	done; \
-	exit $$status
-
-# release 1.1, the DDR5-5600 grade, as signed off: the base layout to GDS, the lane-guard ECO on it and its views, the
-# sign-off command on the ECO's configuration, then the project's own checks on the ECO's layout and patched RTL, and
-# the new bench run failing on the frozen RTL
-signoff-5600: $(ECO_BUILD)/6_final.gds $(ECO_FINAL) $(ECO_BUILD)/synth.v $(ECO_SOURCE)/design.json
-	$(MAKE) eco-handoff
-	status=0; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) -D build=$(ECO_BUILD) -D base=$(BUILD) \
-	  --out build/signoff/$(DESIGN)_lane_guard $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	exit $$status
-
-# the final DEFs of release 1.1 (route-18 and the lane-guard ECO), which every later release must rebuild unchanged
-RELEASE_1_1_MD5 := ed3ee61200f57a5efd9122a1ac9d8f7a $(BUILD)/6_final.def 6f9383e497f3550df33a67669195d1b4 $(ECO_BUILD)/6_final.def
-
-release-1.1-md5: $(BUILD)/6_final.def $(ECO_BUILD)/6_final.def
-	printf '%s  %s\n' $(RELEASE_1_1_MD5) | md5sum --check
-
-# the whole sign-off of release 1.2: both grades rebuilt, release 1.1's final DEFs checked, the DDR5-6400 grade to
-# GDS and its views, the sign-off command on the grade's configuration, then the project's own checks on its layout
-signoff: release-1.1-md5 grade-gds
-	$(MAKE) handoff-$(GRADE_NAME)
-	status=0; \
-	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_THREADS) -D build=$(GRADE_BUILD) -D eco=$(ECO_BUILD) \
-	  --out build/signoff/$(DESIGN)_$(GRADE_NAME) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory grade-own-checks || status=1; \
 	exit $$status
 
 FORCE:

@@ -131,9 +131,6 @@ handoff-layout-views: handoff-layout
 	cp $(HANDOFF)/kerava_pfe.lef $(VIEWS_DIR)/
 	cp $(HANDOFF_LIBS) $(VIEWS_DIR)/$(VIEWS_MODELS)
 
-# sign-off checks the committed views against these, so they are built from the same final layout first
-signoff-base: handoff-layout
-
 # each view read as its user reads it; every check runs, and the target fails if one does
 handoff-layout-check: handoff-layout $(ROUTED_REPORTS)
 	@mkdir -p $(HANDOFF_CHECKS)

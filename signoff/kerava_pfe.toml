@@ -136,13 +136,13 @@ scheme = "synchroniser"
 from = ["u_clock_switch.switch_mclk", "u_clock_switch.mclk_on", "u_clock_switch.lclk_on"]
 reason = "the switch's request and its enable handshake cross between the core, MCLK and LCLK domains through two-flop synchronizers"
 
-# the committed abstract and release 1.0.1's timing models, which make handoff-base builds from the final layout
+# the committed abstract and timing models, which make handoff builds from the final layout
 [[rebuilt]]
 committed = "views/kerava_pfe.lef"
 built = "$build/handoff/kerava_pfe.lef"
 
 [[rebuilt]]
-committed = "views/release-1.0.1/kerava_pfe_*.lib"
+committed = "views/kerava_pfe_*.lib"
 built = "$build/handoff/kerava_pfe_*.lib"
 
 # the bench again with the read monitor bound to the reorder buffer's memories, whose reads reach no port

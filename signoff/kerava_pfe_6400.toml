@@ -1,16 +1,13 @@
 include = "signoff/kerava_pfe_6400.limits.toml"
 name = "kerava_pfe_6400"
-# release 1.1's design: the frozen sources with the lane guard, copied and patched in the lane-guard ECO's folder
-design = "$eco/source/design.json"
+design = "design.json"
 
 # the timer's audit of every port ran past its 60 minutes in fast mode at SS
 patience = 3
 
-# the grade's build folder, and the ECO's, whose patched copy and synthesized netlist the grade takes; make signoff
-# passes both
+# the grade's build folder; make signoff-6400 passes its own
 [vars]
 build = "build/kerava_pfe_6400"
-eco = "build/kerava_pfe_lane_guard"
 
 [files]
 synth = "$build/synth.v"
@@ -148,7 +145,7 @@ scheme = "synchroniser"
 from = ["u_clock_switch.switch_mclk", "u_clock_switch.mclk_on", "u_clock_switch.lclk_on"]
 reason = "the switch's request and its enable handshake cross between the core, MCLK and LCLK domains through two-flop synchronizers"
 
-# the grade's abstract must equal release 1.1's, whose place it takes; its timing models are its own
+# the grade's abstract must equal the DDR5-5600 layout's, whose place it takes; its timing models are its own
 [[rebuilt]]
 committed = "views/kerava_pfe.lef"
 built = "$build/handoff/kerava_pfe.lef"
@@ -160,6 +157,5 @@ built = "$build/handoff/kerava_pfe_*.lib"
 # the bench again with the read monitor bound to the reorder buffer's memories, whose reads reach no port
 [[extra_bench]]
 top = "kerava_pfe_tb"
-files = ["$eco/source/tb/pfe_tb_pkg.sv", "$eco/source/tb/pfe_tb_dram.sv", "$eco/source/tb/pfe_tb_checker.sv",
-  "$eco/source/tb/kerava_pfe_tb.sv", "$eco/source/tb/pfe_tb_rob_reads.sv"]
+files = ["tb/pfe_tb_pkg.sv", "tb/pfe_tb_dram.sv", "tb/pfe_tb_checker.sv", "tb/kerava_pfe_tb.sv", "tb/pfe_tb_rob_reads.sv"]
 plusargs = ["+test=demand_timing +seed=1"]
