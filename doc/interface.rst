@@ -166,7 +166,8 @@ Because both sides register every port, ``req_``, ``rdreq_``, ``stg_`` and
 drive valid high in cycle *t* only if ready was high in cycle *t* - 2, and
 every cycle in which valid is high is a transfer.  The receiver must take
 every such transfer.  Data and valid are undefined only while valid is low.
-Ready may rise and fall at any time.
+Ready may rise and fall at any time outside a clock switch (see Clock
+switch).
 
 The engine drives ``req_ready``, ``rdreq_valid``, ``stg_valid`` and
 ``fill_valid`` from flops, and samples ``req_valid``, ``rdreq_ready``,
@@ -277,8 +278,9 @@ demand for it fetches and decodes it again, in a free lane or as a next
 page.  In particular, if the first read request of the lane's next page was
 issued before the page's last staging write (``stg_last``), a demand
 accepted after that write no longer finds the page resident in the lane.
-For a demand accepted near the page's end, whether it gets a replay or a
-new fetch is not fixed at the ports.
+While ``stg_ready`` is high, a demand accepted more than 30 core cycles
+before the page's last staging write, with no request ahead of it waiting
+in the engine, is served by the lane.
 
 The compressed page starts at ``caddr`` and is ``clen`` bytes long.  It is
 fetched as ``ceil(clen / 64)`` beats, in order, and decodes to exactly
@@ -353,10 +355,10 @@ two for each lane, as pulses.  Beats requested for a next page are
 discarded under ``rdat_flush`` like any other.  The engine issues no read
 request while ``rdat_flush`` is high.  ``rdat_flush`` rises at the first
 core clock edge in reset, and the core registers, the pin flops among
-them, are held in reset at the next edge as well.  The sender must launch
-no beat after a clock edge at which it samples ``rdat_flush`` high, so
-every beat that it launched before reaches the pin flops in reset and is
-dropped there without a credit.
+them, are held in reset at the next edge as well.  The sender launches no
+beat at or after the first clock edge at which it samples ``rdat_flush``
+high, so every beat that it launched before reaches the pin flops in reset
+and is dropped there without a credit.
 
 Staging writes
 --------------
@@ -384,12 +386,10 @@ and status 0, or zero data and the page's error status.  A demand that
 makes a page a lane's next page keeps its place in that order, so every
 later fill waits until its line has been decoded.
 
-For a page that ends in error, a demand for a line that was not decoded
-before the error always gets the error status.  A demand for a line that
-was decoded (and so written to staging) before the error gets the line
-with status 0 if it reached the line matcher before the page's end, and
-the error status if it reached it after.  Which of the two applies is not
-fixed at the ports for a demand accepted near the end of the page.
+For a page that ends in error, demands for its decoded lines get status 0
+up to one point in arrival order and the error status after it; that point
+is never before the page's first read request.  A demand for a line that
+was not decoded before the error always gets the error status.
 
 Where requests meet
 -------------------
@@ -407,8 +407,8 @@ Where requests meet
        read again from the lane's window (a replay).  The page is not
        fetched again.
    * - A demand for a page that ended in error, before the lane is freed
-     - Fill with the page's error status (see Fills for a demand accepted
-       near the end of the page).
+     - Fill with the page's error status (see Fills for demands for its
+       decoded lines).
    * - A demand that arrives after the lane that held its page was freed
      - The page is fetched and decoded again, and written to staging again.
    * - A demand for a new page while every enabled lane has a page
@@ -420,7 +420,7 @@ Where requests meet
        requests behind it wait too.
    * - A demand for a page that has ended while its lane holds a next page
      - The page is fetched and decoded again, and written to staging again
-       (see Pages and residency for a demand near the page's end).
+       (see Pages and residency for the demands that the lane still serves).
    * - The current page ends in error with beats of the next page in flight
      - The next page is decoded normally.  The current page's remaining
        beats are dropped.
@@ -449,9 +449,8 @@ names the other clock starts a switch:
 
 1. the packet is taken at the pins in cycle *e0*;
 2. ``clksw_busy`` rises in cycle *e0* + 2 and ``req_ready`` falls with it;
-3. every transfer that was committed before the neighbours saw
-   ``clksw_busy`` is taken; the read-data sender must launch no beat once
-   it has sampled ``clksw_busy`` high;
+3. a transfer launched at the edge at which a neighbour first samples
+   ``clksw_busy`` high is taken, and none is launched after it;
 4. the old clock runs at least three more cycles, then its side of the
    switch is disabled and the new one enabled, with no high or low phase
    at the switch output shorter than a half period of MCLK;
@@ -460,19 +459,30 @@ names the other clock starts a switch:
 While ``clksw_busy`` is high the engine starts no new transfer on
 ``rdreq_``, ``stg_`` or ``fill_`` and grants no credit; credits earned in
 that time are granted after it.  Beats of a next page in flight during a
-switch follow the same rules as every other beat.
+switch follow the same rules as every other beat.  Neighbours drive and
+sample the ports on the clock that ``clksw_sel`` names, and hold every
+ready input steady from the cycle after they first see ``clksw_busy`` high
+until they see it low.
 
-The switch ends within 8 LCLK cycles of *e0*.  A switch toward MCLK starts
-only if ``mpll_locked`` is high when the packet is decoded; otherwise the
-packet is ignored.  The memory PLL may stop MCLK only while ``clksw_sel`` is
-0 and ``clksw_busy`` is 0, and ``mpll_locked`` must fall at least 8 LCLK
-cycles before MCLK stops, so that a switch toward MCLK that was already
-decoded finishes first.  A second ``CLOCK_SELECT`` write during a switch
-waits behind it.
+The switch ends within 8 LCLK periods of the start of cycle *e0*.  A
+switch toward MCLK starts only if ``mpll_locked`` is high when the packet
+is decoded, and otherwise the packet is ignored.  ``mpll_locked`` reaches
+the switch through two flops on the core clock, so a packet decoded within
+three core cycles of its change may see either value.  The memory PLL may
+stop MCLK only while ``clksw_sel`` is 0 and ``clksw_busy`` is 0, and
+``mpll_locked`` must fall at least 8 LCLK cycles before MCLK stops, so
+that a switch toward MCLK that was already decoded finishes first.  A
+second ``CLOCK_SELECT`` write during a switch waits behind it.  A later
+``CLOCK_SELECT`` write replaces one that waits.  A ``CLOCK_SELECT`` that
+waits behind a switch is decoded in the first cycle in which
+``clksw_busy`` is low.
 
 While ``test_mode`` is high the switch selects LCLK, whatever
 ``CLOCK_SELECT`` holds, ``clksw_sel`` is 0, and a ``CLOCK_SELECT`` write
-starts no switch.  The engine stays on LCLK after ``test_mode`` falls.
+starts no switch.  Raise ``test_mode`` only while the engine is idle; the
+core clock is then LCLK within 8 LCLK cycles.  ``test_mode`` changes only
+while no switch is requested or running.  The engine stays on LCLK after
+``test_mode`` falls.
 While ``test_mode`` and ``scan_en`` are both high the core clock is
 ``tclk``.
 
@@ -480,9 +490,10 @@ Reset
 -----
 
 ``rst_n`` is asserted asynchronously and released through a synchronizer
-in each of the MCLK, LCLK and core domains.  Reset selects LCLK, which must
-run while ``rst_n`` is low.  Within two LCLK cycles of ``rst_n`` falling,
-and until the core reset has been released:
+in each of the MCLK, LCLK and core domains.  ``rst_n`` stays low for at
+least two LCLK cycles.  Reset selects LCLK, which must run while ``rst_n``
+is low.  Within two LCLK cycles of ``rst_n`` falling, and until the core
+reset has been released:
 
 * ``req_ready``, ``rdreq_valid``, ``stg_valid``, ``fill_valid``,
   ``rdat_credit`` and ``clksw_busy`` are low;
