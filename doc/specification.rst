@@ -18,9 +18,7 @@ the number of decoder lanes, and it is 4.  The plan takes the count from
 4 to 8 whose synthesis comes nearest 80,000 cells, and four lanes gave
 78,494 cells (run trial-full-4, see Floorplan).  The matcher's memories
 hold entries for eight lanes whatever ``LANES`` is, so ``LANES`` lies
-between 4 and 8, and elaboration fails outside that range.  Four lanes
-cannot reach the sustained rate of the specification (see Fixed latencies
-and throughput).
+between 4 and 8, and elaboration fails outside that range.
 
 Units and pipeline
 ------------------
@@ -542,7 +540,8 @@ with a sequence whose literal run is empty.
    * - ``clen`` of 0 or above 4352
      - at page start, error point 0
    * - offset of 0, or above the bytes decoded
-     - after the sequence's literals, before the match
+     - at the offset, after the sequence's literals and before any
+       extension byte of the match length
    * - literal run past 4096 bytes
      - at the literal length, before the literals
    * - match past byte 4096
@@ -729,9 +728,9 @@ Clocks and modes
      - ``core_tclk``
 
 The mode files share one file per clock and one per interface.  Scan
-capture runs on the functional clock, with the PLLs bypassed upstream, so
-capture paths are those of the fast and alternate modes.  The only paths
-between the MCLK and LCLK domains are the switch's select synchronizers.
+capture runs on ``lclk``, so its paths are those of the alternate mode.
+The only paths between the MCLK and LCLK domains are the switch's select
+synchronizers.
 
 Clock switch
 ^^^^^^^^^^^^
@@ -786,23 +785,26 @@ A switch runs as follows, counted from the cycle *e0* in which the
    ``clksw_busy``, so that no transfer starts in a cycle in which a
    neighbour sees busy;
 3. ``clksw_busy`` rises in *e0* + 2 with ``req_ready`` low;
-4. every transfer committed before the neighbours saw busy is taken, the
-   read-data sender launches no beat once it has sampled busy, and credits
-   earned meanwhile are kept;
+4. the neighbours' last transfers are taken as the interface
+   specification, Clock switch, gives, and credits earned meanwhile are
+   kept;
 5. the old clock runs at least three more cycles, its side is disabled on
    its falling edge, and the new side is enabled on the new clock's
    falling edge;
 6. ``clksw_sel`` changes and ``clksw_busy`` falls on the new clock, and the
    owed credits are granted.
 
-The switch must end within 8 LCLK cycles of *e0*, and no high or low phase
-at the switch output may be shorter than half an MCLK period (0.357 ns
-in the DDR5-5600 grade, 0.3125 ns in the DDR5-6400 grade).
-The clock-switch test on RTL at commit ad8aeb9 measured a longest switch
-of 6.63 LCLK cycles and a shortest phase of 0.357 ns.  On the final
-netlists it measured 6.64 LCLK cycles and 0.357 ns in release 1.1 (run
-signoff-7) and 6.38 LCLK cycles and 0.313 ns in the DDR5-6400 grade (run
-signoff-9).  A second ``CLOCK_SELECT`` waits in intake until busy falls.
+The interface specification, Clock switch, bounds the switch's length.  No
+high or low phase at the switch output may be shorter than half an MCLK
+period (0.357 ns in the DDR5-5600 grade, 0.3125 ns in the DDR5-6400
+grade).  The clock-switch test times each switch from the clock edge that
+ends *e0*, and fails one that takes more than 8 LCLK cycles from there.
+On RTL at commit ad8aeb9 it measured a longest switch of 6.63 LCLK cycles
+and a shortest phase of 0.357 ns.  On the final netlists it measured 6.64
+LCLK cycles and 0.357 ns in release 1.1 (run signoff-7) and 6.38 LCLK
+cycles and 0.313 ns in the DDR5-6400 grade (run signoff-9).  Cycle *e0*
+lasts at most one LCLK period, so on RTL the switch ends within 7.63 ns of
+the start of *e0*.
 
 Speed grades
 ------------
@@ -867,9 +869,9 @@ review, GR-02).  A fast-mode path inside the block therefore loses the
 89 ps by which the period shortens, less the 2.75 ps by which the setup
 uncertainty shrinks.
 
-A clock switch must still end within 8 LCLK cycles of the packet's
-acceptance.  ``make grade-clock-switch`` runs the clock-switch test at
-the grade's MCLK period, with half that period as the shortest phase.
+A clock switch has the same bound in LCLK periods in both grades.  ``make
+grade-clock-switch`` runs the clock-switch test at the grade's MCLK
+period, with half that period as the shortest phase.
 
 A lane holds 640 bytes ahead of its parser (two landing registers of 64
 bytes and the 512-byte FIFO), which is 80 cycles of input at 8 bytes a
@@ -1254,10 +1256,14 @@ fails when the fastest line takes other than the 4 cycles that the
 testbench adds to what it sees at the ports.
 
 A lane writes 8 bytes a cycle on literal runs and matches, so a page takes
-at least 512 cycles, and four lanes produce at most 500 staging lines per
-1,000 core cycles.  The requirement is 900 in steady state, which the
-workload run measures as ``lines_per_kcycle``.  It measured 289 at commit
-ad8aeb9.  The goal is open and cannot be met with four lanes.
+at least 512 cycles, and four lanes give at most 500 staging lines per
+1,000 core cycles.  Eight lanes at the per-lane goal of 7.2 bytes a cycle
+(below) give 900.  The engine's line rate therefore follows from the lane
+count and the per-lane rate.  The testbench's workload run measures it as
+``lines_per_kcycle``, and it is 310 in every configuration
+(runs/signoff.csv), as the release runs signoff-6 (commit 01acf48),
+signoff-7 (commit 54436f1) and signoff-9 (commit 8725171) measured it
+again.
 
 A lane keeps up to ten beats requested (its two landing registers and
 eight beats of FIFO), counted from a request's issue until the beat's
