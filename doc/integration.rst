@@ -201,7 +201,9 @@ Clocks
    * - ``mclk``
      - memory PLL, half the DRAM clock
      - 1.4 GHz, or 1.6 GHz in the DDR5-6400 grade
-     - may stop only as described under Clock switch and PLL interlock
+     - low until it first runs after power-up; after that it may stop at
+       either level, and only as described under Clock switch and PLL
+       interlock
    * - ``lclk``
      - host-link PLL, asynchronous to ``mclk``
      - 1.0 GHz
@@ -222,8 +224,8 @@ the three clock pins and times the ports against the mode's clock pin,
 with the insertion delay from that pin to the block's registers inside
 each arc.  The models were written with no driver on any port, so the
 parent's own clock driver and wire add to the figures below.  During scan
-test the tester drives the functional clocks with the PLLs bypassed for
-capture, and ``tclk`` with ``test_mode`` and ``scan_en`` high for shift.
+test the tester drives ``tclk`` for shift and ``lclk`` for capture (see
+Scan).
 
 Clock insertion and skew
 ------------------------
@@ -320,20 +322,10 @@ the memory PLL follows this sequence:
 5. write ``CLOCK_SELECT`` = 1 and wait until ``clksw_sel`` is 1 and
    ``clksw_busy`` is 0.
 
-A switch toward MCLK requested while ``mpll_locked`` is low is ignored.
 The memory PLL must never stop MCLK while ``clksw_sel`` is 1 or
-``clksw_busy`` is 1.  ``mpll_locked`` is asynchronous and is synchronized
-inside the block.
-
-While ``clksw_busy`` is high, the request sender sends nothing after it
-has sampled busy, the read-data sender launches no beat after it has
-sampled busy, and the engine starts no transfer and grants no credit.
-Every transfer committed before a neighbour saw busy is taken.  A switch
-ends within 8 LCLK cycles of the packet's acceptance.  The clock-switch
-test measured at most 6.64 LCLK cycles and no phase under 357 ps, on RTL
-and on the routed netlist of route-13 (commit 2b68087).  While
-``test_mode`` is high the core clock is LCLK and a ``CLOCK_SELECT`` write
-starts no switch.
+``clksw_busy`` is 1.  The neighbours' transfers around a switch, its
+bound, the timing of ``mpll_locked`` and the rules for ``test_mode`` are
+given in the interface specification, Clock switch.
 
 Port budgets
 ------------
@@ -480,13 +472,14 @@ handoff-4).
 Reset
 -----
 
-``rst_n`` is active low and asserted asynchronously.  LCLK must run while
-it is low.  Within two LCLK cycles of ``rst_n`` falling, ``req_ready``,
-``rdreq_valid``, ``stg_valid``, ``fill_valid``, ``rdat_credit`` and
-``clksw_busy`` are low, ``rdat_flush`` is high and ``clksw_sel`` is 0.
-Reset selects LCLK.  After ``rst_n`` rises the engine raises ``req_ready``
-and grants the initial credits within 16 core cycles, and takes a request
-in the first cycle that ``req_ready`` allows.
+``rst_n`` is active low and asserted asynchronously.  ``rst_n`` stays low
+for at least two LCLK cycles.  LCLK must run while it is low.  Within two
+LCLK cycles of ``rst_n`` falling, ``req_ready``, ``rdreq_valid``,
+``stg_valid``, ``fill_valid``, ``rdat_credit`` and ``clksw_busy`` are
+low, ``rdat_flush`` is high and ``clksw_sel`` is 0.  Reset selects LCLK.
+After ``rst_n`` rises the engine raises ``req_ready`` and grants the
+initial credits within 16 core cycles, and takes a request in the first
+cycle that ``req_ready`` allows.
 
 Handshakes
 ----------
@@ -519,8 +512,9 @@ Route-18 is built from the same synthesis as route-16 and route-17, and
 its placement stage again stitches 25,197 flops into 16 chains (run
 route-18).  Shift runs on ``tclk`` with ``test_mode`` and ``scan_en``
 high, and the shift models time the ports against ``tclk``.  Capture runs
-on ``mclk`` or ``lclk`` with the PLLs bypassed, as timed by the fast and
-alternate models, where ``scan_en`` is held low.  The flops of the clock
+on ``lclk`` with the PLLs bypassed, at most at 1.0 GHz, as timed by the
+alternate models; ``mclk`` does not reach the core while ``test_mode`` is
+high.  ``scan_en`` is held low for capture.  The flops of the clock
 switch and of the three reset synchronizers are not scanned, and
 ``test_mode`` holds the switch on LCLK, so scan data never controls the
 core clock.

@@ -8,7 +8,11 @@ demand lines on the fill port in arrival order.  It is one flat level,
 `kerava_pfe`, on ASAP7, clocked from MCLK (fast mode) at 1.4 GHz in the
 DDR5-5600 grade or 1.6 GHz in the DDR5-6400 grade, or at 1.0 GHz from LCLK
 (alternate mode), through an in-block glitch-free switch, with scan shift on
-TCLK.
+TCLK.  It has four decoder lanes (`LANES` = 4) and 24 memories, against the
+44 of the plan's eight lanes.  A lane writes at most 8 bytes a cycle, so four
+lanes stage at most 500 lines per 1,000 core cycles, and the bench's workload
+run stages 310 in every release (signoff-9 at 8725171, signoff-7 at 54436f1
+and signoff-6 at 01acf48).
 
 ![Routed layout, release 1.2 (the DDR5-6400 grade, run grade-5)](runs/kerava_pfe_6400_routed.png)
 
