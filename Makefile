@@ -147,7 +147,7 @@ $(ROUTED_PICTURE): $(BUILD)/routed_picture.hash
 	convert $(BUILD)/routed_full.png -resize 1400x -colors 32 $@
 	test $$(stat -c %s $@) -lt 300000
 
-early: $(BUILD)/3_place.def
+early: $(BUILD)/3_place.def $(BENCH_COPY)/design.json
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) -D build=$(BUILD) --out build/signoff/$(DESIGN).early --early $(BUILD)/3_place.def
 
 # negative placed slack fails unless signoff/pending lists it
@@ -186,7 +186,7 @@ define ci_step
   [ $$status -eq 0 ] || { cat $(CI_LOGS)/$(1).log; exit 1; }
 endef
 
-.PHONY: ci-steps $(CI_STEPS) ci-place ci-final ci-grade
+.PHONY: ci-steps $(CI_STEPS) ci-source ci-place ci-final ci-grade
 
 ci:
 	$(MAKE) -k -j $(CI_JOBS) ci-steps
@@ -196,7 +196,11 @@ ci-steps: $(CI_STEPS)
 ci-unit:
 	$(call ci_step,unit,python3 -m unittest discover -s tests/model)
 
-ci-function:
+# the bench's copy, which sign-off's runs read, is made once ahead of them
+ci-source:
+	$(call ci_step,source,$(MAKE) -j 1 bench-source)
+
+ci-function: ci-source
 	$(call ci_step,function,signoff run signoff/$(DESIGN).toml -j $(CI_MUTANT_THREADS) \
 	  --only lock$(ci_comma)design$(ci_comma)bench$(ci_comma)coverage$(ci_comma)mutants --out build/signoff/ci-function)
 
@@ -209,7 +213,7 @@ ci-place:
 
 # the early run takes the placed layout as it stands, so that it never races the layout steps for their stamps; it
 # keeps its eight jobs, since its three port audits start only behind the timing of their modes
-ci-early: ci-place
+ci-early: ci-place ci-source
 	$(call ci_step,early,$(MAKE) -j 1 early -o $(BUILD)/3_place.def)
 
 ci-final: ci-place
@@ -263,7 +267,7 @@ SIGNOFF_THREADS ?= 6
 # SIGNOFF_FLAGS=--release judges the release bars, with nothing left open
 SIGNOFF_FLAGS ?=
 
-signoff: $(BUILD)/6_final.gds $(ROUTED_REPORTS)
+signoff: $(BUILD)/6_final.gds $(ROUTED_REPORTS) $(BENCH_COPY)/design.json
 	$(MAKE) handoff-layout
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \

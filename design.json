@@ -64,7 +64,7 @@
       "+test=clock_switch +seed=1",
       "+test=backpressure +seed=1",
       "+test=same_cycle +seed=1",
-      "+test=lane_errors,lane_guard +seed=1",
+      "+test=lane_errors +seed=1",
       "+test=fill_ring +seed=1"
     ]
   },

@@ -103,7 +103,7 @@ grade-own-checks: grade-netlist
 
 # the whole sign-off of the DDR5-6400 grade: its layout to GDS and its views, the sign-off command on the grade's
 # configuration, then the project's own checks on its layout
-signoff-$(GRADE_NAME): grade-gds
+signoff-$(GRADE_NAME): grade-gds $(BENCH_COPY)/design.json
 	$(MAKE) handoff-$(GRADE_NAME)
 	status=0; \
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_THREADS) -D build=$(GRADE_BUILD) \

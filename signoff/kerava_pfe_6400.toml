@@ -1,6 +1,8 @@
 include = "signoff/kerava_pfe_6400.limits.toml"
 name = "kerava_pfe_6400"
-design = "design.json"
+# the design with the bench as the project runs it: the given testbench and the cases that tests/bench.patch adds,
+# in the copy that make bench-source makes
+design = "build/bench_source/design.json"
 
 # the timer's audit of every port ran past its 60 minutes in fast mode at SS
 patience = 3
@@ -157,5 +159,6 @@ built = "$build/handoff/kerava_pfe_*.lib"
 # the bench again with the read monitor bound to the reorder buffer's memories, whose reads reach no port
 [[extra_bench]]
 top = "kerava_pfe_tb"
-files = ["tb/pfe_tb_pkg.sv", "tb/pfe_tb_dram.sv", "tb/pfe_tb_checker.sv", "tb/kerava_pfe_tb.sv", "tb/pfe_tb_rob_reads.sv"]
+files = ["build/bench_source/tb/pfe_tb_pkg.sv", "build/bench_source/tb/pfe_tb_dram.sv", "build/bench_source/tb/pfe_tb_checker.sv",
+  "build/bench_source/tb/kerava_pfe_tb.sv", "build/bench_source/tb/pfe_tb_rob_reads.sv"]
 plusargs = ["+test=demand_timing +seed=1"]

@@ -223,8 +223,7 @@ module kerava_pfe_tb;
           bit [31:0] value;
           register = packet.data[39:32];
           value = packet.data[31:0];
-          // a LANE_ENABLE write that clears every lane leaves the register as it was
-          if (register == 8'h01 && value[LANES-1:0] != '0) lane_mask = value[LANES-1:0];
+          if (register == 8'h01) lane_mask = value[LANES-1:0];
           if (register == 8'h00) begin
             if (switch_active || clksw_busy === 1'b1) begin
               switch_queued = 1;
@@ -337,8 +336,7 @@ module kerava_pfe_tb;
         fail($sformatf("%0d credit pulses after rst_n rose, expected %0d", credit_pulses - release_credit_pulses, 2 * LANES));
     end
     if (monitor && (accepted.size() > 0 || request_queue.size() > 0) && cycle - last_progress > 5000) begin
-      fail($sformatf("watchdog: no transfer for 5000 cycles, %0d demands outstanding, %0d packets waiting%s",
-                     accepted.size(), request_queue.size(), oldest_waiting()));
+      fail($sformatf("watchdog: no transfer for 5000 cycles, %0d demands outstanding, %0d packets waiting", accepted.size(), request_queue.size()));
       finish_run();
     end
   end
@@ -1420,153 +1418,6 @@ module kerava_pfe_tb;
     every_lane_freed();
   endtask
 
-  // A LANE_ENABLE write of 0 is ignored. An engine that takes it leaves a later demand for a new page waiting for good,
-  // with the write that would enable the lanes again and every later request behind it, so each case below that sends
-  // such a demand ends at the watchdog there, which names the demand.
-  task automatic run_lane_guard();
-    switch_clock(1'b1);
-    guard_after_traffic();
-    guard_while_decoding();
-    guard_one_lane();
-    guard_at_reset();
-    every_lane_freed();
-  endtask
-
-  function automatic string demand_text(int p, int line, bit [11:0] tag);
-    return $sformatf("page %0d line %0d tag %03h", p, line, tag);
-  endfunction
-
-  function automatic string oldest_waiting();
-    if (accepted.size() == 0) return "";
-    return {", the oldest without a fill for ", demand_text(accepted[0].page, accepted[0].line, accepted[0].tag)};
-  endfunction
-
-  // a demand for a page that no lane holds, sent right behind a LANE_ENABLE write of 0
-  function automatic void queue_guarded(int p, int line, longint earliest);
-    queue_config(8'h01, 32'h0, earliest);
-    $display("INFO demand for %s behind a LANE_ENABLE write of 0", demand_text(p, line, next_tag));
-    queue_demand(p, line, earliest);
-  endfunction
-
-  // Traffic in flight on every lane, then the zero write, a demand for a new page, the write of all ones and more
-  // demands. The second round enables the low lanes before the traffic, so a zero write taken as all ones would
-  // give the new page to a disabled lane.
-  task automatic guard_after_traffic();
-    for (int round = 0; round < 2; round++) begin
-      int first;
-      int guarded;
-      longint start;
-
-      first = make_pages(LANES + 4, STYLE_MIXED);
-      guarded = first + LANES;
-      start = cycle;
-      queue_config(8'h01, 32'(round == 0 ? ALL_LANES : LOW_LANES), start);
-      for (int i = 0; i < LANES; i++) begin
-        queue_demand(first + i, rand_range(0, 63), start + 1);
-        queue_demand(first + i, rand_range(0, 63), start + rand_range(2, 60));
-      end
-      queue_guarded(guarded, rand_range(0, 63), start + 80);
-      queue_config(8'h01, 32'(ALL_LANES), start + 81);
-      queue_demand(guarded, 63, start + 82);
-      for (int i = guarded + 1; i < first + LANES + 4; i++) queue_demand(i, rand_range(0, 63), start + 83);
-      for (int i = 0; i < LANES; i++) queue_demand(first + i, rand_range(0, 63), start + 84);
-      wait_sent();
-      wait_idle();
-      if (fetch_count[guarded] != 1) fail($sformatf("page %0d, demanded behind a zero write, was fetched %0d times", guarded, fetch_count[guarded]));
-      $display("INFO round %0d: page %0d, demanded behind a zero write, on lane %0d", round, guarded, pages[guarded].lane);
-    end
-  endtask
-
-  // The zero write and a demand for a new page reach the engine while every lane decodes a page, so the page can only
-  // become a next page.
-  task automatic guard_while_decoding();
-    int first;
-    bit decoding;
-    longint start;
-
-    first = make_pages(LANES + 2, STYLE_RANDOM);
-    for (int l = 0; l < LANES; l++) queue_demand(first + l, 63, cycle);
-    wait_sent();
-    start = cycle;
-    do begin
-      @(posedge core_clock);
-      decoding = 1;
-      for (int l = 0; l < LANES; l++) if (line_stg_cycle[first + l][0] == 0) decoding = 0;
-    end while (!decoding && cycle - start < 2000);
-
-    queue_guarded(first + LANES, rand_range(0, 63), cycle);
-    queue_demand(first + LANES + 1, rand_range(0, 63), cycle + 1);
-    for (int l = 0; l < LANES; l++) queue_demand(first + l, rand_range(0, 63), cycle + 2);
-    queue_demand(first + LANES, 0, cycle + 3);
-    wait_sent();
-    for (int l = 0; l < LANES; l++)
-      if (line_stg_cycle[first + l][0] == 0 || page_last_line[first + l] != 0)
-        fail($sformatf("page %0d of lane %0d was not decoding when the zero write was sent", first + l, l));
-    wait_idle();
-    for (int i = LANES; i < LANES + 2; i++)
-      if (fetch_count[first + i] != 1) fail($sformatf("page %0d, demanded behind a zero write, was fetched %0d times", first + i, fetch_count[first + i]));
-  endtask
-
-  // Every lane has a page when a write leaves one lane enabled. The pages demanded after it go to that lane alone, as
-  // its current or next page, while the other lanes finish their pages and stay idle. Release 1.0.1 passes this case,
-  // which fails on a guard that also drops a write leaving a single lane.
-  task automatic guard_one_lane();
-    localparam int ONE_LANE = 2;
-    int first;
-
-    first = make_pages(LANES + 3, STYLE_MIXED);
-    for (int l = 0; l < LANES; l++) queue_demand(first + l, 63, cycle);
-    queue_config(8'h01, 32'(1 << ONE_LANE), cycle + 30);
-    queue_demand(first + LANES, 63, cycle + 31);
-    for (int i = LANES; i < LANES + 3; i++) queue_demand(first + i, rand_range(0, 63), cycle + 31);
-    wait_sent();
-    wait_idle();
-    for (int i = LANES; i < LANES + 3; i++)
-      if (pages[first + i].lane != ONE_LANE || fetch_count[first + i] != 1)
-        fail($sformatf("page %0d, demanded with lane %0d alone enabled, was fetched %0d times, first on lane %0d",
-                       first + i, ONE_LANE, fetch_count[first + i], pages[first + i].lane));
-    queue_config(8'h01, 32'(ALL_LANES), cycle);
-    wait_sent();
-  endtask
-
-  // The last lane alone is enabled and a demand for its next page waits in intake, so the zero write behind it is
-  // still queued in the engine when rst_n falls. The first request after the reset is another zero write. The pages
-  // demanded behind it take lanes 0 to LANES-1 in order, which fails if either write was taken or if the reset left
-  // the register at the last lane.
-  task automatic guard_at_reset();
-    int current;
-    int held;
-    int after [LANES];
-
-    current = new_page(STYLE_RANDOM, PAGE_GOOD);
-    held = new_page(STYLE_MIXED, PAGE_GOOD);
-    queue_config(8'h01, 32'(LAST_LANE), cycle);
-    queue_demand(current, 63, cycle);
-    queue_demand(held, 5, cycle + 20);
-    queue_demand(held, 40, cycle + 21);
-    queue_config(8'h01, 32'h0, cycle + 22);
-    queue_demand(current, 10, cycle + 23);
-    wait_sent();
-    run_cycles(30);
-    if (page_last_line[current] != 0) fail($sformatf("page %0d ended before the reset", current));
-    #(0.137);
-    reset_assert();
-    repeat (10) @(posedge lclk);
-    for (int l = 0; l < LANES; l++) after[l] = new_page(STYLE_MIXED, PAGE_GOOD);
-    queue_guarded(after[0], rand_range(0, 63), 0);
-    for (int l = 1; l < LANES; l++) queue_demand(after[l], rand_range(0, 63), 0);
-    #(0.21);
-    reset_release();
-    run_cycles(26);
-    if (first_send_cycle != first_ready_cycle + 2)
-      fail($sformatf("first request after reset in cycle %0d, req_ready first high in cycle %0d", first_send_cycle, first_ready_cycle));
-    wait_idle();
-    for (int l = 0; l < LANES; l++)
-      if (fetch_count[after[l]] != 1 || pages[after[l]].lane != l)
-        fail($sformatf("page %0d, demanded after the reset, was fetched %0d times, first on lane %0d, expected once on lane %0d",
-                       after[l], fetch_count[after[l]], pages[after[l]].lane, l));
-  endtask
-
   // every fill slot stays in use while fills leave slowly, and demands crowd onto a few lines at a time, so that
   // one line completes slots on both sides of the head as the slot ring wraps.
   task automatic run_fill_ring();
@@ -1690,24 +1541,7 @@ module kerava_pfe_tb;
     reset_release();
     run_cycles(26);
 
-    run_tests();
-    finish_run();
-  end
-
-  // +test= takes a comma list, run in turn
-  task automatic run_tests();
-    int start;
-    start = 0;
-    for (int i = 0; i <= test.len(); i++) begin
-      if (i == test.len() || test[i] == ",") begin
-        run_test(test.substr(start, i - 1));
-        start = i + 1;
-      end
-    end
-  endtask
-
-  task automatic run_test(string name);
-    case (name)
+    case (test)
       "workload": run_workload();
       "incompressible": run_incompressible();
       "readthrough": run_readthrough();
@@ -1720,13 +1554,9 @@ module kerava_pfe_tb;
       "same_cycle": run_same_cycle();
       "lane_errors": run_lane_errors();
       "fill_ring": run_fill_ring();
-      "lane_guard": run_lane_guard();
-      "lane_guard_traffic": guard_after_traffic();
-      "lane_guard_decoding": guard_while_decoding();
-      "lane_guard_one_lane": guard_one_lane();
-      "lane_guard_reset": guard_at_reset();
-      default: fail($sformatf("unknown test %s", name));
+      default: fail($sformatf("unknown test %s", test));
     endcase
-  endtask
+    finish_run();
+  end
 
 endmodule

@@ -1,13 +1,58 @@
 BENCH_TOP := kerava_pfe_tb
-BENCH_SOURCES := tb/pfe_tb_pkg.sv tb/pfe_tb_dram.sv tb/pfe_tb_checker.sv tb/kerava_pfe_tb.sv
+# The testbench is the specification's and stays as it was given, so the project's cases are a patch on it, applied
+# to a copy in BENCH_COPY with design.json; the copy's design.json names the copy's bench files and every other file
+# in place. Sign-off and make bench run the copy.
+BENCH_PATCH := tests/bench.patch
+BENCH_COPY ?= build/bench_source
+BENCH_GIVEN := tb/pfe_tb_pkg.sv tb/pfe_tb_dram.sv tb/pfe_tb_checker.sv tb/kerava_pfe_tb.sv tb/pfe_tb_rob_reads.sv
+BENCH_SOURCES := $(addprefix $(BENCH_COPY)/,tb/pfe_tb_pkg.sv tb/pfe_tb_dram.sv tb/pfe_tb_checker.sv tb/kerava_pfe_tb.sv)
 # sign-off's bench stays at the ports, so the monitor bound to the reorder buffer macros is in these runs only
-BENCH_MONITORS := tb/pfe_tb_rob_reads.sv
+BENCH_MONITORS := $(BENCH_COPY)/tb/pfe_tb_rob_reads.sv
 BENCH_DESIGN = $(sort $(wildcard rtl/models/*.sv)) $(filter-out rtl/models/%,$(sort $(wildcard rtl/*.sv)))
-BENCH_TESTS := workload incompressible readthrough demand_timing multi_demand errors reset clock_switch backpressure same_cycle lane_errors fill_ring
+BENCH_TESTS := workload incompressible readthrough demand_timing multi_demand errors reset clock_switch backpressure same_cycle lane_errors \
+  lane_guard fill_ring
 BENCH_SEED ?= 1
 BENCH_PERIOD ?= 0.714
 BENCH_BUILD ?= $(BUILD)/bench
 BENCH_THREADS ?= 2
+
+define bench_design_rewrite
+import json, os, sys
+copy, path = sys.argv[1:]
+design = json.load(open(path))
+design["bench"]["files"] = [copy + "/" + name for name in design["bench"]["files"]]
+for name in design["bench"]["files"]:
+    if not os.path.exists(name):
+        sys.exit("design.json names a bench file that the copy lacks: " + name)
+with open(path, "w") as output:
+    json.dump(design, output, indent=2)
+    output.write("\n")
+endef
+
+.PHONY: bench-source
+
+$(BENCH_COPY)/source.hash: $(BENCH_PATCH) $(BENCH_GIVEN) design.json FORCE
+	@mkdir -p $(@D)
+	@new=$@.$$$$.new; sha256sum $(BENCH_PATCH) $(BENCH_GIVEN) design.json > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+# the patch must apply with no offset and no fuzz; the copy is built beside its place and moved in whole
+$(BENCH_COPY)/design.json: export BENCH_DESIGN_REWRITE = $(bench_design_rewrite)
+$(BENCH_COPY)/design.json: $(BENCH_COPY)/source.hash
+	rm -rf $(BENCH_COPY)/tb $(BENCH_COPY)/design.json $(BENCH_COPY)/new
+	mkdir -p $(BENCH_COPY)/new
+	cp --parents $(BENCH_GIVEN) design.json $(BENCH_COPY)/new
+	patch -p1 -d $(BENCH_COPY)/new --batch --fuzz=0 --no-backup-if-mismatch < $(BENCH_PATCH) > $(BENCH_COPY)/patch.log 2>&1 \
+	  || { cat $(BENCH_COPY)/patch.log; echo "$(BENCH_PATCH) does not apply"; exit 1; }
+	! grep -v '^patching file ' $(BENCH_COPY)/patch.log || { echo "$(BENCH_PATCH) does not apply cleanly"; exit 1; }
+	mv $(BENCH_COPY)/new/tb $(BENCH_COPY)/tb
+	python3 -c "$$BENCH_DESIGN_REWRITE" $(BENCH_COPY) $(BENCH_COPY)/new/design.json
+	mv $(BENCH_COPY)/new/design.json $(BENCH_COPY)/design.json
+	rmdir $(BENCH_COPY)/new
+
+$(BENCH_SOURCES) $(BENCH_MONITORS): $(BENCH_COPY)/design.json ;
+
+bench-source: $(BENCH_COPY)/design.json
 
 .PHONY: bench bench-build bench-four-state $(addprefix bench-,$(BENCH_TESTS)) $(addprefix bench-four-state-,$(BENCH_TESTS))
 
