@@ -9,8 +9,8 @@ BENCH_SOURCES := $(addprefix $(BENCH_COPY)/,tb/pfe_tb_pkg.sv tb/pfe_tb_dram.sv t
 # sign-off's bench stays at the ports, so the monitor bound to the reorder buffer macros is in these runs only
 BENCH_MONITORS := $(BENCH_COPY)/tb/pfe_tb_rob_reads.sv
 BENCH_DESIGN = $(sort $(wildcard rtl/models/*.sv)) $(filter-out rtl/models/%,$(sort $(wildcard rtl/*.sv)))
-BENCH_TESTS := workload incompressible readthrough demand_timing multi_demand errors reset clock_switch backpressure same_cycle lane_errors \
-  lane_guard fill_ring
+BENCH_TESTS := workload incompressible readthrough demand_timing multi_demand errors reset clock_switch switch_behind_switch backpressure \
+  same_cycle lane_errors lane_guard fill_ring
 BENCH_SEED ?= 1
 BENCH_PERIOD ?= 0.714
 BENCH_BUILD ?= $(BUILD)/bench
@@ -93,3 +93,22 @@ $(addprefix bench-four-state-,$(BENCH_TESTS)): bench-four-state-%: $(BENCH_BUILD
 	grep -E '^(BENCH|FIGURE|INFO) ' $(BENCH_BUILD)/four_state_$*.log | tail -1 | grep -qx 'BENCH PASS'
 
 bench-four-state: bench-four-state-workload
+
+# the demand path's testbench: intake, matcher and reorder buffer, with stand-ins for fetch, the lanes and the crossbar
+UNIT_BUILD ?= $(BUILD)/unit
+UNIT_DEMAND_DESIGN = $(sort $(wildcard rtl/models/*.sv)) rtl/pfe_intake.sv rtl/pfe_matcher.sv rtl/pfe_rob.sv \
+  rtl/pfe_ram_match.sv rtl/pfe_ram_rob.sv
+
+.PHONY: unit-demand
+
+$(UNIT_BUILD)/obj/pfe_demand_tb: $(UNIT_DEMAND_DESIGN) tests/unit/pfe_demand_tb.sv
+	mkdir -p $(UNIT_BUILD)
+	$(VERILATOR) --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module pfe_demand_tb --Mdir $(UNIT_BUILD)/obj -o pfe_demand_tb $^ > $(UNIT_BUILD)/build.log 2>&1 \
+	  || { tail -30 $(UNIT_BUILD)/build.log; exit 1; }
+
+# every case in turn, judged by the whole log, since a failed run ends in $$stop
+unit-demand: $(UNIT_BUILD)/obj/pfe_demand_tb
+	$< > $(UNIT_BUILD)/demand.log 2>&1 || true
+	grep -E '^(ERROR|UNIT|paths|accepted)' $(UNIT_BUILD)/demand.log
+	grep -qx 'UNIT PASS' $(UNIT_BUILD)/demand.log && ! grep -q '^ERROR' $(UNIT_BUILD)/demand.log

@@ -290,6 +290,9 @@ module pfe_demand_tb;
     end
   endfunction
 
+  // the lane's page count when the matcher took each replay, checked as the lane takes it
+  int          replay_page [LANES][$];
+
   logic trigger_armed = 1'b0;
   int   trigger_lane;
   int   x_lane_pick;
@@ -311,6 +314,9 @@ module pfe_demand_tb;
     if (rst) begin
       x_valid <= 1'b0;
     end else begin
+      if (u_matcher.take_replay) begin
+        replay_page[u_matcher.stage_lane].push_back(lane_pages[u_matcher.stage_lane]);
+      end
       if (fetch_valid && fetch_ready) begin
         if (held_valid[fetch_lane]) begin
           $display("ERROR cycle %0d: lane %0d given a page while it holds one", cycle, fetch_lane);
@@ -340,6 +346,11 @@ module pfe_demand_tb;
       end
       for (int lane = 0; lane < LANES; lane++) begin
         if (replay_valid[lane] && replay_ready[lane]) begin
+          if (replay_page[lane].size() == 0 || replay_page[lane].pop_front() != lane_pages[lane]) begin
+            $display("ERROR cycle %0d: lane %0d took a replay of line %0d after it started another page", cycle, lane,
+                     replay_line);
+            errors++;
+          end
           replay_time[lane].push_back(cycle + replay_latency);
           replay_lines[lane].push_back(int'(replay_line));
         end
@@ -913,6 +924,70 @@ module pfe_demand_tb;
     wait_cycles(20);
   endtask
 
+  // Lanes 0 and 1 only. Lane 1's replay waits at entry 3 of the matcher's replay queue, where the read index
+  // points, and lane 0's replay goes to entry 0 behind the wrap. Lane 0's page then ends with a next page held, so
+  // the lane must not start that page until its replay has been passed on.
+  task automatic test_replay_wrap();
+    int          lane_a;
+    int          lane_b;
+    int          lane_n;
+    int          start;
+    int          pages;
+    logic [45:0] page_a;
+    logic [45:0] page_b;
+    logic [45:0] page_n;
+    page_a = 46'h800;
+    page_b = 46'h801;
+    page_n = 46'h802;
+    manual_mode = 1'b1;
+    replay_ready_percent = 100;
+    wait_lanes_free();
+    send_config(8'h01, 32'h03);
+    send_demand(page_a, 0);
+    wait_lane_of(page_a, lane_a);
+    send_demand(page_b, 0);
+    wait_lane_of(page_b, lane_b);
+    lane_emit(lane_a, 8);
+    lane_emit(lane_b, 8);
+    drain(200);
+
+    // replays of page A until the write index reaches entry 3
+    while (u_matcher.replay_write != 2'd3) begin
+      send_demand(page_a, 1);
+      drain(200);
+    end
+    check(u_matcher.replay_count == 3'd0 && u_matcher.replay_read == 2'd3, "replay queue not empty at entry 3");
+
+    replay_ready_percent = 0;
+    wait_cycles(2);
+    send_demand(page_b, 2);
+    send_demand(page_n, 0);
+    start = cycle;
+    while (!held_valid[lane_a] && cycle - start < 200) begin
+      @(posedge clk);
+    end
+    check(held_valid[lane_a], "page N not held by page A's lane");
+    send_demand(page_a, 5);
+    wait_cycles(10);
+    check(u_matcher.replay_count == 3'd2 && u_matcher.replay_read == 2'd3 && u_matcher.replay_write == 2'd1,
+          "replays not held at entries 3 and 0");
+
+    // the replays are let go once the lane has started page N, or well after its page has ended
+    pages = lane_pages[lane_a];
+    lane_emit(lane_a, 56);
+    start = cycle;
+    while (lane_pages[lane_a] == pages && cycle - start < 300) begin
+      @(posedge clk);
+    end
+    replay_ready_percent = 100;
+    lane_emit(lane_b, 56);
+    wait_lane_of(page_n, lane_n);
+    lane_emit(lane_n, 64);
+    drain(400);
+    send_config(8'h01, 32'hff);
+    wait_cycles(40);
+  endtask
+
   // random traffic with errors, backpressure and quiesce
   task automatic test_random(input int count);
     logic [45:0] caddr;
@@ -1007,6 +1082,7 @@ module pfe_demand_tb;
     if (test_name == "all" || test_name == "reuse") test_slot_reuse(60);
     if (test_name == "all" || test_name == "error") test_error();
     if (test_name == "all" || test_name == "free") test_lane_free();
+    if (test_name == "all" || test_name == "wrap") test_replay_wrap();
     if (test_name == "all" || test_name == "random") test_random(3000);
     wait_cycles(50);
     check(expected.size() == 0, "demands left");
