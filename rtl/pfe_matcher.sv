@@ -501,9 +501,11 @@ module pfe_matcher #(
   // lanes with a replay request not yet passed on
   logic [3:0] replay_held;
 
+  // The distance from the read index is taken in two bits, so that an entry behind the wrap counts. A 3-bit cast
+  // around the subtraction would widen its operands first.
   always_comb begin
     for (int entry = 0; entry < 4; entry++) begin
-      replay_held[entry] = 3'(2'(entry) - replay_read) < replay_count;
+      replay_held[entry] = {1'b0, 2'(2'(entry) - replay_read)} < replay_count;
     end
     for (int lane = 0; lane < LANES; lane++) begin
       replay_queued[lane] = 1'b0;
