@@ -599,10 +599,12 @@ module pfe_intake #(
   assign slots_used = slot_tail - head_slot;
   assign slots_claimed = 8'(slots_used) + 8'(committed) + 8'(stage_valid);
 
+  // a CLOCK_SELECT that waited behind a switch is decoded as busy falls, and busy rises again in the next cycle
   assign ready_next = committed <= 4'(DEPTH)
                       && slots_claimed <= 8'd64
                       && !quiesce
                       && !clock_request
+                      && !clock_fire_pending
                       && slot_available
                       && !(stage_demand && !resident && !held && !any_free && !any_open);
 
