@@ -80,29 +80,44 @@ module clock_switch_tb;
   // source clocks with random phase
   real mclk_phase;
   real lclk_phase;
-  bit mclk_running = 1'b1;
+  bit mclk_running = 1'b0;
+  bit mclk_stop_level = 1'b0;
+  real lclk_stretch = 0.0;
 
-  // the memory pll stops mclk low and restarts it at a random phase
+  // mclk is low until it first runs, and the memory pll stops it at either level and restarts it at a random phase
   initial begin
     mclk_phase = real'($urandom_range(0, int'(MCLK_PERIOD * 1000.0) - 1)) / 1000.0;
     lclk_phase = real'($urandom_range(0, 999)) / 1000.0;
     #(mclk_phase);
     forever begin
       #(MCLK_PERIOD / 2.0);
-      if (mclk || mclk_running) begin
+      if (mclk_running || mclk != mclk_stop_level) begin
         mclk = ~mclk;
       end else begin
         wait (mclk_running);
         #(real'($urandom_range(0, 713)) / 1000.0);
-        mclk = 1'b1;
+        mclk = ~mclk;
       end
     end
   end
 
+  // a stretched phase moves lclk against mclk
   initial begin
     #(lclk_phase);
-    forever #(LCLK_PERIOD / 2.0) lclk = ~lclk;
+    forever begin
+      real half;
+      half = LCLK_PERIOD / 2.0 + lclk_stretch;
+      lclk_stretch = 0.0;
+      #(half);
+      lclk = ~lclk;
+    end
   end
+
+  real mclk_rise = 0.0;
+  real lclk_rise = 0.0;
+
+  always @(posedge mclk) mclk_rise = $realtime;
+  always @(posedge lclk) lclk_rise = $realtime;
 
   initial begin
     forever #(TCLK_PERIOD / 2.0) tclk = ~tclk;
@@ -155,14 +170,15 @@ module clock_switch_tb;
   real status_change = -100.0;
   real core_rise = -100.0;
 
+  // the sequencer is held in reset while rst_n is low and ignores the status then
   always @(`SWITCH_STATUS) begin
     status_change = $realtime;
-    if (measuring && status_change - core_rise < 0.1) fail("switch status moved just after a core clock edge");
+    if (measuring && rst_n && status_change - core_rise < 0.1) fail("switch status moved just after a core clock edge");
   end
 
   always @(posedge `CORE_CLOCK) begin
     core_rise = $realtime;
-    if (measuring && core_rise - status_change < 0.1) fail("switch status moved just before a core clock edge");
+    if (measuring && rst_n && core_rise - status_change < 0.1) fail("switch status moved just before a core clock edge");
   end
 `endif
 
@@ -617,6 +633,78 @@ module clock_switch_tb;
     request_switch(1'b0);
   endtask
 
+  // reset while the core runs on mclk, at every pair of mclk and lclk phase steps
+  localparam int RESET_STEPS = 15;
+  int resets = 0;
+  int short_resets = 0;
+  int stopped_resets = 0;
+  real reset_to_lclk = 0.0;
+  logic [RESET_STEPS-1:0] reset_pairs [RESET_STEPS] = '{default: '0};
+
+  // waits for lclk at the core in reset and releases rst_n at a random time after it
+  task automatic check_lclk_in_reset(input real fell, input string when);
+    real run_start;
+    await_core_period(LCLK_PERIOD, 30.0, run_start);
+    if (run_start < 0.0) begin
+      fail($sformatf("core clock not on LCLK in reset %s", when));
+    end else if ((run_start - fell) / LCLK_PERIOD > reset_to_lclk) begin
+      reset_to_lclk = (run_start - fell) / LCLK_PERIOD;
+    end
+    #(real'($urandom_range(0, 999)) / 1000.0);
+    rst_n = 1'b1;
+    repeat (30) @(posedge `CORE_CLOCK);
+    if (clksw_sel) fail("clksw_sel is 1 after reset");
+  endtask
+
+  task automatic reset_on_mclk(input int mclk_step, input int lclk_step);
+    real fall;
+    real stretch;
+    int errors_before;
+    if (!clksw_sel) request_switch(1'b1);
+    repeat ($urandom_range(4, 12)) @(posedge `CORE_CLOCK);
+
+    // rst_n falls at the mclk step five mclk periods on, and one lclk phase is stretched to put it at the lclk step
+    @(posedge mclk);
+    fall = $realtime + (5.0 + (real'(mclk_step) + 0.5) / real'(RESET_STEPS)) * MCLK_PERIOD;
+    stretch = fall - lclk_rise - (real'(lclk_step) + 0.5) / real'(RESET_STEPS) * LCLK_PERIOD;
+    lclk_stretch = stretch - $floor(stretch / LCLK_PERIOD) * LCLK_PERIOD;
+    #(fall - $realtime);
+    reset_pairs[int'($floor((fall - mclk_rise) / MCLK_PERIOD * RESET_STEPS)) % RESET_STEPS]
+      [int'($floor((fall - lclk_rise) / LCLK_PERIOD * RESET_STEPS)) % RESET_STEPS] = 1'b1;
+    errors_before = errors;
+    rst_n = 1'b0;
+    check_lclk_in_reset(fall, "from MCLK");
+    if (errors != errors_before) begin
+      short_resets++;
+      $display("INFO reset at MCLK step %0d LCLK step %0d (rst_n fell at %0.3f ns) failed", mclk_step, lclk_step, fall);
+    end
+    resets++;
+  endtask
+
+  // the memory pll's sequence ahead of a stop, then rst_n at the lclk step
+  task automatic reset_with_mclk_stopped(input bit level, input int lclk_step);
+    real fall;
+    if (clksw_sel) request_switch(1'b0);
+    mpll_locked = 1'b0;
+    repeat (8) @(posedge lclk);
+    mclk_stop_level = level;
+    mclk_running = 1'b0;
+    wait (mclk == level);
+    #(2.0 * MCLK_PERIOD);
+    @(posedge lclk);
+    #((real'(lclk_step) + 0.5) / real'(RESET_STEPS) * LCLK_PERIOD);
+    fall = $realtime;
+    rst_n = 1'b0;
+    check_lclk_in_reset(fall, $sformatf("with MCLK stopped at %0d", level));
+    if (mclk != level) fail("MCLK moved while stopped");
+    mclk_running = 1'b1;
+    mclk_stop_level = 1'b0;
+    repeat (10) @(posedge lclk);
+    mpll_locked = 1'b1;
+    repeat (4) @(posedge `CORE_CLOCK);
+    stopped_resets++;
+  endtask
+
   // stimulus
   int switch_target;
   int page_target;
@@ -626,7 +714,13 @@ module clock_switch_tb;
     if (!$value$plusargs("pages=%d", page_target)) page_target = 48;
     check_fills = !$test$plusargs("nofills");
 
-    #20;
+    begin
+      real run_start;
+      await_core_period(LCLK_PERIOD, 15.0, run_start);
+      if (run_start < 0.0) fail("core clock not on LCLK in reset before MCLK first ran");
+    end
+    mclk_running = 1'b1;
+    #10;
     rst_n = 1'b1;
     repeat (20) @(posedge `CORE_CLOCK);
     measuring = 1'b1;
@@ -664,6 +758,13 @@ module clock_switch_tb;
       @(posedge lclk);
     end
     repeat (50) @(posedge `CORE_CLOCK);
+    for (int mclk_step = 0; mclk_step < RESET_STEPS; mclk_step++) begin
+      for (int lclk_step = 0; lclk_step < RESET_STEPS; lclk_step++) reset_on_mclk(mclk_step, lclk_step);
+    end
+    for (int lclk_step = 0; lclk_step < RESET_STEPS; lclk_step++) begin
+      reset_with_mclk_stopped(1'b0, lclk_step);
+      reset_with_mclk_stopped(1'b1, lclk_step);
+    end
     test_mode_shift();
     finish_test();
   end
@@ -682,6 +783,10 @@ module clock_switch_tb;
     if (mclk_stops < RACE_STEPS) fail($sformatf("MCLK stopped %0d times in %0d race steps", mclk_stops, RACE_STEPS));
     if (test_mode_refusals == 0) fail("no CLOCK_SELECT was tried under test_mode");
     if (shift_checks == 0) fail("scan shift clock not checked");
+    foreach (reset_pairs[step]) begin
+      if (reset_pairs[step] !== '1) fail($sformatf("reset at MCLK step %0d tried at LCLK steps %b", step, reset_pairs[step]));
+    end
+    if (stopped_resets != 2 * RESET_STEPS) fail($sformatf("%0d resets with MCLK stopped", stopped_resets));
     $display("FIGURE mclk_period_ns %0.3f", MCLK_PERIOD);
     $display("FIGURE switches %0d", switches);
     $display("FIGURE refused %0d", refusals);
@@ -697,6 +802,10 @@ module clock_switch_tb;
     $display("FIGURE race_earliest_refusal_lclk_cycles %0.2f", earliest_refusal);
     $display("FIGURE mclk_stops %0d", mclk_stops);
     $display("FIGURE test_mode_switch_lclk_cycles %0.2f", test_mode_switch);
+    $display("FIGURE resets_from_mclk %0d", resets);
+    $display("FIGURE resets_with_short_phase %0d of %0d", short_resets, resets);
+    $display("FIGURE resets_with_mclk_stopped %0d", stopped_resets);
+    $display("FIGURE reset_to_lclk_cycles %0.2f", reset_to_lclk);
     $display("FIGURE staging_lines %0d", staged);
     if (check_fills) $display("FIGURE fills %0d", fills);
     else $display("fills not checked");
