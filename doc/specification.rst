@@ -757,7 +757,7 @@ the synchronizers.
      - MCLK side gate, disabled from reset
    * - ``u_gate_lclk.u_cell``
      - ``ICGx1_ASAP7_75t_R``
-     - LCLK side gate, enabled from reset
+     - LCLK side gate, selected in reset
    * - ``u_clock_join``
      - ``OR2x2_ASAP7_75t_R``
      - joins the sides (MCLK on ``A``, LCLK on ``B``)
@@ -773,6 +773,10 @@ the synchronizers.
    * - ``u_sync_mpll_locked``
      - two flops, on the core clock
      - ``mpll_locked``, without reset
+   * - ``lclk_reset_age``
+     - four flops, on LCLK
+     - LCLK cycles in reset, for the LCLK side's select and the MCLK
+       side's clear
 
 A switch runs as follows, counted from the cycle *e0* in which the
 ``CLOCK_SELECT`` packet is taken at the pins:
@@ -805,6 +809,32 @@ LCLK cycles and 0.357 ns in release 1.1 (run signoff-7) and 6.38 LCLK
 cycles and 0.313 ns in the DDR5-6400 grade (run signoff-9).  Cycle *e0*
 lasts at most one LCLK period, so on RTL the switch ends within 7.63 ns of
 the start of *e0*.
+
+Reset turns the switch to LCLK by the same handshake.  The MCLK reset
+enters the MCLK side's select synchronizer, so that side's enable falls on
+an MCLK edge and its gate closes at the next falling edge, where
+``mclk_on`` falls.  The LCLK side is selected from the first LCLK edge in
+reset and opens only once its synchronizer shows the MCLK side off.  While
+the MCLK side is on in reset, the LCLK side's copy of its state is held
+set, so that a sample taken before the MCLK side turned on is not trusted.
+The MCLK side's flops are held in reset once the side is off.  Its enable
+can then be high only in the high phase in which it rose, while the
+gate's latch is closed, so the hold never shortens a phase.  Because
+``lclk_on`` is set when reset starts, the MCLK side cannot turn on again
+before the release.
+
+An MCLK that does not run cannot turn its side off, so the MCLK side is
+cleared whatever its state after four LCLK cycles of reset, at least 3 ns
+after ``rst_n`` falls.  A running MCLK turns its side off within 3.5 of
+its periods (two edges, one more for a metastable first stage, and half a
+period to the falling edge), which is 2.5 ns at 0.714 ns, so the clear
+then changes nothing.  This holds for MCLK periods up to 0.857 ns.  With
+MCLK stopped low, as it is until it first runs after power-up, the gate's
+latch is open and takes the cleared enable, so the LCLK side can open.
+MCLK stopped high with its gate open holds the core clock high until MCLK
+falls, and LCLK cannot reach the core in that time.  The interface lets
+the memory PLL stop MCLK only while the core runs on LCLK, when that gate
+is closed.
 
 Speed grades
 ------------
@@ -909,8 +939,9 @@ flop.  Reset selects LCLK, which must run while ``rst_n`` is low.
    * - Domain
      - What its synchronizer releases
    * - LCLK
-     - the LCLK side of the clock switch, which is enabled from reset, so
-       the core clock runs on LCLK during and after reset
+     - the LCLK side of the clock switch, which is selected from the first
+       LCLK edge in reset and opens once the MCLK side is off, so the core
+       clock runs on LCLK during and after reset
    * - MCLK
      - the MCLK side of the clock switch, which is disabled from reset and
        is enabled only by a later switch toward MCLK

@@ -94,26 +94,36 @@ module pfe_clock_switch (
   logic lclk_on_at_mclk;
   logic enable_mclk;
   logic gated_mclk;
+  logic mclk_hold;
+  logic long_reset;
+  logic [3:0] lclk_reset_age;
 
+  // reset goes through the select synchronizer, so the side turns off on its own clock as in a switch
   pfe_sync u_sync_want_mclk (
     .clk(mclk),
-    .rst(mclk_rst),
-    .d(want_mclk),
+    .rst(mclk_hold),
+    .d(want_mclk & ~mclk_rst),
     .q(want_mclk_sync)
   );
 
   pfe_sync #(.RESET_VALUE(1'b1)) u_sync_lclk_on (
     .clk(mclk),
-    .rst(mclk_rst),
+    .rst(mclk_hold),
     .d(lclk_on),
     .q(lclk_on_at_mclk)
   );
 
   assign enable_mclk = want_mclk_sync & ~lclk_on_at_mclk;
 
+  // the side is held in reset only once it is off, when the enable can be high only in the high phase in which it
+  // rose and the gate's latch is closed. an mclk that does not run is overridden after four lclk cycles of reset,
+  // more than a running mclk needs to turn the side off
+  assign long_reset = mclk_rst & lclk_reset_age[3];
+  assign mclk_hold = long_reset | (mclk_rst & ~mclk_on);
+
   // the side's state is taken on the falling edge, when the gate's latch takes the same enable
-  always_ff @(negedge mclk or posedge mclk_rst) begin
-    if (mclk_rst) begin
+  always_ff @(negedge mclk or posedge long_reset) begin
+    if (long_reset) begin
       mclk_on <= 1'b0;
     end else begin
       mclk_on <= enable_mclk;
@@ -127,28 +137,33 @@ module pfe_clock_switch (
     .GCLK(gated_mclk)
   );
 
-  // lclk side, enabled from reset
+  // lclk side
   logic want_lclk_sync;
   logic mclk_on_at_lclk;
   logic enable_lclk;
   logic gated_lclk;
 
-  pfe_sync #(.RESET_VALUE(1'b1)) u_sync_want_lclk (
+  pfe_sync u_sync_want_lclk (
     .clk(lclk),
-    .rst(lclk_rst),
+    .rst(1'b0),
     .d(want_lclk),
     .q(want_lclk_sync)
   );
 
-  pfe_sync u_sync_mclk_on (
+  // set while the mclk side is on in reset, so that a sample taken before it turned on is not trusted
+  pfe_sync #(.RESET_VALUE(1'b1)) u_sync_mclk_on (
     .clk(lclk),
-    .rst(lclk_rst),
+    .rst(lclk_rst & mclk_on),
     .d(mclk_on),
     .q(mclk_on_at_lclk)
   );
 
-  assign enable_lclk = want_lclk_sync & ~mclk_on_at_lclk;
+  // reset selects lclk from the first lclk edge in reset, and the side still waits for the mclk side to be off.
+  // the first flop of the age takes the asserted reset alone, and its value has the high phase to settle before the
+  // gate's latch opens
+  assign enable_lclk = (want_lclk_sync | lclk_reset_age[0]) & ~mclk_on_at_lclk;
 
+  // set at once, which keeps the mclk side off in reset
   always_ff @(negedge lclk or posedge lclk_rst) begin
     if (lclk_rst) begin
       lclk_on <= 1'b1;
@@ -163,6 +178,11 @@ module pfe_clock_switch (
     .SE(1'b0),
     .GCLK(gated_lclk)
   );
+
+  // lclk cycles in reset
+  always_ff @(posedge lclk) begin
+    lclk_reset_age <= {lclk_reset_age[2:0], lclk_rst};
+  end
 
   // join and test clock
   logic switched_clk;
