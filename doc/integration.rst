@@ -230,10 +230,13 @@ Scan).
 Clock insertion and skew
 ------------------------
 
-The arrival of the core clock's rising edge at each of the 25,249 register
-and memory clock pins, counted from the clock pin through the switch,
-without OCV derates (run handoff-4 on route-18).  The specification limits
-insertion to 380 ps and skew to 60 ps in the functional modes.
+The clock table gives the late arrival of the core clock's rising edge at
+each of the 25,249 register and memory clock pins, counted from the clock
+pin through the switch with the OCV derates, as the specification measures
+insertion delay and skew.  The specification limits insertion to 380 ps
+and skew to 60 ps in the functional modes.  The figures below are from run
+handoff-4 on route-18, taken before the derates were counted, so they read
+about 5% low.
 
 .. list-table::
    :header-rows: 1

@@ -1188,9 +1188,15 @@ gains or loses a pad, or moves to a strong tree buffer nearby, to bring it
 towards that mean.  The registers on ``mclk`` and on ``lclk`` (the switch's
 synchronizers and the reset synchronizer) hang behind one buffer for each
 port.  The switch's gates stay directly on the ports, as do its
-falling-edge enable registers behind an inverter.  The measured figures are
-at SS without derates, from the clock port through the switch, on route-18
-(clock table of run handoff-4).
+falling-edge enable registers behind an inverter.
+
+Insertion delay and skew are measured at SS with the OCV derates that the
+timing uses, from the clock port through the switch.  Each register and
+memory clock pin is taken at its late arrival: the insertion delay is the
+latest arrival, and the skew is the latest less the earliest.  The
+measured figures below were taken without derates on route-18 (clock
+table of run handoff-4), so they read about 5% low against this
+definition.
 
 .. list-table::
    :header-rows: 1

@@ -49,8 +49,8 @@ puts "interface slack"
 puts [join $summary "\n"]
 puts "end of interface slack"
 
-# insertion delay of the core clock, from its port through the switch, without the OCV derates
-unset_timing_derate
+# insertion delay of the core clock, from its port through the switch: late arrivals with the OCV derates, as the
+# neighbours' budgets take it
 set port [dict get {fast mclk alternate lclk shift tclk} $mode]
 set core_clock [get_clocks core_$port]
 set period [get_property $core_clock period]

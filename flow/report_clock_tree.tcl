@@ -12,8 +12,8 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 # the constraints set port loads, which count only once the parasitics are read again
 read_spef $build/6_final.spef
-# the limits are on the tree itself, so the arrivals are taken without the OCV derates
-unset_timing_derate
+# each sink's late arrival with the OCV derates that the timing uses: insertion is the latest, skew the latest less
+# the earliest
 set core_clock [dict get {fast core_mclk alternate core_lclk} $mode]
 
 # register clock pins, and every clock pin of each memory
@@ -122,7 +122,7 @@ foreach clock $clocks {
     }
   }
 }
-puts $table [format "summary insertion %.1f ps" $insertion]
+puts $table [format "summary insertion %.1f ps, late arrivals with OCV derates" $insertion]
 puts $table [format "summary unclocked %d" [llength $unclocked]]
 puts $table "end [expr {[llength $rows] + [llength $unclocked]}] sinks"
 close $table
