@@ -73,6 +73,10 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew 20
 # the clock pins' limit is 60 ps at the typical corner; 55 ps at the slow one lets a leaf drive about 50 pins
 set clock_max_slew 55
+# the trunk nets above the leaves run 100 to 170 um, and at the layers' own width their resistance set about 40 ps a
+# level
+set clock_trunk_width *2
+set clock_trunk_spacing *2
 # every clock gate drives a tree of its own, and the x1 gate adds 15 ps to each of the three gates on the deepest way
 set clock_gate_master ICGx3_ASAP7_75t_SL
 set source_clock_ports {mclk lclk tclk}
