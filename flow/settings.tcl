@@ -73,10 +73,11 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew 20
 # the clock pins' limit is 60 ps at the typical corner; 55 ps at the slow one lets a leaf drive about 50 pins
 set clock_max_slew 55
-# the trunk nets above the leaves run 100 to 170 um, and at the layers' own width their resistance set about 40 ps a
-# level
-set clock_trunk_width *2
-set clock_trunk_spacing *2
+# the trunk nets above the leaves run 100 to 170 um, and at the layers' own width their resistance sets about 40 ps a
+# level; the kit's width tables allow no width between the narrowest and five times it, and the router draws a
+# double-width rule at the narrowest
+set clock_trunk_width {M4:M5 0.12 M6:M7 0.16}
+set clock_trunk_spacing {M4:M7 0.072}
 # every clock gate drives a tree of its own, and the x1 gate adds 15 ps to each of the three gates on the deepest way
 set clock_gate_master ICGx3_ASAP7_75t_SL
 set source_clock_ports {mclk lclk tclk}
@@ -85,9 +86,10 @@ set switch_cells {u_clock_switch.u_clock_join OR2x2_ASAP7_75t_SL u_clock_switch.
 set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 set macro_clock_reach 80
-# a tree buffer feeds at most two memory buffers, and only a strong one feeds any: seven on one BUFx4 left the
-# registers behind it 50 ps late (route-15)
-set macro_clock_share 2
+# a tree buffer feeds at most three memory buffers, and only a strong one feeds any: seven on one BUFx4 left the
+# registers behind it 50 ps late (route-15), and with two the ten memory clock pins of lane 0 at the west edge found
+# only leaf buffers free for its FIFO, 45 to 60 ps late
+set macro_clock_share 3
 set macro_clock_drivers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set macro_clock_rounds 4
 set macro_clock_tolerance 5
