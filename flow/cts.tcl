@@ -119,30 +119,6 @@ foreach port $source_clock_ports {
 global_connect
 detailed_placement
 
-# the trunk above the leaves spends most of each level in wire, so its nets take a wider rule
-create_ndr -name clock_trunk -width $clock_trunk_width -spacing $clock_trunk_spacing
-set trunk_count 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} continue
-  set loads [lmap pin [$net getITerms] {
-    if {[$pin isOutputSignal]} continue
-    set pin
-  }]
-  if {[llength $loads] == 0} continue
-  set trunk 1
-  foreach pin $loads {
-    set load_master [[[$pin getInst] getMaster] getName]
-    if {![string match BUF* $load_master] && ![string match ICG* $load_master]} {
-      set trunk 0
-    }
-  }
-  if {$trunk} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr trunk_count
-  }
-}
-puts "cts: $trunk_count trunk nets on the clock_trunk rule"
-
 # each memory clock pin gets a strong buffer of its own beside it, since its 25 fF would slow a common leaf
 proc arrival {inst pin} {
   get_property [get_pins [$inst getName]/$pin] arrival_max_rise
