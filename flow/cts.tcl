@@ -264,6 +264,9 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_clock_latency -include_internal_latency
 
+# the repairs below would resize the switch's join and mux again (the join came out in LVT after one)
+set_dont_touch [get_cells [dict keys $switch_cells]]
+
 set ::clock_tree_built 1
 read_sdc constraints/fast.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]

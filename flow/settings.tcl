@@ -69,8 +69,7 @@ set input_buffers_at_pins 0
 set corner_libraries {slow SS fast FF}
 set clock_rc_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
-# the trunk nets run 100 to 170 um to up to eight loads, and behind a BUFx12f their far ends saw 40 to 50 ps of slew
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew 20
 # the clock pins' limit is 60 ps at the typical corner; 55 ps at the slow one lets a leaf drive about 50 pins
 set clock_max_slew 55
