@@ -73,9 +73,8 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew 20
 # the clock pins' limit is 60 ps at the typical corner; 55 ps at the slow one lets a leaf drive about 50 pins
 set clock_max_slew 55
-# every clock gate drives a tree of its own, and the x1 gate adds 15 ps to each of the three gates on the deepest way;
-# the gated branches also came out 10 to 20 ps later than the free ones after routing, so the gate is sized up further
-set clock_gate_master ICGx5_ASAP7_75t_SL
+# every clock gate drives a tree of its own, and the x1 gate adds 15 ps to each of the three gates on the deepest way
+set clock_gate_master ICGx3_ASAP7_75t_SL
 set source_clock_ports {mclk lclk tclk}
 set port_clock_buffer BUFx4_ASAP7_75t_SL
 set switch_cells {u_clock_switch.u_clock_join OR2x2_ASAP7_75t_SL u_clock_switch.u_core_clock_mux AO22x2_ASAP7_75t_SL}
