@@ -90,9 +90,10 @@ set macro_clock_rounds 4
 set macro_clock_tolerance 5
 set macro_clock_pad BUFx2_ASAP7_75t_SL
 set macro_clock_pads 3
-# the skew limit covers the memories' clock pins too, so they aim at the registers' mean and hold repair pads their
-# inputs
-set macro_clock_lead 0
+# the skew limit covers the memories' clock pins too, so they aim near the registers' mean and hold repair pads their
+# inputs; the aim is 10 ps early because after routing most memories came out 5 to 40 ps late with no free tree
+# buffer within reach, while the routed trim can always pad an early one
+set macro_clock_lead 10
 # the routed tree comes out up to 20 ps apart from its estimate at the fast corner
 set hold_margin 10
 
@@ -109,7 +110,8 @@ set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 # the routed tree spreads about 30 ps wider than its estimate, most on the long nets of the lanes' gate trees
 set routed_max_skew 30
 set routed_setup_margin 5
-set macro_clock_trim_rounds 2
+# two rounds left a memory moved in the last one 25 ps early and unpadded
+set macro_clock_trim_rounds 4
 # the repair's figure, from both corners in one session, read 2 to 5 ps above sign-off's hold on route-5 to route-14;
 # 12 ps left +7.1 ps at sign-off on route-14, and 15 ps ended lower, at +8.5 ps in the repair
 set routed_hold_margin 12
