@@ -1181,11 +1181,13 @@ and taps in the south band, then each lane's clock gate and a local tree.
 The lane's inner gates (landing and output registers) take the core clock
 and the lane's enable, so that no register sits behind two gates.  Macro
 clock pins join the register tree, each through a buffer of its own aimed
-at the registers' mean arrival.  A tree buffer feeds at most two such
-buffers, and only a BUFx8, BUFx12f or BUFx16f feeds any.  After routing,
-each memory clock pin is timed at SS on the extracted wires, and its buffer
-gains or loses a pad, or moves to a strong tree buffer nearby, to bring it
-towards that mean.  The registers on ``mclk`` and on ``lclk`` (the switch's
+10 ps ahead of the registers' mean arrival, because a memory that routing
+makes late can rarely be moved earlier, while an early one takes a pad.  A
+tree buffer feeds at most three such buffers, and only a BUFx8, BUFx12f or
+BUFx16f feeds any.  After routing, each memory clock pin is timed at SS on
+the extracted wires in up to four rounds, and its buffer gains or loses a
+pad, or moves to a strong tree buffer nearby, to bring it towards the
+mean.  The registers on ``mclk`` and on ``lclk`` (the switch's
 synchronizers and the reset synchronizer) hang behind one buffer for each
 port.  The switch's gates stay directly on the ports, as do its
 falling-edge enable registers behind an inverter.
