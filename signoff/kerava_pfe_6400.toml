@@ -143,9 +143,21 @@ to = ["u_clock_switch.clksw_busy", "u_clock_switch.clksw_sel"]
 reason = "the side being switched in reports itself on only while the core clock is stopped, so the core flops sample a settled level"
 
 [[crossing]]
+scheme = "other"
+from = ["u_clock_switch.lclk_reset_age[3]"]
+to = ["u_clock_switch.mclk_on", "u_clock_switch.u_sync_lclk_on.first", "u_clock_switch.u_sync_lclk_on.q", "u_clock_switch.u_sync_want_mclk.first", "u_clock_switch.u_sync_want_mclk.q"]
+reason = "after four LCLK cycles of reset the MCLK side is cleared whatever MCLK does, for an MCLK that does not run; the clear is asserted asynchronously, and each flop that it clears holds its reset value at its input when the clear releases, so the release changes none of them"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_clock_switch.switch_mclk", "u_clock_switch.mclk_on", "u_clock_switch.lclk_on"]
 reason = "the switch's request and its enable handshake cross between the core, MCLK and LCLK domains through two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clock_switch.mclk_on"]
+to = ["u_clock_switch.u_sync_mclk_on.first", "u_clock_switch.u_sync_mclk_on.q"]
+reason = "the reset of the LCLK side's copy of mclk_on: in reset the MCLK side's state holds the LCLK side's copy of it set, so that a sample taken before that side turned on is not trusted; the set releases as mclk_on falls, with 1 at the second stage's input, so only the first stage can resolve late, as in a synchronizer"
 
 # the grade's abstract must equal the DDR5-5600 layout's, whose place it takes; its timing models are its own
 [[rebuilt]]
