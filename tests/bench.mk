@@ -10,7 +10,7 @@ BENCH_SOURCES := $(addprefix $(BENCH_COPY)/,tb/pfe_tb_pkg.sv tb/pfe_tb_dram.sv t
 BENCH_MONITORS := $(BENCH_COPY)/tb/pfe_tb_rob_reads.sv
 BENCH_DESIGN = $(sort $(wildcard rtl/models/*.sv)) $(filter-out rtl/models/%,$(sort $(wildcard rtl/*.sv)))
 BENCH_TESTS := workload incompressible readthrough demand_timing multi_demand errors reset clock_switch switch_behind_switch backpressure \
-  same_cycle lane_errors lane_guard fill_ring
+  same_cycle lane_errors lane_guard fill_ring length_checks
 BENCH_SEED ?= 1
 BENCH_PERIOD ?= 0.714
 BENCH_BUILD ?= $(BUILD)/bench
@@ -112,3 +112,22 @@ unit-demand: $(UNIT_BUILD)/obj/pfe_demand_tb
 	$< > $(UNIT_BUILD)/demand.log 2>&1 || true
 	grep -E '^(ERROR|UNIT|paths|accepted)' $(UNIT_BUILD)/demand.log
 	grep -qx 'UNIT PASS' $(UNIT_BUILD)/demand.log && ! grep -q '^ERROR' $(UNIT_BUILD)/demand.log
+
+# the lane's unit testbench
+LANE_UNIT_BUILD ?= $(BUILD)/lane_unit
+LANE_UNIT_SOURCES := $(sort $(wildcard rtl/models/*.sv)) rtl/pfe_clock_gate.sv rtl/pfe_ram_fifo.sv rtl/pfe_ram_window.sv \
+  rtl/pfe_lane.sv tests/unit/pfe_lane_tb.sv
+
+.PHONY: lane-unit
+
+$(LANE_UNIT_BUILD)/obj/pfe_lane_tb: $(LANE_UNIT_SOURCES)
+	mkdir -p $(LANE_UNIT_BUILD)
+	$(VERILATOR) --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module pfe_lane_tb --Mdir $(LANE_UNIT_BUILD)/obj -o pfe_lane_tb $^ > $(LANE_UNIT_BUILD)/build.log 2>&1 \
+	  || { tail -30 $(LANE_UNIT_BUILD)/build.log; exit 1; }
+
+lane-unit: $(LANE_UNIT_BUILD)/obj/pfe_lane_tb
+	$< +verilator+error+limit+10000 > $(LANE_UNIT_BUILD)/run.log 2>&1 || true
+	grep -m 10 '%Error' $(LANE_UNIT_BUILD)/run.log || true
+	grep -E '^(FIGURE|PASS|FAIL)' $(LANE_UNIT_BUILD)/run.log
+	grep -v '^- ' $(LANE_UNIT_BUILD)/run.log | tail -1 | grep -q '^PASS pfe_lane_tb'

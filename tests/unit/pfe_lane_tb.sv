@@ -237,9 +237,10 @@ module pfe_lane_tb;
 
   // reference decode
 
-  // The lane reads input and writes output in chunks of up to 8 bytes, and
-  // a chunk that would pass a limit ends the page before any of it is written,
-  // so the reference checks limits chunk by chunk in the same way.
+  // A literal run is checked whole at its length against the output left and
+  // clen, and a match against the output left. Only the beats that have come
+  // limit a literal run chunk by chunk, as the lane streams it out up to the
+  // bad beat.
   function automatic int short_input(int ip, int count, int clen, int available);
     if (ip + count > clen) begin
       return 1;
@@ -285,10 +286,16 @@ module pfe_lane_tb;
         if (expect_status >= 0) break;
       end
 
+      if (op + literal > 4096 || ip + literal > clen || (op + literal == 4096 && ip + literal != clen)) begin
+        expect_status = 1;
+        break;
+      end
       while (literal > 0) begin
         count = (literal > 8) ? 8 : literal;
-        expect_status = (op + count > 4096) ? 1 : short_input(ip, count, clen, available);
-        if (expect_status >= 0) break;
+        if (ip + count > available) begin
+          expect_status = 2;
+          break;
+        end
         for (int i = 0; i < count; i++) begin
           expect_out[op] = comp[ip];
           op++;
@@ -299,7 +306,7 @@ module pfe_lane_tb;
       if (expect_status >= 0) break;
 
       if (op == 4096) begin
-        expect_status = (ip == clen) ? 0 : 1;
+        expect_status = 0;
         break;
       end
 
@@ -317,17 +324,13 @@ module pfe_lane_tb;
         if (expect_status >= 0) break;
       end
 
-      while (length > 0) begin
-        count = (length > 8) ? 8 : length;
-        if (op + count > 4096) begin
-          expect_status = 1;
-          break;
-        end
-        for (int i = 0; i < count; i++) begin
-          expect_out[op] = expect_out[op - offset];
-          op++;
-        end
-        length -= count;
+      if (op + length > 4096) begin
+        expect_status = 1;
+        break;
+      end
+      for (int i = 0; i < length; i++) begin
+        expect_out[op] = expect_out[op - offset];
+        op++;
       end
     end
     expect_bytes = op;
@@ -392,13 +395,7 @@ module pfe_lane_tb;
       E_CLEN_BIG: clen = pick(4353, 5000);
       default: clen = comp_len;
     endcase
-    for (int i = comp_len; i < 8192; i++) begin
-      comp[i] = 8'($urandom);
-    end
-    // fetch requests no beat for a clen out of range
-    page_beats[slot] = (clen == 0 || clen > 4352) ? 0 : (clen + 63) / 64;
-    page_error_beat[slot] = (error_kind == E_BEAT) ? pick(0, page_beats[slot] - 1) : -1;
-    reference_decode(clen, (page_error_beat[slot] >= 0) ? page_error_beat[slot] * 64 : NO_LIMIT);
+    store_page(slot, clen, error_kind == E_BEAT, name);
     if (error_kind == E_NONE) begin
       check(expect_status == 0, "generator page does not decode cleanly in the reference");
       for (int i = 0; i < 4096; i++) begin
@@ -408,6 +405,16 @@ module pfe_lane_tb;
         end
       end
     end
+  endtask
+
+  task automatic store_page(int slot, int clen, bit beat_error, string name);
+    for (int i = comp_len; i < 8192; i++) begin
+      comp[i] = 8'($urandom);
+    end
+    // fetch requests no beat for a clen out of range
+    page_beats[slot] = (clen == 0 || clen > 4352) ? 0 : (clen + 63) / 64;
+    page_error_beat[slot] = beat_error ? pick(0, page_beats[slot] - 1) : -1;
+    reference_decode(clen, (page_error_beat[slot] >= 0) ? page_error_beat[slot] * 64 : NO_LIMIT);
     page_comp[slot] = comp;
     page_expect[slot] = expect_out;
     page_clen[slot] = clen;
@@ -415,6 +422,35 @@ module pfe_lane_tb;
     page_lines[slot] = expect_lines;
     page_frame[slot] = {8'($urandom), 32'($urandom)};
     page_name[slot] = name;
+  endtask
+
+  // A page from a list of literal counts, each but the last followed by an
+  // offset and a match length, with random literals. The reference must find
+  // the error at error_point, or none for -1.
+  task automatic prepare_script(int slot, int script [$], int clen_change, int error_point, string name);
+    pages++;
+    comp_len = 0;
+    for (int s = 0; s < script.size(); s += 3) begin
+      bit last;
+      last = s + 1 >= script.size();
+      emit(((script[s] >= 15) ? 15 : script[s]) * 16 + (last ? 0 : ((script[s + 2] - 4 >= 15) ? 15 : script[s + 2] - 4)));
+      if (script[s] >= 15) begin
+        emit_extension(script[s] - 15);
+      end
+      repeat (script[s]) begin
+        emit(8'($urandom));
+      end
+      if (!last) begin
+        emit(script[s + 1] % 256);
+        emit(script[s + 1] / 256);
+        if (script[s + 2] - 4 >= 15) begin
+          emit_extension(script[s + 2] - 19);
+        end
+      end
+    end
+    store_page(slot, comp_len + clen_change, 0, name);
+    check(expect_status == ((error_point >= 0) ? 1 : 0), $sformatf("reference status %0d", expect_status));
+    check(error_point < 0 || expect_bytes == error_point, $sformatf("reference finds the error at byte %0d, expected %0d", expect_bytes, error_point));
   endtask
 
   function automatic logic [511:0] page_line(int slot, int line);
@@ -683,6 +719,11 @@ module pfe_lane_tb;
     run_stream(1, stress, replays, latency, reset_at);
   endtask
 
+  task automatic run_script(int script [$], int clen_change, int error_point, string name);
+    prepare_script(0, script, clen_change, error_point, name);
+    run_stream(1, 0, 0, 20);
+  endtask
+
   // test sequence
 
   initial begin
@@ -774,6 +815,22 @@ module pfe_lane_tb;
       if (error_kind == E_NO_LAST_TOKEN) mode = G_MATCH_END;
       run_page(mode, error_kind, pick(0, 1) == 1, pick(0, 8), pick(5, 80), $sformatf("random %0d/%0d", mode, error_kind));
     end
+
+    // literal runs and matches checked whole at their lengths
+    run_script('{4096}, 1, 0, "4096 literals, input left over");
+    run_script('{4096}, -1, 0, "4096 literals, one byte past clen");
+    run_script('{300, 120, 40, 3956}, 0, 340, "last run past 4096");
+    run_script('{300, 120, 40, 3757}, 0, 340, "last run past 4096 by one");
+    run_script('{300, 120, 40, 3756}, 0, -1, "last run to 4096");
+    run_script('{500, 64, 3696, 0}, 0, 500, "match past 4096");
+    run_script('{2000, 1000, 2097, 0}, 0, 2000, "match past 4096 by one");
+    run_script('{2000, 1000, 2096, 0}, 0, -1, "match to 4096");
+    run_script('{300, 120, 40, 3956}, -1000, 340, "last run past 4096 and clen");
+    run_script('{1000, 500, 148, 12, 1000, 2936, 0}, -16, 1148, "short run past clen across a line");
+    run_script('{100, 50, 3990, 14}, 0, 4090, "short last run past 4096");
+    run_script('{100, 50, 3982, 14}, 1, 4082, "short last run, input left over");
+    run_script('{100, 50, 3977, 2, 30, 18, 0}, 0, 4079, "short match past 4096 by one");
+    run_script('{100, 50, 3976, 2, 30, 18, 0}, 0, -1, "short match to 4096");
 
     if (errors == 0) begin
       $display("PASS pfe_lane_tb %0d pages", pages);
