@@ -510,6 +510,11 @@ module pfe_lane #(
     return (value[12:4] != 9'd0) | (step_small & value[3] & (value[2:0] >= step));
   endfunction
 
+  // whether a signed count is below a length byte
+  function automatic logic below(logic [13:0] count, logic [7:0] amount);
+    return count[13] | ((count[12:8] == 5'd0) & (count[7:0] < amount));
+  endfunction
+
   function automatic logic [12:0] extend(logic [12:0] value, logic [7:0] amount);
     logic [8:0] low;
     low = {1'b0, value[7:0]} + {1'b0, amount};
@@ -527,7 +532,12 @@ module pfe_lane #(
   logic        match_ext;
   logic [11:0] offset_q;
   logic [12:0] out_pos;
+  logic [12:0] out_left;
   logic [12:0] in_room;
+  logic [13:0] out_slack;
+  logic [13:0] in_slack;
+  logic        length_over;
+  logic        run_fill;
   logic        token_busy;
   logic        issue_chunk;
   logic        issue_last_line;
@@ -549,7 +559,9 @@ module pfe_lane #(
   logic [3:0]  need;
   logic [3:0]  chunk;
   logic [3:0]  chunk_full;
-  logic        short_out;
+  logic        token_over;
+  logic        token_fill;
+  logic        match_short;
   logic        short_room;
   logic        short_data;
   logic        line_wait;
@@ -596,8 +608,6 @@ module pfe_lane #(
   // after a read-data error no byte past the bad beat arrives, so a parser
   // that waits for input with none of its page's left in the lane ends the page
   assign input_dry = beat_fault & ~stale_input & current_empty & ~read_pending & ~word_valid;
-  // the output never passes 4096 bytes, so only the last 16 can be short
-  assign short_out = out_pos[12] ? (chunk_full != 4'd0) : ((out_pos[11:4] == 8'hff) & ({1'b0, chunk_full} > 5'd16 - {1'b0, out_pos[3:0]}));
   assign short_room = (in_room[12:4] == 9'd0) & (in_room[3:0] < need);
   // in_count drives the whole byte merge, so the parser reads a copy
   assign short_data = in_count_copy < {1'b0, need};
@@ -610,23 +620,34 @@ module pfe_lane #(
   assign offset_bad = (offset == 16'd0) | ({3'd0, offset} > {6'd0, out_pos});
   assign match_offset = at_offset ? offset[11:0] : offset_q;
 
+  // Each literal run and match is checked whole at its length, before any of
+  // it is written. A length read at the token or an extension byte is
+  // compared against the output and input left in that cycle, and the flags
+  // are read in the next state, so no wide compare joins the decode path.
+  // out_slack is the output left less the length so far, and in_slack the
+  // input left after the next byte less that length.
+  assign token_over = ((out_left[12:4] == 9'd0) & (out_left[3:0] < in_buf[0][7:4])) |
+                      ((in_room[12:4] == 9'd0) & (in_room[3:0] <= in_buf[0][7:4]));
+  assign token_fill = (out_left == {9'd0, in_buf[0][7:4]}) & (in_room != {9'd0, in_buf[0][7:4]} + 13'd1);
+  // a match with extension bytes is longer than 18, so one that passes 4096
+  // even at 19 ends the page at the offset
+  assign match_short = (out_left[12:5] == 8'd0) & (out_left[4:0] < match_rem[4:0]);
+
   always_comb begin
     finish_ok = 1'b0;
     decode_error = 1'b0;
     input_error = 1'b0;
     if (decode_turn) begin
       if (page_at_end) begin
-        finish_ok = in_room == 13'd0;
-        decode_error = in_room != 13'd0;
-      end else if (at_literal && short_out) begin
+        finish_ok = ~run_fill;
+        decode_error = run_fill;
+      end else if ((at_literal & (length_over | run_fill)) | (at_match & length_over)) begin
         decode_error = 1'b1;
       end else if (short_room) begin
         decode_error = 1'b1;
       end else if (short_data) begin
         input_error = input_dry;
-      end else if (at_offset && offset_bad) begin
-        decode_error = 1'b1;
-      end else if (short_out) begin
+      end else if (at_offset && (offset_bad || match_short)) begin
         decode_error = 1'b1;
       end
     end
@@ -739,10 +760,38 @@ module pfe_lane #(
   always_ff @(posedge gclk) begin
     if (rst || start_go) begin
       out_pos <= '0;
+      out_left <= 13'h1000;
       in_room <= rst ? 13'd0 : held_clen;
     end else if (move) begin
       in_room <= in_room_next;
       out_pos <= out_pos_next;
+      out_left <= step_down(out_left, chunk);
+    end
+  end
+
+  // whole-length checks
+  always_ff @(posedge gclk) begin
+    if (move) begin
+      if (at_token) begin
+        out_slack <= {1'b0, out_left} - 14'd15;
+        in_slack <= {1'b0, in_room} - 14'd17;
+        length_over <= token_over;
+        run_fill <= token_fill;
+      end
+      if (at_literal_ext) begin
+        out_slack <= out_slack - {6'd0, in_buf[0]};
+        in_slack <= in_slack - {6'd0, in_buf[0]} - 14'd1;
+        length_over <= length_over | below(out_slack, in_buf[0]) | below(in_slack, in_buf[0]);
+        run_fill <= (out_slack == {6'd0, in_buf[0]}) & (in_slack != {6'd0, in_buf[0]});
+      end
+      if (at_offset) begin
+        out_slack <= {1'b0, out_left} - 14'd19;
+        length_over <= 1'b0;
+      end
+      if (at_match_ext) begin
+        out_slack <= out_slack - {6'd0, in_buf[0]};
+        length_over <= length_over | below(out_slack, in_buf[0]);
+      end
     end
   end
 
