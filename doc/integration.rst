@@ -26,14 +26,22 @@ same.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the final layout of release 1.1,
-the layout of the lane-guard ECO (``6_final.odb``, ``.def``, ``.v``,
-``.spef`` and ``.gds`` in ``build/kerava_pfe_lane_guard``), into
-``handoff/`` of that folder.  It takes the layout as it stands, so the ECO
-and its GDS are made first, and it fails if a view is missing or empty.
-The abstract and the six timing models are also committed under
-``views/`` (``make handoff-views`` copies them), and sign-off compares the
-committed copies with the ones just built.
+The views of release 1.1 were built from its final layout, that of the
+lane-guard ECO, and those of release 1.2 from the DDR5-6400 grade's
+layout.  The abstract and each release's six timing models are committed
+under ``views/``, and the other views rebuild at commit 1792aad, the last
+at which the ECO is part of the build (``make handoff`` and ``make
+handoff-6400`` there).  On later commits ``make handoff`` builds every view
+from the DDR5-5600 layout of the sources as they stand (``6_final.odb``,
+``.def``, ``.v``, ``.spef`` and ``.gds`` in ``build/kerava_pfe``), into
+``handoff/`` of that folder, and ``make handoff-6400`` from the DDR5-6400
+layout in ``build/kerava_pfe_6400``.  Each takes the layout as it stands,
+so the layout and its GDS are made first, and fails if a view is missing
+or empty.  ``make handoff-views`` copies the abstract and the six timing
+models into ``views/``, and sign-off compares the committed copies with
+the ones just built.  The sources after release 1.2 hold four repairs that
+no release has yet, and their layouts are not released
+(runs/repairs.rst).
 
 Release 1.1 is route-18 with three cells added by the ECO, so its
 abstract is the same as release 1.0.1's, and route-17's.  Its timing
@@ -43,7 +51,7 @@ moves from -86.17 to -87.04 ps (runs/eco_lane_guard.rst).  Take the models
 in ``views/`` for release 1.1.  Release 1.0.1's models, committed from run
 handoff-6 (commit 4a338a0) and rebuilt unchanged by its release run
 signoff-6, are in ``views/release-1.0.1/``, and ``make handoff-base`` and
-``make handoff-base-views`` build them from route-18.  Release 1.0 (commit
+``make handoff-base-views`` build them from route-18 at commit 1792aad.  Release 1.0 (commit
 ad12cbb) holds earlier models, which read setup at FF up to 5.84 ps worse
 than the flat block.
 
@@ -56,8 +64,7 @@ than the flat block.
      - How it is made
    * - layout
      - ``kerava_pfe.gds``
-     - the flow's merged GDS (``make gds``, and ``make eco-gds`` for the
-       ECO's layout), copied
+     - the flow's merged GDS (``make gds``), copied
    * - abstract
      - ``kerava_pfe.lef``
      - the layout tool's abstract writer with an obstruction over the
@@ -79,8 +86,7 @@ than the flat block.
        connections
    * - parasitics
      - ``kerava_pfe_ss.spef``, ``kerava_pfe_ff.spef``
-     - the flow's extraction (``make final``, and the ECO stage for its
-       layout); the kit has one set of extraction rules, so both files hold
+     - the flow's extraction (``make final``); the kit has one set of extraction rules, so both files hold
        the same extraction
    * - constraints
      - ``kerava_pfe_MODE_CORNER.sdc``
@@ -135,7 +141,7 @@ place of the DDR5-5600 grade without a change there.
      - Release
      - Abstract
      - Timing models
-     - GDS and netlists
+     - GDS and netlists, at commit 1792aad
    * - DDR5-5600
      - 1.0.1
      - ``views/kerava_pfe.lef``

@@ -1633,12 +1633,11 @@ Reference model
 ``model/page_format.py`` encodes pages of chosen kinds and decodes a page
 to its 4096 bytes or its decode error and error point.
 ``model/fill_order.py`` gives, for demands in acceptance order and the
-outcome of each page, the expected fills and staging writes.  In release
-1.1 it also takes ``LANE_ENABLE`` writes in the same order, ignores one
-whose lane bits are all 0, and starts each new page in the lowest-numbered
-free, enabled lane; next pages are left out, so it refuses a new page when
-no enabled lane is free.  That version is part of the patch in ``eco/``,
-and ``make eco-model`` runs its tests.
+outcome of each page, the expected fills and staging writes.  It also
+takes ``LANE_ENABLE`` writes in the same order, ignores one whose lane bits
+are all 0, and starts each new page in the lowest-numbered free, enabled
+lane; next pages are left out, so it refuses a new page when no enabled
+lane is free.
 ``model/make_cases.py`` writes the pages in ``tests/cases/pages/`` with
 their staged lines, one 64-byte word a line with byte 0 in the low bits.
 The model's tests run with ``python3 -m unittest discover -s

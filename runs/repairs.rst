@@ -1,0 +1,207 @@
+Repairs of the decode checks, replay queue, clock switch and clock tree
+=======================================================================
+
+Four faults of the RTL were found at the block's ports or in the clock
+switch's cells, and the clock tree's skew and insertion delay were measured
+without the OCV derates that the requirements name.  The RTL faults are in
+every release up to 1.2, so both grades need a new layout.  This record gives
+each fault's failing run on the RTL of commit edc485f (release 1.2's RTL with
+the lane guard merged into the sources), the run after the repair, the clock
+tree attempts, and the first layouts of the repaired sources, trial-1 and
+trial-1-6400.  Neither layout is released: trial-1's die is over the 41,450
+um2 limit (see Area).
+
+Faults and repairs
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Fault
+     - Failing run on edc485f
+     - After the repair
+   * - A literal run or match is checked chunk by chunk, so a bad length
+       field writes lines past its error point as good data
+       (``rtl/pfe_lane.sv``)
+     - ``make bench-length_checks`` (commit 62884c8): BENCH FAIL with 764
+       errors; ``make lane-unit``: 1,677 errors in 141 pages
+     - commit 7aff6e8: both pass; ``make bench`` passes every run
+   * - A replay request behind the wrap of the matcher's replay queue is not
+       counted as held (``rtl/pfe_matcher.sv``)
+     - ``make unit-demand`` (6baaac2): UNIT FAIL, 2 errors
+     - f1cd84a: UNIT PASS, 3,339 demands and fills
+   * - ``req_ready`` is high in the first cycle of a switch that waited
+       behind another (``rtl/pfe_intake.sv``)
+     - ``make bench`` (6baaac2): clock_switch and switch_behind_switch fail
+       with "req_ready not low with clksw_busy"
+     - a8b988c: every run passes
+   * - ``rst_n`` falling while the core runs on MCLK gives a runt phase on
+       the core clock (``rtl/pfe_clock_switch.sv``)
+     - clock-switch test (7dca401): 59 of 225 resets with a short phase at
+       0.714 ns, shortest low phase 5 ps; 54 of 225 at 0.625 ns
+     - fbc1df5: 0 of 225 at both periods, shortest phases 0.357 and
+       0.313 ns
+
+The first lines of each failing run::
+
+   bench +test=length_checks
+   BENCH FAIL t=239.547 ns cycle 314: staging write of page 0 line 0, at or past its decode error in line 0
+   BENCH FAIL t=239.547 ns cycle 314: fill tag 5b1 (page 0 line 0, PAGE_LEFTOVER in line 0) status 0, expected 1
+   INFO page 0 (PAGE_LEFTOVER, clen 4115): error line 0, 63 lines written to staging
+   INFO page 8 (PAGE_OVERRUN, clen 3279): error line 5, 51 lines written to staging
+
+   make unit-demand
+   ERROR cycle 7858: lane 0 took a replay of line 5 after it started another page
+   ERROR cycle 7925: tag 338 wrong data for page 800 line 5
+
+   bench +test=switch_behind_switch
+   INFO switch toward MCLK taken in cycle 106 with 0 beats requested and not yet returned, 0 of them for next pages
+   BENCH FAIL t=113.883 ns cycle 114: req_ready not low with clksw_busy
+
+   MCLK_PERIOD_NS=0.714 tests/clock_switch/run.sh tests/clock_switch/rtl.f
+   ERROR 15120218 low phase of 0.033 ns
+   INFO reset at MCLK step 0 LCLK step 9 (rst_n fell at 15119.852 ns) failed
+   FIGURE resets_with_short_phase 59 of 225
+   CLOCK SWITCH FAIL 59 errors
+
+The lane now checks a literal run's whole length against the output and
+input left at its token or last extension byte, and a match's against the
+output left at its match length, with the results registered for the next
+state.  The matcher takes the replay queue's distance from its read index in
+two bits.  Every other cast and modular compare of the RTL was read for the
+same widening, and none had it.  Intake holds ``req_ready`` low while a
+waiting ``CLOCK_SELECT`` is decoded.  In reset the clock switch turns its
+MCLK side off on MCLK's own edges and opens the LCLK side only once that
+side is off, as a switch does, and a count of four LCLK cycles in reset
+clears the MCLK side for an MCLK that does not run.  The switch's two new
+reset paths are listed as crossings in both configurations (crossings 12 of
+12 on trial-1, run rec-5600).
+
+Clock tree with OCV
+-------------------
+
+``flow/report_clock_tree.tcl`` and the hand-off's clock table now take each
+sink's late arrival with the derates of ``constraints/derates.sdc``.  On the
+layout of edc485f this raised insertion from 365.4 to 383.7 ps and skew from
+64.4 to 67.6 ps in fast mode at SS.  Six attempts followed, at the clock tree
+and routed-repair stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 15 15 18
+
+   * - Attempt
+     - Grade
+     - Insertion, fast / alternate (ps)
+     - Skew (ps)
+     - Setup SS, hold FF (ps)
+   * - edc485f as it was
+     - 5600
+     - 383.7 / 382.8
+     - 67.6
+     - +5.1, +12.1
+   * - 1: double-width trunk rule
+     - 5600
+     - 392.0 / 391.1
+     - 71.7
+     - +5.7, +12.1
+   * - 2: five-times width, three memory buffers a tree buffer
+     - 5600
+     - 389.8 / 389.2
+     - 65.3
+     - +9.8, 610 router violations
+   * - 3 and 4: BUFx16f in the tree, ICGx5 gates
+     - both
+     - stopped after the clock tree, 4 to 17 ps later
+     -
+     -
+   * - 5: ICGx3 again, the switch's join and mux held
+     - 5600
+     - 377.3 / 376.7
+     - 67.2
+     - +9.2, +12.1
+   * - 6: memories aim 10 ps early, four routed trim rounds
+     - 5600
+     - 376.6 / 375.7
+     - 60.0
+     - +14.1, +12.1
+   * - 6
+     - 6400
+     - 376.5 / 378.5
+     - 58.6
+     - +10.4, +8.2
+
+The wider trunk rules made the tree later, since the kit allows M4 to M7
+only at the narrowest width or five times it.  Attempt 6 kept the builder's
+trunk rule and took the memories' clocks 10 ps ahead of the registers'
+mean, so that the routed trim pads them rather than leaving them late.  Of
+the insertion, the switch takes about 70 ps, the trunk to a lane's clock
+gate about 112 ps, the gate 28 ps and the lane's tree about 159 ps, most of
+it in the wire across a lane's width.
+
+Trial layouts of the repaired sources
+-------------------------------------
+
+Trial-1 is ``make final`` of the sources at 7aff6e8 with attempt 6's
+settings, and trial-1-6400 the DDR5-6400 grade from its netlist.  Figures
+are from the flow's checks (``make check-routed``, ``check-clock-tree``,
+``check-cells``) and, for trial-1, from sign-off run rec-5600.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - trial-1 (DDR5-5600)
+     - trial-1-6400
+   * - routed setup, fast mode at SS
+     - +15.4 ps
+     - +17.2 ps
+   * - routed hold at FF
+     - +12.1 ps
+     - +12.0 ps
+   * - router violations, gcell edges over the reserve
+     - 0, 54
+     - 0, 25
+   * - skew at SS with OCV
+     - 44.5 ps
+     - 36.0 ps
+   * - insertion at SS with OCV, fast / alternate
+     - 352.8 / 357.3 ps
+     - 377.5 / 380.9 ps (limit 380)
+   * - core, starting utilization
+     - 281.88 x 140.94 um, 57.97%
+     - the same
+   * - die
+     - 286.20 x 145.26 um, 41,573 um2 (limit 41,450)
+     - the same
+
+Every own check on trial-1's netlist passes: the scan shift through all 16
+chains (25,369 flops), the clock-switch test (0 of 225 resets with a short
+phase, longest switch 6.64 LCLK cycles), the four-state reset check and the
+equivalence proof, each with its failing case.  The clock-switch test's
+netlist build names the MCLK side's flop as synthesis now names it
+(288d13b).
+
+Area
+----
+
+The floorplan sizes the core for 58% starting utilization.  The repaired
+lane adds 43 flops a lane, and the synthesized cells grow from 12,931.5 to
+13,083.1 um2 (the floorplan's figure), so the core grows by two rows and a
+site column and the die to 41,573 um2, over the 41,450 um2 limit.  The old
+outline (285.12 x 144.72 um) would start at 58.42%, outside the starting
+utilization check's 0.12 points.  A die within the limit needs at most
+about 13,040 um2 of cells, which gives a core of 281.34 x 140.67 um and a
+die of 41,418 um2, so the lane's checks must be made with about 45 um2
+less.  The abstract changes with any new outline.
+
+Not run
+-------
+
+No release run was made on either layout.  Trial-1-6400's insertion in
+alternate mode is 0.9 ps over its limit: its tree comes out about 20 ps
+later than trial-1's from the clock tree stage on (latency 335.9 to
+355.7 ps against 315.8 to 335.1 ps), with the lanes' clock gates farther
+from the switch.

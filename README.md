@@ -27,20 +27,45 @@ and pin order, laid out again with MCLK at 0.625 ns, so that it takes
 release 1.1's place in the parent with the same abstract
 (`views/kerava_pfe.lef`).  Its release run, signoff-9, was `make signoff`
 with the release bars on a clean checkout of 8725171 with an empty build
-folder.  It rebuilt route-18 and the lane-guard ECO with their final DEF
-MD5s unchanged (ed3ee612 and 6f9383e4), laid the grade out to GDS with its
-views, and ran `signoff run --release` on `signoff/kerava_pfe_6400.toml`
-and every own check on the grade's layout (runs/signoff_run_9.rst).  The
-grade's flow differs from release 1.1's in two settings, which keep every
-input's buffer at its pin and time the scan enable for hold
-(`flow/grade_6400.tcl`, runs/grade_6400.rst).  Release 1.1 stays the
-DDR5-5600 grade, and its figures stay those of signoff-7.  The RTL froze at
-commit 2b9aaf4, the lanes' next-page entry followed after its own review,
-and every later change to the function is a patch in `eco/` (release 1.1's
-lane guard), so each release rebuilds from the same `rtl/`.
+folder (runs/signoff_run_9.rst).  Releases 1.1 and 1.2 apply the lane guard
+as a patch (`eco/lane_guard.patch`) to the sources frozen at commit
+2b9aaf4, and both rebuild at commit 1792aad, the last at which the
+lane-guard ECO's makefiles in `eco/` are part of the build.
+
+The sources on main now hold the lane guard and four repairs that no
+release has yet: each literal run and match is checked whole at its length
+field, a replay behind the wrap of the matcher's replay queue holds the
+lane's next page back, `req_ready` stays low while a waiting
+`CLOCK_SELECT` is decoded, and reset turns the clock switch to LCLK with
+no runt phase.  Skew and insertion delay are now measured with the OCV
+derates.  Both grades are laid out from one netlist of these sources, and
+neither layout is released: the repaired lane's area makes the die
+41,573 um2 against the 41,450 um2 limit at 58% starting utilization
+(runs/repairs.rst).  The testbench in `tb/` is the specification's and
+stays as given, so the project's bench cases are a patch,
+`tests/bench.patch`, which `make bench-source` applies to a copy that
+sign-off and `make bench` run.
 
 Open:
 
+- The repaired sources are not released.  Their DDR5-5600 layout, trial-1,
+  meets timing (+15.4 ps setup at SS, +12.1 ps hold at FF), skew (44.5 ps)
+  and insertion (357.3 ps) with OCV, but its die is 123 um2 over the
+  limit; the lane's checks need about 45 um2 less area.  The DDR5-6400
+  layout, trial-1-6400, also misses insertion in alternate mode by 0.9 ps
+  (380.9 ps).  Releases 1.1 and 1.2 keep the four faults that the repairs
+  mend.
+- Skew and insertion of releases 1.1 and 1.2 were measured without the OCV
+  derates; with them release 1.2's read about 388 and 391 ps of insertion
+  and at least 62.7 ps of skew, over the 380 and 60 ps limits.
+- The replay-queue fault's case is in the demand-path unit testbench only;
+  the top-level bench cannot hold one lane back while another's page ends.
+- The clock-switch test times a switch from the end of cycle e0, so it
+  allows about one core period more than the interface's bound, which
+  counts from its start.
+- The clock switch cannot turn the core to LCLK while MCLK is stopped high
+  with its gate open; the interface allows MCLK to stop only with the core
+  on LCLK, when that gate is closed.
 - The DDR5-6400 grade's rate at its own read latency is not measured
   (design review, GR-01).  The lanes cover 64 cycles of read latency at
   full rate, 40.0 ns at 1.6 GHz, and a memory side that keeps release
@@ -70,8 +95,8 @@ Open:
 The specification is in `doc/` (specification, interface, pin order, design
 review, integration notes) and the run records are in `runs/`.  A miss that
 is still open is listed, with its figure, in `signoff/pending`.  The LEF
-abstract, shared by every release, and each release's six timing models
-are kept in `views/` (release 1.1), `views/release-1.0.1/` and
+abstract of releases 1.0.1 to 1.2 and each release's six timing models are
+kept in `views/` (release 1.1), `views/release-1.0.1/` and
 `views/ddr5-6400/` (release 1.2).
 
 ## Targets and results
@@ -95,8 +120,8 @@ which signoff-9 rebuilt.
 | Setup and hold, every mode and corner | no negative slack, extracted, 5% OCV | setup +9.7 ps in fast mode at SS, hold +7.6 ps at FF, 72 of 72 items (signoff-9) | +9.5 ps, +8.3 ps (signoff-7) |
 | Flow's routed timing | no negative slack | setup +5.5 ps at SS, hold +12.1 ps at FF (grade-5; signoff-9's `check-routed`) | +3.9 ps, +12.1 ps (signoff-7) |
 | Port budgets | `req_` 320/450, `rdreq_` `rdat_` `stg_` 285/400, `fill_` 355/500 ps (GR-02) | clocks 15 of 15, sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3 (signoff-9) | the same (signoff-7) |
-| Skew | 60 ps in fast and alternate mode | 59.7 ps at SS, 54.7 ps at FF (signoff-9's `check-clock-tree`) | 56.8 ps, 47.3 ps (signoff-7) |
-| Insertion delay through the switch | at most 380 ps | 369.9 ps (fast) and 372.0 ps (alternate) at SS (signoff-9's `check-clock-tree`) | 368.5 ps, 368.2 ps (signoff-7) |
+| Skew | 60 ps in fast and alternate mode, at SS with OCV | 59.7 ps at SS without the OCV derates, so at least 62.7 ps with them (signoff-9's `check-clock-tree`, which then left the derates out) | 56.8 ps without the derates (signoff-7) |
+| Insertion delay through the switch | at most 380 ps, at SS with OCV | 369.9 ps (fast) and 372.0 ps (alternate) at SS without the derates, about 388 and 391 ps with them (signoff-9's `check-clock-tree`) | 368.5 ps and 368.2 ps without the derates (signoff-7) |
 | SLVT share | at most 35% of cells | 9.4% of 110,149 cells (signoff-9's `check-cells`) | 6.0% of 109,820 (signoff-7) |
 | Slew, capacitance, fanout | Liberty's and the SDC's | 19 of 19 (signoff-9) | the same (signoff-7) |
 | Routing, DRC, LVS, antennas | M1 to M7 signals, M8 and M9 power | router 0 violations; routing, drc and lvs pass; antenna not applicable (signoff-9) | the same (signoff-7) |
@@ -120,21 +145,16 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's tests, sign-off's source, bench and coverage
-checks, the clock-switch and latency tests, the flow through placement
-with its slack check, the floorplan check and its failing case, sign-off's
-early run on the placed layout, the flow on through clock tree, routing, the
-routed repair and extraction with its router and slack checks, the clock-tree
-and cell checks, the scan shift, the clock-switch test and the four-state
-reset check on the routed netlist, each own check with its failing case, and
-the equivalence proof of the routed netlist against the RTL.  For release
-1.1 it also makes the patched copy and runs its model tests, sign-off's
-source, bench, coverage and mutant checks on it (the mutants run on the
-patched copy alone) and the new bench run on the frozen RTL, which must
-fail, then the ECO on the routed layout with its router and slack checks
-and the equivalence proof of its netlist against the patched RTL.  For
-release 1.2 it lays out the DDR5-6400 grade from the patched copy's
-netlist through detailed routing, beside the base flow, with its router
+It runs the reference model's tests, makes the bench's copy, runs sign-off's
+source, bench, coverage and mutant checks, the clock-switch and latency
+tests, the flow through placement with its slack check, the floorplan check
+and its failing case, sign-off's early run on the placed layout, the flow on
+through clock tree, routing, the routed repair and extraction with its
+router and slack checks, the clock-tree and cell checks, the scan shift, the
+clock-switch test and the four-state reset check on the routed netlist, each
+own check with its failing case, and the equivalence proof of the routed
+netlist against the RTL.  It also lays out the DDR5-6400 grade from the same
+netlist through detailed routing, beside the DDR5-5600 flow, with its router
 and slack checks and the equivalence proof of its final netlist.  A miss fails it
 unless `signoff/pending` lists it.  Independent steps run side by side, up to
 four at a time: the function checks and tests beside the layout, the early
@@ -145,21 +165,19 @@ threads, so that a run repeats exactly.  Other targets:
 
 | Target | What it does |
 |---|---|
-| `make bench` | the top-level testbench, all runs |
+| `make bench-source`, `make bench` | the bench's copy (`tests/bench.patch` on the given testbench), and every run of it |
+| `make unit-demand`, `make lane-unit` | the demand path's and the lane's unit testbenches |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
 | `make synth`, `make floorplan`, `make place`, `make timing` | the flow to placement, stage by stage |
 | `make cts`, `make route`, `make eco`, `make final`, `make gds` | clock tree, routing, routed repair, extraction with routed timing, merged GDS |
-| `make check-clock-tree`, `make check-cells` | skew and insertion, SLVT share, outline and utilization |
+| `make check-clock-tree`, `make check-cells` | skew and insertion with OCV, SLVT share, outline and utilization |
 | `make scan-shift`, `make clock-switch-netlist`, `make reset-four-state-netlist` | the netlist simulations |
 | `make equiv`, `make equiv-fails` | the equivalence proof, and its failing case |
-| `make eco-source`, `make eco-bench`, `make eco-bench-fails`, `make eco-model` | release 1.1's patched copy of the sources, its bench, the new run on the frozen RTL (which must fail), and its model tests |
-| `make eco-synth`, `make eco-layout`, `make eco-gds` | the patched copy's synthesis, the ECO on route-18's final database, and its merged GDS |
-| `make eco-routed`, `make eco-equiv`, `make eco-own-checks` | the router and slack checks, the equivalence proof and every own check on the ECO's layout |
-| `make signoff` | release 1.2: route-18 and the ECO rebuilt and their final DEF MD5s checked (`make release-1.1-md5`), the DDR5-6400 grade to GDS and its views, the whole sign-off run of `signoff/kerava_pfe_6400.toml` and every own check on the grade's layout; `SIGNOFF_FLAGS=--release` applies the release bars; `make signoff-5600` is release 1.1's run and `make signoff-base` release 1.0.1's |
-| `make grade-place`, `make grade-timing`, `make grade-final`, `make grade-gds` | the DDR5-6400 grade's flow in `build/kerava_pfe_6400`, from the patched copy's netlist with `GRADE=6400` |
-| `make grade-routed`, `make grade-equiv`, `make grade-own-checks`, `make grade-clock-switch` | the router and slack checks, the equivalence proof and every own check on the grade's layout, and the clock-switch test of the patched RTL at 0.625 ns |
-| `make handoff-6400`, `make handoff-views-6400`, `make handoff-check-6400`, `make handoff-check-fails-6400` | the grade's hand-off views, the copy of its six timing models into `views/ddr5-6400/`, and its view checks |
-| `make handoff`, `make handoff-views` | the hand-off views from the ECO's layout, and the copy of the abstract and the six timing models into `views/`; `make handoff-base` and `make handoff-base-views` give release 1.0.1's, whose models go to `views/release-1.0.1/` |
-| `make handoff-check`, `make handoff-check-fails` | each view of the ECO's layout read as its user reads it, and each of those checks on a bad input |
+| `make signoff` | the DDR5-5600 layout to GDS and its views, the whole sign-off run of `signoff/kerava_pfe.toml` and every own check; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff-6400` | the same for the DDR5-6400 grade, with `signoff/kerava_pfe_6400.toml` |
+| `make grade-place`, `make grade-timing`, `make grade-final`, `make grade-gds` | the DDR5-6400 grade's flow in `build/kerava_pfe_6400`, from the DDR5-5600 flow's netlist with `GRADE=6400` |
+| `make grade-routed`, `make grade-equiv`, `make grade-own-checks`, `make grade-clock-switch` | the router and slack checks, the equivalence proof and every own check on the grade's layout, and the clock-switch test of the RTL at 0.625 ns |
+| `make handoff`, `make handoff-views`, `make handoff-check`, `make handoff-check-fails` | the DDR5-5600 layout's hand-off views, the copy of its abstract and six timing models into `views/`, and its view checks |
+| `make handoff-6400`, `make handoff-views-6400`, `make handoff-check-6400`, `make handoff-check-fails-6400` | the same for the grade, whose models go to `views/ddr5-6400/` |
 | `make picture`, `make routed-picture`, `make grade-picture` | the layout pictures in `runs/` |
 | `make pins` | the pin order, from the top's port list |
