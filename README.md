@@ -66,6 +66,10 @@ Open:
 - The clock switch cannot turn the core to LCLK while MCLK is stopped high
   with its gate open; the interface allows MCLK to stop only with the core
   on LCLK, when that gate is closed.
+- The clock-switch test holds `rst_n` low until the core runs on LCLK, up
+  to 4.70 LCLK cycles from MCLK on trial-1's netlist, so a reset of the two
+  LCLK cycles that the interface allows, given while the core runs on MCLK,
+  is not tested.
 - The DDR5-6400 grade's rate at its own read latency is not measured
   (design review, GR-01).  The lanes cover 64 cycles of read latency at
   full rate, 40.0 ns at 1.6 GHz, and a memory side that keeps release
