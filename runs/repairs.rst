@@ -177,6 +177,17 @@ are from the flow's checks (``make check-routed``, ``check-clock-tree``,
      - 286.20 x 145.26 um, 41,573 um2 (limit 41,450)
      - the same
 
+Sign-off run rec-5600 (``signoff run signoff/kerava_pfe.toml --only
+lock,design,bench,coverage,mutants,size,placement,routing,slack,power,ir,structure,crossings,equiv,rtl``
+on trial-1, commit 7aff6e8) passed all 15 checks: setup +21.7 ps in fast
+mode at SS and hold +5.5 ps, 72 of 72 slack items; bench 17 of 17;
+coverage 99.0% of lines and 99.1% of branches; mutants 27 of 30 (90.0%)
+and 20 of 20 in control by the design's own bench, with survivors at
+``pfe_fetch.sv:417`` and ``pfe_xbar.sv:198`` as before; crossings 12 of 12;
+271.9 mW on the workload; IR drop 2.43% on VDD and 2.25% on VSS; 84,726
+synthesized cells.  The run wrote its figures to the record file, which
+was left as it was, since trial-1 is not released.
+
 Every own check on trial-1's netlist passes: the scan shift through all 16
 chains (25,369 flops), the clock-switch test (0 of 225 resets with a short
 phase, longest switch 6.64 LCLK cycles), the four-state reset check and the
