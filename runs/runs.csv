@@ -126,3 +126,6 @@ signoff-8,signoff,all,14.3,0.0,8.8,70,0,16925,"LANES 4; signoff run --record on 
 signoff-9,signoff,all,9.7,0.0,7.6,44,0,16928.2,"LANES 4; make signoff SIGNOFF_FLAGS=--release on a clean checkout of 8725171 (release 1.2, the DDR5-6400 grade); route-18 and the lane-guard ECO rebuilt with final DEF MD5s ed3ee612 and 6f9383e4; the grade's final DEF equal to grade-5's (MD5 0d2d2cbe); SIGNOFF PASS with 30 checks; record 25 of 25; every own check passes; IR 2.64% VDD and 2.53% VSS; 304.9 mW"
 ci-e7906ca,route,fast,5.5,0.0,12.1,44,0,,LANES 4; CI rehearsal of main at commit e7906ca from a fresh clone with an empty HOME: every step passes in 1378 s (eco-function 1374 s; grade 520 s); shared the machine with signoff-9's port audit
 handoff-12,hand-off,all,5.5,,12.1,,,,LANES 4; make handoff-check-6400 and handoff-check-fails-6400 in the build of signoff-9 (release 1.2); every view check passes with handoff-11's figures (models within 1.99 ps on setup and 3.27 ps optimistic on hold; constraints within 0.00 ps); every bad input fails
+ocv-6,route,fast,14.1,0.0,12.1,,0,,"LANES 4; RTL of edc485f; skew and insertion measured with the OCV derates: memories aim 10 ps early, four routed trim rounds; 376.6 / 375.7 ps insertion, 60.0 ps skew (DDR5-6400: 376.5 / 378.5 ps, 58.6 ps, setup +10.4 ps, hold +8.2 ps)"
+trial-1,route,fast,15.4,0.0,12.1,54,0,17018.3,"LANES 4; commit 7aff6e8, the repaired sources, DDR5-5600; skew 44.5 ps and insertion 352.8 / 357.3 ps with OCV; die 41,573 um2 over the 41,450 um2 limit; sign-off checks of rec-5600 pass (setup +21.7 ps, hold +5.5 ps, 271.9 mW)"
+trial-1-6400,route,fast,17.2,0.0,12.0,25,0,,"LANES 4; commit 7aff6e8, DDR5-6400 from trial-1's netlist; skew 36.0 ps; insertion 377.5 / 380.9 ps with OCV, alternate mode 0.9 ps over its limit; die as trial-1"
