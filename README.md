@@ -53,8 +53,9 @@ Open:
   and insertion (357.3 ps) with OCV, but its die is 123 um2 over the
   limit; the lane's checks need about 45 um2 less area.  The DDR5-6400
   layout, trial-1-6400, also misses insertion in alternate mode by 0.9 ps
-  (380.9 ps).  Releases 1.1 and 1.2 keep the four faults that the repairs
-  mend.
+  (380.9 ps).  Placement of the repaired lane misses setup by 26.6 ps on
+  the lane's input merge, which the later repairs close (`signoff/pending`).
+  Releases 1.1 and 1.2 keep the four faults that the repairs mend.
 - Skew and insertion of releases 1.1 and 1.2 were measured without the OCV
   derates; with them release 1.2's read about 388 and 391 ps of insertion
   and at least 62.7 ps of skew, over the 380 and 60 ps limits.
