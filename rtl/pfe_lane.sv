@@ -510,11 +510,6 @@ module pfe_lane #(
     return (value[12:4] != 9'd0) | (step_small & value[3] & (value[2:0] >= step));
   endfunction
 
-  // whether a signed count is below a length byte
-  function automatic logic below(logic [13:0] count, logic [7:0] amount);
-    return count[13] | ((count[12:8] == 5'd0) & (count[7:0] < amount));
-  endfunction
-
   function automatic logic [12:0] extend(logic [12:0] value, logic [7:0] amount);
     logic [8:0] low;
     low = {1'b0, value[7:0]} + {1'b0, amount};
@@ -532,10 +527,7 @@ module pfe_lane #(
   logic        match_ext;
   logic [11:0] offset_q;
   logic [12:0] out_pos;
-  logic [12:0] out_left;
   logic [12:0] in_room;
-  logic [13:0] out_slack;
-  logic [13:0] in_slack;
   logic        length_over;
   logic        run_fill;
   logic        token_busy;
@@ -559,8 +551,9 @@ module pfe_lane #(
   logic [3:0]  need;
   logic [3:0]  chunk;
   logic [3:0]  chunk_full;
-  logic        token_over;
-  logic        token_fill;
+  logic [12:0] length_base;
+  logic [7:0]  length_byte;
+  logic [12:0] length_sum;
   logic        match_short;
   logic        short_room;
   logic        short_data;
@@ -580,8 +573,6 @@ module pfe_lane #(
   logic        match_big;
   logic [12:0] out_pos_next;
   logic [12:0] in_room_next;
-  logic [12:0] ext_sum_lit;
-  logic [12:0] ext_sum_match;
 
   assign parsing = at_token | at_literal_ext | at_literal | at_offset | at_match_ext | at_match;
   assign replay_ready = ~replay_pending & page_started;
@@ -621,17 +612,16 @@ module pfe_lane #(
   assign match_offset = at_offset ? offset[11:0] : offset_q;
 
   // Each literal run and match is checked whole at its length, before any of
-  // it is written. A length read at the token or an extension byte is
-  // compared against the output and input left in that cycle, and the flags
-  // are read in the next state, so no wide compare joins the decode path.
-  // out_slack is the output left less the length so far, and in_slack the
-  // input left after the next byte less that length.
-  assign token_over = ((out_left[12:4] == 9'd0) & (out_left[3:0] < in_buf[0][7:4])) |
-                      ((in_room[12:4] == 9'd0) & (in_room[3:0] <= in_buf[0][7:4]));
-  assign token_fill = (out_left == {9'd0, in_buf[0][7:4]}) & (in_room != {9'd0, in_buf[0][7:4]} + 13'd1);
+  // it is written. The length so far is compared against the output and
+  // input left as each of its fields is read, and the flags are read in the
+  // next state, so no wide compare joins the decode path. The token's count
+  // and every extension byte share one adder.
+  assign length_base = ({13{at_literal_ext}} & lit_rem) | ({13{at_match_ext}} & match_rem);
+  assign length_byte = at_token ? {4'd0, in_buf[0][7:4]} : in_buf[0];
+  assign length_sum = extend(length_base, length_byte);
   // a match with extension bytes is longer than 18, so one that passes 4096
   // even at 19 ends the page at the offset
-  assign match_short = (out_left[12:5] == 8'd0) & (out_left[4:0] < match_rem[4:0]);
+  assign match_short = out_pos[12] | ((out_pos[11:5] == 7'h7f) & ({1'b0, out_pos[4:0]} + {1'b0, match_rem[4:0]} > 6'd32));
 
   always_comb begin
     finish_ok = 1'b0;
@@ -663,8 +653,6 @@ module pfe_lane #(
   // a line can complete it
   assign line_done = (out_pos[5:3] == 3'd7) & ({1'b0, out_pos[2:0]} + chunk >= 4'd8) & (out_pos[11:6] != 6'd63);
   assign moved_count = merged_count - {1'b0, need};
-  assign ext_sum_lit = extend(lit_rem, in_buf[0]);
-  assign ext_sum_match = extend(match_rem, in_buf[0]);
   assign out_pos_next = step_up(out_pos, chunk);
   assign in_room_next = step_down(in_room, need);
 
@@ -760,38 +748,22 @@ module pfe_lane #(
   always_ff @(posedge gclk) begin
     if (rst || start_go) begin
       out_pos <= '0;
-      out_left <= 13'h1000;
       in_room <= rst ? 13'd0 : held_clen;
     end else if (move) begin
       in_room <= in_room_next;
       out_pos <= out_pos_next;
-      out_left <= step_down(out_left, chunk);
     end
   end
 
   // whole-length checks
+  // An extension byte only adds to the length, with less input left, so the
+  // last one's compare covers the earlier ones. A match without extension
+  // bytes finds length_over clear, as the run before it has passed. in_room
+  // still counts the field's own byte.
   always_ff @(posedge gclk) begin
-    if (move) begin
-      if (at_token) begin
-        out_slack <= {1'b0, out_left} - 14'd15;
-        in_slack <= {1'b0, in_room} - 14'd17;
-        length_over <= token_over;
-        run_fill <= token_fill;
-      end
-      if (at_literal_ext) begin
-        out_slack <= out_slack - {6'd0, in_buf[0]};
-        in_slack <= in_slack - {6'd0, in_buf[0]} - 14'd1;
-        length_over <= length_over | below(out_slack, in_buf[0]) | below(in_slack, in_buf[0]);
-        run_fill <= (out_slack == {6'd0, in_buf[0]}) & (in_slack != {6'd0, in_buf[0]});
-      end
-      if (at_offset) begin
-        out_slack <= {1'b0, out_left} - 14'd19;
-        length_over <= 1'b0;
-      end
-      if (at_match_ext) begin
-        out_slack <= out_slack - {6'd0, in_buf[0]};
-        length_over <= length_over | below(out_slack, in_buf[0]);
-      end
+    if (move && (at_token || at_literal_ext || at_match_ext)) begin
+      length_over <= ({1'b0, length_sum} + {1'b0, out_pos} > 14'h1000) | (~at_match_ext & (length_sum >= in_room));
+      run_fill <= ({1'b0, length_sum} + {1'b0, out_pos} == 14'h1000) & ({1'b0, length_sum} + 14'd1 != {1'b0, in_room});
     end
   end
 
@@ -807,7 +779,7 @@ module pfe_lane #(
         match_ext <= in_buf[0][3:0] == 4'd15;
       end
       if (at_literal_ext) begin
-        lit_rem <= ext_sum_lit;
+        lit_rem <= length_sum;
         lit_big <= 1'b1;
       end
       // a remainder is left stale after the last chunk, which leaves the
@@ -824,7 +796,7 @@ module pfe_lane #(
         end
       end
       if (at_match_ext) begin
-        match_rem <= ext_sum_match;
+        match_rem <= length_sum;
         match_big <= 1'b1;
       end
       if (at_match) begin
