@@ -7,9 +7,11 @@ without the OCV derates that the requirements name.  The RTL faults are in
 every release up to 1.2, so both grades need a new layout.  This record gives
 each fault's failing run on the RTL of commit edc485f (release 1.2's RTL with
 the lane guard merged into the sources), the run after the repair, the clock
-tree attempts, and the first layouts of the repaired sources, trial-1 and
-trial-1-6400.  Neither layout is released: trial-1's die is over the 41,450
-um2 limit (see Area).
+tree attempts, and the layouts of the repaired sources: trial-1 and
+trial-1-6400 of commit 7aff6e8, and trial-2 and trial-2-6400 of ea22ce7,
+whose lane makes the same checks in less area.  None is released: trial-1's
+die is over the 41,450 um2 limit, and trial-2 misses skew (see Area and
+Trial-2).
 
 Faults and repairs
 ------------------
@@ -204,20 +206,70 @@ netlist build names the MCLK side's flop as synthesis now names it
 Area
 ----
 
-The floorplan sizes the core for 58% starting utilization.  The repaired
-lane adds 43 flops a lane, and the synthesized cells grow from 12,931.5 to
-13,083.1 um2 (the floorplan's figure), so the core grows by two rows and a
-site column and the die to 41,573 um2, over the 41,450 um2 limit.  The old
-outline (285.12 x 144.72 um) would start at 58.42%, outside the starting
-utilization check's 0.12 points.  A die within the limit needs at most
-about 13,040 um2 of cells, which gives a core of 281.34 x 140.67 um and a
-die of 41,418 um2, so the lane's checks must be made with about 45 um2
-less.  The abstract changes with any new outline.
+The floorplan sizes the core for 58% starting utilization.  The lane of
+7aff6e8 adds 43 flops a lane, and the synthesized cells grow from 12,931.5
+to 13,083.1 um2 (the floorplan's figure), so the core grows by two rows
+and a site column and the die to 41,573 um2, over the 41,450 um2 limit.
+The old outline (285.12 x 144.72 um) would start at 58.42%, outside the
+starting utilization check's 0.12 points.
+
+Commit ea22ce7 makes the same checks from the parser's own counts: the
+token's literal count and each extension byte pass through one adder,
+shared with the remaining-length registers, and the new length is compared
+in that cycle with the output and input left, into the same two flags.
+The cells fall to 12,993.8 um2 and the registers to 25,231 (8 over the
+RTL before the repair), so the core is 281.34 x 140.67 um and the die
+285.66 x 144.99 um, 41,418 um2.  The abstract changes with the outline.
+Every bench run, the lane unit testbench and the model tests pass on it,
+and sign-off's bench, coverage and mutant checks pass on it (run
+t2-function: mutants 27 of 30 and 20 of 20 by the design's own bench).
+
+Trial-2
+-------
+
+Trial-2 is ``make final`` of ea22ce7, and trial-2-6400 the DDR5-6400
+grade from its netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - trial-2 (DDR5-5600)
+     - trial-2-6400
+   * - placed setup, fast mode
+     - +0.8 ps
+     -
+   * - routed setup, fast mode at SS
+     - +6.7 ps
+     - +3.6 ps (an output path from ``u_stage``)
+   * - routed hold at FF
+     - +12.1 ps
+     - +12.0 ps
+   * - router violations, gcell edges over the reserve
+     - 0, 29
+     - 0, 24
+   * - skew at SS with OCV, and at FF
+     - 73.1 ps, 62.8 ps (limit 60)
+     - 57.5 ps at SS
+   * - insertion at SS with OCV, fast / alternate
+     - 371.0 / 370.6 ps
+     - 372.1 / 371.0 ps
+   * - core, starting utilization
+     - 281.34 x 140.67 um, 57.97%
+     - the same
+
+Trial-2's registers alone arrive over 302.7 to 365.1 ps and its memories
+over 297.9 to 371.0 ps, with lane 0's FIFO write clock the latest, against
+312.8 to 357.3 ps for every sink of trial-1 with the same settings.  The
+routed tree spreads wider than the clock tree stage's estimate, and by a
+different amount in each layout, so the skew target is listed in
+``signoff/pending`` with trial-2's figures.
 
 Not run
 -------
 
-No release run was made on either layout.  Trial-1-6400's insertion in
+No release run was made on any of these layouts.  Trial-1-6400's insertion in
 alternate mode is 0.9 ps over its limit: its tree comes out about 20 ps
 later than trial-1's from the clock tree stage on (latency 335.9 to
 355.7 ps against 315.8 to 335.1 ps), with the lanes' clock gates farther

@@ -129,3 +129,5 @@ handoff-12,hand-off,all,5.5,,12.1,,,,LANES 4; make handoff-check-6400 and handof
 ocv-6,route,fast,14.1,0.0,12.1,,0,,"LANES 4; RTL of edc485f; skew and insertion measured with the OCV derates: memories aim 10 ps early, four routed trim rounds; 376.6 / 375.7 ps insertion, 60.0 ps skew (DDR5-6400: 376.5 / 378.5 ps, 58.6 ps, setup +10.4 ps, hold +8.2 ps)"
 trial-1,route,fast,15.4,0.0,12.1,54,0,17018.3,"LANES 4; commit 7aff6e8, the repaired sources, DDR5-5600; skew 44.5 ps and insertion 352.8 / 357.3 ps with OCV; die 41,573 um2 over the 41,450 um2 limit; sign-off checks of rec-5600 pass (setup +21.7 ps, hold +5.5 ps, 271.9 mW)"
 trial-1-6400,route,fast,17.2,0.0,12.0,25,0,,"LANES 4; commit 7aff6e8, DDR5-6400 from trial-1's netlist; skew 36.0 ps; insertion 377.5 / 380.9 ps with OCV, alternate mode 0.9 ps over its limit; die as trial-1"
+trial-2,route,fast,6.7,0.0,12.1,29,0,,"LANES 4; commit ea22ce7, the lane's whole-length checks from its own counts, DDR5-5600; cells 12,993.8 um2 at the floorplan, die 41,418 um2; placed setup +0.8 ps; skew with OCV 73.1 ps at SS and 62.8 ps at FF over the 60 ps limit; insertion 371.0 ps"
+trial-2-6400,route,fast,3.6,0.0,12.0,24,0,,"LANES 4; commit ea22ce7, DDR5-6400 from trial-2's netlist; skew 57.5 ps and insertion 372.1 / 371.0 ps with OCV"

@@ -39,23 +39,23 @@ lane's next page back, `req_ready` stays low while a waiting
 `CLOCK_SELECT` is decoded, and reset turns the clock switch to LCLK with
 no runt phase.  Skew and insertion delay are now measured with the OCV
 derates.  Both grades are laid out from one netlist of these sources, and
-neither layout is released: the repaired lane's area makes the die
-41,573 um2 against the 41,450 um2 limit at 58% starting utilization
-(runs/repairs.rst).  The testbench in `tb/` is the specification's and
+no layout of them is released yet: the DDR5-5600 layout misses the skew
+target (runs/repairs.rst).  The testbench in `tb/` is the specification's and
 stays as given, so the project's bench cases are a patch,
 `tests/bench.patch`, which `make bench-source` applies to a copy that
 sign-off and `make bench` run.
 
 Open:
 
-- The repaired sources are not released.  Their DDR5-5600 layout, trial-1,
-  meets timing (+15.4 ps setup at SS, +12.1 ps hold at FF), skew (44.5 ps)
-  and insertion (357.3 ps) with OCV, but its die is 123 um2 over the
-  limit; the lane's checks need about 45 um2 less area.  The DDR5-6400
-  layout, trial-1-6400, also misses insertion in alternate mode by 0.9 ps
-  (380.9 ps).  Placement of the repaired lane misses setup by 26.6 ps on
-  the lane's input merge, which the later repairs close (`signoff/pending`).
-  Releases 1.1 and 1.2 keep the four faults that the repairs mend.
+- The repaired sources are not released.  Their DDR5-5600 layout,
+  trial-2, misses skew with OCV: 73.1 ps at SS and 62.8 ps at FF against
+  60 ps (`signoff/pending`), while its setup (+6.7 ps at SS), hold
+  (+12.1 ps at FF), insertion (371.0 ps) and die (41,418 um2) are met.
+  Its DDR5-6400 layout, trial-2-6400, meets skew (57.5 ps) and insertion
+  (372.1 ps) with +3.6 ps of setup.  The first repaired lane made the die
+  41,573 um2, over its limit, and the lane now makes the same checks in
+  less area (runs/repairs.rst).  Releases 1.1 and 1.2 keep the four faults
+  that the repairs mend.
 - Skew and insertion of releases 1.1 and 1.2 were measured without the OCV
   derates; with them release 1.2's read about 388 and 391 ps of insertion
   and at least 62.7 ps of skew, over the 380 and 60 ps limits.
