@@ -193,8 +193,7 @@ was left as it was, since trial-1 is not released.
 Placement misses setup in fast mode by 26.6 ps on lane 2's ``in_count``
 to ``in_buf[39]``, the lane's input merge, and by 16.8 ps on ``f_pos`` to a
 window memory's write address (CI rehearsal of 836646b).  The clock tree
-and routed repairs close both, and ``signoff/pending`` lists the placed
-miss.
+and routed repairs close both.  The lane of ea22ce7 places with +0.8 ps.
 
 Every own check on trial-1's netlist passes: the scan shift through all 16
 chains (25,369 flops), the clock-switch test (0 of 225 resets with a short
