@@ -227,7 +227,8 @@ Trial-2
 -------
 
 Trial-2 is ``make final`` of ea22ce7, and trial-2-6400 the DDR5-6400
-grade from its netlist.
+grade from its netlist.  Its routed layout is in ``runs/trial_2_routed.png`` (``make
+routed-picture``).
 
 .. list-table::
    :header-rows: 1
