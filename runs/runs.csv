@@ -131,3 +131,4 @@ trial-1,route,fast,15.4,0.0,12.1,54,0,17018.3,"LANES 4; commit 7aff6e8, the repa
 trial-1-6400,route,fast,17.2,0.0,12.0,25,0,,"LANES 4; commit 7aff6e8, DDR5-6400 from trial-1's netlist; skew 36.0 ps; insertion 377.5 / 380.9 ps with OCV, alternate mode 0.9 ps over its limit; die as trial-1"
 trial-2,route,fast,6.7,0.0,12.1,29,0,,"LANES 4; commit ea22ce7, the lane's whole-length checks from its own counts, DDR5-5600; cells 12,993.8 um2 at the floorplan, die 41,418 um2; placed setup +0.8 ps; skew with OCV 73.1 ps at SS and 62.8 ps at FF over the 60 ps limit; insertion 371.0 ps"
 trial-2-6400,route,fast,3.6,0.0,12.0,24,0,,"LANES 4; commit ea22ce7, DDR5-6400 from trial-2's netlist; skew 57.5 ps and insertion 372.1 / 371.0 ps with OCV"
+ci-51c2a8c,route,fast,6.7,0.0,12.1,29,0,,"LANES 4; CI rehearsal of main at commit 51c2a8c from a fresh clone with an empty HOME: all 14 steps pass in 1868 s (function with mutants 1605 s, tests 961 s, grade 808 s); shared the machine with another rehearsal"
