@@ -85,7 +85,7 @@ $(BUILD)/reports/place_%.rpt: $(BUILD)/timing.hash
 
 CTS_SCRIPTS := flow/settings.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/cts.tcl tools/clock_tree.tcl
 ROUTE_SCRIPTS := flow/settings.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/route.tcl flow/pin_keepouts.tcl
-ECO_SCRIPTS := flow/settings.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/eco.tcl flow/macro_clock_eco.tcl flow/eco_hold.tcl \
+ECO_SCRIPTS := flow/settings.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/eco.tcl flow/register_clock_eco.tcl flow/macro_clock_eco.tcl flow/eco_hold.tcl \
   flow/pin_keepouts.tcl tools/routed_clock_repair.tcl tools/routed_repair.tcl tools/routed_hold_repair.tcl
 FINAL_SCRIPTS := flow/settings.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/final.tcl
 ROUTED_REPORTS := $(foreach mode,fast alternate shift,$(foreach corner,slow fast,$(BUILD)/reports/route_$(mode)_$(corner).rpt))

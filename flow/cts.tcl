@@ -152,7 +152,84 @@ foreach entry $macro_clocks {
   set side [expr {2 * $pin_x < [$box xMin] + [$box xMax] ? -1 : 1}]
   $buffer setLocation [expr {$pin_x + $side * round($macro_halo * $dbu)}] $pin_y
   $buffer setPlacementStatus PLACED
-  lappend macro_buffers [list $buffer $pin $candidates]
+  lappend macro_buffers [list $buffer $pin $candidates $root]
+}
+
+# the memories' clock pins are not joined yet, so the mean is over the registers alone
+estimate_parasitics -placement
+set register_pins [lmap register_pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $register_pin] ref_name] in $macro_masters} continue
+  set register_pin
+}]
+set total 0.0
+foreach register_pin $register_pins {
+  set total [expr {$total + [get_property $register_pin arrival_max_rise]}]
+}
+set mean [expr {$total / [llength $register_pins]}]
+if {!($mean > 0 && $mean < 1e4)} {
+  error "cts: the registers' mean clock arrival is $mean ps"
+}
+set target [expr {$mean - $macro_clock_lead}]
+set source_aim [expr {$target - $macro_clock_source_lead}]
+puts [format "cts: register clock pins arrive at %.1f ps on average, memories aim at %.1f ps, their tree buffers at %.1f ps" \
+  $mean $target $source_aim]
+
+# the tree's levels near a lane's memories are few and each feeds at most three memory buffers, so that most of a
+# lane's ten memory clock pins found only its last level but one, 25 to 35 ps late: each tree with memories gets a
+# trunk buffer of its own beside the memory buffer nearest their middle, fed by the strong tree buffer nearest that
+# middle among those that arrive near the trunk's aim
+set trunk_master [[ord::get_db] findMaster $macro_clock_trunk_buffer]
+set trunk_count 0
+set trunks {}
+foreach root [lsort -unique [lmap entry $macro_buffers { lindex $entry 3 }]] {
+  set group [lmap entry $macro_buffers { if {[lindex $entry 3] ne $root} continue; set entry }]
+  set x 0
+  set y 0
+  foreach entry $group {
+    lassign [[lindex $entry 0] getLocation] entry_x entry_y
+    incr x $entry_x
+    incr y $entry_y
+  }
+  set middle_x [expr {$x / [llength $group]}]
+  set middle_y [expr {$y / [llength $group]}]
+  set site ""
+  foreach entry $group {
+    lassign [[lindex $entry 0] getLocation] entry_x entry_y
+    set away [expr {abs($entry_x - $middle_x) + abs($entry_y - $middle_y)}]
+    if {$site eq "" || $away < $site_away} {
+      set site [list $entry_x $entry_y]
+      set site_away $away
+    }
+  }
+  set trunk_aim [expr {$source_aim - $macro_clock_trunk_lead}]
+  set drivers [lmap candidate [lindex $group 0 2] {
+    set off [expr {abs([arrival $candidate Y] - $trunk_aim)}]
+    lassign [$candidate getLocation] candidate_x candidate_y
+    list $candidate $off [expr {abs($candidate_x - $middle_x) + abs($candidate_y - $middle_y)}]
+  }]
+  set near [lmap driver $drivers { if {[lindex $driver 1] > $macro_clock_trunk_window} continue; set driver }]
+  if {[llength $near] > 0} {
+    set driver [lindex [lsort -integer -index 2 $near] 0 0]
+  } else {
+    set driver [lindex [lsort -real -index 1 $drivers] 0 0]
+  }
+  set name memory_clock_trunk_[incr trunk_count]
+  set trunk [odb::dbInst_create $block $trunk_master ${name}_buffer]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$trunk findITerm A] connect [[$driver findITerm Y] getNet]
+  [$trunk findITerm Y] connect $net
+  $trunk setLocation {*}$site
+  $trunk setPlacementStatus PLACED
+  lappend trunks $trunk
+  puts [format "cts: %s for %d memory clock pins behind %s, fed by %s at %.1f ps" $name [llength $group] \
+    [$root getName] [$driver getName] [arrival $driver Y]]
+  set macro_buffers [lmap entry $macro_buffers {
+    if {[lindex $entry 3] eq $root} {
+      lset entry 2 [linsert [lindex $entry 2] 0 $trunk]
+    }
+    set entry
+  }]
 }
 global_connect
 detailed_placement
@@ -163,31 +240,32 @@ set share [dict create]
 proc shared {share candidate} {
   expr {[dict exists $share [$candidate getName]] ? [dict get $share [$candidate getName]] : 0}
 }
+proc reach {candidate} {
+  global macro_clock_reach macro_clock_trunk_reach
+  expr {[string match memory_clock_trunk_* [$candidate getName]] ? $macro_clock_trunk_reach : $macro_clock_reach}
+}
+proc share_limit {candidate} {
+  global macro_clock_share macro_clock_trunk_share
+  expr {[string match memory_clock_trunk_* [$candidate getName]] ? $macro_clock_trunk_share : $macro_clock_share}
+}
 foreach entry $macro_buffers {
   lassign $entry buffer pin candidates
   set free [lmap candidate $candidates {
-    if {[shared $share $candidate] >= $macro_clock_share} continue
+    if {[shared $share $candidate] >= [share_limit $candidate]} continue
     list $candidate [distance $candidate $buffer]
   }]
   if {[llength $free] == 0} {
-    error "cts: every strong tree buffer for [[$pin getInst] getName] feeds $macro_clock_share memory buffers"
+    error "cts: every strong tree buffer for [[$pin getInst] getName] feeds its most memory buffers"
   }
   set nearest [lindex [lsort -integer -index 1 $free] 0 0]
   [$buffer findITerm A] connect [[$nearest findITerm Y] getNet]
   dict incr share [$nearest getName]
 }
 estimate_parasitics -placement
-set register_pins [all_registers -edge_triggered -clock_pins]
-set total 0.0
-foreach register_pin $register_pins {
-  set total [expr {$total + [get_property $register_pin arrival_max_rise]}]
-}
-set mean [expr {$total / [llength $register_pins]}]
-set target [expr {$mean - $macro_clock_lead}]
-puts [format "cts: register clock pins arrive at %.1f ps on average, memories aim at %.1f ps" $mean $target]
 
 # each round moves a memory's buffer to the tree buffer whose arrival, with what the memory's own buffer and wire
-# added in the last round, comes closest to the aim
+# added in the last round, comes closest to an aim that lies early by more than a delay buffer, so that the delay
+# buffers below bring each memory to its aim and the routed trim can take one away as well as add one
 for {set round 1} {$round <= $macro_clock_rounds} {incr round} {
   set moved 0
   set worst 0.0
@@ -195,14 +273,14 @@ for {set round 1} {$round <= $macro_clock_rounds} {incr round} {
     lassign $entry buffer pin candidates
     set source [[[$buffer findITerm A] getNet] getFirstOutput]
     set reached [arrival [$pin getInst] [[$pin getMTerm] getName]]
-    set worst [expr {max($worst, abs($reached - $target))}]
-    if {abs($reached - $target) <= $macro_clock_tolerance} continue
+    set worst [expr {max($worst, abs($reached - $source_aim))}]
+    if {abs($reached - $source_aim) <= $macro_clock_source_tolerance} continue
     set added [expr {$reached - [arrival [$source getInst] Y]}]
     set best ""
     foreach candidate $candidates {
-      if {[distance $candidate $buffer] > $macro_clock_reach * $dbu} continue
-      if {$candidate ne [$source getInst] && [shared $share $candidate] >= $macro_clock_share} continue
-      set error [expr {abs([arrival $candidate Y] + $added - $target)}]
+      if {[distance $candidate $buffer] > [reach $candidate] * $dbu} continue
+      if {$candidate ne [$source getInst] && [shared $share $candidate] >= [share_limit $candidate]} continue
+      set error [expr {abs([arrival $candidate Y] + $added - $source_aim)}]
       if {$best eq "" || $error < $best_error} {
         set best $candidate
         set best_error $error
@@ -216,13 +294,13 @@ for {set round 1} {$round <= $macro_clock_rounds} {incr round} {
       incr moved
     }
   }
-  puts [format "cts: memory clock round %d, worst %.1f ps from the aim, %d buffers moved" $round $worst $moved]
+  puts [format "cts: memory clock round %d, worst %.1f ps from the tree buffers' aim, %d buffers moved" $round $worst \
+    $moved]
   if {$moved == 0} break
   estimate_parasitics -placement
 }
 
-# the tree's levels lie up to 110 ps apart near the reorder buffer and the matcher, so a memory that no tree buffer
-# serves within twice the tolerance gets delay buffers in front of its own
+# a memory early by more than twice the tolerance gets delay buffers in front of its own
 set pad_master [[ord::get_db] findMaster $macro_clock_pad]
 set pad_count 0
 for {set round 1} {$round <= $macro_clock_pads} {incr round} {

@@ -20,6 +20,7 @@ set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $build/reports/eco_drc.rpt -verbose 1]
 source tools/routed_clock_repair.tcl
+source flow/register_clock_eco.tcl
 source flow/macro_clock_eco.tcl
 source tools/routed_repair.tcl
 

@@ -146,8 +146,12 @@ for {set round 1} {$round <= $macro_clock_trim_rounds} {incr round} {
       continue
     }
 
-    # otherwise the chain moves to the strong tree buffer of the same gate whose arrival, with what the chain adds,
-    # comes closest to the aim
+    # within half a pad it stays: a move rests on what a wire not yet routed will add, and on trial-2 a round of five
+    # moves, five pads added and one taken away spread the memories from -24.1..+62.5 ps to -65.9..+49.0 ps
+    if {abs($error) <= $pad_delay / 2} continue
+
+    # otherwise, with no pad left to take away or add, the chain moves to the strong tree buffer of the same gate
+    # whose arrival, with what the chain adds, comes closest to the aim
     set first [expr {[llength $pads] > 0 ? [lindex $pads 0] : $buffer}]
     set source [[[$first findITerm A] getNet] getFirstOutput]
     set added [expr {$error + $target - [arrival [$source getInst] Y]}]

@@ -89,11 +89,32 @@ set macro_clock_drivers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_7
 set macro_clock_rounds 4
 set macro_clock_tolerance 5
 set macro_clock_pad BUFx2_ASAP7_75t_SL
-set macro_clock_pads 3
+set macro_clock_pads 4
 # the skew limit covers the memories' clock pins too, so they aim near the registers' mean and hold repair pads their
 # inputs; the aim is 10 ps early because after routing most memories came out 5 to 40 ps late with no free tree
 # buffer within reach, while the routed trim can always pad an early one
 set macro_clock_lead 10
+# the tree's levels lie about 40 ps apart in the lanes, and a memory hung on the one nearest its aim came out up to
+# 35 ps late, which only a move to an earlier tree buffer could mend and none lay within reach (trial-2): each memory
+# hangs on a tree buffer aimed 35 ps early, and one to three delay buffers of about 20 ps bring it to its aim
+set macro_clock_source_lead 35
+set macro_clock_source_tolerance 12
+# a trunk buffer of each gate's tree feeds up to twelve memory buffers within 120 um; the tree buffer that feeds it
+# aims 80 ps ahead of the memory buffers' aim, what the trunk's cell and wires and a memory buffer added at the
+# clock tree stage (trial-5 in a scratch run: 40 ps to the trunk's output, 25 to 35 more to a memory buffer's)
+set macro_clock_trunk_buffer BUFx16f_ASAP7_75t_SL
+set macro_clock_trunk_share 12
+set macro_clock_trunk_reach 120
+set macro_clock_trunk_lead 80
+set macro_clock_trunk_window 20
+# the routed trim of the registers' leaf buffers puts up to two pads of about 25 ps in front of each leaf whose
+# registers start over 48 ps before the latest register, keeping its own latest 2 ps under that
+set register_clock_window 48
+set register_clock_guard 2
+set register_clock_rounds 3
+set register_clock_pads 2
+set register_clock_pad BUFx2_ASAP7_75t_SL
+set register_clock_pad_delay 25
 # the routed tree comes out up to 20 ps apart from its estimate at the fast corner
 set hold_margin 10
 
