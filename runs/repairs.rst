@@ -266,6 +266,80 @@ routed tree spreads wider than the clock tree stage's estimate, and by a
 different amount in each layout, so the skew target is listed in
 ``signoff/pending`` with trial-2's figures.
 
+Trials 3 to 6: the memories' trunk and the registers' routed trim
+------------------------------------------------------------------
+
+Each trial is ``make final`` of the DDR5-5600 layout from trial-2's
+netlist (ea22ce7), in a clone of its own, with the changes below to the
+clock tree stage and the routed ECO stage.  Trial-2's clock paths showed
+two causes.  The memories of a lane found no free strong tree buffer
+earlier than the lane's last level but one, since each lane has one or two
+second-level buffers within reach and each feeds at most three memory
+buffers: they came out 25 to 35 ps late, and the routed trim could only
+move them ("no free tree buffer within reach").  And a few long nets of
+the lanes' gate trees routed up to 22 ps slower than the clock tree
+stage's estimate (``clknet_3_1__f__027155_``, 242 um, 15.3 ps estimated,
+37.3 ps routed), which made lane 3's registers the latest, at 365.1 ps,
+while the estimate of every net differed from its routed delay by 0.4 ps
+on average.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Trial
+     - Skew SS / FF (ps)
+     - Registers at SS (ps)
+     - Memories at SS (ps)
+     - Insertion SS, setup SS, hold FF (ps)
+   * - trial-3: memories hung 35 ps early and padded to their aim, four
+       pads, no routed move within half a pad
+     - 72.4 / 60.6
+     - 302.3 to 361.0
+     - 308.5 to 374.8
+     - 374.8, +6.6, +3.0
+   * - trial-4: trial-3 and no tree cell driving another over 100 um away
+     - 59.5 / 60.6
+     - 300.6 to 360.1
+     - 312.2 to 354.3
+     - 361.7, +10.6, +12.1
+   * - trial-5: trial-3 and a trunk buffer for each tree's memories
+     - 57.7 / 61.7
+     - 304.7 to 362.4
+     - 318.7 to 333.8
+     - 362.6, +6.6, +11.8
+   * - trial-6 (5e4aab3): trial-5 and the routed trim of the registers'
+       leaf buffers
+     - 48.2 / 57.8
+     - 314.2 to 362.4
+     - 318.7 to 333.8
+     - 362.6, +7.2, +12.1
+   * - trial-6-6400: the same, DDR5-6400
+     - 46.7 / 48.8
+     - 337.0 to 383.7
+     -
+     - 383.7 (over 380), +18.2, +12.1
+
+The trunk brought every memory within 319 to 334 ps on trial-5, and the
+bound on buffer distance (trial-4) did not move lane 3's registers, so it
+was not kept.  A first routed trim of the registers moved late leaves onto
+the net of their parent; that slowed the net's other leaves, and in a
+scratch run on trial-5's routed layout the latest register went from
+364.9 to 490.5 ps in four rounds.  The trim kept pads only: each leaf
+buffer whose registers start over 48 ps before the latest register gets up
+to two delay buffers, while its own latest stays under the latest, so
+insertion does not change.  On trial-6 three rounds added 83 pads and the
+earliest register went from 305.8 to 315.0 ps at SS.  Trial-6 is the build
+of commit 5e4aab3 on main, and it gives the same clock tree stage, the
+same trim and the same figures as the scratch run on trial-5's routed
+layout.  Its routed global route is over the reserve on 41 gcell edges,
+and the router leaves no violation.
+
+Trial-6-6400's latest register came out at 386.1 ps at SS before the trim,
+14 ps later than trial-2-6400's insertion, so its insertion misses
+380 ps by 3.7 ps in fast mode and 1.9 ps in alternate mode, while its skew
+passes.
+
 Not run
 -------
 

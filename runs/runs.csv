@@ -132,3 +132,8 @@ trial-1-6400,route,fast,17.2,0.0,12.0,25,0,,"LANES 4; commit 7aff6e8, DDR5-6400 
 trial-2,route,fast,6.7,0.0,12.1,29,0,,"LANES 4; commit ea22ce7, the lane's whole-length checks from its own counts, DDR5-5600; cells 12,993.8 um2 at the floorplan, die 41,418 um2; placed setup +0.8 ps; skew with OCV 73.1 ps at SS and 62.8 ps at FF over the 60 ps limit; insertion 371.0 ps"
 trial-2-6400,route,fast,3.6,0.0,12.0,24,0,,"LANES 4; commit ea22ce7, DDR5-6400 from trial-2's netlist; skew 57.5 ps and insertion 372.1 / 371.0 ps with OCV"
 ci-51c2a8c,route,fast,6.7,0.0,12.1,29,0,,"LANES 4; CI rehearsal of main at commit 51c2a8c from a fresh clone with an empty HOME: all 14 steps pass in 1868 s (function with mutants 1605 s, tests 961 s, grade 808 s); shared the machine with another rehearsal"
+trial-3,route,fast,6.6,0.0,3.0,32,0,,"LANES 4; trial-2's netlist (ea22ce7), DDR5-5600; memories hung on tree buffers 35 ps early and padded to their aim, no routed memory move within half a pad; skew with OCV 72.4 ps at SS and 60.6 ps at FF; insertion 374.8 ps"
+trial-4,route,fast,10.6,0.0,12.1,27,0,,"LANES 4; trial-3 with no tree cell driving another over 100 um away; skew 59.5 ps at SS and 60.6 ps at FF; insertion 361.7 ps"
+trial-5,route,fast,6.6,0.0,11.8,41,0,,"LANES 4; trial-3 with a trunk buffer for each tree's memories; memories 318.7 to 333.8 ps at SS; skew 57.7 ps at SS and 61.7 ps at FF; insertion 362.6 ps; a scratch run of its clock tree stage measured the trunk's delays, and a scratch run of a routed trim that moved late leaves up took the latest register from 364.9 to 490.5 ps"
+trial-6,route,fast,7.2,0.0,12.1,41,0,,"LANES 4; commit 5e4aab3 on main, DDR5-5600; trial-5 with the routed trim of the registers' leaf buffers (83 pads); skew with OCV 48.2 ps at SS and 57.8 ps at FF; insertion 362.6 ps; the same figures as the trim's scratch run on trial-5's routed layout"
+trial-6-6400,route,fast,18.2,0.0,12.1,28,0,,"LANES 4; 5e4aab3's flow, DDR5-6400 from trial-2's netlist; skew 46.7 ps at SS and 48.8 ps at FF; insertion 383.7 / 381.9 ps, over 380"
