@@ -28,8 +28,8 @@ Hand-off views
 
 The views of release 1.1 were built from its final layout, that of the
 lane-guard ECO, and those of release 1.2 from the DDR5-6400 grade's
-layout.  The abstract and each release's six timing models are committed
-under ``views/``, and the other views rebuild at commit 1792aad, the last
+layout.  Their abstract and each release's six timing models stand under
+``views/`` at commit 8725171, and the other views rebuild at commit 1792aad, the last
 at which the ECO is part of the build (``make handoff`` and ``make
 handoff-6400`` there).  On later commits ``make handoff`` builds every view
 from the DDR5-5600 layout of the sources as they stand (``6_final.odb``,
@@ -41,14 +41,18 @@ or empty.  ``make handoff-views`` copies the abstract and the six timing
 models into ``views/``, and sign-off compares the committed copies with
 the ones just built.  The sources after release 1.2 hold four repairs that
 no release has yet, and their layouts are not released
-(runs/repairs.rst).
+(runs/repairs.rst).  ``views/`` now holds the abstract and six models of
+trial-6, the DDR5-5600 layout of those sources (commit db97347), whose
+outline is 285.66 x 144.99 um against release 1.1's 285.12 x 144.72 um, so
+a parent takes a new abstract with them.  Take the models of release 1.1
+from ``views/`` at commit 8725171.
 
 Release 1.1 is route-18 with three cells added by the ECO, so its
 abstract is the same as release 1.0.1's, and route-17's.  Its timing
 models differ from release 1.0.1's by up to 0.88 ps: the new wires pass
 beside the input net of ``rdat_data[441]``, whose hold constraint at SS
 moves from -86.17 to -87.04 ps (runs/eco_lane_guard.rst).  Take the models
-in ``views/`` for release 1.1.  Release 1.0.1's models, committed from run
+in ``views/`` at commit 8725171 for release 1.1.  Release 1.0.1's models, committed from run
 handoff-6 (commit 4a338a0) and rebuilt unchanged by its release run
 signoff-6, are in ``views/release-1.0.1/``, and ``make handoff-base`` and
 ``make handoff-base-views`` build them from route-18 at commit 1792aad.  Release 1.0 (commit

@@ -1182,12 +1182,21 @@ The lane's inner gates (landing and output registers) take the core clock
 and the lane's enable, so that no register sits behind two gates.  Macro
 clock pins join the register tree, each through a buffer of its own aimed
 10 ps ahead of the registers' mean arrival, because a memory that routing
-makes late can rarely be moved earlier, while an early one takes a pad.  A
-tree buffer feeds at most three such buffers, and only a BUFx8, BUFx12f or
-BUFx16f feeds any.  After routing, each memory clock pin is timed at SS on
-the extracted wires in up to four rounds, and its buffer gains or loses a
-pad, or moves to a strong tree buffer nearby, to bring it towards the
-mean.  The registers on ``mclk`` and on ``lclk`` (the switch's
+makes late can rarely be moved earlier, while an early one takes a pad.
+Each gate's tree with memories gets a trunk buffer (BUFx16f) of its own
+beside its memories, fed by a strong tree buffer about 80 ps ahead of
+their aim, and it feeds up to twelve memory buffers within 120 um.  Each
+memory buffer hangs on the trunk or on a strong tree buffer that brings it
+about 35 ps ahead of its aim, and one to four delay buffers (BUFx2) in
+front of it bring it to the aim.  Other tree buffers feed at most three
+memory buffers, and only a BUFx8, BUFx12f or BUFx16f feeds any.  After
+routing, each leaf buffer of the tree whose registers start over 48 ps
+before the latest register, timed at SS on the extracted wires, gets up to
+two delay buffers in front of it, while its own latest register stays
+under the latest; then each memory clock pin is timed in up to four rounds
+and its buffer gains or loses a pad, and moves to a strong tree buffer
+nearby only when it is over half a pad from the registers' mean with no
+pad to add or take away.  The registers on ``mclk`` and on ``lclk`` (the switch's
 synchronizers and the reset synchronizer) hang behind one buffer for each
 port.  The switch's gates stay directly on the ports, as do its
 falling-edge enable registers behind an inverter.
@@ -1220,7 +1229,12 @@ definition.
 The clock pins span 311.7 to 368.5 ps in fast mode.  The latest is the
 read clock pin of lane 0's FIFO, whose buffer the routed correction could
 not move because no free tree buffer lies within its reach (run route-18).
-At FF the skew is 47.3 ps.
+At FF the skew is 47.3 ps.  On trial-6, the DDR5-5600 layout of the
+repaired sources (commit 5e4aab3), measured as defined above, the
+registers span 314.2 to 362.4 ps and the memories 318.7 to 333.8 ps at SS
+in fast mode, a skew of 48.2 ps (57.8 ps at FF) and an insertion delay of
+362.4 ps (362.6 ps in alternate mode); the switch's output arrives at
+69.0 ps.
 
 Power
 ^^^^^

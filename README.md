@@ -39,8 +39,15 @@ lane's next page back, `req_ready` stays low while a waiting
 `CLOCK_SELECT` is decoded, and reset turns the clock switch to LCLK with
 no runt phase.  Skew and insertion delay are now measured with the OCV
 derates.  Both grades are laid out from one netlist of these sources, and
-no layout of them is released yet: the DDR5-5600 layout misses the skew
-target (runs/repairs.rst).  The testbench in `tb/` is the specification's and
+no layout of them is released yet.  The DDR5-5600 layout, trial-6
+(commit 5e4aab3), meets skew with OCV at 48.2 ps at SS and 57.8 ps at FF
+after a trunk buffer for each tree's memories and a routed trim that pads
+the leaf buffers of early registers (runs/repairs.rst); sign-off run
+signoff-10 judged it at the normal bars and wrote its figures into
+`runs/signoff.csv`, which a release run may not do, and its release run
+is still to be made.  Its DDR5-6400 layout, trial-6-6400, misses insertion
+delay by 3.7 ps.  `views/` holds trial-6's abstract and six models;
+release 1.1's are kept at commit 54436f1.  The testbench in `tb/` is the specification's and
 stays as given, so the project's bench cases are a patch,
 `tests/bench.patch`, which `make bench-source` applies to a copy that
 sign-off and `make bench` run.
@@ -48,14 +55,17 @@ sign-off and `make bench` run.
 Open:
 
 - The repaired sources are not released.  Their DDR5-5600 layout,
-  trial-2, misses skew with OCV: 73.1 ps at SS and 62.8 ps at FF against
-  60 ps (`signoff/pending`), while its setup (+6.7 ps at SS), hold
-  (+12.1 ps at FF), insertion (371.0 ps) and die (41,418 um2) are met.
-  Its DDR5-6400 layout, trial-2-6400, meets skew (57.5 ps) and insertion
-  (372.1 ps) with +3.6 ps of setup.  The first repaired lane made the die
-  41,573 um2, over its limit, and the lane now makes the same checks in
-  less area (runs/repairs.rst).  Releases 1.1 and 1.2 keep the four faults
-  that the repairs mend.
+  trial-6, passes every own check (setup +7.2 ps at SS and hold +12.1 ps
+  at FF in the flow's routed timing, skew 48.2 ps at SS and 57.8 ps at FF,
+  insertion 362.6 ps, die 41,418 um2), and signoff-10 is its whole sign-off
+  run at the normal bars (see the table); its run at the release bars has
+  not been made.  The skew at FF has 2.2 ps to spare.  Its DDR5-6400
+  layout, trial-6-6400, meets skew (46.7 ps at SS, 48.8 ps at FF) and
+  misses insertion: 383.7 ps in fast mode and 381.9 ps in alternate mode at
+  SS against 380 ps, since its lanes' tree came out 14 ps later than
+  trial-2-6400's before the routed trim, which pads early leaves and
+  cannot make late ones earlier.  Releases 1.1 and 1.2 keep the four
+  faults that the repairs mend.
 - Skew and insertion of releases 1.1 and 1.2 were measured without the OCV
   derates; with them release 1.2's read about 388 and 391 ps of insertion
   and at least 62.7 ps of skew, over the 380 and 60 ps limits.
@@ -99,10 +109,12 @@ Open:
 
 The specification is in `doc/` (specification, interface, pin order, design
 review, integration notes) and the run records are in `runs/`.  A miss that
-is still open is listed, with its figure, in `signoff/pending`.  The LEF
-abstract of releases 1.0.1 to 1.2 and each release's six timing models are
-kept in `views/` (release 1.1), `views/release-1.0.1/` and
-`views/ddr5-6400/` (release 1.2).
+is still open is listed, with its figure, in `signoff/pending`.  `views/`
+holds the abstract and six timing models of trial-6, the DDR5-5600 layout
+of the repaired sources (`make handoff-views` at db97347);
+`views/release-1.0.1/` and `views/ddr5-6400/` hold the models of
+releases 1.0.1 and 1.2.  The abstract of releases 1.0.1 to 1.2 and release
+1.1's models stand in `views/` at commit 8725171.
 
 ## Targets and results
 
