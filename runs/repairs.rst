@@ -340,6 +340,45 @@ Trial-6-6400's latest register came out at 386.1 ps at SS before the trim,
 380 ps by 3.7 ps in fast mode and 1.9 ps in alternate mode, while its skew
 passes.
 
+Signoff-10
+----------
+
+Signoff-10 is the whole sign-off run of trial-6 at the normal bars, with
+``--record``, on a clean clone of faead1e with an empty build folder, after
+``make signoff`` there had built the layout and its views and every own
+check had passed (check-routed, check-clock-tree, check-cells, scan-shift,
+clock-switch-netlist, reset-four-state, reset-four-state-netlist,
+equiv-fails, check-floorplan, check-floorplan-fails).  ``make signoff
+SIGNOFF_FLAGS="--release --record"`` stops at the configuration ("CI and
+releases compare figures with the record"), and the layout figures had
+moved (the excepted endpoints from 66 to 108 among them), so the figures
+are written by this run of its own first.  Its verdict is SIGNOFF FAIL:
+27 checks pass, among them bench 17 of 17, coverage, mutants (90% of 30,
+100% of 20), slack 72 of 72 (setup +12.9 ps, hold +8.0 ps), power
+(271.3 mW), ir, drc, lvs, crossings 12 of 12, equiv and rtl, and two fail,
+gatesim and clocks (runs/signoff_run_10.rst).
+
+Clocks fails on clock slew at TT: 13 of 25,231 register clock pins are over
+60 ps, the worst 67.2 ps at ``g_lane[3].u_lane.out_line[1]`` in lane 3,
+whose registers are the latest of the tree.  The flow's tree aims at 55 ps
+at SS and checks no slew at TT; the cause of these 13 pins has not been
+read.
+
+Gatesim fails 24 of 24 items: every test fails on the synthesized and the
+final netlist from the all-ones start and from random start 2, at 2.370 ns,
+the third LCLK edge in reset, and passes from random starts 1 and 3.  The
+only check of the bench that can fail there is the reset contract, which
+wants every output at its reset value from the third LCLK edge after
+``rst_n`` falls; its message prints its format as a number in Verilator, so
+the output that broke it is not read.  By reasoning, the cause is the clock
+switch's reset repair: from such a start the LCLK side now waits for the
+MCLK side to turn off, so the core clock can be still for some LCLK cycles
+at the start of reset, and the outputs whose registers reset with the core
+clock are not yet at their reset values.  Release 1.2's switch, which set
+the LCLK side at once in reset, passed 24 of 24.  This is a fault of the
+repaired RTL against the interface's Reset rule, and it needs a mend and a
+new layout before a release.
+
 Not run
 -------
 

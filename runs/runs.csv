@@ -137,3 +137,5 @@ trial-4,route,fast,10.6,0.0,12.1,27,0,,"LANES 4; trial-3 with no tree cell drivi
 trial-5,route,fast,6.6,0.0,11.8,41,0,,"LANES 4; trial-3 with a trunk buffer for each tree's memories; memories 318.7 to 333.8 ps at SS; skew 57.7 ps at SS and 61.7 ps at FF; insertion 362.6 ps; a scratch run of its clock tree stage measured the trunk's delays, and a scratch run of a routed trim that moved late leaves up took the latest register from 364.9 to 490.5 ps"
 trial-6,route,fast,7.2,0.0,12.1,41,0,,"LANES 4; commit 5e4aab3 on main, DDR5-5600; trial-5 with the routed trim of the registers' leaf buffers (83 pads); skew with OCV 48.2 ps at SS and 57.8 ps at FF; insertion 362.6 ps; the same figures as the trim's scratch run on trial-5's routed layout"
 trial-6-6400,route,fast,18.2,0.0,12.1,28,0,,"LANES 4; 5e4aab3's flow, DDR5-6400 from trial-2's netlist; skew 46.7 ps at SS and 48.8 ps at FF; insertion 383.7 / 381.9 ps, over 380"
+signoff-10,signoff,fast,12.9,,8.0,41,0,16799.3,"LANES 4; whole sign-off run of trial-6 (5e4aab3, DDR5-5600) at the normal bars with --record, on a clean clone of faead1e: SIGNOFF FAIL, 27 checks pass; gatesim fails 24 of 24 (reset contract from the all-ones start and random start 2); clocks fails on clock slew at TT, 67.2 ps against 60 at 13 of 25,231 register clock pins in lane 3; power 271.3 mW; every own check passes"
+ci-faead1e,route,fast,7.2,0.0,12.1,41,0,,"LANES 4; CI rehearsal of main at commit faead1e from a fresh clone with an empty HOME: all 14 steps pass in 1594 s (function 1457 s, tests 921 s, early 812 s, final 713 s, grade 628 s); shared the machine with the layout build of a sign-off run"

@@ -42,10 +42,12 @@ derates.  Both grades are laid out from one netlist of these sources, and
 no layout of them is released yet.  The DDR5-5600 layout, trial-6
 (commit 5e4aab3), meets skew with OCV at 48.2 ps at SS and 57.8 ps at FF
 after a trunk buffer for each tree's memories and a routed trim that pads
-the leaf buffers of early registers (runs/repairs.rst); sign-off run
+the leaf buffers of early registers (runs/repairs.rst).  Sign-off run
 signoff-10 judged it at the normal bars and wrote its figures into
-`runs/signoff.csv`, which a release run may not do, and its release run
-is still to be made.  Its DDR5-6400 layout, trial-6-6400, misses insertion
+`runs/signoff.csv`, which a release run may not do; its gatesim check
+fails on a fault of the repaired clock switch in reset, and its clocks
+check on the clock slew of 13 register clock pins, so no release of it is
+made.  Its DDR5-6400 layout, trial-6-6400, misses insertion
 delay by 3.7 ps.  `views/` holds trial-6's abstract and six models;
 release 1.1's are kept at commit 54436f1.  The testbench in `tb/` is the specification's and
 stays as given, so the project's bench cases are a patch,
@@ -57,15 +59,25 @@ Open:
 - The repaired sources are not released.  Their DDR5-5600 layout,
   trial-6, passes every own check (setup +7.2 ps at SS and hold +12.1 ps
   at FF in the flow's routed timing, skew 48.2 ps at SS and 57.8 ps at FF,
-  insertion 362.6 ps, die 41,418 um2), and signoff-10 is its whole sign-off
-  run at the normal bars (see the table); its run at the release bars has
-  not been made.  The skew at FF has 2.2 ps to spare.  Its DDR5-6400
+  insertion 362.6 ps, die 41,418 um2).  Its whole sign-off run at the
+  normal bars, signoff-10, passes 27 checks and fails two: gatesim (next
+  item) and clocks, where 13 of 25,231 register clock pins in lane 3 have
+  a clock slew at TT over 60 ps (67.2 ps at worst), a cause not yet read.
+  Its run at the release bars has not been made (runs/signoff_run_10.rst).  The skew at FF has 2.2 ps to spare.  Its DDR5-6400
   layout, trial-6-6400, meets skew (46.7 ps at SS, 48.8 ps at FF) and
   misses insertion: 383.7 ps in fast mode and 381.9 ps in alternate mode at
   SS against 380 ps, since its lanes' tree came out 14 ps later than
   trial-2-6400's before the routed trim, which pads early leaves and
   cannot make late ones earlier.  Releases 1.1 and 1.2 keep the four
   faults that the repairs mend.
+- The repaired clock switch breaks the reset contract from some starting
+  states: signoff-10's gatesim fails 24 of 24 items, every test on both
+  netlists from the all-ones start and from random start 2, at the third
+  LCLK edge in reset, where the bench wants every output at its reset
+  value.  The bench's message does not name the output.  By reasoning,
+  the LCLK side that now waits in reset for the MCLK side leaves the core
+  clock still at the start of reset, so outputs that reset on the core
+  clock are late.  Release 1.2 passed 24 of 24 (runs/repairs.rst).
 - Skew and insertion of releases 1.1 and 1.2 were measured without the OCV
   derates; with them release 1.2's read about 388 and 391 ps of insertion
   and at least 62.7 ps of skew, over the 380 and 60 ps limits.
@@ -149,7 +161,7 @@ which signoff-9 rebuilt.
 | Equivalence | the netlist equal to release 1.1's patched RTL | sign-off's rtl and equiv pass; the two-step proof of the grade's netlist passes and finds its changed gate (signoff-9) | the same (signoff-7) |
 | Crossings, structure | every crossing listed | 10 of 10, 7 of 7 (signoff-9) | the same (signoff-7) |
 | Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, reports, pin order | 26 views; the abstract equals release 1.1's (sign-off's rebuilt, signoff-9); every hand-off check passes, models within 1.99 ps on setup and 3.27 ps optimistic on hold, and each check fails on its bad input (handoff-11, and handoff-12 in signoff-9's build) | models within 0.96 ps and 1.93 ps (handoff-8) |
-| CI | `make ci` from a clean clone, aim 30 minutes | every one of its 14 steps passes in 1,868 s (31 minutes) on 51c2a8c from a fresh clone with an empty HOME, with the mutants (1,605 s) as the longest step; it shared the machine with a second rehearsal (CI rehearsal ci-51c2a8c; later commits change only documents and records) | |
+| CI | `make ci` from a clean clone, aim 30 minutes | every one of its 14 steps passes in 1,594 s (27 minutes) on faead1e from a fresh clone with an empty HOME, with the function checks (1,457 s) as the longest step; it shared the machine with the layout build of a sign-off run (CI rehearsal ci-faead1e; later commits change only documents and records, and `runs/signoff.csv`, whose bench and early-run figures it leaves as they were) | |
 
 ## Building and testing
 
