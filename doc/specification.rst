@@ -545,7 +545,8 @@ with a sequence whose literal run is empty.
    * - literal run past 4096 bytes
      - at the literal length, before the literals
    * - match past byte 4096
-     - at the match length, before the match
+     - at the match length, before the match; at the offset, before any
+       extension byte, when a length field of 15 already passes 4096
    * - a byte needed at or beyond ``clen``
      - at the field that needs it (a literal run is checked whole)
    * - input left when the output reaches 4096
