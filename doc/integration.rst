@@ -489,7 +489,8 @@ Reset
 for at least two LCLK cycles.  LCLK must run while it is low.  Within two
 LCLK cycles of ``rst_n`` falling, ``req_ready``, ``rdreq_valid``,
 ``stg_valid``, ``fill_valid``, ``rdat_credit`` and ``clksw_busy`` are
-low, ``rdat_flush`` is high and ``clksw_sel`` is 0.  Reset selects LCLK.
+low, ``rdat_flush`` is high and ``clksw_sel`` is 0, also while the core
+clock does not yet run in reset.  Reset selects LCLK.
 After ``rst_n`` rises the engine raises ``req_ready`` and grants the
 initial credits within 16 core cycles, and takes a request in the first
 cycle that ``req_ready`` allows.

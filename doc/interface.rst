@@ -3,8 +3,9 @@ Interface
 
 KERAVA-PFE has one core clock, taken from the clock switch, and every port
 except the clock, reset and test inputs is timed against it.  Every port is
-registered inside the block, with no logic between pin and flop.  The pins
-lie on the south edge in the order given in the pin order document.
+registered inside the block, with no logic between pin and flop except the
+reset gate of the eight control outputs (Reset).  The pins lie on the south
+edge in the order given in the pin order document.
 
 ``LANES`` is the number of decoder lanes (4 in this implementation).  All
 addresses are physical byte addresses of 52 bits.  A field named in 64-byte
@@ -498,6 +499,10 @@ reset has been released:
 * ``req_ready``, ``rdreq_valid``, ``stg_valid``, ``fill_valid``,
   ``rdat_credit`` and ``clksw_busy`` are low;
 * ``rdat_flush`` is high and ``clksw_sel`` is 0.
+
+These eight outputs are gated by the core reset, which ``rst_n`` asserts
+at once, so they hold these values whether or not the core clock runs in
+reset.
 
 Reset drops every page, next page, demand, beat and credit.  Beats for
 requests issued before reset, for current and next pages alike, are

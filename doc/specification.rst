@@ -72,7 +72,8 @@ Units and pipeline
      - instances, reset synchronizers
 
 Every port is registered at the block edge, in the unit that uses it, with
-no logic between pin and flop.  Read data passes three registers on its
+no logic between pin and flop except the reset gate of the eight control
+outputs (Resets).  Read data passes three registers on its
 way in: the pin flops, a centre register in fetch, and the lane's landing
 register.  A demand's line leaves through the crossbar, then either the
 head bypass straight to the fill register or the reorder buffer.  The
@@ -809,7 +810,12 @@ and a shortest phase of 0.357 ns.  On the final netlists it measured 6.64
 LCLK cycles and 0.357 ns in release 1.1 (run signoff-7) and 6.38 LCLK
 cycles and 0.313 ns in the DDR5-6400 grade (run signoff-9).  Cycle *e0*
 lasts at most one LCLK period, so on RTL the switch ends within 7.63 ns of
-the start of *e0*.
+the start of *e0*.  The test also drops ``rst_n`` for two LCLK periods at
+33 points spread over eight LCLK periods from *e0*, in a switch toward
+each clock, and starts from a power-up with ``mclk_on`` set and MCLK low.
+From two LCLK periods after every fall of ``rst_n`` until the core
+reset's release it checks the eight control outputs of the interface
+specification, Reset (run switch-reset-2: 323 resets, none missed).
 
 Reset turns the switch to LCLK by the same handshake.  The MCLK reset
 enters the MCLK side's select synchronizer, so that side's enable falls on
@@ -951,6 +957,19 @@ flop.  Reset selects LCLK, which must run while ``rst_n`` is low.
        (``clksw_busy``, ``clksw_sel``). Until its release the ports hold the
        reset values of the interface specification, Reset, and no port
        accepts a transfer
+
+The port flops take the core reset only at a core clock edge, and the
+core clock can still be at the start of reset: in a switch whose new side
+waits for the old one to turn off, and after a power-up with the MCLK
+side's state set and MCLK low, until the clear after four LCLK cycles.
+The core reset synchronizer is cleared by ``rst_n`` at once and releases
+at the second core clock edge after ``rst_n`` rises, when every core
+register has taken the reset.  ``req_ready``, ``rdreq_valid``,
+``stg_valid``, ``fill_valid``, ``rdat_credit`` and ``clksw_busy`` are
+therefore ANDed with the inverse of the core reset at the top level,
+``rdat_flush`` is ORed with it and ``clksw_sel`` is ANDed with its
+inverse.  With the flops' inverting outputs each gate takes the place of
+an inverter, so the path from flop to pin keeps its depth.
 
 The three domains enter reset together and leave it a few cycles apart.
 While the MCLK side is still in reset the core runs on LCLK and cannot

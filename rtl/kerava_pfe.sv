@@ -77,6 +77,19 @@ module kerava_pfe #(
     .rst(rst)
   );
 
+  // the port flops take the core reset only at a core clock edge, and the core clock can still be at the start of reset
+  // (in a switch whose new side waits for the old one, or from a power-up with the mclk side set and mclk low). the
+  // core reset is asserted at once by rst_n and released at a core edge after the flops have taken it, so the control
+  // ports show their reset values from rst_n's fall until the release through the gates at the end of this module
+  logic core_clksw_busy;
+  logic core_clksw_sel;
+  logic core_req_ready;
+  logic core_rdreq_valid;
+  logic [LANES-1:0] core_rdat_credit;
+  logic core_rdat_flush;
+  logic core_stg_valid;
+  logic core_fill_valid;
+
   pfe_clock_switch u_clock_switch (
     .mclk(mclk),
     .lclk(lclk),
@@ -92,8 +105,8 @@ module kerava_pfe #(
     .cfg_clock_valid(cfg_clock_valid),
     .cfg_clock_mclk(cfg_clock_mclk),
     .quiesce(quiesce),
-    .clksw_busy(clksw_busy),
-    .clksw_sel(clksw_sel)
+    .clksw_busy(core_clksw_busy),
+    .clksw_sel(core_clksw_sel)
   );
 
   // demand path
@@ -154,7 +167,7 @@ module kerava_pfe #(
     .clk(clk),
     .rst(rst),
     .req_valid(req_valid),
-    .req_ready(req_ready),
+    .req_ready(core_req_ready),
     .req_data(req_data),
     .fetch_valid(fetch_valid),
     .fetch_ready(fetch_ready),
@@ -166,7 +179,7 @@ module kerava_pfe #(
     .next_caddr(next_caddr),
     .cfg_clock_valid(cfg_clock_valid),
     .cfg_clock_mclk(cfg_clock_mclk),
-    .quiesce(clksw_busy),
+    .quiesce(core_clksw_busy),
     .lane_idle(lane_idle),
     .fetch_idle(fetch_idle),
     .lane_ended(lane_ended),
@@ -250,7 +263,7 @@ module kerava_pfe #(
     .abort_lane(abort_lane),
     .abort_status(abort_status),
     .quiesce(quiesce),
-    .fill_valid(fill_valid),
+    .fill_valid(core_fill_valid),
     .fill_ready(fill_ready),
     .fill_data(fill_data),
     .fill_tag(fill_tag),
@@ -277,7 +290,7 @@ module kerava_pfe #(
     .clk(clk),
     .rst(rst),
     .quiesce(quiesce),
-    .rdreq_valid(rdreq_valid),
+    .rdreq_valid(core_rdreq_valid),
     .rdreq_ready(rdreq_ready),
     .rdreq_addr(rdreq_addr),
     .rdreq_tag(rdreq_tag),
@@ -285,8 +298,8 @@ module kerava_pfe #(
     .rdat_data(rdat_data),
     .rdat_tag(rdat_tag),
     .rdat_error(rdat_error),
-    .rdat_credit(rdat_credit),
-    .rdat_flush(rdat_flush),
+    .rdat_credit(core_rdat_credit),
+    .rdat_flush(core_rdat_flush),
     .fetch_valid(fetch_valid),
     .fetch_ready(fetch_ready),
     .fetch_lane(fetch_lane),
@@ -390,11 +403,21 @@ module kerava_pfe #(
     .line_frame(line_frame),
     .line_number(x_line),
     .line_data(x_data),
-    .stg_valid(stg_valid),
+    .stg_valid(core_stg_valid),
     .stg_ready(stg_ready),
     .stg_data(stg_data),
     .stg_addr(stg_addr),
     .stg_last(stg_last)
   );
+
+  // control ports in reset
+  assign clksw_busy = core_clksw_busy & ~rst;
+  assign clksw_sel = core_clksw_sel & ~rst;
+  assign req_ready = core_req_ready & ~rst;
+  assign rdreq_valid = core_rdreq_valid & ~rst;
+  assign rdat_credit = core_rdat_credit & ~{LANES{rst}};
+  assign rdat_flush = core_rdat_flush | rst;
+  assign stg_valid = core_stg_valid & ~rst;
+  assign fill_valid = core_fill_valid & ~rst;
 
 endmodule

@@ -379,6 +379,38 @@ the LCLK side at once in reset, passed 24 of 24.  This is a fault of the
 repaired RTL against the interface's Reset rule, and it needs a mend and a
 new layout before a release.
 
+Reset values while the core clock is still
+------------------------------------------
+
+The clock-switch test now drops ``rst_n`` for two LCLK periods, the
+shortest pulse allowed, at 33 points over eight LCLK periods from *e0* of
+a switch toward each clock, and starts from a power-up with ``mclk_on``
+set and MCLK low.  From two LCLK periods after every fall of ``rst_n``
+until the core reset's release it checks ``req_ready``, ``rdreq_valid``,
+``stg_valid``, ``fill_valid``, ``rdat_credit``, ``clksw_busy``,
+``rdat_flush`` and ``clksw_sel``.
+
+Switch-reset-1 runs the new test on the RTL of commit 1496b4c and fails 5
+of 323 resets: the power-up, where ``rdat_flush`` is still 0 at 1.999 ns
+because the core clock's first edge waits for the clear of the MCLK side,
+and four neighbouring points of a switch toward LCLK, each taken after
+the MCLK side had turned off::
+
+  ERROR 1999 1.999 ns after rst_n fell, not at reset values: rdat_flush
+  ERROR 31041735 1.999 ns after rst_n fell, not at reset values: clksw_busy rdat_flush clksw_sel
+  FIGURE reset_port_misses 5 of 323
+  CLOCK SWITCH FAIL 5 errors
+
+The port flops take the core reset only at a core clock edge, so the mend
+gates the eight outputs with the core reset itself, which ``rst_n``
+clears at once and which releases at the second core edge after ``rst_n``
+rises, when every core register has taken it.  The gate takes the place of
+the inverter behind each flop's inverting output.  Switch-reset-2 runs the
+same test on the mended RTL: 0 of 323 resets missed, no phase under
+0.357 ns, longest switch 6.64 LCLK cycles; at 0.625 ns, 0 of 323 and
+0.313 ns.  The four-state reset check passes on the mended RTL, and still
+fails on its broken stage.
+
 Not run
 -------
 

@@ -139,3 +139,5 @@ trial-6,route,fast,7.2,0.0,12.1,41,0,,"LANES 4; commit 5e4aab3 on main, DDR5-560
 trial-6-6400,route,fast,18.2,0.0,12.1,28,0,,"LANES 4; 5e4aab3's flow, DDR5-6400 from trial-2's netlist; skew 46.7 ps at SS and 48.8 ps at FF; insertion 383.7 / 381.9 ps, over 380"
 signoff-10,signoff,fast,12.9,,8.0,41,0,16799.3,"LANES 4; whole sign-off run of trial-6 (5e4aab3, DDR5-5600) at the normal bars with --record, on a clean clone of faead1e: SIGNOFF FAIL, 27 checks pass; gatesim fails 24 of 24 (reset contract from the all-ones start and random start 2); clocks fails on clock slew at TT, 67.2 ps against 60 at 13 of 25,231 register clock pins in lane 3; power 271.3 mW; every own check passes"
 ci-faead1e,route,fast,7.2,0.0,12.1,41,0,,"LANES 4; CI rehearsal of main at commit faead1e from a fresh clone with an empty HOME: all 14 steps pass in 1594 s (function 1457 s, tests 921 s, early 812 s, final 713 s, grade 628 s); shared the machine with the layout build of a sign-off run"
+switch-reset-1,rtl,fast,,,,,,,"LANES 4; clock-switch test with rst_n dropped for two LCLK periods over switches and a power-up with mclk_on set, on the RTL of commit 1496b4c: CLOCK SWITCH FAIL, 5 of 323 resets miss the control outputs' reset values"
+switch-reset-2,rtl,fast,,,,,,,"LANES 4; the same test on the RTL with the control outputs gated by the core reset: CLOCK SWITCH PASS, 0 of 323 resets missed, shortest phase 0.357 ns (0.313 ns at 0.625 ns)"

@@ -182,6 +182,72 @@ module clock_switch_tb;
   end
 `endif
 
+  // the control ports hold their reset values from two lclk periods after rst_n falls until the core reset is released
+  // at the second core edge after rst_n rises, and the flops hold them after that edge
+  int reset_port_checks = 0;
+  int reset_port_misses = 0;
+
+  function automatic string reset_port_errors();
+    string wrong;
+    wrong = "";
+    if (req_ready !== 1'b0) wrong = {wrong, " req_ready"};
+    if (rdreq_valid !== 1'b0) wrong = {wrong, " rdreq_valid"};
+    if (stg_valid !== 1'b0) wrong = {wrong, " stg_valid"};
+    if (fill_valid !== 1'b0) wrong = {wrong, " fill_valid"};
+    if (rdat_credit !== '0) wrong = {wrong, " rdat_credit"};
+    if (clksw_busy !== 1'b0) wrong = {wrong, " clksw_busy"};
+    if (rdat_flush !== 1'b1) wrong = {wrong, " rdat_flush"};
+    if (clksw_sel !== 1'b0) wrong = {wrong, " clksw_sel"};
+    return wrong;
+  endfunction
+
+  int core_rises = 0;
+  int rises_at_release = 0;
+
+  real core_rise_time = -1.0;
+
+  // a core edge at the time of the rise counts as the first after it, in whichever order the two are seen
+  always @(posedge `CORE_CLOCK) begin
+    core_rises++;
+    core_rise_time = $realtime;
+  end
+
+  always @(posedge rst_n) rises_at_release = core_rise_time == $realtime ? core_rises - 1 : core_rises;
+
+  task automatic watch_reset(input real fell);
+    string wrong;
+    bit missed;
+    missed = 1'b0;
+    #(2.0 * LCLK_PERIOD - 0.001 - ($realtime - fell));
+    while (!rst_n) begin
+      wrong = reset_port_errors();
+      if (wrong != "" && !missed) begin
+        fail($sformatf("%0.3f ns after rst_n fell, not at reset values:%s", $realtime - fell, wrong));
+        missed = 1'b1;
+      end
+      #0.05;
+    end
+    while (core_rises < rises_at_release + 2) begin
+      wrong = reset_port_errors();
+      if (wrong != "" && !missed) begin
+        fail($sformatf("%0d core edges after rst_n rose, not at reset values:%s", core_rises - rises_at_release, wrong));
+        missed = 1'b1;
+      end
+      #0.02;
+    end
+    wrong = reset_port_errors();
+    if (wrong != "" && !missed) begin
+      fail($sformatf("after the core reset's release, not at reset values:%s", wrong));
+      missed = 1'b1;
+    end
+    reset_port_checks++;
+    if (missed) reset_port_misses++;
+  endtask
+
+  initial watch_reset(0.0);
+
+  always @(negedge rst_n) watch_reset($realtime);
+
   // page contents
   function automatic logic [7:0] literal_byte(input logic [45:0] caddr, input int index);
     return 8'((caddr * 37) + (index * 11) + (index >> 8));
@@ -705,6 +771,35 @@ module clock_switch_tb;
     stopped_resets++;
   endtask
 
+`ifdef MCLK_SIDE_STATE
+  // a power-up state with the mclk side on and mclk low, which only the clear after four lclk cycles of reset ends
+  initial begin
+    if (!$test$plusargs("mclk_side_off")) `MCLK_SIDE_STATE = `MCLK_SIDE_ON;
+  end
+`endif
+
+  // rst_n for the shortest pulse at a point of a switch in either direction
+  localparam int SWITCH_RESET_STEPS = 33;
+  int switch_resets = 0;
+
+  task automatic reset_in_switch(input bit select_mclk, input int step);
+    real offset;
+    real taken;
+    if (clksw_sel == select_mclk) request_switch(!select_mclk);
+    repeat ($urandom_range(4, 12)) @(posedge `CORE_CLOCK);
+    offset = 8.0 * LCLK_PERIOD * (real'(step) + real'($urandom_range(0, 999)) / 1000.0) / real'(SWITCH_RESET_STEPS);
+    send(clock_packet(select_mclk));
+    taken = packet_taken;
+    #(taken + offset - $realtime);
+    rst_n = 1'b0;
+    #(2.0 * LCLK_PERIOD);
+    rst_n = 1'b1;
+    repeat (30) @(posedge `CORE_CLOCK);
+    if (clksw_busy) fail($sformatf("clksw_busy high after a reset %0.3f ns into a switch", offset));
+    if (clksw_sel) fail($sformatf("clksw_sel is 1 after a reset %0.3f ns into a switch", offset));
+    switch_resets++;
+  endtask
+
   // stimulus
   int switch_target;
   int page_target;
@@ -765,6 +860,10 @@ module clock_switch_tb;
       reset_with_mclk_stopped(1'b0, lclk_step);
       reset_with_mclk_stopped(1'b1, lclk_step);
     end
+    for (int step = 0; step < SWITCH_RESET_STEPS; step++) begin
+      reset_in_switch(1'b1, step);
+      reset_in_switch(1'b0, step);
+    end
     test_mode_shift();
     finish_test();
   end
@@ -787,6 +886,7 @@ module clock_switch_tb;
       if (reset_pairs[step] !== '1) fail($sformatf("reset at MCLK step %0d tried at LCLK steps %b", step, reset_pairs[step]));
     end
     if (stopped_resets != 2 * RESET_STEPS) fail($sformatf("%0d resets with MCLK stopped", stopped_resets));
+    if (switch_resets != 2 * SWITCH_RESET_STEPS) fail($sformatf("%0d resets in a switch", switch_resets));
     $display("FIGURE mclk_period_ns %0.3f", MCLK_PERIOD);
     $display("FIGURE switches %0d", switches);
     $display("FIGURE refused %0d", refusals);
@@ -806,6 +906,9 @@ module clock_switch_tb;
     $display("FIGURE resets_with_short_phase %0d of %0d", short_resets, resets);
     $display("FIGURE resets_with_mclk_stopped %0d", stopped_resets);
     $display("FIGURE reset_to_lclk_cycles %0.2f", reset_to_lclk);
+    $display("FIGURE resets_in_switch %0d", switch_resets);
+    $display("FIGURE reset_port_checks %0d", reset_port_checks);
+    $display("FIGURE reset_port_misses %0d of %0d", reset_port_misses, reset_port_checks);
     $display("FIGURE staging_lines %0d", staged);
     if (check_fills) $display("FIGURE fills %0d", fills);
     else $display("fills not checked");

@@ -1,4 +1,6 @@
 +define+CORE_CLOCK=clock_switch_tb.dut.clk
++define+MCLK_SIDE_STATE=clock_switch_tb.dut.u_clock_switch.mclk_on
++define+MCLK_SIDE_ON=1
 +define+SWITCH_STATUS={clock_switch_tb.dut.u_clock_switch.mclk_on,clock_switch_tb.dut.u_clock_switch.lclk_on}
 rtl/models/ICGx1_ASAP7_75t_R.sv
 rtl/models/OR2x2_ASAP7_75t_R.sv
