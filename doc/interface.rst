@@ -500,9 +500,8 @@ reset has been released:
   ``rdat_credit`` and ``clksw_busy`` are low;
 * ``rdat_flush`` is high and ``clksw_sel`` is 0.
 
-These eight outputs are gated by the core reset, which ``rst_n`` asserts
-at once, so they hold these values whether or not the core clock runs in
-reset.
+These eight outputs hold these values from the first LCLK edge in reset
+until the core reset's release, whether or not the core clock runs.
 
 Reset drops every page, next page, demand, beat and credit.  Beats for
 requests issued before reset, for current and next pages alike, are

@@ -779,6 +779,10 @@ the synchronizers.
      - four flops, on LCLK
      - LCLK cycles in reset, for the LCLK side's select and the MCLK
        side's clear
+   * - ``u_sync_core_reset``, ``lclk_port_hold``
+     - two flops and one flop, on LCLK
+     - the core reset in the LCLK domain, and the hold of the control
+       ports (see Resets)
 
 A switch runs as follows, counted from the cycle *e0* in which the
 ``CLOCK_SELECT`` packet is taken at the pins:
@@ -815,7 +819,7 @@ the start of *e0*.  The test also drops ``rst_n`` for two LCLK periods at
 each clock, and starts from a power-up with ``mclk_on`` set and MCLK low.
 From two LCLK periods after every fall of ``rst_n`` until the core
 reset's release it checks the eight control outputs of the interface
-specification, Reset (run switch-reset-2: 323 resets, none missed).
+specification, Reset (run switch-reset-3: 323 resets, none missed).
 
 Reset turns the switch to LCLK by the same handshake.  The MCLK reset
 enters the MCLK side's select synchronizer, so that side's enable falls on
@@ -962,14 +966,21 @@ The port flops take the core reset only at a core clock edge, and the
 core clock can still be at the start of reset: in a switch whose new side
 waits for the old one to turn off, and after a power-up with the MCLK
 side's state set and MCLK low, until the clear after four LCLK cycles.
-The core reset synchronizer is cleared by ``rst_n`` at once and releases
+The switch therefore holds the eight control outputs of the interface
+specification, Reset, at their reset values from the first LCLK edge in
+reset until the core reset's release.  ``lclk_port_hold`` is set at each
+LCLK edge while the LCLK reset is asserted and stays set until the core
+reset's release reaches LCLK through ``u_sync_core_reset``.  The hold is
+that flop ANDed with the core reset, so it falls with the release itself,
 at the second core clock edge after ``rst_n`` rises, when every core
-register has taken the reset.  ``req_ready``, ``rdreq_valid``,
-``stg_valid``, ``fill_valid``, ``rdat_credit`` and ``clksw_busy`` are
-therefore ANDed with the inverse of the core reset at the top level,
-``rdat_flush`` is ORed with it and ``clksw_sel`` is ANDed with its
-inverse.  With the flops' inverting outputs each gate takes the place of
-an inverter, so the path from flop to pin keeps its depth.
+register has taken the reset.  At the top level ``req_ready``,
+``rdreq_valid``, ``stg_valid``, ``fill_valid``, ``rdat_credit``,
+``clksw_busy`` and ``clksw_sel`` are ANDed with its inverse and
+``rdat_flush`` is ORed with it.  With the flops' inverting outputs each
+gate takes the place of an inverter, so the path from flop to pin keeps
+its depth.  When the core clock runs, the port flops take the reset at its
+first edge, and a beat that the memory launches at the first LCLK edge in
+reset still meets ``rdat_flush`` low.
 
 The three domains enter reset together and leave it a few cycles apart.
 While the MCLK side is still in reset the core runs on LCLK and cannot

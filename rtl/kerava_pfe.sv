@@ -77,10 +77,8 @@ module kerava_pfe #(
     .rst(rst)
   );
 
-  // the port flops take the core reset only at a core clock edge, and the core clock can still be at the start of reset
-  // (in a switch whose new side waits for the old one, or from a power-up with the mclk side set and mclk low). the
-  // core reset is asserted at once by rst_n and released at a core edge after the flops have taken it, so the control
-  // ports show their reset values from rst_n's fall until the release through the gates at the end of this module
+  // the control ports pass a gate that the clock switch's port hold drives in reset
+  logic port_hold;
   logic core_clksw_busy;
   logic core_clksw_sel;
   logic core_req_ready;
@@ -106,7 +104,8 @@ module kerava_pfe #(
     .cfg_clock_mclk(cfg_clock_mclk),
     .quiesce(quiesce),
     .clksw_busy(core_clksw_busy),
-    .clksw_sel(core_clksw_sel)
+    .clksw_sel(core_clksw_sel),
+    .port_hold(port_hold)
   );
 
   // demand path
@@ -411,13 +410,13 @@ module kerava_pfe #(
   );
 
   // control ports in reset
-  assign clksw_busy = core_clksw_busy & ~rst;
-  assign clksw_sel = core_clksw_sel & ~rst;
-  assign req_ready = core_req_ready & ~rst;
-  assign rdreq_valid = core_rdreq_valid & ~rst;
-  assign rdat_credit = core_rdat_credit & ~{LANES{rst}};
-  assign rdat_flush = core_rdat_flush | rst;
-  assign stg_valid = core_stg_valid & ~rst;
-  assign fill_valid = core_fill_valid & ~rst;
+  assign clksw_busy = core_clksw_busy & ~port_hold;
+  assign clksw_sel = core_clksw_sel & ~port_hold;
+  assign req_ready = core_req_ready & ~port_hold;
+  assign rdreq_valid = core_rdreq_valid & ~port_hold;
+  assign rdat_credit = core_rdat_credit & ~{LANES{port_hold}};
+  assign rdat_flush = core_rdat_flush | port_hold;
+  assign stg_valid = core_stg_valid & ~port_hold;
+  assign fill_valid = core_fill_valid & ~port_hold;
 
 endmodule

@@ -16,7 +16,8 @@ module pfe_clock_switch (
   input  logic cfg_clock_mclk,
   output logic quiesce,
   output logic clksw_busy,
-  output logic clksw_sel
+  output logic clksw_sel,
+  output logic port_hold
 );
 
   logic mpll_locked_sync;
@@ -183,6 +184,25 @@ module pfe_clock_switch (
   always_ff @(posedge lclk) begin
     lclk_reset_age <= {lclk_reset_age[2:0], lclk_rst};
   end
+
+  // the port flops take the core reset only at a core edge, and the core clock can still be at the start of reset, so
+  // the control ports are held at their reset values from the first lclk edge in reset until the core reset's release.
+  // the hold falls with the core reset itself, and its lclk flop is cleared only once the release has been seen
+  logic core_reset_at_lclk;
+  logic lclk_port_hold;
+
+  pfe_sync #(.RESET_VALUE(1'b1)) u_sync_core_reset (
+    .clk(lclk),
+    .rst(lclk_rst),
+    .d(rst),
+    .q(core_reset_at_lclk)
+  );
+
+  always_ff @(posedge lclk) begin
+    lclk_port_hold <= lclk_rst | (lclk_port_hold & core_reset_at_lclk);
+  end
+
+  assign port_hold = rst & lclk_port_hold;
 
   // join and test clock
   logic switched_clk;

@@ -401,14 +401,25 @@ the MCLK side had turned off::
   FIGURE reset_port_misses 5 of 323
   CLOCK SWITCH FAIL 5 errors
 
-The port flops take the core reset only at a core clock edge, so the mend
-gates the eight outputs with the core reset itself, which ``rst_n``
-clears at once and which releases at the second core edge after ``rst_n``
-rises, when every core register has taken it.  The gate takes the place of
-the inverter behind each flop's inverting output.  Switch-reset-2 runs the
-same test on the mended RTL: 0 of 323 resets missed, no phase under
-0.357 ns, longest switch 6.64 LCLK cycles; at 0.625 ns, 0 of 323 and
-0.313 ns.  The four-state reset check passes on the mended RTL, and still
+The port flops take the core reset only at a core clock edge.  The first
+mend (commit 49e77d1) gated the eight outputs with the core reset itself,
+which ``rst_n`` clears at once.  Switch-reset-2 ran the same test on it:
+0 of 323 resets missed, no phase under 0.357 ns (0.313 ns at 0.625 ns).
+Its gatesim run, gatesim-1 (``signoff run --only gatesim`` on its
+DDR5-5600 layout), passed 22 of 24 items and failed the reset test on
+both netlists from every start, because ``rdat_flush`` now rose with
+``rst_n`` and the memory could no longer launch a beat in reset::
+
+  fail synth/test=reset,seed=1: fails from seed1, seed2, seed3, ones: BENCH FAIL t=8893.370 ns
+    cycle 11243: no beat was launched between rst_n falling and rdat_flush rising
+
+The mend that stands holds the outputs from the first LCLK edge in reset
+instead: an LCLK flop in the switch, set while the LCLK reset is asserted
+and cleared once the core reset's release has reached LCLK through a
+synchronizer, ANDed with the core reset, so that the hold falls with the
+release.  Switch-reset-3 runs the test on it: 0 of 323 resets missed, no
+phase under 0.357 ns, longest switch 6.64 LCLK cycles, and at 0.625 ns 0
+of 323 and 0.313 ns.  The four-state reset check passes on it and still
 fails on its broken stage.
 
 Not run

@@ -141,3 +141,5 @@ signoff-10,signoff,fast,12.9,,8.0,41,0,16799.3,"LANES 4; whole sign-off run of t
 ci-faead1e,route,fast,7.2,0.0,12.1,41,0,,"LANES 4; CI rehearsal of main at commit faead1e from a fresh clone with an empty HOME: all 14 steps pass in 1594 s (function 1457 s, tests 921 s, early 812 s, final 713 s, grade 628 s); shared the machine with the layout build of a sign-off run"
 switch-reset-1,rtl,fast,,,,,,,"LANES 4; clock-switch test with rst_n dropped for two LCLK periods over switches and a power-up with mclk_on set, on the RTL of commit 1496b4c: CLOCK SWITCH FAIL, 5 of 323 resets miss the control outputs' reset values"
 switch-reset-2,rtl,fast,,,,,,,"LANES 4; the same test on the RTL with the control outputs gated by the core reset: CLOCK SWITCH PASS, 0 of 323 resets missed, shortest phase 0.357 ns (0.313 ns at 0.625 ns)"
+gatesim-1,signoff,fast,,,,,,,"LANES 4; signoff run --only gatesim on the DDR5-5600 layout of commit 49e77d1 (control outputs gated by the core reset): 22 of 24 items pass; the reset test fails on both netlists from every start, no beat launched between rst_n falling and rdat_flush rising"
+switch-reset-3,rtl,fast,,,,,,,"LANES 4; the clock-switch test on the RTL whose control outputs are held from the first LCLK edge in reset until the core reset's release: CLOCK SWITCH PASS, 0 of 323 resets missed, shortest phase 0.357 ns (0.313 ns at 0.625 ns)"

@@ -145,6 +145,11 @@ from = ["u_clock_switch.switch_mclk", "u_clock_switch.mclk_on", "u_clock_switch.
 reason = "the switch's request and its enable handshake cross between the core, MCLK and LCLK domains through two-flop synchronizers"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_core.second"]
+reason = "the core reset is synchronized into LCLK, where its release clears the hold that keeps the control ports at their reset values from the first LCLK edge in reset"
+
+[[crossing]]
 scheme = "other"
 from = ["u_clock_switch.mclk_on"]
 to = ["u_clock_switch.u_sync_mclk_on.first", "u_clock_switch.u_sync_mclk_on.q"]
