@@ -15,6 +15,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 source constraints/crossings.sdc
+# the control ports' hold is an LCLK flop whose next state is the LCLK reset or its own value, so it rises only at an
+# LCLK edge in reset, where no value at those ports is a transfer, and it falls with the core reset, on the core
+# clock. Its rise need not wait for the core clock's arrival at the port registers
+set_false_path -hold -from [get_clocks lclk] \
+  -to [get_ports {req_ready rdreq_valid stg_valid fill_valid rdat_credit* rdat_flush clksw_busy clksw_sel}]
 source constraints/derates.sdc
 
 source constraints/ports_drive.sdc

@@ -973,14 +973,19 @@ LCLK edge while the LCLK reset is asserted and stays set until the core
 reset's release reaches LCLK through ``u_sync_core_reset``.  The hold is
 that flop ANDed with the core reset, so it falls with the release itself,
 at the second core clock edge after ``rst_n`` rises, when every core
-register has taken the reset.  At the top level ``req_ready``,
+register has taken the reset.  While ``test_mode`` is high the hold is
+off, since the core then runs on LCLK or TCLK through the switch's forced
+path and the scan shift is not timed through the hold.  At the top level ``req_ready``,
 ``rdreq_valid``, ``stg_valid``, ``fill_valid``, ``rdat_credit``,
 ``clksw_busy`` and ``clksw_sel`` are ANDed with its inverse and
 ``rdat_flush`` is ORed with it.  With the flops' inverting outputs each
 gate takes the place of an inverter, so the path from flop to pin keeps
 its depth.  When the core clock runs, the port flops take the reset at its
 first edge, and a beat that the memory launches at the first LCLK edge in
-reset still meets ``rdat_flush`` low.
+reset still meets ``rdat_flush`` low.  The hold's rise comes only in reset
+and has no hold check against the core clock in alternate mode
+(``constraints/alternate.sdc``); in fast mode it is a crossing from LCLK,
+timed within one MCLK period less the port budget.
 
 The three domains enter reset together and leave it a few cycles apart.
 While the MCLK side is still in reset the core runs on LCLK and cannot

@@ -202,7 +202,9 @@ module pfe_clock_switch (
     lclk_port_hold <= lclk_rst | (lclk_port_hold & core_reset_at_lclk);
   end
 
-  assign port_hold = rst & lclk_port_hold;
+  // test mode is static and runs the core on lclk or tclk, so the hold is off there and scan shift is not timed
+  // through it
+  assign port_hold = rst & lclk_port_hold & ~test_mode;
 
   // join and test clock
   logic switched_clk;

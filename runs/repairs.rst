@@ -422,6 +422,16 @@ phase under 0.357 ns, longest switch 6.64 LCLK cycles, and at 0.625 ns 0
 of 323 and 0.313 ns.  The four-state reset check passes on it and still
 fails on its broken stage.
 
+Its first DDR5-5600 layout failed two of the flow's routed checks.  In
+alternate mode the hold flop, clocked by LCLK about 39 ps after the port,
+reached ``clksw_busy`` at 188.1 ps, while the port's hold reference is the
+core clock's arrival at the port registers, 347.3 ps: hold -159.1 ps at
+SS.  Its rise comes only in reset, so that path has no hold check in
+alternate mode.  In shift mode the crossing rule's 714 ps from LCLK to
+TCLK met the ports' shift budgets of 2,000 and 5,000 ps, a setup of
+-4,476.1 ps.  Test mode is static, and the hold is now off while
+``test_mode`` is high, so shift mode times no path through it.
+
 Not run
 -------
 
