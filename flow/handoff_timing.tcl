@@ -39,8 +39,10 @@ foreach {interface pattern} $interfaces {
     foreach path_delay {max min} {
       puts "interface $interface ${direction}s $path_delay"
       report_checks -path_delay $path_delay $side $ports -format full_clock_expanded -digits 1
-      set path [find_timing_paths -path_delay $path_delay $side $ports]
-      set slack [expr {[llength $path] ? [format %.1f [get_property $path slack]] : "none"}]
+      # a port with a path from another clock group has one path in each group
+      set paths [find_timing_paths -path_delay $path_delay $side $ports]
+      set slack [expr {[llength $paths] ?
+        [format %.1f [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]] : "none"}]
       lappend summary [format "%-6s %-7s %-4s %s" $interface ${direction}s $path_delay $slack]
     }
   }
