@@ -39,13 +39,12 @@ layout in ``build/kerava_pfe_6400``.  Each takes the layout as it stands,
 so the layout and its GDS are made first, and fails if a view is missing
 or empty.  ``make handoff-views`` copies the abstract and the six timing
 models into ``views/``, and sign-off compares the committed copies with
-the ones just built.  The sources after release 1.2 hold four repairs that
-no release has yet, and their layouts are not released
-(runs/repairs.rst).  ``views/`` now holds the abstract and six models of
-trial-6, the DDR5-5600 layout of those sources (commit db97347), whose
-outline is 285.66 x 144.99 um against release 1.1's 285.12 x 144.72 um, so
-a parent takes a new abstract with them.  Take the models of release 1.1
-from ``views/`` at commit 8725171.
+the ones just built.  The sources after release 1.2 hold repairs that no
+release has yet, and their layouts are not released (runs/repairs.rst).
+``views/`` now holds the abstract and six models of trial-8, the
+DDR5-5600 layout of those sources (commit f922109).  Its abstract equals
+that of releases 1.1 and 1.2 byte for byte.  Take the models of release
+1.1 from ``views/`` at commit 8725171.
 
 Release 1.1 is route-18 with three cells added by the ECO, so its
 abstract is the same as release 1.0.1's, and route-17's.  Its timing
@@ -521,10 +520,8 @@ Scan
 ----
 
 The core has 16 scan chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``,
-all on the core clock, 1,574 or 1,575 flops each (25,197 in all).
-Route-18 is built from the same synthesis as route-16 and route-17, and
-its placement stage again stitches 25,197 flops into 16 chains (run
-route-18).  Shift runs on ``tclk`` with ``test_mode`` and ``scan_en``
+all on the core clock, 1,575 or 1,576 flops each (25,205 in all, trial-8;
+release 1.1 has 25,197).  Shift runs on ``tclk`` with ``test_mode`` and ``scan_en``
 high, and the shift models time the ports against ``tclk``.  Capture runs
 on ``lclk`` with the PLLs bypassed, at most at 1.0 GHz, as timed by the
 alternate models; ``mclk`` does not reach the core while ``test_mode`` is

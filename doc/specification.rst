@@ -1003,8 +1003,8 @@ Scan
 
 The core has 16 scan chains (``scan_in[15:0]``, ``scan_out[15:0]``), all on
 the core clock, balanced by flop count and stitched by placement.  The
-chains hold 25,197 flops, 1,574 or 1,575 each, and route-18's placement
-stitches the same count into 16 chains (run route-18).  The scan shift
+chains hold 25,205 flops, 1,575 or 1,576 each, in trial-8's placement
+(25,197 in route-18, release 1.1).  The scan shift
 through every chain passes on route-18's routed netlist (``make
 scan-shift`` in runs signoff-4 to signoff-6).  Every flop of the clock
 switch and of the three reset synchronizers is left unscanned.  Clock
@@ -1265,12 +1265,11 @@ definition.
 The clock pins span 311.7 to 368.5 ps in fast mode.  The latest is the
 read clock pin of lane 0's FIFO, whose buffer the routed correction could
 not move because no free tree buffer lies within its reach (run route-18).
-At FF the skew is 47.3 ps.  On trial-6, the DDR5-5600 layout of the
-repaired sources (commit 5e4aab3), measured as defined above, the
-registers span 314.2 to 362.4 ps and the memories 318.7 to 333.8 ps at SS
-in fast mode, a skew of 48.2 ps (57.8 ps at FF) and an insertion delay of
-362.4 ps (362.6 ps in alternate mode); the switch's output arrives at
-69.0 ps.
+At FF the skew is 47.3 ps.  On trial-8, the DDR5-5600 layout of the
+repaired sources (commit 86280c6), measured as defined above, the skew is
+48.2 ps at SS (43.5 ps at FF) and the insertion delay 370.2 ps in fast
+mode (372.5 ps in alternate mode).  On trial-8-6400 the skew is 37.3 ps
+(40.6 ps at FF) and the insertion delay 355.6 ps (355.0 ps).
 
 Power
 ^^^^^

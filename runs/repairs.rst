@@ -432,6 +432,53 @@ TCLK met the ports' shift budgets of 2,000 and 5,000 ps, a setup of
 -4,476.1 ps.  Test mode is static, and the hold is now off while
 ``test_mode`` is high, so shift mode times no path through it.
 
+Trials 7 and 8
+--------------
+
+Trial-6-6400 missed insertion, and the layouts of commit 49e77d1 showed why
+on lane 2's latest register (390.8 ps at SS, 6400 grade): the lane gate's
+first tree buffer drove 242 um of wire with 108.2 ps of slew at its far
+buffer, the next level 207 um with 85.2 ps, and the routed tree came out
+about 50 ps behind the clock tree stage's estimate (latency 325.6 to
+346.6 ps there, 395.3 ps before the routed trim).  The DDR5-5600 layout of
+the same netlist had its latest register at 358.0 ps.
+
+Trial-7 bounded the wire between two cells of the tree at 100 um.  The
+DDR5-6400 layout met every routed check (setup +14.0 ps, hold +12.1 ps,
+skew 47.3 ps, insertion 377.8 ps), but the DDR5-5600 one came out 30 ps
+later (insertion 387.9 ps).  On the netlist of commit 86280c6 the same
+bound gave the DDR5-6400 layout 20 router violations and an insertion of
+420.5 ps (trial-8-6400-bound; clock tree stage latency 350.5 to 383.5 ps),
+so the bound is not kept.
+
+Trial-8 is the flow of main on the netlist of commit 86280c6, in both
+grades, with no bound.  Both meet every routed and clock tree check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - trial-8 (DDR5-5600)
+     - trial-8-6400
+   * - routed setup at SS, hold at FF
+     - +4.2 ps, +12.1 ps
+     - +8.5 ps, +12.1 ps
+   * - skew with OCV at SS and FF
+     - 48.2 ps, 43.5 ps
+     - 37.3 ps, 40.6 ps
+   * - insertion, fast and alternate mode at SS
+     - 370.2 ps, 372.5 ps
+     - 355.6 ps, 355.0 ps
+   * - router violations
+     - 0
+     - 0
+
+Trial-8's clock slew at TT on the register clock pins, read from a run of
+sign-off's clocks check on the layout of commit 49e77d1 (clocks-1, the
+same flow), was at most 43.7 ps (55.6 ps at SS), under the 60 ps limit;
+signoff-10's 67.2 ps belonged to trial-6's routing.
+
 Not run
 -------
 

@@ -143,3 +143,9 @@ switch-reset-1,rtl,fast,,,,,,,"LANES 4; clock-switch test with rst_n dropped for
 switch-reset-2,rtl,fast,,,,,,,"LANES 4; the same test on the RTL with the control outputs gated by the core reset: CLOCK SWITCH PASS, 0 of 323 resets missed, shortest phase 0.357 ns (0.313 ns at 0.625 ns)"
 gatesim-1,signoff,fast,,,,,,,"LANES 4; signoff run --only gatesim on the DDR5-5600 layout of commit 49e77d1 (control outputs gated by the core reset): 22 of 24 items pass; the reset test fails on both netlists from every start, no beat launched between rst_n falling and rdat_flush rising"
 switch-reset-3,rtl,fast,,,,,,,"LANES 4; the clock-switch test on the RTL whose control outputs are held from the first LCLK edge in reset until the core reset's release: CLOCK SWITCH PASS, 0 of 323 resets missed, shortest phase 0.357 ns (0.313 ns at 0.625 ns)"
+clocks-1,signoff,fast,,,,,,,"LANES 4; signoff run --only clocks on the DDR5-5600 layout of commit 49e77d1: clock slew at TT at most 43.7 ps at register clock pins (55.6 ps at SS)"
+trial-7,route,fast,5.8,0.0,9.7,,0,,"LANES 4; commit 49e77d1's netlist, DDR5-5600, with the clock tree's wire between two cells bounded at 100 um; skew 48.8 ps at SS and 42.4 ps at FF; insertion 387.9 ps, over 380; not kept"
+trial-7-6400,route,fast,14.0,0.0,12.1,,0,,"LANES 4; commit 49e77d1's netlist, DDR5-6400, with the same bound; skew 47.3 ps at SS and 42.7 ps at FF; insertion 377.8 ps"
+trial-8-6400-bound,route,fast,,,,,20,,"LANES 4; commit 86280c6's netlist, DDR5-6400, with the same bound; 20 router violations; insertion 420.5 ps at SS; the bound is not kept"
+trial-8,route,fast,4.2,0.0,12.1,,0,,"LANES 4; commit 86280c6 on main, DDR5-5600; skew with OCV 48.2 ps at SS and 43.5 ps at FF; insertion 370.2 ps (372.5 ps alternate)"
+trial-8-6400,route,fast,8.5,0.0,12.1,,0,,"LANES 4; commit 86280c6 on main, DDR5-6400; skew with OCV 37.3 ps at SS (34.7 ps on the core clock) and 40.6 ps at FF; insertion 355.6 ps (355.0 ps alternate)"

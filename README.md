@@ -32,52 +32,35 @@ as a patch (`eco/lane_guard.patch`) to the sources frozen at commit
 2b9aaf4, and both rebuild at commit 1792aad, the last at which the
 lane-guard ECO's makefiles in `eco/` are part of the build.
 
-The sources on main now hold the lane guard and four repairs that no
+The sources on main now hold the lane guard and the repairs that no
 release has yet: each literal run and match is checked whole at its length
 field, a replay behind the wrap of the matcher's replay queue holds the
 lane's next page back, `req_ready` stays low while a waiting
-`CLOCK_SELECT` is decoded, and reset turns the clock switch to LCLK with
-no runt phase.  Skew and insertion delay are now measured with the OCV
-derates.  Both grades are laid out from one netlist of these sources, and
-no layout of them is released yet.  The DDR5-5600 layout, trial-6
-(commit 5e4aab3), meets skew with OCV at 48.2 ps at SS and 57.8 ps at FF
-after a trunk buffer for each tree's memories and a routed trim that pads
-the leaf buffers of early registers (runs/repairs.rst).  Sign-off run
-signoff-10 judged it at the normal bars and wrote its figures into
-`runs/signoff.csv`, which a release run may not do; its gatesim check
-fails on a fault of the repaired clock switch in reset, and its clocks
-check on the clock slew of 13 register clock pins, so no release of it is
-made.  Its DDR5-6400 layout, trial-6-6400, misses insertion
-delay by 3.7 ps.  `views/` holds trial-6's abstract and six models;
-release 1.1's are kept at commit 54436f1.  The testbench in `tb/` is the specification's and
+`CLOCK_SELECT` is decoded, reset turns the clock switch to LCLK with no
+runt phase, and the eight control outputs are held at their reset values
+from the first LCLK edge in reset until the core reset's release, also
+while the core clock is still.  Skew and insertion delay are measured with
+the OCV derates.  Both grades are laid out from one netlist of these
+sources (commit 86280c6), and no layout of them is released yet.  The
+DDR5-5600 layout, trial-8, and the DDR5-6400 layout, trial-8-6400, pass
+every routed and clock tree check of the flow (runs/repairs.rst, Trials 7
+and 8).  `views/` holds trial-8's abstract and six models; release 1.1's
+are kept at commit 54436f1.  The testbench in `tb/` is the specification's and
 stays as given, so the project's bench cases are a patch,
 `tests/bench.patch`, which `make bench-source` applies to a copy that
 sign-off and `make bench` run.
 
 Open:
 
-- The repaired sources are not released.  Their DDR5-5600 layout,
-  trial-6, passes every own check (setup +7.2 ps at SS and hold +12.1 ps
-  at FF in the flow's routed timing, skew 48.2 ps at SS and 57.8 ps at FF,
-  insertion 362.6 ps, die 41,418 um2).  Its whole sign-off run at the
-  normal bars, signoff-10, passes 27 checks and fails two: gatesim (next
-  item) and clocks, where 13 of 25,231 register clock pins in lane 3 have
-  a clock slew at TT over 60 ps (67.2 ps at worst), a cause not yet read.
-  Its run at the release bars has not been made (runs/signoff_run_10.rst).  The skew at FF has 2.2 ps to spare.  Its DDR5-6400
-  layout, trial-6-6400, meets skew (46.7 ps at SS, 48.8 ps at FF) and
-  misses insertion: 383.7 ps in fast mode and 381.9 ps in alternate mode at
-  SS against 380 ps, since its lanes' tree came out 14 ps later than
-  trial-2-6400's before the routed trim, which pads early leaves and
-  cannot make late ones earlier.  Releases 1.1 and 1.2 keep the four
-  faults that the repairs mend.
-- The repaired clock switch breaks the reset contract from some starting
-  states: signoff-10's gatesim fails 24 of 24 items, every test on both
-  netlists from the all-ones start and from random start 2, at the third
-  LCLK edge in reset, where the bench wants every output at its reset
-  value.  The bench's message does not name the output.  By reasoning,
-  the LCLK side that now waits in reset for the MCLK side leaves the core
-  clock still at the start of reset, so outputs that reset on the core
-  clock are late.  Release 1.2 passed 24 of 24 (runs/repairs.rst).
+- The repaired sources are not released, and no release run of them has
+  been made.  Trial-8 (DDR5-5600) has setup +4.2 ps at SS and hold
+  +12.1 ps at FF in the flow's routed timing, skew 48.2 ps at SS and
+  43.5 ps at FF, and insertion 370.2 ps (372.5 ps in alternate mode).
+  Trial-8-6400 has setup +8.5 ps and hold +12.1 ps, skew 37.3 ps and
+  40.6 ps, and insertion 355.6 ps.  Trial-6's clock slew failure at TT
+  (signoff-10, 67.2 ps at 13 pins) came from its routing; the same flow on
+  the layout of commit 49e77d1 read at most 43.7 ps (clocks-1).
+  `views/ddr5-6400/` still holds release 1.2's models.
 - Skew and insertion of releases 1.1 and 1.2 were measured without the OCV
   derates; with them release 1.2's read about 388 and 391 ps of insertion
   and at least 62.7 ps of skew, over the 380 and 60 ps limits.
@@ -89,10 +72,13 @@ Open:
 - The clock switch cannot turn the core to LCLK while MCLK is stopped high
   with its gate open; the interface allows MCLK to stop only with the core
   on LCLK, when that gate is closed.
-- The clock-switch test holds `rst_n` low until the core runs on LCLK, up
-  to 4.70 LCLK cycles from MCLK on trial-1's netlist, so a reset of the two
-  LCLK cycles that the interface allows, given while the core runs on MCLK,
-  is not tested.
+- The clock-switch test's 225 resets from MCLK hold `rst_n` low until the
+  core runs on LCLK, up to 4.70 LCLK cycles.  Pulses of the two LCLK
+  cycles that the interface allows are given at 33 points of a switch
+  toward each clock and at power-up, where the test checks the control
+  outputs' reset values (switch-reset-3).
+- In test mode the control outputs' hold is off, so a reset under
+  `test_mode` reaches the ports only at the core clock's edges.
 - The DDR5-6400 grade's rate at its own read latency is not measured
   (design review, GR-01).  The lanes cover 64 cycles of read latency at
   full rate, 40.0 ns at 1.6 GHz, and a memory side that keeps release
@@ -122,8 +108,8 @@ Open:
 The specification is in `doc/` (specification, interface, pin order, design
 review, integration notes) and the run records are in `runs/`.  A miss that
 is still open is listed, with its figure, in `signoff/pending`.  `views/`
-holds the abstract and six timing models of trial-6, the DDR5-5600 layout
-of the repaired sources (`make handoff-views` at db97347);
+holds the abstract and six timing models of trial-8, the DDR5-5600 layout
+of the repaired sources (`make handoff-views` at f922109);
 `views/release-1.0.1/` and `views/ddr5-6400/` hold the models of
 releases 1.0.1 and 1.2.  The abstract of releases 1.0.1 to 1.2 and release
 1.1's models stand in `views/` at commit 8725171.
