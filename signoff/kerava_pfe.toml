@@ -145,6 +145,11 @@ from = ["u_clock_switch.switch_mclk", "u_clock_switch.mclk_on", "u_clock_switch.
 reason = "the switch's request and its enable handshake cross between the core, MCLK and LCLK domains through two-flop synchronizers"
 
 [[crossing]]
+scheme = "other"
+from = ["u_clock_switch.lclk_port_hold"]
+reason = "the control ports' hold, on LCLK, rises only at an LCLK edge in reset and falls with the core reset, which it is ANDed with; in reset no value at those ports is a transfer, so the outputs may take their reset values at any time against the core clock"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_reset_core.second"]
 reason = "the core reset is synchronized into LCLK, where its release clears the hold that keeps the control ports at their reset values from the first LCLK edge in reset"

@@ -23,7 +23,7 @@ module clock_switch_tb;
   logic mclk = 1'b0;
   logic lclk = 1'b0;
   logic tclk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic mpll_locked = 1'b1;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
@@ -244,7 +244,12 @@ module clock_switch_tb;
     if (missed) reset_port_misses++;
   endtask
 
-  initial watch_reset(0.0);
+  // rst_n falls 1 ps into power-up, so that the four-state cell models of a netlist see the edge that clears the
+  // reset synchronizers
+  initial begin
+    #0.001;
+    rst_n = 1'b0;
+  end
 
   always @(negedge rst_n) watch_reset($realtime);
 
