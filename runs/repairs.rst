@@ -479,6 +479,31 @@ sign-off's clocks check on the layout of commit 49e77d1 (clocks-1, the
 same flow), was at most 43.7 ps (55.6 ps at SS), under the 60 ps limit;
 signoff-10's 67.2 ps belonged to trial-6's routing.
 
+Signoff-11
+----------
+
+Signoff-11 was ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of
+commit f922109 (trial-8's sources and views), meant to write the figures
+that a release run compares with.  It was stopped after 1,432 s, during
+the port audits, when the machine ran out of memory with a partial run of
+the DDR5-6400 grade and a CI rehearsal beside it, so it wrote no figures
+and gave no verdict.  Before that, 20 checks had passed: lock, rebuilt
+(7 of 7, the new views), size, design, placement, structure, grid, equiv,
+bench (17 of 17), rtl, lvs, electrical (19 of 19), parasitics, slack (72
+of 72), corners, coverage and power.  One failed::
+
+  FAIL  crossings    12 of 13 items passed, 196 s
+          fail unlisted/fast: 11 crossings with no [[crossing]] entry: u_clock_switch.lclk_port_hold (lclk)
+          to rdat_credit[3] (mclk).
+
+Of the own checks, check-routed, check-clock-tree, check-cells and
+scan-shift passed, and clock-switch-netlist failed at its power-up check:
+with ``rst_n`` low from time 0 the netlist's four-state models of the
+reset synchronizers saw no falling edge, so the core reset and every
+control output stayed unknown.  Commit cb1fc84 lists the crossing and lets
+``rst_n`` fall 1 ps into power-up; the test then passes on trial-8's
+netlist with 0 of 323 resets missed.
+
 Not run
 -------
 

@@ -60,7 +60,15 @@ Open:
   40.6 ps, and insertion 355.6 ps.  Trial-6's clock slew failure at TT
   (signoff-10, 67.2 ps at 13 pins) came from its routing; the same flow on
   the layout of commit 49e77d1 read at most 43.7 ps (clocks-1).
-  `views/ddr5-6400/` still holds release 1.2's models.
+  `views/ddr5-6400/` holds trial-8-6400's models.  Signoff-11, a whole
+  run of trial-8 with `--record`, was stopped by lack of memory during
+  its port audits: 20 checks had passed (bench, slack 72 of 72,
+  electrical, rebuilt, equiv, rtl, lvs, power and coverage among them),
+  and the crossings check found the control ports' hold unlisted, which
+  commit cb1fc84 lists (runs/repairs.rst, Signoff-11).  `runs/signoff.csv`
+  still holds signoff-10's figures and release 1.2's.
+- Fast-mode setup at the placed stage misses by 25.3 ps on lane 1's window
+  write address; the later stages close it (`signoff/pending`).
 - Skew and insertion of releases 1.1 and 1.2 were measured without the OCV
   derates; with them release 1.2's read about 388 and 391 ps of insertion
   and at least 62.7 ps of skew, over the 380 and 60 ps limits.
