@@ -42,9 +42,11 @@ models into ``views/``, and sign-off compares the committed copies with
 the ones just built.  The sources after release 1.2 hold repairs that no
 release has yet, and their layouts are not released (runs/repairs.rst).
 ``views/`` now holds the abstract and six models of trial-8, the
-DDR5-5600 layout of those sources (commit f922109).  Its abstract equals
-that of releases 1.1 and 1.2 byte for byte.  Take the models of release
-1.1 from ``views/`` at commit 8725171.
+DDR5-5600 layout of those sources (commit f922109), and
+``views/ddr5-6400/`` those of trial-8-6400 (commit 1069246).  Its abstract
+equals that of releases 1.1 and 1.2 byte for byte.  Take the models of
+releases 1.1 and 1.2 from ``views/`` and ``views/ddr5-6400/`` at commit
+8725171.
 
 Release 1.1 is route-18 with three cells added by the ECO, so its
 abstract is the same as release 1.0.1's, and route-17's.  Its timing

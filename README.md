@@ -118,9 +118,11 @@ review, integration notes) and the run records are in `runs/`.  A miss that
 is still open is listed, with its figure, in `signoff/pending`.  `views/`
 holds the abstract and six timing models of trial-8, the DDR5-5600 layout
 of the repaired sources (`make handoff-views` at f922109);
-`views/release-1.0.1/` and `views/ddr5-6400/` hold the models of
-releases 1.0.1 and 1.2.  The abstract of releases 1.0.1 to 1.2 and release
-1.1's models stand in `views/` at commit 8725171.
+`views/ddr5-6400/` holds trial-8-6400's six models (`make
+handoff-views-6400` at 1069246), and `views/release-1.0.1/` those of
+release 1.0.1.  Trial-8's abstract equals that of releases 1.0.1 to 1.2;
+the models of releases 1.1 and 1.2 stand in `views/` and
+`views/ddr5-6400/` at commit 8725171.
 
 ## Targets and results
 
