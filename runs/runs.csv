@@ -150,3 +150,4 @@ trial-8-6400-bound,route,fast,,,,,20,,"LANES 4; commit 86280c6's netlist, DDR5-6
 trial-8,route,fast,4.2,0.0,12.1,,0,,"LANES 4; commit 86280c6 on main, DDR5-5600; skew with OCV 48.2 ps at SS and 43.5 ps at FF; insertion 370.2 ps (372.5 ps alternate)"
 trial-8-6400,route,fast,8.5,0.0,12.1,,0,,"LANES 4; commit 86280c6 on main, DDR5-6400; skew with OCV 37.3 ps at SS (34.7 ps on the core clock) and 40.6 ps at FF; insertion 355.6 ps (355.0 ps alternate)"
 signoff-11,signoff,fast,,,,,,,"LANES 4; make signoff with --record on a clean clone of f922109 (trial-8), stopped after 1432 s when the machine ran out of memory; 20 checks passed (bench 17/17, slack 72/72, electrical 19/19, rebuilt 7/7, equiv, rtl, lvs, power, coverage); crossings failed on 11 unlisted crossings from the control ports' hold; clock-switch-netlist failed at power-up; no figures written"
+ci-cb1fc84,route,fast,4.2,0.0,12.1,,0,,"LANES 4; CI rehearsal of main at commit cb1fc84 from a fresh clone with an empty HOME: all 14 steps pass in 1232 s (function 1111 s, final 717 s, grade 629 s); both grades' final DEFs equal main's trial-8 and trial-8-6400 byte for byte; later commits change only README, doc/, runs/"

@@ -157,7 +157,7 @@ which signoff-9 rebuilt.
 | Equivalence | the netlist equal to release 1.1's patched RTL | sign-off's rtl and equiv pass; the two-step proof of the grade's netlist passes and finds its changed gate (signoff-9) | the same (signoff-7) |
 | Crossings, structure | every crossing listed | 10 of 10, 7 of 7 (signoff-9) | the same (signoff-7) |
 | Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, reports, pin order | 26 views; the abstract equals release 1.1's (sign-off's rebuilt, signoff-9); every hand-off check passes, models within 1.99 ps on setup and 3.27 ps optimistic on hold, and each check fails on its bad input (handoff-11, and handoff-12 in signoff-9's build) | models within 0.96 ps and 1.93 ps (handoff-8) |
-| CI | `make ci` from a clean clone, aim 30 minutes | every one of its 14 steps passes in 1,594 s (27 minutes) on faead1e from a fresh clone with an empty HOME, with the function checks (1,457 s) as the longest step; it shared the machine with the layout build of a sign-off run (CI rehearsal ci-faead1e; later commits change only documents and records, and `runs/signoff.csv`, whose bench and early-run figures it leaves as they were) | |
+| CI | `make ci` from a clean clone, aim 30 minutes | every one of its 14 steps passes in 1,232 s (21 minutes) on cb1fc84 from a fresh clone with an empty HOME, with the function checks (1,111 s) as the longest step, and both grades' final DEFs equal trial-8's and trial-8-6400's byte for byte (CI rehearsal ci-cb1fc84; later commits change only documents and records) | |
 
 ## Building and testing
 
