@@ -151,3 +151,6 @@ trial-8,route,fast,4.2,0.0,12.1,,0,,"LANES 4; commit 86280c6 on main, DDR5-5600;
 trial-8-6400,route,fast,8.5,0.0,12.1,,0,,"LANES 4; commit 86280c6 on main, DDR5-6400; skew with OCV 37.3 ps at SS (34.7 ps on the core clock) and 40.6 ps at FF; insertion 355.6 ps (355.0 ps alternate)"
 signoff-11,signoff,fast,,,,,,,"LANES 4; make signoff with --record on a clean clone of f922109 (trial-8), stopped after 1432 s when the machine ran out of memory; 20 checks passed (bench 17/17, slack 72/72, electrical 19/19, rebuilt 7/7, equiv, rtl, lvs, power, coverage); crossings failed on 11 unlisted crossings from the control ports' hold; clock-switch-netlist failed at power-up; no figures written"
 ci-cb1fc84,route,fast,4.2,0.0,12.1,,0,,"LANES 4; CI rehearsal of main at commit cb1fc84 from a fresh clone with an empty HOME: all 14 steps pass in 1232 s (function 1111 s, final 717 s, grade 629 s); both grades' final DEFs equal main's trial-8 and trial-8-6400 byte for byte; later commits change only README, doc/, runs/"
+bench-1,rtl,fast,,,,,,,"LANES 4; signoff run --only bench on the RTL of commit 4092118 (control outputs held from the first LCLK edge in reset): 17 of 17 items pass, workload 310 lines per 1,000 cycles, head fill latency 4, 5 and 6 cycles, 7.63 bytes a cycle incompressible"
+part-2,signoff,fast,,,,,,,"LANES 4; signoff run --only crossings,gatesim,clocks on trial-8 (commit 86280c6's layout, rebuilt byte for byte at cb1fc84): crossings 14 of 14, gatesim 24 of 24 (every test on the synthesized and final netlists from three random starts and all ones)"
+rec64,signoff,fast,,,,,,,"LANES 4; signoff run of the DDR5-6400 configuration with --only size,placement,routing,power,slack,clocks,electrical,sdc,constrained,exceptions,gatesim --record on trial-8-6400: size, placement, electrical 19 of 19, slack 72 of 72, power, routing 6 of 6 and gatesim 24 of 24 pass; the port audits had not ended when this record was written"

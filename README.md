@@ -129,35 +129,38 @@ the models of releases 1.1 and 1.2 stand in `views/` and
 Figures name the commit and the run that gave them.  Signoff-9 is the whole
 release run of release 1.2 (8725171); signoff-7 that of release 1.1 (54436f1,
 runs/signoff_run_7.rst).  The grade's layout is the one that grade-5 made,
-which signoff-9 rebuilt.
+which signoff-9 rebuilt.  The last column is main's sources, laid out as
+trial-8 and trial-8-6400 (commit 86280c6, rebuilt byte for byte at
+cb1fc84), judged by partial sign-off runs (signoff-11, part-2, rec64) and
+the flow's own checks; no release run of them has been made.
 
-| Target | Specification | Release 1.2, DDR5-6400 | Release 1.1, DDR5-5600 |
-|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass at the release bars; every own check passes (signoff-9) | SIGNOFF PASS, 31 checks, every own check passes (signoff-7) |
-| Release 1.1 unchanged | final DEFs rebuilt byte for byte | route-18 ed3ee612, ECO 6f9383e4 (signoff-9's `release-1.1-md5`) | the same (signoff-7) |
-| Function | bench passes on RTL and netlists | bench 17 of 17, gatesim 24 of 24 (signoff-9) | the same (signoff-7) |
-| Coverage | 90% of lines and branches | 98.9% of lines (1,475 of 1,492) and branches (624 of 631) (signoff-9) | the same (signoff-7) |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 and 20 of 20 with the design's own bench (signoff-9) | the same (signoff-7) |
-| Sustained rate per lane | at least 7.2 bytes a cycle | 7.63 at the bench's 64 cycles of read latency (signoff-9); at the grade's own latency not measured (GR-01) | 7.63 (signoff-7) |
-| Head fill latency | at most 8 cycles | 4, 5 and 6 (signoff-9) | the same (signoff-7) |
-| Die area | at most 41,450 um2, and the grade equal to release 1.1 | 41,263 um2, 285.12 x 144.72 um (signoff-9) | 41,263 um2 (signoff-7) |
-| Outline, starting utilization | 58% of the same core (GR-03) | 58.10% of 280.80 x 140.40 um (signoff-9's `check-cells`) | 58.07% (signoff-7) |
-| Setup and hold, every mode and corner | no negative slack, extracted, 5% OCV | setup +9.7 ps in fast mode at SS, hold +7.6 ps at FF, 72 of 72 items (signoff-9) | +9.5 ps, +8.3 ps (signoff-7) |
-| Flow's routed timing | no negative slack | setup +5.5 ps at SS, hold +12.1 ps at FF (grade-5; signoff-9's `check-routed`) | +3.9 ps, +12.1 ps (signoff-7) |
-| Port budgets | `req_` 320/450, `rdreq_` `rdat_` `stg_` 285/400, `fill_` 355/500 ps (GR-02) | clocks 15 of 15, sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3 (signoff-9) | the same (signoff-7) |
-| Skew | 60 ps in fast and alternate mode, at SS with OCV | 59.7 ps at SS without the OCV derates, so at least 62.7 ps with them (signoff-9's `check-clock-tree`, which then left the derates out) | 56.8 ps without the derates (signoff-7) |
-| Insertion delay through the switch | at most 380 ps, at SS with OCV | 369.9 ps (fast) and 372.0 ps (alternate) at SS without the derates, about 388 and 391 ps with them (signoff-9's `check-clock-tree`) | 368.5 ps and 368.2 ps without the derates (signoff-7) |
-| SLVT share | at most 35% of cells | 9.4% of 110,149 cells (signoff-9's `check-cells`) | 6.0% of 109,820 (signoff-7) |
-| Slew, capacitance, fanout | Liberty's and the SDC's | 19 of 19 (signoff-9) | the same (signoff-7) |
-| Routing, DRC, LVS, antennas | M1 to M7 signals, M8 and M9 power | router 0 violations; routing, drc and lvs pass; antenna not applicable (signoff-9) | the same (signoff-7) |
-| Static IR drop | 3% per rail at the workload's activity | 2.64% on VDD (18.5 mV), 2.53% on VSS (17.7 mV) (signoff-9) | 2.43%, 2.24% (signoff-7) |
-| Power | on the workload's activity | 304.9 mW at 0.625 ns (signoff-9) | 271.7 mW (signoff-7) |
-| Clock switch, RTL and netlist | no phase under half an MCLK period, at most 8 LCLK cycles, nothing lost | 0.313 ns, 6.38 LCLK cycles, none lost, on the patched RTL and on the grade's netlist (signoff-9's `grade-clock-switch` and `clock-switch-netlist`) | 357 ps, 6.64 cycles (signoff-7) |
-| Scan shift, four-state reset | 16 chains; no unknown control output | 16 chains of 25,197 flops; reset passes on RTL and netlist (signoff-9) | the same (signoff-7) |
-| Equivalence | the netlist equal to release 1.1's patched RTL | sign-off's rtl and equiv pass; the two-step proof of the grade's netlist passes and finds its changed gate (signoff-9) | the same (signoff-7) |
-| Crossings, structure | every crossing listed | 10 of 10, 7 of 7 (signoff-9) | the same (signoff-7) |
-| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, reports, pin order | 26 views; the abstract equals release 1.1's (sign-off's rebuilt, signoff-9); every hand-off check passes, models within 1.99 ps on setup and 3.27 ps optimistic on hold, and each check fails on its bad input (handoff-11, and handoff-12 in signoff-9's build) | models within 0.96 ps and 1.93 ps (handoff-8) |
-| CI | `make ci` from a clean clone, aim 30 minutes | every one of its 14 steps passes in 1,232 s (21 minutes) on cb1fc84 from a fresh clone with an empty HOME, with the function checks (1,111 s) as the longest step, and both grades' final DEFs equal trial-8's and trial-8-6400's byte for byte (CI rehearsal ci-cb1fc84; later commits change only documents and records) | |
+| Target | Specification | Release 1.2, DDR5-6400 | Release 1.1, DDR5-5600 | Main, not released: trial-8 (DDR5-5600), trial-8-6400 |
+|---|---|---|---|---|
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass at the release bars; every own check passes (signoff-9) | SIGNOFF PASS, 31 checks, every own check passes (signoff-7) | no whole run finished: signoff-11 (trial-8, `--record`) was stopped by lack of memory after 20 checks had passed |
+| Release 1.1 unchanged | final DEFs rebuilt byte for byte | route-18 ed3ee612, ECO 6f9383e4 (signoff-9's `release-1.1-md5`) | the same (signoff-7) | not judged |
+| Function | bench passes on RTL and netlists | bench 17 of 17, gatesim 24 of 24 (signoff-9) | the same (signoff-7) | bench 17 of 17 (signoff-11); gatesim 24 of 24 on trial-8-6400 (rec64) and on trial-8 (part-2) |
+| Coverage | 90% of lines and branches | 98.9% of lines (1,475 of 1,492) and branches (624 of 631) (signoff-9) | the same (signoff-7) | 99.0% of lines and 99.1% of branches by the design's own bench (signoff-11) |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 and 20 of 20 with the design's own bench (signoff-9) | the same (signoff-7) | 90% of 30 and 100% of 20 with the design's own bench (ci-cb1fc84) |
+| Sustained rate per lane | at least 7.2 bytes a cycle | 7.63 at the bench's 64 cycles of read latency (signoff-9); at the grade's own latency not measured (GR-01) | 7.63 (signoff-7) | 7.63 at 64 cycles (bench-1, on the RTL of 4092118) |
+| Head fill latency | at most 8 cycles | 4, 5 and 6 (signoff-9) | the same (signoff-7) | 4, 5 and 6 (bench-1) |
+| Die area | at most 41,450 um2, and the grade equal to release 1.1 | 41,263 um2, 285.12 x 144.72 um (signoff-9) | 41,263 um2 (signoff-7) | 41,263 um2, 285.12 x 144.72 um, both grades (trial-8's abstract equals release 1.1's) |
+| Outline, starting utilization | 58% of the same core (GR-03) | 58.10% of 280.80 x 140.40 um (signoff-9's `check-cells`) | 58.07% (signoff-7) | 58.07% of 280.80 x 140.40 um (signoff-11's `check-cells`) |
+| Setup and hold, every mode and corner | no negative slack, extracted, 5% OCV | setup +9.7 ps in fast mode at SS, hold +7.6 ps at FF, 72 of 72 items (signoff-9) | +9.5 ps, +8.3 ps (signoff-7) | slack 72 of 72 on trial-8 (signoff-11) and on trial-8-6400 (rec64) |
+| Flow's routed timing | no negative slack | setup +5.5 ps at SS, hold +12.1 ps at FF (grade-5; signoff-9's `check-routed`) | +3.9 ps, +12.1 ps (signoff-7) | trial-8 setup +4.2 ps at SS, hold +12.1 ps at FF; trial-8-6400 +8.5 ps, +12.1 ps |
+| Port budgets | `req_` 320/450, `rdreq_` `rdat_` `stg_` 285/400, `fill_` 355/500 ps (GR-02) | clocks 15 of 15, sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3 (signoff-9) | the same (signoff-7) | not judged: the port audits of rec64 and of a partial run on trial-8 had not ended |
+| Skew | 60 ps in fast and alternate mode, at SS with OCV | 59.7 ps at SS without the OCV derates, so at least 62.7 ps with them (signoff-9's `check-clock-tree`, which then left the derates out) | 56.8 ps without the derates (signoff-7) | with OCV: trial-8 48.2 ps at SS, 43.5 ps at FF; trial-8-6400 37.3 ps, 40.6 ps (`check-clock-tree`) |
+| Insertion delay through the switch | at most 380 ps, at SS with OCV | 369.9 ps (fast) and 372.0 ps (alternate) at SS without the derates, about 388 and 391 ps with them (signoff-9's `check-clock-tree`) | 368.5 ps and 368.2 ps without the derates (signoff-7) | with OCV at SS: trial-8 370.2 ps (fast), 372.5 ps (alternate); trial-8-6400 355.6 ps, 355.0 ps |
+| SLVT share | at most 35% of cells | 9.4% of 110,149 cells (signoff-9's `check-cells`) | 6.0% of 109,820 (signoff-7) | 6.7% of 108,849 cells, trial-8 (signoff-11's `check-cells`) |
+| Slew, capacitance, fanout | Liberty's and the SDC's | 19 of 19 (signoff-9) | the same (signoff-7) | 19 of 19 on both (signoff-11, rec64); clock slew at TT at most 43.7 ps on the layout of 49e77d1 (clocks-1) |
+| Routing, DRC, LVS, antennas | M1 to M7 signals, M8 and M9 power | router 0 violations; routing, drc and lvs pass; antenna not applicable (signoff-9) | the same (signoff-7) | router 0 violations on both; routing passes on trial-8-6400 (rec64); lvs passes on trial-8 (signoff-11); drc not run |
+| Static IR drop | 3% per rail at the workload's activity | 2.64% on VDD (18.5 mV), 2.53% on VSS (17.7 mV) (signoff-9) | 2.43%, 2.24% (signoff-7) | not run |
+| Power | on the workload's activity | 304.9 mW at 0.625 ns (signoff-9) | 271.7 mW (signoff-7) | power passes on both (signoff-11, rec64) |
+| Clock switch, RTL and netlist | no phase under half an MCLK period, at most 8 LCLK cycles, nothing lost | 0.313 ns, 6.38 LCLK cycles, none lost, on the patched RTL and on the grade's netlist (signoff-9's `grade-clock-switch` and `clock-switch-netlist`) | 357 ps, 6.64 cycles (signoff-7) | 0.357 ns and 6.64 LCLK cycles on RTL and trial-8's netlist, 0.313 ns and 6.38 on trial-8-6400's; 0 of 323 resets miss the control outputs' reset values (switch-reset-3, `clock-switch-netlist`) |
+| Scan shift, four-state reset | 16 chains; no unknown control output | 16 chains of 25,197 flops; reset passes on RTL and netlist (signoff-9) | the same (signoff-7) | 16 chains of 25,205 flops (signoff-11's `scan-shift`); reset passes on RTL and both netlists |
+| Equivalence | the netlist equal to release 1.1's patched RTL | sign-off's rtl and equiv pass; the two-step proof of the grade's netlist passes and finds its changed gate (signoff-9) | the same (signoff-7) | equiv and rtl pass (signoff-11); the CI's proofs of both final netlists pass (ci-cb1fc84) |
+| Crossings, structure | every crossing listed | 10 of 10, 7 of 7 (signoff-9) | the same (signoff-7) | 14 of 14 on trial-8 (part-2), structure 7 of 7 (signoff-11) |
+| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, reports, pin order | 26 views; the abstract equals release 1.1's (sign-off's rebuilt, signoff-9); every hand-off check passes, models within 1.99 ps on setup and 3.27 ps optimistic on hold, and each check fails on its bad input (handoff-11, and handoff-12 in signoff-9's build) | models within 0.96 ps and 1.93 ps (handoff-8) | rebuilt 7 of 7 (signoff-11); the hand-off checks not run |
+| CI | `make ci` from a clean clone, aim 30 minutes | not listed here | not listed here | every one of its 14 steps passes in 1,232 s (21 minutes) on cb1fc84 from a fresh clone with an empty HOME, with the function checks (1,111 s) as the longest step, and both grades' final DEFs equal trial-8's and trial-8-6400's byte for byte (CI rehearsal ci-cb1fc84; later commits change only documents and records) |
 
 ## Building and testing
 
