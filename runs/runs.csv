@@ -154,3 +154,4 @@ ci-cb1fc84,route,fast,4.2,0.0,12.1,,0,,"LANES 4; CI rehearsal of main at commit 
 bench-1,rtl,fast,,,,,,,"LANES 4; signoff run --only bench on the RTL of commit 4092118 (control outputs held from the first LCLK edge in reset): 17 of 17 items pass, workload 310 lines per 1,000 cycles, head fill latency 4, 5 and 6 cycles, 7.63 bytes a cycle incompressible"
 part-2,signoff,fast,,,,,,,"LANES 4; signoff run --only crossings,gatesim,clocks on trial-8 (commit 86280c6's layout, rebuilt byte for byte at cb1fc84): crossings 14 of 14, gatesim 24 of 24 (every test on the synthesized and final netlists from three random starts and all ones)"
 rec64,signoff,fast,,,,,,,"LANES 4; signoff run of the DDR5-6400 configuration with --only size,placement,routing,power,slack,clocks,electrical,sdc,constrained,exceptions,gatesim --record on trial-8-6400: size, placement, electrical 19 of 19, slack 72 of 72, power, routing 6 of 6 and gatesim 24 of 24 pass; the port audits had not ended when this record was written"
+rec56,signoff,fast,,,,,,,"LANES 4; signoff run with --only size,placement,routing,power,slack,electrical,sdc,constrained,exceptions --record on trial-8: size, placement, power, routing 6 of 6, electrical 19 of 19 and slack 72 of 72 pass; its port audits, and part-2's clocks check, had not ended at the end of the session, so no figure was written to runs/signoff.csv"

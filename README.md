@@ -147,7 +147,7 @@ the flow's own checks; no release run of them has been made.
 | Outline, starting utilization | 58% of the same core (GR-03) | 58.10% of 280.80 x 140.40 um (signoff-9's `check-cells`) | 58.07% (signoff-7) | 58.07% of 280.80 x 140.40 um (signoff-11's `check-cells`) |
 | Setup and hold, every mode and corner | no negative slack, extracted, 5% OCV | setup +9.7 ps in fast mode at SS, hold +7.6 ps at FF, 72 of 72 items (signoff-9) | +9.5 ps, +8.3 ps (signoff-7) | slack 72 of 72 on trial-8 (signoff-11) and on trial-8-6400 (rec64) |
 | Flow's routed timing | no negative slack | setup +5.5 ps at SS, hold +12.1 ps at FF (grade-5; signoff-9's `check-routed`) | +3.9 ps, +12.1 ps (signoff-7) | trial-8 setup +4.2 ps at SS, hold +12.1 ps at FF; trial-8-6400 +8.5 ps, +12.1 ps |
-| Port budgets | `req_` 320/450, `rdreq_` `rdat_` `stg_` 285/400, `fill_` 355/500 ps (GR-02) | clocks 15 of 15, sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3 (signoff-9) | the same (signoff-7) | not judged: the port audits of rec64 and of a partial run on trial-8 had not ended |
+| Port budgets | `req_` 320/450, `rdreq_` `rdat_` `stg_` 285/400, `fill_` 355/500 ps (GR-02) | clocks 15 of 15, sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3 (signoff-9) | the same (signoff-7) | not judged: the port audits of rec64 and rec56 had not ended |
 | Skew | 60 ps in fast and alternate mode, at SS with OCV | 59.7 ps at SS without the OCV derates, so at least 62.7 ps with them (signoff-9's `check-clock-tree`, which then left the derates out) | 56.8 ps without the derates (signoff-7) | with OCV: trial-8 48.2 ps at SS, 43.5 ps at FF; trial-8-6400 37.3 ps, 40.6 ps (`check-clock-tree`) |
 | Insertion delay through the switch | at most 380 ps, at SS with OCV | 369.9 ps (fast) and 372.0 ps (alternate) at SS without the derates, about 388 and 391 ps with them (signoff-9's `check-clock-tree`) | 368.5 ps and 368.2 ps without the derates (signoff-7) | with OCV at SS: trial-8 370.2 ps (fast), 372.5 ps (alternate); trial-8-6400 355.6 ps, 355.0 ps |
 | SLVT share | at most 35% of cells | 9.4% of 110,149 cells (signoff-9's `check-cells`) | 6.0% of 109,820 (signoff-7) | 6.7% of 108,849 cells, trial-8 (signoff-11's `check-cells`) |
