@@ -155,3 +155,4 @@ bench-1,rtl,fast,,,,,,,"LANES 4; signoff run --only bench on the RTL of commit 4
 part-2,signoff,fast,,,,,,,"LANES 4; signoff run --only crossings,gatesim,clocks on trial-8 (commit 86280c6's layout, rebuilt byte for byte at cb1fc84): crossings 14 of 14, gatesim 24 of 24 (every test on the synthesized and final netlists from three random starts and all ones)"
 rec64,signoff,fast,,,,,,,"LANES 4; signoff run of the DDR5-6400 configuration with --only size,placement,routing,power,slack,clocks,electrical,sdc,constrained,exceptions,gatesim --record on trial-8-6400: size, placement, electrical 19 of 19, slack 72 of 72, power, routing 6 of 6 and gatesim 24 of 24 pass; the port audits had not ended when this record was written"
 rec56,signoff,fast,,,,,,,"LANES 4; signoff run with --only size,placement,routing,power,slack,electrical,sdc,constrained,exceptions --record on trial-8: size, placement, power, routing 6 of 6, electrical 19 of 19 and slack 72 of 72 pass; its port audits, and part-2's clocks check, had not ended at the end of the session, so no figure was written to runs/signoff.csv"
+rec56b,signoff,all,13.7,,6.6,,0,16820.2,"LANES 4; signoff run with --only size,placement,routing,power,slack,electrical,sdc,constrained,exceptions --record at -j 7 on trial-8 (commit 86280c6's layout, rebuilt byte for byte), from a clean clone of 83c3101: all 9 checks pass in 3,257 s (slack 72 of 72, electrical 19 of 19, routing 6 of 6, exceptions 3 of 3, constrained 26 of 26, sdc 34 of 34); 13 figures written to runs/signoff.csv (excepted endpoints 108 to 145, exceptions 13 to 14, die 41,263 um2, power 271.8 mW, setup +13.7 ps, hold +6.6 ps)"
