@@ -10,7 +10,7 @@ ROUTED_PICTURE ?= runs/$(DESIGN)_routed.png
 # the speed grade whose constraints and settings the layout takes (constraints/grade.sdc); empty for DDR5-5600, whose
 # build folder and stamps stay as they were
 GRADE ?=
-GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).tcl)
+GRADE_SETTINGS := $(if $(GRADE),$(wildcard flow/grade_$(GRADE).tcl))
 ifneq ($(GRADE),)
 export GRADE
 endif

@@ -1,6 +1,6 @@
 # The DDR5-6400 grade: the design laid out with a 0.625 ns memory clock, in a build folder of its own. It starts from
 # the base flow's synthesized netlist and takes the base flow's stages with GRADE=6400, which chooses the grade's
-# clock (constraints/grade.sdc) and settings (flow/grade_6400.tcl).
+# clock (constraints/grade.sdc); a file flow/grade_GRADE.tcl would hold the settings that differ by grade.
 
 GRADE_NAME := 6400
 GRADE_BUILD ?= $(dir $(BUILD))$(DESIGN)_$(GRADE_NAME)

@@ -12,4 +12,11 @@ set ::clock_tree_built 1
 read_sdc $::env(MODEL_CONSTRAINTS)/constraints/$mode.sdc
 read_spef $build/6_final.spef
 
+# in alternate mode LCLK clocks both the core and the control ports' hold flop, and the model then took the ports'
+# arcs from the hold flop alone, up to 275 ps short of the core's paths. The hold flop's paths to the ports carry no
+# transfer and have no hold check (constraints/alternate.sdc), so they stay out of the model
+if {$mode eq "alternate"} {
+  set_false_path -from [get_cells {u_clock_switch.lclk_port_hold$_DFF_P_}]
+}
+
 write_timing_model -library_name $::env(LIBRARY) -cell_name $design $::env(MODEL)

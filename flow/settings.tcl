@@ -63,7 +63,11 @@ set place_pad 1
 # the placer's estimate averages the router's gcells, and at 1.0 it left the router's worst edges over their reserve
 set place_route_aim 0.9
 set max_fanout 24
-set input_buffers_at_pins 0
+# the setup repair draws some input buffers away from their pins, and a timing model lumps the wire left on a pin:
+# with 22 fF there the models read hold up to 68 ps better than the flat block (runs grade-1 and handoff-9), and with
+# 9 fF on req_valid 24 ps (handoff-13). Every input keeps a buffer of its own, and one that the repair still draws
+# away goes back to its pin
+set input_buffers_at_pins 1
 
 # clock tree
 set corner_libraries {slow SS fast FF}
@@ -136,9 +140,11 @@ set macro_clock_trim_rounds 4
 # the repair's figure, from both corners in one session, read 2 to 5 ps above sign-off's hold on route-5 to route-14;
 # 12 ps left +7.1 ps at sign-off on route-14, and 15 ps ended lower, at +8.5 ps in the repair
 set routed_hold_margin 12
-set scan_enable_hold 0
+# with a buffer at its pin, the scan enable reaches the nearest scan enables 5.8 ps too soon for hold in shift mode at
+# FF (run grade-3), so the routed hold repair times it too
+set scan_enable_hold 1
 
 # settings that differ by speed grade stand in a file of the grade's own, read last
-if {[info exists ::env(GRADE)] && $::env(GRADE) ne "5600"} {
+if {[info exists ::env(GRADE)] && [file exists flow/grade_$::env(GRADE).tcl]} {
   source flow/grade_$::env(GRADE).tcl
 }

@@ -642,3 +642,56 @@ and its six models are those in ``views/ddr5-6400/``.  Handoff-12 ran both
 targets again in the build of the release run signoff-9, whose final DEF
 equals grade-5's and whose ``rebuilt`` check found the same views: every
 check passed with the same figures, and every bad input failed.
+
+Runs handoff-13 to handoff-15: the views of trial-8, trial-8-6400 and trial-9
+------------------------------------------------------------------------------
+
+Handoff-13 ran ``make handoff-check`` and ``make handoff-check-6400`` on
+trial-8 and trial-8-6400 in a clean clone of commit 83c3101.  The
+abstract, GDS, netlist and constraints checks passed in both grades, and
+every bad input failed.  The model comparison failed in alternate mode in
+both grades, the model reading setup 171 to 275 ps better than the flat
+block, and in every mode in the DDR5-5600 grade, on hold by 14.6 to
+24.8 ps and on setup by 5.9 to 8.3 ps.
+
+In alternate mode LCLK clocks both the core, through the switch, and the
+control ports' hold flop (``u_clock_switch.lclk_port_hold``).  The two
+arcs that the models gave ``rdreq_valid`` against ``lclk`` were the hold
+flop's (268 to 351 ps), and the core's path from
+``u_reset_core.second``, 632.5 ps in the block's own report, was not in the
+model at all.  The hold flop's paths to the ports carry no transfer and
+have no hold check in that mode, so ``flow/handoff_model.tcl`` now leaves
+them out of the model session.  With that (handoff-14) every comparison of
+the DDR5-6400 grade passes, alternate mode within 0.38 ps on setup.
+
+The DDR5-5600 misses came from wire left on input pins.  The DDR5-5600
+flow did not keep input buffers at their pins, and on trial-8
+``req_valid`` carried 9.0 fF in the model (1.7 fF in trial-8-6400) and
+``req_data[92]`` 33.1 fF.  Both grades now take the setting that the
+DDR5-6400 grade had (``input_buffers_at_pins``, with the scan enable's
+routed hold repair); trial-8-6400 rebuilt with the same final DEF, and
+the DDR5-5600 layout became trial-9 (69 buffers moved back to their
+pins).  On trial-9 (handoff-15) hold agrees within 1.10 ps in every mode,
+and setup still reads up to 8.65 ps better than the flat block at FF and
+in shift mode:
+
+.. code-block:: text
+
+   FAIL slack model_alternate_ss setup: 648.96 ps against 373.79 ps (+275.17, tolerance 5)  handoff-13, trial-8
+   FAIL slack model_fast_ss hold: -130.17 ps against -154.45 ps (+24.28, tolerance 5)       handoff-13, trial-8
+   FAIL slack model_alternate_ss setup: 642.39 ps against 381.47 ps (+260.92, tolerance 5)  handoff-13, trial-8-6400
+   PASS slack model_alternate_ss setup: 381.10 ps against 381.47 ps (-0.37, tolerance 5)    handoff-14, trial-8-6400
+   PASS slack model_fast_ss hold: -66.86 ps against -67.55 ps (+0.69, tolerance 5)          handoff-15, trial-9
+   PASS slack model_fast_ss setup: 102.56 ps against 97.97 ps (+4.59, tolerance 5)          handoff-15, trial-9
+   FAIL slack model_fast_ff setup: 333.70 ps against 325.05 ps (+8.65, tolerance 5)         handoff-15, trial-9
+   FAIL slack model_alternate_ff setup: 619.05 ps against 611.15 ps (+7.90, tolerance 5)    handoff-15, trial-9
+   FAIL slack model_shift_ss setup: 9531.76 ps against 9525.81 ps (+5.95, tolerance 5)      handoff-15, trial-9
+   FAIL slack model_shift_ff setup: 9712.18 ps against 9704.55 ps (+7.63, tolerance 5)      handoff-15, trial-9
+
+The remaining setup misses are on ``rdreq_valid``.  The arrival at the
+parent's capture register agrees within 1 ps (353.84 ps flat, 352.91 ps
+in the fast-mode model at FF), but the register's setup time is 13.61 ps
+in the flat block and 5.89 ps with the model, whose output transition at
+the pin is sharper than the flat block's.  No output buffer is held at its
+pin, so this miss stays open; it is 8.65 ps on a port with 325 ps of
+slack at FF.  Every bad input failed in handoff-15 as it should.

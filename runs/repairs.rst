@@ -504,6 +504,53 @@ control output stayed unknown.  Commit cb1fc84 lists the crossing and lets
 ``rst_n`` fall 1 ps into power-up; the test then passes on trial-8's
 netlist with 0 of 323 resets missed.
 
+Trial 9
+-------
+
+Handoff-13 found the DDR5-5600 models reading hold up to 24.8 ps better
+than the flat block, because trial-8 left up to 33.1 fF of wire on its
+input pins (runs/handoff_views.rst).  The DDR5-6400 grade already kept
+every input buffer at its pin, so both grades now take that setting, and
+the scan enable's routed hold repair with it.  Trial-8-6400 rebuilt from
+the new settings with the same final DEF (MD5 08871e94).  The DDR5-5600
+layout of the same netlist became trial-9, with 69 input buffers moved back
+to their pins after the placed repair:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - trial-8
+     - trial-9
+   * - placed setup in fast mode
+     - -25.3 ps
+     - +11.7 ps
+   * - routed setup at SS, hold at FF
+     - +4.2 ps, +12.1 ps
+     - +7.0 ps, +3.4 ps
+   * - sign-off setup at SS, hold at FF
+     - +13.7 ps, +6.6 ps (rec56b)
+     - +4.5 ps, +8.6 ps (t9-slack)
+   * - skew with OCV at SS and FF
+     - 48.2 ps, 43.5 ps
+     - 47.2 ps, 47.8 ps
+   * - insertion, fast and alternate mode at SS
+     - 370.2 ps, 372.5 ps
+     - 371.4 ps, 373.4 ps
+   * - SLVT share
+     - 6.7% of 108,849 cells
+     - 6.2% of 108,577 cells
+   * - model hold against the flat block
+     - up to 24.8 ps better
+     - within 1.10 ps
+
+Trial-9's final DEF has MD5 2af717ad.  Its worst routed hold at FF is an
+input path (``rdat_data[110]`` through its pin buffer and three hold
+buffers), and the routed repair's own session, on its quicker parasitics,
+had read the worst hold at +12.0 ps.  Sign-off reads +8.6 ps on trial-9
+against +6.6 ps on trial-8.
+
 Not run
 -------
 

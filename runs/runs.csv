@@ -156,3 +156,8 @@ part-2,signoff,fast,,,,,,,"LANES 4; signoff run --only crossings,gatesim,clocks 
 rec64,signoff,fast,,,,,,,"LANES 4; signoff run of the DDR5-6400 configuration with --only size,placement,routing,power,slack,clocks,electrical,sdc,constrained,exceptions,gatesim --record on trial-8-6400: size, placement, electrical 19 of 19, slack 72 of 72, power, routing 6 of 6 and gatesim 24 of 24 pass; the port audits had not ended when this record was written"
 rec56,signoff,fast,,,,,,,"LANES 4; signoff run with --only size,placement,routing,power,slack,electrical,sdc,constrained,exceptions --record on trial-8: size, placement, power, routing 6 of 6, electrical 19 of 19 and slack 72 of 72 pass; its port audits, and part-2's clocks check, had not ended at the end of the session, so no figure was written to runs/signoff.csv"
 rec56b,signoff,all,13.7,,6.6,,0,16820.2,"LANES 4; signoff run with --only size,placement,routing,power,slack,electrical,sdc,constrained,exceptions --record at -j 7 on trial-8 (commit 86280c6's layout, rebuilt byte for byte), from a clean clone of 83c3101: all 9 checks pass in 3,257 s (slack 72 of 72, electrical 19 of 19, routing 6 of 6, exceptions 3 of 3, constrained 26 of 26, sdc 34 of 34); 13 figures written to runs/signoff.csv (excepted endpoints 108 to 145, exceptions 13 to 14, die 41,263 um2, power 271.8 mW, setup +13.7 ps, hold +6.6 ps)"
+handoff-13,handoff,all,,,,,,,"LANES 4; make handoff-check and handoff-check-6400 on trial-8 and trial-8-6400 in a clean clone of 83c3101: abstract, GDS, netlist and constraints checks pass; model comparison fails in alternate mode in both grades (setup +275.17 and +190.68 ps, +260.92 and +171.18 ps: the models' arcs at the control ports came from the LCLK hold flop alone) and in every mode of DDR5-5600 (hold +14.6 to +24.8 ps, setup +5.9 to +8.3 ps: 9.0 fF of wire on req_valid's pin, 33.1 fF on req_data[92]); every bad input fails"
+handoff-14,handoff,all,,,,,,,"LANES 4; the same on the same layouts with flow/handoff_model.tcl leaving the hold flop's paths out of the alternate-mode models: DDR5-6400 passes all 12 model comparisons (alternate setup -0.37 and -0.38 ps); DDR5-5600 alternate setup +4.71 ps, hold misses as in handoff-13"
+trial-9,route,all,7.0,0.0,3.4,,0,,"LANES 4; DDR5-5600 layout of the netlist of 86280c6 with input buffers at their pins and the scan enable's routed hold repair (the DDR5-6400 grade's settings, now both grades'): 69 input buffers moved back; placed setup +11.7 ps; routed setup +7.0 ps SS, hold +3.9 ps FF fast and +3.4 ps alternate (rdat_data[110]); skew 47.2/47.8 ps, insertion 371.4 ps fast and 373.4 ps alternate at SS with OCV; SLVT 6.2% of 108,577 cells; router 0 violations; final DEF MD5 2af717ad; trial-8-6400 rebuilt from the same settings with its DEF unchanged (08871e94)"
+t9-slack,signoff,all,4.5,,8.6,,,,"LANES 4; signoff run --only slack on trial-9: 72 of 72 pass, setup +4.5 ps in fast mode at SS, hold +8.6 ps at FF"
+handoff-15,handoff,all,,,,,,,"LANES 4; make handoff-check and handoff-check-fails on trial-9: hold within 1.10 ps in every mode; setup passes at SS in fast and alternate mode (+4.59, +3.94 ps) and fails at FF and in shift mode (+5.95 to +8.65 ps on rdreq_valid: the parent's capture register takes 5.89 ps of setup with the model against 13.61 ps flat); every bad input fails, and handoff-check-fails-6400 too"
