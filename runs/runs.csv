@@ -161,3 +161,4 @@ handoff-14,handoff,all,,,,,,,"LANES 4; the same on the same layouts with flow/ha
 trial-9,route,all,7.0,0.0,3.4,,0,,"LANES 4; DDR5-5600 layout of the netlist of 86280c6 with input buffers at their pins and the scan enable's routed hold repair (the DDR5-6400 grade's settings, now both grades'): 69 input buffers moved back; placed setup +11.7 ps; routed setup +7.0 ps SS, hold +3.9 ps FF fast and +3.4 ps alternate (rdat_data[110]); skew 47.2/47.8 ps, insertion 371.4 ps fast and 373.4 ps alternate at SS with OCV; SLVT 6.2% of 108,577 cells; router 0 violations; final DEF MD5 2af717ad; trial-8-6400 rebuilt from the same settings with its DEF unchanged (08871e94)"
 t9-slack,signoff,all,4.5,,8.6,,,,"LANES 4; signoff run --only slack on trial-9: 72 of 72 pass, setup +4.5 ps in fast mode at SS, hold +8.6 ps at FF"
 handoff-15,handoff,all,,,,,,,"LANES 4; make handoff-check and handoff-check-fails on trial-9: hold within 1.10 ps in every mode; setup passes at SS in fast and alternate mode (+4.59, +3.94 ps) and fails at FF and in shift mode (+5.95 to +8.65 ps on rdreq_valid: the parent's capture register takes 5.89 ps of setup with the model against 13.61 ps flat); every bad input fails, and handoff-check-fails-6400 too"
+rec56c,signoff,all,4.5,,8.6,,0,16774.6,"LANES 4; signoff run with --only size,placement,routing,power,slack --record at -j 6 on trial-9: all 5 pass in 899 s (slack 72 of 72, routing 6 of 6); 9 figures renewed in runs/signoff.csv (cell area 16,774.6 um2, wire 1.126e6 um, power 272.0 mW, setup +4.5 ps, hold +8.6 ps); the port audit figures stand from rec56b on trial-8's identical netlist and constraints"
