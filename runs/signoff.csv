@@ -55,16 +55,16 @@ kerava_pfe_6400,bench_readthrough_lines_per_kcycle,256
 kerava_pfe_6400,bench_same_cycle_fill_latency_cycles,6
 kerava_pfe_6400,bench_steady_end_ns,9634
 kerava_pfe_6400,bench_steady_start_ns,1258
-kerava_pfe_6400,cell_area_um2,16928.2
+kerava_pfe_6400,cell_area_um2,16851.7
 kerava_pfe_6400,core_area_um2,39424.3
 kerava_pfe_6400,die_area_um2,41262.6
-kerava_pfe_6400,excepted_endpoints,66
-kerava_pfe_6400,exceptions,13
-kerava_pfe_6400,hold_slack_ns,0.007571
+kerava_pfe_6400,excepted_endpoints,145
+kerava_pfe_6400,exceptions,14
+kerava_pfe_6400,hold_slack_ns,0.006749
 kerava_pfe_6400,max_delays_ns,1.125
 kerava_pfe_6400,period_ns,0.625
-kerava_pfe_6400,power_mw,304.939
-kerava_pfe_6400,setup_slack_ns,0.009676
-kerava_pfe_6400,synth_cells,83714
-kerava_pfe_6400,timed_endpoints,189957
-kerava_pfe_6400,wire_length_um,1.13367e+06
+kerava_pfe_6400,power_mw,305.375
+kerava_pfe_6400,setup_slack_ns,0.012527
+kerava_pfe_6400,synth_cells,83952
+kerava_pfe_6400,timed_endpoints,190034
+kerava_pfe_6400,wire_length_um,1.13588e+06
