@@ -163,3 +163,5 @@ t9-slack,signoff,all,4.5,,8.6,,,,"LANES 4; signoff run --only slack on trial-9: 
 handoff-15,handoff,all,,,,,,,"LANES 4; make handoff-check and handoff-check-fails on trial-9: hold within 1.10 ps in every mode; setup passes at SS in fast and alternate mode (+4.59, +3.94 ps) and fails at FF and in shift mode (+5.95 to +8.65 ps on rdreq_valid: the parent's capture register takes 5.89 ps of setup with the model against 13.61 ps flat); every bad input fails, and handoff-check-fails-6400 too"
 rec56c,signoff,all,4.5,,8.6,,0,16774.6,"LANES 4; signoff run with --only size,placement,routing,power,slack --record at -j 6 on trial-9: all 5 pass in 899 s (slack 72 of 72, routing 6 of 6); 9 figures renewed in runs/signoff.csv (cell area 16,774.6 um2, wire 1.126e6 um, power 272.0 mW, setup +4.5 ps, hold +8.6 ps); the port audit figures stand from rec56b on trial-8's identical netlist and constraints"
 rec64b,signoff,all,12.5,,6.7,,0,16851.7,"LANES 4; signoff run of the DDR5-6400 configuration with --only size,placement,routing,power,slack,electrical,sdc,constrained,exceptions --record at -j 6 on trial-8-6400, from a clean clone of 83c3101: all 9 pass in 6,923 s (slack 72 of 72, electrical 19 of 19, routing 6 of 6, exceptions 3 of 3, constrained 26 of 26, sdc 34 of 34); 13 figures written to runs/signoff.csv (excepted endpoints 66 to 145, exceptions 13 to 14, power 305.4 mW, setup +12.5 ps, hold +6.7 ps)"
+ci-7bc8d28,ci,all,,,,,,,"LANES 4; CI rehearsal: .ci/run on a fresh clone of 7bc8d28 with an empty HOME and an empty build folder, beside signoff-12's later checks: all 14 steps pass in 939 s (function 804 s, final 674 s); both grades' final DEFs equal trial-9's and trial-8-6400's byte for byte (2af717ad, 08871e94)"
+signoff-12,signoff,all,4.5,0.0,8.6,,0,16774.6,"LANES 4; make signoff SIGNOFF_THREADS=10 SIGNOFF_FLAGS=--release (release 1.3, DDR5-5600) on a clean clone of main, built from empty at d45a670 (trial-9 DEF 2af717ad, trial-8-6400 DEF 08871e94) and brought to c7ac504 (records only); SIGNOFF PASS with 30 checks in 3,634 s, nothing pending; record 25 of 25; every own check passes; IR 2.42% VDD, 2.24% VSS; 272.0 mW; clock slew at TT 52.5 ps; coverage 99.0%/99.1%; mutants 90%/100%"
