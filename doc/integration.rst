@@ -10,6 +10,31 @@ interface specification, and the pin order in the pin order document.
 This document lists the views that are handed over and gives what the
 chip must provide around the block.
 
+Releases 1.3 and 1.4
+--------------------
+
+Releases 1.3 (DDR5-5600) and 1.4 (DDR5-6400) have the same pins, outline
+and abstract as release 1.1, and repairs that change what the ports show
+(interface specification):
+
+- A page whose literal run or match passes byte 4096, whose literal run
+  needs a byte at or beyond ``clen``, or that leaves input when the output
+  reaches 4096 bytes, stops at that length field.  No line at or after the
+  error point is staged, and every demand for such a line is filled with
+  status 1 and zero data.
+- A demand that is replayed from a lane's window always gets the demanded
+  line, also when the replay waited behind the wrap of the matcher's
+  replay queue.
+- ``req_ready`` is low in every cycle in which ``clksw_busy`` is high, also
+  while a ``CLOCK_SELECT`` packet that waited behind another is decoded.
+- A reset while the core runs on MCLK moves the core clock to LCLK with no
+  phase shorter than half an MCLK period.
+- From the first LCLK edge in reset until the core reset's release, the
+  eight control outputs hold their reset values, also while the core clock
+  is still: ``req_ready``, ``rdreq_valid``, ``stg_valid``, ``fill_valid``,
+  ``rdat_credit``, ``clksw_busy`` and ``clksw_sel`` low and ``rdat_flush``
+  high.  The hold is off while ``test_mode`` is high.
+
 Release 1.1
 -----------
 
@@ -26,12 +51,11 @@ same.
 Hand-off views
 --------------
 
-The views of release 1.1 were built from its final layout, that of the
-lane-guard ECO, and those of release 1.2 from the DDR5-6400 grade's
-layout.  Their abstract and each release's six timing models stand under
-``views/`` at commit 8725171, and the other views rebuild at commit 1792aad, the last
-at which the ECO is part of the build (``make handoff`` and ``make
-handoff-6400`` there).  On later commits ``make handoff`` builds every view
+The views of release 1.3 were built from its final layout, trial-9, and
+those of release 1.4 from trial-8-6400, both laid out from one netlist of
+commit 86280c6's sources.  ``views/`` holds release 1.3's abstract and six
+timing models, and ``views/ddr5-6400/`` release 1.4's six models; the
+abstract is one file for both grades.  ``make handoff`` builds every view
 from the DDR5-5600 layout of the sources as they stand (``6_final.odb``,
 ``.def``, ``.v``, ``.spef`` and ``.gds`` in ``build/kerava_pfe``), into
 ``handoff/`` of that folder, and ``make handoff-6400`` from the DDR5-6400
@@ -39,14 +63,11 @@ layout in ``build/kerava_pfe_6400``.  Each takes the layout as it stands,
 so the layout and its GDS are made first, and fails if a view is missing
 or empty.  ``make handoff-views`` copies the abstract and the six timing
 models into ``views/``, and sign-off compares the committed copies with
-the ones just built.  The sources after release 1.2 hold repairs that no
-release has yet, and their layouts are not released (runs/repairs.rst).
-``views/`` now holds the abstract and six models of trial-8, the
-DDR5-5600 layout of those sources (commit f922109), and
-``views/ddr5-6400/`` those of trial-8-6400 (commit 1069246).  Its abstract
-equals that of releases 1.1 and 1.2 byte for byte.  Take the models of
-releases 1.1 and 1.2 from ``views/`` and ``views/ddr5-6400/`` at commit
-8725171.
+the ones just built.  The abstract of releases 1.3 and 1.4 equals that of
+releases 1.0.1 to 1.2 byte for byte.  Take the models of releases 1.1 and
+1.2 from ``views/`` and ``views/ddr5-6400/`` at commit 8725171; their other
+views rebuild at commit 1792aad, the last at which the lane-guard ECO is
+part of the build (``make handoff`` and ``make handoff-6400`` there).
 
 Release 1.1 is route-18 with three cells added by the ECO, so its
 abstract is the same as release 1.0.1's, and route-17's.  Its timing
@@ -126,8 +147,21 @@ capacitance on their output pins, and with them every check passes (run
 handoff-6, and again on release 1.0.1 in run handoff-7): each model lies
 within 0.95 ps of the flat block on setup.  Release 1.1's models lie
 within 0.96 ps (run handoff-8).
-Hold slack in the models is up to 1.93 ps better than in the flat block;
-keep that much hold margin at the block's ports, or time the block flat.
+
+In alternate mode LCLK clocks both the core, through the switch, and the
+control ports' hold flop, and the model writer then took those ports' arcs
+from the hold flop alone.  The hold flop's paths to the ports carry no
+transfer and have no hold check in that mode, so the model session leaves
+them out, and the arcs are the core's.  Release 1.4's models lie within
+1.41 ps of the flat block on setup and read hold up to 2.46 ps better (run
+handoff-14).  Release 1.3's models read hold within 1.10 ps of the flat
+block, and setup within 4.59 ps at SS in fast and alternate mode, but up
+to 8.65 ps better than the flat block at FF and in shift mode, against the
+check's tolerance of 5 ps (run handoff-15).  That miss is on
+``rdreq_valid``, whose transition at the pin the models give sharper than
+the flat block does, so the parent's capture register takes less setup
+time; the port has 325 ps of slack at FF.  Keep 9 ps of setup margin and
+3 ps of hold margin at the block's ports, or time the block flat.
 
 Speed grades
 ------------
@@ -146,23 +180,36 @@ place of the DDR5-5600 grade without a change there.
      - Release
      - Abstract
      - Timing models
-     - GDS and netlists, at commit 1792aad
+     - GDS and netlists
    * - DDR5-5600
      - 1.0.1
      - ``views/kerava_pfe.lef``
      - ``views/release-1.0.1/``
-     - ``make handoff-base``, in ``handoff/`` of ``build/kerava_pfe``
+     - ``make handoff-base`` at commit 1792aad, in ``handoff/`` of
+       ``build/kerava_pfe``
    * - DDR5-5600
      - 1.1
      - ``views/kerava_pfe.lef``
-     - ``views/``
-     - ``make handoff``, in ``handoff/`` of
+     - ``views/`` at commit 8725171
+     - ``make handoff`` at commit 1792aad, in ``handoff/`` of
        ``build/kerava_pfe_lane_guard``
    * - DDR5-6400
      - 1.2
      - ``views/kerava_pfe.lef``
+     - ``views/ddr5-6400/`` at commit 8725171
+     - ``make handoff-6400`` at commit 1792aad, in ``handoff/`` of
+       ``build/kerava_pfe_6400``
+   * - DDR5-5600
+     - 1.3
+     - ``views/kerava_pfe.lef``
+     - ``views/``
+     - ``make handoff`` at commit c7ac504, in ``handoff/`` of
+       ``build/kerava_pfe``
+   * - DDR5-6400
+     - 1.4
+     - ``views/kerava_pfe.lef``
      - ``views/ddr5-6400/``
-     - ``make handoff-6400``, in ``handoff/`` of
+     - ``make handoff-6400`` at commit 7bc8d28, in ``handoff/`` of
        ``build/kerava_pfe_6400``
 
 MCLK runs at 1.4 GHz (0.714 ns) in the DDR5-5600 grade and at 1.6 GHz
@@ -242,12 +289,11 @@ Clock insertion and skew
 ------------------------
 
 The clock table gives the late arrival of the core clock's rising edge at
-each of the 25,249 register and memory clock pins, counted from the clock
+each of the 25,257 register and memory clock pins, counted from the clock
 pin through the switch with the OCV derates, as the specification measures
 insertion delay and skew.  The specification limits insertion to 380 ps
-and skew to 60 ps in the functional modes.  The figures below are from run
-handoff-4 on route-18, taken before the derates were counted, so they read
-about 5% low.
+and skew to 60 ps in the functional modes.  The figures below are those of
+release 1.3 (trial-9, from its ``clock_insertion.csv``).
 
 .. list-table::
    :header-rows: 1
@@ -264,60 +310,60 @@ about 5% low.
    * - fast
      - SS
      - ``mclk``
-     - 65.8
-     - 311.7
-     - 335.2
-     - 368.5
-     - 56.8
+     - 70.1
+     - 324.2
+     - 342.4
+     - 371.4
+     - 47.2
    * - fast
      - FF
      - ``mclk``
-     - 38.4
-     - 196.4
-     - 214.7
-     - 243.7
-     - 47.3
+     - 40.8
+     - 202.5
+     - 221.4
+     - 250.3
+     - 47.8
    * - alternate
      - SS
      - ``lclk``
-     - 65.6
-     - 311.4
-     - 334.9
-     - 368.2
-     - 56.8
+     - 72.1
+     - 326.2
+     - 344.5
+     - 373.4
+     - 47.2
    * - alternate
      - FF
      - ``lclk``
-     - 38.2
-     - 196.2
-     - 214.5
-     - 243.5
-     - 47.3
+     - 41.8
+     - 203.5
+     - 222.4
+     - 251.3
+     - 47.8
    * - shift
      - SS
      - ``tclk``
-     - 26.5
-     - 272.4
-     - 296.0
+     - 27.9
+     - 282.1
+     - 300.4
      - 329.3
-     - 56.9
+     - 47.2
    * - shift
      - FF
      - ``tclk``
-     - 15.9
-     - 173.9
-     - 192.2
-     - 221.2
-     - 47.3
+     - 16.7
+     - 178.5
+     - 197.4
+     - 226.3
+     - 47.8
 
-The skew at SS is 56.8 ps in both functional modes, within its limit,
-and 56.9 ps in shift mode.  The insertion delay in fast mode is 368.5 ps,
-11.5 ps inside its limit.  It is set by the read clock pin of lane 0's
-FIFO, which the routed correction of the memory clocks could not pull in,
-because no free tree buffer lies within its reach (run route-18).  The six
-registers on ``mclk`` and the six on ``lclk`` (the switch's synchronizers
-and the reset synchronizer) hang behind one buffer for each port, while
-the switch's gates hang on the ports.
+The skew is 47.2 ps at SS and 47.8 ps at FF in every mode, within its
+limit.  The insertion delay is 371.4 ps in fast mode and 373.4 ps in
+alternate mode, 6.6 ps inside its limit, set by lane 1's ``assembly``
+registers.  Release 1.4 (trial-8-6400) has skew 34.7 ps at SS and 40.6 ps
+at FF on the core clock and insertion 355.6 ps and 355.0 ps.  The
+registers on ``mclk`` and on ``lclk`` (the switch's synchronizers, the
+reset synchronizers and the control ports' hold flop) hang behind one
+buffer for each port, while the switch's gates hang on the ports.
 
 Clock switch and PLL interlock
 ------------------------------
@@ -522,7 +568,7 @@ Scan
 ----
 
 The core has 16 scan chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``,
-all on the core clock, 1,575 or 1,576 flops each (25,205 in all, trial-8;
+all on the core clock, 1,575 or 1,576 flops each (25,205 in all, releases 1.3 and 1.4;
 release 1.1 has 25,197).  Shift runs on ``tclk`` with ``test_mode`` and ``scan_en``
 high, and the shift models time the ports against ``tclk``.  Capture runs
 on ``lclk`` with the PLLs bypassed, at most at 1.0 GHz, as timed by the
@@ -591,33 +637,32 @@ inside the timing models.
 Sign-off state
 --------------
 
-The block is signed off as release 1.1 (commit 54436f1), route-18 with
-the lane-guard ECO.  Its release run signoff-7, ``make signoff`` with the
-release bars on a clean checkout and an empty build folder, rebuilt
-route-18 byte for byte, applied the ECO and gave SIGNOFF PASS on the ECO's
-configuration with 31 checks passing and nothing pending
-(runs/signoff_run_7.rst).  Among them are the frozen check against
-route-18 (3 cells added, none removed, resized or moved, 9 nets rerouted),
-slack in all three modes at every corner (72 of 72 items, with setup
-+9.5 ps at SS and hold +8.3 ps at FF), the port audit (``clocks``,
+Release 1.3 (DDR5-5600, trial-9, commit c7ac504) and release 1.4
+(DDR5-6400, trial-8-6400, commit 7bc8d28) are signed off.  Their release
+runs, signoff-12 and signoff-13, were ``make signoff`` and ``make
+signoff-6400`` with the release bars on a clean clone of main whose build
+folder was empty before both layouts were rebuilt from synthesis, and each
+gave SIGNOFF PASS with 30 checks passing and nothing pending
+(runs/signoff_run_12.rst).  Among them are slack in all three modes at
+every corner (72 of 72 items; setup +4.5 ps at SS and hold +8.6 ps at FF
+in release 1.3, setup +12.5 ps and hold +6.7 ps in release 1.4), the port audit (``clocks``,
 ``sdc``, ``constrained`` and ``exceptions``), electrical, routing, DRC,
-LVS, IR, equivalence with the patched RTL, gatesim, bench, coverage,
-mutants, the goals, the record of figures and ``rebuilt``.  The project's
-own checks of the same run pass on the ECO's layout and the patched RTL:
-skew and insertion, SLVT share and outline, routed slack, the scan shift
-through all 16 chains, the clock-switch test, the four-state reset check
-and the equivalence proof, and the new bench run fails on the frozen RTL.
-Every figure that the two releases share equals that of signoff-6, the
-release run of release 1.0.1 (commit 01acf48).  Release 1.0 (commit
-ad12cbb, signoff-5) differs from release 1.0.1 in its earlier timing
-models and in the hand-off checks, which grew after it.
+LVS, IR, equivalence with the RTL, gatesim, bench, coverage, mutants, the
+goals, the record of figures and ``rebuilt``.  The project's own checks of
+both runs pass: skew and insertion, SLVT share and outline, routed slack,
+the scan shift through all 16 chains, the clock-switch test with its
+resets, the four-state reset check and the equivalence proof.  Releases
+1.1 (commit 54436f1, signoff-7) and 1.2 (commit 8725171, signoff-9) were
+signed off with skew and insertion measured without the OCV derates.
 
 What stays open:
 
-- Setup in fast mode at SS has +9.5 ps at sign-off and +3.9 ps on the
-  flow's extraction; hold at FF has +8.3 ps.  These margins are thin, so
-  the parent should time the block flat, with its own clock tree and
-  parasitics, before tape-out.
+- Release 1.3 has setup +4.5 ps in fast mode at SS and hold +8.6 ps at
+  FF at sign-off, and hold +3.4 ps at FF on the flow's extraction; release
+  1.4 has setup +12.5 ps and hold +6.7 ps.  These margins are thin, so the parent should time the
+  block flat, with its own clock tree and parasitics, before tape-out.
+- Release 1.3's timing models read setup on ``rdreq_valid`` up to 8.65 ps
+  better than the flat block at FF and in shift mode (see Hand-off views).
 - DRC judged 87 of the die's 435 windows; LVS traced metal and vias to the
   cells' pins, since the kit has no LVS deck.
 - The memory figures are estimates (see Power).

@@ -1003,10 +1003,10 @@ Scan
 
 The core has 16 scan chains (``scan_in[15:0]``, ``scan_out[15:0]``), all on
 the core clock, balanced by flop count and stitched by placement.  The
-chains hold 25,205 flops, 1,575 or 1,576 each, in trial-8's placement
-(25,197 in route-18, release 1.1).  The scan shift
-through every chain passes on route-18's routed netlist (``make
-scan-shift`` in runs signoff-4 to signoff-6).  Every flop of the clock
+chains hold 25,205 flops, 1,575 or 1,576 each, in releases 1.3 and 1.4
+(25,197 in route-18, release 1.1).  The scan shift through every chain
+passes on the routed netlists of both (``make scan-shift`` in runs
+signoff-12 and signoff-13).  Every flop of the clock
 switch and of the three reset synchronizers is left unscanned.  Clock
 gates are ASAP7 ICG cells behind ``pfe_clock_gate``, with the test enable
 on ``scan_en``: five in each lane, one for each of the crossbar's quad
@@ -1265,11 +1265,12 @@ definition.
 The clock pins span 311.7 to 368.5 ps in fast mode.  The latest is the
 read clock pin of lane 0's FIFO, whose buffer the routed correction could
 not move because no free tree buffer lies within its reach (run route-18).
-At FF the skew is 47.3 ps.  On trial-8, the DDR5-5600 layout of the
-repaired sources (commit 86280c6), measured as defined above, the skew is
-48.2 ps at SS (43.5 ps at FF) and the insertion delay 370.2 ps in fast
-mode (372.5 ps in alternate mode).  On trial-8-6400 the skew is 37.3 ps
-(40.6 ps at FF) and the insertion delay 355.6 ps (355.0 ps).
+At FF the skew is 47.3 ps.  On release 1.3 (trial-9, the DDR5-5600
+layout of the sources of commit 86280c6), measured as defined above, the
+skew is 47.2 ps at SS (47.8 ps at FF) and the insertion delay 371.4 ps in
+fast mode (373.4 ps in alternate mode).  On release 1.4 (trial-8-6400)
+the skew is 37.3 ps (40.6 ps at FF) and the insertion delay 355.6 ps
+(355.0 ps).
 
 Power
 ^^^^^

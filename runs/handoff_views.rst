@@ -695,3 +695,6 @@ in the flat block and 5.89 ps with the model, whose output transition at
 the pin is sharper than the flat block's.  No output buffer is held at its
 pin, so this miss stays open; it is 8.65 ps on a port with 325 ps of
 slack at FF.  Every bad input failed in handoff-15 as it should.
+Handoff-16 ran ``make handoff-check`` again in the build of the release
+run signoff-12, whose ``rebuilt`` check found the same views, and gave the
+same figures.

@@ -165,3 +165,5 @@ rec56c,signoff,all,4.5,,8.6,,0,16774.6,"LANES 4; signoff run with --only size,pl
 rec64b,signoff,all,12.5,,6.7,,0,16851.7,"LANES 4; signoff run of the DDR5-6400 configuration with --only size,placement,routing,power,slack,electrical,sdc,constrained,exceptions --record at -j 6 on trial-8-6400, from a clean clone of 83c3101: all 9 pass in 6,923 s (slack 72 of 72, electrical 19 of 19, routing 6 of 6, exceptions 3 of 3, constrained 26 of 26, sdc 34 of 34); 13 figures written to runs/signoff.csv (excepted endpoints 66 to 145, exceptions 13 to 14, power 305.4 mW, setup +12.5 ps, hold +6.7 ps)"
 ci-7bc8d28,ci,all,,,,,,,"LANES 4; CI rehearsal: .ci/run on a fresh clone of 7bc8d28 with an empty HOME and an empty build folder, beside signoff-12's later checks: all 14 steps pass in 939 s (function 804 s, final 674 s); both grades' final DEFs equal trial-9's and trial-8-6400's byte for byte (2af717ad, 08871e94)"
 signoff-12,signoff,all,4.5,0.0,8.6,,0,16774.6,"LANES 4; make signoff SIGNOFF_THREADS=10 SIGNOFF_FLAGS=--release (release 1.3, DDR5-5600) on a clean clone of main, built from empty at d45a670 (trial-9 DEF 2af717ad, trial-8-6400 DEF 08871e94) and brought to c7ac504 (records only); SIGNOFF PASS with 30 checks in 3,634 s, nothing pending; record 25 of 25; every own check passes; IR 2.42% VDD, 2.24% VSS; 272.0 mW; clock slew at TT 52.5 ps; coverage 99.0%/99.1%; mutants 90%/100%"
+handoff-16,handoff,all,,,,,,,"LANES 4; make handoff-check in signoff-12's build (trial-9 rebuilt from empty): the same figures as handoff-15, hold within 1.10 ps, setup up to +8.65 ps at FF and in shift mode (4 of 12 model comparisons fail)"
+signoff-13,signoff,all,12.5,0.0,6.7,,0,16851.7,"LANES 4; make signoff-6400 SIGNOFF_THREADS=10 SIGNOFF_FLAGS=--release (release 1.4, DDR5-6400) in signoff-12's clone, brought to 7bc8d28 (records only), started as signoff-12's own checks began; SIGNOFF PASS with 30 checks in 4,031 s, nothing open; record 25 of 25; every own check passes, grade-clock-switch too; IR 2.64% VDD, 2.44% VSS; 305.4 mW; clock slew at TT 42.3 ps; coverage 99.0%/99.1%; mutants 90%/100%"
