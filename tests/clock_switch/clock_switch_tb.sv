@@ -805,6 +805,57 @@ module clock_switch_tb;
     switch_resets++;
   endtask
 
+  // rst_n for two lclk periods at a point of the eight lclk cycles after test_mode rises with the engine idle on mclk;
+  // test_mode stays high until the core reset has been released
+  localparam int TEST_MODE_RESET_STEPS = 65;
+  int test_mode_resets = 0;
+
+  task automatic reset_after_test_mode(input int step);
+    real offset;
+    if (!clksw_sel) request_switch(1'b1);
+    repeat ($urandom_range(4, 12)) @(posedge `CORE_CLOCK);
+    #(real'($urandom_range(0, 999)) / 1000.0);
+    test_mode = 1'b1;
+    offset = SWITCH_LIMIT * LCLK_PERIOD * (real'(step) + real'($urandom_range(0, 999)) / 1000.0)
+      / real'(TEST_MODE_RESET_STEPS);
+    #(offset);
+    rst_n = 1'b0;
+    #(2.0 * LCLK_PERIOD);
+    rst_n = 1'b1;
+    repeat (30) @(posedge `CORE_CLOCK);
+    if (clksw_sel) fail($sformatf("clksw_sel is 1 after a reset %0.3f ns after test_mode rose", offset));
+    test_mode = 1'b0;
+    repeat (30) @(posedge `CORE_CLOCK);
+    test_mode_resets++;
+  endtask
+
+  // +power_up_test_mode: test_mode is high from power-up and mclk never runs, so that the core clock is still until
+  // the mclk side's power-up state has been cleared; the run ends once the core reset has been released
+  bit power_up_test_mode;
+
+  initial begin
+    power_up_test_mode = $test$plusargs("power_up_test_mode");
+    if (power_up_test_mode) test_mode = 1'b1;
+  end
+
+  task automatic finish_power_up();
+    real run_start;
+    wait (reset_port_checks == 1);
+    await_core_period(LCLK_PERIOD, 20.0, run_start);
+    if (run_start < 0.0) fail("core clock not on LCLK after reset with test_mode high");
+    if (clksw_sel) fail("clksw_sel is 1 after reset with test_mode high");
+    $display("FIGURE power_up_test_mode 1");
+    $display("FIGURE reset_port_checks %0d", reset_port_checks);
+    $display("FIGURE reset_port_misses %0d of %0d", reset_port_misses, reset_port_checks);
+    if (errors == 0) begin
+      $display("CLOCK SWITCH PASS");
+      $finish;
+    end else begin
+      $display("CLOCK SWITCH FAIL %0d errors", errors);
+      $fatal(1, "clock switch test failed");
+    end
+  endtask
+
   // stimulus
   int switch_target;
   int page_target;
@@ -818,6 +869,11 @@ module clock_switch_tb;
       real run_start;
       await_core_period(LCLK_PERIOD, 15.0, run_start);
       if (run_start < 0.0) fail("core clock not on LCLK in reset before MCLK first ran");
+    end
+    if (power_up_test_mode) begin
+      #10;
+      rst_n = 1'b1;
+      finish_power_up();
     end
     mclk_running = 1'b1;
     #10;
@@ -869,6 +925,7 @@ module clock_switch_tb;
       reset_in_switch(1'b1, step);
       reset_in_switch(1'b0, step);
     end
+    for (int step = 0; step < TEST_MODE_RESET_STEPS; step++) reset_after_test_mode(step);
     test_mode_shift();
     finish_test();
   end
@@ -892,6 +949,7 @@ module clock_switch_tb;
     end
     if (stopped_resets != 2 * RESET_STEPS) fail($sformatf("%0d resets with MCLK stopped", stopped_resets));
     if (switch_resets != 2 * SWITCH_RESET_STEPS) fail($sformatf("%0d resets in a switch", switch_resets));
+    if (test_mode_resets != TEST_MODE_RESET_STEPS) fail($sformatf("%0d resets after test_mode rose", test_mode_resets));
     $display("FIGURE mclk_period_ns %0.3f", MCLK_PERIOD);
     $display("FIGURE switches %0d", switches);
     $display("FIGURE refused %0d", refusals);
@@ -912,6 +970,7 @@ module clock_switch_tb;
     $display("FIGURE resets_with_mclk_stopped %0d", stopped_resets);
     $display("FIGURE reset_to_lclk_cycles %0.2f", reset_to_lclk);
     $display("FIGURE resets_in_switch %0d", switch_resets);
+    $display("FIGURE resets_after_test_mode %0d", test_mode_resets);
     $display("FIGURE reset_port_checks %0d", reset_port_checks);
     $display("FIGURE reset_port_misses %0d of %0d", reset_port_misses, reset_port_checks);
     $display("FIGURE staging_lines %0d", staged);
