@@ -3,3 +3,4 @@ set tclk_select_pin u_clock_switch.u_core_clock_mux/A2
 set switched_select_pin u_clock_switch.u_core_clock_mux/B2
 set switch_mclk_side u_clock_switch.u_clock_join/A
 set switch_lclk_side u_clock_switch.u_clock_join/B
+set port_hold_shift_pin u_clock_switch.u_port_hold/B

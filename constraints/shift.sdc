@@ -10,6 +10,8 @@ set_case_analysis 1 [get_ports test_mode]
 # the scan inputs behind them would go untimed. Functional paths are then timed on tclk too.
 set_case_analysis 1 [get_pins $tclk_select_pin]
 set_case_analysis 0 [get_pins $switched_select_pin]
+# the control ports' hold is off in scan shift: its gate's pin from the same select is held as those are
+set_case_analysis 0 [get_pins $port_hold_shift_pin]
 
 source constraints/clock_mclk.sdc
 source constraints/clock_lclk.sdc

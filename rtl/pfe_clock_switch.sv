@@ -202,23 +202,30 @@ module pfe_clock_switch (
     lclk_port_hold <= lclk_rst | (lclk_port_hold & core_reset_at_lclk);
   end
 
-  // test mode is static and runs the core on lclk or tclk, so the hold is off there and scan shift is not timed
-  // through it
-  assign port_hold = rst & lclk_port_hold & ~test_mode;
+  // scan shift runs the core on tclk and loads every flop, so the hold is off in scan shift alone. the gate's B pin is
+  // held in the shift timing, as the test clock multiplexer's select pins are, so that scan_en is not timed through it
+  logic shift;
+  logic shift_n;
+  logic hold_in_reset;
+
+  assign shift = test_mode & scan_en;
+  assign shift_n = ~shift;
+  assign hold_in_reset = rst & lclk_port_hold;
+
+  AND2x2_ASAP7_75t_R u_port_hold (
+    .A(hold_in_reset),
+    .B(shift_n),
+    .Y(port_hold)
+  );
 
   // join and test clock
   logic switched_clk;
-  logic shift;
-  logic shift_n;
 
   OR2x2_ASAP7_75t_R u_clock_join (
     .A(gated_mclk),
     .B(gated_lclk),
     .Y(switched_clk)
   );
-
-  assign shift = test_mode & scan_en;
-  assign shift_n = ~shift;
 
   AO22x2_ASAP7_75t_R u_core_clock_mux (
     .A1(tclk),

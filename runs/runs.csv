@@ -167,3 +167,5 @@ ci-7bc8d28,ci,all,,,,,,,"LANES 4; CI rehearsal: .ci/run on a fresh clone of 7bc8
 signoff-12,signoff,all,4.5,0.0,8.6,,0,16774.6,"LANES 4; make signoff SIGNOFF_THREADS=10 SIGNOFF_FLAGS=--release (release 1.3, DDR5-5600) on a clean clone of main, built from empty at d45a670 (trial-9 DEF 2af717ad, trial-8-6400 DEF 08871e94) and brought to c7ac504 (records only); SIGNOFF PASS with 30 checks in 3,634 s, nothing pending; record 25 of 25; every own check passes; IR 2.42% VDD, 2.24% VSS; 272.0 mW; clock slew at TT 52.5 ps; coverage 99.0%/99.1%; mutants 90%/100%"
 handoff-16,handoff,all,,,,,,,"LANES 4; make handoff-check in signoff-12's build (trial-9 rebuilt from empty): the same figures as handoff-15, hold within 1.10 ps, setup up to +8.65 ps at FF and in shift mode (4 of 12 model comparisons fail)"
 signoff-13,signoff,all,12.5,0.0,6.7,,0,16851.7,"LANES 4; make signoff-6400 SIGNOFF_THREADS=10 SIGNOFF_FLAGS=--release (release 1.4, DDR5-6400) in signoff-12's clone, brought to 7bc8d28 (records only), started as signoff-12's own checks began; SIGNOFF PASS with 30 checks in 4,031 s, nothing open; record 25 of 25; every own check passes, grade-clock-switch too; IR 2.64% VDD, 2.44% VSS; 305.4 mW; clock slew at TT 42.3 ps; coverage 99.0%/99.1%; mutants 90%/100%"
+cs-tm-1,rtl,all,,,,,,,"LANES 4; the clock-switch test with its new test-mode reset cases on the RTL of 5b6d2dc (control ports' hold off while test_mode is high): CLOCK SWITCH FAIL at MCLK 0.714 ns (7 of 65 resets after test_mode rose miss: req_ready 1 and rdat_flush 0 at 1.999 ns after rst_n fell; 7 of 388 reset checks miss) and at 0.625 ns (6 of 65, 6 of 388); the power-up with test_mode high fails at both (rdat_flush 0 at 1.999 ns, 1 of 1)"
+cs-tm-2,rtl,all,,,,,,,"LANES 4; the same test on the mended RTL (hold off in scan shift alone, gate u_clock_switch.u_port_hold): CLOCK SWITCH PASS at MCLK 0.714 ns and 0.625 ns, 0 of 388 reset checks miss, 65 resets after test_mode rose; the power-up with test_mode high passes at both (0 of 1); shortest phase 0.357 ns (0.313 ns), longest switch 6.64 (6.38) LCLK cycles"

@@ -3,6 +3,7 @@
 +define+MCLK_SIDE_ON=1
 +define+SWITCH_STATUS={clock_switch_tb.dut.u_clock_switch.mclk_on,clock_switch_tb.dut.u_clock_switch.lclk_on}
 rtl/models/ICGx1_ASAP7_75t_R.sv
+rtl/models/AND2x2_ASAP7_75t_R.sv
 rtl/models/OR2x2_ASAP7_75t_R.sv
 rtl/models/AO22x2_ASAP7_75t_R.sv
 rtl/models/fakeregfile_128x64.sv
