@@ -57,10 +57,14 @@ scan-shift-fails: $(NETSIM)/scan_cut.f
 	@! { $(call scan_shift,$<,$(NETSIM)/scan_cut.v,$(NETSIM)/scan_cut.log); }
 	grep -qx 'SCAN SHIFT FAIL in 1 of 16 chains' $(NETSIM)/scan_cut.log
 
-# the clock-switch test of the RTL, on the netlist
+# the clock-switch test of the RTL, on the netlist: the whole test, then the power-up with test_mode high
 clock-switch-netlist: $(NETSIM)/netlist.f
 	printf '%s\n' -f $(abspath $<) +define+MCLK_PERIOD_NS=$(GRADE_PERIOD_NS) \
 	  $(abspath tests/clock_switch/netlist_clock.sv tests/clock_switch/clock_switch_tb.sv) > $(NETSIM)/clock_switch.f
+	printf '%s\n' -f $(abspath $(NETSIM)/clock_switch.f) +power_up_test_mode > $(NETSIM)/clock_switch_power_up.f
 	$(call simulate,$(NETSIM)/clock_switch.f,clock_switch_tb,$(NETSIM_SEED),$(NETSIM)/clock_switch.log)
 	grep -E '^(FIGURE|CLOCK SWITCH)' $(NETSIM)/clock_switch.log
 	grep -qx 'CLOCK SWITCH PASS' $(NETSIM)/clock_switch.log
+	$(call simulate,$(NETSIM)/clock_switch_power_up.f,clock_switch_tb,$(NETSIM_SEED),$(NETSIM)/clock_switch_power_up.log)
+	grep -E '^(FIGURE|CLOCK SWITCH)' $(NETSIM)/clock_switch_power_up.log
+	grep -qx 'CLOCK SWITCH PASS' $(NETSIM)/clock_switch_power_up.log
