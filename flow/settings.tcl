@@ -140,6 +140,9 @@ set macro_clock_trim_rounds 4
 # the repair's figure, from both corners in one session, read 2 to 5 ps above sign-off's hold on route-5 to route-14;
 # 12 ps left +7.1 ps at sign-off on route-14, and 15 ps ended lower, at +8.5 ps in the repair
 set routed_hold_margin 12
+# sign-off's extraction gave one net of trial-10 4% more capacitance than the flow's, and its slew 326.0 ps against
+# the flow's 312.1 ps, over the 320 ps limit; the routed repair keeps 6% of each slew and capacitance limit in hand
+set routed_limit_margin 6
 # with a buffer at its pin, the scan enable reaches the nearest scan enables 5.8 ps too soon for hold in shift mode at
 # FF (run grade-3), so the routed hold repair times it too
 set scan_enable_hold 1
