@@ -217,16 +217,37 @@ foreach root [lsort -unique [lmap entry $macro_buffers { lindex $entry 3 }]] {
   set trunk [odb::dbInst_create $block $trunk_master ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
-  [$trunk findITerm A] connect [[$driver findITerm Y] getNet]
+  # the trunk's wire, 50 to 120 um up to the memories, hung on the net of the tree buffer that fed it, which registers
+  # and clock gates wait on (trial-11: 165 to 323 um of wire on the nets of the lane gates' first tree buffers, the
+  # latest register 385 ps at SS), and memory buffers hung on other tree buffers lengthened their nets too: the trunk
+  # gets a feed buffer of its own beside that tree buffer, on the same input net, which arrives as early, and the
+  # tree's memories hang on the feed and the trunk alone; behind a clock gate that tree buffer is the gate's first
+  set gate [$root getFirstOutput]
+  if {$gate ne "NULL" && [string match ICG* [[[$gate getInst] getMaster] getName]]} {
+    foreach pin [$root getITerms] {
+      if {![$pin isOutputSignal] && [is_tree_buffer [$pin getInst]]} {
+        set driver [$pin getInst]
+      }
+    }
+  }
+  set feed_name memory_clock_feed_$trunk_count
+  set feed [odb::dbInst_create $block $trunk_master ${feed_name}_buffer]
+  set feed_net [odb::dbNet_create $block $feed_name]
+  $feed_net setSigType CLOCK
+  [$feed findITerm A] connect [[$driver findITerm A] getNet]
+  [$feed findITerm Y] connect $feed_net
+  $feed setLocation {*}[$driver getLocation]
+  $feed setPlacementStatus PLACED
+  [$trunk findITerm A] connect $feed_net
+  set fed_by [format "%s beside %s, which arrives at %.1f ps" $feed_name [$driver getName] [arrival $driver Y]]
   [$trunk findITerm Y] connect $net
   $trunk setLocation {*}$site
   $trunk setPlacementStatus PLACED
   lappend trunks $trunk
-  puts [format "cts: %s for %d memory clock pins behind %s, fed by %s at %.1f ps" $name [llength $group] \
-    [$root getName] [$driver getName] [arrival $driver Y]]
+  puts [format "cts: %s for %d memory clock pins behind %s, fed by %s" $name [llength $group] [$root getName] $fed_by]
   set macro_buffers [lmap entry $macro_buffers {
     if {[lindex $entry 3] eq $root} {
-      lset entry 2 [linsert [lindex $entry 2] 0 $trunk]
+      lset entry 2 [list $trunk $feed]
     }
     set entry
   }]

@@ -157,8 +157,11 @@ for {set round 1} {$round <= $macro_clock_trim_rounds} {incr round} {
     set added [expr {$error + $target - [arrival [$source getInst] Y]}]
     set best ""
     set best_error [expr {abs($error) - $macro_clock_tolerance}]
+    # the memories hang on their own feed and trunk buffers alone, not on the registers' tree, whose nets a
+    # memory's wire would lengthen (clock tree stage)
     foreach candidate [tree_buffers [tree_root [$source getNet]]] {
       if {[[$candidate getMaster] getName] ni $macro_clock_drivers} continue
+      if {![string match memory_clock_* [$candidate getName]]} continue
       if {[distance $candidate $buffer] > $macro_clock_reach * $dbu} continue
       if {[dict exists $share $candidate] && [dict get $share $candidate] >= $macro_clock_share} continue
       set candidate_error [expr {abs([arrival $candidate Y] + $added - $target)}]
