@@ -22,9 +22,10 @@ clock-tree:
 	    $(call layout,flow/report_clock_tree.tcl,$(BUILD)/logs/clock_tree_$${mode}_$${corner}.log) || exit 1; \
 	done; done
 
+# a pending row named grade-GRADE-ITEM holds for that grade's layout alone
 check-clock-tree: clock-tree
 	python3 scripts/check_clock_tree.py --reports $(BUILD)/reports --max-skew $(CLOCK_MAX_SKEW) \
-	  --max-insertion $(CLOCK_MAX_INSERTION) --pending signoff/pending
+	  --max-insertion $(CLOCK_MAX_INSERTION) --pending signoff/pending $(if $(GRADE),--pending-prefix grade-$(GRADE)-)
 
 # the tables with every arrival at 300 ps must pass, and fail with one arrival raised by 100 ps or one table cut short
 # the pending list is empty here, so that listed misses of the real tree cannot hide the bad input
@@ -46,6 +47,12 @@ check-clock-tree-fails: clock-tree
 	! python3 scripts/check_clock_tree.py --reports $(CLOCK_TREE_BAD)/raised --max-skew $(CLOCK_MAX_SKEW) \
 	  --max-insertion $(CLOCK_MAX_INSERTION) --pending /dev/null > $(CLOCK_TREE_BAD)/raised.log
 	grep -E '^FAIL clock_(skew|insertion)_fast_slow' $(CLOCK_TREE_BAD)/raised.log
+	printf 'grade-6400-clock_insertion_fast_slow  another grade\ngrade-6400-clock_skew_fast_slow  another grade\n' \
+	  > $(CLOCK_TREE_BAD)/other_grade.pending
+	! python3 scripts/check_clock_tree.py --reports $(CLOCK_TREE_BAD)/raised --max-skew $(CLOCK_MAX_SKEW) \
+	  --max-insertion $(CLOCK_MAX_INSERTION) --pending $(CLOCK_TREE_BAD)/other_grade.pending \
+	  --pending-prefix grade-5600- > $(CLOCK_TREE_BAD)/other_grade.log
+	grep -E '^FAIL clock_(skew|insertion)_fast_slow' $(CLOCK_TREE_BAD)/other_grade.log
 	! python3 scripts/check_clock_tree.py --reports $(CLOCK_TREE_BAD)/cut --max-skew $(CLOCK_MAX_SKEW) \
 	  --max-insertion $(CLOCK_MAX_INSERTION) --pending /dev/null > $(CLOCK_TREE_BAD)/cut.log
 	grep -E '^FAIL clock tree alternate fast: .* no end line' $(CLOCK_TREE_BAD)/cut.log

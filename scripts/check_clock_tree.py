@@ -60,6 +60,8 @@ def main():
     parser.add_argument("--max-skew", type=float, required=True)
     parser.add_argument("--max-insertion", type=float, required=True)
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--pending-prefix", default="",
+                        help="a grade's prefix: a pending row of the prefix and the item's name holds for this grade alone")
     args = parser.parse_args()
 
     keys = pending_keys(args.pending)
@@ -69,7 +71,7 @@ def main():
         nonlocal failed
         if passed:
             print(f"PASS {key}: {detail}")
-        elif key in keys:
+        elif key in keys or (args.pending_prefix and args.pending_prefix + key in keys):
             print(f"OPEN {key}: {detail}, listed as pending")
         else:
             print(f"FAIL {key}: {detail}, not listed as pending")
