@@ -9,19 +9,19 @@ kerava_pfe,bench_readthrough_lines_per_kcycle,256
 kerava_pfe,bench_same_cycle_fill_latency_cycles,6
 kerava_pfe,bench_steady_end_ns,9634
 kerava_pfe,bench_steady_start_ns,1258
-kerava_pfe,cell_area_um2,16774.6
+kerava_pfe,cell_area_um2,16749.4
 kerava_pfe,core_area_um2,39424.3
 kerava_pfe,die_area_um2,41262.6
 kerava_pfe,excepted_endpoints,145
 kerava_pfe,exceptions,14
-kerava_pfe,hold_slack_ns,0.008593
+kerava_pfe,hold_slack_ns,0.008115
 kerava_pfe,max_delays_ns,1.214
 kerava_pfe,period_ns,0.714
-kerava_pfe,power_mw,272.033
-kerava_pfe,setup_slack_ns,0.004484
-kerava_pfe,synth_cells,83952
+kerava_pfe,power_mw,271.984
+kerava_pfe,setup_slack_ns,0.022716
+kerava_pfe,synth_cells,83978
 kerava_pfe,timed_endpoints,190034
-kerava_pfe,wire_length_um,1.12596e+06
+kerava_pfe,wire_length_um,1.12784e+06
 kerava_pfe-lane_guard,bench_cycles,16585
 kerava_pfe-lane_guard,bench_fill_gap_head_latency_cycles,5
 kerava_pfe-lane_guard,bench_fill_latency_cycles,4
