@@ -55,16 +55,16 @@ kerava_pfe_6400,bench_readthrough_lines_per_kcycle,256
 kerava_pfe_6400,bench_same_cycle_fill_latency_cycles,6
 kerava_pfe_6400,bench_steady_end_ns,9634
 kerava_pfe_6400,bench_steady_start_ns,1258
-kerava_pfe_6400,cell_area_um2,16851.7
+kerava_pfe_6400,cell_area_um2,16830.4
 kerava_pfe_6400,core_area_um2,39424.3
 kerava_pfe_6400,die_area_um2,41262.6
 kerava_pfe_6400,excepted_endpoints,145
 kerava_pfe_6400,exceptions,14
-kerava_pfe_6400,hold_slack_ns,0.006749
+kerava_pfe_6400,hold_slack_ns,0.008353
 kerava_pfe_6400,max_delays_ns,1.125
 kerava_pfe_6400,period_ns,0.625
-kerava_pfe_6400,power_mw,305.375
-kerava_pfe_6400,setup_slack_ns,0.012527
-kerava_pfe_6400,synth_cells,83952
+kerava_pfe_6400,power_mw,305.325
+kerava_pfe_6400,setup_slack_ns,0.013647
+kerava_pfe_6400,synth_cells,83978
 kerava_pfe_6400,timed_endpoints,190034
-kerava_pfe_6400,wire_length_um,1.13588e+06
+kerava_pfe_6400,wire_length_um,1.14396e+06
