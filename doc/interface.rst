@@ -501,7 +501,10 @@ reset has been released:
 * ``rdat_flush`` is high and ``clksw_sel`` is 0.
 
 These eight outputs hold these values from the first LCLK edge in reset
-until the core reset's release, whether or not the core clock runs.
+until the core reset's release, whether or not the core clock runs and
+whether or not ``test_mode`` is high.  In scan shift alone, with
+``test_mode`` and ``scan_en`` both high, they follow the port flops that
+the scan chains load.
 
 Reset drops every page, next page, demand, beat and credit.  Beats for
 requests issued before reset, for current and next pages alike, are

@@ -766,6 +766,9 @@ the synchronizers.
    * - ``u_core_clock_mux``
      - ``AO22x2_ASAP7_75t_R``
      - test clock multiplexer, output ``Y`` is the core clock
+   * - ``u_port_hold``
+     - ``AND2x2_ASAP7_75t_R``
+     - control ports' hold, off in scan shift (``B`` low)
    * - ``u_sync_want_mclk``, ``u_sync_lclk_on``
      - two flops each, on MCLK
      - select and LCLK side state into the MCLK domain
@@ -816,10 +819,14 @@ cycles and 0.313 ns in the DDR5-6400 grade (run signoff-9).  Cycle *e0*
 lasts at most one LCLK period, so on RTL the switch ends within 7.63 ns of
 the start of *e0*.  The test also drops ``rst_n`` for two LCLK periods at
 33 points spread over eight LCLK periods from *e0*, in a switch toward
-each clock, and starts from a power-up with ``mclk_on`` set and MCLK low.
-From two LCLK periods after every fall of ``rst_n`` until the core
-reset's release it checks the eight control outputs of the interface
-specification, Reset (run switch-reset-3: 323 resets, none missed).
+each clock, and at 65 points spread over the eight LCLK periods after
+``test_mode`` rises with the engine idle on MCLK.  It starts from a
+power-up with ``mclk_on`` set and MCLK low, and in a run of its own from
+such a power-up with ``test_mode`` high.  From two LCLK periods after
+every fall of ``rst_n`` until the core reset's release it checks the
+eight control outputs of the interface specification, Reset (run
+cs-tm-2: 388 resets and the power-up with ``test_mode`` high, none
+missed, at both MCLK periods).
 
 Reset turns the switch to LCLK by the same handshake.  The MCLK reset
 enters the MCLK side's select synchronizer, so that side's enable falls on
@@ -973,9 +980,16 @@ LCLK edge while the LCLK reset is asserted and stays set until the core
 reset's release reaches LCLK through ``u_sync_core_reset``.  The hold is
 that flop ANDed with the core reset, so it falls with the release itself,
 at the second core clock edge after ``rst_n`` rises, when every core
-register has taken the reset.  While ``test_mode`` is high the hold is
-off, since the core then runs on LCLK or TCLK through the switch's forced
-path and the scan shift is not timed through the hold.  At the top level ``req_ready``,
+register has taken the reset.  The hold is off in scan shift alone, with
+``test_mode`` and ``scan_en`` both high, where the core runs on TCLK and
+the chains load the port flops: the gate ``u_port_hold``
+(``AND2x2_ASAP7_75t_R``) takes the flop ANDed with the core reset on
+``A`` and the inverse of the shift select on ``B``.  The shift timing
+holds ``B`` at 0, as it holds the test clock multiplexer's select pins,
+so that ``scan_en`` is not timed through the hold.  With ``test_mode``
+high and ``scan_en`` low the core clock is the switch's output, which can
+be still at the start of reset as in functional mode, and the hold is on.
+At the top level ``req_ready``,
 ``rdreq_valid``, ``stg_valid``, ``fill_valid``, ``rdat_credit``,
 ``clksw_busy`` and ``clksw_sel`` are ANDed with its inverse and
 ``rdat_flush`` is ORed with it.  With the flops' inverting outputs each
@@ -1003,10 +1017,10 @@ Scan
 
 The core has 16 scan chains (``scan_in[15:0]``, ``scan_out[15:0]``), all on
 the core clock, balanced by flop count and stitched by placement.  The
-chains hold 25,205 flops, 1,575 or 1,576 each, in releases 1.3 and 1.4
+chains hold 25,205 flops, 1,575 or 1,576 each, in releases 1.3 to 1.6
 (25,197 in route-18, release 1.1).  The scan shift through every chain
-passes on the routed netlists of both (``make scan-shift`` in runs
-signoff-12 and signoff-13).  Every flop of the clock
+passes on the routed netlists of each (``make scan-shift`` in runs
+signoff-12, signoff-13, signoff-15 and signoff-16).  Every flop of the clock
 switch and of the three reset synchronizers is left unscanned.  Clock
 gates are ASAP7 ICG cells behind ``pfe_clock_gate``, with the test enable
 on ``scan_en``: five in each lane, one for each of the crossbar's quad
@@ -1220,19 +1234,21 @@ clock pins join the register tree, each through a buffer of its own aimed
 10 ps ahead of the registers' mean arrival, because a memory that routing
 makes late can rarely be moved earlier, while an early one takes a pad.
 Each gate's tree with memories gets a trunk buffer (BUFx16f) of its own
-beside its memories, fed by a strong tree buffer about 80 ps ahead of
-their aim, and it feeds up to twelve memory buffers within 120 um.  Each
-memory buffer hangs on the trunk or on a strong tree buffer that brings it
+beside its memories, and it feeds up to twelve memory buffers within
+120 um.  The trunk hangs on a feed buffer (BUFx16f) of its own, beside the
+tree buffer about 80 ps ahead of the memories' aim and on that buffer's
+input net; behind a clock gate that is the gate's first tree buffer.  No
+memory's wire therefore lies on a net that registers wait on.  Each memory
+buffer hangs on the trunk or on the feed, whichever brings it nearer to
 about 35 ps ahead of its aim, and one to four delay buffers (BUFx2) in
-front of it bring it to the aim.  Other tree buffers feed at most three
-memory buffers, and only a BUFx8, BUFx12f or BUFx16f feeds any.  After
+front of it bring it to the aim.  After
 routing, each leaf buffer of the tree whose registers start over 48 ps
 before the latest register, timed at SS on the extracted wires, gets up to
 two delay buffers in front of it, while its own latest register stays
 under the latest; then each memory clock pin is timed in up to four rounds
-and its buffer gains or loses a pad, and moves to a strong tree buffer
-nearby only when it is over half a pad from the registers' mean with no
-pad to add or take away.  The registers on ``mclk`` and on ``lclk`` (the switch's
+and its buffer gains or loses a pad, and moves between its trunk and
+feed only when it is over half a pad from the registers' mean with no pad
+to add or take away.  The registers on ``mclk`` and on ``lclk`` (the switch's
 synchronizers and the reset synchronizer) hang behind one buffer for each
 port.  The switch's gates stay directly on the ports, as do its
 falling-edge enable registers behind an inverter.
@@ -1270,7 +1286,11 @@ layout of the sources of commit 86280c6), measured as defined above, the
 skew is 47.2 ps at SS (47.8 ps at FF) and the insertion delay 371.4 ps in
 fast mode (373.4 ps in alternate mode).  On release 1.4 (trial-8-6400)
 the skew is 37.3 ps (40.6 ps at FF) and the insertion delay 355.6 ps
-(355.0 ps).
+(355.0 ps).  On release 1.5 (trial-12, whose memory clock trunks hang on
+feed buffers of their own) the skew is 42.4 ps at SS (39.9 ps at FF) and
+the insertion delay 358.2 ps in fast mode (358.4 ps in alternate mode); on
+release 1.6 (trial-12-6400) the skew is 48.1 ps (50.2 ps at FF) and the
+insertion delay 381.7 ps (381.8 ps), 1.7 ps over its limit (run clk-3).
 
 Power
 ^^^^^

@@ -551,6 +551,126 @@ buffers), and the routed repair's own session, on its quicker parasitics,
 had read the worst hold at +12.0 ps.  Sign-off reads +8.6 ps on trial-9
 against +6.6 ps on trial-8.
 
+Trials 10 to 12
+---------------
+
+The control ports' hold is now off in scan shift alone: the gate
+``u_clock_switch.u_port_hold`` ANDs it with the inverse of the shift
+select, and the shift constraints hold that pin at 0.  The clock-switch
+test gained a reset at 65 points over the eight LCLK cycles after
+``test_mode`` rises with the engine idle on MCLK, and a power-up with
+``test_mode`` high, MCLK low and ``mclk_on`` set.  Cs-tm-1 runs it on the
+RTL of commit 5b6d2dc, where the hold was off whenever ``test_mode`` was
+high, and fails at both MCLK periods::
+
+  ERROR 34257467 1.999 ns after rst_n fell, not at reset values: req_ready rdat_flush
+  FIGURE resets_after_test_mode 65
+  FIGURE reset_port_misses 7 of 388
+  CLOCK SWITCH FAIL 7 errors
+
+with 7 of the 65 resets after ``test_mode`` rose missing at 0.714 ns (6
+at 0.625 ns): ``req_ready`` was 1 and ``rdat_flush`` 0 at 1.999 ns after
+``rst_n`` fell.  The power-up with ``test_mode`` high missed at both
+(``rdat_flush`` 0 at 1.999 ns).  Cs-tm-2 runs the same test on the mended
+RTL and passes at both periods: 0 of 388 reset checks and 0 of 1
+power-ups miss.
+
+Trial-10 is both grades laid out from synthesis with the mend (commit
+4029cd6).  The DDR5-5600 layout met every routed check (setup +9.8 ps at
+SS, hold +9.2 ps at FF, 0 router violations), as did the DDR5-6400 one
+(+7.6 ps, +12.0 ps).  Its release run, signoff-14, was cut off by a
+machine shutdown before its verdict, with electrical failing 16 of 19
+items: at SS in every mode three pins read up to 6.3 ps over the 320 ps
+slew limit, where sign-off's extraction gave the driving net 20.54 fF and
+the flow's 19.77 fF, so the flow's routed repair read 312.1 ps and left
+them.
+
+Trial-11 gives the routed repair a 6% margin on each slew and capacitance
+limit (``routed_limit_margin`` in the layout settings, commit e8b94e0).
+Its design repair then finds 43 slew misses on the DDR5-5600 layout,
+resizes 25 cells and inserts 20 buffers.  Both grades meet every routed
+check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - trial-11
+     - trial-11-6400
+   * - routed setup at SS, hold at FF
+     - +10.6 ps, +9.7 ps
+     - +6.6 ps, +11.9 ps
+   * - router violations
+     - 0
+     - 0
+   * - final DEF MD5
+     - dfca3d99
+     - 24f4a80b
+
+Both met sign-off's slack and electrical checks (t11-se: setup +9.3 ps,
+hold +8.8 ps; t11-6400-se: +9.2 ps, +7.0 ps), but not the insertion
+limit of 380 ps at SS (ct-t11): 384.9 ps at lane 3's registers in the
+DDR5-5600 layout and 396.1 ps in the DDR5-6400 one.  Every lane gate's
+first tree buffer drove 165 to 323 um of wire, and 50 to 120 um of it
+was the branch up to the memory trunk, which hung on that buffer; memory
+buffers and their pads hung on later tree buffers too.  Trial-12 gives
+each trunk a feed buffer of its own beside the tree buffer that would have
+fed it, on that buffer's input net, and hangs a tree's memories on its
+feed and trunk alone, at the clock tree stage and in the routed trim
+(commit dba8fb1, run clk-3).  Other changes to the tree were each laid out
+once and made it later (runs.csv, clk-4 to clk-9):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Clock tree layout
+     - DDR5-5600 insertion at SS
+     - DDR5-6400 insertion at SS
+   * - trial-11
+     - 384.9 ps
+     - 396.1 ps
+   * - clk-1: feeds for the lane gates' trunks
+     - 365.7 ps
+     - 402.3 ps
+   * - clk-2: and memories off the gated trees' buffers
+     - 366.2 ps
+     - 388.9 ps
+   * - clk-3 (trial-12): every tree's trunk on a feed
+     - 358.2 ps
+     - 381.7 ps
+   * - clk-4: buffers with one load moved onto their way, far loads
+       split among copies
+     - not finished
+     - 418.6 ps
+   * - clk-5: buffers that lay past their loads moved onto their way
+     - 373.4 ps
+     - 386.4 ps
+   * - clk-6: ICGx5 gates and BUFx24 above the leaves before the tree
+     - up to 380.5 ps at the routed trim
+     - up to 387.6 ps at the routed trim
+   * - clk-7: a BUFx4 feed and ICGx5 on the gates with feeds
+     - up to 360.9 ps at the routed trim
+     - up to 384.9 ps at the routed trim
+   * - clk-8: BUFx24 on the late chains in the routed trim
+     - no change
+     - up to 413.6 ps
+   * - clk-9: BUFx12f on the late chains' BUFx4 and BUFx8
+     - no change
+     - up to 386.7 ps
+
+At SS a BUFx24 is slower than a BUFx12f below about 90 fF, and a BUFx16f
+no faster below about 50 fF, so stronger tree buffers did not help.
+Trial-12's DDR5-5600 layout meets every routed and clock tree check
+(insertion 358.2 ps, skew 42.4 ps; setup +12.4 ps, hold +12.1 ps), and its
+sign-off slack and electrical checks pass (t12-se: setup +22.7 ps, hold
++8.1 ps).  Trial-12-6400 meets every routed check (setup +8.1 ps, hold
++12.0 ps) and skew (48.1 ps), and misses insertion by 1.7 ps, at 381.7 ps
+behind lane 2's gate (lane 3's 380.2 ps); that miss is listed as pending
+for the DDR5-6400 grade alone.  Trial-12 and trial-12-6400 are releases
+1.5 and 1.6.
+
 Not run
 -------
 

@@ -169,3 +169,22 @@ handoff-16,handoff,all,,,,,,,"LANES 4; make handoff-check in signoff-12's build 
 signoff-13,signoff,all,12.5,0.0,6.7,,0,16851.7,"LANES 4; make signoff-6400 SIGNOFF_THREADS=10 SIGNOFF_FLAGS=--release (release 1.4, DDR5-6400) in signoff-12's clone, brought to 7bc8d28 (records only), started as signoff-12's own checks began; SIGNOFF PASS with 30 checks in 4,031 s, nothing open; record 25 of 25; every own check passes, grade-clock-switch too; IR 2.64% VDD, 2.44% VSS; 305.4 mW; clock slew at TT 42.3 ps; coverage 99.0%/99.1%; mutants 90%/100%"
 cs-tm-1,rtl,all,,,,,,,"LANES 4; the clock-switch test with its new test-mode reset cases on the RTL of 5b6d2dc (control ports' hold off while test_mode is high): CLOCK SWITCH FAIL at MCLK 0.714 ns (7 of 65 resets after test_mode rose miss: req_ready 1 and rdat_flush 0 at 1.999 ns after rst_n fell; 7 of 388 reset checks miss) and at 0.625 ns (6 of 65, 6 of 388); the power-up with test_mode high fails at both (rdat_flush 0 at 1.999 ns, 1 of 1)"
 cs-tm-2,rtl,all,,,,,,,"LANES 4; the same test on the mended RTL (hold off in scan shift alone, gate u_clock_switch.u_port_hold): CLOCK SWITCH PASS at MCLK 0.714 ns and 0.625 ns, 0 of 388 reset checks miss, 65 resets after test_mode rose; the power-up with test_mode high passes at both (0 of 1); shortest phase 0.357 ns (0.313 ns), longest switch 6.64 (6.38) LCLK cycles"
+trial-10,route,all,9.8,0.0,9.2,,0,,"LANES 4; the flow of 4029cd6 (control ports' hold off in scan shift alone, gate u_clock_switch.u_port_hold) from synthesis, DDR5-5600: placed setup +11.67 ps; routed setup +9.8 ps SS, hold +9.2 ps FF; router 0 violations; final DEF MD5 f384c5e8"
+trial-10-6400,route,all,7.6,0.0,12.0,,0,,"LANES 4; the same flow and netlist, DDR5-6400: routed setup +7.6 ps SS, hold +12.0 ps FF; router 0 violations; final DEF MD5 de7c35be"
+signoff-14,signoff,all,,,,,,,"LANES 4; make signoff SIGNOFF_THREADS=10 SIGNOFF_FLAGS=--release (DDR5-5600, trial-10) on a clean clone of 7651179, built from empty; stopped unfinished by a machine shutdown, so no verdict; electrical FAILS 16 of 19 items: at SS in all three modes _138754_/A2 and A3 (OA332) read 0.3263 ns of slew and rebuffer15534/Y (INVx1) 0.3218 ns against the 0.32 ns limit, sign-off's extraction giving net15518 20.54 fF where the flow's read 19.77 fF (312.1 ps); rebuilt, size, structure, placement, design, grid, crossings 14 of 14, equiv, bench 17 of 17, coverage, lvs, rtl, parasitics, slack 72 of 72, corners, power, macros, ir, routing and drc pass; clocks, sdc, constrained, exceptions, gatesim, mutants, goals and record had not ended"
+trial-11,route,all,10.6,0.0,9.7,,0,,"LANES 4; the flow of 0f8587d (routed repair keeps a 6% margin on slew and capacitance limits, routed_limit_margin), DDR5-5600, rebuilt from empty: the routed repair finds 43 slew misses, resizes 25 cells and inserts 20 buffers; routed setup +10.6 ps SS, hold +9.7 ps FF (alternate); router 0 violations; final DEF MD5 dfca3d99"
+trial-11-6400,route,all,6.6,0.0,11.9,,0,,"LANES 4; the same flow and netlist, DDR5-6400, rebuilt from empty: routed setup +6.6 ps SS, hold +11.9 ps FF; router 0 violations; final DEF MD5 24f4a80b"
+t11-se,signoff,all,9.3,,8.8,,,,"LANES 4; signoff run --only slack,electrical at -j 7 on trial-11: electrical 19 of 19 and slack 72 of 72 pass; setup +9.3 ps, hold +8.8 ps"
+t11-6400-se,signoff,all,9.2,,7.0,,,,"LANES 4; the same on trial-11-6400 with the DDR5-6400 configuration: electrical 19 of 19 and slack 72 of 72 pass; setup +9.2 ps, hold +7.0 ps"
+ct-t11,route,all,,,,,,,"LANES 4; make check-clock-tree on trial-11 and trial-11-6400: skew passes (54.8 ps and 55.5 ps at SS and FF; 48.6 ps and 56.7 ps), insertion FAILS at SS in fast and alternate mode: 384.9 ps and 385.3 ps at lane 3's assembly registers (DDR5-5600; 350 pins over 380 ps, all in lane 3) and 396.1 ps and 396.3 ps at lane 3's out_status registers (DDR5-6400; lanes 0, 2 and 3 and the reorder buffer over 375 ps), limit 380 ps; each lane gate's first tree buffer drives 165 to 323 um of wire, the memory trunk's branch of 50 to 120 um among it"
+clk-1,route,all,8.2,,10.6,,0,,"LANES 4; trial-11's flow with each lane gate's memory trunk fed by a buffer of its own beside the gate's first tree buffer, and no memory buffer on that first buffer: DDR5-5600 insertion 365.7 ps (366.1 alternate) at SS, skew 49.3 ps SS, 47.7 ps FF, routed setup +8.2 ps, hold +10.6 ps; DDR5-6400 insertion 402.3 ps (lane 3's out_status; three memory pads now on lane 3's second-level buffer), skew 50.4 ps, 56.3 ps"
+clk-2,route,all,12.1,,12.0,,0,,"LANES 4; as clk-1, and behind a clock gate the memories hang on their feed and trunk alone, also in the routed trim: DDR5-5600 insertion 366.2 ps at SS, skew 44.3 ps, 46.4 ps, routed setup +12.1 ps, hold +12.0 ps, no register pads needed; DDR5-6400 insertion 388.9 ps at lane 0's out_low gate tree, whose gate hangs on the top tree's leaf that also fed the top tree's memory trunk"
+clk-3,route,all,12.4,,12.1,,0,,"LANES 4; as clk-2 for every tree, the top tree's trunk too (the trunk's feed beside the tree buffer that would have fed it, on that buffer's input net; memories on feed and trunk alone): DDR5-5600 insertion 358.2 ps (358.4 alternate) at SS, skew 42.4 ps SS, 39.9 ps FF, routed setup +12.4 ps; DDR5-6400 insertion 381.7 ps at lane 2's gate tree (lane 3 380.2 ps, the ungated registers 371.2 ps), skew 48.1 ps, 50.2 ps, routed setup +8.1 ps, hold +12.1 ps"
+clk-4,route,all,,,,,,,"LANES 4; clk-3 with every tree buffer of one tree-buffer load moved to the middle of its way and loads over 60 um from their buffer split among copies of it (35 copies): DDR5-6400 insertion 418.6 ps at SS, skew 56.4 ps; the copies lengthened their parents' nets; not kept"
+clk-5,route,all,,,,,,,"LANES 4; clk-3 with each tree buffer that lay farther from its loads' middle than its driver moved to the middle of the way (20 and 24 buffers): DDR5-5600 insertion 373.4 ps, DDR5-6400 386.4 ps; not kept"
+clk-6,route,all,,,,,,,"LANES 4; clk-3 with ICGx5 clock gates and BUFx24 on every tree buffer above the leaves from the clock tree stage on: the tree builder built other trees (estimate 332.0 to 355.3 ps, 309.6 to 333.8 ps); at the routed trim the registers came up to 380.5 ps (DDR5-5600) and 387.6 ps (DDR5-6400); stopped there, not kept"
+clk-7,route,all,,,,,,,"LANES 4; clk-3 with a BUFx4 feed and ICGx5 on each gate with a feed, after the tree was built: at the routed trim the registers came up to 360.9 ps (DDR5-5600) and 384.9 ps (DDR5-6400, 382.6 ps in clk-3); stopped there, not kept"
+clk-8,route,all,,,,,,,"LANES 4; clk-3 with the routed trim putting BUFx24 (input as large as BUFx12f's) on the leaves and tree buffers above leaves whose registers came later than 370 ps: DDR5-6400, 27 buffers swapped, registers up to 413.6 ps at the next trim; at SS BUFx24 is slower than BUFx12f below about 90 fF; stopped, not kept"
+clk-9,route,all,,,,,,,"LANES 4; clk-3 with the routed trim putting BUFx12f on the BUFx4 and BUFx8 buffers above leaves later than 370 ps: DDR5-6400, 50 buffers swapped, registers up to 386.7 ps (382.6 ps in clk-3), their larger inputs slowing the nets above; stopped, not kept"
+trial-12,route,all,12.4,0.0,12.1,,0,,"LANES 4; the flow of dba8fb1 (clk-3: memory trunks on feed buffers of their own, memories on feed and trunk alone), DDR5-5600: insertion 358.2 ps (358.4 alternate) at SS with OCV, skew 42.4 ps SS, 39.9 ps FF; routed setup +12.4 ps SS, hold +12.1 ps FF; router 0 violations; no register pads needed; final DEF MD5 bf5275ef"
+trial-12-6400,route,all,8.1,0.0,12.0,,0,,"LANES 4; the same flow, DDR5-6400: insertion 381.7 ps (381.8 alternate) at SS with OCV, over the 380 ps limit (listed pending), skew 48.1 ps SS, 50.2 ps FF; routed setup +8.1 ps SS, hold +12.0 ps FF (shift); router 0 violations; final DEF MD5 c750465c"
