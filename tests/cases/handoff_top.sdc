@@ -19,6 +19,7 @@ if {$flat} {
     shift {
       set_case_analysis 1 [get_pins {u_pfe/u_clock_switch.u_core_clock_mux/A2}]
       set_case_analysis 0 [get_pins {u_pfe/u_clock_switch.u_core_clock_mux/B2}]
+      set_case_analysis 0 [get_pins {u_pfe/u_clock_switch.u_port_hold/B}]
     }
   }
   set_timing_derate -early 0.95 -cell_delay
