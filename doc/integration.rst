@@ -10,6 +10,21 @@ interface specification, and the pin order in the pin order document.
 This document lists the views that are handed over and gives what the
 chip must provide around the block.
 
+The sources after release 1.4
+-----------------------------
+
+The sources of main, laid out as trial-12 (DDR5-5600) and trial-12-6400
+(DDR5-6400), hold the repairs of releases 1.3 and 1.4 and have the same
+pins, outline and abstract.  They are not released yet (see Sign-off
+state), and change one thing at the ports: the eight control outputs hold their reset values from
+the first LCLK edge in reset until the core reset's release also while
+``test_mode`` is high, and the hold is off only in scan shift, with
+``test_mode`` and ``scan_en`` both high, where the outputs follow the port
+flops that the chains load (interface specification, Reset).  A parent
+that resets the block during a test with ``scan_en`` low therefore sees
+the reset values within two LCLK cycles of ``rst_n`` falling, as in
+functional mode.
+
 Releases 1.3 and 1.4
 --------------------
 
@@ -33,7 +48,9 @@ and abstract as release 1.1, and repairs that change what the ports show
   eight control outputs hold their reset values, also while the core clock
   is still: ``req_ready``, ``rdreq_valid``, ``stg_valid``, ``fill_valid``,
   ``rdat_credit``, ``clksw_busy`` and ``clksw_sel`` low and ``rdat_flush``
-  high.  The hold is off while ``test_mode`` is high.
+  high.  In releases 1.3 and 1.4 the hold is off while ``test_mode`` is
+  high, so a reset under ``test_mode`` reaches the ports only at the core
+  clock's edges.
 
 Release 1.1
 -----------
@@ -51,11 +68,13 @@ same.
 Hand-off views
 --------------
 
-The views of release 1.3 were built from its final layout, trial-9, and
-those of release 1.4 from trial-8-6400, both laid out from one netlist of
-commit 86280c6's sources.  ``views/`` holds release 1.3's abstract and six
-timing models, and ``views/ddr5-6400/`` release 1.4's six models; the
-abstract is one file for both grades.  ``make handoff`` builds every view
+The views in ``views/`` and ``views/ddr5-6400/`` were built from main's
+final layouts, trial-12 and trial-12-6400, both laid out from one netlist
+of commit 4029cd6's sources with the clock tree stage of commit dba8fb1;
+no release holds them yet.  ``views/`` holds the abstract and the
+DDR5-5600 grade's six timing models, and ``views/ddr5-6400/`` the
+DDR5-6400 grade's six; the abstract is one file for both grades.  Take the models of releases 1.3 and 1.4 from ``views/``
+and ``views/ddr5-6400/`` at commit 7bc8d28.  ``make handoff`` builds every view
 from the DDR5-5600 layout of the sources as they stand (``6_final.odb``,
 ``.def``, ``.v``, ``.spef`` and ``.gds`` in ``build/kerava_pfe``), into
 ``handoff/`` of that folder, and ``make handoff-6400`` from the DDR5-6400
@@ -63,7 +82,7 @@ layout in ``build/kerava_pfe_6400``.  Each takes the layout as it stands,
 so the layout and its GDS are made first, and fails if a view is missing
 or empty.  ``make handoff-views`` copies the abstract and the six timing
 models into ``views/``, and sign-off compares the committed copies with
-the ones just built.  The abstract of releases 1.3 and 1.4 equals that of
+the ones just built.  The abstract of releases 1.3 and 1.4 and of main equals that of
 releases 1.0.1 to 1.2 byte for byte.  Take the models of releases 1.1 and
 1.2 from ``views/`` and ``views/ddr5-6400/`` at commit 8725171; their other
 views rebuild at commit 1792aad, the last at which the lane-guard ECO is
@@ -202,15 +221,25 @@ place of the DDR5-5600 grade without a change there.
    * - DDR5-5600
      - 1.3
      - ``views/kerava_pfe.lef``
-     - ``views/``
+     - ``views/`` at commit 7bc8d28
      - ``make handoff`` at commit c7ac504, in ``handoff/`` of
        ``build/kerava_pfe``
    * - DDR5-6400
      - 1.4
      - ``views/kerava_pfe.lef``
-     - ``views/ddr5-6400/``
+     - ``views/ddr5-6400/`` at commit 7bc8d28
      - ``make handoff-6400`` at commit 7bc8d28, in ``handoff/`` of
        ``build/kerava_pfe_6400``
+   * - DDR5-5600
+     - main, not released
+     - ``views/kerava_pfe.lef``
+     - ``views/``
+     - ``make handoff``, in ``handoff/`` of ``build/kerava_pfe``
+   * - DDR5-6400
+     - main, not released
+     - ``views/kerava_pfe.lef``
+     - ``views/ddr5-6400/``
+     - ``make handoff-6400``, in ``handoff/`` of ``build/kerava_pfe_6400``
 
 MCLK runs at 1.4 GHz (0.714 ns) in the DDR5-5600 grade and at 1.6 GHz
 (0.625 ns) in the DDR5-6400 grade, and the constraints that depend on it
@@ -293,7 +322,8 @@ each of the 25,257 register and memory clock pins, counted from the clock
 pin through the switch with the OCV derates, as the specification measures
 insertion delay and skew.  The specification limits insertion to 380 ps
 and skew to 60 ps in the functional modes.  The figures below are those of
-release 1.3 (trial-9, from its ``clock_insertion.csv``).
+main's DDR5-5600 layout (trial-12, from its ``clock_insertion.csv`` of
+run handoff-18).
 
 .. list-table::
    :header-rows: 1
@@ -310,60 +340,66 @@ release 1.3 (trial-9, from its ``clock_insertion.csv``).
    * - fast
      - SS
      - ``mclk``
-     - 70.1
-     - 324.2
-     - 342.4
-     - 371.4
-     - 47.2
+     - 68.4
+     - 315.8
+     - 329.3
+     - 358.2
+     - 42.4
    * - fast
      - FF
      - ``mclk``
-     - 40.8
-     - 202.5
-     - 221.4
-     - 250.3
-     - 47.8
+     - 40.1
+     - 195.4
+     - 210.7
+     - 235.3
+     - 39.9
    * - alternate
      - SS
      - ``lclk``
-     - 72.1
-     - 326.2
-     - 344.5
-     - 373.4
-     - 47.2
+     - 68.7
+     - 316.0
+     - 329.6
+     - 358.4
+     - 42.4
    * - alternate
      - FF
      - ``lclk``
-     - 41.8
-     - 203.5
-     - 222.4
-     - 251.3
-     - 47.8
+     - 40.2
+     - 195.4
+     - 210.8
+     - 235.4
+     - 40.0
    * - shift
      - SS
      - ``tclk``
-     - 27.9
-     - 282.1
-     - 300.4
-     - 329.3
-     - 47.2
+     - 28.4
+     - 275.9
+     - 289.5
+     - 318.4
+     - 42.5
    * - shift
      - FF
      - ``tclk``
-     - 16.7
-     - 178.5
-     - 197.4
-     - 226.3
-     - 47.8
+     - 17.0
+     - 172.3
+     - 187.6
+     - 212.2
+     - 39.9
 
-The skew is 47.2 ps at SS and 47.8 ps at FF in every mode, within its
-limit.  The insertion delay is 371.4 ps in fast mode and 373.4 ps in
-alternate mode, 6.6 ps inside its limit, set by lane 1's ``assembly``
-registers.  Release 1.4 (trial-8-6400) has skew 34.7 ps at SS and 40.6 ps
-at FF on the core clock and insertion 355.6 ps and 355.0 ps.  The
-registers on ``mclk`` and on ``lclk`` (the switch's synchronizers, the
-reset synchronizers and the control ports' hold flop) hang behind one
-buffer for each port, while the switch's gates hang on the ports.
+The skew is 42.4 ps at SS and 39.9 ps at FF in fast mode, within its
+limit.  The insertion delay is 358.2 ps in fast mode and 358.4 ps in
+alternate mode, 21.6 ps inside its limit, set by lane 3's ``out_low``
+registers.  The DDR5-6400 layout (trial-12-6400) has skew 48.1 ps at SS and
+50.2 ps at FF and insertion 381.7 ps in fast mode and 381.8 ps in
+alternate mode, 1.7 ps over the limit, at lane 2's ``window_q`` registers
+(``signoff/pending``).  The registers on ``mclk`` and on ``lclk`` (the
+switch's synchronizers, the reset synchronizers and the control ports'
+hold flop) hang behind one buffer for each port, while the switch's gates
+hang on the ports.  Each memory clock pin has a buffer of its own, fed
+from a trunk buffer near the memories, which hangs on a feed buffer of its
+own beside a tree buffer of the memory's tree (behind a clock gate, the
+gate's first), so that no memory's wire lies on a net that registers wait
+on.
 
 Clock switch and PLL interlock
 ------------------------------
@@ -537,7 +573,9 @@ for at least two LCLK cycles.  LCLK must run while it is low.  Within two
 LCLK cycles of ``rst_n`` falling, ``req_ready``, ``rdreq_valid``,
 ``stg_valid``, ``fill_valid``, ``rdat_credit`` and ``clksw_busy`` are
 low, ``rdat_flush`` is high and ``clksw_sel`` is 0, also while the core
-clock does not yet run in reset.  Reset selects LCLK.
+clock does not yet run in reset and also while ``test_mode`` is high,
+except in scan shift (the sources of main; in releases 1.3 and 1.4 only
+while ``test_mode`` is low).  Reset selects LCLK.
 After ``rst_n`` rises the engine raises ``req_ready`` and grants the
 initial credits within 16 core cycles, and takes a request in the first
 cycle that ``req_ready`` allows.
@@ -568,12 +606,14 @@ Scan
 ----
 
 The core has 16 scan chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``,
-all on the core clock, 1,575 or 1,576 flops each (25,205 in all, releases 1.3 and 1.4;
+all on the core clock, 1,575 or 1,576 flops each (25,205 in all, releases 1.3 and 1.4 and main;
 release 1.1 has 25,197).  Shift runs on ``tclk`` with ``test_mode`` and ``scan_en``
 high, and the shift models time the ports against ``tclk``.  Capture runs
 on ``lclk`` with the PLLs bypassed, at most at 1.0 GHz, as timed by the
 alternate models; ``mclk`` does not reach the core while ``test_mode`` is
-high.  ``scan_en`` is held low for capture.  The flops of the clock
+high.  ``scan_en`` is held low for capture.  While ``test_mode`` and
+``scan_en`` are both high the control outputs follow the port flops that
+the chains load, also in reset.  The flops of the clock
 switch and of the three reset synchronizers are not scanned, and
 ``test_mode`` holds the switch on LCLK, so scan data never controls the
 core clock.
@@ -654,6 +694,16 @@ the scan shift through all 16 chains, the clock-switch test with its
 resets, the four-state reset check and the equivalence proof.  Releases
 1.1 (commit 54436f1, signoff-7) and 1.2 (commit 8725171, signoff-9) were
 signed off with skew and insertion measured without the OCV derates.
+
+The sources of main are not signed off.  Their DDR5-5600 layout, trial-12,
+passed 29 of sign-off's checks at the release bars and every own check in
+signoff-15, and failed the record, whose count of timing exceptions (14)
+predates the shift constraints' case analysis on the control ports' hold
+gate (15; runs/signoff_run_15.rst).  Their DDR5-6400 layout,
+trial-12-6400, passes slack and electrical (t12-6400-se) and every
+hand-off check (handoff-18), and misses the insertion limit by 1.7 ps
+(381.7 ps at SS, ``signoff/pending``).  Integrate releases 1.3 and 1.4
+until main's release runs pass.
 
 What stays open:
 

@@ -1017,10 +1017,10 @@ Scan
 
 The core has 16 scan chains (``scan_in[15:0]``, ``scan_out[15:0]``), all on
 the core clock, balanced by flop count and stitched by placement.  The
-chains hold 25,205 flops, 1,575 or 1,576 each, in releases 1.3 to 1.6
-(25,197 in route-18, release 1.1).  The scan shift through every chain
-passes on the routed netlists of each (``make scan-shift`` in runs
-signoff-12, signoff-13, signoff-15 and signoff-16).  Every flop of the clock
+chains hold 25,205 flops, 1,575 or 1,576 each, in releases 1.3 and 1.4 and
+in trial-12 (25,197 in route-18, release 1.1).  The scan shift through
+every chain passes on the routed netlists of each (``make scan-shift`` in
+runs signoff-12, signoff-13 and signoff-15).  Every flop of the clock
 switch and of the three reset synchronizers is left unscanned.  Clock
 gates are ASAP7 ICG cells behind ``pfe_clock_gate``, with the test enable
 on ``scan_en``: five in each lane, one for each of the crossbar's quad
@@ -1286,10 +1286,10 @@ layout of the sources of commit 86280c6), measured as defined above, the
 skew is 47.2 ps at SS (47.8 ps at FF) and the insertion delay 371.4 ps in
 fast mode (373.4 ps in alternate mode).  On release 1.4 (trial-8-6400)
 the skew is 37.3 ps (40.6 ps at FF) and the insertion delay 355.6 ps
-(355.0 ps).  On release 1.5 (trial-12, whose memory clock trunks hang on
-feed buffers of their own) the skew is 42.4 ps at SS (39.9 ps at FF) and
-the insertion delay 358.2 ps in fast mode (358.4 ps in alternate mode); on
-release 1.6 (trial-12-6400) the skew is 48.1 ps (50.2 ps at FF) and the
+(355.0 ps).  On the layouts of the present sources (trial-12, whose memory
+clock trunks hang on feed buffers of their own) the skew is 42.4 ps at SS
+(39.9 ps at FF) and the insertion delay 358.2 ps in fast mode (358.4 ps in
+alternate mode); on trial-12-6400 the skew is 48.1 ps (50.2 ps at FF) and the
 insertion delay 381.7 ps (381.8 ps), 1.7 ps over its limit (run clk-3).
 
 Power

@@ -668,8 +668,9 @@ sign-off slack and electrical checks pass (t12-se: setup +22.7 ps, hold
 +8.1 ps).  Trial-12-6400 meets every routed check (setup +8.1 ps, hold
 +12.0 ps) and skew (48.1 ps), and misses insertion by 1.7 ps, at 381.7 ps
 behind lane 2's gate (lane 3's 380.2 ps); that miss is listed as pending
-for the DDR5-6400 grade alone.  Trial-12 and trial-12-6400 are releases
-1.5 and 1.6.
+for the DDR5-6400 grade alone.  Trial-12 and trial-12-6400 are the
+layouts of main; trial-12's release run, signoff-15, failed only its record
+(runs/signoff_run_15.rst).
 
 Not run
 -------

@@ -188,3 +188,7 @@ clk-8,route,all,,,,,,,"LANES 4; clk-3 with the routed trim putting BUFx24 (input
 clk-9,route,all,,,,,,,"LANES 4; clk-3 with the routed trim putting BUFx12f on the BUFx4 and BUFx8 buffers above leaves later than 370 ps: DDR5-6400, 50 buffers swapped, registers up to 386.7 ps (382.6 ps in clk-3), their larger inputs slowing the nets above; stopped, not kept"
 trial-12,route,all,12.4,0.0,12.1,,0,,"LANES 4; the flow of dba8fb1 (clk-3: memory trunks on feed buffers of their own, memories on feed and trunk alone), DDR5-5600: insertion 358.2 ps (358.4 alternate) at SS with OCV, skew 42.4 ps SS, 39.9 ps FF; routed setup +12.4 ps SS, hold +12.1 ps FF; router 0 violations; no register pads needed; final DEF MD5 bf5275ef"
 trial-12-6400,route,all,8.1,0.0,12.0,,0,,"LANES 4; the same flow, DDR5-6400: insertion 381.7 ps (381.8 alternate) at SS with OCV, over the 380 ps limit (listed pending), skew 48.1 ps SS, 50.2 ps FF; routed setup +8.1 ps SS, hold +12.0 ps FF (shift); router 0 violations; final DEF MD5 c750465c"
+ci-6be0c57,ci,all,,,,,,,"LANES 4; CI rehearsal: .ci/run on a fresh clone of 6be0c57 with an empty HOME and an empty build folder, beside signoff-15's later checks: all 14 steps pass in 1,140 s (function 929 s, final 620 s, grade 581 s); both grades' final DEFs equal trial-12's and trial-12-6400's byte for byte (bf5275ef, c750465c)"
+signoff-15,signoff,all,22.7,0.0,8.1,,0,16749.4,"LANES 4; make signoff SIGNOFF_THREADS=10 SIGNOFF_FLAGS=--release on trial-12 (DDR5-5600), a clean clone of 95dd8e6 built from empty (final DEF bf5275ef); SIGNOFF FAIL in 3,738 s: 29 checks pass, record 24 of 25 (exceptions 15, recorded as 14: the shift constraints' case analysis on u_port_hold/B); every own check passes (clock switch 0 of 388 resets and 0 of 1 power-up with test_mode high missing); IR 2.43% VDD, 2.24% VSS; 272.0 mW; clock slew at TT 43.8 ps; coverage 99.0%/99.1%; mutants 90%/100%"
+handoff-17,handoff,all,,,,,,,"LANES 4; make handoff-check and handoff-check-6400 on trial-12 and trial-12-6400: the shift-mode model comparisons fail, the models reading setup 134.3 ps (SS) and 84.9 ps (FF) better than flat (85.1 and 56.0 ps in the DDR5-6400 grade), because the flat reference (tests/cases/handoff_top.sdc) timed the core reset through u_port_hold, which the shift constraints hold at 0"
+handoff-18,handoff,all,,,,,,,"LANES 4; the same after the flat reference holds u_port_hold/B at 0 in shift mode (69a8b4d): DDR5-6400 passes every check (models within 1.55 ps); DDR5-5600 passes all but shift setup at FF, 5.23 ps better in the model against the 5 ps tolerance (9,718.4 ps against 9,713.2 ps), every other comparison within 4.07 ps; handoff-check-fails passes (each bad input fails)"
