@@ -192,3 +192,5 @@ ci-6be0c57,ci,all,,,,,,,"LANES 4; CI rehearsal: .ci/run on a fresh clone of 6be0
 signoff-15,signoff,all,22.7,0.0,8.1,,0,16749.4,"LANES 4; make signoff SIGNOFF_THREADS=10 SIGNOFF_FLAGS=--release on trial-12 (DDR5-5600), a clean clone of 95dd8e6 built from empty (final DEF bf5275ef); SIGNOFF FAIL in 3,738 s: 29 checks pass, record 24 of 25 (exceptions 15, recorded as 14: the shift constraints' case analysis on u_port_hold/B); every own check passes (clock switch 0 of 388 resets and 0 of 1 power-up with test_mode high missing); IR 2.43% VDD, 2.24% VSS; 272.0 mW; clock slew at TT 43.8 ps; coverage 99.0%/99.1%; mutants 90%/100%"
 handoff-17,handoff,all,,,,,,,"LANES 4; make handoff-check and handoff-check-6400 on trial-12 and trial-12-6400: the shift-mode model comparisons fail, the models reading setup 134.3 ps (SS) and 84.9 ps (FF) better than flat (85.1 and 56.0 ps in the DDR5-6400 grade), because the flat reference (tests/cases/handoff_top.sdc) timed the core reset through u_port_hold, which the shift constraints hold at 0"
 handoff-18,handoff,all,,,,,,,"LANES 4; the same after the flat reference holds u_port_hold/B at 0 in shift mode (69a8b4d): DDR5-6400 passes every check (models within 1.55 ps); DDR5-5600 passes all but shift setup at FF, 5.23 ps better in the model against the 5 ps tolerance (9,718.4 ps against 9,713.2 ps), every other comparison within 4.07 ps; handoff-check-fails passes (each bad input fails)"
+rec12-exc,signoff,all,,,,,,,"LANES 4; signoff run --only exceptions --record at -j 5 on trial-12: exceptions 3 of 3 pass in 5,725 s; figures written to runs/signoff.csv: exceptions 15 (14 before), excepted endpoints 145, max delays 1.214 ns"
+rec12-6400-audit,signoff,all,,,,,,,"LANES 4; signoff run --only sdc,constrained,exceptions --record at -j 5 on trial-12-6400 (a clean clone of 6be0c57): stopped unfinished at the session's end, no figure written"

@@ -13,7 +13,7 @@ kerava_pfe,cell_area_um2,16749.4
 kerava_pfe,core_area_um2,39424.3
 kerava_pfe,die_area_um2,41262.6
 kerava_pfe,excepted_endpoints,145
-kerava_pfe,exceptions,14
+kerava_pfe,exceptions,15
 kerava_pfe,hold_slack_ns,0.008115
 kerava_pfe,max_delays_ns,1.214
 kerava_pfe,period_ns,0.714

@@ -13,9 +13,9 @@ TCLK.  It has four decoder lanes (`LANES` = 4) and 24 memories, against the
 lanes stage at most 500 lines per 1,000 core cycles, and the bench's workload
 run stages 310 in every release (signoff-12 and signoff-13 at c7ac504 and
 7bc8d28, signoff-9 at 8725171, signoff-7 at 54436f1 and signoff-6 at
-01acf48).
+01acf48) and on the sources of main (signoff-15 at 95dd8e6).
 
-![Routed layout, release 1.3 (the DDR5-5600 grade, trial-9)](runs/trial_9_routed.png)
+![Routed layout of main, the DDR5-5600 grade (trial-12)](runs/trial_12_routed.png)
 
 | Release | Grade, MCLK | Commit | Layout | Sign-off run |
 |---|---|---|---|---|
@@ -24,6 +24,28 @@ run stages 310 in every release (signoff-12 and signoff-13 at c7ac504 and
 | 1.2 | DDR5-6400, 0.625 ns | 8725171 | grade-5, laid out again from release 1.1's patched netlist | signoff-9: SIGNOFF PASS |
 | 1.1 | DDR5-5600, 0.714 ns | 54436f1 | route-18 with the lane-guard ECO | signoff-7: SIGNOFF PASS |
 | 1.0.1 | DDR5-5600, 0.714 ns | 01acf48 | route-18 | signoff-6: SIGNOFF PASS |
+
+Main holds the sources of releases 1.3 and 1.4 with one repair, which no
+release holds yet: the eight control outputs keep their reset values from
+the first LCLK edge in reset until the core reset's release also while
+`test_mode` is high, and the hold is off in scan shift alone, with
+`test_mode` and `scan_en` both high (interface specification, Reset).  Both
+grades are laid out from one netlist of these sources (commit 4029cd6) with
+two changes to the flow: the routed repair keeps a 6% margin under each
+slew and capacitance limit (commit e8b94e0), and each memory clock trunk
+hangs on a feed buffer of its own, so that no memory's clock wire lies on a
+net that registers wait on (commit dba8fb1).  The layouts are trial-12 and
+trial-12-6400 (runs/repairs.rst, Trials 10 to 12), the candidates for
+releases 1.5 and 1.6; `views/` and `views/ddr5-6400/` hold their timing
+models.  Signoff-15, `make signoff SIGNOFF_THREADS=10 SIGNOFF_FLAGS=--release`
+on trial-12 from a clean clone of 95dd8e6 whose build folder was empty,
+passed 29 checks and every own check and failed the record: the shift
+constraints' new case analysis makes 15 timing exceptions, where
+`runs/signoff.csv` held 14 (runs/signoff_run_15.rst).  Run rec12-exc
+renewed that figure for the DDR5-5600 grade; the DDR5-6400 grade's port
+audit figures are not renewed yet.  Neither grade's release run has given
+SIGNOFF PASS, so releases 1.5 and 1.6 are not made; trial-12-6400 also
+misses the insertion limit by 1.7 ps (see Open).
 
 Releases 1.3 (DDR5-5600) and 1.4 (DDR5-6400) hold the lane guard in the
 sources and the repairs made after release 1.2: each literal run and match
@@ -36,14 +58,11 @@ release, also while the core clock is still.  Skew and insertion delay are
 measured with the OCV derates.  Both grades are laid out from one netlist
 of these sources (commit 86280c6), with every input buffer at its pin:
 release 1.3 is trial-9 and release 1.4 is trial-8-6400 (runs/repairs.rst,
-Trials 7 and 8, Trial 9).  Their release runs, signoff-12 and signoff-13,
-were `make signoff` and `make signoff-6400` with the release bars, one
-after the other, on a clean clone of main whose build folder was empty
-before the layouts were rebuilt (runs/signoff_run_12.rst).  `views/` holds
-release 1.3's abstract and six timing models, `views/ddr5-6400/` release
-1.4's six models; the abstract is one file for both grades and equals that
-of releases 1.0.1 to 1.2.  The integration notes list what the repairs
-change at the ports.
+Trials 7 and 8, Trial 9), signed off by signoff-12 and signoff-13
+(runs/signoff_run_12.rst); their models stand in `views/` and
+`views/ddr5-6400/` at commit 7bc8d28.  In them the control outputs' hold is
+off whenever `test_mode` is high.  The integration notes list what the
+repairs change at the ports.
 
 Release 1.2 is the DDR5-6400 grade of release 1.1's RTL, bench, outline,
 pins and pin order, laid out again with MCLK at 0.625 ns (signoff-9,
@@ -58,15 +77,31 @@ copy that sign-off and `make bench` run.
 
 Open:
 
+- Trial-12-6400, the DDR5-6400 layout of main, has 381.7 ps of insertion
+  delay at SS with OCV in fast mode and 381.8 ps in alternate mode, 1.7 ps over the 380 ps
+  limit, behind lane 2's clock gate; its routed clock wires come out slower
+  than the tree builder's estimate, and nine clock tree layouts missed the
+  limit in this grade, the best by 1.7 ps (runs clk-1 to clk-9,
+  `signoff/pending`, for this grade alone).  Trial-12 has 358.2 ps.
+- No release run of main has given SIGNOFF PASS yet: signoff-15 failed
+  the record on its count of timing exceptions alone, and the DDR5-6400
+  grade's release run has not been made.  Releases 1.3 and 1.4 turn the
+  control outputs' hold off whenever `test_mode` is high, so in them a
+  reset under `test_mode` reaches the ports only at the core clock's edges.
+- Trial-12's timing models read shift-mode setup at FF 5.23 ps better than
+  the flat block, over the hand-off check's tolerance of 5 ps, with
+  9.7 ns of slack; every other comparison of either grade lies within
+  4.07 ps (handoff-18, `signoff/pending`).
 - Release 1.3's timing models read setup on `rdreq_valid` up to 8.65 ps
   better than the flat block at FF and in shift mode, over the hand-off
   check's tolerance of 5 ps, because their output transition at the pin is
-  sharper than the flat block's (handoff-15, `signoff/pending`).  Hold
+  sharper than the flat block's (handoff-15).  Hold
   agrees within 1.10 ps.  Release 1.4's models pass every hand-off check
   (handoff-14).
-- Thin margins: release 1.3 has setup +4.5 ps in fast mode at SS and hold
-  +8.6 ps at FF at sign-off, and +3.4 ps of hold at FF in the flow's
-  routed timing; release 1.4 has setup +12.5 ps and hold +6.7 ps.
+- Thin margins: trial-12 has setup +22.7 ps in fast mode at SS and hold
+  +8.1 ps at FF at sign-off (signoff-15), trial-12-6400 +13.6 ps and
+  +8.4 ps (t12-6400-se); release 1.3 has +4.5 ps and +8.6 ps, release 1.4
+  +12.5 ps and +6.7 ps.
 - Skew and insertion of releases 1.1 and 1.2 were measured without the OCV
   derates; with them release 1.2's read about 388 and 391 ps of insertion
   and at least 62.7 ps of skew, over the 380 and 60 ps limits.
@@ -81,10 +116,12 @@ Open:
 - The clock-switch test's 225 resets from MCLK hold `rst_n` low until the
   core runs on LCLK, up to 4.70 LCLK cycles.  Pulses of the two LCLK
   cycles that the interface allows are given at 33 points of a switch
-  toward each clock and at power-up, where the test checks the control
-  outputs' reset values (switch-reset-3).
-- In test mode the control outputs' hold is off, so a reset under
-  `test_mode` reaches the ports only at the core clock's edges.
+  toward each clock, at 65 points over the eight LCLK cycles after
+  `test_mode` rises, at power-up and at a power-up with `test_mode` high,
+  where the test checks the control outputs' reset values (cs-tm-2).
+- In scan shift (`test_mode` and `scan_en` both high) the control outputs'
+  hold is off, so a reset during shift reaches the ports only at the core
+  clock's edges; the interface states this exception.
 - The DDR5-6400 grade's rate at its own read latency is not measured
   (design review, GR-01).  The lanes cover 64 cycles of read latency at
   full rate, 40.0 ns at 1.6 GHz, and a memory side that keeps release
@@ -113,37 +150,39 @@ is still open is listed, with its figure, in `signoff/pending`.
 
 ## Targets and results
 
-Figures name the commit and the run that gave them.  Signoff-12 and
-signoff-13 are the release runs of releases 1.3 and 1.4, signoff-9 that of
-release 1.2 (8725171) and signoff-7 that of release 1.1 (54436f1).
+Figures name the commit and the run that gave them.  Signoff-15 is the
+release run of main's DDR5-5600 layout (95dd8e6), which failed only its
+record; signoff-12 and signoff-13 are the release runs of releases 1.3 and
+1.4.  The figures of releases 1.1 and 1.2 stand in this table at commit
+7bc8d28.
 
-| Target | Specification | Release 1.3, DDR5-5600 (trial-9) | Release 1.4, DDR5-6400 (trial-8-6400) | Release 1.2, DDR5-6400 | Release 1.1, DDR5-5600 |
+| Target | Specification | Main, DDR5-5600 (trial-12) | Main, DDR5-6400 (trial-12-6400) | Release 1.3, DDR5-5600 (trial-9) | Release 1.4, DDR5-6400 (trial-8-6400) |
 | --- | --- | --- | --- | --- | --- |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass at the release bars, nothing open; every own check passes (signoff-12) | SIGNOFF PASS: 30 checks pass at the release bars, nothing open; every own check passes (signoff-13) | SIGNOFF PASS: 30 checks pass at the release bars; every own check passes (signoff-9) | SIGNOFF PASS, 31 checks, every own check passes (signoff-7) |
-| Release 1.1 unchanged | final DEFs rebuilt byte for byte | not judged; release 1.1 rebuilds at 1792aad | not judged; release 1.1 rebuilds at 1792aad | route-18 ed3ee612, ECO 6f9383e4 (signoff-9's `release-1.1-md5`) | the same (signoff-7) |
-| Function | bench passes on RTL and netlists | bench 17 of 17, gatesim 24 of 24 (signoff-12) | bench 17 of 17, gatesim 24 of 24 (signoff-13) | bench 17 of 17, gatesim 24 of 24 (signoff-9) | the same (signoff-7) |
-| Coverage | 90% of lines and branches | 99.0% of lines and 99.1% of branches by the design's own bench (signoff-12) | 99.0% of lines and 99.1% of branches by the design's own bench (signoff-13) | 98.9% of lines (1,475 of 1,492) and branches (624 of 631) (signoff-9) | the same (signoff-7) |
-| Mutants | 85% of 30, 70% of 20 in control | 90% of 30 and 100% of 20 with the design's own bench (signoff-12) | 90% of 30 and 100% of 20 with the design's own bench (signoff-13) | 27 of 30 and 20 of 20 with the design's own bench (signoff-9) | the same (signoff-7) |
-| Sustained rate per lane | at least 7.2 bytes a cycle | 7.63 at the bench's 64 cycles of read latency (signoff-12) | 7.63 at the bench's 64 cycles of read latency (signoff-13); at the grade's own latency not measured (GR-01) | 7.63 at the bench's 64 cycles of read latency (signoff-9); at the grade's own latency not measured (GR-01) | 7.63 (signoff-7) |
-| Head fill latency | at most 8 cycles | 4, 5 and 6 (signoff-12) | 4, 5 and 6 (signoff-13) | 4, 5 and 6 (signoff-9) | the same (signoff-7) |
-| Die area | at most 41,450 um2, and the grade equal to release 1.1 | 41,263 um2, 285.12 x 144.72 um, the abstract of releases 1.0.1 to 1.2 (signoff-12) | 41,263 um2, the same abstract (signoff-13) | 41,263 um2, 285.12 x 144.72 um (signoff-9) | 41,263 um2 (signoff-7) |
-| Outline, starting utilization | 58% of the same core (GR-03) | 58.07% of 280.80 x 140.40 um (signoff-12's `check-cells`) | 58.07% of 280.80 x 140.40 um (signoff-13's `check-cells`) | 58.10% of 280.80 x 140.40 um (signoff-9's `check-cells`) | 58.07% (signoff-7) |
-| Setup and hold, every mode and corner | no negative slack, extracted, 5% OCV | setup +4.5 ps in fast mode at SS, hold +8.6 ps at FF, 72 of 72 items (signoff-12) | setup +12.5 ps in fast mode at SS, hold +6.7 ps at FF, 72 of 72 items (signoff-13) | setup +9.7 ps in fast mode at SS, hold +7.6 ps at FF, 72 of 72 items (signoff-9) | +9.5 ps, +8.3 ps (signoff-7) |
-| Flow's routed timing | no negative slack | setup +7.0 ps at SS, hold +3.4 ps at FF (signoff-12's `check-routed`) | setup +8.5 ps at SS, hold +12.1 ps at FF (signoff-13's `check-routed`) | setup +5.5 ps at SS, hold +12.1 ps at FF (grade-5; signoff-9's `check-routed`) | +3.9 ps, +12.1 ps (signoff-7) |
-| Port budgets | `req_` 320/450, `rdreq_` `rdat_` `stg_` 285/400, `fill_` 355/500 ps (GR-02) | clocks 21 of 21, sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3 (signoff-12) | clocks 21 of 21, sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3 (signoff-13) | clocks 15 of 15, sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3 (signoff-9) | the same (signoff-7) |
-| Skew | 60 ps in fast and alternate mode, at SS with OCV | 47.2 ps at SS and 47.8 ps at FF with OCV (signoff-12's `check-clock-tree`) | 37.3 ps at SS and 40.6 ps at FF with OCV (signoff-13's `check-clock-tree`) | 59.7 ps at SS without the OCV derates, so at least 62.7 ps with them (signoff-9's `check-clock-tree`, which then left the derates out) | 56.8 ps without the derates (signoff-7) |
-| Insertion delay through the switch | at most 380 ps, at SS with OCV | 371.4 ps (fast) and 373.4 ps (alternate) at SS with OCV (signoff-12's `check-clock-tree`) | 355.6 ps (fast) and 355.0 ps (alternate) at SS with OCV (signoff-13's `check-clock-tree`) | 369.9 ps (fast) and 372.0 ps (alternate) at SS without the derates, about 388 and 391 ps with them (signoff-9's `check-clock-tree`) | 368.5 ps and 368.2 ps without the derates (signoff-7) |
-| SLVT share | at most 35% of cells | 6.2% of 108,577 cells (signoff-12's `check-cells`) | 9.3% of 109,136 cells (signoff-13's `check-cells`) | 9.4% of 110,149 cells (signoff-9's `check-cells`) | 6.0% of 109,820 (signoff-7) |
-| Slew, capacitance, fanout | Liberty's and the SDC's | 19 of 19; clock slew at TT 52.5 ps (signoff-12) | 19 of 19; clock slew at TT 42.3 ps (signoff-13) | 19 of 19 (signoff-9) | the same (signoff-7) |
-| Routing, DRC, LVS, antennas | M1 to M7 signals, M8 and M9 power | router 0 violations; routing, drc and lvs pass; antenna not applicable (signoff-12) | router 0 violations; routing, drc and lvs pass; antenna not applicable (signoff-13) | router 0 violations; routing, drc and lvs pass; antenna not applicable (signoff-9) | the same (signoff-7) |
-| Static IR drop | 3% per rail at the workload's activity | 2.42% on VDD (16.9 mV), 2.24% on VSS (15.7 mV) (signoff-12) | 2.64% on VDD (18.4 mV), 2.44% on VSS (17.1 mV) (signoff-13) | 2.64% on VDD (18.5 mV), 2.53% on VSS (17.7 mV) (signoff-9) | 2.43%, 2.24% (signoff-7) |
-| Power | on the workload's activity | 272.0 mW at 0.714 ns (signoff-12) | 305.4 mW at 0.625 ns (signoff-13) | 304.9 mW at 0.625 ns (signoff-9) | 271.7 mW (signoff-7) |
-| Clock switch, RTL and netlist | no phase under half an MCLK period, at most 8 LCLK cycles, nothing lost | 0.357 ns, 6.64 LCLK cycles, none lost, on the RTL and trial-9's netlist; 0 of 323 resets miss the control outputs' reset values (signoff-12's `clock-switch-netlist`) | 0.313 ns, 6.38 LCLK cycles, none lost, on the RTL at 0.625 ns and on the grade's netlist; 0 of 323 resets miss the control outputs' reset values (signoff-13's `grade-clock-switch` and `clock-switch-netlist`) | 0.313 ns, 6.38 LCLK cycles, none lost, on the patched RTL and on the grade's netlist (signoff-9's `grade-clock-switch` and `clock-switch-netlist`) | 357 ps, 6.64 cycles (signoff-7) |
-| Scan shift, four-state reset | 16 chains; no unknown control output | 16 chains of 25,205 flops; reset passes on RTL and netlist (signoff-12) | 16 chains of 25,205 flops; reset passes on RTL and netlist (signoff-13) | 16 chains of 25,197 flops; reset passes on RTL and netlist (signoff-9) | the same (signoff-7) |
-| Equivalence | the netlist equal to release 1.1's patched RTL | sign-off's rtl and equiv pass, and the proof of the final netlist fails on its changed gate (signoff-12's `equiv-fails`) | sign-off's rtl and equiv pass, and the proof of the final netlist fails on its changed gate (signoff-13's `equiv-fails`) | sign-off's rtl and equiv pass; the two-step proof of the grade's netlist passes and finds its changed gate (signoff-9) | the same (signoff-7) |
-| Crossings, structure | every crossing listed | 14 of 14, 7 of 7 (signoff-12) | 14 of 14, 7 of 7 (signoff-13) | 10 of 10, 7 of 7 (signoff-9) | the same (signoff-7) |
-| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, reports, pin order | 26 views; rebuilt 7 of 7 (signoff-12); every view check and hold comparison passes, setup on `rdreq_valid` up to 8.65 ps better in the models than flat at FF and in shift mode, over the 5 ps tolerance (handoff-15) | 26 views; rebuilt 7 of 7 (signoff-13); every hand-off check passes, models within 1.41 ps on setup and up to 2.46 ps better on hold (handoff-14, on the same final DEF) | 26 views; the abstract equals release 1.1's (sign-off's rebuilt, signoff-9); every hand-off check passes, models within 1.99 ps on setup and 3.27 ps optimistic on hold, and each check fails on its bad input (handoff-11, and handoff-12 in signoff-9's build) | models within 0.96 ps and 1.93 ps (handoff-8) |
-| CI | `make ci` from a clean clone, aim 30 minutes | every one of its 14 steps passes in 939 s (16 minutes) on 7bc8d28 from a fresh clone with an empty HOME, and both grades' final DEFs equal those of releases 1.3 and 1.4 byte for byte (CI rehearsal ci-7bc8d28; later commits change only documents and records) | the same rehearsal (ci-7bc8d28) | not listed here | not listed here |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 29 checks pass at the release bars, the record fails on 15 timing exceptions against 14 recorded; every own check passes (signoff-15) | no release run; slack 72 of 72 and electrical 19 of 19 pass (t12-6400-se) | SIGNOFF PASS: 30 checks pass at the release bars, nothing open; every own check passes (signoff-12) | SIGNOFF PASS: 30 checks pass at the release bars, nothing open; every own check passes (signoff-13) |
+| Release 1.1 unchanged | final DEFs rebuilt byte for byte | not judged; release 1.1 rebuilds at 1792aad | not judged | not judged; release 1.1 rebuilds at 1792aad | not judged; release 1.1 rebuilds at 1792aad |
+| Function | bench passes on RTL and netlists | bench 17 of 17, gatesim 24 of 24 (signoff-15) | the same RTL; gatesim not run on this layout | bench 17 of 17, gatesim 24 of 24 (signoff-12) | bench 17 of 17, gatesim 24 of 24 (signoff-13) |
+| Coverage | 90% of lines and branches | 99.0% of lines and 99.1% of branches by the design's own bench (signoff-15) | the same RTL and bench (signoff-15) | 99.0% of lines and 99.1% of branches by the design's own bench (signoff-12) | 99.0% of lines and 99.1% of branches by the design's own bench (signoff-13) |
+| Mutants | 85% of 30, 70% of 20 in control | 90% of 30 and 100% of 20 with the design's own bench (signoff-15) | the same RTL and bench (signoff-15) | 90% of 30 and 100% of 20 with the design's own bench (signoff-12) | 90% of 30 and 100% of 20 with the design's own bench (signoff-13) |
+| Sustained rate per lane | at least 7.2 bytes a cycle | 7.63 at the bench's 64 cycles of read latency (signoff-15) | at the grade's own latency not measured (GR-01) | 7.63 at the bench's 64 cycles of read latency (signoff-12) | 7.63 at the bench's 64 cycles of read latency (signoff-13); at the grade's own latency not measured (GR-01) |
+| Head fill latency | at most 8 cycles | 4, 5 and 6 (signoff-15) | the same RTL (signoff-15) | 4, 5 and 6 (signoff-12) | 4, 5 and 6 (signoff-13) |
+| Die area | at most 41,450 um2, and the grade equal to release 1.1 | 41,263 um2, the abstract of releases 1.0.1 to 1.4 (signoff-15) | 41,263 um2, the same abstract (rec12-6400) | 41,263 um2, 285.12 x 144.72 um, the abstract of releases 1.0.1 to 1.2 (signoff-12) | 41,263 um2, the same abstract (signoff-13) |
+| Outline, starting utilization | 58% of the same core (GR-03) | 58.08% of 280.80 x 140.40 um (signoff-15's `check-cells`) | not measured on this layout | 58.07% of 280.80 x 140.40 um (signoff-12's `check-cells`) | 58.07% of 280.80 x 140.40 um (signoff-13's `check-cells`) |
+| Setup and hold, every mode and corner | no negative slack, extracted, 5% OCV | setup +22.7 ps in fast mode at SS, hold +8.1 ps at FF, 72 of 72 items (signoff-15) | setup +13.6 ps at SS, hold +8.4 ps at FF, 72 of 72 items (t12-6400-se) | setup +4.5 ps in fast mode at SS, hold +8.6 ps at FF, 72 of 72 items (signoff-12) | setup +12.5 ps in fast mode at SS, hold +6.7 ps at FF, 72 of 72 items (signoff-13) |
+| Flow's routed timing | no negative slack | setup +12.4 ps at SS, hold +12.1 ps at FF (signoff-15's `check-routed`) | setup +8.1 ps at SS, hold +12.0 ps at FF (trial-12-6400, `make grade-routed`) | setup +7.0 ps at SS, hold +3.4 ps at FF (signoff-12's `check-routed`) | setup +8.5 ps at SS, hold +12.1 ps at FF (signoff-13's `check-routed`) |
+| Port budgets | `req_` 320/450, `rdreq_` `rdat_` `stg_` 285/400, `fill_` 355/500 ps (GR-02) | clocks 21 of 21, sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3 (signoff-15) | not run to its end on this layout | clocks 21 of 21, sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3 (signoff-12) | clocks 21 of 21, sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3 (signoff-13) |
+| Skew | 60 ps in fast and alternate mode, at SS with OCV | 42.4 ps at SS and 39.9 ps at FF with OCV (signoff-15's `check-clock-tree`) | 48.1 ps at SS and 50.2 ps at FF with OCV (clk-3) | 47.2 ps at SS and 47.8 ps at FF with OCV (signoff-12's `check-clock-tree`) | 37.3 ps at SS and 40.6 ps at FF with OCV (signoff-13's `check-clock-tree`) |
+| Insertion delay through the switch | at most 380 ps, at SS with OCV | 358.2 ps (fast) and 358.4 ps (alternate) at SS with OCV (signoff-15's `check-clock-tree`) | 381.7 ps (fast) and 381.8 ps (alternate) at SS with OCV, 1.7 ps over the limit, listed pending (clk-3) | 371.4 ps (fast) and 373.4 ps (alternate) at SS with OCV (signoff-12's `check-clock-tree`) | 355.6 ps (fast) and 355.0 ps (alternate) at SS with OCV (signoff-13's `check-clock-tree`) |
+| SLVT share | at most 35% of cells | 6.7% of 107,646 cells (signoff-15's `check-cells`) | not measured on this layout | 6.2% of 108,577 cells (signoff-12's `check-cells`) | 9.3% of 109,136 cells (signoff-13's `check-cells`) |
+| Slew, capacitance, fanout | Liberty's and the SDC's | 19 of 19; clock slew at TT 43.8 ps (signoff-15) | 19 of 19 (t12-6400-se) | 19 of 19; clock slew at TT 52.5 ps (signoff-12) | 19 of 19; clock slew at TT 42.3 ps (signoff-13) |
+| Routing, DRC, LVS, antennas | M1 to M7 signals, M8 and M9 power | router 0 violations; routing, drc and lvs pass; antenna not applicable (signoff-15) | router 0 violations; routing 6 of 6 (rec12-6400); drc and lvs not run | router 0 violations; routing, drc and lvs pass; antenna not applicable (signoff-12) | router 0 violations; routing, drc and lvs pass; antenna not applicable (signoff-13) |
+| Static IR drop | 3% per rail at the workload's activity | 2.43% on VDD (17.0 mV), 2.24% on VSS (15.7 mV) (signoff-15) | not run on this layout | 2.42% on VDD (16.9 mV), 2.24% on VSS (15.7 mV) (signoff-12) | 2.64% on VDD (18.4 mV), 2.44% on VSS (17.1 mV) (signoff-13) |
+| Power | on the workload's activity | 272.0 mW at 0.714 ns (signoff-15) | 305.3 mW at 0.625 ns (rec12-6400) | 272.0 mW at 0.714 ns (signoff-12) | 305.4 mW at 0.625 ns (signoff-13) |
+| Clock switch, RTL and netlist | no phase under half an MCLK period, at most 8 LCLK cycles, nothing lost | 0.357 ns, 6.64 LCLK cycles, none lost, on the RTL and trial-12's netlist; 0 of 388 resets and 0 of 1 power-up with `test_mode` high miss the control outputs' reset values (signoff-15's `clock-switch-netlist`; cs-tm-2 on the RTL at both periods) | 0.313 ns, 6.38 LCLK cycles on the RTL at 0.625 ns, 0 of 388 resets missing (cs-tm-2); not run on the grade's netlist | 0.357 ns, 6.64 LCLK cycles, none lost, on the RTL and trial-9's netlist; 0 of 323 resets miss the control outputs' reset values (signoff-12's `clock-switch-netlist`) | 0.313 ns, 6.38 LCLK cycles, none lost, on the RTL at 0.625 ns and on the grade's netlist; 0 of 323 resets miss the control outputs' reset values (signoff-13's `grade-clock-switch` and `clock-switch-netlist`) |
+| Scan shift, four-state reset | 16 chains; no unknown control output | 16 chains of 25,205 flops; reset passes on RTL and netlist (signoff-15) | not run on this layout | 16 chains of 25,205 flops; reset passes on RTL and netlist (signoff-12) | 16 chains of 25,205 flops; reset passes on RTL and netlist (signoff-13) |
+| Equivalence | the netlist equal to release 1.1's patched RTL | sign-off's rtl and equiv pass, and the proof of the final netlist fails on its changed gate (signoff-15's `equiv-fails`) | the grade's final netlist proved equal to the RTL (ci-6be0c57, grade-equiv) | sign-off's rtl and equiv pass, and the proof of the final netlist fails on its changed gate (signoff-12's `equiv-fails`) | sign-off's rtl and equiv pass, and the proof of the final netlist fails on its changed gate (signoff-13's `equiv-fails`) |
+| Crossings, structure | every crossing listed | 14 of 14, 7 of 7 (signoff-15) | not run on this layout | 14 of 14, 7 of 7 (signoff-12) | 14 of 14, 7 of 7 (signoff-13) |
+| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, reports, pin order | 26 views; rebuilt 7 of 7 (signoff-15); models within 4.07 ps of the flat block but shift setup at FF, 5.23 ps better, over the 5 ps tolerance (handoff-18) | every hand-off check passes, models within 1.55 ps (handoff-18) | 26 views; rebuilt 7 of 7 (signoff-12); every view check and hold comparison passes, setup on `rdreq_valid` up to 8.65 ps better in the models than flat at FF and in shift mode, over the 5 ps tolerance (handoff-15) | 26 views; rebuilt 7 of 7 (signoff-13); every hand-off check passes, models within 1.41 ps on setup and up to 2.46 ps better on hold (handoff-14, on the same final DEF) |
+| CI | `make ci` from a clean clone, aim 30 minutes | every one of its 14 steps passes in 1,140 s (19 minutes) on 6be0c57 from a fresh clone with an empty HOME, and both grades' final DEFs equal trial-12's and trial-12-6400's byte for byte (ci-6be0c57) | the same rehearsal (ci-6be0c57) | every one of its 14 steps passes in 939 s (16 minutes) on 7bc8d28 from a fresh clone with an empty HOME, and both grades' final DEFs equal those of releases 1.3 and 1.4 byte for byte (CI rehearsal ci-7bc8d28; later commits change only documents and records) | the same rehearsal (ci-7bc8d28) |
 
 ## Building and testing
 
